@@ -1,0 +1,551 @@
+.. ==========================================================================
+.. specification.rst : design, floorplan and clocking of psd_top
+.. ==========================================================================
+
+==============================
+Euskirchen-PSD specification
+==============================
+
+1. Design
+=========
+
+Euskirchen-PSD is the pillar scatter and BEV downsampling unit of the lidar
+perception NPU. It sits between the pillar-feature engine and the BEV
+backbone. Pillars arrive grouped by 16x16 BEV tile, at most 256 listed per
+tile, each with 32 INT8 features, a cell address and a 16-bit pillar ID. The
+block scatters them into a tile buffer, merges pillars that share a cell by
+feature-wise signed maximum, and sends every closed tile out as an 8x8 grid of
+masked 2x2, stride-2 maxima. The tile's list of pillar IDs and cells is
+streamed beside it for the detection head. The block also carries the NPU
+mesh bus from west to east through exactly two register stages.
+
+The design is one flat level, ``psd_top``, in ASAP7 at 1.06 GHz, with ten SRAM
+macros. Its sizing parameter is ``MERGE_LANES``, the width of each bank's
+merge datapath in features. It is 32 in the built design, and 16 is the only
+other legal value.
+
+Each cell address {row[3:0], col[3:0]} is steered to bank {row[0], col[0]} at
+word {row[3:1], col[3:1]}, so that every 2x2 pooling window is the same word
+in all four banks. A bank holds one cell of 32 features in each word of a
+64x256 macro, and a ping-pong pair of macros lets one tile fill while the
+previous one is pooled.
+
+
+2. Interfaces
+=============
+
+The ports, stream formats, registers and reset behaviour at the ports are
+given in the Euskirchen-PSD interface document. The block has three
+AXI4-Stream interfaces on ``core_clk`` (pillar ingress as a slave on the south
+edge, BEV egress and index stream as masters on the north edge), the mesh bus
+on ``mesh_clk`` (in on the west edge, out on the east), an APB3 completer on
+``apb_pclk`` and the scan ports, all on the north edge except as stated.
+
+Every core and mesh input and output is registered at the port. The two
+``tready`` inputs of the master streams are the exception. A registered
+``tready`` would tell the output stage of a taken beat one cycle late, so the
+stage would drop or repeat a beat or run at half rate. Each of them drives the
+enable of its stream's output register through one gate instead.
+
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The three clocks are mutually asynchronous, and the only crossing is between
+the APB and core domains. The setup uncertainty is 3% of each period. The
+figures of each clock are given in the following table.
+
+==========  ==================  =================  ===================================
+Clock       Setup uncertainty   Hold uncertainty   Load
+==========  ==================  =================  ===================================
+core_clk    28.3 ps             8 ps               about 9,000 flops and 10 macros
+mesh_clk    30 ps               8 ps               1,088 flops in two columns
+apb_pclk    300 ps              8 ps               about 400 flops
+==========  ==================  =================  ===================================
+
+The periods are given in the Euskirchen-PSD interface, section 1.
+
+3.2 Modes
+---------
+
+The block has two modes. In ``func`` the clocks run at their functional
+periods and ``scan_en`` and ``test_mode`` are 0. In ``shift`` ``scan_en`` and
+``test_mode`` are 1 and the tester drives every clock at 100 MHz. Each mode has
+its own constraint file.
+
+3.3 Resets
+----------
+
+``core_rst_n`` and ``apb_presetn`` are asserted asynchronously at their ports.
+Each passes a two-flop synchronizer (``u_core_rst_sync``, ``u_apb_rst_sync``)
+whose output resets the control flops of its domain synchronously, because no
+ASAP7 scan flop has an asynchronous reset. Datapath flops are not reset. In
+test mode the synchronizers are bypassed so that the tester controls reset
+directly.
+
+The handshake outputs ``s_pil_tready``, ``m_bev_tvalid``, ``m_idx_tvalid``
+and ``apb_pready`` are ANDed with their domain's synchronized reset. They
+therefore fall at the edge at which that reset asserts, two clock edges after
+the port, and no port completes a transfer once the logic behind it is in
+reset (Euskirchen-PSD interface, section 6.1).
+
+A reset of one domain leaves the other domain and the mesh bus running. The
+effect of each reset on the design is given in the following table.
+
+============  ==================================================================
+Reset         Effect
+============  ==================================================================
+core_rst_n    Both tile buffers are marked free and their occupancy is cleared.
+              The index store is emptied, the ingress, pooling and index
+              streamer return to idle, the counters and ``list_overflow`` are
+              cleared, and the core side of the register handshake drops its
+              acknowledge. A tile partly received is dropped. The APB side sees
+              ``core_in_reset`` through a synchronizer and answers core register
+              accesses with an error.
+apb_presetn   SCRATCH is cleared, the APB state machine returns to idle and the
+              request to the core is withdrawn. The core side drops its
+              acknowledge when it sees the request fall. The APB side raises a
+              new request only after the synchronized acknowledge is low, so a
+              handshake left over from a reset never completes a new access.
+============  ==================================================================
+
+The mesh stages have no reset. Their outputs are the inputs of two
+``mesh_clk`` edges earlier, whatever the resets do, so no beat is lost when a
+neighbour leaves reset one edge apart from this block.
+
+3.4 Minimum reset length
+------------------------
+
+Each reset must be long enough for every clock and handshake that it has to
+clear. The slowest clock in both cases is ``apb_pclk`` (10 ns).
+
+``core_rst_n`` must stay low until the APB side has seen ``core_in_reset``,
+because that is how a waiting core register access is aborted and its request
+withdrawn before the core could answer it again. The core synchronizer takes
+two core edges (1.9 ns). The first APB synchronizer flop can lose one
+``apb_pclk`` edge to metastability, and the signal then needs two more edges
+through the synchronizer. The APB side has therefore seen the reset no later
+than 1.9 ns + 3 x 10 ns = 31.9 ns after the port falls. Rounded up to whole
+APB periods, ``core_rst_n`` must be low for at least 4 periods, 40 ns. This
+also covers the three core edges that the core needs to enter reset.
+
+``apb_presetn`` must cover the two synchronizer edges, the edge at which the
+APB logic enters reset and one edge that can be lost to metastability. It
+must be low for at least 4 ``apb_pclk`` periods, 40 ns.
+
+
+4. Pipeline
+===========
+
+4.1 Units
+---------
+
+The units are listed below in data-flow order, with their flop count at 32
+lanes as planned.
+
+===============  ================================================================  =============
+Unit             Function                                                          Flops
+===============  ================================================================  =============
+psd_ingress      port registers, skid buffer, void and TLAST handling, bank        600
+                 steering, tile sequencing, index list write
+psd_bank (x4)    issue stage with occupancy lookup, address and control of each    4 x 1,550
+                 of its two macros, one read register per macro, forward and max
+                 datapath of MERGE_LANES lanes, write driver
+psd_occupancy    2 buffers x 4 banks x 64 bits, set at issue, cleared at release   512
+psd_pool         two-level masked max tree, egress output register                 1,300
+psd_index        list store of 512 entries on two macros, prefetch FIFO, stream    250
+psd_tilectl      buffer state (filling, draining, pooling, free)                   100
+psd_regs,        APB register file, counter snapshot handshake                     500
+psd_cdc
+psd_mesh         544 bits x 2 register stages, no reset                            1,088
+===============  ================================================================  =============
+
+4.2 Ingress and merge at 32 lanes
+---------------------------------
+
+There are no bank queues. The skid buffer of the ingress presents one pillar a
+cycle to the issue stage of its bank, which looks up the cell's occupancy bit
+for the current buffer. A pillar on a free cell is written in one bank cycle
+and sets the bit. A pillar on an occupied cell is merged by read-modify-write.
+The word is read at edge t, the read data is registered at edge t+1 in the
+read register beside the macro, and the forward select and 8-bit signed
+maximum feed the SRAM write data, so that the write happens at edge t+2. The
+port is free at t+1 for another pillar. A collision therefore costs its bank
+exactly one cycle and frees the bank within three.
+
+When a pillar reaches a bank whose port is reserved for a merge write, the
+skid buffer holds it and ``s_pil_tready`` falls one cycle later, so at most
+one ingress cycle is lost per collision. Forwarding covers every write to the
+same word that is still in flight when the read data is registered, so that
+a merge at any distance takes every earlier pillar on the cell into account.
+The following table shows two collisions on one word (A, then B), counted in
+edges of the bank's macro.
+
+=====  ==============  ========================  ===================================
+Edge   Macro port      Read register             Merge datapath
+=====  ==============  ========================  ===================================
+t      read (A)
+t+1    read (B)        A's word                  max(A's word, A) to write data
+t+2    write (A)       A's result, forwarded     max(A's result, B) to write data
+t+3    write (B)
+=====  ==============  ========================  ===================================
+
+A pillar C on a free cell of the same bank that follows B directly waits for
+the two writes and is written at t+4.
+
+4.3 Merge at 16 lanes
+---------------------
+
+At 16 lanes the maximum takes cycles t+1 and t+2, one half of the features
+each, and the write moves to t+3. A collision also reserves the bank's lanes
+for cycle t+2, so a second collision in the bank waits a cycle. The following
+table shows the same sequence as above.
+
+=====  ==============  ======================================
+Edge   Macro port      Merge datapath
+=====  ==============  ======================================
+t      read (A)
+t+1                    A, features 0 to 15
+t+2    read (B)        A, features 16 to 31
+t+3    write (A)       B, features 0 to 15, A's result forwarded
+t+4    write (C)       B, features 16 to 31
+t+5    write (B)
+=====  ==============  ======================================
+
+B reaches the bank at t+1 and waits one cycle for the lanes. C, which follows
+B directly, waits for the write of A and is written at t+4.
+
+A collision at 16 lanes costs its bank up to two cycles and holds it for four
+(t to t+3). This breaks the requirement that a colliding pillar frees its bank
+within three cycles, so the 16-lane setting is kept as a documented option
+outside that rule, and 32 lanes is built. Other widths are not legal. At 24
+lanes, for example, the merge still needs two passes and costs two cycles,
+while the throughput figure of section 12 would credit only 1.33.
+
+4.4 Tiles and pooling
+---------------------
+
+A tile's pillars go to buffer b, and the next tile's to the other buffer.
+TLAST marks the tile's last pillar in every bank, and pooling of buffer b
+starts when all four banks have written it. Pooling reads words 0 to 63 from
+the four macros of buffer b in parallel, one word a cycle, stalled by egress
+backpressure. The four occupancy bits of each word are read with its address
+and travel beside the data to form the masks. Level 1 of the max tree pairs
+banks 0 and 2 and banks 1 and 3, and level 2 joins the two results into the
+egress output register.
+
+Buffer b is released, and its occupancy cleared, when the pooling pipeline
+has taken its last word. A new tile waits at the ingress while its buffer is
+not released. Each macro has its own address, control and read register, so
+pooling of one buffer and merging into the other never share a register or a
+port.
+
+4.5 Index store
+---------------
+
+The two list macros form one circular store of 512 entries, even entries in
+``u_list0`` and odd entries in ``u_list1``. Each 32-bit entry holds end in bit
+31, void in bit 30, cell in bits 23 to 16 and pillar_id in bits 15 to 0. The ingress writes one entry per listed pillar, and the streamer
+reads one a cycle into its prefetch FIFO, so each macro sees one write and one
+read every two cycles. A write that meets a read on the same macro waits one
+cycle in a one-entry write register, after which the two alternate. The
+ingress waits only when the store is full, which is when two full tiles are
+still unsent.
+
+The first 256 pillars of a tile are listed. A pillar past the 256th is merged
+but not listed and sets ``list_overflow``. A TLAST beat that is not itself
+listed, that is a void TLAST beat or a TLAST pillar past the 256th, writes one
+entry with end and void set. Void means that the beat held no pillar, never
+that the tile was empty. Every tile thus ends with exactly one end entry.
+
+4.6 Registers and crossing
+--------------------------
+
+The APB registers (ID, CONFIG, SCRATCH, CORE_STATE) answer without wait
+states. STATUS and the counters live in the core domain. An access to them
+starts a four-phase request and acknowledge handshake in ``psd_cdc``. The core
+takes a snapshot of the addressed register at a single edge, applies a
+write-one-to-clear in that cycle, and holds the snapshot stable while the
+acknowledge crosses back, so that the APB side can take it as a stable bus.
+Each counter event passes one register before it reaches the counter, so
+a counter includes an event two edges after it.
+A set and a clear of ``list_overflow`` in the same cycle leave it set.
+
+
+5. Memories
+===========
+
+The ten macros are ASAP7 fakeram, wrapped in ``psd_sram_64x256`` and
+``psd_sram_256x32``, with simulation models written for the project. Their
+figures are given in the following table.
+
+=====================  ===============  ================  ================================
+Instance               Macro            Size (um)         Use
+=====================  ===============  ================  ================================
+u_bank{0..3}.u_buf0    fakeram7_64x256  33.25 x 46.80     buffer 0, one cell a word
+u_bank{0..3}.u_buf1    fakeram7_64x256  33.25 x 46.80     buffer 1, one cell a word
+u_index.u_list0        fakeram7_256x32  8.36 x 42.00      even list entries
+u_index.u_list1        fakeram7_256x32  8.36 x 42.00      odd list entries
+=====================  ===============  ================  ================================
+
+All pins are on the west edge of the macro, on M4. Writes are full words.
+Read data is valid 218 ps after the clock edge that samples the address. The
+macros have a typical view only, so a 10% derate applies and the read is
+timed at 240 ps. Setup and hold are 50 ps on every input. Timing figures that
+rest on these models are estimates.
+
+
+6. Timing budget
+================
+
+6.1 Merge loop
+--------------
+
+The loop that the architecture fixes runs from the read register through the
+forward select, the 8-bit signed maximum and the write data mux to the SRAM
+data pins. Its budget is derived in the following table.
+
+=====================================  ==========
+Item                                   ps
+=====================================  ==========
+core_clk period                        943.0
+setup uncertainty (3%)                 -28.3
+budget between registers               914.7
+SRAM setup                             -50.0
+macro clock lead at SS (section 10)    -50.0
+left for clock-to-Q, logic and wire    814.7
+=====================================  ==========
+
+The loop is about 400 to 530 ps at the slow corner, so it leaves about 280 ps
+or more. The SRAM read (240 ps with derate) lands in a register beside the
+macro, and the lead moves it 50 ps earlier, so that path has more than
+600 ps of slack.
+
+6.2 Macro hold
+--------------
+
+The 50 ps SRAM hold on about 2,200 macro inputs is met by clocking the macros
+ahead of the channel registers rather than by thousands of delay cells. A
+register that drives a macro pin needs a minimum path of 50 ps + 8 ps minus
+the lead. The lead is about 50 ps at SS and shrinks to about 26 ps at FF,
+where a path then needs about 32 ps. The lead is set so that each macro input
+needs at most one delay cell at FF.
+
+6.3 Ports
+---------
+
+Each port budget leaves the block the rest of the period minus the setup
+uncertainty, as given in the following table.
+
+=====================  ===========  ===========  ==================  ================
+Interface              Period (ps)  Budget       Taken outside (ps)  Left inside (ps)
+=====================  ===========  ===========  ==================  ================
+pillar ingress         943          40%          377.2               537.5
+BEV and index streams  943          45%          424.4               490.3
+mesh bus               1000         55%          550.0               420.0
+APB                    10000        50%          5000.0              4700.0
+=====================  ===========  ===========  ==================  ================
+
+``m_bev_tready`` and ``m_idx_tready`` use their 490.3 ps for one gate and the
+enable of their output register. The mesh middle segment, from the west
+stage to the east stage about 230 um away, has the full 970 ps and needs
+about 300 ps.
+
+
+7. Size
+=======
+
+At 32 lanes the estimate is about 10,000 flops and 19,000 logic cells. ASAP7
+has no small 2:1 mux, so each of about 5,900 select bits costs two cells. With
+taps, clock tree and hold buffers this gives about 37,500 placed instances,
+which is the planned size of the design. It is below the figure of about
+50,000 given for the block, and fewer lanes would only remove cells, so
+``MERGE_LANES`` stays at 32 and nothing is added to reach a size.
+
+The first synthesis gave N cells. [to be completed from the first synthesis
+run record]
+
+
+8. Floorplan
+============
+
+8.1 Die
+-------
+
+The die is a rectangle 1.6 times as wide, west to east, as it is tall, sized
+for 51% utilization of standard cells and macros. With the standard-cell area
+A_cells from synthesis and the macro area A_macros, the width W and height H
+are
+
+.. math::
+
+   W \cdot H = \frac{A_{cells} + A_{macros}}{0.51}, \qquad
+   W = 1.6\,H, \qquad
+   W = \sqrt{\frac{1.6\,(A_{cells} + A_{macros})}{0.51}}
+
+with A_macros = 8 x 33.25 x 46.80 + 2 x 8.36 x 42.00 = 13,151 um². A die of
+about 240 x 150 um corresponds to about 5,200 um² of standard cells. The
+exact outline is fixed at RTL freeze.
+
+8.2 Macro rows and columns
+--------------------------
+
+The eight bank macros form two rows of 46.80 um, 93.60 um together. In each
+row a bank's ``u_buf0`` (mirrored, pins east) and ``u_buf1`` (pins west) face
+each other across a channel, which holds that bank's read registers, forward
+and max datapath and write drivers. Channel A holds bank 0 in the north row
+and bank 2 in the south row, and channel B holds banks 1 and 3. Pooling level
+1 sits at each channel's north end and pairs the two banks of that channel.
+The columns from west to east are given in the following table.
+
+====================================  ============
+Column                                Width (um)
+====================================  ============
+first mesh stage (fence)              6
+u_buf0 of banks 0 and 2               33.25
+channel A                             C
+u_buf1 of banks 0 and 2               33.25
+center, u_list0 and u_list1           18
+u_buf0 of banks 1 and 3               33.25
+channel B                             C
+u_buf1 of banks 1 and 3               33.25
+second mesh stage (fence)             6
+====================================  ============
+
+The channels take the slack, C = (W - 4 x 33.25 - 2 x 6 - 18) / 2, which is
+38.5 um at W = 240 um. A pin-escape keep-out of 4 um runs along each macro's
+pin edge. The south band (ingress, steering and issue stages) and the north
+band (pooling level 2, egress, index stream, registers) share the height left
+above and below the rows, 56.4 um at H = 150 um. Placing both buffers of a
+bank face to face in one row keeps the datapath between its own two macros,
+and the cut between the rows carries about 520 wires a channel.
+
+8.3 Pins and routing
+--------------------
+
+The pins per edge are given in the following table.
+
+=====  ======  ==========================================================
+Edge   Pins    Ports
+=====  ======  ==========================================================
+west   545     mesh_in_data, mesh_in_ctrl, mesh_clk
+east   544     mesh_out_data, mesh_out_ctrl
+south  284     pillar ingress
+north  399     BEV egress, index stream, APB, scan, core_clk, apb_pclk,
+               core_rst_n, apb_presetn
+=====  ======  ==========================================================
+
+The mesh pins lie on the west and east edges within the height of the rows,
+on M4 and M6. Pillar data flows north through the channels on M5 and M7. The
+mesh bus crosses over the macro block on M6, which the macros do not
+obstruct, and its 544 wires take 37% of the 1,462 M6 tracks (64 nm pitch)
+over the 93.6 um rows. Its first register stage is a fenced column at the
+west edge and its second at the east edge, at the height of the pins. Layers
+M1 to M7 carry signals. Macro, pin and fence placement are scripts that find
+objects by name pattern.
+
+
+9. Power grid
+=============
+
+Standard-cell rails are on M1 and M2. The straps are on M8 (horizontal) and
+M9 (vertical), with via stacks down to the rails, including the rails in each
+channel, and to the macros' M4 power pins. No signal is routed above M7. The
+static drop limit is 3% per rail, 18.9 mV at 0.63 V, counting 3.5 mW for each
+64x256 macro and 1.5 mW for each 256x32 macro (31 mW of macro power). Strap
+pitch and width are sized from the first power report.
+
+
+10. Clock tree, clock gating and scan
+=====================================
+
+Each clock has one tree. ``core_clk`` reaches the macros ahead of the channel
+registers by the lead of section 6.2, and the other core registers are
+balanced. ``mesh_clk`` feeds the two fenced columns about 230 um apart from
+its west pin. ``apb_pclk`` feeds the register file and the APB side of the
+crossing.
+
+Datapath registers are clock-gated through ``psd_icg`` wrappers, whose test
+enable is ``scan_en``. Every flop is a scan flop, synchronizers included.
+The eight scan chains (Euskirchen-PSD interface, section 7) stay in one clock
+domain each and are stitched by location after the first global placement. No chain ends on the first stage
+of a synchronizer, and a first stage is always followed in its chain by its
+own second stage, to avoid a crossing after stitching.
+
+Cells are LVT. SLVT cells are used only where repair needs them, and they
+stay below 28% of cells.
+
+
+11. Kit-update ECO
+==================
+
+After the first routed database signs off, the kit update (no drive-1 SLVT
+cell, no AOI or OAI cell with five or more inputs, and 12% more wire
+capacitance on M2 to M5) is generated by script from the installed kit and
+applied by an ECO script on that database. The ECO may change at most 10% of
+standard-cell instances. So that it fits, every routed run of the frozen build
+reports how many instances the update will ban and keeps them below 3% of
+standard cells, and the frozen build closes setup at SS with about 35 ps of
+margin.
+
+
+12. Verification
+================
+
+A SystemVerilog reference model of tile contents, masks, index lists and the
+throughput bound is written from this document and the interface document. The
+self-checking top-level testbench (``psd_tb``) is written from them by an
+author other than the RTL's, and it compares every BEV and index beat with the
+model. Its runs are selected by ``+test=NAME`` and are listed in the
+following table.
+
+===============  ===========================================================
+Run              Cases
+===============  ===========================================================
+workload         sustained throughput in two phases, activity for power
+collide          collision bursts at each forwarding distance (1, 2, 3 and
+                 more), in one bank and in several banks
+pool_overlap     collisions in the first cycles of every tile while the
+                 previous tile pools
+backpressure     random backpressure on both master streams, and egress
+                 backpressure with occupied cells in words 61 to 63
+tiles            empty tiles, overflowing tiles, alternating 256- and
+                 64-pillar tiles, pillars followed by a void TLAST beat
+regs             every register, unmapped offsets, the sticky bit, counter
+                 reads while counting, core access while the core is in reset
+mesh             latency of exactly two edges with a beat every cycle,
+                 across resets of the other domains
+reset_core       core reset alone, in mid-traffic, at minimum length, with a
+                 transfer in the first cycle after release
+reset_apb        APB reset alone, likewise, with an access in the first cycle
+                 after release
+reset_both       both resets together at minimum length
+reset_random     resets from a random start state and in each cycle of a
+                 register crossing
+===============  ===========================================================
+
+The reset runs check from the ports that no transfer completes while the
+synchronized reset is asserted.
+
+The workload has two phases. The first sends at least eight back-to-back full
+tiles in which every cell is hit once in random order. The second sends at
+least eight full tiles of random cells, with collisions. For each phase the
+excess is
+
+.. math::
+
+   E = (c_{last} - c_{first} + 1) - \left(P + K \cdot \frac{32}{MERGE\_LANES}\right)
+
+where c_first and c_last are the cycles of the first and last accepted
+ingress beat, P is the number of pillars and K the number of collisions. The
+run prints ``FIGURE ingress_excess_cycles N``, with N the larger of the two
+excesses, and the goal is N <= 0. The first phase has no collision credit, so
+it shows any stall of the index store.
+
+A unit testbench of ``psd_bank`` at 16 lanes checks back-to-back collisions
+and forwarding at distances 1 to 3 against its own model. A scan shift
+simulation passes a pattern through every chain, and a short four-state
+simulation checks that no control output is unknown after reset.
