@@ -278,15 +278,15 @@ before the snapshot edge. The events are given in the following table.
 Register           Event
 =================  ============================================================
 TILE_COUNT         transfer of beat 63 on the BEV stream
-PILLAR_COUNT       issue of a pillar from the ingress to its bank
+PILLAR_COUNT       transfer of a beat without the void bit on the pillar ingress
 COLLISION_COUNT    issue of a pillar to a cell already occupied in its tile
-list_overflow      issue of a pillar past the 256th of its tile
+list_overflow      transfer of a pillar past the 256th of its tile
 =================  ============================================================
 
 A pillar is issued at least one ``core_clk`` edge after its transfer at the
-port, and later while the ingress waits (section 2). Once the ingress has
-been empty for two cycles, the counts equal the transfers seen at the
-ports.
+port, and later while the ingress waits (section 2), so COLLISION_COUNT can
+lag the port. Once the ingress has been empty for two cycles, every count
+equals the transfers seen at the ports.
 
 While the core domain is in reset, as shown by ``core_in_reset``, an access to
 STATUS or a counter completes without wait states with ``apb_pslverr`` set and
@@ -317,7 +317,10 @@ At edge 2 after a reset port rises, the synchronized reset deasserts. The
 handshake outputs can rise after edge 2, so the first transfer can complete
 at edge 3. A transfer or access may be presented in the first cycle after
 the port rises. It waits with ``tready`` or ``apb_pready`` low until the
-domain is out of reset, then completes normally.
+domain is out of reset, then completes normally. Because the APB responses
+are registered, an APB access whose setup phase is sampled while the APB
+domain is still in reset is taken up at the first edge after release and
+completes with one extra wait state.
 
 Each reset must be held low for at least 40 ns, four ``apb_pclk`` periods.
 This is derived in the Euskirchen-PSD specification, section 3.4. In test mode

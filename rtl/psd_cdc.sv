@@ -1,0 +1,114 @@
+// ----------------------------------------------------------------------
+// psd_cdc.sv    Core status counters and snapshot handshake
+// ----------------------------------------------------------------------
+
+module psd_cdc (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        apb_clk,
+  input  logic        scan_en,
+
+  input  logic        pillar_event,
+  input  logic        collision_event,
+  input  logic        overflow_event,
+  input  logic        tile_event,
+
+  input  logic        request,
+  input  logic [1:0]  request_offset,
+  input  logic        request_clear,
+  output logic        acknowledge,
+  output logic [31:0] snapshot,
+  output logic        core_in_reset
+);
+
+  // --------------------------------------------------------------------
+  // Core domain
+  // --------------------------------------------------------------------
+
+  logic        request_core;
+  logic        acknowledge_q;
+  logic        take;
+  logic        overflow_q;
+  logic [31:0] tile_count_q;
+  logic [31:0] pillar_count_q;
+  logic [31:0] collision_count_q;
+  logic [31:0] snapshot_q;
+  logic [31:0] selected;
+  logic        snapshot_clk;
+
+  psd_sync u_request_sync (
+    .clk (core_clk),
+    .d   (request),
+    .q   (request_core)
+  );
+
+  assign take = request_core && !acknowledge_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      acknowledge_q <= 1'b0;
+    end else begin
+      acknowledge_q <= request_core;
+    end
+  end
+
+  // Counters and sticky overflow
+  // A clear from the snapshot edge loses to a new overflow in that cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      overflow_q        <= 1'b0;
+      tile_count_q      <= '0;
+      pillar_count_q    <= '0;
+      collision_count_q <= '0;
+    end else begin
+      overflow_q        <= overflow_event || (overflow_q && !(take && request_clear));
+      tile_count_q      <= tile_count_q + {31'd0, tile_event};
+      pillar_count_q    <= pillar_count_q + {31'd0, pillar_event};
+      collision_count_q <= collision_count_q + {31'd0, collision_event};
+    end
+  end
+
+  // Snapshot, held while the acknowledge crosses back
+  always_comb begin
+    case (request_offset)
+      2'd0:    selected = {31'd0, overflow_q};
+      2'd1:    selected = tile_count_q;
+      2'd2:    selected = pillar_count_q;
+      default: selected = collision_count_q;
+    endcase
+  end
+
+  psd_icg u_snapshot_gate (
+    .clk         (core_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_q <= selected;
+  end
+
+  assign snapshot = snapshot_q;
+
+  // --------------------------------------------------------------------
+  // APB domain
+  // --------------------------------------------------------------------
+
+  logic core_running;
+
+  psd_sync u_acknowledge_sync (
+    .clk (apb_clk),
+    .d   (acknowledge_q),
+    .q   (acknowledge)
+  );
+
+  psd_sync u_core_state_sync (
+    .clk (apb_clk),
+    .d   (core_rst_n),
+    .q   (core_running)
+  );
+
+  assign core_in_reset = !core_running;
+
+endmodule
