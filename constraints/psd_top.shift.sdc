@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------
+# psd_top.shift.sdc    Scan shift mode constraints
+# ----------------------------------------------------------------------
+
+# Times in ps, loads in fF
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+# The tester drives every clock at 100 MHz.
+set core_period 10000
+set mesh_period 10000
+set apb_period  10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name mesh_clk -period $mesh_period [get_ports mesh_clk]
+create_clock -name apb_pclk -period $apb_period  [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold  8   [all_clocks]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Shift mode holds the scan enable high, which selects the scan input of
+# every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift mode bypasses both reset synchronizers, so the tester drives the
+# resets directly.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# Environment
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their delays take 10%
+# instead of the 5% of the slow and fast cell views.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ----------------------------------------------------------------------
+# Ports on core_clk
+# ----------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# Pillar ingress
+set ingress_inputs  [get_ports {s_pil_tvalid s_pil_tdata* s_pil_tuser* s_pil_tlast}]
+set ingress_outputs [get_ports s_pil_tready]
+set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] $ingress_inputs
+set_input_delay  {*}$core_outside -min 0                             $ingress_inputs
+set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $ingress_outputs
+set_output_delay {*}$core_outside -min 0                             $ingress_outputs
+
+# BEV egress and index stream
+set egress_inputs  [get_ports {m_bev_tready m_idx_tready}]
+set egress_outputs [get_ports {m_bev_tvalid m_bev_tdata* m_bev_tuser* m_bev_tlast
+                               m_idx_tvalid m_idx_tdata* m_idx_tuser* m_idx_tlast}]
+set_input_delay  {*}$core_outside -max [expr {0.45 * $core_period}] $egress_inputs
+set_input_delay  {*}$core_outside -min 0                             $egress_inputs
+set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $egress_outputs
+set_output_delay {*}$core_outside -min 0                             $egress_outputs
+
+# Reset
+# The tester holds the reset steady through shift, and a short budget
+# leaves room for its bypass path to the reset-gated valid outputs.
+set_input_delay  {*}$core_outside -max [expr {0.20 * $core_period}] [get_ports core_rst_n]
+set_input_delay  {*}$core_outside -min 0                             [get_ports core_rst_n]
+
+# Scan chains 0 to 5
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0                             $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0                             $core_scan_outputs
+
+# ----------------------------------------------------------------------
+# Ports on mesh_clk
+# ----------------------------------------------------------------------
+
+set mesh_outside [at_mean_arrival mesh_clk]
+
+# Mesh bus
+set mesh_inputs  [get_ports {mesh_in_data* mesh_in_ctrl*}]
+set mesh_outputs [get_ports {mesh_out_data* mesh_out_ctrl*}]
+set_input_delay  {*}$mesh_outside -max [expr {0.55 * $mesh_period}] $mesh_inputs
+set_input_delay  {*}$mesh_outside -min 0                             $mesh_inputs
+set_output_delay {*}$mesh_outside -max [expr {0.55 * $mesh_period}] $mesh_outputs
+set_output_delay {*}$mesh_outside -min 0                             $mesh_outputs
+
+# Scan chain 6
+set_input_delay  {*}$mesh_outside -max [expr {0.50 * $mesh_period}] [get_ports {scan_in[6]}]
+set_input_delay  {*}$mesh_outside -min 0                             [get_ports {scan_in[6]}]
+set_output_delay {*}$mesh_outside -max [expr {0.50 * $mesh_period}] [get_ports {scan_out[6]}]
+set_output_delay {*}$mesh_outside -min 0                             [get_ports {scan_out[6]}]
+
+# ----------------------------------------------------------------------
+# Ports on apb_pclk
+# ----------------------------------------------------------------------
+
+set apb_outside [at_mean_arrival apb_pclk]
+
+# APB completer
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay  {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_inputs
+set_input_delay  {*}$apb_outside -min 0                            $apb_inputs
+set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_outputs
+set_output_delay {*}$apb_outside -min 0                            $apb_outputs
+
+# Reset
+# The tester holds the reset steady through shift, and a short budget
+# leaves room for its bypass path to apb_pready.
+set_input_delay  {*}$apb_outside -max [expr {0.20 * $apb_period}] [get_ports apb_presetn]
+set_input_delay  {*}$apb_outside -min 0                            [get_ports apb_presetn]
+
+# Scan chain 7
+set_input_delay  {*}$apb_outside -max [expr {0.50 * $apb_period}] [get_ports {scan_in[7]}]
+set_input_delay  {*}$apb_outside -min 0                            [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -min 0                            [get_ports {scan_out[7]}]
+
+# ----------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------
+
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $test_inputs
+set_input_delay {*}$core_outside -min 0                             $test_inputs
+set_input_delay {*}$mesh_outside -max [expr {0.50 * $mesh_period}] $test_inputs -add_delay
+set_input_delay {*}$mesh_outside -min 0                             $test_inputs -add_delay
+set_input_delay {*}$apb_outside  -max [expr {0.50 * $apb_period}]  $test_inputs -add_delay
+set_input_delay {*}$apb_outside  -min 0                             $test_inputs -add_delay
+
+# ----------------------------------------------------------------------
+# Crossings between apb_pclk and core_clk
+# ----------------------------------------------------------------------
+
+# With scan_en held high every flop takes its scan input, and every chain
+# stays within one clock, so no path crosses between clocks in this mode
+# and none needs a bound.
