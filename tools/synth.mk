@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# synth.mk    Synthesis and equivalence check rules
+# ----------------------------------------------------------------------
+
+DESIGN      ?= psd_top
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD_DIR   ?= build
+RESULT_DIR  ?= $(BUILD_DIR)/$(DESIGN)
+SYNTH_DIR   ?= $(BUILD_DIR)/synth
+
+# The RTL file list is design.json's, written out for the synthesis tool
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_LIST    := $(SYNTH_DIR)/files.f
+
+$(RTL_LIST): design.json
+	mkdir -p $(dir $@)
+	printf '%s\n' $(RTL_FILES) > $@
+FUNC_SDC    := constraints/$(DESIGN).func.sdc
+
+export FLOW_HOME
+
+.PHONY: synth eqcheck eqcheck-synth
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+synth: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/1_synth.sdc
+
+$(RESULT_DIR)/1_synth.v: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC)
+	mkdir -p $(RESULT_DIR) $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(RTL_LIST) $(RESULT_DIR) $(SYNTH_DIR) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	cat $(SYNTH_DIR)/synth_counts.txt
+
+$(RESULT_DIR)/1_synth.sdc: $(FUNC_SDC)
+	mkdir -p $(RESULT_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+# Slow-corner views of every cell that synthesis or layout repair may
+# place, and the two macros, which are compared at their pins.
+LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS     := $(foreach vt,LVT SLVT, \
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+               $(LIB_DIR)/fakeram7_64x256.lib \
+               $(LIB_DIR)/fakeram7_256x32.lib
+
+# The checker refuses paths through the build link and inputs in its own
+# folder, so it runs in the real folder with its inputs one level down.
+EQ_DIR       = $(realpath $(SYNTH_DIR))
+EQ_REF      := $(SYNTH_DIR)/ref/$(DESIGN).ref.v
+
+$(EQ_REF): $(RTL_LIST) $(RTL_FILES)
+	mkdir -p $(dir $@)
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
+	    --remove-port scan_out --findings $(SYNTH_DIR)/ref/findings.txt \
+	    -o $@ -f $(RTL_LIST)
+
+eqcheck-synth: $(RESULT_DIR)/1_synth.v $(EQ_REF)
+	tclsh tools/eqcheck.tcl synth $(RESULT_DIR)/1_synth.v $(EQ_DIR) $(EQ_LIBS)
+	cd $(EQ_DIR) && eqcheck --config eq_synth.yaml
+
+eqcheck: $(RESULT_DIR)/3_place.v $(EQ_REF)
+	tclsh tools/eqcheck.tcl place $(RESULT_DIR)/3_place.v $(EQ_DIR) $(EQ_LIBS)
+	cd $(EQ_DIR) && eqcheck --config eq_place.yaml
