@@ -24,6 +24,31 @@ name = "shift"
 sdc  = ["constraints/psd_top.shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Ports beyond the locked budgets
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["s_pil_*", "m_bev_*", "m_idx_*", "mesh_in_*", "mesh_out_*", "apb_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["core_rst_n", "apb_presetn"]
+modes      = ["shift"]
+input_pct  = [0, 20]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
