@@ -187,6 +187,8 @@ package psd_model_pkg;
   class psd_throughput;
     longint first_cycle;
     longint last_cycle;
+    real    first_ns;
+    real    last_ns;
     int     beats;
     int     pillars;
     int     collisions;
@@ -198,15 +200,20 @@ package psd_model_pkg;
     function void clear();
       first_cycle = 0;
       last_cycle  = 0;
+      first_ns    = 0.0;
+      last_ns     = 0.0;
       beats       = 0;
       pillars     = 0;
       collisions  = 0;
     endfunction
 
-    function void record(longint cycle, bit is_pillar, bit collision);
-      if (beats == 0)
+    function void record(longint cycle, real time_ns, bit is_pillar, bit collision);
+      if (beats == 0) begin
         first_cycle = cycle;
+        first_ns    = time_ns;
+      end
       last_cycle = cycle;
+      last_ns    = time_ns;
       beats++;
       if (is_pillar)
         pillars++;

@@ -223,7 +223,7 @@ module psd_bank_tb #(
     end
 
     // Dense random words
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       repeat (random.range(20, 120))
         add(random.below(random.range(1, 8)));
       tile(round % 2);

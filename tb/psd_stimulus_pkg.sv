@@ -10,8 +10,8 @@ package psd_stimulus_pkg;
   // Random source
   // ----------------------------------------------------------------------
 
-  // An own generator gives the same stimulus in every simulator and from
-  // every start state of the design.
+  // The bench keeps its generator apart from the simulator's, so that both
+  // simulators and every start state of the design see the same stimulus
   class psd_random;
     bit [31:0] state;
 

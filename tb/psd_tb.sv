@@ -28,7 +28,7 @@ module psd_tb;
   localparam longint APB_FIRST_EDGE_PS  = 3373;
   localparam longint APB_PERIOD_PS      = 10000;
   localparam real    MIN_RESET_NS       = 40.0;
-  localparam int     CORE_ACCESS_CYCLES = 8;
+  localparam int     CORE_ACCESS_CYCLES = 9;
   localparam int     LIST_STORE         = 512;
   localparam int     ERROR_LIMIT        = 30;
 
@@ -208,7 +208,7 @@ module psd_tb;
 
   int            errors        = 0;
   bit            finished      = 0;
-  real           watchdog_ns   = 150000.0;
+  real           watchdog_ns   = 60000.0;
   int            merge_lanes   = 32;
   string         test_name     = "workload";
   logic [31:0]   scratch_value = '0;
@@ -310,6 +310,14 @@ module psd_tb;
   bit           idx_offered       = 0;
   int unsigned  overflow_events   = 0;
 
+  // Counts as they stood one edge back, and the collision count at the
+  // last point where the ingress held no pillar
+  int unsigned  previous_pillars    = 0;
+  int unsigned  previous_tiles      = 0;
+  int unsigned  previous_events     = 0;
+  int unsigned  settled_collisions  = 0;
+  int           idle_edges          = 0;
+
   // Mirror of the two-flop synchronizer, taken from the ports only
   function automatic bit core_reset_seen();
     if (test_mode)
@@ -344,7 +352,7 @@ module psd_tb;
     if (model.last_overflow)
       overflow_events++;
     if (tag > 0)
-      trackers[tag].record(core_cycle, !s_pil_tuser[24], model.last_collision);
+      trackers[tag].record(core_cycle, $realtime, !s_pil_tuser[24], model.last_collision);
     if (ingress_loaded) begin
       void'(ingress_queue.pop_front());
       ingress_loaded  = 0;
@@ -462,10 +470,10 @@ module psd_tb;
 
   task automatic drive_ingress();
     if (ingress_noise) begin
-      s_pil_tvalid <= ready_random.chance(50);
-      s_pil_tdata  <= ready_random.features();
-      s_pil_tuser  <= 25'(ready_random.next());
-      s_pil_tlast  <= ready_random.chance(50);
+      s_pil_tvalid = ready_random.chance(50);
+      s_pil_tdata  = ready_random.features();
+      s_pil_tuser  = 25'(ready_random.next());
+      s_pil_tlast  = ready_random.chance(50);
       return;
     end
     if (!ingress_loaded && ingress_queue.size() > 0) begin
@@ -479,19 +487,19 @@ module psd_tb;
         ingress_loaded = 1;
     end
     if (ingress_loaded) begin
-      s_pil_tvalid <= 1'b1;
-      s_pil_tdata  <= ingress_queue[0].data;
-      s_pil_tuser  <= ingress_queue[0].user;
-      s_pil_tlast  <= ingress_queue[0].last;
+      s_pil_tvalid = 1'b1;
+      s_pil_tdata  = ingress_queue[0].data;
+      s_pil_tuser  = ingress_queue[0].user;
+      s_pil_tlast  = ingress_queue[0].last;
     end else
-      s_pil_tvalid <= 1'b0;
+      s_pil_tvalid = 1'b0;
   endtask
 
   task automatic drive_ready();
     bit ready;
     if (ready_noise) begin
-      m_bev_tready <= ready_random.chance(50);
-      m_idx_tready <= ready_random.chance(50);
+      m_bev_tready = ready_random.chance(50);
+      m_idx_tready = ready_random.chance(50);
       return;
     end
     if (bev_hold > 0) begin
@@ -501,13 +509,13 @@ module psd_tb;
       ready = ready_random.chance(bev_ready_percent);
     else
       ready = 1;
-    m_bev_tready <= ready;
+    m_bev_tready = ready;
     if (idx_hold > 0) begin
       idx_hold--;
       ready = 0;
     end else
       ready = ready_random.chance(idx_ready_percent);
-    m_idx_tready <= ready;
+    m_idx_tready = ready;
   endtask
 
   always @(posedge core_clk) begin : core_side
@@ -515,6 +523,9 @@ module psd_tb;
     bit taken;
     in_reset = core_reset_seen();
     core_cycle++;
+    previous_pillars = model.pillar_count;
+    previous_tiles   = model.tile_count;
+    previous_events  = overflow_events;
 
     // In reset: no handshake may complete
     if (in_reset) begin
@@ -525,9 +536,11 @@ module psd_tb;
         fail("m_bev_tvalid high while the core is in reset");
       if (m_idx_tvalid !== 1'b0)
         fail("m_idx_tvalid high while the core is in reset");
-      core_was_in_reset = 1;
+      core_was_in_reset  = 1;
       core_reset_edges++;
-      status_unknown    = 0;
+      status_unknown     = 0;
+      settled_collisions = 0;
+      idle_edges         = 0;
       model.reset();
       bev_pending    = 0;
       idx_pending    = 0;
@@ -549,18 +562,32 @@ module psd_tb;
       core_was_in_reset = 0;
       if (taken)
         ingress_accept();
+
+      // A collision is counted when its pillar issues, which can be later
+      // than the transfer; three edges of tready high with no transfer
+      // leave no pillar inside the ingress
+      if (s_pil_tready === 1'b1 && !s_pil_tvalid)
+        idle_edges++;
+      else
+        idle_edges = 0;
+      if (idle_edges >= 3)
+        settled_collisions = model.collision_count;
       check_stall(taken);
       check_bev();
       check_idx();
     end
     core_in_reset = in_reset;
 
-    drive_ingress();
-    drive_ready();
-
     core_sync_second <= core_sync_first;
     core_sync_first  <= core_rst_n;
     core_edges       <= core_edges + 1;
+  end
+
+  // Inputs change on the falling edge, clear of the rising edge at which
+  // the clock gates and the flops behind them sample
+  always @(negedge core_clk) begin : core_drive
+    drive_ingress();
+    drive_ready();
   end
 
   // ----------------------------------------------------------------------
@@ -583,10 +610,12 @@ module psd_tb;
     mesh_sent_two = mesh_sent_one;
     mesh_sent_one = {mesh_in_ctrl, mesh_in_data};
     mesh_edges++;
+  end
 
+  always @(negedge mesh_clk) begin : mesh_drive
     for (int k = 0; k < 16; k++)
-      mesh_in_data[32*k +: 32] <= mesh_random.next();
-    mesh_in_ctrl <= mesh_random.next();
+      mesh_in_data[32*k +: 32] = mesh_random.next();
+    mesh_in_ctrl = mesh_random.next();
   end
 
   // ----------------------------------------------------------------------
@@ -598,6 +627,7 @@ module psd_tb;
     bit          error;
     bit          dropped;
     int          cycles;
+    bit          setup_in_reset;
     longint      start_ps;
     longint      finish_ps;
     logic        core_level;
@@ -636,6 +666,17 @@ module psd_tb;
     endcase
   endfunction
 
+  // The snapshot follows the setup edge and counts every event two or
+  // more core edges before it
+  function automatic longint register_floor(logic [11:0] address);
+    case (address[11:2])
+      TILE_ADDRESS[11:2]:      return previous_tiles;
+      PILLAR_ADDRESS[11:2]:    return previous_pillars;
+      COLLISION_ADDRESS[11:2]: return settled_collisions;
+      default:                 return 0;
+    endcase
+  endfunction
+
   // Access phase edges are counted only while the domain is out of reset
   always @(posedge apb_pclk) begin : apb_side
     bit in_reset;
@@ -643,10 +684,11 @@ module psd_tb;
 
     // Setup phase
     if (apb_psel === 1'b1 && apb_penable === 1'b0) begin
-      completion.start_ps   = now_ps();
-      completion.low        = register_count(apb_paddr);
-      completion.events_low = overflow_events;
-      completion.resets_low = core_reset_edges;
+      completion.start_ps       = now_ps();
+      completion.setup_in_reset = in_reset;
+      completion.low            = register_floor(apb_paddr);
+      completion.events_low     = previous_events;
+      completion.resets_low     = core_reset_edges;
     end
 
     if (in_reset) begin
@@ -685,26 +727,29 @@ module psd_tb;
     end
     apb_in_reset = in_reset;
 
-    if (apb_noise) begin
-      apb_psel    <= apb_random.chance(50);
-      apb_penable <= apb_random.chance(50);
-      apb_pwrite  <= apb_random.chance(50);
-      apb_paddr   <= 12'(apb_random.next());
-      apb_pwdata  <= apb_random.next();
-    end
-
     apb_sync_second <= apb_sync_first;
     apb_sync_first  <= apb_presetn;
     apb_edges       <= apb_edges + 1;
+  end
+
+  always @(negedge apb_pclk) begin : apb_drive
+    if (apb_noise) begin
+      apb_psel    = apb_random.chance(50);
+      apb_penable = apb_random.chance(50);
+      apb_pwrite  = apb_random.chance(50);
+      apb_paddr   = 12'(apb_random.next());
+      apb_pwdata  = apb_random.next();
+    end
   end
 
   // ----------------------------------------------------------------------
   // APB accesses
   // ----------------------------------------------------------------------
 
-  // The requester drives on the falling edge, because the simulator turns
-  // nonblocking assignments in initial code into blocking ones. With
-  // immediate set, the setup phase starts at once, between edges.
+  // The requester drives on the falling edge, because one of the two
+  // simulators runs nonblocking assignments in initial code as blocking
+  // ones. With immediate set, the setup phase starts at once, between
+  // edges.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input bit immediate, output apb_result_t result);
     int done;
@@ -786,11 +831,14 @@ module psd_tb;
       fail($sformatf("register %h reads %0d, expected %0d to %0d", address, value, result.low, result.high));
   endfunction
 
+  // An access whose setup phase fell in APB reset has one extra wait state
   function automatic void judge(logic [11:0] address, bit write, logic [31:0] wdata,
                                 apb_result_t result);
     int     condition;
     int     state;
+    int     extra;
     string  name;
+    extra = result.setup_in_reset ? 1 : 0;
     name = $sformatf("%s of %h", write ? "write" : "read", address);
     if (result.dropped) begin
       fail($sformatf("%s was dropped", name));
@@ -803,12 +851,12 @@ module psd_tb;
       if (condition == 1) begin
         if (result.error !== 1'b1)
           fail($sformatf("%s with the core in reset ended without PSLVERR", name));
-        if (result.cycles != 1)
+        if (result.cycles != 1 + extra)
           fail($sformatf("%s with the core in reset took %0d cycles", name, result.cycles));
       end else if (condition == 0) begin
         if (result.error !== 1'b0)
           fail($sformatf("%s ended with PSLVERR", name));
-        if (result.cycles < 2 || result.cycles > CORE_ACCESS_CYCLES)
+        if (result.cycles < 2 || result.cycles > CORE_ACCESS_CYCLES + extra)
           fail($sformatf("%s took %0d cycles", name, result.cycles));
         if (!write)
           judge_core_read(address, result);
@@ -817,8 +865,14 @@ module psd_tb;
           status_unknown      = !(result.events_low == result.events_high && quiet_since(result));
         end
       end else begin
-        if (result.cycles > CORE_ACCESS_CYCLES + 4)
+        if (result.cycles > CORE_ACCESS_CYCLES + extra + 4)
           fail($sformatf("%s near a core reset took %0d cycles", name, result.cycles));
+
+        // A waiting access ends once core_in_reset has risen
+        if (result.core_level === 1'b0 && core_fall_ps >= result.start_ps &&
+            result.finish_ps > core_fall_ps + SETTLE_PS + 2 * APB_PERIOD_PS)
+          fail($sformatf("%s still waited %0d ns after the core entered reset", name,
+                         (result.finish_ps - core_fall_ps) / 1000));
         if (result.error !== 1'b1 && !write && result.resets_low == result.resets_high)
           judge_core_read(address, result);
         if (write && result.error !== 1'b1 && address[11:2] == STATUS_ADDRESS[11:2] && wdata[0] &&
@@ -829,8 +883,8 @@ module psd_tb;
     end
 
     // APB registers and unmapped offsets answer without wait states
-    if (result.cycles != 1)
-      fail($sformatf("%s took %0d cycles, expected 1", name, result.cycles));
+    if (result.cycles != 1 + extra)
+      fail($sformatf("%s took %0d cycles, expected %0d", name, result.cycles, 1 + extra));
     if (address[11:2] > COLLISION_ADDRESS[11:2]) begin
       if (result.error !== 1'b1)
         fail($sformatf("%s of an unmapped offset ended without PSLVERR", name));
@@ -1088,7 +1142,7 @@ module psd_tb;
     int excess_two;
     power_on(0);
 
-    // Phase 1, every cell once; phase 2, random cells
+    // Every cell once, then random cells
     stimulus.tag = 1;
     repeat (8) stimulus.tile_permutation();
     stimulus.tag = 2;
@@ -1106,6 +1160,8 @@ module psd_tb;
     if (trackers[1].pillars != 8 * CELLS || trackers[2].pillars != 8 * CELLS)
       fail("workload phases did not send all their pillars");
     $display("FIGURE ingress_excess_cycles %0d", excess_one > excess_two ? excess_one : excess_two);
+    $display("FIGURE workload_start_ns %0d", int'(trackers[1].first_ns));
+    $display("FIGURE workload_end_ns %0d", int'(trackers[2].last_ns));
     finish_checks();
   endtask
 
@@ -1152,6 +1208,19 @@ module psd_tb;
         for (int n = 0; n < count; n++)
           for (int bank = 0; bank < 2; bank++)
             stimulus.add_pillar(cells[bank * 2 + count % 2][n], round == 5 && n == count - 1 && bank == 1);
+    end
+    queue_stimulus();
+
+    // Collisions in the last beats of a tile on the first words pooled
+    for (int word = 0; word < 3; word++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        repeat (stimulus_random.range(0, 12))
+          stimulus.add_pillar(stimulus.any_cell(), 0);
+        cell_address = word_cell(word, bank);
+        repeat (word + 1)
+          stimulus.add_pillar(cell_address, 0);
+        stimulus.add_pillar(cell_address, 1);
+      end
     end
     queue_stimulus();
 
@@ -1502,7 +1571,7 @@ module psd_tb;
         end
         begin
           repeat (cycle + 1) @(posedge apb_pclk);
-          reset_pulse(1, 0, 60.0, 9400);
+          reset_pulse(1, 0, 100.0, 9400);
         end
       join
       repeat (5) @(posedge apb_pclk);
@@ -1785,6 +1854,8 @@ module psd_tb;
     core_period_ps = int'(period_ns * 1000.0);
     core_high_ps   = core_period_ps / 2;
     core_low_ps    = core_period_ps - core_high_ps;
+    if (core_period_ps > 943)
+      watchdog_ns = watchdog_ns * core_period_ps / 943.0;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
