@@ -29,9 +29,9 @@ module psd_cdc (
   logic        acknowledge_q;
   logic        take;
   logic        overflow_q;
-  logic [31:0] tile_count_q;
-  logic [31:0] pillar_count_q;
-  logic [31:0] collision_count_q;
+  logic [31:0] tile_count;
+  logic [31:0] pillar_count;
+  logic [31:0] collision_count;
   logic [31:0] snapshot_q;
   logic [31:0] selected;
   logic        snapshot_clk;
@@ -52,29 +52,57 @@ module psd_cdc (
     end
   end
 
-  // Counters and sticky overflow
+  // Sticky overflow
   // A clear from the snapshot edge loses to a new overflow in that cycle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      overflow_q        <= 1'b0;
-      tile_count_q      <= '0;
-      pillar_count_q    <= '0;
-      collision_count_q <= '0;
+      overflow_q <= 1'b0;
     end else begin
-      overflow_q        <= overflow_event || (overflow_q && !(take && request_clear));
-      tile_count_q      <= tile_count_q + {31'd0, tile_event};
-      pillar_count_q    <= pillar_count_q + {31'd0, pillar_event};
-      collision_count_q <= collision_count_q + {31'd0, collision_event};
+      overflow_q <= overflow_event || (overflow_q && !(take && request_clear));
     end
   end
+
+  // Event counters
+  // Each counter is kept in two halves, and the carry into the upper half
+  // is decided one edge ahead, so no increment is longer than 16 bits.
+  logic [2:0]       count_event;
+  logic [2:0][31:0] count_value;
+
+  assign count_event = {collision_event, pillar_event, tile_event};
+
+  for (genvar index = 0; index < 3; index++) begin : g_count
+    logic [15:0] low_q;
+    logic [15:0] high_q;
+    logic        low_full_q;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        low_q      <= '0;
+        high_q     <= '0;
+        low_full_q <= 1'b0;
+      end else begin
+        low_q      <= low_q + {15'd0, count_event[index]};
+        low_full_q <= count_event[index] ? (low_q == 16'hFFFE) : (low_q == 16'hFFFF);
+        if (count_event[index] && low_full_q) begin
+          high_q <= high_q + 16'd1;
+        end
+      end
+    end
+
+    assign count_value[index] = {high_q, low_q};
+  end
+
+  assign tile_count      = count_value[0];
+  assign pillar_count    = count_value[1];
+  assign collision_count = count_value[2];
 
   // Snapshot, held while the acknowledge crosses back
   always_comb begin
     case (request_offset)
       2'd0:    selected = {31'd0, overflow_q};
-      2'd1:    selected = tile_count_q;
-      2'd2:    selected = pillar_count_q;
-      default: selected = collision_count_q;
+      2'd1:    selected = tile_count;
+      2'd2:    selected = pillar_count;
+      default: selected = collision_count;
     endcase
   end
 

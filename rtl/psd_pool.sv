@@ -15,6 +15,7 @@ module psd_pool (
   output logic              pool_move,
   output logic              pool_read,
   output logic [5:0]        pool_word,
+  output logic [5:0]        mask_word,
   output logic              pool_capture,
   output logic              release_valid,
 
@@ -46,7 +47,7 @@ module psd_pool (
 
   logic       read_valid_q;
   logic       read_last_q;
-  logic [3:0] read_mask_q;
+  logic [5:0] read_word_q;
   logic       data_valid_q;
   logic       data_last_q;
   logic [3:0] data_mask_q;
@@ -108,12 +109,16 @@ module psd_pool (
   end
 
   // Masks travel beside their word
+  // The occupancy of a word is looked up from its own copy of the
+  // address, a stage after the read is issued, to keep the lookup off
+  // the heavily loaded word counter. Nothing sets or clears the bits of
+  // a buffer while it is pooled.
   always_ff @(posedge clk) begin
     if (move_q) begin
       read_last_q  <= (word_q == 6'd63);
-      read_mask_q  <= pool_mask;
+      read_word_q  <= word_q;
       data_last_q  <= read_last_q;
-      data_mask_q  <= read_mask_q;
+      data_mask_q  <= pool_mask;
       hold_last_q  <= data_last_q;
       hold_mask_q  <= data_mask_q;
       level_last_q <= hold_last_q;
@@ -127,6 +132,7 @@ module psd_pool (
   assign pool_move     = move_q;
   assign pool_read     = issue;
   assign pool_word     = word_q;
+  assign mask_word     = read_word_q;
   assign pool_capture  = move_q && data_valid_q;
   assign release_valid = finish;
 

@@ -142,6 +142,7 @@ module psd_top #(
   logic              pool_move;
   logic              pool_read;
   logic [5:0]        pool_word;
+  logic [5:0]        mask_word;
   logic              pool_capture;
   logic              release_valid;
   logic [3:0]        pool_mask;
@@ -159,7 +160,7 @@ module psd_top #(
     .release_valid  (release_valid),
     .release_buffer (pool_buffer),
     .pool_buffer    (pool_buffer),
-    .pool_word      (pool_word),
+    .pool_word      (mask_word),
     .pool_mask      (pool_mask)
   );
 
@@ -279,6 +280,7 @@ module psd_top #(
     .pool_move      (pool_move),
     .pool_read      (pool_read),
     .pool_word      (pool_word),
+    .mask_word      (mask_word),
     .pool_capture   (pool_capture),
     .release_valid  (release_valid),
     .pool_mask      (pool_mask),
