@@ -46,3 +46,25 @@ xprop-netlist:
 	    > $(CHECKS_DIR)/xprop_netlist/netlist.log 2>&1; \
 	    status=$$?; grep -E '^(xprop:|XPROP|ERROR|FATAL)' $(CHECKS_DIR)/xprop_netlist/netlist.log | head -40; exit $$status
 	grep -q '^XPROP PASS' $(CHECKS_DIR)/xprop_netlist/netlist.log
+
+# ----------------------------------------------------------------------
+# Unit bench of psd_bank at 16 lanes
+# ----------------------------------------------------------------------
+
+.PHONY: unit-bench tools-present
+
+unit-bench:
+	@mkdir -p $(CHECKS_DIR)/unit
+	$(SIM) $(SIM_FLAGS) --top psd_bank_tb -f tb/psd_bank_tb.f \
+	    > $(CHECKS_DIR)/unit/psd_bank_tb.log 2>&1; \
+	    status=$$?; tail -n 5 $(CHECKS_DIR)/unit/psd_bank_tb.log; exit $$status
+	tail -n 3 $(CHECKS_DIR)/unit/psd_bank_tb.log | grep -q 'BENCH PASS'
+
+# ----------------------------------------------------------------------
+# Tools the flow needs
+# ----------------------------------------------------------------------
+
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
