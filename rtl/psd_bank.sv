@@ -61,16 +61,16 @@ module psd_bank #(
   logic [255:0] write_data;
 
   logic [1:0][255:0] read_q;
-
-  logic [255:0] operand_data;
+  logic [255:0]      operand_data;
 
   assign operand_data = s3_buffer ? read_q[1] : read_q[0];
 
   // Port reservation and forwarding
-  // A collision writes two cycles after its read, and the port is kept
-  // free for that write. The only in-flight write that a later read can
-  // miss is the one at the edge where that read's data is registered, so
-  // the read register takes the write data instead when the words match.
+  // A collision writes two edges after its read (three at 16 lanes), and
+  // the port is kept free for that write. The only in-flight write that a
+  // later read can miss is the one at the edge where that read's data is
+  // registered, so the read register takes the write data instead when
+  // the words match.
   if (TWO_PASS) begin : g_two_pass
     logic         s3_phase;
     logic [5:0]   s3_word;
@@ -154,7 +154,11 @@ module psd_bank #(
     end
   end
 
-  // Stage valid bits
+  // --------------------------------------------------------------------
+  // Stage registers
+  // --------------------------------------------------------------------
+
+  // Valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -165,7 +169,7 @@ module psd_bank #(
     end
   end
 
-  // Stage registers
+  // Pillar data and address
   psd_icg u_s1_gate (
     .clk         (clk),
     .enable      (issue_valid),
@@ -275,13 +279,13 @@ module psd_bank #(
     // Read register
     assign read_load[buffer] = pool_owned[buffer] ? pool_capture : read_pending[buffer];
 
-    logic [255:0] data_q;
+    logic [255:0] read_data_q;
 
     always_ff @(posedge read_clk[buffer]) begin
-      data_q <= read_forward[buffer] ? write_data : macro_rdata[buffer];
+      read_data_q <= read_forward[buffer] ? write_data : macro_rdata[buffer];
     end
 
-    assign read_q[buffer] = data_q;
+    assign read_q[buffer] = read_data_q;
   end
 
   psd_icg u_read0_gate (

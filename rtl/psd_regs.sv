@@ -78,7 +78,6 @@ module psd_regs #(
   logic        error_q;
   logic [31:0] data_q;
 
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q  <= 1'b0;
