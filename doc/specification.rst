@@ -362,11 +362,16 @@ At 32 lanes the estimate is about 10,000 flops and 19,000 logic cells. ASAP7
 has no small 2:1 mux, so each of about 5,900 select bits costs two cells. With
 taps, clock tree and hold buffers this gives about 37,500 placed instances,
 which is the planned size of the design. It is below the figure of about
-50,000 given for the block, and fewer lanes would only remove cells, so
-``MERGE_LANES`` stays at 32 and nothing is added to reach a size.
+50,000 given for the block. ``MERGE_LANES`` stays at 32 and nothing is added
+to reach a size. Fewer lanes do not make the block smaller in this design: at
+16 lanes the half-select muxes and the 128-bit low-half register of each bank
+outweigh the comparators saved.
 
-The first synthesis gave N cells. [to be completed from the first synthesis
-run record]
+The first synthesis of the full design gave 28,020 cells, of which 9,098 are
+flip-flops, 33 clock gates and 10 macros, and its placement 38,158 instances
+(runs 01 and 02 of the run records). The planned size of the design is
+therefore about 38,000 placed instances before the clock tree and hold
+repair.
 
 
 8. Floorplan
@@ -393,7 +398,9 @@ exact outline is fixed at RTL freeze.
 8.2 Macro rows and columns
 --------------------------
 
-The eight bank macros form two rows of 46.80 um, 93.60 um together. In each
+The eight bank macros form two rows of 46.80 um, 0.48 um apart (ten M4
+pitches, because the router's rule check found M4 spacing faults between the
+supply bars of abutting macros), 94.08 um together. In each
 row a bank's ``u_buf0`` (mirrored, pins east) and ``u_buf1`` (pins west) face
 each other across a channel, which holds that bank's read registers, forward
 and max datapath and write drivers. Channel A holds bank 0 in the north row
