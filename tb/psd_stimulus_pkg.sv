@@ -94,6 +94,17 @@ package psd_stimulus_pkg;
       beats.push_back(beat);
     endfunction
 
+    function void shuffle(ref logic [7:0] cells [$]);
+      int         other;
+      logic [7:0] swap;
+      for (int n = cells.size() - 1; n > 0; n--) begin
+        other        = random.below(n + 1);
+        swap         = cells[n];
+        cells[n]     = cells[other];
+        cells[other] = swap;
+      end
+    endfunction
+
     function logic [7:0] any_cell();
       return 8'(random.below(CELLS));
     endfunction
@@ -152,6 +163,22 @@ package psd_stimulus_pkg;
       end
       for (int n = 0; n < count; n++)
         add_pillar(pool[random.below(pool.size())], n == count - 1);
+    endfunction
+
+    // 256 listed pillars on 64 cells, the last 32 of them first hits; the
+    // other 192 cells are returned in random order for the pillars past them
+    function void listed_on_few_cells(ref logic [7:0] spare [$]);
+      logic [7:0] cells [$];
+      for (int c = 0; c < CELLS; c++)
+        cells.push_back(8'(c));
+      shuffle(cells);
+      for (int n = 0; n < 32; n++)
+        add_pillar(cells[n], 0);
+      repeat (LIST_LIMIT - 64)
+        add_pillar(cells[random.below(32)], 0);
+      for (int n = 32; n < 64; n++)
+        add_pillar(cells[n], 0);
+      spare = cells[64:CELLS-1];
     endfunction
 
     // A tile of any kind, for background traffic

@@ -204,7 +204,7 @@ module psd_tb;
   psd_random     traffic_random;
   psd_stimulus   stimulus;
   psd_stimulus   traffic;
-  psd_throughput trackers [4];
+  psd_throughput trackers [6];
 
   int            errors        = 0;
   bit            finished      = 0;
@@ -213,6 +213,7 @@ module psd_tb;
   string         test_name     = "workload";
   logic [31:0]   scratch_value = '0;
   bit            status_unknown = 0;
+  int unsigned   clear_events   = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -295,6 +296,9 @@ module psd_tb;
   int           bev_hold          = 0;
   int           idx_ready_percent = 100;
   int           idx_hold          = 0;
+  bit           idx_feed          = 0;
+  bit           idx_streak_open   = 0;
+  int           idx_streak        = 0;
 
   int           bev_beat_index    = 0;
   longint       bev_tile_start    = 0;
@@ -510,7 +514,13 @@ module psd_tb;
     else
       ready = 1;
     m_bev_tready = ready;
-    if (idx_hold > 0) begin
+
+    // Feeding the ingress one index place per stall keeps the store full.
+    // No place is given once the second beat that needs no entry is taken,
+    // because the last listed pillar has then left the skid buffer.
+    if (idx_feed)
+      ready = stall_cycles % 8 == 3 && trackers[4].beats < 2;
+    else if (idx_hold > 0) begin
       idx_hold--;
       ready = 0;
     end else
@@ -539,6 +549,7 @@ module psd_tb;
       core_was_in_reset  = 1;
       core_reset_edges++;
       status_unknown     = 0;
+      clear_events       = overflow_events;
       settled_collisions = 0;
       idle_edges         = 0;
       model.reset();
@@ -575,6 +586,14 @@ module psd_tb;
       check_stall(taken);
       check_bev();
       check_idx();
+
+      // Index beats back to back once a hold ends
+      if (idx_streak_open) begin
+        if (m_idx_tvalid === 1'b1 && m_idx_tready)
+          idx_streak++;
+        else if (idx_streak > 0)
+          idx_streak_open = 0;
+      end
     end
     core_in_reset = in_reset;
 
@@ -821,7 +840,9 @@ module psd_tb;
       if (result.data[31:1] !== '0)
         fail($sformatf("STATUS reads %h, only bit 0 is defined", result.data));
       else if (result.events_low != result.events_high || !result.status_known) begin
-        if (result.events_low == result.events_high && quiet_since(result)) begin
+        if (result.resets_low == result.resets_high && result.events_low > clear_events && result.data[0] !== 1'b1)
+          fail("STATUS.list_overflow reads 0 after an overflow that followed the last clear");
+        else if (result.events_low == result.events_high && quiet_since(result)) begin
           model.list_overflow = result.data[0];
           status_unknown      = 0;
         end
@@ -863,6 +884,7 @@ module psd_tb;
         else if (address[11:2] == STATUS_ADDRESS[11:2] && wdata[0] && core_reset_edges == result.resets_high) begin
           model.list_overflow = 0;
           status_unknown      = !(result.events_low == result.events_high && quiet_since(result));
+          clear_events        = result.events_high;
         end
       end else begin
         if (result.cycles > CORE_ACCESS_CYCLES + extra + 4)
@@ -876,8 +898,10 @@ module psd_tb;
         if (result.error !== 1'b1 && !write && result.resets_low == result.resets_high)
           judge_core_read(address, result);
         if (write && result.error !== 1'b1 && address[11:2] == STATUS_ADDRESS[11:2] && wdata[0] &&
-            core_reset_edges == result.resets_high)
+            core_reset_edges == result.resets_high) begin
           status_unknown = 1;
+          clear_events   = result.events_high;
+        end
       end
       return;
     end
@@ -1283,6 +1307,10 @@ module psd_tb;
 
   task automatic test_backpressure();
     logic [7:0] late [$];
+    logic [7:0] spare [$];
+    int         no_entry;
+    int         sent;
+    int         cycles;
     power_on(0);
 
     // Random backpressure on both streams
@@ -1300,14 +1328,7 @@ module psd_tb;
         for (int bank = 0; bank < BANKS; bank++)
           if (tile % 3 != 2 || stimulus_random.chance(50))
             late.push_back(word_cell(word, bank));
-      for (int n = late.size() - 1; n > 0; n--) begin
-        int         other;
-        logic [7:0] swap;
-        other       = stimulus_random.below(n + 1);
-        swap        = late[n];
-        late[n]     = late[other];
-        late[other] = swap;
-      end
+      stimulus.shuffle(late);
       foreach (late[n])
         stimulus.add_pillar(late[n], 0);
       repeat (stimulus_random.range(0, 24))
@@ -1323,6 +1344,8 @@ module psd_tb;
     peak_idx_unsent = 0;
     idx_offered     = 0;
     idx_hold        = 1500;
+    idx_streak      = 0;
+    idx_streak_open = 1;
     repeat (4) stimulus.tile_permutation();
     queue_stimulus();
     wait_idle(20000);
@@ -1330,6 +1353,51 @@ module psd_tb;
       fail($sformatf("index store held at most %0d entries", peak_idx_unsent));
     if (!idx_offered)
       fail("m_idx_tvalid never rose while m_idx_tready was low");
+    if (idx_streak < LIST_STORE)
+      fail($sformatf("only %0d index beats left back to back after the hold", idx_streak));
+
+    // Beats that need no index entry pass a full store. The ingress is fed
+    // one place per stall up to the 256th pillar of the third tile, so the
+    // store is full when the void beats and the pillars past it arrive.
+    sent     = idx_beats_sent;
+    idx_feed = 1;
+    repeat (2) stimulus.tile_permutation();
+    stimulus.listed_on_few_cells(spare);
+    stimulus.tag = 4;
+    stimulus.add_void(0);
+    stimulus.add_pillar(spare[0], 0);
+    stimulus.tag = 5;
+    no_entry     = 0;
+    for (int n = 1; n < spare.size(); n++) begin
+      if (n % 48 == 0) begin
+        stimulus.add_void(0);
+        no_entry++;
+      end
+      stimulus.add_pillar(spare[n], 0);
+      no_entry++;
+    end
+    stimulus.tag = 0;
+    stimulus.add_void(1);
+    queue_stimulus();
+    cycles = 0;
+    while (trackers[5].beats < no_entry && cycles < 8000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (idx_beats_sent == sent)
+      fail("the index store never filled");
+    if (trackers[5].beats < no_entry)
+      fail($sformatf("%0d of %0d beats that need no index entry were taken while the store was full",
+                     trackers[5].beats, no_entry));
+    else if (trackers[5].span() != no_entry)
+      fail($sformatf("%0d beats that need no index entry took %0d cycles while the store was full",
+                     no_entry, trackers[5].span()));
+    idx_streak      = 0;
+    idx_streak_open = 1;
+    idx_feed        = 0;
+    wait_idle(20000);
+    if (idx_streak < LIST_STORE)
+      fail($sformatf("only %0d index beats left back to back from a full store", idx_streak));
 
     // BEV stream held until both tile buffers are full
     peak_bev_unsent = 0;
@@ -1397,6 +1465,18 @@ module psd_tb;
     stimulus.add_void(1);
     stimulus.tile_permutation();
     stimulus.tile_random(600);
+
+    // Void beats without TLAST inside overflowing tiles, after listed
+    // counts that set each bit of the count at least once
+    for (int tile = 0; tile < 2; tile++) begin
+      for (int n = 0; n < 290; n++) begin
+        if (n inside {1, 6, 13, 24, 57, 100, 130, 255, 256, 280})
+          stimulus.add_void(0);
+        stimulus.add_pillar(stimulus.any_cell(), tile == 0 && n == 289);
+      end
+      if (tile == 1)
+        stimulus.add_void(1);
+    end
     queue_stimulus();
     wait_idle(20000);
     if (!model.list_overflow)
@@ -1445,6 +1525,7 @@ module psd_tb;
 
   task automatic test_regs();
     logic [11:0] unmapped [$];
+    logic [7:0]  spare [$];
     apb_result_t result;
     power_on(0);
 
@@ -1509,6 +1590,15 @@ module psd_tb;
     for (int word = 4; word < 8; word++)
       access(0, 12'(4 * word));
 
+    // Core accesses back to back while the counters count
+    stimulus.tile_random(200);
+    queue_stimulus();
+    for (int n = 0; n < 12; n++) begin
+      apb_access(0, STATUS_ADDRESS + 12'(4 * (n % 4)), 0, 1, result);
+      judge(STATUS_ADDRESS + 12'(4 * (n % 4)), 0, 0, result);
+    end
+    wait_idle(20000);
+
     // Counters while a pillar waits for its tile buffer
     bev_hold = 1200;
     repeat (3) stimulus.tile_distinct(CELLS);
@@ -1540,6 +1630,33 @@ module psd_tb;
     access(0, STATUS_ADDRESS);
     access(1, STATUS_ADDRESS, 32'h1);
     access(0, STATUS_ADDRESS);
+
+    // Clears inside a run of overflowing pillars, one at every core edge.
+    // A clear that beat an overflow of its own core cycle would look at the
+    // ports exactly like a correct clear taken one edge later, which the
+    // access timing allows, because nothing of the snapshot edge of a write
+    // is visible. The clear is therefore made to meet overflows for certain,
+    // and only the overflows after it are checked.
+    for (int round = 0; round < 3; round++) begin
+      trackers[4].clear();
+      stimulus.listed_on_few_cells(spare);
+      stimulus.tag = 4;
+      foreach (spare[n])
+        stimulus.add_pillar(spare[n], 0);
+      stimulus.tag = 0;
+      stimulus.add_void(1);
+      queue_stimulus();
+      while (trackers[4].beats == 0)
+        @(posedge core_clk);
+      access(1, STATUS_ADDRESS, 32'h1);
+      if (trackers[4].beats >= spare.size())
+        fail("the overflowing pillars ended before the clear completed");
+      wait_idle(20000);
+      if (trackers[4].span() != spare.size())
+        fail($sformatf("%0d overflowing pillars on free cells took %0d cycles", spare.size(),
+                       trackers[4].span()));
+      access(0, STATUS_ADDRESS);
+    end
 
     // Core registers while the core is in reset
     access(1, SCRATCH_ADDRESS, 32'hc0de_0001);
