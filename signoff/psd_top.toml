@@ -61,6 +61,46 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_idx_tdata[24]", "m_idx_tdata[25]", "m_idx_tdata[26]", "m_idx_tdata[27]", "m_idx_tdata[28]", "m_idx_tdata[29]", "m_idx_tdata[30]", "m_idx_tdata[31]"]
+reason = "the index beat's top byte is zero by definition of the index stream format"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "both reset ports are asserted asynchronously and pass their domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request", "u_cdc.acknowledge_q", "u_core_rst_sync.second_q"]
+reason = "four-phase request and acknowledge between apb_pclk and core_clk, and the core reset state seen by the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_offset", "u_regs.request_clear", "u_cdc.snapshot_q"]
+reason = "held by the sending side from before the request rises until the acknowledge has returned"
+
+# ----------------------------------------------------------------------
 # Scan, added in layout
 # ----------------------------------------------------------------------
 
