@@ -19,8 +19,23 @@ module psd_reset_sync (
     second_q <= first_q;
   end
 
-  // Written as AND-OR so that synthesis adds no consensus term, which
-  // would leave a timed path from the raw reset in functional mode.
-  assign rst_n_out = (test_mode & rst_n_in) | (!test_mode & second_q);
+  // Test bypass
+  // The select is built from kit cells, because synthesis writes any mux
+  // with a consensus term, through which the raw reset still reaches the
+  // domain's logic in functional mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (second_q),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -1,3 +1,5 @@
+sim/AO22x1_ASAP7_75t_L.sv
+sim/INVx1_ASAP7_75t_L.sv
 sim/ICGx1_ASAP7_75t_L.sv
 sim/fakeram7_64x256.sv
 sim/fakeram7_256x32.sv
