@@ -149,10 +149,8 @@ set_input_delay {*}$apb_outside  -min 0                             $test_inputs
 
 # Both resets are asserted asynchronously, so their paths have no hold
 # check and are bounded from the pin by one period of the synchronizer
-# clock. The bound covers every path from the port. With test_mode held
-# low only the first synchronizer stage is reached, but synthesis builds
-# the bypass mux with a consensus term, which the timer cannot resolve
-# under case analysis and so also sees paths through the bypass.
+# clock. With test_mode held low only the first synchronizer stage is
+# reached.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold                               -from [get_ports core_rst_n]
 

@@ -75,11 +75,9 @@ set_input_delay  {*}$core_outside -min 0                             $egress_inp
 set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $egress_outputs
 set_output_delay {*}$core_outside -min 0                             $egress_outputs
 
-# Reset
-# The tester holds the reset steady through shift, and a short budget
-# leaves room for its bypass path to the reset-gated valid outputs.
-set_input_delay  {*}$core_outside -max [expr {0.20 * $core_period}] [get_ports core_rst_n]
-set_input_delay  {*}$core_outside -min 0                             [get_ports core_rst_n]
+# Reset, asynchronous and bounded from the pin below
+set_input_delay  {*}$core_outside -max 0 [get_ports core_rst_n]
+set_input_delay  {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # Scan chains 0 to 5
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
@@ -123,11 +121,9 @@ set_input_delay  {*}$apb_outside -min 0                            $apb_inputs
 set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb_outside -min 0                            $apb_outputs
 
-# Reset
-# The tester holds the reset steady through shift, and a short budget
-# leaves room for its bypass path to apb_pready.
-set_input_delay  {*}$apb_outside -max [expr {0.20 * $apb_period}] [get_ports apb_presetn]
-set_input_delay  {*}$apb_outside -min 0                            [get_ports apb_presetn]
+# Reset, asynchronous and bounded from the pin below
+set_input_delay  {*}$apb_outside -max 0 [get_ports apb_presetn]
+set_input_delay  {*}$apb_outside -min 0 [get_ports apb_presetn]
 
 # Scan chain 7
 set_input_delay  {*}$apb_outside -max [expr {0.50 * $apb_period}] [get_ports {scan_in[7]}]
@@ -148,9 +144,52 @@ set_input_delay {*}$apb_outside  -max [expr {0.50 * $apb_period}]  $test_inputs 
 set_input_delay {*}$apb_outside  -min 0                             $test_inputs -add_delay
 
 # ----------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------
+
+# Both resets are asynchronous to every clock and are held steady by the
+# tester through shift, so their paths have no hold check and are bounded
+# from the pin by one period of the domain's clock. With test_mode high the
+# bypass takes them straight to the domain's control logic.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_false_path -hold                               -from [get_ports core_rst_n]
+
+# APB reset, bounded like the core reset
+set_max_delay -ignore_clock_latency $apb_period  -from [get_ports apb_presetn]
+set_false_path -hold                               -from [get_ports apb_presetn]
+
+# ----------------------------------------------------------------------
 # Crossings between apb_pclk and core_clk
 # ----------------------------------------------------------------------
 
-# With scan_en held high every flop takes its scan input, and every chain
-# stays within one clock, so no path crosses between clocks in this mode
-# and none needs a bound.
+# Every crossing is bounded by one core period, which keeps the bits of a
+# held word within one core cycle of each other. None has a hold check,
+# as the two clocks are asynchronous.
+set crossing_bound $core_period
+
+# Request into the core synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_cells u_regs.request*] -to [get_pins u_cdc.u_request_sync.first_q*/D]
+set_false_path -hold \
+    -from [get_cells u_regs.request*] -to [get_pins u_cdc.u_request_sync.first_q*/D]
+
+# Offset and clear, held by the APB side until the acknowledge returns
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_cells {u_regs.request_offset* u_regs.request_clear*}] -to [get_clocks core_clk]
+set_false_path -hold \
+    -from [get_cells {u_regs.request_offset* u_regs.request_clear*}] -to [get_clocks core_clk]
+
+# Acknowledge into the APB synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_cells u_cdc.acknowledge_q*] -to [get_pins u_cdc.u_acknowledge_sync.first_q*/D]
+set_false_path -hold \
+    -from [get_cells u_cdc.acknowledge_q*] -to [get_pins u_cdc.u_acknowledge_sync.first_q*/D]
+
+# The core reset state reaches the APB synchronizer straight from the
+# core_rst_n pin in this mode, under the reset's own bound.
+
+# Snapshot, held by the core until the APB access completes
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_cells u_cdc.snapshot_q*] -to [get_clocks apb_pclk]
+set_false_path -hold \
+    -from [get_cells u_cdc.snapshot_q*] -to [get_clocks apb_pclk]

@@ -38,11 +38,6 @@ input_pct  = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
-name       = ["core_rst_n", "apb_presetn"]
-modes      = ["shift"]
-input_pct  = [0, 20]
-
-[[timing.port]]
 name       = ["s_pil_*", "m_bev_*", "m_idx_*", "mesh_in_*", "mesh_out_*", "apb_*"]
 modes      = ["shift"]
 input_pct  = [0, 40]
