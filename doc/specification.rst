@@ -391,9 +391,21 @@ are
    W = 1.6\,H, \qquad
    W = \sqrt{\frac{1.6\,(A_{cells} + A_{macros})}{0.51}}
 
-with A_macros = 8 x 33.25 x 46.80 + 2 x 8.36 x 42.00 = 13,151 um². A die of
-about 240 x 150 um corresponds to about 5,200 um² of standard cells. The
-exact outline is fixed at RTL freeze.
+with A_macros = 8 x 33.25 x 46.80 + 2 x 8.36 x 42.00 = 13,151 um². The RTL
+was frozen with the commit that fixes the outline (see the README), whose
+synthesis gave A_cells = 4,491 um². The outline fixed at RTL freeze is given
+in the following table.
+
+==============  ==========================================  ==============
+Box             Corners (um)                                Area (um²)
+==============  ==========================================  ==============
+Die             (0, 0) to (238.086, 148.770)                35,420.05
+Core            (1.080, 1.080) to (237.006, 147.690)        34,589.11
+==============  ==========================================  ==============
+
+The core holds the synthesized cells and macros at 51.0% utilization and
+is 1.600 times as wide as it is tall. Later netlists of the frozen RTL are
+placed in this outline unchanged.
 
 8.2 Macro rows and columns
 --------------------------

@@ -24,22 +24,15 @@ foreach inst [[block] getInsts] {
   }
 }
 
-set target_utilization 0.51
-set aspect_ratio       1.6
-set row_height         0.270
-set site_width         0.054
-set core_margin        1.080
-
-# Core area from the synthesized cells and macros, then a die of the given
-# aspect ratio whose core, one margin inside, holds exactly that area.
-set core_area  [expr {($cell_area + $macro_area) / $target_utilization}]
-set linear     [expr {2 * $core_margin * ($aspect_ratio + 1)}]
-set constant   [expr {4 * $core_margin * $core_margin - $core_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect_ratio * $constant)) / (2 * $aspect_ratio)}]
-set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
-set core_width  [expr {round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+# Outline fixed at RTL freeze
+# The die was sized from the frozen RTL's synthesized area for 51%
+# starting utilization at 1.6:1, and is kept so that later netlists of the
+# same RTL land on the same rows, pins and grid.
+set core_margin 1.080
+set die_width   238.086
+set die_height  148.770
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: standard cells   %10.1f um2" $cell_area]
