@@ -80,12 +80,6 @@ modes  = ["func"]
 reason = "both reset ports are asserted asynchronously and pass their domain's two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "apb_presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.request", "u_cdc.acknowledge_q", "u_core_rst_sync.second_q"]
 reason = "four-phase request and acknowledge between apb_pclk and core_clk, and the core reset state seen by the APB side"
