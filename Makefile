@@ -11,9 +11,26 @@ BUILD_DIR   := build
 RESULT_DIR  := $(BUILD_DIR)/$(DESIGN)
 FLOW_HOME   ?= /opt/orfs/flow
 
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage depends on a stamp of its inputs' content, which is rewritten only
+# when that content changes. A fresh checkout of the same sources beside an
+# old build folder then redoes no stage, whatever the files' dates.
+STAMP_DIR   := $(BUILD_DIR)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 include tools/synth.mk
 include tools/pnr.mk
--include tools/sim.mk
+include tools/sim.mk
 
 .PHONY: ci-flow early pictures check-floorplan check-floorplan-bad
 
@@ -30,12 +47,76 @@ early: $(RESULT_DIR)/3_place.def
 # Pictures
 # ----------------------------------------------------------------------
 
-pictures: $(RESULT_DIR)/3_place.png
+pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png
 
 $(RESULT_DIR)/3_place.png: $(RESULT_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
 	  CONGESTION_IMAGE=$(abspath $(RESULT_DIR)/3_place_congestion.png) \
 	  openroad -no_init -exit flow/picture.tcl > $(RESULT_DIR)/picture.log 2>&1
+
+$(RESULT_DIR)/6_final.png: $(RESULT_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
+	  openroad -no_init -exit flow/picture.tcl > $(RESULT_DIR)/picture_final.log 2>&1
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+.PHONY: gds
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/, \
+                  asap7_tech_1x_201209.lef \
+                  asap7sc7p5t_28_L_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef \
+                  fakeram7_64x256.lef \
+                  fakeram7_256x32.lef)
+CELL_GDS     := $(addprefix $(PLATFORM_DIR)/gds/, \
+                  asap7sc7p5t_28_L_220121a.gds \
+                  asap7sc7p5t_28_SL_220121a.gds)
+STREAM_TECH  := $(RESULT_DIR)/klayout.lyt
+
+gds: $(RESULT_DIR)/6_final.gds
+
+# The technology file names its LEF files relative to the DEF's folder,
+# and a DEF streamed with paths that do not resolve loses its vias with
+# only a warning, so a copy is written beside the DEF.
+$(STREAM_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< \
+	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(RESULT_DIR)
+
+# The SRAM macros have no layout in the platform and stay empty cells.
+$(RESULT_DIR)/6_final.gds: $(RESULT_DIR)/6_final.def $(STREAM_TECH) $(CELL_GDS)
+	mkdir -p $(BUILD_DIR)/flow/logs
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(STREAM_TECH) -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/flow/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/flow/logs/6_gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Sign-off of the routed design
+# ----------------------------------------------------------------------
+
+.PHONY: signoff
+
+# The project's own checks run first on the routed design, then the whole
+# sign-off run. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+FINAL_CHECKS  := $(BUILD_DIR)/checks/final
+
+.PHONY: final-checks
+
+final-checks: $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v $(RESULT_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --netlist $(RESULT_DIR)/1_synth.v --flow flow $(RESULT_DIR)/3_place.def
+	python3 scripts/check_cells.py $(RESULT_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(RESULT_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(RESULT_DIR)/6_final.v CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) xprop xprop-netlist XPROP_NETLIST=$(RESULT_DIR)/6_final.v CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) unit-bench CHECKS_DIR=$(FINAL_CHECKS)
+
+signoff: final-checks $(RESULT_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full
 
 # ----------------------------------------------------------------------
 # Floorplan and scan check

@@ -28,6 +28,8 @@ foreach inst [[block] getInsts] {
 # The die was sized from the frozen RTL's synthesized area for 51%
 # starting utilization at 1.6:1, and is kept so that later netlists of the
 # same RTL land on the same rows, pins and grid.
+set row_height  0.270
+set site_width  0.054
 set core_margin 1.080
 set die_width   238.086
 set die_height  148.770

@@ -18,6 +18,7 @@ if {[info exists ::env(SDC_FILE)]} {
 } else {
   set sdc_file $root/constraints/psd_top.func.sdc
 }
+set shift_sdc_file $root/constraints/psd_top.shift.sdc
 if {[info exists ::env(REPORTS_DIR)]} {
   set reports [file normalize $::env(REPORTS_DIR)]
 } else {
@@ -89,12 +90,25 @@ proc dbu {um} {
   return [expr {round($um * [[ord::get_db] getDbuPerMicron])}]
 }
 
+# Warnings of a constraint read, less those that the tool settings list
+# in SDC_HARMLESS_WARNINGS. Reading a mode that has a scene at each
+# corner, or one whose scenes come later, gives notes of that kind.
+proc real_warnings {messages} {
+  set warnings [regexp -all -inline -nocase -line {^.*warning.*$} $messages]
+  if {[info exists ::env(SDC_HARMLESS_WARNINGS)]} {
+    foreach code $::env(SDC_HARMLESS_WARNINGS) {
+      set warnings [lsearch -all -inline -not -glob $warnings "*$code*"]
+    }
+  }
+  return $warnings
+}
+
 # The SDC must read without a single warning, since a name that matches
 # nothing only warns and would leave its paths unconstrained.
 proc read_constraints {file} {
-  with_output_to_variable messages { read_sdc $file }
+  with_output_to_variable messages { read_sdc -mode func $file }
   puts -nonewline $messages
-  set warnings [regexp -all -inline -nocase -line {^.*warning.*$} $messages]
+  set warnings [real_warnings $messages]
   if {[llength $warnings] > 0} {
     error "constraints: [llength $warnings] warnings while reading $file"
   }
@@ -178,4 +192,40 @@ proc check_supplies {args} {
     check_power_grid -net $net {*}$args
   }
   puts "check: supplies connected"
+}
+
+# The shift mode joins the functional one as a second mode with a scene
+# at each corner, so that repair and reports cover its paths too.
+proc add_shift_mode {} {
+  global shift_sdc_file
+  with_output_to_variable messages { read_sdc -mode shift $shift_sdc_file }
+  puts -nonewline $messages
+  set warnings [real_warnings $messages]
+  if {[llength $warnings] > 0} {
+    error "constraints: [llength $warnings] warnings while reading $shift_sdc_file"
+  }
+  set slow {}
+  set fast {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[string match *_SS_* $name]} {
+      lappend slow $name
+    } elseif {[string match *_FF_* $name]} {
+      lappend fast $name
+    } elseif {$name ni $slow} {
+      lappend slow $name
+      lappend fast $name
+    }
+  }
+  define_scene shift_slow -mode shift -liberty $slow
+  define_scene shift_fast -mode shift -liberty $fast
+  set_mode func
+}
+
+# Worst setup and hold slack of each scene, one line each
+proc report_corner_slacks {stage {scenes {slow fast shift_slow shift_fast}}} {
+  foreach name $scenes {
+    puts [format "%s: %-10s setup %7.1f ps  hold %7.1f ps" $stage $name \
+      [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
 }
