@@ -11,10 +11,23 @@ REPORT_DIR  ?= $(FLOW_DIR)/reports
 export RESULTS_DIR := $(RESULT_DIR)
 export REPORTS_DIR := $(REPORT_DIR)
 
+# laypnr builds a latency set on a clock pin as skew only when asked;
+# flow/cts.tcl uses it for the SRAM clock lead.
+export CTS_ARGS    ?= -latency_as_skew
+
+# laypnr notes on every SDC read once a mode has two scenes (STA-1556),
+# and on reading a mode before its scenes are defined (STA-3373). Neither
+# touches a constraint, so flow/setup.tcl lets them pass.
+export SDC_HARMLESS_WARNINGS ?= STA-1556 STA-3373
+
+SHIFT_SDC   := constraints/$(DESIGN).shift.sdc
 FLOOR_TCL   := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                flow/pdn.tcl flow/scan.tcl
 PLACE_TCL   := flow/setup.tcl flow/place.tcl flow/scan.tcl
 GRT_TCL     := flow/setup.tcl flow/grt.tcl
+CTS_TCL     := flow/setup.tcl flow/cts.tcl
+ROUTE_TCL   := flow/setup.tcl flow/route.tcl
+FINISH_TCL  := flow/setup.tcl flow/finish.tcl
 
 # Runs one stage script and keeps its log; the stage fails with the tool.
 define run_stage
@@ -22,20 +35,42 @@ define run_stage
 	$(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
 
-.PHONY: floorplan place grt
+.PHONY: floorplan place grt cts route finish
 
 floorplan: $(RESULT_DIR)/2_floorplan.odb
 place:     $(RESULT_DIR)/3_place.odb
 grt:       $(RESULT_DIR)/4_grt.odb
+cts:       $(RESULT_DIR)/5_cts.odb
+route:     $(RESULT_DIR)/6_route.odb
+finish:    $(RESULT_DIR)/6_final.odb
 
-$(RESULT_DIR)/2_floorplan.odb: $(RESULT_DIR)/1_synth.v $(FUNC_SDC) $(FLOOR_TCL)
+STAMP_INPUTS_floorplan := $(FUNC_SDC) $(FLOOR_TCL)
+STAMP_INPUTS_place     := $(FUNC_SDC) $(PLACE_TCL)
+STAMP_INPUTS_grt       := $(GRT_TCL)
+STAMP_INPUTS_cts       := $(FUNC_SDC) $(SHIFT_SDC) $(CTS_TCL)
+STAMP_INPUTS_route     := $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_TCL)
+STAMP_INPUTS_finish    := $(FUNC_SDC) $(SHIFT_SDC) $(FINISH_TCL)
+
+$(RESULT_DIR)/2_floorplan.odb: $(RESULT_DIR)/1_synth.v $(STAMP_DIR)/floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
 
-$(RESULT_DIR)/3_place.odb: $(RESULT_DIR)/2_floorplan.odb $(FUNC_SDC) $(PLACE_TCL)
+$(RESULT_DIR)/3_place.odb: $(RESULT_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sha
 	$(call run_stage,flow/place.tcl,3_place)
 
-$(RESULT_DIR)/4_grt.odb: $(RESULT_DIR)/3_place.odb $(GRT_TCL)
+$(RESULT_DIR)/4_grt.odb: $(RESULT_DIR)/3_place.odb $(STAMP_DIR)/grt.sha
 	$(call run_stage,flow/grt.tcl,4_grt)
+
+$(RESULT_DIR)/5_cts.odb: $(RESULT_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
+	$(call run_stage,flow/cts.tcl,5_cts)
+
+$(RESULT_DIR)/6_route.odb: $(RESULT_DIR)/5_cts.odb $(STAMP_DIR)/route.sha
+	$(call run_stage,flow/route.tcl,6_route)
+
+$(RESULT_DIR)/6_final.odb: $(RESULT_DIR)/6_route.odb $(STAMP_DIR)/finish.sha
+	$(call run_stage,flow/finish.tcl,6_final)
 
 $(RESULT_DIR)/2_floorplan.def: $(RESULT_DIR)/2_floorplan.odb
 $(RESULT_DIR)/3_place.def $(RESULT_DIR)/3_place.v: $(RESULT_DIR)/3_place.odb
+$(RESULT_DIR)/5_cts.def: $(RESULT_DIR)/5_cts.odb
+$(RESULT_DIR)/6_route.def: $(RESULT_DIR)/6_route.odb
+$(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v: $(RESULT_DIR)/6_final.odb

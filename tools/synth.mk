@@ -12,7 +12,9 @@ SYNTH_DIR   ?= $(BUILD_DIR)/synth
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_LIST    := $(SYNTH_DIR)/files.f
 
-$(RTL_LIST): design.json
+STAMP_INPUTS_rtl_list := design.json
+
+$(RTL_LIST): $(STAMP_DIR)/rtl_list.sha
 	mkdir -p $(dir $@)
 	printf '%s\n' $(RTL_FILES) > $@
 FUNC_SDC    := constraints/$(DESIGN).func.sdc
@@ -27,7 +29,9 @@ export FLOW_HOME
 
 synth: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/1_synth.sdc
 
-$(RESULT_DIR)/1_synth.v: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC)
+STAMP_INPUTS_synth := tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+
+$(RESULT_DIR)/1_synth.v: $(RTL_LIST) $(STAMP_DIR)/synth.sha
 	mkdir -p $(RESULT_DIR) $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	gatesyn tools/synth.tcl $(RTL_LIST) $(RESULT_DIR) $(SYNTH_DIR) \
@@ -35,9 +39,11 @@ $(RESULT_DIR)/1_synth.v: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC)
 	    || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	cat $(SYNTH_DIR)/synth_counts.txt
 
-$(RESULT_DIR)/1_synth.sdc: $(FUNC_SDC)
+STAMP_INPUTS_synth_sdc := $(FUNC_SDC)
+
+$(RESULT_DIR)/1_synth.sdc: $(STAMP_DIR)/synth_sdc.sha
 	mkdir -p $(RESULT_DIR)
-	cp $< $@
+	cp $(FUNC_SDC) $@
 
 # ----------------------------------------------------------------------
 # Equivalence
@@ -60,7 +66,9 @@ EQ_LIBS     := $(foreach vt,LVT SLVT, \
 EQ_DIR       = $(realpath $(SYNTH_DIR))
 EQ_REF      := $(SYNTH_DIR)/ref/$(DESIGN).ref.v
 
-$(EQ_REF): $(RTL_LIST) $(RTL_FILES)
+STAMP_INPUTS_reference := $(RTL_FILES)
+
+$(EQ_REF): $(RTL_LIST) $(STAMP_DIR)/reference.sha
 	mkdir -p $(dir $@)
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
 	    --remove-port scan_out --findings $(SYNTH_DIR)/ref/findings.txt \
