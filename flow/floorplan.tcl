@@ -37,6 +37,15 @@ set core_width  [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
+# Targets the outline was sized for
+set target_utilization 0.51
+set aspect_ratio       1.6
+if {abs($utilization - $target_utilization) > 0.01 ||
+    abs($die_width / $die_height - $aspect_ratio) > 0.01} {
+  error [format "floorplan: netlist gives %.2f %% in the frozen outline, target %.0f %%" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+
 puts [format "floorplan: standard cells   %10.1f um2" $cell_area]
 puts [format "floorplan: macros           %10.1f um2" $macro_area]
 puts [format "floorplan: die              %7.3f x %7.3f um (%.3f:1)" $die_width $die_height [expr {$die_width / $die_height}]]

@@ -19,7 +19,14 @@ Run   Commit    Stage        WNS (ps)      TNS (ps)  Hold     Overflow  DRC    U
 01    72ff9d8   synthesis    +106.6 (est.) 0         n/a      n/a       n/a    50.97       01_first_synthesis.rst
 02    72ff9d8   placement    +110.8        0         n/a      n/a       0      54.5        02_first_placement.rst
 03    72ff9d8   global route +61.9        0         n/a      0         n/a    54.5        03_global_route.rst
+04    (b)       sign-off     +120.4        0         -132.0   0         0      56.6        04_first_signoff.rst
+05    (b)       sign-off     +120.7        0         +4.7     0         0      56.9        04_first_signoff.rst
+06    (c)       sign-off     +140.8        0         +4.0     0         0      57.1        04_first_signoff.rst
 ====  ========  ===========  ============  ========  =======  ========  =====  ==========  =================================
+
+(b) An earlier synthesis of the same units, before the event counters were
+split, with the layout scripts as they grew toward commit 86ab8f4. (c) The frozen RTL, commit 622a949, with the layout
+scripts of commit 86ab8f4. Hold is the worst of both modes at SS and FF.
 
 Runs 01 to 03 come from one clean build of commit 72ff9d8 (make ci-flow,
 then make grt), 8 threads.
