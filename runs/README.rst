@@ -22,11 +22,16 @@ Run   Commit    Stage        WNS (ps)      TNS (ps)  Hold     Overflow  DRC    U
 04    (b)       sign-off     +120.4        0         -132.0   0         0      56.6        04_first_signoff.rst
 05    (b)       sign-off     +120.7        0         +4.7     0         0      56.9        04_first_signoff.rst
 06    (c)       sign-off     +140.8        0         +4.0     0         0      57.1        04_first_signoff.rst
+07    e511d06   sign-off     +140.8        0         +4.0     0         0      57.1        05_signoff_pass.rst
 ====  ========  ===========  ============  ========  =======  ========  =====  ==========  =================================
 
 (b) An earlier synthesis of the same units, before the event counters were
 split, with the layout scripts as they grew toward commit 86ab8f4. (c) The frozen RTL, commit 622a949, with the layout
 scripts of commit 86ab8f4. Hold is the worst of both modes at SS and FF.
+
+Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
+signoff.csv beside this table is written by the sign-off command's record
+option in that run, and sign-off holds later runs to it.
 
 Runs 01 to 03 come from one clean build of commit 72ff9d8 (make ci-flow,
 then make grt), 8 threads.

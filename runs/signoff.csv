@@ -1,0 +1,17 @@
+name,figure,value
+psd_top,bench_ingress_excess_cycles,0
+psd_top,bench_workload_end_ns,4178
+psd_top,bench_workload_start_ns,129
+psd_top,cell_area_um2,6440.64
+psd_top,core_area_um2,34589.1
+psd_top,die_area_um2,35420.1
+psd_top,excepted_endpoints,1860
+psd_top,exceptions,30
+psd_top,hold_slack_ns,0.003957
+psd_top,max_delays_ns,10.943
+psd_top,period_ns,0.943
+psd_top,power_mw,83.9194
+psd_top,setup_slack_ns,0.14078
+psd_top,synth_cells,28357
+psd_top,timed_endpoints,42574
+psd_top,wire_length_um,632265

@@ -8,7 +8,7 @@ pillars that land on the same cell, and sends each closed 16x16 tile out as an
 also carries the NPU mesh bus from west to east through exactly two register
 stages. The block is one flat level in ASAP7 at 1.06 GHz with ten SRAM macros.
 
-![Placed psd_top (run 02)](runs/placed.png)
+![Routed psd_top (run 07)](runs/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -17,47 +17,69 @@ Which tool runs each step is given in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Figures come from commit 72ff9d8 (runs 01 to 03 in [runs/](runs/README.rst))
-unless a row names another source. The design has not been routed yet, so the
-layout targets below are open.
+The frozen build is signed off: `make signoff` on a clean checkout of commit
+e511d06 gave SIGNOFF PASS and passed the project's own checks (run 07 in
+[runs/](runs/README.rst)). The figures below come from that run unless a row
+names another source. Timing is at the corner named, with extracted
+parasitics, 5% OCV and the specification's uncertainty.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core_clk setup at SS | 943 ps, 0 or better | +110.8 ps placed, +61.9 ps at global route (ideal clocks) | runs 02, 03 |
-| mesh_clk setup at SS | 1000 ps | +126.7 ps placed | run 02 |
-| Hold at SS and FF | 8 ps uncertainty, met | not measured (no clock tree yet) | |
-| Throughput | `ingress_excess_cycles` <= 0 | 0 | bench, workload run |
-| Starting utilization | 51 % | 50.97 % | run 02 |
-| Aspect ratio | 1.6:1 | 1.599:1 (237.924 x 148.770 um) | run 02 |
-| Planned size | about 37,500 placed instances | 38,148 (size ratio 1.017) | run 02, own cell check |
-| SLVT share | at most 28 % | 0.5 % | run 02, own cell check |
-| Cells the kit update bans | under 3 % | 0 | run 02, own cell check |
-| Global-route overflow | 0 | 0 | run 03 |
-| Signal layers | M1 to M7 | M2 to M7 routed | run 03 |
-| Equivalence, placed netlist to RTL | proved | equivalent | CI |
-| Bench, coverage, mutants | pass | pass (3 survivors noted) | CI sign-off groups |
-| Static IR drop | 3 % per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Target | Specification | Measured (run 07) |
+|---|---|---|
+| core_clk setup, SS | 943 ps, slack 0 or better | +164 ps (worst internal endpoint) |
+| Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk output path) |
+| Setup margin for the kit-update ECO | about 35 ps at SS | +140.8 ps |
+| Hold, SS and FF, both modes | 8 ps uncertainty, met | +4.0 ps at FF, +17.3 ps at SS |
+| Port budgets | 40, 45, 55, 50 % of period | met; port register skew 9.9 ps (core), 11.2 ps (mesh) |
+| Clock slew at TT | 60 ps | 31.0 ps |
+| Throughput | `ingress_excess_cycles` <= 0 | 0 (bench workload run) |
+| Starting utilization | 51 % | 51.0 % (frozen outline 238.086 x 148.770 um) |
+| Aspect ratio | 1.6:1 | 1.600:1 |
+| Placed instances | planned about 37,500 (first synthesis, run 02: 38,158) | 48,546 with 7,082 hold buffers |
+| SLVT share | at most 28 % | 0.55 % |
+| Cells the kit update bans | under 3 % | 0 |
+| Static IR drop per rail | 3 % | 1.38 % VDD, 1.28 % VSS (estimate, see below) |
+| Signal layers | M1 to M7, power M8 and M9 | no net above M7 |
+| Router rules, DRC, LVS | clean | 0, 0 beyond the stock markers, pass |
+| Equivalence, routed netlist | proved | proved to the synthesized netlist and the RTL |
+| Bench, coverage, mutants | pass, 90 % lines and branches | pass; 99.5 % lines, 98.8 % branches; 30/30 and 19/20 mutants |
+| Power on the workload, TT | | 83.9 mW (61.1 mW of it the SRAM figures) |
+
+Figures that rest on the SRAM macros are estimates: their timing views are
+typical only (derated 10% at sign-off), and their power is the
+specification's 3.5 and 1.5 mW per macro. The static drop is that of the
+block with its supplies fed over every M9 strap, since no bump plan is given.
 
 ## Status
 
-Closed: the specification, the reference model and the full RTL at 32 lanes
-with its testbench; constraints for the functional and scan shift modes; the
-flow through global route on the full design with its floorplan, pin, macro,
-fence, power-grid and scan-chain scripts; CI. Open: clock trees, detailed
-routing, GDS and the whole sign-off run, hand-off views, and the kit-update
-ECO. The design is not signed off.
+The RTL was frozen at commit 622a949, with the die (0, 0) to (238.086,
+148.770) um, 35,420.05 um², and the core (1.080, 1.080) to (237.006,
+147.690) um. Closed: the specification, reference model, RTL and testbench;
+constraints for the functional and scan shift modes; the flow from synthesis
+to GDS with its floorplan, pin, macro, fence, power-grid, clock-tree and
+scan-chain scripts; the whole sign-off of the frozen build; the project's own
+checks; CI. Open: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+as one make target, and the kit-update ECO, which has not been started.
+Nothing stands in `signoff/pending`.
+
+Known weaknesses: hold repair adds 7,082 buffers (16% of standard cells),
+most on paths from ports and on scan hops between clock-gated branches;
+the SRAM clock lead depends on a tree-builder option held in the tool
+settings; one mutant (a high bit of an event counter) survives the bench,
+because it needs about 500,000 events.
 
 ## Use
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout, Python 3
 and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, besides the tools
-named in [tools/README.rst](tools/README.rst).
+named in [tools/README.rst](tools/README.rst). `build/` may be a link to a
+scratch folder; every stage depends on the content of its inputs, not their
+dates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement; the floorplan, cell, mesh and scan checks; equivalence; the early sign-off run |
-| `make synth floorplan place grt` | the flow stage by stage into `build/psd_top/` |
-| `make pictures` | layout pictures of the placed design |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement with the floorplan, cell, mesh and scan checks; equivalence of the placed netlist; the early sign-off run |
+| `make signoff` | the flow from synthesis to GDS, the project's own checks on the routed design, and the whole sign-off run |
+| `make synth floorplan place cts route finish gds` | the flow stage by stage into `build/psd_top/` |
+| `make pictures` | pictures of the placed and routed design |
 
 The test command is `make ci`.
