@@ -25,7 +25,7 @@ parasitics, 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured (run 07) |
 |---|---|---|
-| core_clk setup, SS | 943 ps, slack 0 or better | +164 ps (worst internal endpoint) |
+| core_clk setup, SS | 943 ps, slack 0 or better | +164.3 ps (m_bev_tready to the egress clock gate) |
 | Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk output path) |
 | Setup margin for the kit-update ECO | about 35 ps at SS | +140.8 ps |
 | Hold, SS and FF, both modes | 8 ps uncertainty, met | +4.0 ps at FF, +17.3 ps at SS |
