@@ -74,3 +74,22 @@ $(RESULT_DIR)/3_place.def $(RESULT_DIR)/3_place.v: $(RESULT_DIR)/3_place.odb
 $(RESULT_DIR)/5_cts.def: $(RESULT_DIR)/5_cts.odb
 $(RESULT_DIR)/6_route.def: $(RESULT_DIR)/6_route.odb
 $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v: $(RESULT_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+HANDOFF_DIR   := $(RESULT_DIR)/handoff
+HANDOFF_STEPS := views SS TT FF check
+
+.PHONY: handoff-views
+
+# One laypnr session a step, so that each timing model is written with
+# its own corner loaded alone.
+handoff-views: $(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.gds flow/handoff.tcl
+	mkdir -p $(LOG_DIR) $(HANDOFF_DIR)
+	for step in $(HANDOFF_STEPS); do \
+	  HANDOFF_STEP=$$step $(PNR) $(PNR_FLAGS) flow/handoff.tcl 2>&1 \
+	    | tee $(LOG_DIR)/handoff_$$step.log || exit 1; \
+	done
+	grep -h '^handoff: ' $(LOG_DIR)/handoff_check.log
