@@ -371,7 +371,8 @@ The first synthesis of the full design gave 28,020 cells, of which 9,098 are
 flip-flops, 33 clock gates and 10 macros, and its placement 38,158 instances
 (runs 01 and 02 of the run records). The planned size of the design is
 therefore about 38,000 placed instances before the clock tree and hold
-repair.
+repair. The routed frozen build holds 48,546 placed instances, of which
+5,129 are taps and 7,082 hold buffers (run 07 of the run records).
 
 
 8. Floorplan
