@@ -57,9 +57,16 @@ The RTL was frozen at commit 622a949, with the die (0, 0) to (238.086,
 constraints for the functional and scan shift modes; the flow from synthesis
 to GDS with its floorplan, pin, macro, fence, power-grid, clock-tree and
 scan-chain scripts; the whole sign-off of the frozen build; the project's own
-checks; CI. Open: the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
-as one make target, and the kit-update ECO, which has not been started.
-Nothing stands in `signoff/pending`.
+checks; CI; the hand-off views (`make handoff` writes GDS, abstract LEF,
+Liberty models at SS, TT and FF, netlist, SPEF and both SDC files, and reads
+each back; 3 min 35 s from a clean checkout of commit 5ca06ba). Open: the
+kit-update ECO, which has not been started. Nothing stands in
+`signoff/pending`.
+
+The Liberty models leave out the crossing bounds (maximum delays with -to),
+so they are tighter than the block there, and the eight constant pins of the
+index byte have no arcs. The abstract LEF has not yet been used in a top
+placement.
 
 Known weaknesses: hold repair adds 7,082 buffers (16% of standard cells),
 most on paths from ports and on scan hops between clock-gated branches;
@@ -80,6 +87,7 @@ dates.
 | `make ci` | sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement with the floorplan, cell, mesh and scan checks; equivalence of the placed netlist; the early sign-off run |
 | `make signoff` | the flow from synthesis to GDS, the project's own checks on the routed design, and the whole sign-off run |
 | `make synth floorplan place cts route finish gds` | the flow stage by stage into `build/psd_top/` |
+| `make handoff` | the hand-off views in `build/psd_top/handoff/` |
 | `make pictures` | pictures of the placed and routed design |
 
 The test command is `make ci`.
