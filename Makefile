@@ -167,4 +167,4 @@ SIGNOFF_CI := lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci
 
-ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad eqcheck early
+ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence early
