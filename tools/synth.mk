@@ -21,7 +21,7 @@ FUNC_SDC    := constraints/$(DESIGN).func.sdc
 
 export FLOW_HOME
 
-.PHONY: synth eqcheck eqcheck-synth
+.PHONY: synth eqcheck eqcheck-synth equivalence
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -81,3 +81,6 @@ eqcheck-synth: $(RESULT_DIR)/1_synth.v $(EQ_REF)
 eqcheck: $(RESULT_DIR)/3_place.v $(EQ_REF)
 	tclsh tools/eqcheck.tcl place $(RESULT_DIR)/3_place.v $(EQ_DIR) $(EQ_LIBS)
 	cd $(EQ_DIR) && eqcheck --config eq_place.yaml
+
+# Tool-neutral name used by the top-level Makefile
+equivalence: eqcheck
