@@ -1,3 +1,7 @@
+// ----------------------------------------------------------------------
+// xprop_unreset_top.sv    Bad case: a valid output with no reset
+// ----------------------------------------------------------------------
+
 // m_idx_tvalid comes from a register that no reset reaches, so it stays unknown
 
 module psd_top #(
