@@ -14,6 +14,11 @@ import sys
 
 UTILIZATION = 51.0
 ASPECT_RATIO = 1.6
+
+# Outline fixed at RTL freeze, die from the origin
+DIE_WIDTH = 238.086
+DIE_HEIGHT = 148.770
+DIE_AREA = (35420.0, 35420.1)
 MESH_COLUMN = 6.0
 KEEPOUT = 4.0
 BANK_HEIGHT = 46.8
@@ -269,6 +274,11 @@ def check_die(design, masters, netlist):
     aspect = (x1 - x0) / (y1 - y0)
     check(abs(aspect - ASPECT_RATIO) <= 0.01,
           "die %.3f x %.3f um, aspect %.3f" % (x1 - x0, y1 - y0, aspect))
+    area = (x1 - x0) * (y1 - y0)
+    check((x0, y0) == (0.0, 0.0) and abs(x1 - DIE_WIDTH) < 5e-4 and abs(y1 - DIE_HEIGHT) < 5e-4
+          and DIE_AREA[0] <= area <= DIE_AREA[1],
+          "die (%.3f, %.3f) to (%.3f, %.3f) um, %.2f um2, frozen outline %.3f x %.3f um, %.1f to %.1f um2"
+          % (x0, y0, x1, y1, area, DIE_WIDTH, DIE_HEIGHT, DIE_AREA[0], DIE_AREA[1]))
     core = (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
             max(r[2] for r in design.rows), max(r[1] for r in design.rows) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])

@@ -85,3 +85,12 @@ output_pct = [0, 50]
 [[goal]]
 figure = "bench_ingress_excess_cycles"
 max    = 0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 238.086 x 148.770 um
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 35420.0
+max    = 35420.1
