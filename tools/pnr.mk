@@ -76,6 +76,33 @@ $(RESULT_DIR)/6_route.def: $(RESULT_DIR)/6_route.odb
 $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v: $(RESULT_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------
+# Kit-update ECO on the routed frozen build
+# ----------------------------------------------------------------------
+
+ECO_DIR     := $(BUILD_DIR)/$(DESIGN)_eco
+ECO_KIT_DIR := $(BUILD_DIR)/kit
+ECO_TCL     := flow/setup.tcl flow/eco.tcl tools/eco_repair.tcl
+
+# The stamp covers the generated kit files too, so the ECO reruns when
+# their content changes.
+STAMP_INPUTS_eco := $(FUNC_SDC) $(SHIFT_SDC) $(ECO_TCL) \
+                    $(addprefix $(ECO_KIT_DIR)/, dont_use.tcl setRC.tcl rcx_patterns.rules)
+
+.PHONY: eco
+
+eco: $(ECO_DIR)/6_final.odb
+
+# repair_routed_timing, laypnr's repair on extracted wires, is the
+# repair step of flow/eco.tcl (tools/eco_repair.tcl).
+$(ECO_DIR)/6_final.odb: $(RESULT_DIR)/6_final.odb $(STAMP_DIR)/eco.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR) $(ECO_DIR)
+	RESULTS_DIR=$(ECO_DIR) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(RESULT_DIR)/6_final.odb \
+	  ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
