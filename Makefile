@@ -74,25 +74,86 @@ STREAM_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/, \
 CELL_GDS     := $(addprefix $(PLATFORM_DIR)/gds/, \
                   asap7sc7p5t_28_L_220121a.gds \
                   asap7sc7p5t_28_SL_220121a.gds)
-STREAM_TECH  := $(RESULT_DIR)/klayout.lyt
 
 gds: $(RESULT_DIR)/6_final.gds
 
 # The technology file names its LEF files relative to the DEF's folder,
 # and a DEF streamed with paths that do not resolve loses its vias with
-# only a warning, so a copy is written beside the DEF.
-$(STREAM_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+# only a warning, so each build gets a copy beside its DEF.
+$(BUILD_DIR)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< \
-	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(RESULT_DIR)
+	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(@D)
 
 # The SRAM macros have no layout in the platform and stay empty cells.
-$(RESULT_DIR)/6_final.gds: $(RESULT_DIR)/6_final.def $(STREAM_TECH) $(CELL_GDS)
+$(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/klayout.lyt $(CELL_GDS)
 	mkdir -p $(BUILD_DIR)/flow/logs
 	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz \
 	  -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd tech_file=$(STREAM_TECH) -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/flow/logs/6_gds.log 2>&1 \
-	  || { tail -n 20 $(BUILD_DIR)/flow/logs/6_gds.log; rm -f $@; exit 1; }
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/flow/logs/6_gds_$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/flow/logs/6_gds_$*.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Kit update
+# ----------------------------------------------------------------------
+
+.PHONY: kit check-kit check-kit-bad
+
+KIT_DIR     := $(BUILD_DIR)/kit
+KIT_FILES   := $(addprefix $(KIT_DIR)/, dont_use.txt dont_use.tcl setRC.tcl rcx_patterns.rules)
+KIT_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*) \
+               $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+kit: $(KIT_FILES)
+
+$(KIT_FILES) &: scripts/kit_update.py $(KIT_SOURCES)
+	mkdir -p $(KIT_DIR)
+	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_DIR) | tee $(KIT_DIR)/kit_update.log
+
+$(STAMP_DIR)/eco.sha: $(KIT_FILES)
+
+check-kit: $(KIT_FILES)
+	python3 scripts/check_kit_update.py --kit $(PLATFORM_DIR) --generated $(KIT_DIR)
+
+# Every bad update must be refused; this target passes only when each is.
+check-kit-bad: $(KIT_FILES)
+	$(MAKE) -C tests/cases/kit FLOW_HOME=$(FLOW_HOME)
+
+# ----------------------------------------------------------------------
+# Kit-update ECO
+# ----------------------------------------------------------------------
+
+.PHONY: eco-start check-eco check-eco-bad eco-checks
+
+ECO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, \
+              asap7sc7p5t_28_L_1x_220121a.lef \
+              asap7sc7p5t_28_SL_1x_220121a.lef \
+              fakeram7_64x256.lef \
+              fakeram7_256x32.lef)
+
+# The frozen layout timed under the updated kit, before any change
+eco-start: $(RESULT_DIR)/6_final.def $(KIT_FILES)
+	signoff run signoff/$(DESIGN)_eco.toml -D layout=$(DESIGN) \
+	  --only corners,parasitics,slack,clocks,electrical --out $(BUILD_DIR)/signoff/eco_start
+
+check-eco: $(RESULT_DIR)/6_final.def $(ECO_DIR)/6_final.def $(KIT_FILES)
+	python3 scripts/check_eco.py $(RESULT_DIR)/6_final.def $(ECO_DIR)/6_final.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_DIR)/dont_use.txt \
+	  --changes $(ECO_DIR)/eco_changes.txt
+
+# Every bad ECO layout must be refused; this target passes only when each is.
+ECO_CASES := tests/cases/eco
+check-eco-bad:
+	python3 scripts/check_eco.py $(ECO_CASES)/start.def $(ECO_CASES)/good.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(ECO_CASES)/banned.txt
+	for case in banned macro count grid pin; do \
+	  if python3 scripts/check_eco.py $(ECO_CASES)/start.def $(ECO_CASES)/bad_$$case.def \
+	       $(addprefix --lef ,$(ECO_LEFS)) --banned $(ECO_CASES)/banned.txt > /dev/null; then \
+	    echo "check_eco accepted bad_$$case.def"; exit 1; \
+	  fi; \
+	done
+	@echo "eco: every bad layout was rejected"
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -108,12 +169,14 @@ handoff: handoff-views
 
 .PHONY: signoff
 
-# The project's own checks run first on the routed design, then the whole
-# sign-off run. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The project's own checks run first on each routed design, then the
+# whole sign-off run of each build, one after the other.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FINAL_CHECKS  := $(BUILD_DIR)/checks/final
+ECO_CHECKS    := $(BUILD_DIR)/checks/eco
 
-.PHONY: final-checks
+.PHONY: final-checks signoff-frozen signoff-eco
 
 final-checks: $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v $(RESULT_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --netlist $(RESULT_DIR)/1_synth.v --flow flow $(RESULT_DIR)/3_place.def
@@ -123,8 +186,23 @@ final-checks: $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v $(RESULT_DIR)/3_
 	$(MAKE) xprop xprop-netlist XPROP_NETLIST=$(RESULT_DIR)/6_final.v CHECKS_DIR=$(FINAL_CHECKS)
 	$(MAKE) unit-bench CHECKS_DIR=$(FINAL_CHECKS)
 
-signoff: final-checks $(RESULT_DIR)/6_final.gds
+eco-checks: check-eco check-kit $(ECO_DIR)/6_final.v
+	python3 scripts/check_cells.py $(ECO_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(ECO_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/6_final.v CHECKS_DIR=$(ECO_CHECKS)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_DIR)/6_final.v CHECKS_DIR=$(ECO_CHECKS)
+
+signoff-frozen: final-checks $(RESULT_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full
+
+signoff-eco: eco-checks $(ECO_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco
+
+# The ECO starts from the frozen build's routed database, so both come
+# from the same checkout; the second run waits for the first.
+signoff:
+	$(MAKE) signoff-frozen
+	$(MAKE) signoff-eco
 
 # ----------------------------------------------------------------------
 # Floorplan and scan check
@@ -153,7 +231,7 @@ check-mesh: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/3_place.v
 	python3 scripts/check_mesh.py $(RESULT_DIR)/3_place.v
 
 # Every bad input must be refused; this target passes only when each is.
-checks-bad: check-floorplan-bad
+checks-bad: check-floorplan-bad check-kit-bad check-eco-bad
 	$(MAKE) -C tests/cases/checks
 
 # ----------------------------------------------------------------------
