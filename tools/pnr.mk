@@ -101,22 +101,3 @@ $(ECO_DIR)/6_final.odb: $(RESULT_DIR)/6_final.odb $(STAMP_DIR)/eco.sha
 	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
 
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
-
-# ----------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------
-
-HANDOFF_DIR   := $(RESULT_DIR)/handoff
-HANDOFF_STEPS := views SS TT FF check
-
-.PHONY: handoff-views
-
-# One laypnr session a step, so that each timing model is written with
-# its own corner loaded alone.
-handoff-views: $(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.gds flow/handoff.tcl
-	mkdir -p $(LOG_DIR) $(HANDOFF_DIR)
-	for step in $(HANDOFF_STEPS); do \
-	  HANDOFF_STEP=$$step $(PNR) $(PNR_FLAGS) flow/handoff.tcl 2>&1 \
-	    | tee $(LOG_DIR)/handoff_$$step.log || exit 1; \
-	done
-	grep -h '^handoff: ' $(LOG_DIR)/handoff_check.log
