@@ -30,6 +30,7 @@ $(STAMP_DIR)/%.sha: FORCE
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/handoff.mk
 include tools/sim.mk
 
 .PHONY: ci-flow early pictures check-floorplan check-floorplan-bad
@@ -154,14 +155,6 @@ check-eco-bad:
 	  fi; \
 	done
 	@echo "eco: every bad layout was rejected"
-
-# ----------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------
-
-.PHONY: handoff
-
-handoff: handoff-views
 
 # ----------------------------------------------------------------------
 # Sign-off of the routed design

@@ -14,18 +14,33 @@ if {[info exists ::env(RESULTS_DIR)]} {
 } else {
   set results $root/build/$design
 }
-set views   $results/handoff
-set scratch $root/build/handoff
-file mkdir $views $scratch
+set build frozen
+if {[info exists ::env(HANDOFF_BUILD)]} {
+  set build $::env(HANDOFF_BUILD)
+}
+if {$build ni {frozen eco}} {
+  error "handoff: unknown build $build"
+}
+set views $results/handoff
+set work  $results/handoff_work
+file mkdir $views $work
 
-set_thread_count 8
+set_thread_count 4
 
 # Each step runs in a session of its own, so that a timing model never
-# sees a second corner's libraries.
+# sees a second corner's libraries and every constraint read starts from
+# nothing.
 set step $::env(HANDOFF_STEP)
-if {$step ni {views SS TT FF check}} {
+if {![regexp {^(model|func|shift|read_func|read_shift)_(SS|TT|FF)$} $step -> kind corner]} {
+  set kind $step
+}
+if {$kind ni {views model func shift read_func read_shift check}} {
   error "handoff: unknown step $step"
 }
+
+# ----------------------------------------------------------------------
+# Shared procedures
+# ----------------------------------------------------------------------
 
 proc read_physical_views {} {
   global lef_dir
@@ -36,21 +51,369 @@ proc read_physical_views {} {
   read_lef $lef_dir/fakeram7_256x32.lef
 }
 
+proc read_corner_libraries {corner} {
+  global lib_dir
+  foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeram7_64x256.lib
+  read_liberty $lib_dir/fakeram7_256x32.lib
+}
+
 proc microns {dbu} {
   return [format %.3f [expr {double($dbu) / [[ord::get_db] getDbuPerMicron]}]]
 }
 
+# A constraint file must read without a single warning, since a name that
+# matches nothing only warns and leaves its paths unconstrained.
+proc read_constraints {file} {
+  with_output_to_variable messages { read_sdc $file }
+  puts -nonewline $messages
+  set warnings [regexp -all -inline -nocase -line {^.*warning.*$} $messages]
+  if {[llength $warnings] > 0} {
+    error "handoff: [llength $warnings] warnings while reading $file"
+  }
+}
+
+# Real files, even where a build links to another's results
+proc copy_view {source target} {
+  while {[file type $source] eq "link"} {
+    set source [file join [file dirname $source] [file readlink $source]]
+  }
+  file copy -force $source $target
+}
+
+proc save_figures {name figures} {
+  global work
+  set output [open $work/$name.figures w]
+  puts $output $figures
+  close $output
+}
+
+proc load_figures {name} {
+  global work
+  if {![file exists $work/$name.figures]} {
+    error "handoff: no figures $name, run step $name first"
+  }
+  set input [open $work/$name.figures r]
+  set figures [read $input]
+  close $input
+  return $figures
+}
+
+# Clock arrival at the flops, midway between early and late. The SRAM
+# clock pins lead the flops on purpose, so they are counted apart.
+proc clock_arrivals {clock} {
+  set flops {}
+  set macros {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($late) > 1e6} {
+      error "handoff: [get_full_name $pin] has no $clock arrival"
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+      lappend macros $arrival
+    } else {
+      lappend flops $arrival
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "handoff: $clock reaches no flop"
+  }
+  set figures [dict create flops [llength $flops] \
+    min  [tcl::mathfunc::min {*}$flops] \
+    mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] \
+    max  [tcl::mathfunc::max {*}$flops]]
+  if {[llength $macros] > 0} {
+    dict set figures macros     [llength $macros]
+    dict set figures macro_min  [tcl::mathfunc::min {*}$macros]
+    dict set figures macro_max  [tcl::mathfunc::max {*}$macros]
+  }
+  return $figures
+}
+
+# Ports by interface, clocks aside
+set interfaces {
+  ingress {s_pil_*}
+  egress  {m_bev_* m_idx_*}
+  mesh    {mesh_in_* mesh_out_*}
+  apb     {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}
+  scan    {scan_in* scan_out*}
+  control {core_rst_n apb_presetn scan_en test_mode}
+}
+
+# Worst port slacks by interface, and of all ports
+proc port_slacks {} {
+  global interfaces
+  set grouped 0
+  set figures {}
+  dict for {interface patterns} $interfaces {
+    set ports [get_ports $patterns]
+    incr grouped [llength $ports]
+    set inputs  {}
+    set outputs {}
+    foreach port $ports {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+    foreach side {inputs outputs} {
+      if {[llength [set $side]] == 0} {
+        continue
+      }
+      set ends [expr {$side eq "inputs" ? "-from" : "-to"}]
+      foreach check {setup hold} delay {max min} {
+        set paths [find_timing_paths $ends [set $side] -path_delay $delay \
+          -group_path_count 1 -endpoint_path_count 1]
+        foreach path $paths {
+          set slack [get_property $path slack]
+          set path_figures [list $slack \
+            [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+          foreach key [list $interface,$side,$check all,$side,$check] {
+            if {![dict exists $figures $key] || $slack < [lindex [dict get $figures $key] 0]} {
+              dict set figures $key $path_figures
+            }
+          }
+        }
+      }
+    }
+  }
+  set ports [llength [all_inputs -no_clocks]]
+  incr ports [llength [all_outputs]]
+  if {$grouped != $ports} {
+    error "handoff: $grouped ports in the interfaces, $ports in the design"
+  }
+  foreach key {all,inputs,setup all,inputs,hold all,outputs,setup all,outputs,hold} {
+    if {![dict exists $figures $key]} {
+      error "handoff: no path for [join [lrange [split $key ,] 1 2]] at the ports"
+    }
+  }
+  return $figures
+}
+
+# All ports, then each interface at the corner's own check
+proc print_port_slacks {label corner figures} {
+  global interfaces
+  foreach interface [concat all [dict keys $interfaces]] {
+    foreach side {inputs outputs} {
+      foreach check {setup hold} {
+        if {![dict exists $figures $interface,$side,$check]} {
+          continue
+        }
+        if {$interface ne "all" && !($check eq "setup" && $corner eq "SS")
+            && !($check eq "hold" && $corner eq "FF")} {
+          continue
+        }
+        lassign [dict get $figures $interface,$side,$check] slack start end
+        puts [format "handoff: %-20s %-5s %-7s %-7s %8.1f ps  %s to %s" \
+          $label $check $side $interface $slack $start $end]
+      }
+    }
+  }
+}
+
 # ----------------------------------------------------------------------
-# Copies and abstract
+# Stand-alone constraints
 # ----------------------------------------------------------------------
 
-if {$step eq "views"} {
-  file copy -force $results/6_final.gds  $views/$design.gds
-  file copy -force $results/6_final.v    $views/$design.v
-  file copy -force $results/6_final.spef $views/$design.spef
-  foreach mode {func shift} {
-    file copy -force $root/constraints/$design.$mode.sdc $views/$design.$mode.sdc
+# The project's constraints count the port budgets from the mean clock
+# arrival at the registers through a helper of the sign-off installation.
+# The hand-off copy is that file run through a child interpreter that
+# writes each constraint back out with its values resolved. A port delay
+# taken from the mean arrival gets this build's figure instead: the SS
+# mean for -max and the FF mean for -min, added on inputs and subtracted
+# on outputs, as a reference pin would move the clock edge.
+
+proc sdc_number {value} {
+  set text [format %.3f $value]
+  set text [string trimright [string trimright $text 0] .]
+  if {$text eq "-0"} {
+    set text 0
   }
+  return $text
+}
+
+proc sdc_word {word} {
+  if {[string match {\[*\]} $word] && [info complete $word]} {
+    return $word
+  }
+  if {[string is double -strict $word]} {
+    return [sdc_number $word]
+  }
+  if {$word ne "" && ![regexp {[][\s${}"\\;]} $word]} {
+    return $word
+  }
+  return "{[regsub -all {\s+} [string trim $word] { }]}"
+}
+
+proc sdc_command {name words} {
+  return [join [concat [list $name] [lmap word $words {sdc_word $word}]]]
+}
+
+proc sdc_query {name args} {
+  return "\[[sdc_command $name $args]\]"
+}
+
+proc sdc_source {file} {
+  if {![string match */signoff/sdc.tcl $file]} {
+    error "handoff: the constraints source $file"
+  }
+}
+
+# Blank lines wait for the next line written. One that would part a
+# comment from its constraints, where only dropped variables stood
+# between them, is left out.
+proc sdc_emit {line} {
+  global sdc_state
+  if {[dict get $sdc_state pending]} {
+    set last [lindex [dict get $sdc_state lines] end]
+    if {!([dict get $sdc_state silent] && [string match #* $last] && ![string match #* $line])} {
+      dict lappend sdc_state lines ""
+    }
+    dict set sdc_state pending 0
+  }
+  dict lappend sdc_state lines $line
+  dict set sdc_state silent 0
+}
+
+proc sdc_mean_arrival {clock} {
+  global sdc_state
+  set figures [dict get $sdc_state arrivals $clock]
+  set late  [format %.2f [dict get $figures late]]
+  set early [format %.2f [dict get $figures early]]
+  set flops [dict get $figures flops]
+  foreach line [list \
+      "# $clock reaches its $flops flops at a mean of $late ps at SS and $early ps" \
+      "# at FF in this build. The port budgets count from that mean, so each" \
+      "# -max input delay below is the budget plus $late ps and each -min one" \
+      "# plus $early ps, and output delays subtract the same figures."] {
+    sdc_emit $line
+  }
+  return [list -clock $clock -reference_pin MEAN_ARRIVAL]
+}
+
+proc sdc_record {name args} {
+  global sdc_state
+  if {$name in {set_input_delay set_output_delay}} {
+    set options {}
+    set values  {}
+    set mean 0
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      if {$word in {-clock -reference_pin}} {
+        incr i
+        if {[lindex $args $i] eq "MEAN_ARRIVAL"} {
+          set mean 1
+        } else {
+          lappend options $word [lindex $args $i]
+        }
+      } elseif {[string match -* $word] && ![string is double -strict $word]} {
+        lappend options $word
+      } else {
+        lappend values $word
+      }
+    }
+    if {$mean} {
+      set clock [lindex $options [expr {[lsearch -exact $options -clock] + 1}]]
+      set figures [dict get $sdc_state arrivals $clock]
+      set delay [lindex $values 0]
+      if {"-max" in $options && "-min" ni $options} {
+        set arrival [dict get $figures late]
+      } elseif {"-min" in $options && "-max" ni $options} {
+        set arrival [dict get $figures early]
+      } else {
+        error "handoff: a port delay from the mean arrival needs -max or -min alone"
+      }
+      if {$name eq "set_output_delay"} {
+        set arrival [expr {-$arrival}]
+      }
+      lset values 0 [format %.2f [expr {$delay + $arrival}]]
+    }
+    set args [concat $options $values]
+  }
+  sdc_emit [sdc_command $name $args]
+  if {$name eq "create_clock"} {
+    dict set sdc_state last_clock [llength [dict get $sdc_state lines]]
+  }
+  return ""
+}
+
+proc write_standalone_sdc {source target title arrivals} {
+  global sdc_state
+  set sdc_state [dict create arrivals $arrivals lines {} last_clock 0 pending 0 silent 0]
+
+  set child [interp create]
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells
+                 all_inputs all_outputs all_clocks all_registers} {
+    interp alias $child $query {} sdc_query $query
+  }
+  interp alias $child source           {} sdc_source
+  interp alias $child at_mean_arrival  {} sdc_mean_arrival
+  interp alias $child unknown          {} sdc_record
+
+  set input [open $source r]
+  set text [read $input]
+  close $input
+  set chunk ""
+  foreach line [split [string trimright $text \n] \n] {
+    append chunk $line \n
+    if {![info complete $chunk]} {
+      continue
+    }
+    if {[regexp {^\s*#\s+\S+\.sdc\s{2,}} $chunk]} {
+      sdc_emit "# [file tail $target]    $title"
+    } elseif {[regexp {^\s*\n$} $chunk]} {
+      if {[llength [dict get $sdc_state lines]] > 0} {
+        dict set sdc_state pending 1
+      }
+    } elseif {[regexp {^\s*#[^\n]*\n$} $chunk]} {
+      sdc_emit [string trimright $chunk \n]
+    } else {
+      dict set sdc_state silent 1
+      $child eval $chunk
+    }
+    set chunk ""
+  }
+  interp delete $child
+
+  set lines [dict get $sdc_state lines]
+  set lines [linsert $lines [dict get $sdc_state last_clock] "" \
+    "# Port delays count from the clock trees of this build, with the -max" \
+    "# figures taken at SS and the -min figures at FF. Read at SS, input hold" \
+    "# is pessimistic and output hold optimistic by the change in mean clock" \
+    "# arrival between the two corners." \
+    "set_propagated_clock \[all_clocks\]"]
+
+  set output [open $target w]
+  puts $output [join $lines \n]
+  close $output
+}
+
+# ----------------------------------------------------------------------
+# Copies, abstract and pins
+# ----------------------------------------------------------------------
+
+if {$kind eq "views"} {
+  file delete $views/eco_changes.txt
+  if {$build eq "eco"} {
+    if {![file exists $results/eco_changes.txt]} {
+      error "handoff: the ECO build has no eco_changes.txt"
+    }
+    copy_view $results/eco_changes.txt $views/eco_changes.txt
+  }
+  copy_view $results/6_final.gds  $views/$design.gds
+  copy_view $results/6_final.v    $views/$design.v
+  copy_view $results/6_final.spef $views/$design.spef
 
   read_physical_views
   read_db $results/6_final.odb
@@ -73,13 +436,17 @@ if {$step eq "views"} {
         }
       }
     }
-    puts [format "handoff: %s straps  M8 %4d  M9 %4d" $net \
-      [llength $straps($net,M8)] [llength $straps($net,M9)]]
+    set widths [lsort -unique -real [lmap rect $straps($net,M9) {
+      format %.3f [expr {[lindex $rect 2] - [lindex $rect 0]}]}]]
+    set bottom [tcl::mathfunc::min {*}[lmap rect $straps($net,M9) {lindex $rect 1}]]
+    set top    [tcl::mathfunc::max {*}[lmap rect $straps($net,M9) {lindex $rect 3}]]
+    puts [format "handoff: %s strap shapes  M8 %4d  M9 %4d, %s um wide, y %s to %s" $net \
+      [llength $straps($net,M8)] [llength $straps($net,M9)] [join $widths /] $bottom $top]
   }
 
   # Every layer that the block uses is blocked whole, rather than shape
   # by shape, so that the top routes nothing through the block.
-  set raw_lef $scratch/$design.raw.lef
+  set raw_lef $work/$design.raw.lef
   write_abstract_lef -bloat_occupied_layers $raw_lef
 
   # The raw abstract blocks M8 and M9 over the whole die and carries the
@@ -120,24 +487,64 @@ if {$step eq "views"} {
   }
   close $input
   close $output
+
+  # Pins by bus, with the stretches of the edge they take
+  set die [$block getDieArea]
+  set buses {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bus [regsub {\[[0-9]+\]$} [$bterm getName] ""]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box xMin] <= [$die xMin]} {
+          set edge west
+          set along $y
+        } elseif {[$box xMax] >= [$die xMax]} {
+          set edge east
+          set along $y
+        } elseif {[$box yMin] <= [$die yMin]} {
+          set edge south
+          set along $x
+        } else {
+          set edge north
+          set along $x
+        }
+        dict lappend buses $bus [list $edge [[$box getTechLayer] getName] [microns $along]]
+      }
+    }
+  }
+  foreach bus [lsort [dict keys $buses]] {
+    set pins   [dict get $buses $bus]
+    set edges  [lsort -unique [lmap pin $pins {lindex $pin 0}]]
+    set layers [lsort -unique [lmap pin $pins {lindex $pin 1}]]
+    set stretches {}
+    set from ""
+    foreach along [lsort -real [lmap pin $pins {lindex $pin 2}]] {
+      if {$from eq ""} {
+        set from $along
+      } elseif {$along - $to > 10.0} {
+        lappend stretches "$from-$to"
+        set from $along
+      }
+      set to $along
+    }
+    lappend stretches "$from-$to"
+    puts [format "handoff: pins %-14s %4d  %-11s %-6s %s" $bus [llength $pins] \
+      [join $edges /] [join $layers /] [join $stretches {, }]]
+  }
 }
 
 # ----------------------------------------------------------------------
 # Timing model of one corner
 # ----------------------------------------------------------------------
 
-if {$step in {SS TT FF}} {
+if {$kind eq "model"} {
   read_physical_views
-  foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${step}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${step}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${step}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${step}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${step}_nldm_220123.lib
-  }
-  read_liberty $lib_dir/fakeram7_64x256.lib
-  read_liberty $lib_dir/fakeram7_256x32.lib
-
+  read_corner_libraries $corner
   read_db $results/6_final.odb
   read_spef $results/6_final.spef
 
@@ -145,7 +552,7 @@ if {$step in {SS TT FF}} {
   # without set_driving_cell. A driving cell on the clock ports is
   # counted into every arc of the model (about 25 ps), and the top would
   # then read hold at this block better than it is.
-  set model_sdc $scratch/$design.func.$step.sdc
+  set model_sdc $work/$design.func.$corner.sdc
   set input  [open $root/constraints/$design.func.sdc r]
   set output [open $model_sdc w]
   foreach line [split [read $input] \n] {
@@ -158,28 +565,125 @@ if {$step in {SS TT FF}} {
 
   # Port budgets are taken against the clock tree as built.
   set ::clock_tree_built 1
-  with_output_to_variable messages { read_sdc $model_sdc }
-  puts -nonewline $messages
-  if {[regexp -nocase {warning} $messages]} {
-    error "handoff: warnings while reading $model_sdc"
+  read_constraints $model_sdc
+
+  # Insertion delay from an ideal edge at each clock pin
+  foreach clock {core_clk mesh_clk apb_pclk} {
+    set figures [clock_arrivals $clock]
+    puts [format "handoff: insertion %-8s %s %5d flops  min %6.1f  mean %6.1f  max %6.1f ps" \
+      $clock $corner [dict get $figures flops] [dict get $figures min] \
+      [dict get $figures mean] [dict get $figures max]]
+    if {[dict exists $figures macros]} {
+      puts [format "handoff: insertion %-8s %s %5d SRAMs  min %6.1f  max %6.1f ps" \
+        $clock $corner [dict get $figures macros] [dict get $figures macro_min] \
+        [dict get $figures macro_max]]
+    }
   }
 
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  write_timing_model -library_name ${design}_$step $views/${design}_$step.lib
+  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+}
+
+# ----------------------------------------------------------------------
+# Clock arrival and port slack of one mode and corner
+# ----------------------------------------------------------------------
+
+# Project constraints, driving cells included
+if {$kind in {func shift}} {
+  read_physical_views
+  read_corner_libraries $corner
+  read_db $results/6_final.odb
+  read_spef $results/6_final.spef
+  set ::clock_tree_built 1
+  read_constraints $root/constraints/$design.$kind.sdc
+
+  set figures {}
+  foreach clock {core_clk mesh_clk apb_pclk} {
+    set arrivals [clock_arrivals $clock]
+    dict set figures arrivals $clock $arrivals
+    puts [format "handoff: mean arrival %-5s %s %-8s %6.2f ps over %d flops" $kind $corner \
+      $clock [dict get $arrivals mean] [dict get $arrivals flops]]
+  }
+  dict set figures ports [port_slacks]
+  print_port_slacks "$kind $corner" $corner [dict get $figures ports]
+  save_figures ${kind}_$corner $figures
+
+  # Paths from an input straight to an output
+  set through [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] \
+    -unconstrained -group_path_count 1000 -endpoint_path_count 1]
+  puts "handoff: $kind $corner [llength $through] paths from an input port to an output port"
+  foreach path $through {
+    puts "handoff:   [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+  }
+
+  # Stand-alone constraints from both corners
+  if {$corner eq "FF"} {
+    set late [dict get [load_figures ${kind}_SS] arrivals]
+    set arrivals {}
+    foreach clock {core_clk mesh_clk apb_pclk} {
+      dict set arrivals $clock late  [dict get $late $clock mean]
+      dict set arrivals $clock early [dict get $figures arrivals $clock mean]
+      dict set arrivals $clock flops [dict get $figures arrivals $clock flops]
+    }
+    set title [dict get {func "Functional mode" shift "Scan shift mode"} $kind]
+    write_standalone_sdc $root/constraints/$design.$kind.sdc $views/$design.$kind.sdc \
+      "$title constraints of the routed [dict get {frozen frozen eco ECO} $build] build" $arrivals
+    puts "handoff: wrote $design.$kind.sdc"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Read back the stand-alone constraints
+# ----------------------------------------------------------------------
+
+# Fresh session, as a top would start one
+if {$kind in {read_func read_shift}} {
+  set mode [string range $kind 5 end]
+  set sdc $views/$design.$mode.sdc
+  set input [open $sdc r]
+  set text [read $input]
+  close $input
+  if {[regexp -line {^\s*source\s|/opt/signoff|at_mean_arrival|mean_clock_arrival} $text found]} {
+    error "handoff: [file tail $sdc] still depends on the sign-off helper ($found)"
+  }
+
+  read_physical_views
+  read_corner_libraries $corner
+  read_verilog $views/$design.v
+  link_design $design
+  read_spef $views/$design.spef
+  read_constraints $sdc
+  puts "handoff: [file tail $sdc] read at $corner in a fresh session, no warnings"
+
+  # Port slacks against the project's constraints
+  set check [dict get {SS setup FF hold TT setup} $corner]
+  set reference [dict get [load_figures ${mode}_$corner] ports]
+  set figures [port_slacks]
+  print_port_slacks "$mode $corner hand-off" $corner $figures
+  foreach side {inputs outputs} {
+    set handoff [lindex [dict get $figures all,$side,$check] 0]
+    set project [lindex [dict get $reference all,$side,$check] 0]
+    puts [format "handoff: %s %s %s %s slack %.1f ps, %.1f ps with the project's constraints" \
+      [file tail $sdc] $corner $side $check $handoff $project]
+  }
+  save_figures ${kind}_$corner [dict create sdc_mtime [file mtime $sdc] ports $figures]
 }
 
 # ----------------------------------------------------------------------
 # Read back and summary
 # ----------------------------------------------------------------------
 
-if {$step eq "check"} {
+if {$kind eq "check"} {
   set files {}
   foreach name {gds lef v spef func.sdc shift.sdc} {
     lappend files $views/$design.$name
   }
   foreach corner {SS TT FF} {
     lappend files $views/${design}_$corner.lib
+  }
+  if {$build eq "eco"} {
+    lappend files $views/eco_changes.txt
   }
   set missing 0
   foreach file $files {
@@ -190,6 +694,16 @@ if {$step eq "check"} {
   }
   if {$missing > 0} {
     error "handoff: $missing views missing or empty"
+  }
+
+  # Read-back since the last write of each constraint file
+  foreach mode {func shift} {
+    foreach corner {SS FF} {
+      set figures [load_figures read_${mode}_$corner]
+      if {[dict get $figures sdc_mtime] != [file mtime $views/$design.$mode.sdc]} {
+        error "handoff: $design.$mode.sdc changed after its read-back at $corner"
+      }
+    }
   }
 
   read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -228,6 +742,15 @@ if {$step eq "check"} {
           error "handoff: $name has $pins pins and $arcs arcs, the abstract $signal_pins pins"
         }
         puts [format "handoff: %-22s %11d bytes  %5d pins  %5d arcs" $name $size $pins $arcs]
+      }
+      *.sdc {
+        puts [format "handoff: %-22s %11d bytes  read back at SS and FF without warnings" $name $size]
+      }
+      eco_changes.txt {
+        set input [open $file r]
+        set first [string trim [lindex [split [read $input] \n] 0]]
+        close $input
+        puts [format "handoff: %-22s %11d bytes  %s" $name $size $first]
       }
       default {
         puts [format "handoff: %-22s %11d bytes" $name $size]

@@ -1,0 +1,375 @@
+.. ==========================================================================
+.. integration.rst : hand-off views and integration of psd_top
+.. ==========================================================================
+
+==================================
+Euskirchen-PSD integration notes
+==================================
+
+1. Design
+=========
+
+Euskirchen-PSD (``psd_top``) is one flat hard block in ASAP7 with ten SRAM
+macros inside. Its outline is 238.086 um from west to east and 148.770 um
+from south to north. It has three mutually asynchronous clocks
+(``core_clk`` at 943 ps, ``mesh_clk`` at 1000 ps and ``apb_pclk`` at
+10 ns), two asynchronous resets and eight scan chains. The ports, stream
+formats and registers are given in the Euskirchen-PSD interface document,
+and the floorplan and clocking in the Euskirchen-PSD specification.
+
+The block is handed over as two builds. The frozen build is the routed
+database that passed sign-off in run 07 (see ``runs/``). The ECO build is the
+same database after the kit-update ECO. ``make handoff-frozen`` writes the
+views of the frozen build into ``build/psd_top/handoff/``, ``make
+handoff-eco`` writes those of the ECO build into
+``build/psd_top_eco/handoff/``, and ``make handoff`` writes both.
+
+Unless a figure names another source, it was measured by ``make
+handoff-frozen`` on the routed database of run 07, in the layout tool, with
+the parasitics that the flow extracted (``psd_top.spef``). The sign-off run
+extracts its own parasitics, so its figures can differ by some picoseconds.
+Timing that rests on the SRAM macros is an estimate, because their timing
+views are typical only.
+
+
+2. Views
+========
+
+The views of one build are listed in the following table.
+
+=================================  ================================================  =============================================
+File                               Content                                           Left out
+=================================  ================================================  =============================================
+psd_top.gds                        layout of the routed block, standard cells        layout of the SRAM macros, which stay empty
+                                   merged                                            cells (the platform has none)
+psd_top.lef                        abstract: outline, 1,772 signal pins, VDD and     obstructions above M7
+                                   VSS pins on the M8 and M9 straps, M1 to M7
+                                   blocked over the whole outline
+psd_top_SS.lib, _TT.lib, _FF.lib   timing model of the functional mode, one corner   crossing bounds, arcs of m_idx_tdata[31:24],
+                                   each                                              scan shift mode
+psd_top.v                          routed netlist                                    taps, decap and filler cells
+psd_top.spef                       parasitics extracted by the flow                  corner dependence (one set for all corners)
+psd_top.func.sdc                   stand-alone functional constraints, 3.2
+psd_top.shift.sdc                  stand-alone scan shift constraints, 3.2
+eco_changes.txt                    ECO build only: count of changed instances
+=================================  ================================================  =============================================
+
+Each timing model is written in a session that holds its own corner's
+libraries alone. It is timed from the functional constraints without
+``set_driving_cell``, so its clock arcs start from an ideal edge at the
+clock pin (section 3.1), and the top times its own driver of each clock
+pin. Two warnings come with the models:
+
+* The model writer warns that it leaves out every exception given with
+  ``-to`` or ``-through``. In the project's constraints these are the
+  crossing bounds between ``apb_pclk`` and ``core_clk`` and their hold
+  exclusions. Each of them starts at a register inside the block, so no arc
+  at the ports depends on them, and the crossings themselves are not part
+  of any model.
+* The index byte ``m_idx_tdata[31:24]`` is constant 0 and driven by tie
+  cells, so its eight pins have no arcs, and a tool that reads a model warns
+  that they have no timing group.
+
+The abstract blocks M1 to M7 over the whole outline, so the top routes no
+signal across the block. Above M7 it holds only the supply pins (section 5),
+and the top's M8 and M9 may pass over the block between them.
+
+The check step of ``make handoff`` finds every view present and not empty,
+reads the abstract back (1,772 signal pins, supply pins VDD and VSS), reads
+each model back (1,772 pins and 3,524 arc sets at each corner), and reads
+each constraint file back as section 3.2 describes. It fails on a missing
+view, a pin count that differs, a constraint file that was not read back
+after it was written, and, for the ECO build, a missing
+``eco_changes.txt``.
+
+
+3. Clocks and port timing
+=========================
+
+3.1 Insertion delay
+-------------------
+
+The clock insertion delay of each clock, from an ideal edge at its pin to
+the clock pins of its flops, is given in the following table. It is taken
+midway between the early and the late arrival at each flop, as the port
+budgets count it. The SRAM clock pins are listed apart, because they are
+clocked ahead of the flops on purpose (specification, section 6.2).
+
+==========  ================  ======  ========  =========  ========
+Clock       Clock pins        Corner  Min (ps)  Mean (ps)  Max (ps)
+==========  ================  ======  ========  =========  ========
+core_clk    7,931 flops       SS      211.3     221.5      232.5
+core_clk    7,931 flops       TT      158.5     165.9      171.7
+core_clk    7,931 flops       FF      127.8     134.7      141.3
+core_clk    10 SRAM macros    SS      151.8                167.4
+core_clk    10 SRAM macros    TT      112.6                125.1
+core_clk    10 SRAM macros    FF      90.0                 102.0
+mesh_clk    1,088 flops       SS      210.1     218.0      228.2
+mesh_clk    1,088 flops       TT      161.3     166.6      178.4
+mesh_clk    1,088 flops       FF      133.4     138.0      151.2
+apb_pclk    79 flops          SS      44.1      44.5       44.9
+apb_pclk    79 flops          TT      33.3      33.6       34.1
+apb_pclk    79 flops          FF      27.3      27.6       28.0
+==========  ================  ======  ========  =========  ========
+
+A top balances its clock tree against the mean. The timing models are
+written in the same sessions, from the same ideal edge.
+
+3.2 Port budgets and stand-alone constraints
+--------------------------------------------
+
+Every port budget of the interface document counts from the mean clock
+arrival at the block's flops, at the corner being timed. An input with a
+budget of 40% may change until 40% of the period after that mean, and never
+before it (minimum delay 0). An output with a budget of 45% is valid 45% of
+the period before the next mean arrival, and holds its value until that
+mean arrival. The project's constraints express this with a reference
+register whose clock arrival is nearest the mean.
+
+The hand-off constraints ``psd_top.func.sdc`` and ``psd_top.shift.sdc``
+stand alone. They source no file of the sign-off installation, set the clocks propagated, and give each
+port delay as a figure of the routed build:
+
+* input delay = budget + A, and output delay = budget - A,
+* A = mean clock arrival at the flops behind the driving cell that the
+  constraints assume (``BUFx4_ASAP7_75t_L`` on every input, clocks too),
+* -max figures take A at SS, and -min figures take A at FF.
+
+The values of A are given in the following table. They exceed the means of
+section 3.1 by the delay of the driving cell at the clock pin.
+
+==========  ===========  ===========
+Clock       A at SS      A at FF
+==========  ===========  ===========
+core_clk    241.12 ps    143.03 ps
+mesh_clk    237.99 ps    146.42 ps
+apb_pclk    56.81 ps     33.36 ps
+==========  ===========  ===========
+
+The sign-off run of run 07 gave a clock latency figure of 241.8 ps for the
+block, against 241.12 ps here. Both modes gave the same values of A.
+
+Each constraint file is read back at SS and at FF in a fresh session, which
+reads the libraries of that corner, ``psd_top.v``, ``psd_top.spef`` and the
+file alone, as a top would. All four reads gave no warning. The worst slacks
+at the ports in those sessions, against those of the project's own
+constraints on the same layout, are given in the following table.
+
+===============================  =====================  ====================
+Check (functional mode)          Project constraints    Hand-off constraints
+===============================  =====================  ====================
+setup at SS, paths from inputs   162.1 ps               181.1 ps
+setup at SS, paths to outputs    111.3 ps               118.7 ps
+hold at FF, paths from inputs    6.0 ps                 8.7 ps
+hold at FF, paths to outputs     22.3 ps                29.9 ps
+hold at SS, paths from inputs    20.5 ps                -40.9 ps
+hold at SS, paths to outputs     52.0 ps                103.5 ps
+===============================  =====================  ====================
+
+The scan shift mode gave the same hold figures. The hand-off figures are
+less pessimistic than the project's by up to 19 ps at their own corners,
+because the timer derates the clock arrival at the reference register (late
+at launch, early at capture), while A is the mean without derates. At SS,
+the -min figures of FF make input hold pessimistic by the change in A
+(98.1 ps on ``core_clk``), which gives the negative figure above, and output
+hold optimistic by the same amount. Hold must therefore be read at FF with
+these files, and setup at SS.
+
+3.3 Hold margin at the ports
+----------------------------
+
+The worst hold slack at the ports at FF, timed with the project's
+constraints, is given for each interface in the following table. The scan
+shift mode gave the same figures. Inputs start at the port and end at a
+register, outputs start at a register and end at the port.
+
+=========  =======  ==========================  =======  ==========================
+Interface  Inputs   Worst input                 Outputs  Worst output
+=========  =======  ==========================  =======  ==========================
+ingress    16.7 ps  s_pil_tdata[4]              42.1 ps  s_pil_tready
+egress     21.3 ps  m_idx_tready                22.3 ps  m_idx_tdata[11]
+mesh       12.7 ps  mesh_in_data[483]           32.3 ps  mesh_out_data[2]
+APB        6.0 ps   apb_paddr[3]                40.7 ps  apb_prdata[13]
+scan       6.0 ps   scan_in[7]                  22.3 ps  scan_out[2]
+=========  =======  ==========================  =======  ==========================
+
+The resets have no hold check, and ``scan_en`` and ``test_mode`` are
+constant in each mode. An input margin is the time by which the input may
+change before the mean clock arrival A at FF. An output margin is the time
+left at FF for the receiving register's hold time plus any lateness of its
+clock against A. The sign-off run of run 07 gave an output hold slack
+of 39.4 ps at FF (``scan_out[7]``), and these figures, at 22.3 ps, are the
+more pessimistic.
+
+
+4. Pins
+=======
+
+All 1,772 signal pins lie on the die edge. The mesh pins alternate between
+M4 (0.084 x 0.024 um) and M6 (0.070 x 0.032 um), and the north and south pins
+between M5 (0.024 x 0.084 um) and M7 (0.032 x 0.070 um). The pins of each bus
+are given in the following table, with the stretch of the edge that they
+take, from the die's west or south edge.
+
+====================================================  =====  ======  =======  ================================
+Ports                                                 Pins   Edge    Layers   Stretch (um)
+====================================================  =====  ======  =======  ================================
+mesh_in_data                                          512    west    M4, M6   y 28.188 to 116.560
+mesh_in_ctrl                                          32     west    M4, M6   y 116.700 to 122.064
+mesh_clk                                              1      west    M4       y 75.132
+mesh_out_data                                         512    east    M4, M6   y 28.188 to 116.560
+mesh_out_ctrl                                         32     east    M4, M6   y 116.700 to 122.064
+s_pil_tdata                                           256    south   M5, M7   x 40.476 to 76.624 (bits 0 to
+                                                                              127), 161.436 to 197.584
+s_pil_tuser                                           25     south   M5, M7   x 110.364 to 125.772
+s_pil_tvalid, s_pil_tlast, s_pil_tready               3      south   M5, M7   x 126.416 to 127.696
+m_bev_tdata                                           256    north   M5, M7   x 40.476 to 76.624 (bits 0 to
+                                                                              127), 161.436 to 197.584
+m_bev_tvalid, m_bev_tready, m_bev_tlast, m_bev_tuser  4      north   M5, M7   x 110.220 to 111.440
+core_clk, core_rst_n, scan_en, test_mode              4      north   M5, M7   x 111.900 to 113.104
+m_idx_tdata                                           32     north   M5, M7   x 113.532 to 126.224
+m_idx_tuser, m_idx_tvalid, m_idx_tready, m_idx_tlast  4      north   M5, M7   x 126.588 to 127.824
+apb_pclk, apb_presetn                                 2      north   M5, M7   x 2.220 to 2.640
+APB bus, apb_psel to apb_pslverr                      81     north   M5, M7   x 3.084 to 38.124
+scan_in, scan_out                                     16     north   M5, M7   section 8
+====================================================  =====  ======  =======  ================================
+
+Mesh bit k enters and leaves at the same height, so the top's mesh wires
+run straight across. The ingress and egress data pins stand over the two
+macro channels, and the handshakes, clocks and index stream over the center
+column.
+
+
+5. Supply
+=========
+
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. Its grid ends
+in straps on M9, 1.2 um wide, running north to south over the whole core
+height (y 1.04 to 147.73 um). They come in VDD and VSS pairs 1.6 um apart,
+with no more than 10 um between pairs, from x 2.08 um (VDD) to 236.01 um
+(VSS). There are 28 VSS straps and 27 VDD straps. Over the center column the
+VSS strap at x 118.78 um has no VDD partner, and the next VDD strap is in two
+pieces, 0.3 um wide at x 121.17 um and 0.6 um wide at x 122.06 um. The
+narrow horizontal M8 straps (0.08 um) are part of the supply pins too. The
+top connects its grid to the M9 straps, and can land on the M8 straps where
+it runs M8 over the block.
+
+The static drop of run 07 is given in the following table. It was computed
+with every M9 strap as an ideal feed point, because no bump plan is given,
+and with the specification's power of 3.5 mW for each 64x256 macro and
+1.5 mW for each 256x32 macro, so it is an estimate and the drop of the block
+alone.
+
+=====  ==========  ============  ===================  ======================
+Rail   Drop        Of 0.63 V     Worst point (um)     Left for the top (3%)
+=====  ==========  ============  ===================  ======================
+VDD    9.68 mV     1.38%         (236.817, 27.81)     9.22 mV
+VSS    8.93 mV     1.28%         (230.796, 123.66)    9.97 mV
+=====  ==========  ============  ===================  ======================
+
+The limit of 3% per rail (18.9 mV) holds for the chip as a whole, and the
+drops of the two levels add. The top's own drop down to the M9 straps must
+therefore stay within the last column.
+
+
+6. Stream interfaces and mesh bus
+=================================
+
+The three streams follow the AXI4-Stream handshake on ``core_clk``. Every
+stream and mesh input is registered at the port, except ``m_bev_tready`` and
+``m_idx_tready``, which drive the enable of their stream's output register
+through one gate. Every stream and mesh output is driven by a register. The
+four handshake outputs (``s_pil_tready``, ``m_bev_tvalid``, ``m_idx_tvalid``
+and ``apb_pready``) pass one AND gate with their domain's synchronized reset
+after the register. In functional mode no timing path runs from an input
+port to an output port, so the top cannot close a combinational loop through
+the block.
+
+``s_pil_tready`` does not depend on ``s_pil_tvalid`` of the same cycle. The
+ingress holds up to two beats, so ``s_pil_tready`` falls one cycle after the
+beat at its head has to wait. The master streams never wait for ``tready``
+before raising ``tvalid``, and hold ``tvalid`` and the payload until the beat
+is taken.
+
+The mesh bus passes two register stages on ``mesh_clk``, a column of 544
+flops at the west edge and one at the east edge. A value on ``mesh_in_data``
+and ``mesh_in_ctrl`` at rising edge n of ``mesh_clk`` appears on
+``mesh_out_data`` and ``mesh_out_ctrl`` after edge n+1, in every cycle, with
+no reset and no dependence on any other port in functional mode. The
+outputs are unknown until two edges have passed with known inputs after
+power-up.
+
+
+7. Resets
+=========
+
+``core_rst_n`` and ``apb_presetn`` are active low and may be asserted and
+released at any time, asynchronously to every clock and in any order. Each
+must be held low for at least 40 ns, four ``apb_pclk`` periods, alone or
+together with the other (specification, section 3.4). A reset of one domain
+leaves the other domain and the mesh bus running.
+
+Inside the block each reset passes a two-flop synchronizer. Edges are
+counted from the first rising edge of the domain's clock that samples the
+port's new level (interface document, section 6.1). The domain's handshake
+outputs go low at edge 2 after the port falls, so no transfer completes from
+edge 3 on. They can rise again at edge 2 after the port rises, so the first
+transfer completes at edge 3. A transfer presented in the first cycle after
+release waits and then completes normally. After both resets are released together, an access
+to a core register can end with an error until ``CORE_STATE`` reads 0.
+
+The constraints bound the path from each reset pin to its first
+synchronizer stage by one period of the domain's clock (943 ps and 10 ns)
+and give it no hold check. In test mode the synchronizers are bypassed, and
+in the scan shift mode each reset reaches the handshake outputs of its
+domain without a register, so the tester must hold both resets steady
+through shift.
+
+
+8. Scan
+=======
+
+In scan shift mode ``scan_en`` and ``test_mode`` are 1 and the tester drives
+all three clocks at 100 MHz. In functional mode both must be held at 0.
+``scan_en`` is also the test enable of every clock gate, so every gated
+register shifts. Every flop of the block is a scan flop, with no
+asynchronous reset. The chains were stitched by location after placement,
+each in one clock domain, and no chain ends on the first stage of a
+synchronizer. The chains are given in the following table, with the x
+position of their pins on the north edge.
+
+=====  ==========  =====  ===================  ===================  ==========================
+Chain  Clock       Flops  scan_in (x, layer)   scan_out (x, layer)  Content
+=====  ==========  =====  ===================  ===================  ==========================
+0      core_clk    1,322  10.908, M5           30.588, M5           core flops, westmost sixth
+1      core_clk    1,322  50.220, M5           69.900, M5           core flops
+2      core_clk    1,322  89.532, M5           109.212, M5          core flops
+3      core_clk    1,322  128.892, M5          148.524, M5          core flops
+4      core_clk    1,322  168.204, M5          187.836, M5          core flops
+5      core_clk    1,321  207.516, M5          227.196, M5          core flops, eastmost sixth
+6      mesh_clk    1,088  1.020, M5            237.084, M5          both mesh stages
+7      apb_pclk    79     11.088, M7           29.264, M7           APB flops
+=====  ==========  =====  ===================  ===================  ==========================
+
+The lengths come from the scan stitching of the run 07 build, whose shift
+simulation through every chain of the final netlist passed. Each scan port
+has a budget of 50% of its chain's clock period. Only the shift mode is
+constrained. Capture at the functional clock rates is not.
+
+
+9. What was not checked
+=======================
+
+The abstract has not yet been placed in a top, and the models have not been
+compared with timing of the netlist and parasitics inside a top. The
+stand-alone constraints were read back in the layout tool only. No model is
+written for the scan shift mode, and the constraint files hold no figures
+for TT. The SRAM macros have typical timing views only and no layout, so
+every figure that rests on them is an estimate, and a top must merge their
+layout into the GDS itself.
+
+
+10. ECO build
+=============
+
+This section is completed with the ECO build's figures.
