@@ -68,7 +68,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=reset_random"
+      "+test=reset_random",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -181,6 +181,18 @@ package psd_stimulus_pkg;
       spare = cells[64:CELLS-1];
     endfunction
 
+    // One cell in each bank, visited in a fixed bank order, so every pillar
+    // after the first four collides and a bank sees a pillar every fourth
+    // cycle, after its last merge write
+    function void tile_rotating(int count);
+      logic [7:0] cells [$];
+      for (int bank = 0; bank < BANKS; bank++)
+        cells.push_back(bank_cell(bank));
+      shuffle(cells);
+      for (int n = 0; n < count; n++)
+        add_pillar(cells[n % BANKS], n == count - 1);
+    endfunction
+
     // A tile of any kind, for background traffic
     function void tile_mixed();
       int kind;

@@ -1959,6 +1959,73 @@ module psd_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Test: counters
+  // ----------------------------------------------------------------------
+
+  // Full tiles on one cell of each bank, so that 252 of every 256 pillars
+  // collide and the ingress stays within its throughput bound
+  task automatic send_collisions(int unsigned count);
+    int unsigned planned;
+    int unsigned length;
+    int          excess;
+    planned = 0;
+    trackers[1].clear();
+    stimulus.tag = 1;
+    while (planned < count) begin
+      length = count - planned;
+      if (length > CELLS - BANKS)
+        length = CELLS - BANKS;
+      stimulus.tile_rotating(length + BANKS);
+      queue_stimulus();
+      planned += length;
+      while (ingress_queue.size() > 2 * CELLS)
+        @(posedge core_clk);
+    end
+    stimulus.tag = 0;
+    wait_idle(20000);
+
+    excess = trackers[1].excess(merge_lanes);
+    $display("counters: %0d pillars, %0d collisions, %0d cycles, excess %0d", trackers[1].pillars,
+             trackers[1].collisions, trackers[1].span(), excess);
+    if (trackers[1].collisions != count)
+      fail($sformatf("%0d collisions sent, %0d planned", trackers[1].collisions, count));
+    if (excess > 0)
+      fail($sformatf("%0d collisions took %0d cycles more than their bound", count, excess));
+  endtask
+
+  // Exact counts, read with the ingress empty
+  task automatic check_counts(int unsigned collisions);
+    apb_result_t result;
+    repeat (8) @(posedge core_clk);
+    apb_access(0, COLLISION_ADDRESS, 0, 0, result);
+    judge(COLLISION_ADDRESS, 0, 0, result);
+    if (result.data !== collisions)
+      fail($sformatf("COLLISION_COUNT reads %h, expected %h", result.data, collisions));
+    apb_access(0, PILLAR_ADDRESS, 0, 0, result);
+    judge(PILLAR_ADDRESS, 0, 0, result);
+    if (result.data !== model.pillar_count)
+      fail($sformatf("PILLAR_COUNT reads %h, expected %h", result.data, model.pillar_count));
+  endtask
+
+  task automatic test_counters();
+    power_on(0);
+    watchdog_ns = watchdog_ns * 12.0;
+
+    // Low half full, then its carry from a lone event
+    send_collisions(32'h0000_ffff);
+    check_counts(32'h0000_ffff);
+    send_collisions(1);
+    check_counts(32'h0001_0000);
+
+    // Carries at one collision a cycle, then a lone one into bit 19
+    send_collisions(32'h0007_ffff - 32'h0001_0000);
+    check_counts(32'h0007_ffff);
+    send_collisions(1);
+    check_counts(32'h0008_0000);
+    finish_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------
 
@@ -2002,6 +2069,7 @@ module psd_tb;
       "reset_apb":    test_reset_apb();
       "reset_both":   test_reset_both();
       "reset_random": test_reset_random();
+      "counters":     test_counters();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
