@@ -110,3 +110,35 @@ the LEF and Liberty of the kit, port budgets against register placement, the
 mesh middle segment (about 300 ps of 970 ps), the macro IR drop, the die size
 at 51% and 1.6:1, synchronous resets, clock gates with a test enable, and
 freedom from deadlock under full backpressure.
+
+3. Findings on the frozen build
+===============================
+
+The signed-off frozen build was reviewed before the kit-update ECO, which
+starts from its routed database. The findings are listed in the following
+table.
+
+====  ========  ========================================  ====================================  ==============================
+ID    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ==============================
+R15   medium    The limits did not fix the outline, so a  The limits hold die_area_um2 at       sign-off goals; floorplan
+                rebuild with another die would still      35420.0 to 35420.1 um2, and the       check and its bad case
+                sign off.                                 floorplan check holds the die to
+                                                          238.086 x 148.770 um.
+R16   low       The power figure was given as 61.1 mW     The specification and the README      run 07 power report
+                "of SRAM figures", while those figures    split the figure into the macros'
+                add to 31 mW.                             view power (30.1 mW) and the added
+                                                          figures (31.0 mW).
+R17   medium    The ECO's change count means nothing if   Two clean builds at 8 threads were    run 08
+                the rebuilt start database differs from   compared file by file and are equal.
+                the signed-off one.
+R18   low       Hold at FF is met by 4.0 ps with 7,082    The specification states the causes   hand-off step, port hold
+                hold buffers, and a top was not told      and the hold margin at the ports      figures
+                what margin its ports keep.               (6.0 ps inputs, 22.3 ps outputs).
+R19   low       One control mutant (bit 19 of the         The counters run carries the          counters; mutants 20 of 20 in
+                collision counter held low) survived,     collision count past 2^19 and reads   control logic
+                because no run reached 2^19 collisions.   it exactly, with the carry at bit
+                                                          16.
+R20   low       The README did not say that flat timing   The README states that psd_top is     none needed
+                across a hierarchy has nothing to judge.  the only level.
+====  ========  ========================================  ====================================  ==============================

@@ -354,6 +354,16 @@ enable of their output register. The mesh middle segment, from the west
 stage to the east stage about 230 um away, has the full 970 ps and needs
 about 300 ps.
 
+Every minimum input and output delay is 0 from the mean clock arrival at
+the block's registers. A top must therefore change each input no earlier
+than that arrival plus its own hold uncertainty, and may capture each
+output no later than that arrival. The routed frozen build meets hold at
+FF with 6.0 ps to spare on the worst input (``apb_paddr[3]``) and 22.3 ps on
+the worst output (``scan_out[2]``), as measured by the hand-off step on the
+flow's parasitics. A top that times the block flat should keep these
+margins, because flat timing can read hold a few picoseconds worse than the
+block alone.
+
 
 7. Size
 =======
@@ -478,6 +488,15 @@ static drop limit is 3% per rail, 18.9 mV at 0.63 V, counting 3.5 mW for each
 64x256 macro and 1.5 mW for each 256x32 macro (31 mW of macro power). Strap
 pitch and width are sized from the first power report.
 
+The power figure of sign-off is taken on the workload run at TT and counts
+two parts for the macros. The macros' timing views carry internal power for
+each access and leakage, which gave 30.1 mW for the ten macros (28.6 mW
+internal, 1.3 mW leakage, 0.3 mW switching). The figures above are added to
+each macro on top of that, 31.0 mW in all. The macro part of the total is
+therefore 61.1 mW, and standard cells take 22.8 mW, for 83.9 mW (run 07).
+The static drop counts the same 83.9 mW, so the macro power in it is about
+twice the figures above, which errs on the safe side.
+
 
 10. Clock tree, clock gating and scan
 =====================================
@@ -497,6 +516,24 @@ own second stage, to avoid a crossing after stitching.
 
 Cells are LVT. SLVT cells are used only where repair needs them, and they
 stay below 28% of cells.
+
+Hold at FF is met with 4.0 ps of slack at sign-off (run 07), by 7,082 hold
+buffers, or 16% of standard cells. Their causes are given in the following
+table.
+
+=================================  =======  ===========================================
+Paths                              Buffers  Cause
+=================================  =======  ===========================================
+from input ports                   3,817    minimum input delay of 0 from the mean
+                                            arrival, with registers clocked up to
+                                            about 11 ps after it
+scan hops between gated branches   3,301    chains stitched by location cross from
+                                            early to late branches of clock gates
+internal paths                     811      skew between balanced branches at FF
+=================================  =======  ===========================================
+
+No hold buffer sits on an SRAM input, because of the macro clock lead of
+section 6.2.
 
 
 11. Kit-update ECO
@@ -545,6 +582,8 @@ reset_apb        APB reset alone, likewise, with an access in the first cycle
 reset_both       both resets together at minimum length
 reset_random     resets from a random start state and in each cycle of a
                  register crossing
+counters         full tiles on one cell of each bank, with exact counter
+                 reads at 65,535, 65,536, 524,287 and 524,288 collisions
 ===============  ===========================================================
 
 The reset runs check from the ports that no transfer completes while the
@@ -564,6 +603,14 @@ ingress beat, P is the number of pillars and K the number of collisions. The
 run prints ``FIGURE ingress_excess_cycles N``, with N the larger of the two
 excesses, and the goal is N <= 0. The first phase has no collision credit, so
 it shows any stall of the index store.
+
+The counters run is the longest, about 0.5 ms of core time, because
+COLLISION_COUNT sets bit 19 only after 2^19 collisions. Its tiles visit the
+four cells in a fixed bank order, so 252 of every 256 pillars collide and the
+ingress takes nearly one pillar a cycle. The reads are made with the ingress
+empty, where COLLISION_COUNT and PILLAR_COUNT must equal the model's counts
+exactly. Each counter is built as two 16-bit halves, so the carry into bit 16
+is taken once by a lone collision and then at full rate on the way to bit 19.
 
 A unit testbench of ``psd_bank`` at 16 lanes checks back-to-back collisions
 and forwarding at distances 1 to 3 against its own model. A scan shift
