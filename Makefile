@@ -48,16 +48,16 @@ early: $(RESULT_DIR)/3_place.def
 # Pictures
 # ----------------------------------------------------------------------
 
-pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png
+pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png
 
 $(RESULT_DIR)/3_place.png: $(RESULT_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
 	  CONGESTION_IMAGE=$(abspath $(RESULT_DIR)/3_place_congestion.png) \
 	  openroad -no_init -exit flow/picture.tcl > $(RESULT_DIR)/picture.log 2>&1
 
-$(RESULT_DIR)/6_final.png: $(RESULT_DIR)/6_final.def flow/picture.tcl
+$(BUILD_DIR)/%/6_final.png: $(BUILD_DIR)/%/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
-	  openroad -no_init -exit flow/picture.tcl > $(RESULT_DIR)/picture_final.log 2>&1
+	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1
 
 # ----------------------------------------------------------------------
 # GDS

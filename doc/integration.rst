@@ -372,4 +372,34 @@ layout into the GDS itself.
 10. ECO build
 =============
 
-This section is completed with the ECO build's figures.
+The ECO build is the frozen build's routed database after the kit update
+(specification, section 11), which bans drive-1 SLVT cells and AOI or OAI
+cells of five or more inputs and raises the wire capacitance of M2 to M5 by
+12%. Its views are written the same way, with the parasitics extracted by
+the generated rules of the update, so its timing models and constraint
+figures are those of the updated kit. The cell libraries are the kit's.
+
+The build differs from the frozen one in two BUFx2 hold buffers, on the scan
+inputs of ``u_occupancy.occupied_q[175]`` and ``u_occupancy.occupied_q[192]``,
+and in the fill and wiring around them. No instance is removed, resized or
+moved, none is banned, and the macros, pins, outline and supply wiring are
+those of the frozen build. ``eco_changes.txt`` beside the views gives the
+count: 2 of 43,417 standard cells. The following table gives the figures of
+the ECO build that a top uses, measured by ``make handoff-eco`` on the same
+commit as the rest of this section.
+
+===============================  ===========  ===========  ===========
+Figure                           SS           TT           FF
+===============================  ===========  ===========  ===========
+core_clk insertion, mean (ps)    222.9        166.9        135.4
+core_clk insertion, min-max      211.8-235.1  159.2-173.5  128.4-141.6
+SRAM clock pins, min-max (ps)    152.4-168.6  113.0-125.9  90.3-102.3
+mesh_clk insertion, mean (ps)    218.6        167.1        138.4
+apb_pclk insertion, mean (ps)    44.9         33.9         27.7
+===============================  ===========  ===========  ===========
+
+The insertion delays are 0.3 to 1.4 ps longer than the frozen build's,
+because the clock wires on M2 to M5 carry more capacitance. Port hold at FF
+is 6.1 ps on the worst input (``scan_in[7]``) and 23.0 ps on the worst
+output (``m_idx_tdata[11]``). A top that was balanced against the frozen
+views takes the ECO views without a change of its tree.

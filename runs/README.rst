@@ -23,6 +23,10 @@ Run   Commit    Stage        WNS (ps)      TNS (ps)  Hold     Overflow  DRC    U
 05    (b)       sign-off     +120.7        0         +4.7     0         0      56.9        04_first_signoff.rst
 06    (c)       sign-off     +140.8        0         +4.0     0         0      57.1        04_first_signoff.rst
 07    e511d06   sign-off     +140.8        0         +4.0     0         0      57.1        05_signoff_pass.rst
+08    f4e0231   rebuild x2   equal to 07   0         equal    n/a       n/a    57.1        06_repeatability.rst
+09    a32e035   updated kit  +137.4        0         +4.2     n/a       n/a    57.1        07_kit_update_start.rst
+10    a32e035   ECO (flow)   +115.6        0         +5.1     n/a       0      57.1        08_eco.rst
+11    d5a20f2   ECO sign-off +137.4        0         +5.4     0         0      57.1        08_eco.rst
 ====  ========  ===========  ============  ========  =======  ========  =====  ==========  =================================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -32,6 +36,11 @@ scripts of commit 86ab8f4. Hold is the worst of both modes at SS and FF.
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
 option in that run, and sign-off holds later runs to it.
+
+Run 09 times the frozen layout of run 07 under the updated kit, without a
+change. Run 10 is timed by the flow's own extraction, which reads setup
+about 20 ps lower than sign-off. Runs 09 to 11 ran in a working build
+folder.
 
 Runs 01 to 03 come from one clean build of commit 72ff9d8 (make ci-flow,
 then make grt), 8 threads.
