@@ -548,6 +548,25 @@ reports how many instances the update will ban and keeps them below 3% of
 standard cells, and the frozen build closes setup at SS with about 35 ps of
 margin.
 
+The update is generated from the kit's Liberty files, layer values and
+extraction rules. A drive-1 cell is one whose drive is exactly x1, so the
+fractional drives, which the platform bars anyway, are not in it. An AOI or
+OAI cell is one whose single output is the inverse of an and-or or or-and
+function of every input, which takes in the compound cells such as
+A2O1A1O1I. Inputs are counted from the Liberty's input pins. The ban holds
+130 cells over the kit's four threshold voltages. Decap cells have no
+Liberty view and no drive, and stay out of it.
+
+The ECO keeps everything of the frozen build but its dont-use list and wire
+values, and repairs with the same margins (15 ps setup, 5 ps hold). A banned
+drive-1 SLVT instance takes its LVT twin, whose footprint and pins are the
+same. A banned AOI or OAI instance has no twin in any threshold voltage, so
+the ECO stops on one rather than rebuild logic. Only standard cells may
+change. The macros, pins, outline, rows and supply wiring must stay as in
+the start database, and each changed cell (added, removed, resized or
+moved) counts once against the start's 43,417 standard cells. The ECO
+needs no change of the RTL or the bench.
+
 
 12. Verification
 ================

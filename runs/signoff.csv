@@ -15,3 +15,20 @@ psd_top,setup_slack_ns,0.14078
 psd_top,synth_cells,28357
 psd_top,timed_endpoints,42574
 psd_top,wire_length_um,632265
+psd_top_eco,bench_ingress_excess_cycles,0
+psd_top_eco,bench_workload_end_ns,4178
+psd_top_eco,bench_workload_start_ns,129
+psd_top_eco,cell_area_um2,6440.79
+psd_top_eco,core_area_um2,34589.1
+psd_top_eco,die_area_um2,35420.1
+psd_top_eco,eco_changed_pct,0.00460649
+psd_top_eco,excepted_endpoints,1860
+psd_top_eco,exceptions,30
+psd_top_eco,hold_slack_ns,0.005367
+psd_top_eco,max_delays_ns,10.943
+psd_top_eco,period_ns,0.943
+psd_top_eco,power_mw,84.4991
+psd_top_eco,setup_slack_ns,0.137421
+psd_top_eco,synth_cells,28357
+psd_top_eco,timed_endpoints,42574
+psd_top_eco,wire_length_um,632267
