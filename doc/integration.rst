@@ -385,8 +385,8 @@ and in the fill and wiring around them. No instance is removed, resized or
 moved, none is banned, and the macros, pins, outline and supply wiring are
 those of the frozen build. ``eco_changes.txt`` beside the views gives the
 count: 2 of 43,417 standard cells. The following table gives the figures of
-the ECO build that a top uses, measured by ``make handoff-eco`` on the same
-commit as the rest of this section.
+the ECO build that a top uses, measured by ``make handoff-eco`` in the
+release run (run 13, commit 393f586).
 
 ===============================  ===========  ===========  ===========
 Figure                           SS           TT           FF

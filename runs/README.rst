@@ -13,21 +13,23 @@ Each row is one run of the flow on the full design. Timing is at the SS
 corner with 5% OCV and the specification's uncertainty; before the clock
 tree, clocks are ideal. Area is standard cells plus macros over the core.
 
-====  ========  ===========  ============  ========  =======  ========  =====  ==========  =================================
-Run   Commit    Stage        WNS (ps)      TNS (ps)  Hold     Overflow  DRC    Util. (%)   Record
-====  ========  ===========  ============  ========  =======  ========  =====  ==========  =================================
-01    72ff9d8   synthesis    +106.6 (est.) 0         n/a      n/a       n/a    50.97       01_first_synthesis.rst
-02    72ff9d8   placement    +110.8        0         n/a      n/a       0      54.5        02_first_placement.rst
-03    72ff9d8   global route +61.9        0         n/a      0         n/a    54.5        03_global_route.rst
-04    (b)       sign-off     +120.4        0         -132.0   0         0      56.6        04_first_signoff.rst
-05    (b)       sign-off     +120.7        0         +4.7     0         0      56.9        04_first_signoff.rst
-06    (c)       sign-off     +140.8        0         +4.0     0         0      57.1        04_first_signoff.rst
-07    e511d06   sign-off     +140.8        0         +4.0     0         0      57.1        05_signoff_pass.rst
-08    f4e0231   rebuild x2   equal to 07   0         equal    n/a       n/a    57.1        06_repeatability.rst
-09    a32e035   updated kit  +137.4        0         +4.2     n/a       n/a    57.1        07_kit_update_start.rst
-10    a32e035   ECO (flow)   +115.6        0         +5.1     n/a       0      57.1        08_eco.rst
-11    d5a20f2   ECO sign-off +137.4        0         +5.4     0         0      57.1        08_eco.rst
-====  ========  ===========  ============  ========  =======  ========  =====  ==========  =================================
+===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
+Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  Util. (%)  Record
+===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
+01   72ff9d8  synthesis     +106.6 (est.)  0         n/a        n/a       n/a  50.97      01_first_synthesis.rst
+02   72ff9d8  placement     +110.8         0         n/a        n/a       0    54.5       02_first_placement.rst
+03   72ff9d8  global route  +61.9          0         n/a        0         n/a  54.5       03_global_route.rst
+04   (b)      sign-off      +120.4         0         -132.0     0         0    56.6       04_first_signoff.rst
+05   (b)      sign-off      +120.7         0         +4.7       0         0    56.9       04_first_signoff.rst
+06   (c)      sign-off      +140.8         0         +4.0       0         0    57.1       04_first_signoff.rst
+07   e511d06  sign-off      +140.8         0         +4.0       0         0    57.1       05_signoff_pass.rst
+08   f4e0231  rebuild x2    equal to 07    0         equal      n/a       n/a  57.1       06_repeatability.rst
+09   a32e035  updated kit   +137.4         0         +4.2       n/a       n/a  57.1       07_kit_update_start.rst
+10   a32e035  ECO (flow)    +115.6         0         +5.1       n/a       0    57.1       08_eco.rst
+11   d5a20f2  ECO sign-off  +137.4         0         +5.4       0         0    57.1       08_eco.rst
+12   47017d1  sign-off x2   +140.8/+137.4  0         +4.0/+5.4  0         0    57.1       09_release.rst
+13   393f586  release x2    +140.8/+137.4  0         +4.0/+5.4  0         0    57.1       09_release.rst
+===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
 split, with the layout scripts as they grew toward commit 86ab8f4. (c) The frozen RTL, commit 622a949, with the layout
@@ -36,6 +38,10 @@ scripts of commit 86ab8f4. Hold is the worst of both modes at SS and FF.
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
 option in that run, and sign-off holds later runs to it.
+
+Runs 12 and 13 each rebuilt the frozen build and the ECO from a clean
+checkout and signed off both; their figures are given as frozen/ECO. Run
+13 used the release bars and is release 1.0.
 
 Run 09 times the frozen layout of run 07 under the updated kit, without a
 change. Run 10 is timed by the flow's own extraction, which reads setup

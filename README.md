@@ -8,71 +8,91 @@ pillars that land on the same cell, and sends each closed 16x16 tile out as an
 also carries the NPU mesh bus from west to east through exactly two register
 stages. The block is one flat level in ASAP7 at 1.06 GHz with ten SRAM macros.
 
-![Routed psd_top (run 07)](runs/routed.png)
+![Routed psd_top, frozen build](runs/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review of the plan is in [doc/design_review.rst](doc/design_review.rst).
-Which tool runs each step is given in [tools/README.rst](tools/README.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), the
+review of the plan is in [doc/design_review.rst](doc/design_review.rst), and
+the integration notes with the hand-off views are in
+[doc/integration.rst](doc/integration.rst). Which tool runs each step is
+given in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-The frozen build is signed off: `make signoff` on a clean checkout of commit
-e511d06 gave SIGNOFF PASS and passed the project's own checks (run 07 in
-[runs/](runs/README.rst)). The figures below come from that run unless a row
-names another source. Timing is at the corner named, with extracted
-parasitics, 5% OCV and the specification's uncertainty.
+Both builds are signed off. The frozen build is the routed database of the
+frozen RTL, and the ECO build is that database after the kit-update ECO.
+Run 13 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 393f586: it rebuilt both from the RTL, passed the project's own
+checks on each, and gave SIGNOFF PASS for both configurations with the
+release bars ([runs/09_release.rst](runs/09_release.rst)). Every figure
+below comes from run 13 unless a row names another run. Timing is at the
+corner named, with extracted parasitics, 5% OCV and the specification's
+uncertainty; the ECO build is timed with the updated kit's wire values.
 
-| Target | Specification | Measured (run 07) |
-|---|---|---|
-| core_clk setup, SS | 943 ps, slack 0 or better | +164.3 ps (m_bev_tready to the egress clock gate) |
-| Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk output path) |
-| Setup margin for the kit-update ECO | about 35 ps at SS | +140.8 ps |
-| Hold, SS and FF, both modes | 8 ps uncertainty, met | +4.0 ps at FF, +17.3 ps at SS |
-| Port budgets | 40, 45, 55, 50 % of period | met; port register skew 9.9 ps (core), 11.2 ps (mesh) |
-| Clock slew at TT | 60 ps | 31.0 ps |
-| Throughput | `ingress_excess_cycles` <= 0 | 0 (bench workload run) |
-| Starting utilization | 51 % | 51.0 % (frozen outline 238.086 x 148.770 um) |
-| Aspect ratio | 1.6:1 | 1.600:1 |
-| Placed instances | planned about 37,500 (first synthesis, run 02: 38,158) | 48,546 with 7,082 hold buffers |
-| SLVT share | at most 28 % | 0.55 % |
-| Cells the kit update bans | under 3 % | 0 |
-| Static IR drop per rail | 3 % | 1.38 % VDD, 1.28 % VSS (estimate, see below) |
-| Signal layers | M1 to M7, power M8 and M9 | no net above M7 |
-| Router rules, DRC, LVS | clean | 0, 0 beyond the stock markers, pass |
-| Equivalence, routed netlist | proved | proved to the synthesized netlist and the RTL |
-| Bench, coverage, mutants | pass, 90 % lines and branches | pass; 99.5 % lines, 98.8 % branches; 30/30 and 19/20 mutants |
-| Power on the workload, TT | | 83.9 mW (61.1 mW of it the SRAM figures) |
+| Target | Specification | Frozen build (run 13) | ECO build (run 13) |
+|---|---|---|---|
+| core_clk setup, SS | 943 ps, slack 0 or better | +164.3 ps (m_bev_tready to the egress clock gate) | +158.3 ps (same path) |
+| Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk output) | +137.4 ps (mesh_clk output) |
+| Hold, SS and FF, both modes | 8 ps uncertainty, met | +4.0 ps at FF, +17.3 ps at SS | +5.4 ps at FF, +16.9 ps at SS |
+| Port budgets | 40, 45, 55, 50 % of period | met; port register skew 9.9 ps (core), 11.2 ps (mesh) | met; 10.3 ps (core), 11.3 ps (mesh) |
+| Clock slew at TT | 60 ps | 31.0 ps | 32.0 ps |
+| Throughput | `ingress_excess_cycles` <= 0 | 0 (bench workload run) | 0 |
+| Outline | 238.086 x 148.770 um, 35,420.0 to 35,420.1 um² | 35,420.05 um² | 35,420.05 um² |
+| Starting utilization, aspect | 51 %, 1.6:1 | 51.0 %, 1.600:1 | unchanged |
+| Placed instances | planned about 37,500 | 48,546 (43,417 cells, 5,129 taps) | 48,548 |
+| SLVT share | at most 28 % | 0.55 % | 0.55 % |
+| Banned by the kit update | none after the ECO | 0 | 0 |
+| Cells changed by the ECO | at most 10 % | | 2 of 43,417 (0.005 %) |
+| Static IR drop per rail | 3 % | 1.38 % VDD, 1.28 % VSS | 1.44 % VDD, 1.32 % VSS |
+| Signal layers | M1 to M7, power M8 and M9 | no net above M7 | no net above M7 |
+| Router rules, DRC, LVS | clean | 0, 0 beyond the stock markers, pass | 0, 0 beyond the stock markers, pass |
+| Equivalence of the routed netlist | proved | to the synthesized netlist and the RTL | likewise |
+| Bench, coverage, mutants | pass, 90 % lines and branches | pass; 100 % lines, 99.4 % branches; 30/30 and 20/20 | same bench |
+| Power on the workload, TT | | 83.9 mW | 84.5 mW |
 
-Figures that rest on the SRAM macros are estimates: their timing views are
-typical only (derated 10% at sign-off), and their power is the
-specification's 3.5 and 1.5 mW per macro. The static drop is that of the
-block with its supplies fed over every M9 strap, since no bump plan is given.
+The power figure counts the standard cells (22.8 mW in the frozen build),
+the macros' own timing views (30.1 mW) and the specification's 3.5 and
+1.5 mW per macro added on top (31.0 mW), so the macros are counted about
+twice. The drop is computed at that power, with the supplies fed over every
+M9 strap, since no bump plan is given. Figures that rest on the SRAM macros
+are estimates: their timing views are typical only (derated 10% at
+sign-off). psd_top is the only level, so flat timing across a hierarchy has
+nothing to judge, and the sign-off check of levels is not applicable.
 
-## Status
+## Release 1.0
 
-The RTL was frozen at commit 622a949, with the die (0, 0) to (238.086,
-148.770) um, 35,420.05 um², and the core (1.080, 1.080) to (237.006,
-147.690) um. Closed: the specification, reference model, RTL and testbench;
-constraints for the functional and scan shift modes; the flow from synthesis
-to GDS with its floorplan, pin, macro, fence, power-grid, clock-tree and
-scan-chain scripts; the whole sign-off of the frozen build; the project's own
-checks; CI; the hand-off views (`make handoff` writes GDS, abstract LEF,
-Liberty models at SS, TT and FF, netlist, SPEF and both SDC files, and reads
-each back; 3 min 35 s from a clean checkout of commit 5ca06ba). Open: the
-kit-update ECO, which has not been started. Nothing stands in
-`signoff/pending`.
+Release 1.0 is commit 393f586. Closed: the specification, reference model,
+RTL (frozen at commit 622a949) and testbench; the constraints of the
+functional and scan shift modes; the flow from synthesis to GDS; the kit
+update generated from the installed kit; the ECO on the routed frozen
+database; the whole sign-off of both builds with the release bars; the
+project's own checks on both; CI; and the hand-off views of both builds
+(`make handoff`). Nothing stands in `signoff/pending`.
 
-The Liberty models leave out the crossing bounds (maximum delays with -to),
-so they are tighter than the block there, and the eight constant pins of the
-index byte have no arcs. The abstract LEF has not yet been used in a top
-placement.
+The kit update bans 130 cells of the kit. The frozen build used none of
+them, because its dont-use list already barred drive-1 SLVT cells and
+synthesis chose no AOI or OAI cell of five or more inputs, and the 12% of
+extra capacitance on M2 to M5 cost 3.4 ps of setup and no hold (run 09).
+The ECO therefore replaced nothing. It repaired the two ends that missed
+the flow's 5 ps hold margin under the updated kit with two hold buffers,
+and changed no other cell, macro, pin or supply wire (runs 10 and 11). The
+ECO needed no change of the RTL or the bench, so `eco/` holds no patch.
 
-Known weaknesses: hold repair adds 7,082 buffers (16% of standard cells),
-most on paths from ports and on scan hops between clock-gated branches;
-the SRAM clock lead depends on a tree-builder option held in the tool
-settings; one mutant (a high bit of an event counter) survives the bench,
-because it needs about 500,000 events.
+Open and weak points:
+
+- Hold repair adds 7,082 buffers (16% of standard cells) in the frozen
+  build, most on paths from ports and on scan hops between clock-gated
+  branches; hold at FF is met by 4.0 ps there and 5.4 ps in the ECO build.
+- The SRAM clock lead depends on a tree-builder option held in the tool
+  settings.
+- The hand-off SDC gives one figure for each port delay (`-max` at SS,
+  `-min` at FF), so read at SS alone it reads input hold pessimistically.
+  The Liberty models leave out the crossing bounds, and the eight constant
+  pins of the index byte have no arcs. Neither the abstract nor the models
+  have been used in a top.
+- In scan shift mode the reset ports reach some stream handshake outputs
+  without a register, through the reset bypass.
+- Counter bits above bit 19 are reached by no bench run.
 
 ## Use
 
@@ -84,10 +104,12 @@ dates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement with the floorplan, cell, mesh and scan checks; equivalence of the placed netlist; the early sign-off run |
-| `make signoff` | the flow from synthesis to GDS, the project's own checks on the routed design, and the whole sign-off run |
-| `make synth floorplan place cts route finish gds` | the flow stage by stage into `build/psd_top/` |
-| `make handoff` | the hand-off views in `build/psd_top/handoff/` |
-| `make pictures` | pictures of the placed and routed design |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement with the floorplan, cell, mesh and scan checks; the checks of the kit update and the ECO on their bad inputs; equivalence of the placed netlist; the early sign-off run |
+| `make signoff` | both builds from synthesis to GDS, the project's own checks on each, and the whole sign-off run of each, frozen first |
+| `make synth floorplan place cts route finish gds` | the frozen build stage by stage into `build/psd_top/` |
+| `make kit eco` | the kit update into `build/kit/` and the ECO into `build/psd_top_eco/` |
+| `make eco-start` | the frozen layout timed under the updated kit |
+| `make handoff` | the hand-off views of both builds, in `handoff/` of each build folder |
+| `make pictures` | pictures of the placed and routed frozen build and the routed ECO build |
 
 The test command is `make ci`.
