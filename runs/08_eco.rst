@@ -86,6 +86,9 @@ configuration, which gave 29 checks passed and one failed.
    figures: setup_slack_ns=0.13742 hold_slack_ns=0.005367 power_mw=84.499 eco_changed_pct=0.0046065
    SIGNOFF FAIL psd_top_eco (not signed off): 29 passed; failed: record
 
+The picture ``eco_routed.png`` beside this record shows the routed ECO
+build; it cannot be told apart from the frozen build's at this scale.
+
 The record check has nothing to compare until the ECO's figures are
 recorded; the release run records them from a clean checkout. Every other
 check passed, with hold at FF raised from 4.2 ps (run 09) to 5.4 ps.

@@ -76,7 +76,8 @@ extra capacitance on M2 to M5 cost 3.4 ps of setup and no hold (run 09).
 The ECO therefore replaced nothing. It repaired the two ends that missed
 the flow's 5 ps hold margin under the updated kit with two hold buffers,
 and changed no other cell, macro, pin or supply wire (runs 10 and 11). The
-ECO needed no change of the RTL or the bench, so `eco/` holds no patch.
+ECO needed no change of the RTL or the bench, so it has no patch and the
+repository has no `eco/` folder.
 
 Open and weak points:
 
