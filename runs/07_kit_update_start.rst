@@ -39,16 +39,20 @@ clock latency (mean)           241.8 ps        243.5 ps        +1.8 ps
 clock skew                     19.2 ps         20.6 ps         +1.3 ps
 port register skew             14.0 ps         14.1 ps         +0.1 ps
 clock slew at TT               31.0 ps         32.0 ps         +1.1 ps
+worst data slew, SS            274.5 ps        290.2 ps        +15.7 ps
+worst load, FF                 8.40 fF         8.49 fF         +0.09 fF
 =============================  ==============  ==============  ============
 
 The total wire capacitance rose 8.2% rather than 12%, because M1, M6 and M7
 keep the kit's values and M6 carries about a fifth of the wire. Most paths
 are dominated by cell delay, so setup lost only 2 to 4 ps. Hold at FF rose
 slightly, most likely because the data paths of the worst hold ends slowed
-a little more than the clock paths to their capture registers. Slew, capacitance and port
-budgets stay within their limits, and the ban count is 0 (no drive-1 SLVT
-cell is used, because the frozen build's dont-use list bars them, and
-synthesis chose no AOI or OAI cell with five or more inputs).
+a little more than the clock paths to their capture registers. Slew,
+capacitance and port budgets stay within their limits. The worst data slew,
+on the scan enable pin of a mesh east-stage flop, rose to 290.2 ps against
+the limit of 320 ps. The ban count is 0, since no drive-1 SLVT cell is used
+(the frozen build's dont-use list bars them) and synthesis chose no AOI or
+OAI cell with five or more inputs.
 
 The update alone therefore breaks no target. The ECO still has to run the
 repair under the updated kit, since the flow's own margin of 5 ps on hold

@@ -44,6 +44,9 @@ reason = "the ECO repairs the routed frozen build under the updated kit and keep
 # ECO targets
 # ----------------------------------------------------------------------
 
+# The command gives no figure for banned instances, so scripts/check_eco.py
+# counts them on the final layout and make signoff fails on any.
+
 # Standard cells added, removed, resized or moved, in percent of the
 # start database's 43,417 standard cells (taps, fill and decap left out)
 [[goal]]
