@@ -157,6 +157,50 @@ check-eco-bad:
 	@echo "eco: every bad layout was rejected"
 
 # ----------------------------------------------------------------------
+# Hold buffers by cause
+# ----------------------------------------------------------------------
+
+.PHONY: check-hold hold-figures check-hold-bad
+
+RECOVERY_DIR   ?= $(BUILD_DIR)/$(DESIGN)_recovery
+HOLD_MAX       := 2000
+HOLD_MAX_SHARE := 5
+HOLD_CASES     := tests/cases/hold
+
+# The recovery build's target
+check-hold: $(RECOVERY_DIR)/6_final.def
+	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) \
+	  --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(RECOVERY_DIR)/hold_buffers.txt
+
+# The same count on the frozen and ECO builds, which have no such target
+hold-figures: $(RESULT_DIR)/6_final.def $(ECO_DIR)/6_final.def
+	for build in $(RESULT_DIR) $(ECO_DIR); do \
+	  python3 scripts/check_hold.py $$build/6_final.def $(addprefix --lef ,$(ECO_LEFS)) \
+	    --max 1000000 --max-share 100 --out $$build/hold_buffers.txt || exit 1; \
+	done
+
+# The case has one hold buffer of each cause but the output port. Every
+# bad input must be refused; this target passes only when each is.
+check-hold-bad:
+	mkdir -p $(BUILD_DIR)
+	python3 scripts/check_hold.py $(HOLD_CASES)/good.def $(addprefix --lef ,$(ECO_LEFS)) \
+	  --max 3 --max-share 50 | grep '^FIGURE' | grep -v _area_ | grep -v _pct > $(BUILD_DIR)/hold_case.txt
+	diff $(HOLD_CASES)/expected.txt $(BUILD_DIR)/hold_case.txt
+	for limits in "--max 2 --max-share 50" "--max 3 --max-share 37.5"; do \
+	  if python3 scripts/check_hold.py $(HOLD_CASES)/good.def $(addprefix --lef ,$(ECO_LEFS)) \
+	       $$limits > /dev/null; then \
+	    echo "check_hold passed good.def with $$limits"; exit 1; \
+	  fi; \
+	done
+	for case in unread cell; do \
+	  if python3 scripts/check_hold.py $(HOLD_CASES)/bad_$$case.def $(addprefix --lef ,$(ECO_LEFS)) \
+	       --max 3 --max-share 50 > /dev/null 2>&1; then \
+	    echo "check_hold accepted bad_$$case.def"; exit 1; \
+	  fi; \
+	done
+	@echo "hold: the case counts as expected and every bad input was refused"
+
+# ----------------------------------------------------------------------
 # Sign-off of the routed design
 # ----------------------------------------------------------------------
 
@@ -224,7 +268,7 @@ check-mesh: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/3_place.v
 	python3 scripts/check_mesh.py $(RESULT_DIR)/3_place.v
 
 # Every bad input must be refused; this target passes only when each is.
-checks-bad: check-floorplan-bad check-kit-bad check-eco-bad
+checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad
 	$(MAKE) -C tests/cases/checks
 
 # ----------------------------------------------------------------------

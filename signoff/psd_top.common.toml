@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# psd_top.common.toml    Settings shared by the frozen and ECO builds
+# psd_top.common.toml    Settings shared by every build
 # ----------------------------------------------------------------------
 
 design   = "design.json"
@@ -82,13 +82,3 @@ reason = "four-phase request and acknowledge between apb_pclk and core_clk, and 
 scheme = "qualified"
 from   = ["u_regs.request_offset", "u_regs.request_clear", "u_cdc.snapshot_q"]
 reason = "held by the sending side from before the request rises until the acknowledge has returned"
-
-# ----------------------------------------------------------------------
-# Scan, added in layout
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -53,3 +53,13 @@ reason = "the ECO repairs the routed frozen build under the updated kit and keep
 figure = "eco_changed_pct"
 value  = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 43417"
 max    = 10
+
+# ----------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
