@@ -46,7 +46,7 @@ write_verilog -remove_cells $physical_only $results/6_final.v
 # Timing on extracted wires
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/6_final.spef
 foreach scene {slow fast shift_slow shift_fast} {
   read_spef -corner $scene $results/6_final.spef

@@ -98,7 +98,7 @@ write_def $results/6_route.def
 # Timing on extracted wires
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/6_route.spef
 foreach scene {slow fast shift_slow shift_fast} {
   read_spef -corner $scene $results/6_route.spef

@@ -75,6 +75,30 @@ set dont_use_cells {
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------
+# Updated kit
+# ----------------------------------------------------------------------
+
+# A build laid out under the kit update names the generated folder in
+# UPDATED_KIT_DIR. Its ban joins the list above, and its layer values and
+# extraction rules replace the platform's. The list covers every threshold
+# voltage of the kit, of which only LVT and SLVT are read.
+set rc_file   $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
+if {[info exists ::env(UPDATED_KIT_DIR)]} {
+  set kit_dir [file normalize $::env(UPDATED_KIT_DIR)]
+  source $kit_dir/dont_use.tcl
+  set banned_cells {}
+  foreach name $kit_update_dont_use {
+    if {[llength [get_lib_cells -quiet */$name]] > 0} {
+      lappend banned_cells $name
+    }
+  }
+  set_dont_use $banned_cells
+  set rc_file   $kit_dir/setRC.tcl
+  set rcx_rules $kit_dir/rcx_patterns.rules
+}
+
+# ----------------------------------------------------------------------
 # Helpers shared by the stages
 # ----------------------------------------------------------------------
 
@@ -115,10 +139,10 @@ proc read_constraints {file} {
 }
 
 proc load_stage {name} {
-  global results sdc_file platform
+  global results sdc_file rc_file
   read_db $results/$name.odb
   read_constraints $sdc_file
-  source $platform/setRC.tcl
+  source $rc_file
 }
 
 proc plain_name {inst} {
