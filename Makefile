@@ -33,7 +33,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 
-.PHONY: ci-flow early pictures check-floorplan check-floorplan-bad
+.PHONY: ci-flow early early-recovery pictures check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------
 # Flow through global placement
@@ -44,11 +44,14 @@ ci-flow: synth floorplan place
 early: $(RESULT_DIR)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
+early-recovery: $(RECOVERY_DIR)/3_place.def
+	signoff run signoff/$(DESIGN)_recovery.toml --early $<
+
 # ----------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------
 
-pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png
+pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png $(RECOVERY_DIR)/6_final.png
 
 $(RESULT_DIR)/3_place.png: $(RESULT_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
@@ -157,6 +160,33 @@ check-eco-bad:
 	@echo "eco: every bad layout was rejected"
 
 # ----------------------------------------------------------------------
+# Recovery build against the ECO build's floorplan
+# ----------------------------------------------------------------------
+
+.PHONY: check-dropin check-dropin-bad
+
+check-dropin: $(ECO_DIR)/6_final.def $(RECOVERY_DIR)/6_final.def $(KIT_FILES)
+	python3 scripts/check_dropin.py $(ECO_DIR)/6_final.def $(RECOVERY_DIR)/6_final.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_DIR)/dont_use.txt
+
+# A layout that differs only in standard cells fits; a moved macro, grid
+# or pin must be refused. This target passes only when each is.
+check-dropin-bad:
+	python3 scripts/check_dropin.py $(ECO_CASES)/start.def $(ECO_CASES)/good.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) > /dev/null
+	if python3 scripts/check_dropin.py $(ECO_CASES)/start.def $(ECO_CASES)/bad_banned.def \
+	     $(addprefix --lef ,$(ECO_LEFS)) --banned $(ECO_CASES)/banned.txt > /dev/null; then \
+	  echo "check_dropin accepted bad_banned.def"; exit 1; \
+	fi
+	for case in macro grid pin; do \
+	  if python3 scripts/check_dropin.py $(ECO_CASES)/start.def $(ECO_CASES)/bad_$$case.def \
+	       $(addprefix --lef ,$(ECO_LEFS)) > /dev/null; then \
+	    echo "check_dropin accepted bad_$$case.def"; exit 1; \
+	  fi; \
+	done
+	@echo "dropin: every bad floorplan was rejected"
+
+# ----------------------------------------------------------------------
 # Hold buffers by cause
 # ----------------------------------------------------------------------
 
@@ -212,8 +242,9 @@ check-hold-bad:
 SIGNOFF_FLAGS ?=
 FINAL_CHECKS  := $(BUILD_DIR)/checks/final
 ECO_CHECKS    := $(BUILD_DIR)/checks/eco
+RECOVERY_CHECKS := $(BUILD_DIR)/checks/recovery
 
-.PHONY: final-checks signoff-frozen signoff-eco
+.PHONY: final-checks signoff-frozen signoff-eco recovery-checks signoff-recovery
 
 final-checks: $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.v $(RESULT_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --netlist $(RESULT_DIR)/1_synth.v --flow flow $(RESULT_DIR)/3_place.def
@@ -235,11 +266,22 @@ signoff-frozen: final-checks $(RESULT_DIR)/6_final.gds
 signoff-eco: eco-checks $(ECO_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco
 
-# The ECO starts from the frozen build's routed database, so both come
-# from the same checkout; the second run waits for the first.
+recovery-checks: check-hold check-dropin check-kit $(RECOVERY_DIR)/6_final.v
+	python3 scripts/check_cells.py $(RECOVERY_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(RECOVERY_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(RECOVERY_DIR)/6_final.v CHECKS_DIR=$(RECOVERY_CHECKS)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(RECOVERY_DIR)/6_final.v CHECKS_DIR=$(RECOVERY_CHECKS)
+
+signoff-recovery: recovery-checks $(RECOVERY_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN)_recovery.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/recovery
+
+# The ECO starts from the frozen build's routed database and the recovery
+# build from its netlist, so all three come from the same checkout; each
+# run waits for the one before.
 signoff:
 	$(MAKE) signoff-frozen
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-recovery
 
 # ----------------------------------------------------------------------
 # Floorplan and scan check
@@ -268,7 +310,7 @@ check-mesh: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/3_place.v
 	python3 scripts/check_mesh.py $(RESULT_DIR)/3_place.v
 
 # Every bad input must be refused; this target passes only when each is.
-checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad
+checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check-dropin-bad
 	$(MAKE) -C tests/cases/checks
 
 # ----------------------------------------------------------------------
@@ -282,4 +324,4 @@ SIGNOFF_CI := lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci
 
-ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence early
+ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence early early-recovery

@@ -245,14 +245,33 @@ column.
 
 The block has one supply pair, VDD and VSS, at 0.63 V at SS. Its grid ends
 in straps on M9, 1.2 um wide, running north to south over the whole core
-height (y 1.04 to 147.73 um). They come in VDD and VSS pairs 1.6 um apart,
-with no more than 10 um between pairs, from x 2.08 um (VDD) to 236.01 um
-(VSS). There are 28 VSS straps and 27 VDD straps. Over the center column the
-VSS strap at x 118.78 um has no VDD partner, and the next VDD strap is in two
-pieces, 0.3 um wide at x 121.17 um and 0.6 um wide at x 122.06 um. The
-narrow horizontal M8 straps (0.08 um) are part of the supply pins too. The
-top connects its grid to the M9 straps, and can land on the M8 straps where
-it runs M8 over the block.
+height (y 1.04 to 147.73 um). The power grid script places them in 28 VDD
+and VSS pairs 1.6 um apart, with no more than 10 um between pairs, from
+x 2.08 um (VDD) to 236.01 um (VSS). The layout holds 28 VSS straps but only
+26 full VDD straps, the same in every build.
+
+The cause lies in the center column. The span from the pair at x 112.61 um
+to the pair over the index list macros at x 123.36 um is 10.75 um, so the
+script places a third pair midway, which leaves 1.375 um between the VSS
+strap of one pair and the VDD strap of the next. The script draws each pair
+by a call of its own, and the grid generator leaves out a 1.2 um strap that
+comes within 2.0 um of a strap of the other net from an earlier call, twice
+the M9 spacing for wide metal, with no message. The VDD straps at x 116.58 um
+and 121.96 um are therefore missing. Within a single call the same spacing
+is refused as an error. The generator then adds a VDD strap of its own over
+the list macros to reach their supply pins, drawn in two pieces, 0.3 um wide
+at x 121.17 um and 0.6 um wide at x 122.06 um. Between x 111.81 um and
+121.17 um the block has no VDD strap. This was shown by drawing the grid
+again on the floorplan database: drawn east to west, the same grid loses
+two VSS straps instead, and without the midway pair it has 27 full straps of
+each net.
+
+Every strap and both pieces are VDD or VSS pin shapes in the LEF, so a top
+must connect to the pin shapes as drawn rather than to a regular pattern.
+A repair would move M9 pin shapes, and so it is not made in any build of
+this release. The narrow horizontal M8 straps (0.08 um) are part of the
+supply pins too. The top connects its grid to the M9 straps, and can land
+on the M8 straps where it runs M8 over the block.
 
 The static drop of run 07 is given in the following table. It was computed
 with every M9 strap as an ideal feed point, because no bump plan is given,
@@ -263,9 +282,13 @@ alone.
 =====  ==========  ============  ===================  ======================
 Rail   Drop        Of 0.63 V     Worst point (um)     Left for the top (3%)
 =====  ==========  ============  ===================  ======================
-VDD    9.68 mV     1.38%         (236.817, 27.81)     9.22 mV
-VSS    8.93 mV     1.28%         (230.796, 123.66)    9.97 mV
+VDD    9.68 mV     1.54%         (236.817, 27.81)     9.22 mV
+VSS    8.93 mV     1.42%         (230.796, 123.66)    9.97 mV
 =====  ==========  ============  ===================  ======================
+
+Sign-off reports these drops as 1.38% and 1.28%, because its drop analysis
+takes a supply of 0.70 V. Over the center column, between x 115 and 125 um,
+the worst drop is 5.28 mV on VDD and 3.45 mV on VSS.
 
 The limit of 3% per rail (18.9 mV) holds for the chip as a whole, and the
 drops of the two levels add. The top's own drop down to the M9 straps must

@@ -332,7 +332,7 @@ ahead of the channel registers rather than by thousands of delay cells. A
 register that drives a macro pin needs a minimum path of 50 ps + 8 ps minus
 the lead. The lead is about 50 ps at SS and shrinks to about 26 ps at FF,
 where a path then needs about 32 ps. The lead is set so that each macro input
-needs at most one delay cell at FF.
+needs at most one hold buffer at FF.
 
 6.3 Ports
 ---------
@@ -635,3 +635,175 @@ A unit testbench of ``psd_bank`` at 16 lanes checks back-to-back collisions
 and forwarding at distances 1 to 3 against its own model. A scan shift
 simulation passes a pattern through every chain, and a short four-state
 simulation checks that no control output is unknown after reset.
+
+
+13. Recovery build
+==================
+
+13.1 Scope
+----------
+
+The recovery build lays out the frozen RTL's synthesized netlist a second
+time, under the updated kit of section 11 from the floorplan on. Its aim is to
+remove most of the hold buffers of section 10 at their causes. The netlist
+holds none of the 130 banned cells, so no logic is remapped. The kit-update
+ECO of section 11 stays the deliverable that the update is judged by, with its
+change count. The recovery build is an additional layout that chip integration
+can use in place of the ECO build where a new layout is acceptable, because its
+die, core, rows, macro places and orientations, pins and their order, and
+power grid (M8 and M9 straps, their vias and the rails) are those of release
+1.0. The ECO build's abstract therefore fits it unchanged. Its timing models,
+netlist, SPEF and constraint figures are its own and are written from its
+layout.
+
+The constraint files, the port budgets with their minimum delays of 0 from the
+mean arrival, the 8 ps hold uncertainty, the 5% derates, the shift period and
+the repair margins of the frozen build (setup 20 ps after the tree and 15 ps on
+global routes, hold 5 ps) are kept. The mean arrival is measured on this
+build's own tree, as in every build, so the port budgets follow its tree.
+
+The target is at most 2,000 hold buffers and fewer than 5% of standard cells,
+whichever is lower. With about 38,000 standard cells the 5% bound binds, at
+about 1,900. Every cell that hold repair inserts counts, delay cells
+included, by number and by area. Hold must be met at SS and FF in both modes,
+setup met at sign-off, no banned instance used, and the build must give
+SIGNOFF PASS.
+
+13.2 Hold budget of a register
+------------------------------
+
+A hold check at FF needs the data to arrive after the capturing register's
+late clock by the 8 ps uncertainty, the register's hold time (5 to 7 ps on D
+and SI) and the 5 ps repair margin, about 19 ps in all. The launching side
+brings its clock-to-output time (about 30 ps for SDFHx1 on QN) or, on an
+input, the port buffer's 10 ps. The 5% derates make the early and late
+arrivals of one clock path differ by 10% of its delay. Two registers share the
+start of their clock paths, and the derates of the shared part cancel, so they
+are separated by 10% of the part that they do not share. A port path shares
+nothing, since the input delay counts from another register's arrival, so the
+separation is 10% of the mean insertion delay, 14 ps at FF. In release 1.0 the
+mean register insertion delay of ``core_clk`` was 143 ps at FF and 241 ps at
+SS, a ratio of 1.69.
+
+Release 1.0 fell short of the budget in three ways, which are given in the
+following table with the counts of its hold buffers by the project's hold
+check.
+
+================  =======  ====================================================
+Paths             Buffers  Shortfall in release 1.0 at FF
+================  =======  ====================================================
+from input ports  2,972    port registers clocked about 10 ps after the mean,
+                           plus 14 ps of derate, against 10 ps of port buffer,
+                           about 33 ps in all
+scan hops         3,281    consecutive flops in different clock-gate branches
+                           that part near the root, where a hop crosses up to
+                           25 ps of skew with 3 ps of shared-path credit,
+                           against 11 ps of spare clock-to-output time
+internal paths    827      paths between clock-gate branches that part near
+                           the root
+to output ports   1
+================  =======  ====================================================
+
+13.3 Port lead
+--------------
+
+The trees, their buffers and the SRAM clock lead are those of section 10 and
+section 6.2. In addition, the port registers of the two wide input buses are
+clocked ahead of the mean by a port lead, requested as the SRAM lead is, as a
+negative latency on their clock pins. A port register is one whose data input
+is reached from ``s_pil_tdata``, ``s_pil_tuser``, ``s_pil_tlast``,
+``mesh_in_data`` or ``mesh_in_ctrl`` through logic alone. These are the two
+ingress slots (564 flops behind their two clock gates), a few ingress control
+flops and the west mesh stage (544 flops). ``s_pil_tvalid`` and the ready and
+APB inputs are left out, because their paths carried few hold buffers. A
+register that also reaches an output port through logic is left out too,
+since a lead takes the same time from its output hold.
+
+The lead of a register is its distance from its clock's mean register
+arrival, each taken midway between early and late as sign-off takes them,
+at SS and at FF. Sign-off holds every register on a port path within 5% of
+the period of the mean at every corner, 47.2 ps for ``core_clk`` and 50 ps
+for ``mesh_clk`` (the clocks check of run 13, where release 1.0's port
+registers lay at most 14.0 ps from the mean). The clock tree stage stops if a
+port register lies outside that window, and it reports the earliest and latest
+port register at both corners.
+
+An input path meets the budget of section 13.2 without a buffer where its
+register lies about 22 ps before the mean at FF: the reference register's
+early arrival is 7 ps before the mean, the port buffer adds 10 ps, and the
+capturing register's late arrival is 7 ps after its own, with 19 ps needed
+after that. At the ratio of 1.69 this is about 38 ps at SS, which leaves 9 ps
+of the window for the spread of the led registers.
+
+The ingress slots are about 6% of the ``core_clk`` registers, so their lead
+moves the mean by about 2 ps, and the request is sized so that they lie about
+38 ps before the mean at SS. The west mesh stage is half of the ``mesh_clk``
+registers, so a lead of it moves the mean by half, and the east stage then
+lies after the mean by the same amount. The request for the west stage is
+therefore about twice as large, so that the west stage lies about 38 ps before
+the mean at SS and the east stage about 38 ps after it. This adds the same to
+the hold margin of ``mesh_out_data`` and takes it from its setup budget of
+420 ps. The middle segment from west to east keeps 970 ps less the difference
+of about 76 ps, for about 300 ps of path.
+
+A port register launches into the logic behind it that much earlier, which
+takes the lead from the hold slack of those paths. The ingress slots reach
+the issue stage of each bank through the slot multiplexer and the bank
+steering, and the index list through two register stages of the index unit,
+so they reach no SRAM input directly. The west mesh stage feeds only the east
+stage, over 230 um of wire. The hold buffers that these paths still need
+count as internal and are reported with the run.
+
+13.4 Scan chains
+----------------
+
+The chains are stitched after the clock tree is built and before timing
+repair, which then sees the final chains. The eight chains keep their clock
+domains, their ports and the synchronizer rules of section 10.
+
+Within each clock the registers are listed by walking the tree from the clock
+port. The sinks of each clock net are its registers, each on its own, and the
+buffers and clock gates that it drives, each with the mean FF arrival of all
+registers below it. They are taken in ascending order of that arrival, with
+ties in order of instance name, and each buffer or gate is walked in the same
+way where it falls. The list therefore runs from the earliest branch to the
+latest. A hop inside a branch goes from an earlier register to a later one by
+a few picoseconds, with most of the clock path shared, against the 11 ps of
+spare clock-to-output time. A hop from one branch to the next leaves the first
+branch at its latest register and enters the next at its earliest, so it is
+adverse only where the two branches do not overlap in arrival. Such hops, and
+hops between branches that part near the root, can still need a buffer, and
+their number is reported with the run.
+
+A synchronizer's second stage is taken out of the list and put directly after
+its first stage, wherever the first stage falls. The list is then cut into
+the clock's chains in shares that differ by at most two flops, and a cut that
+would part a synchronizer's two stages moves one flop later. Chain 0 takes the
+first share of ``core_clk`` and chain 5 the last. Each chain starts at its
+``scan_in`` port and ends at its ``scan_out`` port.
+
+The led ingress slots and the west mesh stage are the earliest branches of
+their clocks, so chain 0 and chain 6 start on them and no hop leaves them into
+a later branch except at the end of the lead. The last flop of each chain is
+among the latest of its share. Both ends are port paths with a minimum delay of
+0, whose hold repair buffers where needed, and whose registers the window of
+section 13.3 holds. The scan ports keep their budget of 50% of the 10 ns shift period.
+
+A chain now follows the tree rather than the die, so a chain can start and end
+away from the north edge, and its first and last hops are longer wires. Timing
+repair buffers them. The interface document gives the chain lengths of each
+build.
+
+13.5 Hold cells
+---------------
+
+The platform bars every fractional-drive cell, the delay cells HB1xp67 to
+HB4xp67 among them, to ease congestion. A delay cell gives 10 to 29 ps at FF at
+the smallest load, against 11 ps for BUFx2, in a footprint of 0.216 to
+0.378 um against 0.324 um. Where hold repair uses one in place of two or three
+buffers, the rows and wires get less crowded, not more. The recovery build
+tries the LVT delay cells for the hold repair after the tree alone, and keeps
+them only if the hold cells then take less area and fewer cells, the router
+ends with no violation, and sign-off's design rule and routing checks pass.
+A delay cell costs about 1.7 times its FF delay at SS, so setup is checked with
+them in place.

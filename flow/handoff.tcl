@@ -18,7 +18,7 @@ set build frozen
 if {[info exists ::env(HANDOFF_BUILD)]} {
   set build $::env(HANDOFF_BUILD)
 }
-if {$build ni {frozen eco}} {
+if {$build ni {frozen eco recovery}} {
   error "handoff: unknown build $build"
 }
 set views $results/handoff
@@ -628,7 +628,7 @@ if {$kind in {func shift}} {
     }
     set title [dict get {func "Functional mode" shift "Scan shift mode"} $kind]
     write_standalone_sdc $root/constraints/$design.$kind.sdc $views/$design.$kind.sdc \
-      "$title constraints of the routed [dict get {frozen frozen eco ECO} $build] build" $arrivals
+      "$title constraints of the routed [dict get {frozen frozen eco ECO recovery recovery} $build] build" $arrivals
     puts "handoff: wrote $design.$kind.sdc"
   }
 }

@@ -34,7 +34,11 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold in both modes, with the scan enable released as after the tree
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+  source $::env(HOLD_REPAIR_TCL)
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

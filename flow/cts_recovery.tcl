@@ -1,0 +1,492 @@
+# ======================================================================
+# cts_recovery.tcl    Clock trees, clock leads, scan, timing repair
+# ======================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan_tree.tcl
+
+load_stage 3_place
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The platform estimates clock wires with the M2/M3 resistance of about
+# 51 ohm/um. The trunks are routed on M5 (19 ohm/um), so the tree is
+# sized for that layer instead.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Registers whose data inputs are reached from the given ports through
+# logic alone
+proc registers_behind_ports {patterns} {
+  set work {}
+  foreach bterm [[block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend work [$bterm getNet]
+        break
+      }
+    }
+  }
+  set seen {}
+  set registers {}
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend work [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# Whether a register's output reaches an output port through logic alone
+proc reaches_output {inst} {
+  set work {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend work [$iterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+        continue
+      }
+      foreach out [$load getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend work [$out getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Earliest and latest of the given clock pins against their clock's mean
+# register arrival at a corner, each midway between early and late
+proc offset_range {clock pins corner} {
+  set mean [mean_clock_arrival $clock $corner]
+  set offsets {}
+  foreach pin $pins {
+    with_output_to_variable text {
+      report_arrival -scene $corner -digits 3 $pin
+    }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "cts: no rising $clock arrival at [get_full_name $pin]"
+    }
+    lappend offsets [expr {($early + $late) / 2.0 - $mean}]
+  }
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# ----------------------------------------------------------------------
+# Clock tree synthesis
+# ----------------------------------------------------------------------
+
+set clock_buffers {
+  BUFx4_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L
+}
+set root_buffer BUFx16f_ASAP7_75t_L
+
+# The SRAM clock pins are sinks of the register tree, built ahead of the
+# mean register so that the 50 ps SRAM hold on every macro input needs at
+# most one delay cell at the fast corner. The lead is asked for as a
+# negative latency on each pin, which the tree builder turns into skew
+# when the tool settings give CTS_ARGS for it. A request of 75 ps came
+# out as a lead of 50 to 70 ps at the slow corner.
+set sram_lead 75
+set sram_clock_pins [get_pins -of_objects [get_cells {u_bank*.u_buf*.u_macro u_index.u_list*.u_macro}] -filter "name == clk"]
+if {[llength $sram_clock_pins] != 10} {
+  error "cts: [llength $sram_clock_pins] SRAM clock pins, not 10"
+}
+set_clock_latency -$sram_lead $sram_clock_pins
+
+# Port registers
+#
+# The registers behind the two wide input buses are clocked ahead of the
+# mean, so that their hold against a minimum input delay of 0 from the
+# mean needs few hold buffers. The lead is asked for as the SRAM lead is.
+# The west mesh stage is half of its clock's registers, so its request is
+# about twice the ingress one. A register that also reaches an output port
+# keeps its place, since a lead takes the same from its output hold.
+set lead_ports {s_pil_tdata* s_pil_tuser* s_pil_tlast mesh_in_data* mesh_in_ctrl*}
+set port_lead  {core_clk 40 mesh_clk 80}
+set port_pins_of_clock {}
+set kept 0
+foreach inst [registers_behind_ports $lead_ports] {
+  if {[reaches_output $inst]} {
+    incr kept
+    continue
+  }
+  dict lappend port_pins_of_clock [clock_root $inst] [get_pins "[$inst getName]/CLK"]
+}
+dict for {clock pins} $port_pins_of_clock {
+  puts "cts: [llength $pins] $clock port registers get a request of [dict get $port_lead $clock] ps"
+  set_clock_latency -[dict get $port_lead $clock] $pins
+}
+puts "cts: $kept port registers that reach an output port keep their place"
+
+# Clock gates of a unit
+#
+# Paths between the gated stages of one unit, such as the issue, read and
+# write stages of a bank, parted near the root of the tree, so that the 5%
+# derates of most of their clock path stood against their hold. The gates
+# of each unit are placed together at their mean place, so that the tree
+# builder puts them on one leaf and the stages share most of their clock
+# path.
+set gates_of_unit {}
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gates_of_unit [lindex [split [plain_name $inst] .] 0] $inst
+  }
+}
+dict for {unit gates} $gates_of_unit {
+  if {[llength $gates] < 2} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $gates]
+  foreach gate $gates {
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+  puts "cts: $count clock gates of $unit placed together"
+}
+detailed_placement
+
+set cts_args {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set cts_args $::env(CTS_ARGS)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer {*}$cts_args
+
+# Mesh leaf buffers into the fences
+#
+# The mesh columns are exclusive and flanked by macros, so the tree
+# builder stacks their leaf buffers at the two ends of each column, about
+# 60 in a few rows, which made the worst static drop of the die there.
+# Each leaf buffer whose loads are all in one fence joins that fence at
+# the centre of its loads.
+set moved 0
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_*mesh_clk [$inst getName]]} {
+    continue
+  }
+  set groups {}
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    lappend groups [$load getGroup]
+    lassign [$load getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  set groups [lsort -unique $groups]
+  if {$loads == 0 || [llength $groups] != 1 || $groups eq "NULL"} {
+    continue
+  }
+  $groups addInst $inst
+  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  incr moved
+}
+detailed_placement
+puts "cts: $moved mesh leaf buffers moved into the fences"
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------
+
+# Late arrival of a rising clock edge at a pin, at the slow corner
+proc slow_arrival {pin} {
+  with_output_to_variable text {
+    report_arrival -scene slow -digits 3 [get_pins $pin]
+  }
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no rising clock arrival at $pin"
+  }
+  return $late
+}
+
+# A lead under 30 ps leaves the SRAM hold to chains of delay cells, and
+# one over 100 ps takes that much from the merge loop, so either stops
+# the stage.
+set register_mean [mean_clock_arrival core_clk slow]
+puts [format "cts: core_clk mean register arrival %5.1f ps at the slow corner" $register_mean]
+foreach pin $sram_clock_pins {
+  set name [get_full_name $pin]
+  set lead [expr {$register_mean - [slow_arrival $name]}]
+  puts [format "cts: %-30s lead %5.1f ps" $name $lead]
+  if {$lead < 30 || $lead > 100} {
+    error "cts: SRAM clock lead of $lead ps at $name"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Port lead
+# ----------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period of
+# its clock's mean arrival at every corner.
+dict for {clock pins} $port_pins_of_clock {
+  set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  foreach corner {slow fast} {
+    lassign [offset_range $clock $pins $corner] earliest latest
+    puts [format "cts: %-8s port registers %6.1f to %6.1f ps from the mean at %s, window %.1f ps" \
+      $clock $earliest $latest $corner $window]
+    if {-$earliest > $window || $latest > $window} {
+      error "cts: a $clock port register lies outside the window at $corner"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+stitch_scan_chains_by_tree
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own between the pin and
+# the logic. Timing repair removed one such buffer when it rebuilt the
+# logic behind the port, so each net from a port to its buffer is marked
+# dont_touch. A buffer on a mesh port joins the fence of its stage, since
+# the fenced column and the macros beside it leave it no other room near
+# the pin.
+set ports_before [llength [[block] getInsts]]
+buffer_ports -inputs -outputs
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  set pins [$net getITerms]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set buffer [[lindex $pins 0] getInst]
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+foreach bterm [[block] getBTerms] {
+  set name [$bterm getName]
+  if {[string match mesh_in_* $name]} {
+    set fence mesh_west
+  } elseif {[string match mesh_out_* $name]} {
+    set fence mesh_east
+  } else {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getGroup] eq "NULL"
+        && [string match BUF* [[$inst getMaster] getName]]} {
+      [[block] findGroup $fence] addInst $inst
+    }
+  }
+}
+detailed_placement
+puts "cts: [expr {[llength [[block] getInsts]] - $ports_before}] port buffers"
+
+# ----------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------
+
+# Port delays count from the mean register arrival, which is known only
+# now, so the constraints are read again. The test inputs carry a delay
+# on each of the three clocks, and the first of these would oust the
+# other two when read again, so all three are dropped first.
+foreach clock {core_clk mesh_clk apb_pclk} {
+  unset_input_delay -clock $clock [get_ports {scan_en test_mode}]
+}
+read_constraints $sdc_file
+add_shift_mode
+estimate_parasitics -placement
+
+# With the chains stitched, every endpoint must be constrained. The two
+# byte-offset address bits are read by nothing, so their port buffers
+# end at no register and are the only endpoints left open.
+with_output_to_variable setup_report { check_setup -verbose }
+puts -nonewline $setup_report
+set unread {apb_paddr[0] apb_paddr[1]}
+set faults 0
+foreach line [split $setup_report \n] {
+  if {[regexp {There are ([0-9]+) unconstrained endpoints} $line -> count]} {
+    if {$count != [llength $unread]} {
+      incr faults
+    }
+  } elseif {[regexp -nocase {warning} $line]} {
+    incr faults
+  } elseif {[regexp {^\s+(\S+)$} $line -> endpoint] && $endpoint ni $unread} {
+    incr faults
+  }
+}
+if {$faults > 0} {
+  error "constraints: check_setup is not clean"
+}
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+report_corner_slacks tree
+
+set setup_margin 20
+set hold_margin  5
+
+# The scan enable is constant in both modes and so escapes the slew and
+# load limits. It is released for repair_design, which then mends its
+# tree into the fenced mesh columns.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold is repaired in both modes. The shift mode alone leaves the scan
+# flops behind clock gates untimed, since a gate whose test enable is
+# held high passes no edge in the timer. So the scan enable is also
+# released in the functional mode, where the hold checks on SI, which the
+# cells condition on SE, then count for every flop. Its own paths need no
+# hold repair, as it is constant in both modes, so they are cut for this
+# step alone.
+#
+# The kit's LVT delay cells serve this step alone, where one takes the
+# place of two or three buffers. Everywhere else they stay barred.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+  source $::env(HOLD_REPAIR_TCL)
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_corner_slacks cts
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
+  report_clock_skew -corner $corner -digits 1
+  report_clock_latency -corner $corner -digits 1
+}
+report_checks -path_delay max -corner slow -digits 1 -group_path_count 5 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -corner fast -digits 1 -group_path_count 5 > $reports/5_cts_hold.rpt
+
+# Hold cells in front of each SRAM input, which the clock lead keeps to
+# one at most
+set most_hold_cells 0
+foreach macro [[block] getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set chain 0
+    while {1} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || ![string match hold* [$driver getName]]} {
+        break
+      }
+      incr chain
+      set net [[$driver findITerm A] getNet]
+    }
+    set most_hold_cells [expr {max($most_hold_cells, $chain)}]
+  }
+}
+puts "cts: at most $most_hold_cells hold cells in front of an SRAM input"
+if {$most_hold_cells > 1} {
+  error "cts: $most_hold_cells hold cells in front of an SRAM input"
+}
+
+set tree_cells 0
+foreach inst [[block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr tree_cells
+  }
+}
+puts "cts: $tree_cells clock tree buffers"
+puts "cts: [llength [[block] getInsts]] instances"
+report_design_area
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+write_db  $results/5_cts.odb
+write_def $results/5_cts.def
