@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# handoff.mk    Hand-off views of the frozen and ECO builds
+# handoff.mk    Hand-off views of every build
 # ----------------------------------------------------------------------
 
 ECO_DIR ?= $(BUILD_DIR)/$(DESIGN)_eco
@@ -10,9 +10,9 @@ ECO_DIR ?= $(BUILD_DIR)/$(DESIGN)_eco
 HANDOFF_STEPS := views model_SS model_TT model_FF func_SS func_FF shift_SS shift_FF \
                  read_func_SS read_func_FF read_shift_SS read_shift_FF check
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-recovery
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-recovery
 
 # One laypnr session a step, given the results folder and the build
 define handoff_views
@@ -34,3 +34,6 @@ handoff-frozen: $(call HANDOFF_INPUTS,$(RESULT_DIR))
 # The views step fails where the ECO build has no eco_changes.txt.
 handoff-eco: $(call HANDOFF_INPUTS,$(ECO_DIR)) check-eco
 	$(call handoff_views,$(ECO_DIR),eco)
+
+handoff-recovery: $(call HANDOFF_INPUTS,$(RECOVERY_DIR))
+	$(call handoff_views,$(RECOVERY_DIR),recovery)

@@ -101,3 +101,65 @@ $(ECO_DIR)/6_final.odb: $(RESULT_DIR)/6_final.odb $(STAMP_DIR)/eco.sha
 	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
 
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Recovery build under the updated kit
+# ----------------------------------------------------------------------
+
+RECOVERY_DIR := $(BUILD_DIR)/$(DESIGN)_recovery
+RECOVERY_KIT := $(addprefix $(ECO_KIT_DIR)/, dont_use.tcl setRC.tcl rcx_patterns.rules)
+
+# The same stage scripts as the frozen build where they serve, with the
+# updated kit named for setup.tcl; placement and the tree have their own.
+# Hold repair keeps to the flow's margin (tools/hold_repair.tcl), and the
+# last stage is the ECO's repair on the routed database.
+define run_recovery_stage
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/recovery
+	RESULTS_DIR=$(RECOVERY_DIR) REPORTS_DIR=$(REPORT_DIR)/recovery UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  HOLD_REPAIR_TCL=tools/hold_repair.tcl \
+	  $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/recovery_$(2).log
+endef
+
+RECOVERY_PLACE_TCL := flow/setup.tcl flow/place_recovery.tcl
+RECOVERY_CTS_TCL   := flow/setup.tcl flow/cts_recovery.tcl flow/scan.tcl flow/scan_tree.tcl \
+                      tools/hold_repair.tcl
+
+STAMP_INPUTS_recovery_floorplan := $(FUNC_SDC) $(FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_recovery_place     := $(FUNC_SDC) $(RECOVERY_PLACE_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_recovery_cts       := $(FUNC_SDC) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_recovery_route     := $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_TCL) tools/hold_repair.tcl $(RECOVERY_KIT)
+STAMP_INPUTS_recovery_final     := $(FUNC_SDC) $(SHIFT_SDC) $(ECO_TCL) $(RECOVERY_KIT)
+
+$(addprefix $(STAMP_DIR)/recovery_,floorplan.sha place.sha cts.sha route.sha final.sha): $(RECOVERY_KIT)
+
+.PHONY: recovery recovery-place
+
+recovery:       $(RECOVERY_DIR)/6_final.odb
+recovery-place: $(RECOVERY_DIR)/3_place.odb
+
+$(RECOVERY_DIR)/1_synth.v: $(RESULT_DIR)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(RECOVERY_DIR)/2_floorplan.odb: $(RECOVERY_DIR)/1_synth.v $(STAMP_DIR)/recovery_floorplan.sha
+	$(call run_recovery_stage,flow/floorplan.tcl,2_floorplan)
+
+$(RECOVERY_DIR)/3_place.odb: $(RECOVERY_DIR)/2_floorplan.odb $(STAMP_DIR)/recovery_place.sha
+	$(call run_recovery_stage,flow/place_recovery.tcl,3_place)
+
+$(RECOVERY_DIR)/5_cts.odb: $(RECOVERY_DIR)/3_place.odb $(STAMP_DIR)/recovery_cts.sha
+	$(call run_recovery_stage,flow/cts_recovery.tcl,5_cts)
+
+$(RECOVERY_DIR)/6_route.odb: $(RECOVERY_DIR)/5_cts.odb $(STAMP_DIR)/recovery_route.sha
+	$(call run_recovery_stage,flow/route.tcl,6_route)
+
+# repair_routed_timing (tools/eco_repair.tcl) mends the last hold misses
+# on extracted wires, with the ECO's margins.
+$(RECOVERY_DIR)/6_final.odb: $(RECOVERY_DIR)/6_route.odb $(STAMP_DIR)/recovery_final.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/recovery
+	RESULTS_DIR=$(RECOVERY_DIR) REPORTS_DIR=$(REPORT_DIR)/recovery UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(RECOVERY_DIR)/6_route.odb ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/recovery_6_final.log
+
+$(RECOVERY_DIR)/3_place.def: $(RECOVERY_DIR)/3_place.odb
+$(RECOVERY_DIR)/6_final.def $(RECOVERY_DIR)/6_final.v $(RECOVERY_DIR)/6_final.spef: $(RECOVERY_DIR)/6_final.odb
