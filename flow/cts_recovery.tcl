@@ -1,5 +1,5 @@
 # ======================================================================
-# cts_recovery.tcl    Clock trees, clock leads, scan, timing repair
+# cts_recovery.tcl    Clock trees, scan chains, timing repair
 # ======================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -12,108 +12,6 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # 51 ohm/um. The trunks are routed on M5 (19 ohm/um), so the tree is
 # sized for that layer instead.
 set_wire_rc -clock -layer M5
-
-# ----------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------
-
-# Registers whose data inputs are reached from the given ports through
-# logic alone
-proc registers_behind_ports {patterns} {
-  set work {}
-  foreach bterm [[block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        lappend work [$bterm getNet]
-        break
-      }
-    }
-  }
-  set seen {}
-  set registers {}
-  while {[llength $work] > 0} {
-    set work [lassign $work net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set registers [$inst getName] $inst
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-          lappend work [$out getNet]
-        }
-      }
-    }
-  }
-  return [dict values $registers]
-}
-
-# Whether a register's output reaches an output port through logic alone
-proc reaches_output {inst} {
-  set work {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-      lappend work [$iterm getNet]
-    }
-  }
-  set seen {}
-  while {[llength $work] > 0} {
-    set work [lassign $work net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        return 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
-        continue
-      }
-      foreach out [$load getITerms] {
-        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-          lappend work [$out getNet]
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Earliest and latest of the given clock pins against their clock's mean
-# register arrival at a corner, each midway between early and late
-proc offset_range {clock pins corner} {
-  set mean [mean_clock_arrival $clock $corner]
-  set offsets {}
-  foreach pin $pins {
-    with_output_to_variable text {
-      report_arrival -scene $corner -digits 3 $pin
-    }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "cts: no rising $clock arrival at [get_full_name $pin]"
-    }
-    lappend offsets [expr {($early + $late) / 2.0 - $mean}]
-  }
-  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-}
 
 # ----------------------------------------------------------------------
 # Clock tree synthesis
@@ -129,7 +27,7 @@ set root_buffer BUFx16f_ASAP7_75t_L
 
 # The SRAM clock pins are sinks of the register tree, built ahead of the
 # mean register so that the 50 ps SRAM hold on every macro input needs at
-# most one delay cell at the fast corner. The lead is asked for as a
+# most one hold buffer at the fast corner. The lead is asked for as a
 # negative latency on each pin, which the tree builder turns into skew
 # when the tool settings give CTS_ARGS for it. A request of 75 ps came
 # out as a lead of 50 to 70 ps at the slow corner.
@@ -139,31 +37,6 @@ if {[llength $sram_clock_pins] != 10} {
   error "cts: [llength $sram_clock_pins] SRAM clock pins, not 10"
 }
 set_clock_latency -$sram_lead $sram_clock_pins
-
-# Port registers
-#
-# The registers behind the two wide input buses are clocked ahead of the
-# mean, so that their hold against a minimum input delay of 0 from the
-# mean needs few hold buffers. The lead is asked for as the SRAM lead is.
-# The west mesh stage is half of its clock's registers, so its request is
-# about twice the ingress one. A register that also reaches an output port
-# keeps its place, since a lead takes the same from its output hold.
-set lead_ports {s_pil_tdata* s_pil_tuser* s_pil_tlast mesh_in_data* mesh_in_ctrl*}
-set port_lead  {core_clk 40 mesh_clk 80}
-set port_pins_of_clock {}
-set kept 0
-foreach inst [registers_behind_ports $lead_ports] {
-  if {[reaches_output $inst]} {
-    incr kept
-    continue
-  }
-  dict lappend port_pins_of_clock [clock_root $inst] [get_pins "[$inst getName]/CLK"]
-}
-dict for {clock pins} $port_pins_of_clock {
-  puts "cts: [llength $pins] $clock port registers get a request of [dict get $port_lead $clock] ps"
-  set_clock_latency -[dict get $port_lead $clock] $pins
-}
-puts "cts: $kept port registers that reach an output port keep their place"
 
 # Clock gates of a unit
 #
@@ -271,24 +144,6 @@ foreach pin $sram_clock_pins {
   puts [format "cts: %-30s lead %5.1f ps" $name $lead]
   if {$lead < 30 || $lead > 100} {
     error "cts: SRAM clock lead of $lead ps at $name"
-  }
-}
-
-# ----------------------------------------------------------------------
-# Port lead
-# ----------------------------------------------------------------------
-
-# Sign-off holds every register on a port path within 5% of the period of
-# its clock's mean arrival at every corner.
-dict for {clock pins} $port_pins_of_clock {
-  set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
-  foreach corner {slow fast} {
-    lassign [offset_range $clock $pins $corner] earliest latest
-    puts [format "cts: %-8s port registers %6.1f to %6.1f ps from the mean at %s, window %.1f ps" \
-      $clock $earliest $latest $corner $window]
-    if {-$earliest > $window || $latest > $window} {
-      error "cts: a $clock port register lies outside the window at $corner"
-    }
   }
 }
 

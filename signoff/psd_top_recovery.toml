@@ -37,14 +37,6 @@ layers = ["M8", "M9", "V8"]
 reason = "the recovery build drops in for the ECO build, so it keeps its ports, pins, outline and power straps"
 
 # ----------------------------------------------------------------------
-# Port registers clocked ahead
-# ----------------------------------------------------------------------
-
-[[timing.offset]]
-name   = ["u_mesh.west_stage_q*", "u_ingress.g_slot*"]
-reason = "the registers behind the wide input buses are clocked ahead of the mean, within the port window, so that their hold against a minimum input delay of 0 needs few delay cells"
-
-# ----------------------------------------------------------------------
 # Scan, added in layout
 # ----------------------------------------------------------------------
 
