@@ -150,8 +150,10 @@ The clock and scan plan of the recovery build (specification, section 13) was
 reviewed before its first run by a reviewer who had no part in it and was
 given only the requirements and the plan. The reviewer worked cases through
 it and reported 21 findings, R21 to R41. The plan was then fixed, and no
-target or constraint was eased. Runs are those of the run table in runs/. The
-findings are listed in the following table.
+target or constraint was eased. The port lead that several findings concern
+was later dropped on the evidence of runs (specification, section 13.3). Runs
+are those of the run table in runs/. The findings are listed in the following
+table.
 
 ====  ========  ========================================  ====================================  ==============================
 ID    Severity  Failing case                              Fix                                   Covered by
@@ -161,20 +163,22 @@ R21   high      A new layout of every cell has no         The ECO stays the deli
                 the kit-update ECO would break the 10%    The recovery build is an additional
                 rule.                                     layout whose abstract fits the ECO
                                                           build's.
-R22   high      The west mesh stage is half of its        The mesh request is about twice the   run 14 (west stage 31 to 43 ps
-                clock, so one lead moves it only half     ingress one, and the plan gives each  before the mean at SS, window
-                as far from the mean, and mesh_in hold    stage's place against the mean.       50 ps)
-                would keep two buffers a bit.
+R22   high      The west mesh stage is half of its        The mesh request was made about       runs 14, 22 and 23; the lead was
+                clock, so one lead moves it only half     twice the ingress one. It then split  dropped (run 20 is the build)
+                as far from the mean, and mesh_in hold    the clock in two, so that the port
+                would keep two buffers a bit.             reference register stood 12 to 16 ps
+                                                          off the mean, and the mesh lead was
+                                                          dropped.
 R23   high      The target's 5% bound binds below 2,000   The plan states that the lower bound  check_hold on every run
                 buffers, and the plan's own figures gave  binds and counts delay cells; the
                 no way to reach it, nothing acting on     tree stage groups each unit's clock
                 internal paths.                           gates (R35).
-R24   high      The lead filled the 30 ps window with no  The window is the one that sign-off   run 14, clock tree stage report;
-                room for the led registers' spread, and   reports (5% of the period, 47.2 and   sign-off clocks check
-                what the lead was measured from was not   50 ps), the lead is each register's
-                defined.                                  distance from its clock's mean at SS
-                                                          and FF, and the stage stops outside
-                                                          the window.
+R24   high      The lead filled the 30 ps window with no  The window is the one that sign-off   runs 14 to 18 and 22 to 24, clock
+                room for the led registers' spread, and   reports (5% of the period, 47.2 and   tree stage report; sign-off
+                what the lead was measured from was not   50 ps), and the lead was measured as  clocks check of run 21
+                defined.                                  each register's distance from its
+                                                          clock's mean at SS and FF. The tree
+                                                          stage stopped outside the window.
 R25   medium    A lead scaled by 1.7 from FF to SS        The ratio is the measured one of the  run 14
                 contradicted the SRAM lead's 1.92.        mean insertion delay (1.69), and the
                                                           leads are reported at both corners.
@@ -183,12 +187,13 @@ R26   medium    The derate arithmetic gave 14 ps for a    The rule is 10% of the
                 though a port path shares nothing.        of 143 ps at FF and 241 ps at SS.
 R27   low       The port registers' lateness was given    One figure, about 10 ps at FF, from   release 1.0 hold paths
                 as 11 ps and as 10 to 20 ps.              release 1.0's hold paths.
-R28   medium    Led slot registers might write the index  The list macros are written from the  run 14 (at most one hold buffer
-                list macros directly and lose the SRAM    index unit's own write register, two  before an SRAM input)
+R28   medium    Led slot registers might write the index  The list macros are written from the  runs 14 to 18 (at most one hold
+                list macros directly and lose the SRAM    index unit's own write register, two  buffer before an SRAM input)
                 lead.                                     register stages after the slots.
-R29   medium    Paths launched by led registers were      Their hold buffers count as internal  runs 14 to 18 (sinks of internal
-                said to keep their slack without a        and are reported by sink with each    hold buffers)
-                figure.                                   run.
+R29   medium    Paths launched by led registers were      Their hold cells were counted by      runs 20 and 24 (90 against 301
+                said to keep their slack without a        sink. The slots' lead moved about as  internal, 1,045 against 821 on
+                figure.                                   many hold cells to the issue stage    inputs), and the lead was dropped
+                                                          as it saved on the inputs.
 R30   medium    A synchronizer on two leaves could be     The second stage is put directly      scan shift on the final netlist
                 placed by either stage's position.        after its first, wherever the first
                                                           falls.
@@ -196,9 +201,9 @@ R31   medium    Equal shares could part a synchronizer    Shares differ by at mo
                 or leave a remainder undefined.           a cut never parts a pair, and chain
                                                           0 takes the first share.
 R32   medium    The tree order puts each clock's          The list runs from the earliest       check_hold (scan hops, ports);
-                extreme registers at the chain ends, on   branch to the latest, so chains       sign-off clocks check
-                the scan port paths.                      start on led registers and end late,
-                                                          and the window holds both ends.
+                extreme registers at the chain ends, on   branch to the latest, so each chain   sign-off clocks check
+                the scan port paths.                      starts early and ends late, and the
+                                                          window holds both ends.
 R33   medium    Branches in descending order of their     Sinks are taken in ascending order,   run 14 (5 scan-hop buffers, from
                 mean make most branch boundaries          so a hop leaves a branch at its       3,281)
                 adverse.                                  latest register and enters the next
@@ -213,8 +218,8 @@ R35   medium    Whether the mean is measured anew or      The mean is measured o
 R36   low       The scan ports had no budget, so setup    They keep 50% of the 10 ns shift      sign-off slack, shift mode
                 of the longer end wires could not be      period.
                 checked.
-R37   medium    The delay cell trial had no benefit       Delay cells count as hold buffers;    runs 18 and 19
-                criterion, and their count was open.      they stay only if they lower count
+R37   medium    The delay cell trial had no benefit       Delay cells count as hold buffers;    runs 18 and 19, sign-off of run
+                criterion, and their count was open.      they stay only if they lower count    25
                                                           and area with a clean router and
                                                           sign-off.
 R38   medium    Banned five-input AOI and OAI cells in    The synthesized netlist holds none    check_cells and check_eco ban
@@ -222,9 +227,9 @@ R38   medium    Banned five-input AOI and OAI cells in    The synthesized netlis
 R39   low       The repair margins of the plan and of     The recovery build keeps the frozen   sign-off slack
                 the ECO differ.                           build's margins; sign-off needs
                                                           setup met.
-R40   low       The lead list left out s_pil_tvalid and   Those inputs are left out by name,    run 14 (0 port registers reach an
-                did not say whether a led register may    and a register that reaches an        output port)
-                drive an output port.                     output port is not led.
+R40   low       The lead list left out s_pil_tvalid and   Those inputs were left out by name,   runs 14 to 18 (0 port registers
+                did not say whether a led register may    and a register that reaches an        reach an output port)
+                drive an output port.                     output port was not led.
 R41   low       The 3 ps credit of scan hops did not      The table gives the shared-path       release 1.0 hold paths
                 follow from the plan's numbers.           credit and the spare clock-to-output
                                                           time separately.

@@ -426,3 +426,43 @@ because the clock wires on M2 to M5 carry more capacitance. Port hold at FF
 is 6.1 ps on the worst input (``scan_in[7]``) and 23.0 ps on the worst
 output (``m_idx_tdata[11]``). A top that was balanced against the frozen
 views takes the ECO views without a change of its tree.
+
+
+11. Recovery build
+==================
+
+The recovery build is a second layout of the frozen netlist under the updated
+kit (specification, section 13). It has the die, pins, pin order, macro
+places and supply wiring of the ECO build, which sign-off and the project's
+floorplan check confirm, so the ECO build's LEF abstract fits it and a top
+can take it in place of the ECO build without a change of floorplan. Its
+netlist, SPEF, timing models and constraint figures are its own, written by
+``make handoff-recovery`` from its layout, with the parasitics extracted by
+the updated kit's rules.
+
+It differs from the ECO build in the following ways. Hold repair uses the
+kit's LVT delay cells (HB1xp67 to HB4xp67) as well as buffers, and the build
+holds 1,135 hold cells against 7,083 in the ECO build. The scan chains have
+the same ports and lengths (section 8), but each chain follows the clock
+tree, so its flops and their order differ. The clock gates of each unit
+stand together, so the gated branches are built from other places. The
+following table gives the figures that a top uses, measured by
+``make handoff-recovery`` on the build of run 20.
+
+===============================  ===========  ===========  ===========
+Figure                           SS           TT           FF
+===============================  ===========  ===========  ===========
+core_clk insertion, mean (ps)    214.8        161.0        130.8
+core_clk insertion, min-max      205.2-225.6  153.2-167.5  123.8-137.6
+SRAM clock pins, min-max (ps)    137.5-143.1  104.7-107.5  85.1-88.2
+mesh_clk insertion, mean (ps)    217.4        167.7        140.3
+apb_pclk insertion, mean (ps)    44.9         34.2         28.2
+===============================  ===========  ===========  ===========
+
+The ``core_clk`` insertion is 4.6 ps (FF) to 8.1 ps (SS) shorter than the ECO build's, and a
+top that balances against the mean takes it from these views. Port hold at
+FF, timed with the project's constraints, is 5.5 ps on the worst input
+(``scan_in[7]``) and 22.5 ps on the worst output (``m_idx_tdata[16]``). By
+interface it is 10.6 ps on the ingress inputs, 11.7 ps on ``mesh_in``,
+5.7 ps on the egress ready inputs and 5.8 ps on the APB inputs. These are
+the margins that a top should keep when it times the block flat.

@@ -370,8 +370,20 @@ Chains   Clock       Content
 7        apb_pclk    APB flops, including the APB synchronizers
 =======  ==========  ==========================================
 
-The chains are stitched after placement, so in the RTL ``scan_out`` is tied
-to 0. Chain lengths are given by the layout.
+The chains are stitched in layout, so in the RTL ``scan_out`` is tied to 0.
+The lengths are the same in every build of release 1.1, as given in the
+following table. The frozen and ECO builds order each chain by location, and
+the recovery build in the order of its clock tree, so the content of a chain
+differs between the builds.
+
+=======  ==========  =====
+Chain    Clock       Flops
+=======  ==========  =====
+0 to 4   core_clk    1,322
+5        core_clk    1,321
+6        mesh_clk    1,088
+7        apb_pclk    79
+=======  ==========  =====
 
 
 8. Requests that meet

@@ -704,55 +704,35 @@ internal paths    827      paths between clock-gate branches that part near
 to output ports   1
 ================  =======  ====================================================
 
-13.3 Port lead
---------------
+13.3 Input ports
+----------------
 
-The trees, their buffers and the SRAM clock lead are those of section 10 and
-section 6.2. In addition, the port registers of the two wide input buses are
-clocked ahead of the mean by a port lead, requested as the SRAM lead is, as a
-negative latency on their clock pins. A port register is one whose data input
-is reached from ``s_pil_tdata``, ``s_pil_tuser``, ``s_pil_tlast``,
-``mesh_in_data`` or ``mesh_in_ctrl`` through logic alone. These are the two
-ingress slots (564 flops behind their two clock gates), a few ingress control
-flops and the west mesh stage (544 flops). ``s_pil_tvalid`` and the ready and
-APB inputs are left out, because their paths carried few hold buffers. A
-register that also reaches an output port through logic is left out too,
-since a lead takes the same time from its output hold.
+Two fixes of the input paths were tried by runs. A port lead clocks the port
+registers ahead of the mean, requested as the SRAM lead is, as a negative
+latency on their clock pins. A port register is one whose data input is
+reached from ``s_pil_tdata``, ``s_pil_tuser``, ``s_pil_tlast``,
+``mesh_in_data`` or ``mesh_in_ctrl`` through logic alone (575 ``core_clk``
+flops, most of them the two ingress slots, and the 544 flops of the west mesh
+stage). The window that sign-off allows registers on port paths is 5% of the
+period from the mean at every corner, 47.2 ps for ``core_clk`` and 50 ps for
+``mesh_clk``. The other fix is the kit's delay cells, section 13.6.
 
-The lead of a register is its distance from its clock's mean register
-arrival, each taken midway between early and late as sign-off takes them,
-at SS and at FF. Sign-off holds every register on a port path within 5% of
-the period of the mean at every corner, 47.2 ps for ``core_clk`` and 50 ps
-for ``mesh_clk`` (the clocks check of run 13, where release 1.0's port
-registers lay at most 14.0 ps from the mean). The clock tree stage stops if a
-port register lies outside that window, and it reports the earliest and latest
-port register at both corners.
+The lead was dropped, for a different reason on each bus.
 
-An input path meets the budget of section 13.2 without a buffer where its
-register lies about 22 ps before the mean at FF: the reference register's
-early arrival is 7 ps before the mean, the port buffer adds 10 ps, and the
-capturing register's late arrival is 7 ps after its own, with 19 ps needed
-after that. At the ratio of 1.69 this is about 38 ps at SS, which leaves 9 ps
-of the window for the spread of the led registers.
+* The ingress slots feed the issue stage of each bank through the slot
+  multiplexer, a short path. A lead of 25 to 38 ps at SS removed about 220
+  hold cells on the ingress inputs and added about as many on the paths from
+  the slots to the issue stage, where the launch is now early.
+* The west mesh stage is half of the ``mesh_clk`` registers, so a lead splits
+  that clock in two groups, one before and one after the mean, with no
+  register near the mean. The port budgets count from the register nearest
+  the mean, which then stands 12 to 16 ps from it on either side, and the
+  inputs or the outputs of the mesh bus are timed that much too loosely
+  against the interface's rule. A request of 60 ps gave 10 hold cells on
+  ``mesh_in`` where the true mean needed about 7 ps more.
 
-The ingress slots are about 6% of the ``core_clk`` registers, so their lead
-moves the mean by about 2 ps, and the request is sized so that they lie about
-38 ps before the mean at SS. The west mesh stage is half of the ``mesh_clk``
-registers, so a lead of it moves the mean by half, and the east stage then
-lies after the mean by the same amount. The request for the west stage is
-therefore about twice as large, so that the west stage lies about 38 ps before
-the mean at SS and the east stage about 38 ps after it. This adds the same to
-the hold margin of ``mesh_out_data`` and takes it from its setup budget of
-420 ps. The middle segment from west to east keeps 970 ps less the difference
-of about 76 ps, for about 300 ps of path.
-
-A port register launches into the logic behind it that much earlier, which
-takes the lead from the hold slack of those paths. The ingress slots reach
-the issue stage of each bank through the slot multiplexer and the bank
-steering, and the index list through two register stages of the index unit,
-so they reach no SRAM input directly. The west mesh stage feeds only the east
-stage, over 230 um of wire. The hold buffers that these paths still need
-count as internal and are reported with the run.
+The port registers therefore stay on the balanced tree, and their shortfall
+of about 33 ps at FF is met by one or two delay cells an input.
 
 13.4 Scan chains
 ----------------
@@ -782,28 +762,50 @@ would part a synchronizer's two stages moves one flop later. Chain 0 takes the
 first share of ``core_clk`` and chain 5 the last. Each chain starts at its
 ``scan_in`` port and ends at its ``scan_out`` port.
 
-The led ingress slots and the west mesh stage are the earliest branches of
-their clocks, so chain 0 and chain 6 start on them and no hop leaves them into
-a later branch except at the end of the lead. The last flop of each chain is
-among the latest of its share. Both ends are port paths with a minimum delay of
-0, whose hold repair buffers where needed, and whose registers the window of
-section 13.3 holds. The scan ports keep their budget of 50% of the 10 ns shift period.
+The first flop of each chain is among the earliest of its share and the last
+among the latest. Both ends are port paths with a minimum delay of 0, which
+hold repair pads where needed, and whose registers sign-off holds to the
+window of section 13.3. The scan ports keep their budget of 50% of the 10 ns
+shift period.
 
 A chain now follows the tree rather than the die, so a chain can start and end
 away from the north edge, and its first and last hops are longer wires. Timing
 repair buffers them. The interface document gives the chain lengths of each
 build.
 
-13.5 Hold cells
----------------
+13.5 Clock gates of a unit
+--------------------------
+
+The internal paths that need hold cells run between the gated stages of one
+unit, such as the issue, read and write stages of a bank and the level and
+skid stages of pooling. Their clock gates were placed next to their own
+flops, so the tree reached them by branches that part near the root, and
+their paths had 3 to 7 ps of shared-path credit against up to 14 ps of
+derate. The clock gates of each unit are therefore placed together at their
+mean place before the tree is built, so that they share a leaf of the tree
+and most of their clock path. The gated branches below them are built from
+there.
+
+13.6 Hold cells and hold repair
+-------------------------------
 
 The platform bars every fractional-drive cell, the delay cells HB1xp67 to
 HB4xp67 among them, to ease congestion. A delay cell gives 10 to 29 ps at FF at
 the smallest load, against 11 ps for BUFx2, in a footprint of 0.216 to
 0.378 um against 0.324 um. Where hold repair uses one in place of two or three
-buffers, the rows and wires get less crowded, not more. The recovery build
-tries the LVT delay cells for the hold repair after the tree alone, and keeps
-them only if the hold cells then take less area and fewer cells, the router
-ends with no violation, and sign-off's design rule and routing checks pass.
-A delay cell costs about 1.7 times its FF delay at SS, so setup is checked with
+buffers, the rows and wires get less crowded, not more. The LVT delay cells
+serve the hold repair after the tree alone, and are barred everywhere else.
+They were kept because the build with them has half the hold cells and half
+their area of the build without them, with no router violation, and the
+sign-off design rule, routing and connectivity checks pass with them. A delay
+cell costs about 1.7 times its FF delay at SS, and setup is signed off with
 them in place.
+
+The hold repair keeps to the flow's margin of 5 ps. The layout tool's repair
+also pads ends that already meet the margin, by its own allowance for
+coupling and variation, which added about 1,460 cells at global route. That
+padding is left out, as in the kit-update ECO. The few ends that then miss
+the margin on extracted wires are repaired on the routed database by the
+ECO's repair stage (section 11), with its margins of 15 ps setup and 5 ps
+hold.
+
