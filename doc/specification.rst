@@ -809,3 +809,40 @@ the margin on extracted wires are repaired on the routed database by the
 ECO's repair stage (section 11), with its margins of 15 ps setup and 5 ps
 hold.
 
+13.7 Results
+------------
+
+The recovery build met its targets. The following table compares it with
+the two builds of release 1.0, each from its sign-off run on a clean
+checkout (run 13 for release 1.0, run 25 for the recovery build). Hold cells
+and standard cells are counted on the final layout by the project's hold
+check. Power is that of the workload at TT, without the macros, and the
+clock, port and drop figures are those of sign-off.
+
+==================================  ============  ============  ==============
+Figure                              Frozen        ECO           Recovery
+==================================  ============  ============  ==============
+Hold cells                          7,081         7,083         1,135
+from input ports                    2,972         2,972         1,045
+on scan hops                        3,281         3,283         0
+on internal paths                   827           827           90
+to output ports                     1             1             0
+Share of standard cells             16.3%         16.3%         3.0%
+Hold cell area (um²)                582.7         582.8         102.4
+Standard cells                      43,417        43,419        37,568
+Standard cell area (um²)            6,440.6       6,440.8       5,953.5
+Standard cell power (mW)            22.8          23.4          22.0
+of which hold cells (mW)            1.65          1.66          0.25
+Setup WNS at SS (ps)                +140.8        +137.4        +121.9
+Setup WNS at FF (ps)                +271.1        +268.8        +270.8
+Hold WNS at SS, both modes (ps)     +17.3         +16.9         +19.2
+Hold WNS at FF, both modes (ps)     +4.0          +5.4          +3.4
+Port register skew (ps)             14.0          14.1          16.9
+Clock slew at TT (ps)               31.0          32.0          27.0
+Static drop, VDD and VSS            1.38%, 1.28%  1.44%, 1.32%  1.78%, 1.30%
+==================================  ============  ============  ==============
+
+Setup at SS is 15.5 ps lower than in the ECO build, on the path from
+``m_idx_tready`` to the index FIFO count, and still far inside the margin.
+The VDD drop rose to 1.78% at the east edge, where the mesh stage and its
+hold cells stand, against a limit of 3%.

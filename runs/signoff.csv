@@ -32,3 +32,19 @@ psd_top_eco,setup_slack_ns,0.137421
 psd_top_eco,synth_cells,28357
 psd_top_eco,timed_endpoints,42574
 psd_top_eco,wire_length_um,632267
+psd_top_recovery,bench_ingress_excess_cycles,0
+psd_top_recovery,bench_workload_end_ns,4178
+psd_top_recovery,bench_workload_start_ns,129
+psd_top_recovery,cell_area_um2,5953.45
+psd_top_recovery,core_area_um2,34589.1
+psd_top_recovery,die_area_um2,35420.1
+psd_top_recovery,excepted_endpoints,1860
+psd_top_recovery,exceptions,30
+psd_top_recovery,hold_slack_ns,0.003423
+psd_top_recovery,max_delays_ns,10.943
+psd_top_recovery,period_ns,0.943
+psd_top_recovery,power_mw,83.1306
+psd_top_recovery,setup_slack_ns,0.121933
+psd_top_recovery,synth_cells,28357
+psd_top_recovery,timed_endpoints,42574
+psd_top_recovery,wire_length_um,653862
