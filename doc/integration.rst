@@ -375,7 +375,10 @@ Chain  Clock       Flops  scan_in (x, layer)   scan_out (x, layer)  Content
 =====  ==========  =====  ===================  ===================  ==========================
 
 The lengths come from the scan stitching of the run 07 build, whose shift
-simulation through every chain of the final netlist passed. Each scan port
+simulation through every chain of the final netlist passed. The recovery
+build has the same ports and lengths, but its chains are stitched after the
+clock tree, in the tree's order (section 11), and its shift simulation
+passed on its own final netlist. Each scan port
 has a budget of 50% of its chain's clock period. Only the shift mode is
 constrained. Capture at the functional clock rates is not.
 

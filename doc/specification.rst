@@ -843,6 +843,6 @@ Static drop, VDD and VSS            1.38%, 1.28%  1.44%, 1.32%  1.78%, 1.30%
 ==================================  ============  ============  ==============
 
 Setup at SS is 15.5 ps lower than in the ECO build, on the path from
-``m_idx_tready`` to the index FIFO count, and still far inside the margin.
-The VDD drop rose to 1.78% at the east edge, where the mesh stage and its
-hold cells stand, against a limit of 3%.
+``m_idx_tready`` to the index FIFO count, which keeps 121.9 ps of slack.
+The VDD drop rose to 1.78%, at the east edge beside the east mesh stage,
+against a limit of 3%.

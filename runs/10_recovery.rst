@@ -131,3 +131,38 @@ configuration. Its port registers lay up to 47.5 ps from the mean of
 ``mesh_clk`` at SS against a window of 50 ps, which led to runs 22 to 24.
 Its figures were setup +150.9 ps at SS, hold +2.9 ps at FF, 82.8 mW and a
 static drop of 2.01% on VSS.
+
+Run 25 is ``make signoff-recovery SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit ad7a30b, with an empty build folder. It synthesized the
+frozen RTL, built the frozen and ECO builds as far as the recovery build
+needs them, built the recovery build, ran the project's own checks on it and
+its whole sign-off run, in 15 min 19 s. Its final DEF equals that of run 20
+byte for byte. The verdict line and the worst items of the report read:
+
+.. code-block:: text
+
+   SIGNOFF PASS psd_top_recovery: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   slack    setup/func/SS   0.12193 ns, m_idx_tready to u_index.fifo_count_q[2]/D
+   slack    hold/func/FF    0.003423 ns, m_bev_tready to u_pool.tile_event/D
+   clocks   port_skew/func/FF/mesh_clk  0.016934 ns (at most 0.05), 0 of 1088 port registers over
+   clocks   slew/func/TT    27.03 ps (at most 60); 0 of 9098 pins over
+   ir       drop/VDD        1.7837 % (at most 3), 12.5 mV
+   ir       drop/VSS        1.2959 % (at most 3), 9.07 mV
+   frozen   ports, pins, pin_order, outline, layer/M8, layer/M9, layer/V8: 0 changes
+   drc      0 violations beyond 45366 stock markers
+   power    83.13 mW on the workload at TT
+
+The record option wrote the recovery build's rows of runs/signoff.csv,
+which were committed as commit e3edef1. The project's checks passed:
+``check_hold`` (1,135 hold cells, 3.02% of 37,568 standard cells),
+``check_dropin`` (die, rows, pins, supply wiring and macros of the ECO build,
+no banned instance), ``check_cells``, ``check_mesh``, the kit check, the scan
+shift through all eight chains of the final netlist, and the four-state run
+of the final netlist.
+
+4. Not done
+===========
+
+The hold margin at FF of the recovery build (3.4 ps at sign-off) was not
+raised, since its repair keeps to the flow's margin. The rise of the VDD
+drop to 1.78% was not traced further than its worst point at the east edge.

@@ -29,11 +29,26 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 11   d5a20f2  ECO sign-off  +137.4         0         +5.4       0         0    57.1       08_eco.rst
 12   47017d1  sign-off x2   +140.8/+137.4  0         +4.0/+5.4  0         0    57.1       09_release.rst
 13   393f586  release x2    +140.8/+137.4  0         +4.0/+5.4  0         0    57.1       09_release.rst
+14   (d)      recovery      +104.7         0         +6.2       0         0    56.2       10_recovery.rst
+15   (d)      recovery      +103.6         0         +5.9       0         0    56.0       10_recovery.rst
+16   (d)      recovery      +117.2         0         +6.2       0         0    55.9       10_recovery.rst
+17   (d)      recovery      +125.8         0         -3.5       0         0    55.7       10_recovery.rst
+18   (d)      recovery      +125.8         0         +5.1       0         0    55.7       10_recovery.rst
+19   (d)      recovery      +118.2         0         +5.1       0         0    55.8       10_recovery.rst
+20   (d)      recovery      +106.7         0         +5.1       0         0    55.7       10_recovery.rst
+21   db09cd4  sign-off      +150.9         0         +2.9       0         0    55.7       10_recovery.rst
+22   (d)      recovery      +151.6         0         +5.6       0         0    55.5       10_recovery.rst
+23   (d)      recovery      +148.4         0         +5.6       0         0    55.3       10_recovery.rst
+24   (d)      recovery      +152.9         0         +5.2       0         0    55.6       10_recovery.rst
+25   ad7a30b  sign-off      +121.9         0         +3.4       0         0    55.7       10_recovery.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
 split, with the layout scripts as they grew toward commit 86ab8f4. (c) The frozen RTL, commit 622a949, with the layout
-scripts of commit 86ab8f4. Hold is the worst of both modes at SS and FF.
+scripts of commit 86ab8f4. (d) The working tree between commits
+f8173a5 and ad7a30b, from the recovery placement; runs 14 to 24 are timed by
+the flow's own extraction, and their DRC column is the router's count. Hold
+is the worst of both modes at SS and FF.
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record

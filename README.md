@@ -19,45 +19,90 @@ given in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Both builds are signed off. The frozen build is the routed database of the
-frozen RTL, and the ECO build is that database after the kit-update ECO.
-Run 13 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit 393f586: it rebuilt both from the RTL, passed the project's own
-checks on each, and gave SIGNOFF PASS for both configurations with the
-release bars ([runs/09_release.rst](runs/09_release.rst)). Every figure
-below comes from run 13 unless a row names another run. Timing is at the
-corner named, with extracted parasitics, 5% OCV and the specification's
-uncertainty; the ECO build is timed with the updated kit's wire values.
+Three builds are signed off. The frozen build is the routed database of the
+frozen RTL, and the ECO build is that database after the kit-update ECO;
+both come from release 1.0. The recovery build lays out the same netlist
+again under the updated kit, with hold repair fixed at its causes, and fits
+the ECO build's abstract, so that a top can take it in place of the ECO
+build. Run 13 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of commit 393f586, which signed off the frozen and ECO builds
+([runs/09_release.rst](runs/09_release.rst)). Run 25 is the sign-off of the
+recovery build on a clean checkout of commit ad7a30b
+([runs/10_recovery.rst](runs/10_recovery.rst)). Every figure below comes
+from the run named in its column head unless a row names another run.
+Timing is at the corner named, with extracted parasitics, 5% OCV and the
+specification's uncertainty; the ECO and recovery builds are timed with the
+updated kit's wire values.
 
-| Target | Specification | Frozen build (run 13) | ECO build (run 13) |
-|---|---|---|---|
-| core_clk setup, SS | 943 ps, slack 0 or better | +164.3 ps (m_bev_tready to the egress clock gate) | +158.3 ps (same path) |
-| Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk output) | +137.4 ps (mesh_clk output) |
-| Hold, SS and FF, both modes | 8 ps uncertainty, met | +4.0 ps at FF, +17.3 ps at SS | +5.4 ps at FF, +16.9 ps at SS |
-| Port budgets | 40, 45, 55, 50 % of period | met; port register skew 9.9 ps (core), 11.2 ps (mesh) | met; 10.3 ps (core), 11.3 ps (mesh) |
-| Clock slew at TT | 60 ps | 31.0 ps | 32.0 ps |
-| Throughput | `ingress_excess_cycles` <= 0 | 0 (bench workload run) | 0 |
-| Outline | 238.086 x 148.770 um, 35,420.0 to 35,420.1 um² | 35,420.05 um² | 35,420.05 um² |
-| Starting utilization, aspect | 51 %, 1.6:1 | 51.0 %, 1.600:1 | unchanged |
-| Placed instances | planned about 37,500 | 48,546 (43,417 cells, 5,129 taps) | 48,548 |
-| SLVT share | at most 28 % | 0.55 % | 0.55 % |
-| Banned by the kit update | none after the ECO | 0 | 0 |
-| Cells changed by the ECO | at most 10 % | | 2 of 43,417 (0.005 %) |
-| Static IR drop per rail | 3 % | 1.38 % VDD, 1.28 % VSS | 1.44 % VDD, 1.32 % VSS |
-| Signal layers | M1 to M7, power M8 and M9 | no net above M7 | no net above M7 |
-| Router rules, DRC, LVS | clean | 0, 0 beyond the stock markers, pass | 0, 0 beyond the stock markers, pass |
-| Equivalence of the routed netlist | proved | to the synthesized netlist and the RTL | likewise |
-| Bench, coverage, mutants | pass, 90 % lines and branches | pass; 100 % lines, 99.4 % branches; 30/30 and 20/20 | same bench |
-| Power on the workload, TT | | 83.9 mW | 84.5 mW |
+| Target | Specification | Frozen build (run 13) | ECO build (run 13) | Recovery build (run 25) |
+|---|---|---|---|---|
+| core_clk setup, SS | 943 ps, slack 0 or better | +164.3 ps (m_bev_tready to the egress clock gate) | +158.3 ps (same path) | +121.9 ps (m_idx_tready to the index FIFO count) |
+| Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk output) | +137.4 ps (mesh_clk output) | +121.9 ps (core_clk) |
+| Hold, SS and FF, both modes | 8 ps uncertainty, met | +4.0 ps at FF, +17.3 ps at SS | +5.4 ps at FF, +16.9 ps at SS | +3.4 ps at FF, +19.2 ps at SS |
+| Hold cells | recovery: at most 2,000 and under 5 % of standard cells | 7,081 (16.3 %) | 7,083 (16.3 %) | 1,135 (3.0 %) |
+| Port budgets | 40, 45, 55, 50 % of period | met; port register skew 9.9 ps (core), 11.2 ps (mesh) | met; 10.3 ps (core), 11.3 ps (mesh) | met; 9.9 ps (core), 16.9 ps (mesh) |
+| Clock slew at TT | 60 ps | 31.0 ps | 32.0 ps | 27.0 ps |
+| Throughput | `ingress_excess_cycles` <= 0 | 0 (bench workload run) | 0 | 0 |
+| Outline | 238.086 x 148.770 um, 35,420.0 to 35,420.1 um² | 35,420.05 um² | 35,420.05 um² | 35,420.05 um², floorplan of the ECO build |
+| Starting utilization, aspect | 51 %, 1.6:1 | 51.0 %, 1.600:1 | unchanged | unchanged |
+| Placed instances | planned about 37,500 | 48,546 (43,417 cells, 5,129 taps) | 48,548 | 42,697 (37,568 cells, 5,129 taps) |
+| SLVT share | at most 28 % | 0.55 % | 0.55 % | 0.68 % |
+| Banned by the kit update | none after the ECO | 0 | 0 | 0 |
+| Cells changed by the ECO | at most 10 % | | 2 of 43,417 (0.005 %) | |
+| Static IR drop per rail | 3 % | 1.38 % VDD, 1.28 % VSS | 1.44 % VDD, 1.32 % VSS | 1.78 % VDD, 1.30 % VSS |
+| Signal layers | M1 to M7, power M8 and M9 | no net above M7 | no net above M7 | no net above M7 |
+| Router rules, DRC, LVS | clean | 0, 0 beyond the stock markers, pass | 0, 0 beyond the stock markers, pass | 0, 0 beyond the stock markers, pass |
+| Equivalence of the routed netlist | proved | to the synthesized netlist and the RTL | likewise | likewise |
+| Bench, coverage, mutants | pass, 90 % lines and branches | pass; 100 % lines, 99.4 % branches; 30/30 and 20/20 | same bench | same bench |
+| Power on the workload, TT | | 83.9 mW | 84.5 mW | 83.1 mW |
 
-The power figure counts the standard cells (22.8 mW in the frozen build),
-the macros' own timing views (30.1 mW) and the specification's 3.5 and
-1.5 mW per macro added on top (31.0 mW), so the macros are counted about
-twice. The drop is computed at that power, with the supplies fed over every
-M9 strap, since no bump plan is given. Figures that rest on the SRAM macros
-are estimates: their timing views are typical only (derated 10% at
-sign-off). psd_top is the only level, so flat timing across a hierarchy has
-nothing to judge, and the sign-off check of levels is not applicable.
+The power figure counts the standard cells (22.8 mW in the frozen build,
+22.0 mW in the recovery build), the macros' own timing views (30.1 mW) and
+the specification's 3.5 and 1.5 mW per macro added on top (31.0 mW), so the
+macros are counted about twice. The drop is computed at that power, with the
+supplies fed over every M9 pin shape, since no bump plan is given. Figures
+that rest on the SRAM macros are estimates: their timing views are typical
+only (derated 10% at sign-off). psd_top is the only level, so flat timing
+across a hierarchy has nothing to judge, and the sign-off check of levels is
+not applicable. The specification (section 13.7) gives the recovery build's
+hold cells by cause, cell area and power against both earlier builds.
+
+## Release 1.1
+
+Release 1.1 adds the recovery build to the two builds of release 1.0, which
+stay as they were. Its hold cells fell from 7,083 in the ECO build to 1,135,
+by stitching the scan chains after the clock tree in its order, by placing
+each unit's clock gates together, by the kit's delay cells in hold repair,
+and by keeping hold repair to the flow's margin with a last repair on the
+routed database (specification, section 13, and runs 14 to 25). A clock lead
+of the port registers was tried and dropped on the evidence of runs 22 to
+24. The plan of the build was reviewed before its first run, and the
+findings are R21 to R41 of the design review.
+
+Open and weak points of release 1.1:
+
+- Hold at FF is met by 3.4 ps in the recovery build, against 5.4 ps in the
+  ECO build, because its hold repair keeps only the flow's 5 ps margin on the
+  flow's own extraction. The frozen and ECO builds keep their 7,081 and
+  7,083 hold cells.
+- The recovery build's static drop on VDD is 1.78 %, up from 1.44 %.
+- The recovery build uses the kit's delay cells, which the platform bars to
+  ease congestion. Its router, design rule, routing and connectivity checks
+  are clean with them.
+- The SRAM clock lead depends on a tree-builder option held in the tool
+  settings.
+- The hand-off SDC gives one figure for each port delay (`-max` at SS,
+  `-min` at FF), so read at SS alone it reads input hold pessimistically.
+  The Liberty models leave out the crossing bounds, and the eight constant
+  pins of the index byte have no arcs. Neither the abstract nor the models
+  have been used in a top.
+- In scan shift mode the reset ports reach some stream handshake outputs
+  without a register, through the reset bypass.
+- Counter bits above bit 19 are reached by no bench run.
+- Every build has 26 full VDD straps on M9 against 28 for VSS, with a
+  narrow strap that the grid generator adds over the index list macros.
+  The cause is known (integration notes, section 5), and a repair would move
+  M9 pin shapes, so no build of this release has one.
 
 ## Release 1.0
 
@@ -79,7 +124,7 @@ and changed no other cell, macro, pin or supply wire (runs 10 and 11). The
 ECO needed no change of the RTL or the bench, so it has no patch and the
 repository has no `eco/` folder.
 
-Open and weak points:
+Open and weak points of release 1.0, before the recovery build:
 
 - Hold repair adds 7,082 buffers (16% of standard cells) in the frozen
   build, most on paths from ports and on scan hops between clock-gated
@@ -105,12 +150,14 @@ dates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement with the floorplan, cell, mesh and scan checks; the checks of the kit update and the ECO on their bad inputs; equivalence of the placed netlist; the early sign-off run |
-| `make signoff` | both builds from synthesis to GDS, the project's own checks on each, and the whole sign-off run of each, frozen first |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement with the floorplan, cell, mesh and scan checks; the checks of the kit update, the ECO, the hold count and the drop-in floorplan on their bad inputs; equivalence of the placed netlist; the early sign-off runs of the frozen and recovery builds |
+| `make signoff` | the three builds from synthesis to GDS, the project's own checks on each, and the whole sign-off run of each, frozen first |
 | `make synth floorplan place cts route finish gds` | the frozen build stage by stage into `build/psd_top/` |
 | `make kit eco` | the kit update into `build/kit/` and the ECO into `build/psd_top_eco/` |
+| `make recovery` | the recovery build into `build/psd_top_recovery/` |
+| `make check-hold` | the recovery build's hold cells by cause, against its target |
 | `make eco-start` | the frozen layout timed under the updated kit |
-| `make handoff` | the hand-off views of both builds, in `handoff/` of each build folder |
-| `make pictures` | pictures of the placed and routed frozen build and the routed ECO build |
+| `make handoff` | the hand-off views of the three builds, in `handoff/` of each build folder |
+| `make pictures` | pictures of the placed and routed frozen build and of the routed ECO and recovery builds |
 
 The test command is `make ci`.
