@@ -179,12 +179,11 @@ R24   high      The lead filled the 30 ps window with no  The window is the one 
                 defined.                                  each register's distance from its
                                                           clock's mean at SS and FF. The tree
                                                           stage stopped outside the window.
-R25   medium    A lead scaled by 1.7 from FF to SS        The ratio is the measured one of the  run 14
-                contradicted the SRAM lead's 1.92.        mean insertion delay (1.69), and the
-                                                          leads are reported at both corners.
-R26   medium    The derate arithmetic gave 14 ps for a    The rule is 10% of the unshared clock  run 14 hold paths
-                port path but 20 ps between branches,     path, with the mean insertion delay
-                though a port path shares nothing.        of 143 ps at FF and 241 ps at SS.
+R25   medium    A lead scaled by 1.7 from FF to SS        The leads were measured at both       run 14 (25 to 38 ps at SS, 13 to
+                contradicted the SRAM lead's 1.92.        corners rather than scaled.           26 ps at FF for the slots)
+R26   medium    The derate arithmetic gave 14 ps for a    The rule is 10% of the unshared       release 1.0 and run 14 hold
+                port path but 20 ps between branches,     clock path, with the mean arrival of  paths
+                though a port path shares nothing.        143.6 ps at FF and 241.8 ps at SS.
 R27   low       The port registers' lateness was given    One figure, about 10 ps at FF, from   release 1.0 hold paths
                 as 11 ps and as 10 to 20 ps.              release 1.0's hold paths.
 R28   medium    Led slot registers might write the index  The list macros are written from the  runs 14 to 18 (at most one hold

@@ -682,8 +682,8 @@ start of their clock paths, and the derates of the shared part cancel, so they
 are separated by 10% of the part that they do not share. A port path shares
 nothing, since the input delay counts from another register's arrival, so the
 separation is 10% of the mean insertion delay, 14 ps at FF. In release 1.0 the
-mean register insertion delay of ``core_clk`` was 143 ps at FF and 241 ps at
-SS, a ratio of 1.69.
+mean register arrival of ``core_clk`` was 143.6 ps at FF and 241.8 ps at SS,
+as the clocks check of run 13 measures it.
 
 Release 1.0 fell short of the budget in three ways, which are given in the
 following table with the counts of its hold buffers by the project's hold

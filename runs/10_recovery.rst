@@ -23,33 +23,33 @@ The runs are given in the following table. Hold cells are counted by cause
 as input ports, scan hops and internal paths. No run had one on a path to an
 output port.
 
-===  =======================================  ================  ======  ======  ========  =======
-Run  Configuration                            Hold cells        Area    Std.    Setup SS  Hold FF
-                                              (in/scan/int)     (um2)   cells   (ps)      (ps)
-===  =======================================  ================  ======  ======  ========  =======
-13   release 1.0, frozen build, sign-off      7,081             582.7   43,417  +140.8    +4.0
+===  =======================================  ==================  ======  ======  ========  =======
+Run  Configuration                            Hold cells          Area    Std.    Setup SS  Hold FF
+                                              (in/scan/int)       (um2)   cells   (ps)      (ps)
+===  =======================================  ==================  ======  ======  ========  =======
+13   release 1.0, frozen build, sign-off      7,081               582.7   43,417  +140.8    +4.0
                                               (2,972/3,281/827)
-14   port lead (core 40, mesh 80 ps asked),   3,714             312.5   39,865  +104.7    +6.2
+14   port lead (core 40, mesh 80 ps asked),   3,714               312.5   39,865  +104.7    +6.2
      chains in tree order                     (1,573/5/2,136)
-15   14 and delay cells after the tree        3,075             230.8   39,222  +103.6    +5.9
+15   14 and delay cells after the tree        3,075               230.8   39,222  +103.6    +5.9
                                               (1,134/4/1,937)
-16   15 and each unit's clock gates placed    2,559             193.3   38,832  +117.2    +6.2
+16   15 and each unit's clock gates placed    2,559               193.3   38,832  +117.2    +6.2
      together                                 (1,178/4/1,377)
-17   16 and hold repair kept to the margin    920               72.7    37,190  +125.8    -3.5
+17   16 and hold repair kept to the margin    920                 72.7    37,190  +125.8    -3.5
                                               (590/1/329)
-18   17 and the ECO's repair on the routed    939               74.2    37,209  +125.8    +5.1
+18   17 and the ECO's repair on the routed    939                 74.2    37,209  +125.8    +5.1
      database                                 (591/2/346)
-19   18 without delay cells                   1,864             160.5   38,140  +118.2    +5.1
+19   18 without delay cells                   1,864               160.5   38,140  +118.2    +5.1
                                               (1,411/2/451)
-20   18 without the port lead (kept)          1,135             102.4   37,568  +106.7    +5.1
+20   18 without the port lead (kept)          1,135               102.4   37,568  +106.7    +5.1
                                               (1,045/0/90)
-22   18 with a mesh request of 70 ps          861               75.5    37,030  +151.6    +5.6
+22   18 with a mesh request of 70 ps          861                 75.5    37,030  +151.6    +5.6
                                               (547/3/311)
-23   18 with a mesh request of 60 ps          318               23.6    36,456  +148.4    +5.6
+23   18 with a mesh request of 60 ps          318                 23.6    36,456  +148.4    +5.6
                                               (10/2/306)
-24   18 with the ingress lead alone           1,125             94.6    37,326  +152.9    +5.2
+24   18 with the ingress lead alone           1,125               94.6    37,326  +152.9    +5.2
                                               (821/3/301)
-===  =======================================  ================  ======  ======  ========  =======
+===  =======================================  ==================  ======  ======  ========  =======
 
 2. Causes and fixes
 ===================
