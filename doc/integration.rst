@@ -469,3 +469,10 @@ FF, timed with the project's constraints, is 5.5 ps on the worst input
 interface it is 10.6 ps on the ingress inputs, 11.7 ps on ``mesh_in``,
 5.7 ps on the egress ready inputs and 5.8 ps on the APB inputs. These are
 the margins that a top should keep when it times the block flat.
+
+The timing models have the pins and arcs of the other builds (1,772 pins and
+3,524 arc sets at each corner), but their delays come from this layout, so a
+top that was timed with the ECO build's models must be timed again with
+these. The recovery build's netlist holds the delay cells HB1xp67 to HB4xp67,
+which the top's own flow may bar. They are part of the block and need no
+action of the top.

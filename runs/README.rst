@@ -41,14 +41,16 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 23   (d)      recovery      +148.4         0         +5.6       0         0    55.3       10_recovery.rst
 24   (d)      recovery      +152.9         0         +5.2       0         0    55.6       10_recovery.rst
 25   ad7a30b  sign-off      +121.9         0         +3.4       0         0    55.7       10_recovery.rst
+26   7bb7280  release x3    (e)            0         (e)        0         0    (e)        11_release.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
 split, with the layout scripts as they grew toward commit 86ab8f4. (c) The frozen RTL, commit 622a949, with the layout
 scripts of commit 86ab8f4. (d) The working tree between commits
 f8173a5 and ad7a30b, from the recovery placement; runs 14 to 24 are timed by
-the flow's own extraction, and their DRC column is the router's count. Hold
-is the worst of both modes at SS and FF.
+the flow's own extraction, and their DRC column is the router's count. (e)
+The figures of run 13 for the frozen and ECO builds and of run 25 for the
+recovery build. Hold is the worst of both modes at SS and FF.
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
@@ -56,7 +58,8 @@ option in that run, and sign-off holds later runs to it.
 
 Runs 12 and 13 each rebuilt the frozen build and the ECO from a clean
 checkout and signed off both; their figures are given as frozen/ECO. Run
-13 used the release bars and is release 1.0.
+13 used the release bars and is release 1.0. Run 26 rebuilt and signed off
+all three builds with the release bars and is release 1.1.
 
 Run 09 times the frozen layout of run 07 under the updated kit, without a
 change. Run 10 is timed by the flow's own extraction, which reads setup

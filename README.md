@@ -28,7 +28,8 @@ build. Run 13 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
 of commit 393f586, which signed off the frozen and ECO builds
 ([runs/09_release.rst](runs/09_release.rst)). Run 25 is the sign-off of the
 recovery build on a clean checkout of commit ad7a30b
-([runs/10_recovery.rst](runs/10_recovery.rst)). Every figure below comes
+([runs/10_recovery.rst](runs/10_recovery.rst)). Run 26, the release run of
+release 1.1, gave the same figures for all three. Every figure below comes
 from the run named in its column head unless a row names another run.
 Timing is at the corner named, with extracted parasitics, 5% OCV and the
 specification's uncertainty; the ECO and recovery builds are timed with the
@@ -68,6 +69,16 @@ not applicable. The specification (section 13.7) gives the recovery build's
 hold cells by cause, cell area and power against both earlier builds.
 
 ## Release 1.1
+
+Release 1.1 is commit 7bb7280. Run 26 is `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of it: it rebuilt the three
+builds from the RTL, passed the project's own checks on each, and gave
+SIGNOFF PASS for the three configurations with the release bars, with every
+figure of runs 13 and 25 again; `make handoff` wrote and read back the views
+of all three ([runs/11_release.rst](runs/11_release.rst)). Its frozen and
+ECO databases are equal byte for byte to a clean build of release 1.0, and
+the three builds' abstracts are equal. Later commits change documents and
+run records only.
 
 Release 1.1 adds the recovery build to the two builds of release 1.0, which
 stay as they were. Its hold cells fell from 7,083 in the ECO build to 1,135,
