@@ -114,7 +114,10 @@ release 1.0.
 
 With the delay cells barred (run 19) the build needs 1,864 hold cells of
 160.5 um2. With them (run 18) it needs 939 of 74.2 um2, and the router ends
-with no violation in both. The delay cells were kept. In run 16 the layout
+with no violation in both. The delay cells were kept. In the sign-off of the
+kept build (run 25) the design rule deck found nothing beyond the markers
+that stock blocks carry, and the routing and connectivity checks found no
+open, short or rule violation, so every delay cell's pins were reached. In run 16 the layout
 tool's hold repair at global route padded 1,642 ends that already met the
 5 ps margin, with 1,459 cells (RSZ-9495, for coupling and variation). Keeping
 the repair to the margin (run 17) left four ends at FF missing by up to

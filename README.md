@@ -68,6 +68,29 @@ across a hierarchy has nothing to judge, and the sign-off check of levels is
 not applicable. The specification (section 13.7) gives the recovery build's
 hold cells by cause, cell area and power against both earlier builds.
 
+## Hold repair before and after
+
+The following table compares the recovery build with the two builds of
+release 1.0 (runs 13 and 25). Hold cells and standard cells are counted on
+the final layout by `scripts/check_hold.py`; power is that of the workload at
+TT without the macros.
+
+| Figure | Frozen (run 13) | ECO (run 13) | Recovery (run 25) |
+|---|---|---|---|
+| Hold cells, all | 7,081 (16.3 %) | 7,083 (16.3 %) | 1,135 (3.0 %) |
+| from input ports | 2,972 | 2,972 | 1,045 |
+| on scan hops | 3,281 | 3,283 | 0 |
+| on internal paths | 827 | 827 | 90 |
+| to output ports | 1 | 1 | 0 |
+| Hold cell area | 582.7 um² | 582.8 um² | 102.4 um² |
+| Standard cells, area | 43,417, 6,440.6 um² | 43,419, 6,440.8 um² | 37,568, 5,953.5 um² |
+| Standard-cell power, of it hold cells | 22.8 mW, 1.65 mW | 23.4 mW, 1.66 mW | 22.0 mW, 0.25 mW |
+| Setup WNS at SS, FF | +140.8 ps, +271.1 ps | +137.4 ps, +268.8 ps | +121.9 ps, +270.8 ps |
+| Hold WNS at SS, FF (both modes) | +17.3 ps, +4.0 ps | +16.9 ps, +5.4 ps | +19.2 ps, +3.4 ps |
+| Port register skew | 14.0 ps | 14.1 ps | 16.9 ps |
+| Clock slew at TT | 31.0 ps | 32.0 ps | 27.0 ps |
+| Static drop, VDD and VSS | 1.38 %, 1.28 % | 1.44 %, 1.32 % | 1.78 %, 1.30 % |
+
 ## Release 1.1
 
 Release 1.1 is commit 7bb7280. Run 26 is `make signoff
