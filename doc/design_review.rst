@@ -240,3 +240,38 @@ synchronizer's two stages, the mesh chain's hop from one column to the
 other, scan_in hold, the setup of mesh_out and of the inputs, the middle
 segment of the mesh, the small shift of the core mean, the egress and index
 output registers, which are not led, and ingress hold at SS.
+
+5. Findings of the recovery work
+================================
+
+The following faults were found while the recovery build was laid out and
+signed off, and are listed with their fixes in the following table.
+
+====  ========  ========================================  ====================================  ==============================
+ID    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ==============================
+R42   high      A lead of the west mesh stage split       No port lead is kept. The input       runs 22 to 24 against run 20
+                ``mesh_clk`` into two groups with no      paths take the kit's delay cells
+                register near the mean, so the port       instead.
+                reference register stood 12 to 16 ps off
+                it and ``mesh_in`` or ``mesh_out`` was
+                timed too loosely. Run 23 met mesh_in
+                hold with 10 cells only for that reason.
+R43   medium    The layout tool's hold repair padded      Hold repair keeps to the flow's 5 ps  runs 16 to 18, sign-off of
+                1,642 ends that already met the margin,   margin, and the ECO's repair on the   run 25
+                with 1,459 cells at global route.         routed database mends the four ends
+                                                          that then missed it.
+R44   low       The integration notes counted 27 VDD      The cause is stated: the grid         grid drawn again on the
+                straps on M9 and gave no cause.           generator drops a strap within 2 um   floorplan database, east to
+                                                          of an earlier strap of the other      west and without the midway
+                                                          net, and the midway pair of the       pair (integration notes,
+                                                          center column stands 1.375 um from    section 5)
+                                                          its neighbours. The layout holds 26
+                                                          full VDD straps and the generator's
+                                                          own strap over the list macros.
+R45   low       The integration notes gave the drop as    The table gives the share of          sign-off drop analysis log
+                a share of 0.63 V, but the figures were   0.63 V (1.54% and 1.42%) and names
+                sign-off's, which divides by 0.70 V.      the sign-off figures as such.
+R46   low       The recovery build's VDD drop rose from   Recorded as open; the drop stays      sign-off of run 25
+                1.44% to 1.78% at the east edge.          under the 3% limit.
+====  ========  ========================================  ====================================  ==============================
