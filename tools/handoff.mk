@@ -4,11 +4,16 @@
 
 ECO_DIR ?= $(BUILD_DIR)/$(DESIGN)_eco
 
-# Steps in order: copies and abstract, a timing model per corner, each
-# mode measured at SS and FF (FF writes its constraints), the read-back of
-# both constraint files at SS and FF, and the check of every view.
-HANDOFF_STEPS := views model_SS model_TT model_FF func_SS func_FF shift_SS shift_FF \
-                 read_func_SS read_func_FF read_shift_SS read_shift_FF check
+# Steps in order: copies and abstract, a timing model per mode and corner,
+# the clock pin loads of each corner's models, each mode measured at each
+# corner with its stand-alone constraints written, the read-back of every
+# constraint file, and the check of every view.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_STEPS := views \
+                 $(foreach corner,$(HANDOFF_CORNERS),model_func_$(corner) model_shift_$(corner) drive_$(corner)) \
+                 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner))) \
+                 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),read_$(mode)_$(corner))) \
+                 check
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-recovery
 
@@ -37,3 +42,63 @@ handoff-eco: $(call HANDOFF_INPUTS,$(ECO_DIR)) check-eco
 
 handoff-recovery: $(call HANDOFF_INPUTS,$(RECOVERY_DIR))
 	$(call handoff_views,$(RECOVERY_DIR),recovery)
+
+# ----------------------------------------------------------------------
+# Trial of the views in a top
+# ----------------------------------------------------------------------
+
+.PHONY: handoff-trial handoff-trial-timing handoff-trial-bad
+
+TRIAL_CASES := tests/cases/timing
+
+# Every build's models against its flat netlist, one session a view, mode
+# and corner, then the comparison of each pair. Every pair is compared
+# before the step fails, so that the table holds all of them.
+define trial_timing
+	mkdir -p $(1)/trial $(LOG_DIR)
+	python3 $(TRIAL_CASES)/make_wrapper.py --output $(1)/trial/psd_wrap.v.check \
+	  --spef $(1)/trial/psd_wrap.spef
+	cmp $(1)/trial/psd_wrap.v.check $(TRIAL_CASES)/psd_wrap.v
+	rm -f $(1)/trial/timing.csv
+	status=0; \
+	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	  for view in flat model; do \
+	    WRAP_VIEW=$$view WRAP_CORNER=$$corner WRAP_MODE=$$mode WRAP_VIEWS=$(1)/handoff \
+	    WRAP_SPEF=$(1)/trial/psd_wrap.spef WRAP_OUT=$(1)/trial/$${mode}_$${corner}_$$view.csv \
+	      $(PNR) $(PNR_FLAGS) $(TRIAL_CASES)/time_wrap.tcl \
+	      > $(LOG_DIR)/trial_$(2)_$${mode}_$${corner}_$$view.log 2>&1 || exit 1; \
+	    grep '^time_wrap: ' $(LOG_DIR)/trial_$(2)_$${mode}_$${corner}_$$view.log; \
+	  done; \
+	  python3 scripts/compare_timing.py --mode $$mode --label "$(2) $$mode $$corner" \
+	    --flat $(1)/trial/$${mode}_$${corner}_flat.csv --model $(1)/trial/$${mode}_$${corner}_model.csv \
+	    --rules $(TRIAL_CASES)/untimed.txt --table $(1)/trial/timing.csv || status=1; \
+	done; done; exit $$status
+endef
+
+handoff-trial-timing:
+	$(call trial_timing,$(RESULT_DIR),frozen)
+	$(call trial_timing,$(ECO_DIR),eco)
+	$(call trial_timing,$(RECOVERY_DIR),recovery)
+
+handoff-trial: handoff-trial-timing
+
+# The comparison must refuse the recovery build's FF model with one hold
+# arc moved by 10 ps, and a model session that lost one pin.
+SPOILED_DIR = $(RECOVERY_DIR)/trial/spoiled
+
+handoff-trial-bad: handoff-trial-timing
+	mkdir -p $(SPOILED_DIR)
+	python3 $(TRIAL_CASES)/spoil_model.py $(RECOVERY_DIR)/handoff/$(DESIGN)_func_FF.lib \
+	  $(SPOILED_DIR)/$(DESIGN)_func_FF.lib --pin 's_pil_tdata[4]' --check hold --delay 10
+	WRAP_VIEW=model WRAP_CORNER=FF WRAP_MODE=func WRAP_VIEWS=$(SPOILED_DIR) \
+	WRAP_SPEF=$(RECOVERY_DIR)/trial/psd_wrap.spef WRAP_OUT=$(SPOILED_DIR)/func_FF_model.csv \
+	  $(PNR) $(PNR_FLAGS) $(TRIAL_CASES)/time_wrap.tcl > $(LOG_DIR)/trial_spoiled.log 2>&1
+	! python3 scripts/compare_timing.py --mode func --label "spoiled arc" \
+	  --flat $(RECOVERY_DIR)/trial/func_FF_flat.csv --model $(SPOILED_DIR)/func_FF_model.csv \
+	  --rules $(TRIAL_CASES)/untimed.txt > $(SPOILED_DIR)/arc.log
+	grep 'FAIL s_pil_tdata\[4\] hold: .* optimistic by' $(SPOILED_DIR)/arc.log
+	grep -v '^s_pil_tdata\[9\],' $(RECOVERY_DIR)/trial/func_FF_model.csv > $(SPOILED_DIR)/missing.csv
+	! python3 scripts/compare_timing.py --mode func --label "missing pin" \
+	  --flat $(RECOVERY_DIR)/trial/func_FF_flat.csv --model $(SPOILED_DIR)/missing.csv \
+	  --rules $(TRIAL_CASES)/untimed.txt 2> $(SPOILED_DIR)/missing.log
+	grep 'different pins, first s_pil_tdata\[9\]' $(SPOILED_DIR)/missing.log
