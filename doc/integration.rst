@@ -476,3 +476,140 @@ top that was timed with the ECO build's models must be timed again with
 these. The recovery build's netlist holds the delay cells HB1xp67 to HB4xp67,
 which the top's own flow may bar. They are part of the block and need no
 action of the top.
+
+
+12. Trial in a top
+==================
+
+The views of each build are tried in a top before they are handed over, in
+the way that chip integration uses them. This section gives the plan of the
+trial. Its results are given in section 13.
+
+12.1 Wrapper
+------------
+
+The trial top ``psd_wrap`` holds one instance ``u_block`` of ``psd_top`` and
+has a top port of the same name for every signal pin of the block. It is
+written by ``tests/cases/timing/make_wrapper.py`` from the port list of the
+RTL. The cells at the block's pins are given in the following table.
+
+==================  =================================  ===================================
+Block pins          Top cell                           Top load or source
+==================  =================================  ===================================
+3 clock pins        ``BUFx12f_ASAP7_75t_L`` from the   ideal clock at the top port
+                    top clock port
+888 other inputs    ``BUFx4_ASAP7_75t_L`` each, from   ideal edge at the top port
+                    the top port
+881 outputs         none, the pin drives the top port  4 fF on the top port
+==================  =================================  ===================================
+
+Every top net is a stub of 0.1 ohm from its driver to its load, written as
+the top's own parasitics (``psd_wrap.spef``). Without it, the block's
+networks read under ``u_block`` have no driver to join and lose the wire from
+the pin to the first cell inside.
+
+12.2 Top constraints
+--------------------
+
+The top constraints (``tests/cases/timing/psd_wrap.func.sdc`` and
+``psd_wrap.shift.sdc``) hold the clocks of each mode at the top ports with
+propagated latency, the uncertainty of the block's own constraints
+(functional setup 28.3 ps on ``core_clk``, 30 ps on ``mesh_clk``, 300 ps on
+``apb_pclk``, 300 ps in shift mode, hold 8 ps), the case analysis of
+``scan_en`` and ``test_mode``, and the block's derates (0.95 and 1.05 on
+every cell and wire, 0.90 and 1.10 on the SRAM macros). The port delays
+count from an ideal edge at the top port, with the budgets of the interface
+document and a top clock arrival of 240 ps late and 140 ps early on
+``core_clk`` and ``mesh_clk`` and 57 ps and 34 ps on ``apb_pclk``. The same
+file is read in both sessions of a comparison, so these figures move both
+sides alike.
+
+The timing model applies the top's settings in the following way.
+
+* Uncertainty is not part of the model's arcs. The top applies its own once.
+* The model's setup and hold arcs hold the block's derates, because the
+  model is written from the block's constraints with their derates. The top
+  applies no check derate, so they are not derated twice.
+* The model's clock-to-output arcs hold no derate. The top's global cell
+  derate applies to the model cell as to any other cell, which gives the
+  block's 0.95 and 1.05 on the whole path.
+* Common-path pessimism inside the block is removed when the model is
+  written. In the trial no top register shares a clock path with the block,
+  so the top removes none on either side.
+* The models are written with an ideal edge at each clock pin and no
+  driving cell (section 2). The top times its own clock driver.
+
+Three points of how the models are written follow from the trial.
+
+* A model gives each clock pin the total capacitance of the block's clock
+  net, while a driver in the top sees the net's resistance shielding part
+  of it. At FF the top's ``BUFx12f_ASAP7_75t_L`` took 10.9 ps on the
+  model's lumped load of 8.65 fF and 9.4 ps on the routed net, so the
+  model placed the block's clock 1.5 ps late, and model hold at the
+  outputs and setup at the inputs read 1.1 to 1.2 ps optimistic. Each
+  model therefore gives its clock pins the effective capacitance that a
+  ``BUFx12f_ASAP7_75t_L`` sees on the routed net, at the model's corner.
+* The reset pins are asynchronous into two-flop synchronizers. The block
+  bounds the path from each reset pin to its first stage by one period with
+  the clock latency ignored, which a setup arc of a model cannot express
+  (such an arc counts the latency, and read 120 ps optimistic at FF). The
+  models are therefore written with the resets as false paths and carry no
+  arc on them, and the integration notes give the bound that the top keeps
+  to the reset pin.
+* The eight pins ``m_idx_tdata[31:24]`` are driven by tie cells inside the
+  block. The models give them the constant function of their tie cell, so
+  that the top's timer propagates the constant.
+
+12.3 Comparison
+---------------
+
+For each build, corner (SS, TT and FF) and mode (functional and scan shift)
+the wrapper is timed twice in fresh sessions of the layout tool under the
+same top constraints: once with ``psd_top`` as its model of that corner and
+mode, and once flat with the build's routed netlist and its parasitics
+(``read_spef -path u_block``). The slack at each block pin is taken at a
+pin that both sessions hold. For an input it is the output of the top's
+driver, so it covers every check at the block's registers that the input
+reaches. For an output it is the top port, the clock-to-output path at the
+wrapper's load.
+
+``scripts/compare_timing.py`` compares the two sessions pin by pin, for
+setup and for hold. It fails where the model's slack is more than 1 ps
+better than the flat slack (optimistic) or more than 5 ps worse
+(pessimistic), where a pin has a figure on one side only, where a pin has
+no figure on both sides and no rule of section 12.4 names it, and where a
+file cannot be read in full.
+
+12.4 Pins without timing
+------------------------
+
+Some pins carry no setup or hold check by design. Each is named by a rule
+with its reason, and the comparison fails where such a pin has a figure.
+
+=======================  ==============  =============================================
+Pins                     Mode            Reason
+=======================  ==============  =============================================
+core_clk, mesh_clk,      both            clocks, which time every other pin
+apb_pclk
+scan_en, test_mode       both            constant by case analysis in each mode
+core_rst_n, apb_presetn  both            asynchronous, into two-flop synchronizers
+m_idx_tdata[31:24]       both            tied low inside the block (section 13)
+apb_paddr[1:0]           both            not connected inside the block
+=======================  ==============  =============================================
+
+12.5 Abstract in a top
+----------------------
+
+The trial floorplan (``tests/cases/trial/``) places the abstract as a fixed
+block in a die with a margin of 12 um on every side. Every signal pin gets
+a top pin on the facing die edge, on the same layer and at the same
+position along the edge, so that each top wire runs straight. The top's own
+M8 and M9 supply wiring joins every VDD and VSS pin shape of the abstract as
+drawn, the narrow VDD pieces over the list macros included. Every signal net
+is routed by the router, globally and in detail, with no buffer. The bars
+are no router violation, every net routed, every block pin reached, no top
+wire on M1 to M7 over the block, and each supply net one connected piece
+that includes the block's pins. Each bar is shown by the layout tool's own
+report. A separate check (``scripts/check_abstract.py``) compares the
+abstract with the block's GDS: the outline and every pin shape on its layer
+with its net's label.

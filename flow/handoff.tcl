@@ -31,10 +31,13 @@ set_thread_count 4
 # sees a second corner's libraries and every constraint read starts from
 # nothing.
 set step $::env(HANDOFF_STEP)
-if {![regexp {^(model|func|shift|read_func|read_shift)_(SS|TT|FF)$} $step -> kind corner]} {
+set modes {func shift}
+if {[regexp {^model_(func|shift)_(SS|TT|FF)$} $step -> mode corner]} {
+  set kind model
+} elseif {![regexp {^(drive|func|shift|read_func|read_shift)_(SS|TT|FF)$} $step -> kind corner]} {
   set kind $step
 }
-if {$kind ni {views model func shift read_func read_shift check}} {
+if {$kind ni {views model drive func shift read_func read_shift check}} {
   error "handoff: unknown step $step"
 }
 
@@ -289,14 +292,13 @@ proc sdc_emit {line} {
 proc sdc_mean_arrival {clock} {
   global sdc_state
   set figures [dict get $sdc_state arrivals $clock]
-  set late  [format %.2f [dict get $figures late]]
-  set early [format %.2f [dict get $figures early]]
+  set mean  [format %.2f [dict get $figures mean]]
   set flops [dict get $figures flops]
+  set corner [dict get $sdc_state corner]
   foreach line [list \
-      "# $clock reaches its $flops flops at a mean of $late ps at SS and $early ps" \
-      "# at FF in this build. The port budgets count from that mean, so each" \
-      "# -max input delay below is the budget plus $late ps and each -min one" \
-      "# plus $early ps, and output delays subtract the same figures."] {
+      "# $clock reaches its $flops flops at a mean of $mean ps at $corner in this" \
+      "# build. The port budgets count from that mean, so each input delay below" \
+      "# is the budget plus $mean ps, and each output delay the budget less it."] {
     sdc_emit $line
   }
   return [list -clock $clock -reference_pin MEAN_ARRIVAL]
@@ -327,13 +329,10 @@ proc sdc_record {name args} {
       set clock [lindex $options [expr {[lsearch -exact $options -clock] + 1}]]
       set figures [dict get $sdc_state arrivals $clock]
       set delay [lindex $values 0]
-      if {"-max" in $options && "-min" ni $options} {
-        set arrival [dict get $figures late]
-      } elseif {"-min" in $options && "-max" ni $options} {
-        set arrival [dict get $figures early]
-      } else {
-        error "handoff: a port delay from the mean arrival needs -max or -min alone"
+      if {!("-max" in $options) && !("-min" in $options)} {
+        error "handoff: a port delay from the mean arrival needs -max or -min"
       }
+      set arrival [dict get $figures mean]
       if {$name eq "set_output_delay"} {
         set arrival [expr {-$arrival}]
       }
@@ -348,9 +347,9 @@ proc sdc_record {name args} {
   return ""
 }
 
-proc write_standalone_sdc {source target title arrivals} {
+proc write_standalone_sdc {source target title corner arrivals} {
   global sdc_state
-  set sdc_state [dict create arrivals $arrivals lines {} last_clock 0 pending 0 silent 0]
+  set sdc_state [dict create arrivals $arrivals corner $corner lines {} last_clock 0 pending 0 silent 0]
 
   set child [interp create]
   foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells
@@ -388,10 +387,8 @@ proc write_standalone_sdc {source target title arrivals} {
 
   set lines [dict get $sdc_state lines]
   set lines [linsert $lines [dict get $sdc_state last_clock] "" \
-    "# Port delays count from the clock trees of this build, with the -max" \
-    "# figures taken at SS and the -min figures at FF. Read at SS, input hold" \
-    "# is pessimistic and output hold optimistic by the change in mean clock" \
-    "# arrival between the two corners." \
+    "# Port delays count from the clock trees of this build at $corner. Each" \
+    "# corner has a file of its own, to be read with that corner's libraries." \
     "set_propagated_clock \[all_clocks\]"]
 
   set output [open $target w]
@@ -404,7 +401,9 @@ proc write_standalone_sdc {source target title arrivals} {
 # ----------------------------------------------------------------------
 
 if {$kind eq "views"} {
-  file delete $views/eco_changes.txt
+  # Models and constraints of an earlier run go, since later steps write
+  # them anew.
+  file delete {*}[glob -nocomplain $views/*.lib $views/*.sdc] $views/eco_changes.txt
   if {$build eq "eco"} {
     if {![file exists $results/eco_changes.txt]} {
       error "handoff: the ECO build has no eco_changes.txt"
@@ -539,8 +538,63 @@ if {$kind eq "views"} {
 }
 
 # ----------------------------------------------------------------------
-# Timing model of one corner
+# Timing model of one mode and corner
 # ----------------------------------------------------------------------
+
+# Edits of a written model, pin by pin. Each pin's value is a dict of
+# attribute and new line. A function is added after the pin's direction,
+# any other attribute replaces the pin's own. An edit that finds no place
+# fails.
+proc edit_model {file edits comment} {
+  set input [open $file r]
+  set lines [split [read $input] \n]
+  close $input
+  set output {}
+  set pin ""
+  set done {}
+  foreach line $lines {
+    if {[regexp {^(\s*)comment : ".*";$} $line -> indent]} {
+      lappend output "${indent}comment : \"$comment\";"
+      continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      lappend output $line
+      continue
+    }
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set pin ""
+    }
+    if {$pin eq "" || ![dict exists $edits $pin]
+        || ![regexp {^(\s*)([a-z_]+)\s*[:(]} $line -> indent attribute]} {
+      lappend output $line
+      continue
+    }
+    set pin_edits [dict get $edits $pin]
+    if {$attribute ne "function" && [dict exists $pin_edits $attribute]} {
+      lappend output "$indent[dict get $pin_edits $attribute]"
+      dict lappend done $pin $attribute
+      continue
+    }
+    if {$attribute eq "function"} {
+      error "handoff: pin $pin of [file tail $file] has a function already"
+    }
+    lappend output $line
+    if {$attribute eq "direction" && [dict exists $pin_edits function]} {
+      lappend output "$indent[dict get $pin_edits function]"
+      dict lappend done $pin function
+    }
+  }
+  dict for {pin pin_edits} $edits {
+    foreach attribute [dict keys $pin_edits] {
+      if {![dict exists $done $pin] || $attribute ni [dict get $done $pin]} {
+        error "handoff: [file tail $file] has no $attribute on pin $pin to edit"
+      }
+    }
+  }
+  set target [open $file w]
+  puts -nonewline $target [join $output \n]
+  close $target
+}
 
 if {$kind eq "model"} {
   read_physical_views
@@ -548,20 +602,34 @@ if {$kind eq "model"} {
   read_db $results/6_final.odb
   read_spef $results/6_final.spef
 
-  # The models are timed from a copy of the functional constraints
-  # without set_driving_cell. A driving cell on the clock ports is
-  # counted into every arc of the model (about 25 ps), and the top would
-  # then read hold at this block better than it is.
-  set model_sdc $work/$design.func.$corner.sdc
-  set input  [open $root/constraints/$design.func.sdc r]
+  # The models are timed from a copy of the mode's constraints without
+  # set_driving_cell. A driving cell on the clock ports is counted into
+  # every arc of the model (about 25 ps), and the top would then read hold
+  # at this block better than it is. The resets are made false paths: their
+  # bound ignores the clock latency, which a setup arc cannot express.
+  set resets {core_rst_n apb_presetn}
+  set model_sdc $work/$design.$mode.$corner.model.sdc
+  set input  [open $root/constraints/$design.$mode.sdc r]
   set output [open $model_sdc w]
+  set dropped 0
   foreach line [split [read $input] \n] {
-    if {![string match "set_driving_cell *" [string trimleft $line]]} {
-      puts $output $line
+    set text [string trimleft $line]
+    if {[string match "set_driving_cell *" $text]} {
+      continue
     }
+    if {[regexp {^set_(max_delay|false_path)\s.*-from \[get_ports (\S+)\]\s*$} $text -> command port]
+        && $port in $resets} {
+      incr dropped
+      continue
+    }
+    puts $output $line
   }
+  puts $output "set_false_path -from \[get_ports {$resets}\]"
   close $input
   close $output
+  if {$dropped != 4} {
+    error "handoff: $dropped reset bounds found in $design.$mode.sdc, 4 expected"
+  }
 
   # Port budgets are taken against the clock tree as built.
   set ::clock_tree_built 1
@@ -570,19 +638,130 @@ if {$kind eq "model"} {
   # Insertion delay from an ideal edge at each clock pin
   foreach clock {core_clk mesh_clk apb_pclk} {
     set figures [clock_arrivals $clock]
-    puts [format "handoff: insertion %-8s %s %5d flops  min %6.1f  mean %6.1f  max %6.1f ps" \
-      $clock $corner [dict get $figures flops] [dict get $figures min] \
+    puts [format "handoff: insertion %-8s %-5s %s %5d flops  min %6.1f  mean %6.1f  max %6.1f ps" \
+      $clock $mode $corner [dict get $figures flops] [dict get $figures min] \
       [dict get $figures mean] [dict get $figures max]]
     if {[dict exists $figures macros]} {
-      puts [format "handoff: insertion %-8s %s %5d SRAMs  min %6.1f  max %6.1f ps" \
-        $clock $corner [dict get $figures macros] [dict get $figures macro_min] \
+      puts [format "handoff: insertion %-8s %-5s %s %5d SRAMs  min %6.1f  max %6.1f ps" \
+        $clock $mode $corner [dict get $figures macros] [dict get $figures macro_min] \
         [dict get $figures macro_max]]
     }
   }
 
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+  set model $views/${design}_${mode}_$corner.lib
+  write_timing_model -library_name ${design}_${mode}_$corner $model
+
+  # Outputs driven by a tie cell get its constant as their function, so
+  # that a top propagates it.
+  set edits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [string match TIE* [$master getName]]} {
+        set constant [expr {[string match TIEHI* [$master getName]] ? 1 : 0}]
+        dict set edits [$bterm getName] function "function : \"$constant\";"
+      }
+    }
+  }
+  edit_model $model $edits "Clock pin loads are set by the drive step."
+  puts "handoff: [file tail $model] written, [dict size $edits] outputs tied to a constant"
+}
+
+# ----------------------------------------------------------------------
+# Clock pin loads of the models of one corner
+# ----------------------------------------------------------------------
+
+# A model gives each clock pin the total capacitance of the clock net, but
+# a driver in the top sees the net's resistance shield part of it, and at
+# the lumped load it places the block's clock late. The models take the
+# effective capacitance that a BUFx12f sees on the routed net instead.
+set clock_driver BUFx12f_ASAP7_75t_L
+
+if {$kind eq "drive"} {
+  # Every block port is joined to a top wire, since the block's networks
+  # are read under u_block only where their port leads somewhere.
+  set clocks {core_clk mesh_clk apb_pclk}
+  set input [open $views/$design.v r]
+  set ports {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s*)?(\w+);} $line -> direction range port]} {
+      dict set ports $port [string trim $range]
+    }
+    if {[regexp {^\s*wire\s} $line]} {
+      break
+    }
+  }
+  close $input
+  if {[llength [dict keys $ports]] < 30} {
+    error "handoff: [dict size $ports] ports read from $design.v"
+  }
+  set netlist [open $work/drive.v w]
+  puts $netlist "module psd_drive ([join $clocks {, }]);"
+  foreach clock $clocks {
+    puts $netlist "  input $clock;"
+    puts $netlist "  $clock_driver u_clock_$clock (.A($clock), .Y(${clock}_block));"
+  }
+  dict for {port range} $ports {
+    puts $netlist "  wire $range ${port}_block;"
+  }
+  puts $netlist "  $design u_block ("
+  puts $netlist [join [lmap port [dict keys $ports] {format "    .%s(%s_block)" $port $port}] ",\n"]
+  puts $netlist "  );"
+  puts $netlist "endmodule"
+  close $netlist
+
+  # A stub resistor joins each driver to the block's own network.
+  set stubs [open $work/drive.spef w]
+  puts $stubs "*SPEF \"ieee 1481-1999\"\n*DESIGN \"psd_drive\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"handoff\"\n*VERSION \"1\""
+  puts $stubs "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+  puts $stubs "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+  foreach clock $clocks {
+    puts $stubs "*D_NET ${clock}_block 0\n*CONN\n*I u_clock_$clock:Y O\n*I u_block:$clock I"
+    puts $stubs "*RES\n1 u_clock_$clock:Y u_block:$clock 0.1\n*END\n"
+  }
+  close $stubs
+
+  read_corner_libraries $corner
+  read_verilog $views/$design.v
+  read_verilog $work/drive.v
+  link_design psd_drive
+  read_spef $work/drive.spef
+  read_spef -path u_block $views/$design.spef
+
+  set edits {}
+  foreach clock $clocks {
+    with_output_to_variable report {
+      report_dcalc -from [get_pins u_clock_$clock/A] -to [get_pins u_clock_$clock/Y] -digits 4
+    }
+    set loads [regexp -all -inline {Ceff=([0-9.]+)} $report]
+    if {[llength $loads] != 4} {
+      error "handoff: no effective load of $clock_driver on $clock"
+    }
+    set rise [lindex $loads 1]
+    set fall [lindex $loads 3]
+    puts [format "handoff: clock load %-8s %s  rise %.3f fF  fall %.3f fF  behind %s" \
+      $clock $corner $rise $fall $clock_driver]
+    dict set edits $clock [dict create \
+      capacitance            [format "capacitance : %.4f;" [expr {max($rise, $fall)}]] \
+      rise_capacitance       [format "rise_capacitance : %.4f;" $rise] \
+      rise_capacitance_range [format "rise_capacitance_range (%.4f, %.4f);" $rise $rise] \
+      fall_capacitance       [format "fall_capacitance : %.4f;" $fall] \
+      fall_capacitance_range [format "fall_capacitance_range (%.4f, %.4f);" $fall $fall]]
+  }
+  foreach mode $modes {
+    set model $views/${design}_${mode}_$corner.lib
+    if {![file exists $model]} {
+      error "handoff: no model [file tail $model], run step model_${mode}_$corner first"
+    }
+    edit_model $model $edits \
+      "Clock pin loads are the effective capacitance behind $clock_driver."
+    puts "handoff: [file tail $model] clock pin loads set"
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -617,20 +796,17 @@ if {$kind in {func shift}} {
     puts "handoff:   [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
   }
 
-  # Stand-alone constraints from both corners
-  if {$corner eq "FF"} {
-    set late [dict get [load_figures ${kind}_SS] arrivals]
-    set arrivals {}
-    foreach clock {core_clk mesh_clk apb_pclk} {
-      dict set arrivals $clock late  [dict get $late $clock mean]
-      dict set arrivals $clock early [dict get $figures arrivals $clock mean]
-      dict set arrivals $clock flops [dict get $figures arrivals $clock flops]
-    }
-    set title [dict get {func "Functional mode" shift "Scan shift mode"} $kind]
-    write_standalone_sdc $root/constraints/$design.$kind.sdc $views/$design.$kind.sdc \
-      "$title constraints of the routed [dict get {frozen frozen eco ECO recovery recovery} $build] build" $arrivals
-    puts "handoff: wrote $design.$kind.sdc"
+  # Stand-alone constraints of this corner
+  set arrivals {}
+  foreach clock {core_clk mesh_clk apb_pclk} {
+    dict set arrivals $clock mean  [dict get $figures arrivals $clock mean]
+    dict set arrivals $clock flops [dict get $figures arrivals $clock flops]
   }
+  set title [dict get {func "Functional mode" shift "Scan shift mode"} $kind]
+  set build_name [dict get {frozen frozen eco ECO recovery recovery} $build]
+  write_standalone_sdc $root/constraints/$design.$kind.sdc $views/${design}_${kind}_$corner.sdc \
+    "$title constraints, $build_name build, $corner" $corner $arrivals
+  puts "handoff: wrote ${design}_${kind}_$corner.sdc"
 }
 
 # ----------------------------------------------------------------------
@@ -640,7 +816,7 @@ if {$kind in {func shift}} {
 # Fresh session, as a top would start one
 if {$kind in {read_func read_shift}} {
   set mode [string range $kind 5 end]
-  set sdc $views/$design.$mode.sdc
+  set sdc $views/${design}_${mode}_$corner.sdc
   set input [open $sdc r]
   set text [read $input]
   close $input
@@ -657,15 +833,16 @@ if {$kind in {read_func read_shift}} {
   puts "handoff: [file tail $sdc] read at $corner in a fresh session, no warnings"
 
   # Port slacks against the project's constraints
-  set check [dict get {SS setup FF hold TT setup} $corner]
   set reference [dict get [load_figures ${mode}_$corner] ports]
   set figures [port_slacks]
   print_port_slacks "$mode $corner hand-off" $corner $figures
   foreach side {inputs outputs} {
-    set handoff [lindex [dict get $figures all,$side,$check] 0]
-    set project [lindex [dict get $reference all,$side,$check] 0]
-    puts [format "handoff: %s %s %s %s slack %.1f ps, %.1f ps with the project's constraints" \
-      [file tail $sdc] $corner $side $check $handoff $project]
+    foreach check {setup hold} {
+      set handoff [lindex [dict get $figures all,$side,$check] 0]
+      set project [lindex [dict get $reference all,$side,$check] 0]
+      puts [format "handoff: %s %s %s %s slack %.1f ps, %.1f ps with the project's constraints" \
+        [file tail $sdc] $corner $side $check $handoff $project]
+    }
   }
   save_figures ${kind}_$corner [dict create sdc_mtime [file mtime $sdc] ports $figures]
 }
@@ -676,11 +853,13 @@ if {$kind in {read_func read_shift}} {
 
 if {$kind eq "check"} {
   set files {}
-  foreach name {gds lef v spef func.sdc shift.sdc} {
+  foreach name {gds lef v spef} {
     lappend files $views/$design.$name
   }
-  foreach corner {SS TT FF} {
-    lappend files $views/${design}_$corner.lib
+  foreach mode $modes {
+    foreach corner {SS TT FF} {
+      lappend files $views/${design}_${mode}_$corner.lib $views/${design}_${mode}_$corner.sdc
+    }
   }
   if {$build eq "eco"} {
     lappend files $views/eco_changes.txt
@@ -697,11 +876,12 @@ if {$kind eq "check"} {
   }
 
   # Read-back since the last write of each constraint file
-  foreach mode {func shift} {
-    foreach corner {SS FF} {
+  foreach mode $modes {
+    foreach corner {SS TT FF} {
+      set sdc ${design}_${mode}_$corner.sdc
       set figures [load_figures read_${mode}_$corner]
-      if {[dict get $figures sdc_mtime] != [file mtime $views/$design.$mode.sdc]} {
-        error "handoff: $design.$mode.sdc changed after its read-back at $corner"
+      if {[dict get $figures sdc_mtime] != [file mtime $views/$sdc]} {
+        error "handoff: $sdc changed after its read-back"
       }
     }
   }
@@ -733,18 +913,23 @@ if {$kind eq "check"} {
         puts [format "handoff: %-22s %11d bytes  %5d signal pins  VDD VSS" $name $size $signal_pins]
       }
       *.lib {
-        set library [file rootname $name]
-        read_liberty $file
-        set cell [get_lib_cells $library/$design]
-        set pins [llength [get_lib_pins $library/$design/*]]
-        set arcs [llength [$cell timing_arc_sets]]
+        set input [open $file r]
+        set text [read $input]
+        close $input
+        if {![string match "*comment : \"Clock pin loads are the effective capacitance*" $text]} {
+          error "handoff: $name has no clock pin loads from the drive step"
+        }
+        # Counted from the text: the six models hold one cell, and a top
+        # reads one model a session (section 13 of the integration notes).
+        set pins [regexp -all -line {^\s*pin\("[^"]+"\)\s*\{} $text]
+        set arcs [regexp -all -line {^\s*timing\(\)\s*\{} $text]
         if {$pins != $signal_pins || $arcs == 0} {
           error "handoff: $name has $pins pins and $arcs arcs, the abstract $signal_pins pins"
         }
         puts [format "handoff: %-22s %11d bytes  %5d pins  %5d arcs" $name $size $pins $arcs]
       }
       *.sdc {
-        puts [format "handoff: %-22s %11d bytes  read back at SS and FF without warnings" $name $size]
+        puts [format "handoff: %-22s %11d bytes  read back at its corner without warnings" $name $size]
       }
       eco_changes.txt {
         set input [open $file r]
