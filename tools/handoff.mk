@@ -24,23 +24,24 @@ define handoff_views
 	mkdir -p $(LOG_DIR) $(1)/handoff
 	for step in $(HANDOFF_STEPS); do \
 	  RESULTS_DIR=$(1) HANDOFF_BUILD=$(2) HANDOFF_STEP=$$step \
+	  HANDOFF_SPEF=$(call HANDOFF_PARASITICS,$(2)) \
 	    $(PNR) $(PNR_FLAGS) flow/handoff.tcl 2>&1 \
 	    | tee $(LOG_DIR)/handoff_$(2)_$$step.log || exit 1; \
 	done
 	grep -h '^handoff: ' $(foreach step,$(HANDOFF_STEPS),$(LOG_DIR)/handoff_$(2)_$(step).log)
 endef
 
-HANDOFF_INPUTS = $(addprefix $(1)/,6_final.odb 6_final.v 6_final.gds) \
+HANDOFF_INPUTS = $(addprefix $(1)/,6_final.odb 6_final.v 6_final.gds) $(call HANDOFF_PARASITICS,$(2)) \
                  flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
-handoff-frozen: $(call HANDOFF_INPUTS,$(RESULT_DIR))
+handoff-frozen: $(call HANDOFF_INPUTS,$(RESULT_DIR),frozen)
 	$(call handoff_views,$(RESULT_DIR),frozen)
 
 # The views step fails where the ECO build has no eco_changes.txt.
-handoff-eco: $(call HANDOFF_INPUTS,$(ECO_DIR)) check-eco
+handoff-eco: $(call HANDOFF_INPUTS,$(ECO_DIR),eco) check-eco
 	$(call handoff_views,$(ECO_DIR),eco)
 
-handoff-recovery: $(call HANDOFF_INPUTS,$(RECOVERY_DIR))
+handoff-recovery: $(call HANDOFF_INPUTS,$(RECOVERY_DIR),recovery)
 	$(call handoff_views,$(RECOVERY_DIR),recovery)
 
 # ----------------------------------------------------------------------
@@ -80,7 +81,7 @@ handoff-trial-timing:
 	$(call trial_timing,$(ECO_DIR),eco)
 	$(call trial_timing,$(RECOVERY_DIR),recovery)
 
-handoff-trial: handoff-trial-timing
+handoff-trial: handoff-trial-timing handoff-trial-layout check-abstract
 
 # The comparison must refuse the recovery build's FF model with one hold
 # arc moved by 10 ps, and a model session that lost one pin.
@@ -102,3 +103,44 @@ handoff-trial-bad: handoff-trial-timing
 	  --flat $(RECOVERY_DIR)/trial/func_FF_flat.csv --model $(SPOILED_DIR)/missing.csv \
 	  --rules $(TRIAL_CASES)/untimed.txt 2> $(SPOILED_DIR)/missing.log
 	grep 'different pins, first s_pil_tdata\[9\]' $(SPOILED_DIR)/missing.log
+
+# ----------------------------------------------------------------------
+# Trial of the abstract in a top
+# ----------------------------------------------------------------------
+
+.PHONY: handoff-trial-layout handoff-trial-layout-bad
+
+LAYOUT_CASES := tests/cases/trial
+
+# One session a build, which builds a top round the build's abstract,
+# routes it and fails on any bar of its report.
+define trial_layout
+	mkdir -p $(1)/trial/layout $(LOG_DIR)
+	TRIAL_LEF=$(1)/handoff/$(DESIGN).lef TRIAL_OUT=$(1)/trial/layout \
+	  $(PNR) $(PNR_FLAGS) $(LAYOUT_CASES)/trial.tcl > $(LOG_DIR)/trial_layout_$(2).log 2>&1
+	grep -h '^trial: ' $(1)/trial/layout/trial.rpt
+endef
+
+handoff-trial-layout:
+	$(call trial_layout,$(RESULT_DIR),frozen)
+	$(call trial_layout,$(ECO_DIR),eco)
+	$(call trial_layout,$(RECOVERY_DIR),recovery)
+
+# Each fault of the trial script must fail the session on its own bars,
+# given after the colon.
+LAYOUT_FAULTS := pin:ports strap:VDD short:violations crowd:overflow \
+                 stub:routed,reached over:over_block
+
+handoff-trial-layout-bad:
+	mkdir -p $(LOG_DIR)
+	for case in $(LAYOUT_FAULTS); do \
+	  fault=$${case%%:*}; bars=$${case#*:}; out=$(RECOVERY_DIR)/trial/layout_$$fault; \
+	  mkdir -p $$out; \
+	  if TRIAL_FAULT=$$fault TRIAL_LEF=$(RECOVERY_DIR)/handoff/$(DESIGN).lef TRIAL_OUT=$$out \
+	       $(PNR) $(PNR_FLAGS) $(LAYOUT_CASES)/trial.tcl > $(LOG_DIR)/trial_layout_$$fault.log 2>&1; then \
+	    echo "trial: fault $$fault passed the trial"; exit 1; \
+	  fi; \
+	  for bar in $$(echo $$bars | tr , ' '); do \
+	    grep "^trial: $$bar  *FAIL" $$out/trial.rpt || exit 1; \
+	  done; \
+	done
