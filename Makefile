@@ -28,6 +28,9 @@ $(STAMP_DIR)/%.sha: FORCE
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Sign-off's extraction of a build, which its hand-off views carry
+HANDOFF_PARASITICS = $(BUILD_DIR)/signoff/$(1)_parasitics/parasitics/SS.spef
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/handoff.mk
@@ -275,6 +278,18 @@ recovery-checks: check-hold check-dropin check-kit $(RECOVERY_DIR)/6_final.v
 signoff-recovery: recovery-checks $(RECOVERY_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN)_recovery.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/recovery
 
+# Parasitics of the hand-off views, as sign-off extracts them from each
+# build's final layout
+$(call HANDOFF_PARASITICS,frozen): $(RESULT_DIR)/6_final.def signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(BUILD_DIR)/signoff/frozen_parasitics
+
+$(call HANDOFF_PARASITICS,eco): $(ECO_DIR)/6_final.def signoff/$(DESIGN)_eco.toml
+	signoff run signoff/$(DESIGN)_eco.toml --only parasitics --out $(BUILD_DIR)/signoff/eco_parasitics
+
+$(call HANDOFF_PARASITICS,recovery): $(RECOVERY_DIR)/6_final.def signoff/$(DESIGN)_recovery.toml
+	signoff run signoff/$(DESIGN)_recovery.toml --only parasitics \
+	  --out $(BUILD_DIR)/signoff/recovery_parasitics
+
 # The ECO starts from the frozen build's routed database and the recovery
 # build from its netlist, so all three come from the same checkout; each
 # run waits for the one before.
@@ -310,7 +325,8 @@ check-mesh: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/3_place.v
 	python3 scripts/check_mesh.py $(RESULT_DIR)/3_place.v
 
 # Every bad input must be refused; this target passes only when each is.
-checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check-dropin-bad
+checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check-dropin-bad \
+            check-abstract-bad check-timing-bad
 	$(MAKE) -C tests/cases/checks
 
 # ----------------------------------------------------------------------
@@ -325,3 +341,33 @@ ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci
 
 ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence early early-recovery
+
+# ----------------------------------------------------------------------
+# Abstract against GDS
+# ----------------------------------------------------------------------
+
+.PHONY: check-abstract check-abstract-bad check-timing-bad trial-pictures
+
+# Each build's hand-off abstract against its GDS, on the stream-out's layer map
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --lef $(1)/handoff/$(DESIGN).lef \
+                   --gds $(1)/handoff/$(DESIGN).gds --cell $(DESIGN) \
+                   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+check-abstract:
+	$(call ABSTRACT_CHECK,$(RESULT_DIR))
+	$(call ABSTRACT_CHECK,$(ECO_DIR))
+	$(call ABSTRACT_CHECK,$(RECOVERY_DIR))
+
+# The good case must pass and every spoiled one be refused.
+check-timing-bad:
+	bash tests/cases/timing/run_compare_cases.sh $(BUILD_DIR)/compare_cases
+
+check-abstract-bad:
+	FLOW_HOME=$(FLOW_HOME) bash tests/cases/abstract/run_cases.sh $(BUILD_DIR)/abstract_case
+
+# Pictures of the trial top, from the DEF that the trial writes
+trial-pictures: $(addsuffix /trial/layout/psd_trial.png,$(RESULT_DIR) $(ECO_DIR) $(RECOVERY_DIR))
+
+$(BUILD_DIR)/%/trial/layout/psd_trial.png: $(BUILD_DIR)/%/trial/layout/psd_trial.def tests/cases/trial/picture.tcl
+	QT_QPA_PLATFORM=offscreen TRIAL_LEF=$(BUILD_DIR)/$*/handoff/$(DESIGN).lef DEF=$< IMAGE=$(abspath $@) \
+	  openroad -no_init -exit tests/cases/trial/picture.tcl > $(@D)/picture.log 2>&1

@@ -412,7 +412,16 @@ if {$kind eq "views"} {
   }
   copy_view $results/6_final.gds  $views/$design.gds
   copy_view $results/6_final.v    $views/$design.v
-  copy_view $results/6_final.spef $views/$design.spef
+  # The parasitics are sign-off's own extraction. It writes one file a
+  # corner, and one copy serves only while the three are equal.
+  set spef $::env(HANDOFF_SPEF)
+  foreach corner {TT FF} {
+    set other [file join [file dirname $spef] $corner.spef]
+    if {[catch {exec cmp -s $spef $other}]} {
+      error "handoff: sign-off's parasitics differ between SS and $corner"
+    }
+  }
+  copy_view $spef $views/$design.spef
 
   read_physical_views
   read_db $results/6_final.odb
@@ -600,7 +609,7 @@ if {$kind eq "model"} {
   read_physical_views
   read_corner_libraries $corner
   read_db $results/6_final.odb
-  read_spef $results/6_final.spef
+  read_spef $views/$design.spef
 
   # The models are timed from a copy of the mode's constraints without
   # set_driving_cell. A driving cell on the clock ports is counted into
@@ -773,7 +782,7 @@ if {$kind in {func shift}} {
   read_physical_views
   read_corner_libraries $corner
   read_db $results/6_final.odb
-  read_spef $results/6_final.spef
+  read_spef $views/$design.spef
   set ::clock_tree_built 1
   read_constraints $root/constraints/$design.$kind.sdc
 

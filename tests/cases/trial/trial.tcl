@@ -1,0 +1,772 @@
+# ======================================================================
+# trial.tcl    Block abstract placed and routed in a trial top
+# ======================================================================
+
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set block_lef [file normalize $::env(TRIAL_LEF)]
+set out       [file normalize $::env(TRIAL_OUT)]
+file mkdir $out
+
+# TRIAL_FAULT spoils the trial on purpose, so that each bar is seen to
+# fail once: pin, strap, short, crowd, stub or over.
+set fault ""
+if {[info exists ::env(TRIAL_FAULT)]} {
+  set fault $::env(TRIAL_FAULT)
+}
+if {$fault ni {"" pin strap short crowd stub over}} {
+  error "trial: unknown fault $fault"
+}
+
+set_thread_count 4
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $block_lef
+
+set db   [ord::get_db]
+set tech [$db getTech]
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db] getDbuPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db] getDbuPerMicron]}]
+}
+
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Common area of two boxes {xMin yMin xMax yMax}, empty if none
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set x0 [expr {max($ax0, $bx0)}]
+  set y0 [expr {max($ay0, $by0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# ----------------------------------------------------------------------
+# Top with the block at its centre
+# ----------------------------------------------------------------------
+
+# The margin is 13 times 0.96 um, the least common multiple of the M4 to
+# M9 pitches, so that the platform's tracks in the top fall on those of
+# the block and every block pin faces a track of its own layer.
+set margin 12.48
+
+set master [$db findMaster psd_top]
+if {$master eq "NULL" || ![$master isBlock]} {
+  error "trial: $block_lef holds no block psd_top"
+}
+set chip  [odb::dbChip_create $db $tech psd_trial]
+set block [odb::dbBlock_create $chip psd_trial]
+set die_width  [expr {[$master getWidth] + 2 * [dbu $margin]}]
+set die_height [expr {[$master getHeight] + 2 * [dbu $margin]}]
+$block setDieArea [odb::Rect 0 0 $die_width $die_height]
+
+set inst [odb::dbInst_create $block $master u_block]
+$inst setOrient R0
+$inst setLocation [dbu $margin] [dbu $margin]
+$inst setPlacementStatus FIRM
+set outline [box_list [$inst getBBox]]
+lassign $outline block_left block_bottom block_right block_top
+
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------
+# One net and port for each signal pin
+# ----------------------------------------------------------------------
+
+set signal_nets {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name  [$mterm getName]
+  set net   [odb::dbNet_create $block $name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType [$mterm getIoType]
+  $bterm setSigType SIGNAL
+  [$inst findITerm $name] connect $net
+  lappend signal_nets $net
+}
+
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  $net setSpecial
+  [$inst findITerm $name] connect $net
+  set supply($name) $net
+}
+
+# ----------------------------------------------------------------------
+# Ports facing the block pins
+# ----------------------------------------------------------------------
+
+# The single shape of a block pin, as {layer xMin yMin xMax yMax}
+proc block_pin {net} {
+  global inst
+  set iterm [$inst findITerm [$net getName]]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      [$inst getTransform] apply $rect
+      lappend shapes [list [[$box getTechLayer] getName] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  if {[llength $shapes] != 1} {
+    error "trial: block pin [$net getName] has [llength $shapes] shapes"
+  }
+  return [lindex $shapes 0]
+}
+
+proc block_side {shape} {
+  global block_left block_bottom block_right block_top
+  lassign $shape layer x0 y0 x1 y1
+  if {$x0 == $block_left} {
+    return west
+  } elseif {$x1 == $block_right} {
+    return east
+  } elseif {$y0 == $block_bottom} {
+    return south
+  } elseif {$y1 == $block_top} {
+    return north
+  }
+  error "trial: pin shape $shape is not on the block edge"
+}
+
+# Each port takes the layer and size of its block pin, on the die edge
+# straight out from it, so the wire between them needs no bend.
+foreach net $signal_nets {
+  set shape [block_pin $net]
+  lassign $shape layer x0 y0 x1 y1
+  set width  [microns [expr {$x1 - $x0}]]
+  set height [microns [expr {$y1 - $y0}]]
+  set x [microns [expr {($x0 + $x1) / 2}]]
+  set y [microns [expr {($y0 + $y1) / 2}]]
+  switch [block_side $shape] {
+    west  { set x [expr {$width / 2}] }
+    east  { set x [expr {[microns $die_width] - $width / 2}] }
+    south { set y [expr {$height / 2}] }
+    north { set y [expr {[microns $die_height] - $height / 2}] }
+  }
+  if {$fault eq "pin" && [$net getName] eq "mesh_in_data\[100\]"} {
+    set y [expr {$y + 0.96}]
+  }
+  place_pin -pin_name [$net getName] -layer $layer -location [list $x $y] \
+    -pin_size [list $width $height]
+}
+
+# ----------------------------------------------------------------------
+# Supply wiring on M8 and M9
+# ----------------------------------------------------------------------
+
+# The grid is drawn as special wires by odb rather than by pdngen,
+# because its M9 straps must lie exactly on the block's pin shapes,
+# which are irregular (two missing VDD straps, two narrow pieces).
+#
+# Each block M9 strap gets a top M9 strap of the same width over it,
+# run out through the north and south margins to the net's M8 rails
+# there. Each M8 strap of the block gets a top M8 strap of the same
+# shape, joined to the top M9 straps that it crosses. The cut arrays
+# there are centred with a 0.114 um pitch, the block grid's own, so that
+# they fall on the block's cuts. The M8 shapes 0.04 um tall are the
+# landings of the block's stacks under its own M9 straps; the top
+# reaches them through those straps and draws nothing on them.
+set rail_width  1.6
+set rail_offset(VSS) 3.0
+set rail_offset(VDD) 5.8
+set cut_size  [dbu 0.04]
+set cut_pitch [dbu 0.114]
+
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+
+# A V8 array filling the overlap of an M8 and an M9 shape, centred
+proc add_cuts {swire rect} {
+  global block tech cut_size cut_pitch
+  lassign $rect x0 y0 x1 y1
+  set columns [expr {($x1 - $x0 - $cut_size) / $cut_pitch + 1}]
+  set rows    [expr {($y1 - $y0 - $cut_size) / $cut_pitch + 1}]
+  set x_enclosure [expr {($x1 - $x0 - ($columns - 1) * $cut_pitch - $cut_size) / 2}]
+  set y_enclosure [expr {($y1 - $y0 - ($rows - 1) * $cut_pitch - $cut_size) / 2}]
+  set name trial_v8_[expr {$x1 - $x0}]_[expr {$y1 - $y0}]
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via    [odb::dbVia_create $block $name]
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$tech findLayer M8]
+    $params setCutLayer    [$tech findLayer V8]
+    $params setTopLayer    [$tech findLayer M9]
+    $params setXCutSize    $cut_size
+    $params setYCutSize    $cut_size
+    $params setXCutSpacing [expr {$cut_pitch - $cut_size}]
+    $params setYCutSpacing [expr {$cut_pitch - $cut_size}]
+    $params setNumCutCols  $columns
+    $params setNumCutRows  $rows
+    $params setXBottomEnclosure $x_enclosure
+    $params setYBottomEnclosure $y_enclosure
+    $params setXTopEnclosure    $x_enclosure
+    $params setYTopEnclosure    $y_enclosure
+    $via setViaGenerateRule [$tech findViaGenerateRule M9_M8]
+    $via setViaParams $params
+  }
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+}
+
+# Block supply shapes by net and kind, in top coordinates
+foreach name {VDD VSS} {
+  foreach kind {m9 m8 landing} {
+    set pin_shapes($name,$kind) {}
+  }
+  foreach mpin [[$master findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      [$inst getTransform] apply $rect
+      set shape [box_list $rect]
+      switch -- [[$box getTechLayer] getName] {
+        M9 { set kind m9 }
+        M8 { set kind [expr {[$rect dy] >= [dbu 0.08] ? "m8" : "landing"}] }
+        default { error "trial: $name pin shape on [[$box getTechLayer] getName]" }
+      }
+      lappend pin_shapes($name,$kind) $shape
+    }
+  }
+}
+
+# The strap fault leaves out the top strap over the block's VDD strap
+# at x 101.011 um.
+set missing_strap [lindex [lsort -integer -index 0 $pin_shapes(VDD,m9)] 11]
+foreach name {VDD VSS} {
+  set swire [odb::dbSWire_create $supply($name) ROUTED]
+  set low   [dbu $rail_offset($name)]
+  set high  [expr {$low + [dbu $rail_width]}]
+  set rails [list \
+    [list $block_left $low $block_right $high] \
+    [list $block_left [expr {$die_height - $high}] $block_right [expr {$die_height - $low}]]]
+  foreach rail $rails {
+    odb::dbSBox_create $swire $m8 {*}$rail STRIPE
+  }
+
+  set straps {}
+  foreach shape $pin_shapes($name,m9) {
+    if {$fault eq "strap" && $shape eq $missing_strap} {
+      continue
+    }
+    lassign $shape x0 y0 x1 y1
+    set strap [list $x0 $low $x1 [expr {$die_height - $low}]]
+    odb::dbSBox_create $swire $m9 {*}$strap STRIPE
+    foreach rail $rails {
+      add_cuts $swire [overlap $strap $rail]
+    }
+    lappend straps $strap
+  }
+
+  foreach shape $pin_shapes($name,m8) {
+    odb::dbSBox_create $swire $m8 {*}$shape STRIPE
+    foreach strap $straps {
+      set cross [overlap $shape $strap]
+      if {$cross ne ""} {
+        add_cuts $swire $cross
+      }
+    }
+  }
+
+  # Supply ports on the south rails
+  set bterm [odb::dbBTerm_create $supply($name) $name]
+  $bterm setIoType INOUT
+  $bterm setSigType [$supply($name) getSigType]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $m8 {*}[lindex $rails 0]
+  $bpin setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------
+# Faults for the router
+# ----------------------------------------------------------------------
+
+# A blockage over one port, which no route can clear
+if {$fault eq "short"} {
+  set box [lindex [[lindex [[$block findBTerm mesh_in_data\[200\]] getBPins] 0] getBoxes] 0]
+  odb::dbObstruction_create $block [$box getTechLayer] {*}[box_list $box]
+}
+
+# Blockages over most of the west margin on the mesh layers
+if {$fault eq "crowd"} {
+  foreach layer {M4 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [dbu 2] [dbu 30] [expr {$block_left - [dbu 2]}] [dbu 130]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Global and detailed route
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal M4-M7
+
+with_output_to_variable global_log {
+  global_route -verbose -allow_congestion -congestion_report_file $out/congestion.rpt
+}
+puts -nonewline $global_log
+set overflow_line ""
+set overflow ""
+regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ */ *\d+ */ *(\d+)[ \t]*$} $global_log \
+  overflow_line overflow
+
+# Detailed routing starts only from a global route without overflow.
+set detail_log ""
+if {$overflow eq "0"} {
+  with_output_to_variable detail_log {
+    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M4 \
+      -top_routing_layer M7 -verbose 1
+  }
+  puts -nonewline $detail_log
+}
+
+# ----------------------------------------------------------------------
+# Faults on the routed top
+# ----------------------------------------------------------------------
+
+proc first_net {side layer} {
+  global signal_nets
+  foreach net $signal_nets {
+    set shape [block_pin $net]
+    if {[block_side $shape] eq $side && [lindex $shape 0] eq $layer} {
+      return $net
+    }
+  }
+  error "trial: no $side pin on $layer"
+}
+
+# One wire cut back to end short of its block pin
+if {$fault eq "stub"} {
+  set net [first_net west M4]
+  lassign [block_pin $net] layer x0 y0 x1 y1
+  set y [expr {($y0 + $y1) / 2}]
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [$tech findLayer $layer] ROUTED
+  $encoder addPoint [expr {($x1 - $x0) / 2}] $y
+  $encoder addPoint [expr {$block_left - [dbu 0.2]}] $y
+  $encoder end
+}
+
+# One wire run on into the block on M5
+if {$fault eq "over"} {
+  set net [first_net south M5]
+  lassign [block_pin $net] layer x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [$tech findLayer $layer] ROUTED
+  $encoder addPoint $x [expr {($y0 + $y1) / 2}]
+  $encoder addPoint $x [expr {$block_bottom + [dbu 5]}]
+  $encoder end
+}
+
+write_db  $out/psd_trial.odb
+write_def $out/psd_trial.def
+
+# ======================================================================
+# Bars
+# ======================================================================
+
+set report [open $out/trial.rpt w]
+set failures 0
+
+proc bar {name passed text} {
+  global report failures
+  set line [format "trial: %-11s %s  %s" $name [expr {$passed ? "PASS" : "FAIL"}] $text]
+  puts $line
+  puts $report $line
+  if {!$passed} {
+    incr failures
+  }
+}
+
+proc names {nets} {
+  set shown [lmap net [lrange $nets 0 4] {$net getName}]
+  if {[llength $nets] > 5} {
+    lappend shown "[expr {[llength $nets] - 5}] more"
+  }
+  return [join $shown ", "]
+}
+
+# ----------------------------------------------------------------------
+# Shapes and pieces
+# ----------------------------------------------------------------------
+
+# A shape is {layer xMin yMin xMax yMax}. An element is a list of shapes
+# that are joined by themselves, such as the metal of a via on both of
+# its layers.
+proc touches {a b} {
+  lassign $a alayer ax0 ay0 ax1 ay1
+  lassign $b blayer bx0 by0 bx1 by1
+  if {$alayer ne $blayer} {
+    return 0
+  }
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$dx >= 0 && $dy >= 0 && ($dx > 0 || $dy > 0)}]
+}
+
+proc via_shapes {via x y} {
+  set shapes {}
+  foreach box [$via getBoxes] {
+    lappend shapes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] \
+      [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  return $shapes
+}
+
+proc wire_elements {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set elements {}
+  set iterator [odb::dbWireShapeItr]
+  set shape    [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set bbox [$via getBBox]
+      lappend elements [via_shapes $via [expr {[$shape xMin] - [$bbox xMin]}] \
+        [expr {[$shape yMin] - [$bbox yMin]}]]
+    } else {
+      lappend elements [list [list [[$shape getTechLayer] getName] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+  }
+  return $elements
+}
+
+proc special_elements {net} {
+  set elements {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lappend elements [via_shapes $via {*}[$box getViaXY]]
+      } else {
+        lappend elements [list [list [[$box getTechLayer] getName] {*}[box_list $box]]]
+      }
+    }
+  }
+  return $elements
+}
+
+# The piece of each element, as the index of one element in it. The
+# shapes of each layer are swept in order of xMin.
+proc pieces {elements} {
+  set count [llength $elements]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  set by_layer [dict create]
+  set i 0
+  foreach element $elements {
+    foreach shape $element {
+      dict lappend by_layer [lindex $shape 0] [list $i $shape]
+    }
+    incr i
+  }
+  dict for {layer items} $by_layer {
+    set items [lsort -integer -index {1 1} $items]
+    set total [llength $items]
+    for {set a 0} {$a < $total} {incr a} {
+      lassign [lindex $items $a] first shape
+      set right [lindex $shape 3]
+      for {set b [expr {$a + 1}]} {$b < $total} {incr b} {
+        lassign [lindex $items $b] second other
+        if {[lindex $other 1] > $right} {
+          break
+        }
+        if {[touches $shape $other]} {
+          set i $first
+          set j $second
+          while {$parent($i) != $i} { set i $parent($i) }
+          while {$parent($j) != $j} { set j $parent($j) }
+          set parent($j) $i
+        }
+      }
+    }
+  }
+  set roots {}
+  for {set i 0} {$i < $count} {incr i} {
+    set root $i
+    while {$parent($root) != $root} { set root $parent($root) }
+    lappend roots $root
+  }
+  return $roots
+}
+
+proc port_shape {net} {
+  global block
+  set shapes {}
+  foreach bpin [[$block findBTerm [$net getName]] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] {*}[box_list $box]]
+    }
+  }
+  return $shapes
+}
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+# The layer's least area is given in square database units.
+set total [llength $signal_nets]
+set facing 0
+set astray {}
+foreach net $signal_nets {
+  set pin    [block_pin $net]
+  set shapes [port_shape $net]
+  lassign $pin layer x0 y0 x1 y1
+  lassign [lindex $shapes 0] port_layer px0 py0 px1 py1
+  set ok [expr {[llength $shapes] == 1 && $port_layer eq $layer}]
+  if {$ok} {
+    set tech_layer [$tech findLayer $layer]
+    set width [expr {min($px1 - $px0, $py1 - $py0)}]
+    set area  [expr {($px1 - $px0) * ($py1 - $py0)}]
+    set ok [expr {$width >= [$tech_layer getWidth] && $area >= [$tech_layer getArea]
+                  && $px1 - $px0 == $x1 - $x0 && $py1 - $py0 == $y1 - $y0}]
+    switch [block_side $pin] {
+      west  { set ok [expr {$ok && $px0 == 0 && $py0 == $y0 && $py1 == $y1}] }
+      east  { set ok [expr {$ok && $px1 == $die_width && $py0 == $y0 && $py1 == $y1}] }
+      south { set ok [expr {$ok && $py0 == 0 && $px0 == $x0 && $px1 == $x1}] }
+      north { set ok [expr {$ok && $py1 == $die_height && $px0 == $x0 && $px1 == $x1}] }
+    }
+  }
+  if {$ok} {
+    incr facing
+  } else {
+    lappend astray $net
+  }
+}
+bar ports [expr {$facing == $total}] \
+  "$facing of $total ports on the die edge in line with their block pin, layer and span alike[expr {[llength $astray] ? "; not: [names $astray]" : ""}]"
+
+# ----------------------------------------------------------------------
+# Global route overflow
+# ----------------------------------------------------------------------
+
+if {$overflow eq ""} {
+  bar overflow 0 "no congestion table in the global route's log"
+} else {
+  bar overflow [expr {$overflow == 0}] "$overflow, from the congestion table's line: $overflow_line"
+}
+
+# ----------------------------------------------------------------------
+# Router violations
+# ----------------------------------------------------------------------
+
+set counted ""
+regexp -line {Number of violations = (\d+)\.[ \t]*$} [lindex [regexp -all -inline -line \
+  {^.*Number of violations = \d+\.[ \t]*$} $detail_log] end] -> counted
+if {$counted eq "" || ![file exists $out/route_drc.rpt]} {
+  bar violations 0 "the router left no violation count or report"
+} else {
+  set file [open $out/route_drc.rpt]
+  set listed [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  bar violations [expr {$counted == 0 && $listed == 0}] \
+    "$counted at the router's last iteration, $listed in route_drc.rpt"
+}
+
+# The whole top, supply wiring included, against the rules
+if {[catch {drt::check_drc -output_file $out/drc.rpt} message] || ![file exists $out/drc.rpt]} {
+  bar drc 0 "the rule check did not run: $message"
+} else {
+  set file [open $out/drc.rpt]
+  set listed [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  bar drc [expr {$listed == 0}] "$listed violations of the whole top in drc.rpt"
+}
+
+# ----------------------------------------------------------------------
+# Nets routed and block pins reached
+# ----------------------------------------------------------------------
+
+set wired 0
+set routed 0
+set reached 0
+set unrouted {}
+set open {}
+set unreached {}
+foreach net $signal_nets {
+  set elements [wire_elements $net]
+  if {[llength $elements] == 0} {
+    lappend unrouted $net
+    lappend unreached $net
+    continue
+  }
+  incr wired
+  lappend elements [port_shape $net] [list [block_pin $net]]
+  set roots [pieces $elements]
+  if {[llength [lsort -unique $roots]] == 1} {
+    incr routed
+  } else {
+    lappend open $net
+  }
+  if {[lindex $roots end] == [lindex $roots end-1]} {
+    incr reached
+  } else {
+    lappend unreached $net
+  }
+}
+set faults {}
+if {[llength $unrouted]} {
+  lappend faults "unrouted: [names $unrouted]"
+}
+if {[llength $open]} {
+  lappend faults "open: [names $open]"
+}
+bar routed [expr {$routed == $total}] \
+  "$routed of $total nets routed in one piece from port to block pin, $wired with wires[expr {[llength $faults] ? "; [join $faults {; }]" : ""}]"
+bar reached [expr {$reached == $total}] \
+  "$reached of $total block pins touched by their net's wire from the port[expr {[llength $unreached] ? "; not: [names $unreached]" : ""}]"
+
+# ----------------------------------------------------------------------
+# Nothing of the top on M1 to M7 over the block
+# ----------------------------------------------------------------------
+
+# A wire may enter the outline only within its own block pin.
+set low_layers {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7}
+set checked 0
+set over {}
+foreach net [$block getNets] {
+  set pin {}
+  if {[$net getSigType] eq "SIGNAL"} {
+    set pin [block_pin $net]
+  }
+  foreach element [concat [wire_elements $net] [special_elements $net]] {
+    foreach shape $element {
+      incr checked
+      if {[lindex $shape 0] ni $low_layers} {
+        continue
+      }
+      set inside [overlap [lrange $shape 1 4] $outline]
+      if {$inside eq ""} {
+        continue
+      }
+      if {$pin ne "" && [lindex $pin 0] eq [lindex $shape 0]
+          && [overlap $inside [lrange $pin 1 4]] eq $inside} {
+        continue
+      }
+      lappend over "[$net getName] [lindex $shape 0]"
+    }
+  }
+}
+bar over_block [expr {[llength $over] == 0}] \
+  "[llength $over] top shapes on M1 to M7 over the block beyond its pins, of $checked[expr {[llength $over] ? "; [join [lrange $over 0 4] {, }]" : ""}]"
+
+# ----------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which the grid check needs.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+proc joined_to {shape elements roots piece} {
+  foreach element $elements root $roots {
+    if {$root != $piece} {
+      continue
+    }
+    foreach other $element {
+      if {[touches $shape $other]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+foreach name {VDD VSS} {
+  set elements [special_elements $supply($name)]
+  set roots    [pieces $elements]
+  set piece    [lindex $roots 0]
+  set top_pieces [llength [lsort -unique $roots]]
+
+  # Pin shapes joined by the top wiring itself
+  set m9_elements {}
+  set m9_roots {}
+  set m8_elements {}
+  set m8_roots {}
+  foreach element $elements root $roots {
+    foreach shape $element {
+      switch [lindex $shape 0] {
+        M9 { lappend m9_elements [list $shape]; lappend m9_roots $root }
+        M8 { lappend m8_elements [list $shape]; lappend m8_roots $root }
+      }
+    }
+  }
+  set m9_joined {}
+  foreach shape $pin_shapes($name,m9) {
+    if {[joined_to [list M9 {*}$shape] $m9_elements $m9_roots $piece]} {
+      lappend m9_joined $shape
+    }
+  }
+  set m8_joined 0
+  foreach shape $pin_shapes($name,m8) {
+    if {[joined_to [list M8 {*}$shape] $m8_elements $m8_roots $piece]} {
+      incr m8_joined
+    }
+  }
+  set landings_joined 0
+  foreach shape $pin_shapes($name,landing) {
+    foreach strap $m9_joined {
+      if {[overlap $shape $strap] ne ""} {
+        incr landings_joined
+        break
+      }
+    }
+  }
+
+  set m9_count      [llength $pin_shapes($name,m9)]
+  set m8_count      [llength $pin_shapes($name,m8)]
+  set landing_count [llength $pin_shapes($name,landing)]
+  set joined [expr {$top_pieces == 1 && [llength $m9_joined] == $m9_count
+                    && $m8_joined == $m8_count && $landings_joined == $landing_count}]
+  bar $name $joined [join [list \
+    "top wiring of [llength $elements] shapes and vias in $top_pieces piece," \
+    "pin shapes joined by it: M9 [llength $m9_joined] of $m9_count," \
+    "M8 straps $m8_joined of $m8_count," \
+    "M8 stack landings under joined M9 shapes $landings_joined of $landing_count"]]
+
+  # The grid check takes the block's pin shapes as joined inside the
+  # block, so it does not see a strap left out; the count above does.
+  set grid_file $out/grid_$name.rpt
+  file delete $grid_file
+  set grid_ok [expr {![catch {check_power_grid -net $name -error_file $grid_file} result]
+                     && $result == 1 && ![file exists $grid_file]}]
+  bar ${name}_grid $grid_ok "check_power_grid on $name: [expr {$grid_ok ? "all shapes connected" : $result}]"
+}
+
+if {$failures > 0} {
+  close $report
+  error "trial: $failures bars failed"
+}
+puts $report "trial: every bar passed"
+close $report
+puts "trial: every bar passed"
