@@ -84,7 +84,8 @@ handoff-trial-timing:
 handoff-trial: handoff-trial-timing handoff-trial-layout check-abstract
 
 # The comparison must refuse the recovery build's FF model with one hold
-# arc moved by 10 ps, and a model session that lost one pin.
+# arc moved by 10 ps, a top that derates the model a second time, and a
+# model session that lost one pin.
 SPOILED_DIR = $(RECOVERY_DIR)/trial/spoiled
 
 handoff-trial-bad: handoff-trial-timing
@@ -98,6 +99,14 @@ handoff-trial-bad: handoff-trial-timing
 	  --flat $(RECOVERY_DIR)/trial/func_FF_flat.csv --model $(SPOILED_DIR)/func_FF_model.csv \
 	  --rules $(TRIAL_CASES)/untimed.txt > $(SPOILED_DIR)/arc.log
 	grep 'FAIL s_pil_tdata\[4\] hold: .* optimistic by' $(SPOILED_DIR)/arc.log
+	WRAP_VIEW=model WRAP_CORNER=FF WRAP_MODE=func WRAP_VIEWS=$(RECOVERY_DIR)/handoff \
+	WRAP_EXTRA_SDC=$(TRIAL_CASES)/broken_contract.sdc \
+	WRAP_SPEF=$(RECOVERY_DIR)/trial/psd_wrap.spef WRAP_OUT=$(SPOILED_DIR)/contract_FF_model.csv \
+	  $(PNR) $(PNR_FLAGS) $(TRIAL_CASES)/time_wrap.tcl > $(LOG_DIR)/trial_contract.log 2>&1
+	! python3 scripts/compare_timing.py --mode func --label "derated twice" \
+	  --flat $(RECOVERY_DIR)/trial/func_FF_flat.csv --model $(SPOILED_DIR)/contract_FF_model.csv \
+	  --rules $(TRIAL_CASES)/untimed.txt > $(SPOILED_DIR)/contract.log
+	grep -m 2 'FAIL .* pessimistic by' $(SPOILED_DIR)/contract.log
 	grep -v '^s_pil_tdata\[9\],' $(RECOVERY_DIR)/trial/func_FF_model.csv > $(SPOILED_DIR)/missing.csv
 	! python3 scripts/compare_timing.py --mode func --label "missing pin" \
 	  --flat $(RECOVERY_DIR)/trial/func_FF_flat.csv --model $(SPOILED_DIR)/missing.csv \
@@ -142,5 +151,35 @@ handoff-trial-layout-bad:
 	  fi; \
 	  for bar in $$(echo $$bars | tr , ' '); do \
 	    grep "^trial: $$bar  *FAIL" $$out/trial.rpt || exit 1; \
+	  done; \
+	done
+
+# The models' clock pin loads are those that a BUFx12f sees. Other clock
+# drivers of a top are measured here on the recovery build, for the
+# margin that the integration notes give. This target measures and does
+# not judge.
+.PHONY: handoff-trial-drivers
+
+DRIVER_CASES := BUFx4_ASAP7_75t_L:0.1:0 BUFx8_ASAP7_75t_L:0.1:0 BUFx12f_ASAP7_75t_L:60:0.012
+
+handoff-trial-drivers:
+	mkdir -p $(RECOVERY_DIR)/trial/drivers
+	rm -f $(RECOVERY_DIR)/trial/drivers/drivers.csv
+	for case in $(DRIVER_CASES); do \
+	  cell=$${case%%:*}; wire=$${case#*:}; ohm=$${wire%%:*}; pf=$${wire#*:}; \
+	  name=$${cell%%_*}_$${ohm}ohm; dir=$(RECOVERY_DIR)/trial/drivers/$$name; mkdir -p $$dir; \
+	  python3 $(TRIAL_CASES)/make_wrapper.py --output $$dir/psd_wrap.v --spef $$dir/psd_wrap.spef \
+	    --clock-driver $$cell --clock-wire $$ohm $$pf || exit 1; \
+	  for corner in SS FF; do \
+	    for view in flat model; do \
+	      WRAP_VIEW=$$view WRAP_CORNER=$$corner WRAP_MODE=func WRAP_VIEWS=$(RECOVERY_DIR)/handoff \
+	      WRAP_NETLIST=$$dir/psd_wrap.v WRAP_SPEF=$$dir/psd_wrap.spef WRAP_OUT=$$dir/func_$${corner}_$$view.csv \
+	        $(PNR) $(PNR_FLAGS) $(TRIAL_CASES)/time_wrap.tcl > $(LOG_DIR)/trial_driver_$${name}_$${corner}_$$view.log 2>&1 \
+	        || exit 1; \
+	    done; \
+	    python3 scripts/compare_timing.py --mode func --label "$$name $$corner" \
+	      --flat $$dir/func_$${corner}_flat.csv --model $$dir/func_$${corner}_model.csv \
+	      --rules $(TRIAL_CASES)/untimed.txt --table $(RECOVERY_DIR)/trial/drivers/drivers.csv \
+	      | grep -v FAIL; \
 	  done; \
 	done
