@@ -605,6 +605,90 @@ proc edit_model {file edits comment} {
   close $target
 }
 
+# The writer puts the constraints' derates into the setup and hold arcs
+# but not into the clock to output and clock tree arcs. Those are scaled
+# here by the early and late derate, so that every arc holds them and the
+# top leaves the model cell underated.
+proc derate_model {file early late} {
+  set input [open $file r]
+  set lines [split [read $input] \n]
+  close $input
+  set output {}
+  set group {}
+  set depth 0
+  set scaled 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth == 0} {
+      lappend output $line
+      continue
+    }
+    lappend group $line
+    incr depth [regexp -all {\{} $line]
+    incr depth [expr {-[regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    set text [join $group \n]
+    set factor ""
+    if {[regexp {timing_type : rising_edge;} $text]} {
+      set factor [expr {[regexp {sdf_cond :} $text] ? $early : $late}]
+    } elseif {[regexp {timing_type : max_clock_tree_path;} $text]} {
+      set factor $late
+    } elseif {[regexp {timing_type : min_clock_tree_path;} $text]} {
+      set factor $early
+    }
+    set table ""
+    foreach entry $group {
+      if {[regexp {^\s*([a-z_]+)\(} $entry -> name] && $name ne "values"} {
+        set table $name
+      }
+      if {$factor ne "" && $table in {cell_rise cell_fall}
+          && [regexp {^(.*?")([^"]*)(".*)$} $entry -> head values tail]} {
+        set values [join [lmap value [split $values ,] {
+          format %.2f [expr {$value * $factor}]}] ,]
+        set entry "$head$values$tail"
+      }
+      lappend output $entry
+    }
+    if {$factor ne ""} {
+      incr scaled
+    }
+  }
+  if {$scaled == 0} {
+    error "handoff: no clock to output or clock tree arc in [file tail $file]"
+  }
+  set target [open $file w]
+  puts -nonewline $target [join $output \n]
+  close $target
+  return $scaled
+}
+
+# The global cell derates of a constraint file, which must equal its net
+# derates, since one factor scales each arc.
+proc global_derates {file} {
+  set input [open $file r]
+  set text [read $input]
+  close $input
+  set derates {}
+  foreach kind {cell_delay net_delay} {
+    foreach side {early late} {
+      if {![regexp -line "^\\s*set_timing_derate\\s+-$side\\s+(\[0-9.\]+)\\s+-$kind\\s*$" $text -> value]} {
+        error "handoff: no global $side $kind derate in [file tail $file]"
+      }
+      dict set derates $kind $side $value
+    }
+  }
+  if {[dict get $derates cell_delay] ne [dict get $derates net_delay]} {
+    error "handoff: cell and net derates differ in [file tail $file]"
+  }
+  return [dict get $derates cell_delay]
+}
+
 if {$kind eq "model"} {
   read_physical_views
   read_corner_libraries $corner
@@ -678,6 +762,10 @@ if {$kind eq "model"} {
     }
   }
   edit_model $model $edits "Clock pin loads are set by the drive step."
+  set derates [global_derates $model_sdc]
+  set scaled [derate_model $model [dict get $derates early] [dict get $derates late]]
+  puts "handoff: [file tail $model] $scaled clock to output and clock tree arcs derated\
+    [dict get $derates early] early and [dict get $derates late] late"
   puts "handoff: [file tail $model] written, [dict size $edits] outputs tied to a constant"
 }
 
@@ -796,6 +884,20 @@ if {$kind in {func shift}} {
   dict set figures ports [port_slacks]
   print_port_slacks "$kind $corner" $corner [dict get $figures ports]
   save_figures ${kind}_$corner $figures
+
+  # The models carry no arc on the resets, so the top takes each reset's
+  # budget from here: the bound's slack from the pin to the synchronizer.
+  foreach reset {core_rst_n apb_presetn} {
+    set paths [find_timing_paths -from [get_ports $reset] -path_delay max \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] != 1} {
+      error "handoff: no bounded path from $reset"
+    }
+    set path [lindex $paths 0]
+    puts [format "handoff: reset %-5s %s %-11s arrival %7.1f ps  slack %7.1f ps  at %s" $kind $corner \
+      $reset [get_property $path arrival] [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
 
   # Paths from an input straight to an output
   set through [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] \
@@ -927,6 +1029,12 @@ if {$kind eq "check"} {
         close $input
         if {![string match "*comment : \"Clock pin loads are the effective capacitance*" $text]} {
           error "handoff: $name has no clock pin loads from the drive step"
+        }
+        foreach reset {core_rst_n apb_presetn} {
+          if {![regexp "pin\\(\"$reset\"\\) \\{\[^\}\]*\\}" $text group]
+              || [string match "*timing()*" $group]} {
+            error "handoff: $name has no pin $reset or an arc on it"
+          }
         }
         # Counted from the text: the six models hold one cell, and a top
         # reads one model a session (section 13 of the integration notes).

@@ -52,7 +52,7 @@ def bits(name, width):
     return [(f"{name}[{bit}]", f"{name}_{bit}") for bit in range(width)]
 
 
-def write_wrapper(ports, path):
+def write_wrapper(ports, path, clock_driver):
     lines = [
         "// " + "=" * 70,
         "// psd_wrap.v    Trial top around psd_top for timing",
@@ -77,7 +77,7 @@ def write_wrapper(ports, path):
     lines.append("  // Clock buffers")
     for direction, name, width in ports:
         if name in CLOCKS:
-            lines.append(f"  {CLOCK_DRIVER} u_clock_{name} (.A({name}), .Y({name}_block));")
+            lines.append(f"  {clock_driver} u_clock_{name} (.A({name}), .Y({name}_block));")
     lines.append("")
 
     lines.append("  // Input drivers")
@@ -106,7 +106,7 @@ def spef_name(bit):
     return bit
 
 
-def write_spef(ports, path):
+def write_spef(ports, path, clock_wire):
     # One stub resistor a top net joins each driver to its loads, so that
     # the block's own networks, read under u_block, have a driver to join.
     nets = []
@@ -136,13 +136,19 @@ def write_spef(ports, path):
         "*L_UNIT 1 HENRY",
         "",
     ]
+    clock_nets = {f"{name}_block" for name in CLOCKS}
     for net, connections in nets:
-        lines.append(f"*D_NET {net} 0")
+        resistance, capacitance = clock_wire if net in clock_nets else (0.1, 0.0)
+        lines.append(f"*D_NET {net} {capacitance:g}")
         lines.append("*CONN")
         for kind, node, direction in connections:
             lines.append(f"{kind} {node} {direction}")
+        if capacitance > 0:
+            lines.append("*CAP")
+            lines.append(f"1 {connections[0][1]} {capacitance / 2:g}")
+            lines.append(f"2 {connections[1][1]} {capacitance / 2:g}")
         lines.append("*RES")
-        lines.append(f"1 {connections[0][1]} {connections[1][1]} 0.1")
+        lines.append(f"1 {connections[0][1]} {connections[1][1]} {resistance:g}")
         lines.append("*END")
         lines.append("")
     with open(path, "w") as output:
@@ -154,10 +160,13 @@ def main():
     parser.add_argument("--rtl", default="rtl/psd_top.sv")
     parser.add_argument("--output", default="tests/cases/timing/psd_wrap.v")
     parser.add_argument("--spef", default="tests/cases/timing/psd_wrap.spef")
+    parser.add_argument("--clock-driver", default=CLOCK_DRIVER)
+    parser.add_argument("--clock-wire", nargs=2, type=float, default=(0.1, 0.0),
+                        metavar=("OHM", "PF"), help="top wire of each clock net")
     arguments = parser.parse_args()
     ports = read_ports(arguments.rtl)
-    write_wrapper(ports, arguments.output)
-    write_spef(ports, arguments.spef)
+    write_wrapper(ports, arguments.output, arguments.clock_driver)
+    write_spef(ports, arguments.spef, arguments.clock_wire)
     inputs = sum(max(width, 1) for direction, _, width in ports if direction == "input")
     outputs = sum(max(width, 1) for direction, _, width in ports if direction == "output")
     print(f"make_wrapper: {len(ports)} ports, {inputs} input and {outputs} output bits")

@@ -3,8 +3,8 @@
 # ======================================================================
 
 # The top times every cell and wire with the block's derates. The block's
-# model holds them in its setup and hold arcs but not in its clock to
-# output arcs, so the global cell derate applies to the model cell too.
+# model holds them in every arc already, so the model cell is held at 1.0
+# to avoid derating it twice.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -14,6 +14,12 @@ set sram_cells [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram7_256x32}]
 if {[llength $sram_cells] > 0} {
   set_timing_derate -early 0.90 -cell_delay $sram_cells
   set_timing_derate -late  1.10 -cell_delay $sram_cells
+}
+
+set block_models [get_lib_cells -quiet */psd_top]
+if {[llength $block_models] > 0} {
+  set_timing_derate -early 1.0 -cell_delay $block_models
+  set_timing_derate -late  1.0 -cell_delay $block_models
 }
 
 set_load 4 [all_outputs]

@@ -40,18 +40,73 @@ if {$view eq "flat"} {
     }
   }
 }
-read_verilog $here/psd_wrap.v
+set wrapper $here/psd_wrap.v
+if {[info exists ::env(WRAP_NETLIST)]} {
+  set wrapper $::env(WRAP_NETLIST)
+}
+read_verilog $wrapper
 link_design psd_wrap
 read_spef $::env(WRAP_SPEF)
 if {$view eq "flat"} {
   read_spef -path u_block $views/psd_top.spef
 }
 
-with_output_to_variable messages { read_sdc $here/psd_wrap.$mode.sdc }
+with_output_to_variable messages {
+  read_sdc $here/psd_wrap.$mode.sdc
+  if {[info exists ::env(WRAP_EXTRA_SDC)]} {
+    read_sdc $::env(WRAP_EXTRA_SDC)
+  }
+}
 puts -nonewline $messages
 foreach line [split $messages \n] {
   if {[regexp -nocase {warning} $line]} {
     puts "time_wrap: constraint warning: $line"
+  }
+}
+
+# Flat, the block's own exceptions between its registers apply too, with
+# their objects under u_block, and no path inside the block may fail.
+if {$view eq "flat"} {
+  set input [open $views/psd_top_${mode}_$corner.sdc r]
+  set exceptions 0
+  foreach line [split [read $input] \n] {
+    if {![regexp {^set_(max_delay|false_path)\s} $line] || ![regexp {get_(cells|pins)} $line]} {
+      continue
+    }
+    foreach {match query patterns} [regexp -all -inline {\[get_(cells|pins) (\{[^\}]*\}|[^\s\]]+)\]} $line] {
+      set scoped [lmap pattern [string trim $patterns "{}"] {string cat u_block/ $pattern}]
+      set line [string map [list $match "\[get_$query {$scoped}\]"] $line]
+    }
+    with_output_to_variable messages { eval $line }
+    if {[regexp -nocase {warning} $messages]} {
+      error "time_wrap: $line: $messages"
+    }
+    incr exceptions
+  }
+  close $input
+  if {$exceptions == 0} {
+    error "time_wrap: no exception of the block in psd_top_${mode}_$corner.sdc"
+  }
+  set registers [all_registers]
+  foreach check {setup hold} delay {max min} {
+    set paths [find_timing_paths -from $registers -to $registers -path_delay $delay \
+      -group_path_count 1 -endpoint_path_count 1]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set end [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {$worst eq ""} {
+      error "time_wrap: no $check path between the block's registers"
+    }
+    puts [format "time_wrap: flat %s %s, %d exceptions, worst %s inside the block %.2f ps at %s" \
+      $mode $corner $exceptions $check $worst $end]
+    if {$worst < 0} {
+      error "time_wrap: $check fails inside the block in the top"
+    }
   }
 }
 
