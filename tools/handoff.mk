@@ -136,9 +136,10 @@ handoff-trial-layout:
 	$(call trial_layout,$(RECOVERY_DIR),recovery)
 
 # Each fault of the trial script must fail the session on its own bars,
-# given after the colon.
+# given after the colon. A block placed off the tracks' lattice must fail
+# the router too.
 LAYOUT_FAULTS := pin:ports strap:VDD short:violations crowd:overflow \
-                 stub:routed,reached over:over_block
+                 stub:routed,reached over:over_block open:over_block
 
 handoff-trial-layout-bad:
 	mkdir -p $(LOG_DIR)
@@ -153,6 +154,11 @@ handoff-trial-layout-bad:
 	    grep "^trial: $$bar  *FAIL" $$out/trial.rpt || exit 1; \
 	  done; \
 	done
+	mkdir -p $(RECOVERY_DIR)/trial/layout_margin
+	! TRIAL_MARGIN=12.50 TRIAL_LEF=$(RECOVERY_DIR)/handoff/$(DESIGN).lef \
+	  TRIAL_OUT=$(RECOVERY_DIR)/trial/layout_margin \
+	  $(PNR) $(PNR_FLAGS) $(LAYOUT_CASES)/trial.tcl > $(LOG_DIR)/trial_layout_margin.log 2>&1
+	grep '^trial: violations  *FAIL' $(RECOVERY_DIR)/trial/layout_margin/trial.rpt
 
 # The models' clock pin loads are those that a BUFx12f sees. Other clock
 # drivers of a top are measured here on the recovery build, for the
