@@ -8,16 +8,77 @@ set out       [file normalize $::env(TRIAL_OUT)]
 file mkdir $out
 
 # TRIAL_FAULT spoils the trial on purpose, so that each bar is seen to
-# fail once: pin, strap, short, crowd, stub or over.
+# fail once: pin, strap, short, crowd, stub, over or open.
 set fault ""
 if {[info exists ::env(TRIAL_FAULT)]} {
   set fault $::env(TRIAL_FAULT)
 }
-if {$fault ni {"" pin strap short crowd stub over}} {
+if {$fault ni {"" pin strap short crowd stub over open}} {
   error "trial: unknown fault $fault"
 }
 
+# The block origin must lie a multiple of 0.96 um, the least common
+# multiple of the M4 to M9 pitches, from the top's track origin. The
+# platform's tracks in the top then fall on those of the block, and
+# every block pin faces a track of its own layer. TRIAL_MARGIN moves the
+# block. At 12.50 um, off the lattice, the router finds no access point
+# on any block pin.
+set margin 12.48
+if {[info exists ::env(TRIAL_MARGIN)]} {
+  set margin $::env(TRIAL_MARGIN)
+}
+if {![string is double -strict $margin] || $margin < 8.0} {
+  error "trial: margin $margin is not a number of at least 8 um, which the supply rails need"
+}
+
 set_thread_count 4
+
+# The open fault reads a copy of the abstract without its M1 to M7
+# obstruction.
+set obstructed_layers {M1 M2 M3 M4 M5 M6 M7}
+if {$fault eq "open"} {
+  set source [open $block_lef]
+  set lines [split [read -nonewline $source] \n]
+  close $source
+  set kept {}
+  set obstruction {}
+  set in_obs 0
+  set skip 0
+  set stripped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+      set obstruction [list $line]
+      continue
+    }
+    if {!$in_obs} {
+      lappend kept $line
+      continue
+    }
+    if {[regexp {^\s*END\s*$} $line]} {
+      if {[llength $obstruction] > 1} {
+        lappend kept {*}$obstruction $line
+      }
+      set in_obs 0
+      set skip 0
+      continue
+    }
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {$layer in $obstructed_layers}]
+      incr stripped $skip
+    }
+    if {!$skip} {
+      lappend obstruction $line
+    }
+  }
+  if {$stripped != [llength $obstructed_layers]} {
+    error "trial: $block_lef has $stripped of the M1 to M7 obstructions, not [llength $obstructed_layers]"
+  }
+  set block_lef $out/[file rootname [file tail $block_lef]]_open.lef
+  set copy [open $block_lef w]
+  puts $copy [join $kept \n]
+  close $copy
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $block_lef
@@ -54,11 +115,6 @@ proc overlap {a b} {
 # ----------------------------------------------------------------------
 # Top with the block at its centre
 # ----------------------------------------------------------------------
-
-# The margin is 13 times 0.96 um, the least common multiple of the M4 to
-# M9 pitches, so that the platform's tracks in the top fall on those of
-# the block and every block pin faces a track of its own layer.
-set margin 12.48
 
 set master [$db findMaster psd_top]
 if {$master eq "NULL" || ![$master isBlock]} {
@@ -106,7 +162,7 @@ foreach {name type} {VDD POWER VSS GROUND} {
 }
 
 # ----------------------------------------------------------------------
-# Ports facing the block pins
+# Ports on the die edge
 # ----------------------------------------------------------------------
 
 # The single shape of a block pin, as {layer xMin yMin xMax yMax}
@@ -143,26 +199,73 @@ proc block_side {shape} {
   error "trial: pin shape $shape is not on the block edge"
 }
 
-# Each port takes the layer and size of its block pin, on the die edge
-# straight out from it, so the wire between them needs no bend.
+# Each port takes the layer and size of its block pin, on a die edge.
+# Most ports face their pin straight out from it, as integration aligns
+# buses, so that their wires need no bend. The APB bus (81 pins without
+# its clock and reset) is moved 9.6 um west along the north edge, ten
+# steps of the lattice, so that each of its nets must bend and change
+# layers in the margin. The scan ports of chains 2 and 3, whose pins lie
+# near the middle of the north edge, are on the south edge opposite
+# their pins, so that their nets must go round the block. Only the
+# abstract's obstruction keeps those four from the short way across it.
+set apb_offset  [dbu -9.6]
+set round_names {scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+set opposite    {west east east west south north north south}
+
+set offset_nets {}
+set round_nets  {}
+set by_edge [dict create]
 foreach net $signal_nets {
+  set name  [$net getName]
   set shape [block_pin $net]
   lassign $shape layer x0 y0 x1 y1
-  set width  [microns [expr {$x1 - $x0}]]
-  set height [microns [expr {$y1 - $y0}]]
-  set x [microns [expr {($x0 + $x1) / 2}]]
-  set y [microns [expr {($y0 + $y1) / 2}]]
-  switch [block_side $shape] {
-    west  { set x [expr {$width / 2}] }
-    east  { set x [expr {[microns $die_width] - $width / 2}] }
-    south { set y [expr {$height / 2}] }
-    north { set y [expr {[microns $die_height] - $height / 2}] }
+  set side [block_side $shape]
+  if {[regexp {^apb_p(addr|wdata|rdata|sel|enable|write|ready|slverr)(\[|$)} $name]} {
+    incr x0 $apb_offset
+    incr x1 $apb_offset
+    lappend offset_nets $net
   }
-  if {$fault eq "pin" && [$net getName] eq "mesh_in_data\[100\]"} {
+  if {$name in $round_names} {
+    set side [dict get $opposite $side]
+    lappend round_nets $net
+  }
+  switch $side {
+    west  { set x1 [expr {$x1 - $x0}]; set x0 0 }
+    east  { set x0 [expr {$die_width - ($x1 - $x0)}]; set x1 $die_width }
+    south { set y1 [expr {$y1 - $y0}]; set y0 0 }
+    north { set y0 [expr {$die_height - ($y1 - $y0)}]; set y1 $die_height }
+  }
+  set planned($name) [list $layer $x0 $y0 $x1 $y1]
+  dict lappend by_edge "$side $layer" [list $name $x0 $y0 $x1 $y1]
+}
+if {[llength $offset_nets] == 0 || [llength $round_nets] != [llength $round_names]} {
+  error "trial: [llength $offset_nets] APB pins and [llength $round_nets] of the scan pins found"
+}
+
+# Ports of one edge and layer keep the layer's spacing
+dict for {key ports} $by_edge {
+  lassign $key side layer
+  set spacing [[$tech findLayer $layer] getSpacing]
+  set low  [expr {$side in {north south} ? 1 : 2}]
+  set high [expr {$low + 2}]
+  set ports [lsort -integer -index $low $ports]
+  foreach first [lrange $ports 0 end-1] second [lrange $ports 1 end] {
+    if {[lindex $second $low] - [lindex $first $high] < $spacing} {
+      error "trial: ports [lindex $first 0] and [lindex $second 0] on $layer are closer than [microns $spacing] um"
+    }
+  }
+}
+
+foreach net $signal_nets {
+  set name [$net getName]
+  lassign $planned($name) layer x0 y0 x1 y1
+  set x [expr {[microns [expr {$x0 + $x1}]] / 2}]
+  set y [expr {[microns [expr {$y0 + $y1}]] / 2}]
+  if {$fault eq "pin" && $name eq "mesh_in_data\[100\]"} {
     set y [expr {$y + 0.96}]
   }
-  place_pin -pin_name [$net getName] -layer $layer -location [list $x $y] \
-    -pin_size [list $width $height]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
 }
 
 # ----------------------------------------------------------------------
@@ -322,12 +425,21 @@ set overflow ""
 regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ */ *\d+ */ *(\d+)[ \t]*$} $global_log \
   overflow_line overflow
 
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow. A
+# router error, such as no access to a pin, is kept for the report so
+# that the other bars are still written.
 set detail_log ""
+set detail_stop ""
 if {$overflow eq "0"} {
-  with_output_to_variable detail_log {
-    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M4 \
-      -top_routing_layer M7 -verbose 1
+  if {[catch {
+    with_output_to_variable detail_log {
+      detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M4 \
+        -top_routing_layer M7 -verbose 1
+    }
+  } detail_stop]} {
+    regexp -line {^\[ERROR .*$} $detail_log detail_stop
+  } else {
+    set detail_stop ""
   }
   puts -nonewline $detail_log
 }
@@ -533,28 +645,21 @@ proc port_shape {net} {
 # Ports
 # ----------------------------------------------------------------------
 
-# The layer's least area is given in square database units.
+# The planned box has the block pin's layer and span, on the edge and at
+# the offset given above. The layer's least area is given in square
+# database units.
 set total [llength $signal_nets]
 set facing 0
 set astray {}
 foreach net $signal_nets {
-  set pin    [block_pin $net]
   set shapes [port_shape $net]
-  lassign $pin layer x0 y0 x1 y1
-  lassign [lindex $shapes 0] port_layer px0 py0 px1 py1
-  set ok [expr {[llength $shapes] == 1 && $port_layer eq $layer}]
+  set ok [expr {[llength $shapes] == 1 && [lindex $shapes 0] eq $planned([$net getName])}]
   if {$ok} {
+    lassign [lindex $shapes 0] layer px0 py0 px1 py1
     set tech_layer [$tech findLayer $layer]
     set width [expr {min($px1 - $px0, $py1 - $py0)}]
     set area  [expr {($px1 - $px0) * ($py1 - $py0)}]
-    set ok [expr {$width >= [$tech_layer getWidth] && $area >= [$tech_layer getArea]
-                  && $px1 - $px0 == $x1 - $x0 && $py1 - $py0 == $y1 - $y0}]
-    switch [block_side $pin] {
-      west  { set ok [expr {$ok && $px0 == 0 && $py0 == $y0 && $py1 == $y1}] }
-      east  { set ok [expr {$ok && $px1 == $die_width && $py0 == $y0 && $py1 == $y1}] }
-      south { set ok [expr {$ok && $py0 == 0 && $px0 == $x0 && $px1 == $x1}] }
-      north { set ok [expr {$ok && $py1 == $die_height && $px0 == $x0 && $px1 == $x1}] }
-    }
+    set ok [expr {$width >= [$tech_layer getWidth] && $area >= [$tech_layer getArea]}]
   }
   if {$ok} {
     incr facing
@@ -562,8 +667,11 @@ foreach net $signal_nets {
     lappend astray $net
   }
 }
-bar ports [expr {$facing == $total}] \
-  "$facing of $total ports on the die edge in line with their block pin, layer and span alike[expr {[llength $astray] ? "; not: [names $astray]" : ""}]"
+set in_line [expr {$total - [llength $offset_nets] - [llength $round_nets]}]
+bar ports [expr {$facing == $total}] [join [list \
+  "$facing of $total ports placed with their block pin's layer and span:" \
+  "$in_line in line with it, [llength $offset_nets] APB [microns [expr {-$apb_offset}]] um west of it" \
+  "along the north edge, [llength $round_nets] scan on the opposite edge[expr {[llength $astray] ? "; not: [names $astray]" : ""}]"]]
 
 # ----------------------------------------------------------------------
 # Global route overflow
@@ -582,7 +690,9 @@ if {$overflow eq ""} {
 set counted ""
 regexp -line {Number of violations = (\d+)\.[ \t]*$} [lindex [regexp -all -inline -line \
   {^.*Number of violations = \d+\.[ \t]*$} $detail_log] end] -> counted
-if {$counted eq "" || ![file exists $out/route_drc.rpt]} {
+if {$detail_stop ne ""} {
+  bar violations 0 "the router stopped: [string range $detail_stop 0 299]"
+} elseif {$counted eq "" || ![file exists $out/route_drc.rpt]} {
   bar violations 0 "the router left no violation count or report"
 } else {
   set file [open $out/route_drc.rpt]
@@ -646,6 +756,36 @@ bar reached [expr {$reached == $total}] \
   "$reached of $total block pins touched by their net's wire from the port[expr {[llength $unreached] ? "; not: [names $unreached]" : ""}]"
 
 # ----------------------------------------------------------------------
+# Bends of the APB nets
+# ----------------------------------------------------------------------
+
+proc via_count {net} {
+  set count 0
+  foreach element [wire_elements $net] {
+    if {[llength [lsort -unique [lmap shape $element {lindex $shape 0}]]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each APB net needs at least two vias, out of its pin's layer and back.
+set vias {}
+set straight {}
+foreach net $offset_nets {
+  set count [via_count $net]
+  lappend vias $count
+  if {$count < 2} {
+    lappend straight $net
+  }
+}
+set vias [lsort -integer $vias]
+bar bends [expr {[llength $straight] == 0}] [join [list \
+  "[expr {[llength $offset_nets] - [llength $straight]}] of [llength $offset_nets] APB nets" \
+  "change layer in the margin, with [lindex $vias 0] to [lindex $vias end] vias each and" \
+  "[tcl::mathop::+ {*}$vias] in all[expr {[llength $straight] ? "; not: [names $straight]" : ""}]"]]
+
+# ----------------------------------------------------------------------
 # Nothing of the top on M1 to M7 over the block
 # ----------------------------------------------------------------------
 
@@ -653,6 +793,7 @@ bar reached [expr {$reached == $total}] \
 set low_layers {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7}
 set checked 0
 set over {}
+set over_nets {}
 foreach net [$block getNets] {
   set pin {}
   if {[$net getSigType] eq "SIGNAL"} {
@@ -673,11 +814,42 @@ foreach net [$block getNets] {
         continue
       }
       lappend over "[$net getName] [lindex $shape 0]"
+      if {$net ni $over_nets} {
+        lappend over_nets $net
+      }
     }
   }
 }
-bar over_block [expr {[llength $over] == 0}] \
-  "[llength $over] top shapes on M1 to M7 over the block beyond its pins, of $checked[expr {[llength $over] ? "; [join [lrange $over 0 4] {, }]" : ""}]"
+
+# What the abstract obstructs, and how far the scan nets went round
+set obstructed {}
+foreach box [$master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  if {$layer in $obstructed_layers && [$box xMin] <= 0 && [$box yMin] <= 0
+      && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
+    lappend obstructed $layer
+  }
+}
+set lengths {}
+foreach net $round_nets {
+  set wire [$net getWire]
+  lappend lengths [expr {$wire eq "NULL" ? 0 : round([microns [$wire getLength]])}]
+}
+set lengths [lsort -integer $lengths]
+set text [join [list \
+  "[llength $over] top shapes of [llength $over_nets] nets on M1 to M7 over the block" \
+  "beyond its pins, of $checked;" \
+  "the abstract obstructs [llength [lsort -unique $obstructed]] of M1 to M7 over its outline;" \
+  "the [llength $round_nets] scan nets with ports opposite their pins have" \
+  "[lindex $lengths 0] to [lindex $lengths end] um of wire in a die [microns $die_height] um tall"]]
+if {[llength $over]} {
+  set round_over 0
+  foreach net $round_nets {
+    incr round_over [expr {$net in $over_nets}]
+  }
+  append text "; $round_over of the scan nets among them; nets: [names $over_nets]"
+}
+bar over_block [expr {[llength $over] == 0}] $text
 
 # ----------------------------------------------------------------------
 # Supply nets
@@ -743,24 +915,42 @@ foreach name {VDD VSS} {
     }
   }
 
+  # Narrow pieces are the M9 pin shapes below the net's widest
+  set widest 0
+  foreach shape $pin_shapes($name,m9) {
+    set widest [expr {max($widest, [lindex $shape 2] - [lindex $shape 0])}]
+  }
+  set narrow_count 0
+  set narrow_joined 0
+  foreach shape $pin_shapes($name,m9) {
+    if {[lindex $shape 2] - [lindex $shape 0] < $widest} {
+      incr narrow_count
+      incr narrow_joined [expr {$shape in $m9_joined}]
+    }
+  }
+
   set m9_count      [llength $pin_shapes($name,m9)]
   set m8_count      [llength $pin_shapes($name,m8)]
   set landing_count [llength $pin_shapes($name,landing)]
   set joined [expr {$top_pieces == 1 && [llength $m9_joined] == $m9_count
                     && $m8_joined == $m8_count && $landings_joined == $landing_count}]
   bar $name $joined [join [list \
-    "top wiring of [llength $elements] shapes and vias in $top_pieces piece," \
-    "pin shapes joined by it: M9 [llength $m9_joined] of $m9_count," \
-    "M8 straps $m8_joined of $m8_count," \
-    "M8 stack landings under joined M9 shapes $landings_joined of $landing_count"]]
+    "carries the supply bar: the top's own wiring, walked shape by shape, is" \
+    "$top_pieces piece of [llength $elements] shapes and vias and joins block M9 pin shapes" \
+    "[llength $m9_joined] of $m9_count ($narrow_joined of $narrow_count narrow pieces among them)," \
+    "M8 straps $m8_joined of $m8_count and M8 stack landings under joined M9 shapes" \
+    "$landings_joined of $landing_count"]]
 
   # The grid check takes the block's pin shapes as joined inside the
-  # block, so it does not see a strap left out; the count above does.
+  # block, so it cannot see a strap left out. It stays as a second check
+  # of the top's own wiring.
   set grid_file $out/grid_$name.rpt
   file delete $grid_file
   set grid_ok [expr {![catch {check_power_grid -net $name -error_file $grid_file} result]
                      && $result == 1 && ![file exists $grid_file]}]
-  bar ${name}_grid $grid_ok "check_power_grid on $name: [expr {$grid_ok ? "all shapes connected" : $result}]"
+  bar ${name}_grid $grid_ok [join [list \
+    "second check, blind to a missing strap as it takes the block's pin shapes as joined" \
+    "inside: check_power_grid on $name: [expr {$grid_ok ? "all shapes connected" : $result}]"]]
 }
 
 if {$failures > 0} {
