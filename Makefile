@@ -353,10 +353,21 @@ ABSTRACT_CHECK = python3 scripts/check_abstract.py --lef $(1)/handoff/$(DESIGN).
                    --gds $(1)/handoff/$(DESIGN).gds --cell $(DESIGN) \
                    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# A copy of the recovery build's abstract with apb_paddr[0] moved by
+# 0.2 um must fail.
+MOVED_DIR = $(RECOVERY_DIR)/trial/moved_pin
+
 check-abstract:
 	$(call ABSTRACT_CHECK,$(RESULT_DIR))
 	$(call ABSTRACT_CHECK,$(ECO_DIR))
 	$(call ABSTRACT_CHECK,$(RECOVERY_DIR))
+	mkdir -p $(MOVED_DIR)/handoff
+	sed '/^  PIN apb_paddr\[0\]$$/,/^  END apb_paddr\[0\]$$/s/RECT  4.416 148.7 4.448 148.77/RECT  4.616 148.7 4.648 148.77/' \
+	  $(RECOVERY_DIR)/handoff/$(DESIGN).lef > $(MOVED_DIR)/handoff/$(DESIGN).lef
+	! cmp -s $(RECOVERY_DIR)/handoff/$(DESIGN).lef $(MOVED_DIR)/handoff/$(DESIGN).lef
+	ln -sf $(abspath $(RECOVERY_DIR))/handoff/$(DESIGN).gds $(MOVED_DIR)/handoff/$(DESIGN).gds
+	! $(call ABSTRACT_CHECK,$(MOVED_DIR)) > $(MOVED_DIR)/check.log
+	grep 'FAIL.*apb_paddr\[0\]' $(MOVED_DIR)/check.log
 
 # The good case must pass and every spoiled one be refused.
 check-timing-bad:
