@@ -161,18 +161,18 @@ handoff-trial-layout-bad:
 	grep '^trial: violations  *FAIL' $(RECOVERY_DIR)/trial/layout_margin/trial.rpt
 
 # The models' clock pin loads are those that a BUFx12f sees. Other clock
-# drivers of a top are measured here on the recovery build, for the
-# margin that the integration notes give. This target measures and does
-# not judge.
+# drivers of a top are timed here on the recovery build, each against the
+# optimistic margin that the integration notes give for it
+# (cell:ohm:pF:margin).
 .PHONY: handoff-trial-drivers
 
-DRIVER_CASES := BUFx4_ASAP7_75t_L:0.1:0 BUFx8_ASAP7_75t_L:0.1:0 BUFx12f_ASAP7_75t_L:60:0.012
+DRIVER_CASES := BUFx4_ASAP7_75t_L:0.1:0:6 BUFx8_ASAP7_75t_L:0.1:0:2.5 BUFx12f_ASAP7_75t_L:60:0.012:2
 
 handoff-trial-drivers:
 	mkdir -p $(RECOVERY_DIR)/trial/drivers
 	rm -f $(RECOVERY_DIR)/trial/drivers/drivers.csv
 	for case in $(DRIVER_CASES); do \
-	  cell=$${case%%:*}; wire=$${case#*:}; ohm=$${wire%%:*}; pf=$${wire#*:}; \
+	  IFS=: read cell ohm pf margin <<< "$$case"; \
 	  name=$${cell%%_*}_$${ohm}ohm; dir=$(RECOVERY_DIR)/trial/drivers/$$name; mkdir -p $$dir; \
 	  python3 $(TRIAL_CASES)/make_wrapper.py --output $$dir/psd_wrap.v --spef $$dir/psd_wrap.spef \
 	    --clock-driver $$cell --clock-wire $$ohm $$pf || exit 1; \
@@ -184,8 +184,8 @@ handoff-trial-drivers:
 	        || exit 1; \
 	    done; \
 	    python3 scripts/compare_timing.py --mode func --label "$$name $$corner" \
+	      --optimistic $$margin \
 	      --flat $$dir/func_$${corner}_flat.csv --model $$dir/func_$${corner}_model.csv \
-	      --rules $(TRIAL_CASES)/untimed.txt --table $(RECOVERY_DIR)/trial/drivers/drivers.csv \
-	      | grep -v FAIL; \
+	      --rules $(TRIAL_CASES)/untimed.txt --table $(RECOVERY_DIR)/trial/drivers/drivers.csv || exit 1; \
 	  done; \
 	done
