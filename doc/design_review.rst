@@ -275,3 +275,78 @@ R45   low       The integration notes gave the drop as    The table gives the sh
 R46   low       The recovery build's VDD drop rose from   Recorded as open; the drop stays      sign-off of run 25
                 1.44% to 1.78% at the east edge.          under the 3% limit.
 ====  ========  ========================================  ====================================  ==============================
+
+
+6. Review of the trial plan
+===========================
+
+The plan of the trial in a top (integration notes, section 12) was given,
+with the requirements, to a reviewer who had no part in it. The reviewer
+worked cases through it in the layout tool on the recovery build's views
+and reported the following faults, which are listed with their fixes.
+Run 28 is the release run of section 13 of the integration notes.
+
+====  ========  ========================================  ====================================  ==============================
+ID    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ==============================
+R47   high      The model held the block's derates in     The clock to output and clock tree    run 28, all 18 comparisons of
+                its setup and hold arcs but not in its    arcs are scaled by the early and      each build; the spoiled case
+                clock to output arcs, so its figures      late derate when the model is         of a top that derates the
+                held only under the trial top's own       written, so every arc holds the       model again fails by 7.4 ps
+                derate settings. A top that derated       block's derates, and a top holds      (handoff-trial-bad)
+                only the kit's cells read the outputs     the model cell at 1.0. The contract
+                up to 27.7 ps optimistic at SS.           is given in the integration notes.
+R48   high      The clock pin loads are the effective     The driver is a rule of the           run 28, trial with BUFx4,
+                capacitance that a BUFx12f sees, the      integration notes: a BUFx12f or       BUFx8 and BUFx12f behind
+                trial's own clock driver. With a BUFx4    stronger at each clock pin, with at   60 ohm and 12 fF
+                the model read input hold up to 5.3 ps    most 60 ohm and 12 fF of wire. The    (handoff-trial-drivers)
+                optimistic at SS.                         margin that other drivers need is
+                                                          measured and given there.
+R49   medium    A path that leaves the block and comes    Recorded as a limit of the models     not covered by a run; the
+                back through the top (a scan chain        in the integration notes: such        probe figure is the
+                joined through a top buffer) keeps no     paths are pessimistic with the        reviewer's
+                credit for the clock path common inside   model and are timed flat where
+                the block. The model read it 18.9 ps      margins are tight.
+                pessimistic at FF and 32.6 ps at SS.
+R50   medium    The resets were false paths on both       The hand-off step gives each          run 28, reset figures of every
+                sides, and the plan named a budget for    reset's remaining budget per corner   build and corner; the check
+                the top that no note gave. A model that   (integration notes, section 7), and   step fails on a reset arc
+                regained a reset arc would have gone      the check step fails on any model
+                unseen.                                   that carries an arc on a reset pin.
+R51   medium    The switching of ``scan_en`` is timed     Recorded as open. The block's own     none
+                in no mode, since both modes hold it      constraints hold the enable
+                by case analysis, and the comparison      constant too, and capture at speed
+                takes one worst figure a pin over all     is not constrained.
+                clocks.
+R52   medium    The flat session read no exception of     The flat session applies the          run 28, every flat session
+                the block, so its crossings failed        block's exceptions with their         (worst inside the block, for
+                inside the block (setup -636 ps at        objects under ``u_block`` and fails   example 4.6 ps hold at FF in
+                ``u_regs.data_q[11]``), and its           on any path inside the block that     the recovery build)
+                internal slack was never compared with    misses.
+                the block's sign-off.
+R53   medium    The clock pins carried no figure. The     The clock tree arcs are derated       run 28, model written with
+                model's clock tree latency was 12.4 ps    with the others (R47). Pulse width    derated clock tree arcs
+                short of the flat latency at SS, and      and period at the clock pins are
+                pulse width and period were never         not compared, which the integration
+                compared.                                 notes state.
+R54   medium    Every top pin stood in line with its      The APB pins of the top stand         run 28, trial layout and its
+                block pin, so every route was a           9.6 um along the edge and four scan   fault of an abstract without
+                straight stub and the bar on wires over   pins on the far edge, so routes bend  obstructions
+                the block could not fail.                 and go round the block. An abstract
+                                                          without obstructions is a fault that
+                                                          fails the bar.
+R55   medium    The margin of 12.48 um puts the block     The rule is stated in the             run 28, trial at a margin of
+                on the tracks' lattice, a placement       integration notes (section 12.5),     12.50 um
+                rule that the notes did not give.         and a margin of 12.50 um must fail
+                                                          the router.
+R56   medium    The supply bar joins the top's copy of    The bar rests on the trial's own      run 28, trial layout with the
+                every pin shape, and the layout tool's    walk of the wiring, which counts      strap fault
+                grid check treats the block's pins as     every block M9 pin shape of each
+                joined inside the block, so it passes     net that the top joins. The top's
+                with a strap left out. The top's drop     own drop is left to the top.
+                is not checked.
+R57   low       The trial holds one load and slew point   Recorded; the model's tables cover    none
+                at the pins.                              0 to 318 ps and 0.12 to 92 fF.
+R58   low       The plan's example of the clock pin load  The example names clock, build and    integration notes, section
+                named no clock, build or corner.          corner.                               12.2
+====  ========  ========================================  ====================================  ==============================

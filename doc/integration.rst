@@ -17,19 +17,21 @@ from south to north. It has three mutually asynchronous clocks
 formats and registers are given in the Euskirchen-PSD interface document,
 and the floorplan and clocking in the Euskirchen-PSD specification.
 
-The block is handed over as two builds. The frozen build is the routed
+The block is handed over as three builds. The frozen build is the routed
 database that passed sign-off in run 07 (see ``runs/``). The ECO build is the
-same database after the kit-update ECO. ``make handoff-frozen`` writes the
-views of the frozen build into ``build/psd_top/handoff/``, ``make
-handoff-eco`` writes those of the ECO build into
-``build/psd_top_eco/handoff/``, and ``make handoff`` writes both.
+same database after the kit-update ECO (section 10), and the recovery build
+is a second layout of the frozen netlist under the updated kit (section 11).
+``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-recovery``
+write the views of each build into ``build/psd_top/handoff/``,
+``build/psd_top_eco/handoff/`` and ``build/psd_top_recovery/handoff/``, and
+``make handoff`` writes all three. ``make handoff-trial`` then tries them in
+a top (sections 12 and 13).
 
-Unless a figure names another source, it was measured by ``make
-handoff-frozen`` on the routed database of run 07, in the layout tool, with
-the parasitics that the flow extracted (``psd_top.spef``). The sign-off run
-extracts its own parasitics, so its figures can differ by some picoseconds.
-Timing that rests on the SRAM macros is an estimate, because their timing
-views are typical only.
+The views carry the parasitics that sign-off extracts from each build, and
+the timing models and constraint figures are computed on them. Unless a
+figure names another source, it was measured by ``make handoff`` in the
+release run of section 13. Timing that rests on the SRAM macros is an
+estimate, because their timing views are typical only.
 
 
 2. Views
@@ -37,50 +39,74 @@ views are typical only.
 
 The views of one build are listed in the following table.
 
-=================================  ================================================  =============================================
-File                               Content                                           Left out
-=================================  ================================================  =============================================
-psd_top.gds                        layout of the routed block, standard cells        layout of the SRAM macros, which stay empty
-                                   merged                                            cells (the platform has none)
-psd_top.lef                        abstract: outline, 1,772 signal pins, VDD and     obstructions above M7
-                                   VSS pins on the M8 and M9 straps, M1 to M7
-                                   blocked over the whole outline
-psd_top_SS.lib, _TT.lib, _FF.lib   timing model of the functional mode, one corner   crossing bounds, arcs of m_idx_tdata[31:24],
-                                   each                                              scan shift mode
-psd_top.v                          routed netlist                                    taps, decap and filler cells
-psd_top.spef                       parasitics extracted by the flow                  corner dependence (one set for all corners)
-psd_top.func.sdc                   stand-alone functional constraints, 3.2
-psd_top.shift.sdc                  stand-alone scan shift constraints, 3.2
-eco_changes.txt                    ECO build only: count of changed instances
-=================================  ================================================  =============================================
+===================================  ==============================================  ==========================================
+File                                 Content                                         Left out
+===================================  ==============================================  ==========================================
+psd_top.gds                          layout of the routed block, standard cells      layout of the SRAM macros, which stay
+                                     merged                                          empty cells (the platform has none)
+psd_top.lef                          abstract: outline, 1,772 signal pins, VDD and   obstructions above M7
+                                     VSS pins on the M8 and M9 straps, M1 to M7
+                                     blocked over the whole outline
+psd_top_func_SS.lib, _TT, _FF        timing model of the functional mode, one        crossing bounds, arcs of the resets
+                                     corner each
+psd_top_shift_SS.lib, _TT, _FF       timing model of the scan shift mode, one        crossing bounds, arcs of the resets
+                                     corner each
+psd_top.v                            routed netlist                                  taps, decap and filler cells
+psd_top.spef                         parasitics as sign-off extracts them            nothing: one set serves every corner
+psd_top_func_SS.sdc, _TT, _FF        stand-alone functional constraints, one
+                                     corner each (3.2)
+psd_top_shift_SS.sdc, _TT, _FF       stand-alone scan shift constraints, one
+                                     corner each (3.2)
+eco_changes.txt                      ECO build only: count of changed instances
+===================================  ==============================================  ==========================================
 
 Each timing model is written in a session that holds its own corner's
-libraries alone. It is timed from the functional constraints without
+libraries alone, from a copy of its mode's constraints without
 ``set_driving_cell``, so its clock arcs start from an ideal edge at the
 clock pin (section 3.1), and the top times its own driver of each clock
-pin. Two warnings come with the models:
+pin. Three edits follow the writer, each for a reason found in the trial
+(section 12.2):
 
-* The model writer warns that it leaves out every exception given with
-  ``-to`` or ``-through``. In the project's constraints these are the
-  crossing bounds between ``apb_pclk`` and ``core_clk`` and their hold
-  exclusions. Each of them starts at a register inside the block, so no arc
-  at the ports depends on them, and the crossings themselves are not part
-  of any model.
-* The index byte ``m_idx_tdata[31:24]`` is constant 0 and driven by tie
-  cells, so its eight pins have no arcs, and a tool that reads a model warns
-  that they have no timing group.
+* Each clock pin carries the effective capacitance that a
+  ``BUFx12f_ASAP7_75t_L`` sees on the routed clock net at the model's
+  corner, in place of the net's total capacitance. A weaker driver sees
+  more than this figure.
+* The resets are false paths when the model is written, so their pins carry
+  no arc. The block bounds each reset's path to its synchronizer itself, and
+  a top treats the resets as asynchronous.
+* The eight pins ``m_idx_tdata[31:24]``, which tie cells drive, carry the
+  tie cell's constant as their function (``function : "0"``), so a top's
+  timer propagates the constant and reads them without a warning.
+
+The model writer warns that it leaves out every exception given with
+``-to`` or ``-through``. In the project's constraints these are the crossing
+bounds between ``apb_pclk`` and ``core_clk`` and their hold exclusions. Each
+of them starts at a register inside the block, so no arc at the ports
+depends on them, and the crossings themselves are not part of any model.
+In the trial, each model read in a fresh session of the layout tool without
+a warning.
+
+The parasitics come from sign-off's own extraction of the build (``signoff
+run --only parasitics``). It writes a file for each of SS, TT and FF, and
+the three were equal byte for byte for every build, because the kit has one
+set of extraction rules. The views step fails if they ever differ. The
+flow's own extraction leaves out the via resistances and the coupling that
+sign-off's holds. On the recovery build, the flat timing of the trial top
+with the flow's extraction differed from that with sign-off's by up to
+15.2 ps at SS and 8.0 ps at FF at the ports.
 
 The abstract blocks M1 to M7 over the whole outline, so the top routes no
 signal across the block. Above M7 it holds only the supply pins (section 5),
 and the top's M8 and M9 may pass over the block between them.
 
 The check step of ``make handoff`` finds every view present and not empty,
-reads the abstract back (1,772 signal pins, supply pins VDD and VSS), reads
-each model back (1,772 pins and 3,524 arc sets at each corner), and reads
-each constraint file back as section 3.2 describes. It fails on a missing
-view, a pin count that differs, a constraint file that was not read back
-after it was written, and, for the ECO build, a missing
-``eco_changes.txt``.
+reads the abstract back (1,772 signal pins, supply pins VDD and VSS),
+counts the pins and arcs of each model in its text (1,772 pins), finds the
+clock pin loads of the drive step in each, and finds each constraint file
+read back after it was written, as section 3.2 describes. It fails on a
+missing view, a pin count that differs, a model without clock pin loads, a
+constraint file that was not read back after it was written, and, for the
+ECO build, a missing ``eco_changes.txt``.
 
 
 3. Clocks and port timing
@@ -90,30 +116,33 @@ after it was written, and, for the ECO build, a missing
 -------------------
 
 The clock insertion delay of each clock, from an ideal edge at its pin to
-the clock pins of its flops, is given in the following table. It is taken
-midway between the early and the late arrival at each flop, as the port
-budgets count it. The SRAM clock pins are listed apart, because they are
-clocked ahead of the flops on purpose (specification, section 6.2).
+the clock pins of its flops, is given in the following table for each build
+and corner, as mean (min to max) in ps. It is taken midway between the early
+and the late arrival at each flop, as the port budgets count it, with the
+derates of the constraints. The SRAM clock pins are listed apart, because
+they are clocked ahead of the flops on purpose (specification, section 6.2).
+``core_clk`` reaches 7,931 flops, ``mesh_clk`` 1,088 and ``apb_pclk`` 79.
 
-==========  ================  ======  ========  =========  ========
-Clock       Clock pins        Corner  Min (ps)  Mean (ps)  Max (ps)
-==========  ================  ======  ========  =========  ========
-core_clk    7,931 flops       SS      211.3     221.5      232.5
-core_clk    7,931 flops       TT      158.5     165.9      171.7
-core_clk    7,931 flops       FF      127.8     134.7      141.3
-core_clk    10 SRAM macros    SS      151.8                167.4
-core_clk    10 SRAM macros    TT      112.6                125.1
-core_clk    10 SRAM macros    FF      90.0                 102.0
-mesh_clk    1,088 flops       SS      210.1     218.0      228.2
-mesh_clk    1,088 flops       TT      161.3     166.6      178.4
-mesh_clk    1,088 flops       FF      133.4     138.0      151.2
-apb_pclk    79 flops          SS      44.1      44.5       44.9
-apb_pclk    79 flops          TT      33.3      33.6       34.1
-apb_pclk    79 flops          FF      27.3      27.6       28.0
-==========  ================  ======  ========  =========  ========
+========  ==============  =====================  =====================  =====================
+Build     Clock pins      SS                     TT                     FF
+========  ==============  =====================  =====================  =====================
+frozen    core_clk        221.6 (211.7-230.9)    166.3 (158.3-173.9)    135.2 (128.0-143.5)
+frozen    core_clk SRAMs  (152.8-166.8)          (113.5-125.0)          (90.8-102.1)
+frozen    mesh_clk        220.0 (212.2-231.1)    168.5 (163.2-181.2)    139.8 (134.7-153.8)
+frozen    apb_pclk        44.4 (43.9-44.9)       33.6 (33.2-34.1)       27.6 (27.2-28.0)
+ECO       core_clk        223.2 (213.0-233.5)    167.5 (159.2-174.6)    136.1 (128.7-144.0)
+ECO       core_clk SRAMs  (153.8-167.9)          (114.2-125.8)          (91.3-102.5)
+ECO       mesh_clk        221.2 (213.3-232.4)    169.4 (164.0-182.2)    140.6 (135.3-154.7)
+ECO       apb_pclk        44.8 (44.3-45.3)       33.9 (33.5-34.4)       27.7 (27.4-28.2)
+recovery  core_clk        216.8 (206.9-226.8)    163.1 (154.8-168.9)    132.9 (125.7-139.5)
+recovery  core_clk SRAMs  (140.6-144.9)          (106.2-110.1)          (86.6-91.2)
+recovery  mesh_clk        219.0 (210.2-233.3)    169.5 (160.7-185.0)    142.1 (133.8-159.1)
+recovery  apb_pclk        44.6 (44.2-45.1)       34.0 (33.7-34.4)       28.1 (27.7-28.5)
+========  ==============  =====================  =====================  =====================
 
 A top balances its clock tree against the mean. The timing models are
-written in the same sessions, from the same ideal edge.
+written in the same sessions, from the same ideal edge, and their clock
+tree arcs carry the same figures with the derates applied.
 
 3.2 Port budgets and stand-alone constraints
 --------------------------------------------
@@ -126,80 +155,86 @@ the period before the next mean arrival, and holds its value until that
 mean arrival. The project's constraints express this with a reference
 register whose clock arrival is nearest the mean.
 
-The hand-off constraints ``psd_top.func.sdc`` and ``psd_top.shift.sdc``
-stand alone. They source no file of the sign-off installation, set the clocks propagated, and give each
-port delay as a figure of the routed build:
+The hand-off constraints ``psd_top_func_SS.sdc`` to ``psd_top_shift_FF.sdc``
+stand alone, one file for each mode and corner. They source no file of the
+sign-off installation, set the clocks propagated, and give each port delay
+as a figure of the routed build at the file's corner:
 
-* input delay = budget + A, and output delay = budget - A,
+* input delay = budget + A, and output delay = budget - A (``-max``), with
+  ``-min`` input delay A and output delay -A,
 * A = mean clock arrival at the flops behind the driving cell that the
-  constraints assume (``BUFx4_ASAP7_75t_L`` on every input, clocks too),
-* -max figures take A at SS, and -min figures take A at FF.
+  constraints assume (``BUFx4_ASAP7_75t_L`` on every input, clocks too).
 
-The values of A are given in the following table. They exceed the means of
-section 3.1 by the delay of the driving cell at the clock pin.
+A top times one corner a session, and reads that corner's file with that
+corner's libraries and model. A multi-corner top reads each corner's file
+into its own corner. The values of A are given in the following table, in
+ps. Both modes gave the same values.
 
-==========  ===========  ===========
-Clock       A at SS      A at FF
-==========  ===========  ===========
-core_clk    241.12 ps    143.03 ps
-mesh_clk    237.99 ps    146.42 ps
-apb_pclk    56.81 ps     33.36 ps
-==========  ===========  ===========
+========  ========  ======  ======  ======
+Build     Clock     SS      TT      FF
+========  ========  ======  ======  ======
+frozen    core_clk  241.68  178.84  143.64
+frozen    mesh_clk  239.51  180.74  147.95
+frozen    apb_pclk  57.32   42.17   33.63
+ECO       core_clk  243.46  180.06  144.54
+ECO       mesh_clk  240.89  181.73  148.72
+ECO       apb_pclk  57.85   42.54   33.88
+recovery  core_clk  240.00  177.15  141.93
+recovery  mesh_clk  239.07  182.03  150.47
+recovery  apb_pclk  56.12   41.68   33.62
+========  ========  ======  ======  ======
 
-The sign-off run of run 07 gave a clock latency figure of 241.8 ps for the
-block, against 241.12 ps here. Both modes gave the same values of A.
-
-Each constraint file is read back at SS and at FF in a fresh session, which
+Each constraint file is read back at its corner in a fresh session, which
 reads the libraries of that corner, ``psd_top.v``, ``psd_top.spef`` and the
-file alone, as a top would. All four reads gave no warning. The worst slacks
-at the ports in those sessions, against those of the project's own
-constraints on the same layout, are given in the following table.
+file alone, as a top would. Every read gave no warning. The worst slacks at
+the ports in those sessions, against those of the project's own constraints
+on the same layout and parasitics, are given in the following table for the
+recovery build in functional mode.
 
 ===============================  =====================  ====================
-Check (functional mode)          Project constraints    Hand-off constraints
+Check (recovery, functional)     Project constraints    Hand-off constraints
 ===============================  =====================  ====================
-setup at SS, paths from inputs   162.1 ps               181.1 ps
-setup at SS, paths to outputs    111.3 ps               118.7 ps
-hold at FF, paths from inputs    6.0 ps                 8.7 ps
-hold at FF, paths to outputs     22.3 ps                29.9 ps
-hold at SS, paths from inputs    20.5 ps                -40.9 ps
-hold at SS, paths to outputs     52.0 ps                103.5 ps
+setup at SS, paths from inputs   120.1 ps               138.9 ps
+setup at SS, paths to outputs    121.7 ps               128.1 ps
+hold at FF, paths from inputs    3.4 ps                 7.9 ps
+hold at FF, paths to outputs     22.0 ps                28.3 ps
 ===============================  =====================  ====================
 
-The scan shift mode gave the same hold figures. The hand-off figures are
-less pessimistic than the project's by up to 19 ps at their own corners,
-because the timer derates the clock arrival at the reference register (late
-at launch, early at capture), while A is the mean without derates. At SS,
-the -min figures of FF make input hold pessimistic by the change in A
-(98.1 ps on ``core_clk``), which gives the negative figure above, and output
-hold optimistic by the same amount. Hold must therefore be read at FF with
-these files, and setup at SS.
+The hand-off figures are less pessimistic than the project's by up to
+19 ps, because the timer derates the clock arrival at the reference
+register (late at launch, early at capture), while A is the mean without
+derates. The project's constraints are the ones that sign-off holds.
 
 3.3 Hold margin at the ports
 ----------------------------
 
 The worst hold slack at the ports at FF, timed with the project's
-constraints, is given for each interface in the following table. The scan
-shift mode gave the same figures. Inputs start at the port and end at a
-register, outputs start at a register and end at the port.
+constraints on sign-off's parasitics, is given for each build and interface
+in the following table, as slack and port. The scan shift mode gave the same
+figures. Inputs start at the port and end at a register, outputs start at a
+register and end at the port.
 
-=========  =======  ==========================  =======  ==========================
-Interface  Inputs   Worst input                 Outputs  Worst output
-=========  =======  ==========================  =======  ==========================
-ingress    16.7 ps  s_pil_tdata[4]              42.1 ps  s_pil_tready
-egress     21.3 ps  m_idx_tready                22.3 ps  m_idx_tdata[11]
-mesh       12.7 ps  mesh_in_data[483]           32.3 ps  mesh_out_data[2]
-APB        6.0 ps   apb_paddr[3]                40.7 ps  apb_prdata[13]
-scan       6.0 ps   scan_in[7]                  22.3 ps  scan_out[2]
-=========  =======  ==========================  =======  ==========================
+=========  ==============================  ==============================  ==============================
+Interface  Frozen                          ECO                             Recovery
+=========  ==============================  ==============================  ==============================
+ingress    in 15.5 ps s_pil_tdata[4]       in 16.5 ps s_pil_tdata[4]       in 11.4 ps s_pil_tuser[24]
+           out 40.8 ps s_pil_tready        out 42.3 ps s_pil_tready        out 41.3 ps s_pil_tready
+egress     in 21.5 ps m_idx_tready         in 22.3 ps m_idx_tready         in 3.4 ps m_bev_tready
+           out 20.9 ps m_idx_tdata[11]     out 21.6 ps m_idx_tdata[11]     out 22.0 ps m_idx_tdata[10]
+mesh       in 13.5 ps mesh_in_data[97]     in 13.5 ps mesh_in_data[97]     in 11.9 ps mesh_in_data[286]
+           out 36.3 ps mesh_out_ctrl[28]   out 37.3 ps mesh_out_ctrl[28]   out 40.8 ps mesh_out_ctrl[31]
+APB        in 6.0 ps apb_paddr[3]          in 6.2 ps apb_pwdata[9]         in 5.8 ps apb_pwdata[20]
+           out 40.4 ps apb_prdata[13]      out 40.6 ps apb_prdata[13]      out 40.2 ps apb_prdata[5]
+scan       in 5.9 ps scan_in[7]            in 5.9 ps scan_in[7]            in 5.2 ps scan_in[7]
+           out 20.7 ps scan_out[2]         out 21.8 ps scan_out[2]         out 44.0 ps scan_out[0]
+=========  ==============================  ==============================  ==============================
 
 The resets have no hold check, and ``scan_en`` and ``test_mode`` are
 constant in each mode. An input margin is the time by which the input may
 change before the mean clock arrival A at FF. An output margin is the time
 left at FF for the receiving register's hold time plus any lateness of its
-clock against A. The sign-off run of run 07 gave an output hold slack
-of 39.4 ps at FF (``scan_out[7]``), and these figures, at 22.3 ps, are the
-more pessimistic.
+clock against A. These are the margins that a top keeps when it times the
+block flat.
 
 
 4. Pins
@@ -273,26 +308,80 @@ this release. The narrow horizontal M8 straps (0.08 um) are part of the
 supply pins too. The top connects its grid to the M9 straps, and can land
 on the M8 straps where it runs M8 over the block.
 
-The static drop of run 07 is given in the following table. It was computed
-with every M9 strap as an ideal feed point, because no bump plan is given,
-and with the specification's power of 3.5 mW for each 64x256 macro and
-1.5 mW for each 256x32 macro, so it is an estimate and the drop of the block
-alone.
+The static drop of each build in the sign-off run of release 1.2 (run 28)
+is given in the following table. Sign-off solves each rail with every M9
+pin shape of the block as an ideal feed point, because no bump plan is
+given, at 0.70 V, with the typical power of the workload run. Each macro
+enters with its Liberty power plus the specification's power (3.5 mW for
+each 64x256 macro and 1.5 mW for each 256x32 macro), 6.51 mW and 4.50 mW in
+all. The figures are therefore estimates and the drop of the block alone.
+The share of 0.63 V is the same drop divided by 0.63 V, and the last column
+is what is left of 3% of 0.63 V (18.9 mV) for the top.
 
-=====  ==========  ============  ===================  ======================
-Rail   Drop        Of 0.63 V     Worst point (um)     Left for the top (3%)
-=====  ==========  ============  ===================  ======================
-VDD    9.68 mV     1.54%         (236.817, 27.81)     9.22 mV
-VSS    8.93 mV     1.42%         (230.796, 123.66)    9.97 mV
-=====  ==========  ============  ===================  ======================
+========  =====  =========  =========  =========  ===================  =================
+Build     Rail   Drop       Of 0.70 V  Of 0.63 V  Worst point (um)     Left for the top
+========  =====  =========  =========  =========  ===================  =================
+frozen    VDD    9.68 mV    1.38%      1.54%      (236.817, 27.810)    9.22 mV
+frozen    VSS    8.93 mV    1.28%      1.42%      (230.796, 123.660)   9.97 mV
+ECO       VDD    10.07 mV   1.44%      1.60%      (236.817, 27.810)    8.83 mV
+ECO       VSS    9.24 mV    1.32%      1.47%      (230.877, 123.660)   9.66 mV
+recovery  VDD    12.49 mV   1.78%      1.98%      (236.655, 26.730)    6.41 mV
+recovery  VSS    9.07 mV    1.30%      1.44%      (1.512, 27.000)      9.83 mV
+========  =====  =========  =========  =========  ===================  =================
 
-Sign-off reports these drops as 1.38% and 1.28%, because its drop analysis
-takes a supply of 0.70 V. Over the center column, between x 115 and 125 um,
-the worst drop is 5.28 mV on VDD and 3.45 mV on VSS.
+The limit of 3% per rail holds for the chip as a whole, and the drops of the
+two levels add. The top's own drop down to the M9 straps must therefore stay
+within the last column. Power drawn at 0.63 V would take 11% more current
+than at 0.70 V, and the solver's power leaves out glitches, since its
+activity comes from a simulation without cell delays.
 
-The limit of 3% per rail (18.9 mV) holds for the chip as a whole, and the
-drops of the two levels add. The top's own drop down to the M9 straps must
-therefore stay within the last column.
+5.1 Drop of the recovery build
+------------------------------
+
+The recovery build's VDD drop is 2.42 mV above the ECO build's, although
+the grid is the same (the supply wiring of the three DEFs is equal byte for
+byte) and the block draws less power (83.13 mW against 84.50 mW). The rise
+lies at the east edge. Each VDD rail is tied to each M9 VDD strap by one via
+stack, a single cut on each layer from V2 to V8 (80.7 ohm in all with
+sign-off's cut resistances). The last VDD strap stands at x 232.61 um, and
+the rails run on to x 237.0 um, so every cell east of about x 227.7 um draws
+its current through its rail's one stack there. The drop at the rail's end
+follows that stack's current at 118 to 131 ohm, as the following table
+gives (currents of the stack at x 232.606 um).
+
+========  ===========  ===============  ======================
+Build     Rail y (um)  Stack current    Drop at the rail's end
+========  ===========  ===============  ======================
+frozen    27.81        78.4 uA          9.68 mV
+ECO       27.81        81.7 uA          10.07 mV
+ECO       26.73        59.4 uA          7.78 mV
+recovery  26.73        105.8 uA         12.49 mV
+========  ===========  ===============  ======================
+
+The recovery build's clock tree and placement put more switching cells on
+the rail at y 26.73 um east of x 227.7 um: four ``mesh_clk`` buffers
+(three BUFx12f and one BUFx4, 46.8 uW) against two (32.4 uW), and 45 of the
+inverters that take the east mesh stage's QN to the output buffers
+(48.2 uW) against 34 (24.4 uW), 106.4 uW in all against 59.8 uW. The
+analysis was run again outside sign-off with sign-off's own script and
+database, which reproduced its voltage table exactly. With the four clock
+buffers at 0 W the drop at the worst point fell from 12.49 mV to 7.63 mV,
+and with the 45 inverters at 0 W to 5.59 mV. The north-east corner has the
+same cause (five ``mesh_clk`` buffers, 67.9 uW, on the rail at y 122.85 um,
+whose stack carries 97.4 uA against 55.9 uA) and would set the recovery
+figure at 11.64 mV (1.66% of 0.70 V) if the south-east corner were
+relieved.
+
+On VSS the worst point moved to the west edge, beyond the last VSS strap at
+x 5.48 um, where the stack at y 27.0 um carries 75.6 uA against 53.1 uA.
+The figure stays below the ECO build's.
+
+The cause lies in the block's layout: one via stack a rail beyond the last
+strap of each edge, and clock buffers stacked on one rail there. It is not
+repaired in this release, because a repair changes the grid or the
+placement of a signed-off build. The comparison is made by
+``scripts/drop_map.py`` from the drop and current tables of the sign-off
+run.
 
 
 6. Stream interfaces and mesh bus
@@ -342,8 +431,28 @@ release waits and then completes normally. After both resets are released togeth
 to a core register can end with an error until ``CORE_STATE`` reads 0.
 
 The constraints bound the path from each reset pin to its first
-synchronizer stage by one period of the domain's clock (943 ps and 10 ns)
-and give it no hold check. In test mode the synchronizers are bypassed, and
+synchronizer stage by one period of the domain's clock (943 ps and 10 ns),
+with the clock latency left out, and give it no hold check. The timing
+models carry no arc on the resets (section 2), so a top takes the budget of
+each reset from the following table: the slack of that bound in the
+block, in ps, which the top's own path from its reset source to the pin
+must not exceed.
+
+========  ======  ==========  ===========
+Build     Corner  core_rst_n  apb_presetn
+========  ======  ==========  ===========
+frozen    SS      624.8       9,881.9
+frozen    TT      710.3       9,916.1
+frozen    FF      757.3       9,934.1
+ECO       SS      620.9       9,880.1
+ECO       TT      708.1       9,915.1
+ECO       FF      756.4       9,933.4
+recovery  SS      624.3       9,883.6
+recovery  TT      712.1       9,917.0
+recovery  FF      758.9       9,934.3
+========  ======  ==========  ===========
+
+In test mode the synchronizers are bypassed, and
 in the scan shift mode each reset reaches the handshake outputs of its
 domain without a register, so the tester must hold both resets steady
 through shift.
@@ -386,13 +495,24 @@ constrained. Capture at the functional clock rates is not.
 9. What was not checked
 =======================
 
-The abstract has not yet been placed in a top, and the models have not been
-compared with timing of the netlist and parasitics inside a top. The
-stand-alone constraints were read back in the layout tool only. No model is
-written for the scan shift mode, and the constraint files hold no figures
-for TT. The SRAM macros have typical timing views only and no layout, so
-every figure that rests on them is an estimate, and a top must merge their
-layout into the GDS itself.
+The views were tried in a trial top (sections 12 and 13) with the drivers,
+loads and constraints given there. The following was not checked.
+
+* The switching of ``scan_en`` is timed in no mode, since both modes hold
+  it constant, and capture at the functional clock rates is not
+  constrained.
+* The comparison takes one figure a pin, the worst over every clock that
+  the pin's paths reach.
+* Minimum pulse width and minimum period at the clock pins were not
+  compared between model and netlist.
+* A path that leaves the block and returns through the top was not part of
+  the trial (section 12.2).
+* The trial top's routing is light (3.2% of the margin's capacity) and
+  bends only the APB bus and four scan nets. The top's own supply drop and
+  the design rules of a merged top GDS were not checked.
+* The SRAM macros have typical timing views only and no layout, so every
+  figure that rests on them is an estimate, and a top must merge their
+  layout into the GDS itself.
 
 
 10. ECO build
@@ -401,7 +521,7 @@ layout into the GDS itself.
 The ECO build is the frozen build's routed database after the kit update
 (specification, section 11), which bans drive-1 SLVT cells and AOI or OAI
 cells of five or more inputs and raises the wire capacitance of M2 to M5 by
-12%. Its views are written the same way, with the parasitics extracted by
+12%. Its views are written the same way, with the parasitics that sign-off extracts by
 the generated rules of the update, so its timing models and constraint
 figures are those of the updated kit. The cell libraries are the kit's.
 
@@ -410,24 +530,9 @@ inputs of ``u_occupancy.occupied_q[175]`` and ``u_occupancy.occupied_q[192]``,
 and in the fill and wiring around them. No instance is removed, resized or
 moved, none is banned, and the macros, pins, outline and supply wiring are
 those of the frozen build. ``eco_changes.txt`` beside the views gives the
-count: 2 of 43,417 standard cells. The following table gives the figures of
-the ECO build that a top uses, measured by ``make handoff-eco`` in the
-release run (run 13, commit 393f586).
-
-===============================  ===========  ===========  ===========
-Figure                           SS           TT           FF
-===============================  ===========  ===========  ===========
-core_clk insertion, mean (ps)    222.9        166.9        135.4
-core_clk insertion, min-max      211.8-235.1  159.2-173.5  128.4-141.6
-SRAM clock pins, min-max (ps)    152.4-168.6  113.0-125.9  90.3-102.3
-mesh_clk insertion, mean (ps)    218.6        167.1        138.4
-apb_pclk insertion, mean (ps)    44.9         33.9         27.7
-===============================  ===========  ===========  ===========
-
-The insertion delays are 0.3 to 1.4 ps longer than the frozen build's,
-because the clock wires on M2 to M5 carry more capacitance. Port hold at FF
-is 6.1 ps on the worst input (``scan_in[7]``) and 23.0 ps on the worst
-output (``m_idx_tdata[11]``). A top that was balanced against the frozen
+count: 2 of 43,417 standard cells. Its insertion delays (section 3.1) are
+0.3 to 1.6 ps longer than the frozen build's, because the clock wires on M2
+to M5 carry more capacitance, so a top that was balanced against the frozen
 views takes the ECO views without a change of its tree.
 
 
@@ -440,42 +545,27 @@ places and supply wiring of the ECO build, which sign-off and the project's
 floorplan check confirm, so the ECO build's LEF abstract fits it and a top
 can take it in place of the ECO build without a change of floorplan. Its
 netlist, SPEF, timing models and constraint figures are its own, written by
-``make handoff-recovery`` from its layout, with the parasitics extracted by
-the updated kit's rules.
+``make handoff-recovery`` from its layout, with the parasitics that sign-off
+extracts by the updated kit's rules.
 
 It differs from the ECO build in the following ways. Hold repair uses the
 kit's LVT delay cells (HB1xp67 to HB4xp67) as well as buffers, and the build
 holds 1,135 hold cells against 7,083 in the ECO build. The scan chains have
 the same ports and lengths (section 8), but each chain follows the clock
 tree, so its flops and their order differ. The clock gates of each unit
-stand together, so the gated branches are built from other places. The
-following table gives the figures that a top uses, measured by
-``make handoff-recovery`` on the build of run 20.
+stand together, so the gated branches are built from other places.
 
-===============================  ===========  ===========  ===========
-Figure                           SS           TT           FF
-===============================  ===========  ===========  ===========
-core_clk insertion, mean (ps)    214.8        161.0        130.8
-core_clk insertion, min-max      205.2-225.6  153.2-167.5  123.8-137.6
-SRAM clock pins, min-max (ps)    137.5-143.1  104.7-107.5  85.1-88.2
-mesh_clk insertion, mean (ps)    217.4        167.7        140.3
-apb_pclk insertion, mean (ps)    44.9         34.2         28.2
-===============================  ===========  ===========  ===========
+Its insertion delays and port margins are given in sections 3.1 and 3.3.
+The ``core_clk`` insertion is 3.2 ps (FF) to 6.4 ps (SS) shorter than the
+ECO build's, and a top that balances against the mean takes it from these
+views.
 
-The ``core_clk`` insertion is 4.6 ps (FF) to 8.1 ps (SS) shorter than the ECO build's, and a
-top that balances against the mean takes it from these views. Port hold at
-FF, timed with the project's constraints, is 5.5 ps on the worst input
-(``scan_in[7]``) and 22.5 ps on the worst output (``m_idx_tdata[16]``). By
-interface it is 10.6 ps on the ingress inputs, 11.7 ps on ``mesh_in``,
-5.7 ps on the egress ready inputs and 5.8 ps on the APB inputs. These are
-the margins that a top should keep when it times the block flat.
-
-The timing models have the pins and arcs of the other builds (1,772 pins and
-3,524 arc sets at each corner), but their delays come from this layout, so a
-top that was timed with the ECO build's models must be timed again with
-these. The recovery build's netlist holds the delay cells HB1xp67 to HB4xp67,
-which the top's own flow may bar. They are part of the block and need no
-action of the top.
+The timing models have the pins and arcs of the other builds, but their
+delays come from this layout, so a top that was timed with the ECO build's
+models must be timed again with these. The recovery build's netlist holds
+the delay cells HB1xp67 to HB4xp67, which the top's own flow may bar. They
+are part of the block and need no action of the top. Its static drop and
+the cause of its rise are given in section 5.
 
 
 12. Trial in a top
@@ -524,41 +614,41 @@ document and a top clock arrival of 240 ps late and 140 ps early on
 file is read in both sessions of a comparison, so these figures move both
 sides alike.
 
-The timing model applies the top's settings in the following way.
+A top that uses the models keeps to the following rules, which the trial
+top follows.
 
-* Uncertainty is not part of the model's arcs. The top applies its own once.
-* The model's setup and hold arcs hold the block's derates, because the
-  model is written from the block's constraints with their derates. The top
-  applies no check derate, so they are not derated twice.
-* The model's clock-to-output arcs hold no derate. The top's global cell
-  derate applies to the model cell as to any other cell, which gives the
-  block's 0.95 and 1.05 on the whole path.
-* Common-path pessimism inside the block is removed when the model is
-  written. In the trial no top register shares a clock path with the block,
-  so the top removes none on either side.
-* The models are written with an ideal edge at each clock pin and no
-  driving cell (section 2). The top times its own clock driver.
+* Uncertainty is not part of any arc. The top applies its own once.
+* Every arc of a model holds the block's derates, 0.95 early and 1.05 late
+  on cells and wires, with the common clock path inside the block credited.
+  The top holds the model cell at a derate of 1.0
+  (``set_timing_derate -cell_delay 1.0`` on the model's cell) and applies no
+  check derate, so nothing is derated twice. The models stand for the
+  block's 5% of variation. A top that needs another figure inside the block
+  times it flat.
+* Each clock pin is driven by a ``BUFx12f_ASAP7_75t_L`` or a stronger
+  buffer, with at most 60 ohm and 12 fF of wire to the pin. A model gives
+  each clock pin the effective capacitance that this buffer sees on the
+  routed clock net, at the model's corner, because a lumped load of the
+  net's total capacitance slows the driver. On the recovery build at FF,
+  the top's ``BUFx12f_ASAP7_75t_L`` took 10.9 ps on the total of 10.4 fF
+  of ``core_clk`` (model, before this edit) and 9.4 ps on the routed net
+  (flat), so the model placed the block's clock 1.5 ps late, and model hold
+  at the outputs and setup at the inputs read 1.1 to 1.2 ps optimistic.
+  Section 13.2 gives the error of weaker drivers.
+* The resets are asynchronous. The models carry no arc on them, and the top
+  keeps to the budget of section 7 from its reset source to each reset pin.
+* The eight pins ``m_idx_tdata[31:24]`` carry the constant of their tie
+  cell, which the top's timer propagates.
+* A path that leaves the block and comes back into it through the top, such
+  as a scan chain joined through a top buffer, gets no credit for the clock
+  path that its two ends share inside the block. The model reads it
+  pessimistic by up to the block's own credit (about 19 ps at FF and 33 ps
+  at SS in a probe on the recovery build's shift mode). Such paths are
+  timed flat where their margin is tight.
 
-Three points of how the models are written follow from the trial.
-
-* A model gives each clock pin the total capacitance of the block's clock
-  net, while a driver in the top sees the net's resistance shielding part
-  of it. At FF the top's ``BUFx12f_ASAP7_75t_L`` took 10.9 ps on the
-  model's lumped load of 8.65 fF and 9.4 ps on the routed net, so the
-  model placed the block's clock 1.5 ps late, and model hold at the
-  outputs and setup at the inputs read 1.1 to 1.2 ps optimistic. Each
-  model therefore gives its clock pins the effective capacitance that a
-  ``BUFx12f_ASAP7_75t_L`` sees on the routed net, at the model's corner.
-* The reset pins are asynchronous into two-flop synchronizers. The block
-  bounds the path from each reset pin to its first stage by one period with
-  the clock latency ignored, which a setup arc of a model cannot express
-  (such an arc counts the latency, and read 120 ps optimistic at FF). The
-  models are therefore written with the resets as false paths and carry no
-  arc on them, and the integration notes give the bound that the top keeps
-  to the reset pin.
-* The eight pins ``m_idx_tdata[31:24]`` are driven by tie cells inside the
-  block. The models give them the constant function of their tie cell, so
-  that the top's timer propagates the constant.
+In the flat session, the block's own exceptions between its registers (the
+crossing bounds of the register interface) apply with their objects under
+``u_block``, and the session fails on any path inside the block that misses.
 
 12.3 Comparison
 ---------------
@@ -600,16 +690,165 @@ apb_paddr[1:0]           both            not connected inside the block
 12.5 Abstract in a top
 ----------------------
 
-The trial floorplan (``tests/cases/trial/``) places the abstract as a fixed
-block in a die with a margin of 12 um on every side. Every signal pin gets
-a top pin on the facing die edge, on the same layer and at the same
-position along the edge, so that each top wire runs straight. The top's own
-M8 and M9 supply wiring joins every VDD and VSS pin shape of the abstract as
-drawn, the narrow VDD pieces over the list macros included. Every signal net
-is routed by the router, globally and in detail, with no buffer. The bars
-are no router violation, every net routed, every block pin reached, no top
-wire on M1 to M7 over the block, and each supply net one connected piece
-that includes the block's pins. Each bar is shown by the layout tool's own
-report. A separate check (``scripts/check_abstract.py``) compares the
-abstract with the block's GDS: the outline and every pin shape on its layer
-with its net's label.
+The trial floorplan (``tests/cases/trial/trial.tcl``) places the abstract as
+a fixed block at (12.48, 12.48) um in a die of 263.046 x 173.73 um. The
+margin is 13 times 0.96 um, the least common multiple of the M4 to M9 track
+pitches, so the top's tracks fall on the block's pins. A top must place the
+block's origin on a multiple of 0.96 um from the origin of its M4 to M9
+tracks. At a margin of 12.50 um the router found no access to any pin.
+
+Every signal pin gets a top pin on the facing die edge, on its block pin's
+layer and with its size. 1,687 stand in line with their block pin, the 81
+pins of the APB bus stand 9.6 um west of theirs, so that their routes bend
+and change layer in the margin, and the four pins of scan chains 2 and 3
+stand on the opposite (south) edge, so that their routes must go round the
+block. The top's own M8 and M9 supply wiring is drawn over every VDD and VSS
+pin shape of the abstract as drawn (the narrow VDD pieces over the list
+macros included) and joined to M8 rails in the north and south margins.
+Every signal net is routed by the router, globally and in detail, on M4 to
+M7 with no buffer.
+
+Each bar is shown by a report of the layout tool or by a walk of the layout
+tool's database, and the session fails on any bar that is not met.
+
+==============  ============================================================
+Bar             Shown by
+==============  ============================================================
+ports           every top pin placed on its planned layer, edge and span
+overflow        global route congestion table, 0 overflow
+violations      detailed route, 0 violations, and the rule check of the
+                whole top, supply included, 0 violations
+routed          every net one piece from its top pin to the block pin
+reached         every block pin touched by its net's wire
+bends           every APB net changes layer in the margin
+over_block      no top shape on M1 to M7 over the block beyond its pins
+VDD, VSS        the top's own wiring walked shape by shape is one piece per
+                net and joins every M9 pin shape of the block, every M8
+                strap and every M8 landing under a joined strap
+==============  ============================================================
+
+The layout tool's own grid check (``check_power_grid``) runs too, but it
+takes the block's pin shapes as joined inside the block, so it passes with a
+strap left out, and the walk carries the supply bar. Each bar is seen to fail
+on a fault of its own (``make handoff-trial-layout-bad``): a top pin moved
+by 0.96 um, a strap left out, a blockage over a pin, a crowded margin, a
+wire cut short of its pin, a wire run into the block, and an abstract
+without its M1 to M7 obstructions, over which the router then cuts across
+the block.
+
+``scripts/check_abstract.py`` compares the abstract with the block's GDS:
+the outline, and every pin shape on its layer with its net's label. Signal
+pins and the M9 supply shapes are compared on the GDS pin datatype. The GDS
+holds no pin shape or label for the M8 supply straps, which the merge writes
+from the DEF's special wiring, so these are compared on the drawing layer
+with their net taken from the GDS net property. The check is seen to fail
+on a copy of an abstract with one pin moved (``make check-abstract-bad``).
+
+
+13. Results of the trial
+========================
+
+13.1 Runs
+---------
+
+The trial of release 1.2 ran in run 28 (see ``runs/``), on a clean checkout
+with an empty build folder, after ``make signoff`` and ``make handoff``:
+``make handoff-trial`` (the timing comparison, the trial layout and the
+abstract check of all three builds), ``make handoff-trial-bad`` and ``make
+handoff-trial-layout-bad`` (the spoiled cases) and ``make
+handoff-trial-drivers`` (other clock drivers). Every figure of this section
+comes from that run.
+
+13.2 Timing models
+------------------
+
+Every comparison of the three builds, two modes and three corners met its
+bars: 18 comparisons of 3,510 checks each (1,772 pins, setup and hold), and
+34 checks without timing by the rules of section 12.4. The worst
+differences of each build are given in the following table, as model slack
+less flat slack. The run record gives them by mode, corner and interface.
+
+========  ==================================  ==================================
+Build     Worst optimistic (bar 1 ps)         Worst pessimistic (bar 5 ps)
+========  ==================================  ==================================
+frozen    +0.54 ps, apb_prdata[13] hold, SS   -2.59 ps, apb_paddr[11] hold, SS
+ECO       +0.54 ps, apb_prdata[6] hold, SS    -2.25 ps, apb_paddr[10] hold, SS
+recovery  +0.66 ps, scan_in[4] hold, TT       -3.19 ps, apb_paddr[4] hold, SS
+========  ==================================  ==================================
+
+Each model read in a fresh session of the layout tool without a warning,
+and so did each top constraint file. The only warning of the sessions is
+the layout tool's note that no LEF was read, since they time only. In every flat session the block's own
+exceptions applied without a warning and no path inside the block missed.
+The worst hold inside the block at FF was 3.96 ps (frozen), 5.36 ps (ECO)
+and 4.55 ps (recovery), against 4.0, 5.4 and 3.4 ps that sign-off reads for
+the block alone with an ideal clock at its pins.
+
+Three spoiled inputs were refused: the recovery build's FF model with the
+hold arc of ``s_pil_tdata[4]`` moved by 10 ps (optimistic by 10.57 ps), a
+top that derates the model a second time (pessimistic by up to 7.39 ps at
+``apb_pready``), and a model session that lost one pin. The comparison
+script's own bad-input cases run in CI.
+
+The error of other clock drivers is given in the following table, measured
+on the recovery build in functional mode. A top that drives a clock pin
+with one of these keeps the optimistic figure as extra margin.
+
+=====================================  ==========  ==========  ==============================
+Top clock driver                       Optimistic  Optimistic  Worst pin
+                                       at SS       at FF
+=====================================  ==========  ==========  ==============================
+BUFx12f_ASAP7_75t_L at the pin         0.61 ps     0.63 ps     scan_in[3], scan_in[4] hold
+BUFx12f_ASAP7_75t_L, 60 ohm, 12 fF     1.63 ps     1.18 ps     scan_in[3] hold
+BUFx8_ASAP7_75t_L at the pin           2.00 ps     1.26 ps     s_pil_tlast hold (SS)
+BUFx4_ASAP7_75t_L at the pin           5.26 ps     2.89 ps     s_pil_tlast hold
+=====================================  ==========  ==========  ==============================
+
+13.3 Abstract in a top
+----------------------
+
+The trial layout gave the same report for the three builds, whose abstracts
+are equal byte for byte. Every bar passed, as the following table gives.
+
+==============  ===========================================================
+Bar             Figure
+==============  ===========================================================
+ports           1,772 of 1,772: 1,687 in line, 81 APB 9.6 um along the
+                edge, 4 scan on the far edge
+overflow        0 (3.22% of the capacity used)
+violations      0 at the router's last iteration, 0 in the rule check of
+                the whole top
+routed          1,772 of 1,772 nets in one piece from top pin to block pin
+reached         1,772 of 1,772 block pins touched by their net's wire
+bends           81 of 81 APB nets change layer, 2 to 10 vias each, 320 in
+                all
+over_block      0 top shapes on M1 to M7 over the block; the four scan
+                nets take 363 to 405 um of wire round it
+VDD             one piece of 548 shapes and vias, joining 28 of 28 M9 pin
+                shapes (the two narrow pieces among them), 82 of 82 M8
+                straps and 6,381 of 6,381 M8 landings
+VSS             one piece of 548 shapes and vias, joining 28 of 28 M9 pin
+                shapes, 82 of 82 M8 straps and 6,383 of 6,383 M8 landings
+==============  ===========================================================
+
+Each of the seven faults failed its own bar, and the block placed at a
+margin of 12.50 um failed the router (no access point for 1,914 pins). A
+picture of the trial is ``runs/trial_top.png``.
+
+The abstract agreed with the GDS in every build: the outline, and 1,774
+pins (1,772 signal pins, VDD and VSS) with 14,756 rectangles, each equal to
+one GDS shape. The signal pins and the M9 supply shapes matched on the pin
+datatype with their labels. The M9 supply pins carry one label per net, and
+the M8 straps have neither pin shapes nor labels in the GDS, so they were
+matched on the drawing layer with the GDS net property (12,928 shapes).
+The copy of the recovery abstract with ``apb_paddr[0]`` moved by 0.2 um
+failed on that pin.
+
+13.4 Parasitics
+---------------
+
+Sign-off's extraction of each build gave three equal files for SS, TT and
+FF, so one SPEF serves every corner. On the recovery build, the flat timing
+of the trial top with the flow's own extraction (no via resistance, no
+coupling) differed from that with sign-off's by up to 15.2 ps at SS and
+8.0 ps at FF at the ports, which is why the views carry sign-off's.

@@ -42,6 +42,8 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 24   (d)      recovery      +152.9         0         +5.2       0         0    55.6       10_recovery.rst
 25   ad7a30b  sign-off      +121.9         0         +3.4       0         0    55.7       10_recovery.rst
 26   7bb7280  release x3    (e)            0         (e)        0         0    (e)        11_release.rst
+27   68eaf0c  release x3    (e)            0         (e)        0         0    (e)        12_release.rst
+28   7515a27  release x3    (e)            0         (e)        0         0    (e)        12_release.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -59,7 +61,9 @@ option in that run, and sign-off holds later runs to it.
 Runs 12 and 13 each rebuilt the frozen build and the ECO from a clean
 checkout and signed off both; their figures are given as frozen/ECO. Run
 13 used the release bars and is release 1.0. Run 26 rebuilt and signed off
-all three builds with the release bars and is release 1.1.
+all three builds with the release bars and is release 1.1. Runs 27 and 28
+did the same and tried the hand-off views in a trial top; run 28 is
+release 1.2.
 
 Run 09 times the frozen layout of run 07 under the updated kit, without a
 change. Run 10 is timed by the flow's own extraction, which reads setup

@@ -29,7 +29,8 @@ of commit 393f586, which signed off the frozen and ECO builds
 ([runs/09_release.rst](runs/09_release.rst)). Run 25 is the sign-off of the
 recovery build on a clean checkout of commit ad7a30b
 ([runs/10_recovery.rst](runs/10_recovery.rst)). Run 26, the release run of
-release 1.1, gave the same figures for all three. Every figure below comes
+release 1.1, and run 28, the release run of release 1.2, gave the same
+figures for all three. Every figure below comes
 from the run named in its column head unless a row names another run.
 Timing is at the corner named, with extracted parasitics, 5% OCV and the
 specification's uncertainty; the ECO and recovery builds are timed with the
@@ -90,6 +91,89 @@ TT without the macros.
 | Port register skew | 14.0 ps | 14.1 ps | 16.9 ps |
 | Clock slew at TT | 31.0 ps | 32.0 ps | 27.0 ps |
 | Static drop, VDD and VSS | 1.38 %, 1.28 % | 1.44 %, 1.32 % | 1.78 %, 1.30 % |
+
+## Hand-off
+
+`make handoff` writes the views of each build into `handoff/` of its build
+folder: GDS, LEF abstract, routed netlist, the parasitics that sign-off
+extracts (one file serves SS, TT and FF, whose extractions are equal), a
+Liberty model and a stand-alone SDC for each mode (functional and scan
+shift) and corner. `make handoff-trial` then uses every view as chip
+integration would, in a trial top kept in `tests/cases/`
+([doc/integration.rst](doc/integration.rst), sections 12 and 13):
+
+- Each build's models were timed against the routed netlist with its
+  parasitics in the same top, at every pin, corner and mode: 18 comparisons
+  of 3,510 checks each. The model was at most 0.66 ps optimistic (bar 1 ps)
+  and at most 3.19 ps pessimistic (bar 5 ps), in run 28.
+- The abstract was placed, supplied on M8 and M9 and routed to: 1,772 of
+  1,772 nets routed and pins reached, no overflow, no router or rule
+  violation, no top wire on M1 to M7 over the block, and each supply net one
+  piece that joins all 28 M9 pin shapes, 82 M8 straps and every M8 landing
+  of the block.
+- The abstract agreed with the GDS in its outline and in all 14,756 pin
+  rectangles.
+
+A top that uses the views must:
+
+- time one corner a session with that corner's model and SDC, hold the
+  model cell at a derate of 1.0 and apply no check derate, since every arc
+  holds the block's 5% derates;
+- drive each clock pin with a `BUFx12f_ASAP7_75t_L` or stronger, with at
+  most 60 ohm and 12 fF of wire, or keep the extra margin measured for other
+  drivers (2.0 ps for BUFx8, 5.3 ps for BUFx4, at SS);
+- treat both resets as asynchronous, within the budgets of integration
+  notes section 7, and read `m_idx_tdata[31:24]` as constant 0;
+- place the block's origin on a multiple of 0.96 um from its M4 to M9
+  tracks, and join its M9 and M8 supply pin shapes as drawn (26 full VDD
+  straps and two narrow pieces, 28 VSS straps);
+- keep its own supply drop within what the block leaves, 6.41 mV of VDD for
+  the recovery build (integration notes, section 5);
+- time flat any path that leaves the block and returns into it, which the
+  model reads pessimistically.
+
+## Release 1.2
+
+Release 1.2 is commit 7515a27. Run 28 is `make signoff
+SIGNOFF_FLAGS=--release`, `make handoff` and `make handoff-trial` with its
+spoiled cases on a clean checkout of it ([runs/12_release.rst](runs/12_release.rst)).
+It gave SIGNOFF PASS for the three configurations with every figure of
+release 1.1, and the synthesized netlists, routed and final databases, DEF,
+netlists and SPEF of all three builds are equal byte for byte to those of a
+clean build of release 1.1 (the GDS files differ only in their dates). Later
+commits change documents and run records only.
+
+Release 1.2 changes how the views are written, not the builds: models for
+both modes at every corner with the block's derates in every arc, effective
+clock pin loads, no arcs on the asynchronous resets and the constant index
+byte as a function; stand-alone constraints for each corner; sign-off's
+parasitics. The plan of the trial was reviewed before it ran (R47 to R58 of
+the design review), and the recovery build's drop rise was traced to the
+east edge, where each rail reaches the last VDD strap through one via stack
+and the recovery clock tree put more mesh clock buffers on one rail
+(integration notes, section 5.1). Nothing stands in `signoff/pending`.
+
+Open and weak points of release 1.2:
+
+- The switching of `scan_en` is timed in no mode, and capture at the
+  functional clock rates is not constrained.
+- The comparison takes one figure a pin over all clocks, and pulse width and
+  period at the clock pins were not compared.
+- Paths that leave the block and return through the top read pessimistic
+  with the models (about 19 ps at FF and 33 ps at SS in a probe of a scan
+  chain joined through a top buffer).
+- The clock pin loads suit a strong driver only (see above).
+- The trial's routing is light and bends only the APB bus and four scan
+  nets; the top's own drop and the rules of a merged top GDS were not
+  checked.
+- The recovery build's VDD drop is 1.78 % (of 0.70 V), with its cause known
+  and not repaired, since a repair changes a signed-off layout.
+- Carried over from release 1.1: hold at FF is met by 3.4 ps in the
+  recovery build, which uses the kit's delay cells; the SRAM clock lead
+  depends on a tree-builder option; in scan shift mode the resets reach some
+  handshake outputs through the reset bypass; counter bits above bit 19 are
+  reached by no bench run; the SRAM figures are estimates; every build has
+  26 full VDD straps on M9 against 28 for VSS.
 
 ## Release 1.1
 
@@ -184,14 +268,17 @@ dates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement with the floorplan, cell, mesh and scan checks; the checks of the kit update, the ECO, the hold count and the drop-in floorplan on their bad inputs; equivalence of the placed netlist; the early sign-off runs of the frozen and recovery builds |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the unit bench; the four-state reset run; the flow through placement with the floorplan, cell, mesh and scan checks; the checks of the kit update, the ECO, the hold count, the drop-in floorplan, the abstract and the timing comparison on their bad inputs; equivalence of the placed netlist; the early sign-off runs of the frozen and recovery builds |
 | `make signoff` | the three builds from synthesis to GDS, the project's own checks on each, and the whole sign-off run of each, frozen first |
 | `make synth floorplan place cts route finish gds` | the frozen build stage by stage into `build/psd_top/` |
 | `make kit eco` | the kit update into `build/kit/` and the ECO into `build/psd_top_eco/` |
 | `make recovery` | the recovery build into `build/psd_top_recovery/` |
 | `make check-hold` | the recovery build's hold cells by cause, against its target |
 | `make eco-start` | the frozen layout timed under the updated kit |
-| `make handoff` | the hand-off views of the three builds, in `handoff/` of each build folder |
-| `make pictures` | pictures of the placed and routed frozen build and of the routed ECO and recovery builds |
+| `make handoff` | the hand-off views of the three builds, in `handoff/` of each build folder, with sign-off's extraction of each |
+| `make handoff-trial` | the views tried in a trial top: models against flat timing, the abstract placed, supplied and routed, the abstract against the GDS |
+| `make handoff-trial-bad handoff-trial-layout-bad` | the spoiled cases of the trial, each of which must fail |
+| `make handoff-trial-drivers` | the models timed with other clock drivers, against the margins of the integration notes |
+| `make pictures trial-pictures` | pictures of the placed and routed frozen build, of the routed ECO and recovery builds, and of the trial top |
 
 The test command is `make ci`.
