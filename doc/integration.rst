@@ -90,10 +90,11 @@ The parasitics come from sign-off's own extraction of the build (``signoff
 run --only parasitics``). It writes a file for each of SS, TT and FF, and
 the three were equal byte for byte for every build, because the kit has one
 set of extraction rules. The views step fails if they ever differ. The
-flow's own extraction leaves out the via resistances and the coupling that
-sign-off's holds. On the recovery build, the flat timing of the trial top
-with the flow's extraction differed from that with sign-off's by up to
-15.2 ps at SS and 8.0 ps at FF at the ports.
+flow's own extraction uses the same rules but not the cut resistances that
+sign-off sets before it extracts. On the recovery build, the flat timing of
+the trial top with the flow's extraction differed from that with sign-off's
+by up to 15.2 ps at SS and 8.0 ps at FF at the ports, in a comparison made
+while the trial was prepared.
 
 The abstract blocks M1 to M7 over the whole outline, so the top routes no
 signal across the block. Above M7 it holds only the supply pins (section 5),
@@ -849,6 +850,6 @@ failed on that pin.
 
 Sign-off's extraction of each build gave three equal files for SS, TT and
 FF, so one SPEF serves every corner. On the recovery build, the flat timing
-of the trial top with the flow's own extraction (no via resistance, no
-coupling) differed from that with sign-off's by up to 15.2 ps at SS and
-8.0 ps at FF at the ports, which is why the views carry sign-off's.
+of the trial top with the flow's own extraction differed from that with
+sign-off's by up to 15.2 ps at SS and 8.0 ps at FF at the ports (section
+2), which is why the views carry sign-off's.
