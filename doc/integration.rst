@@ -93,8 +93,7 @@ set of extraction rules. The views step fails if they ever differ. The
 flow's own extraction uses the same rules but not the cut resistances that
 sign-off sets before it extracts. On the recovery build, the flat timing of
 the trial top with the flow's extraction differed from that with sign-off's
-by up to 15.2 ps at SS and 8.0 ps at FF at the ports, in a comparison made
-while the trial was prepared.
+by up to 15.2 ps at SS and 8.0 ps at FF at the ports (run 28).
 
 The abstract blocks M1 to M7 over the whole outline, so the top routes no
 signal across the block. Above M7 it holds only the supply pins (section 5),
