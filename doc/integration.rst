@@ -95,6 +95,10 @@ sign-off sets before it extracts. On the recovery build, the flat timing of
 the trial top with the flow's extraction differed from that with sign-off's
 by up to 15.2 ps at SS and 8.0 ps at FF at the ports (run 28).
 
+Besides the layers of the kit's layer map, the GDS holds the placement
+blockages on 31/0 and the region fences of the mesh stages on 32/0, which
+the map does not name and a top can drop.
+
 The abstract blocks M1 to M7 over the whole outline, so the top routes no
 signal across the block. Above M7 it holds only the supply pins (section 5),
 and the top's M8 and M9 may pass over the block between them.
