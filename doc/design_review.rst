@@ -350,3 +350,23 @@ R57   low       The trial holds one load and slew point   Recorded; the model's 
 R58   low       The plan's example of the clock pin load  The example names clock, build and    integration notes, section
                 named no clock, build or corner.          corner.                               12.2
 ====  ========  ========================================  ====================================  ==============================
+
+The trial also showed the following two points of the block itself, which
+are recorded and not repaired in this release, because a repair changes a
+signed-off layout or its abstract.
+
+====  ========  ========================================  ====================================  ==============================
+ID    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ==============================
+R59   medium    Beyond the last VDD strap at the east     Recorded with its cause in the        sign-off drop tables of runs
+                edge (x 232.61 um), each rail reaches     integration notes (section 5.1);      26 and 28, analysis run again
+                the grid through one via stack. The       the recovery build's VDD drop of      with the named cells at 0 W
+                recovery tree put four mesh clock         1.78% stays under the 3% limit.
+                buffers and 45 inverters on one such
+                rail, and its VDD drop rose from 1.44%
+                to 1.78%.
+R60   low       The block's GDS holds the M8 supply       Recorded in the integration notes     run 28, abstract check
+                straps as wiring only, with no pin        (section 13.3); the abstract check
+                shape or label, while the abstract        compares them on the drawing layer
+                gives them as supply pins.                with the GDS net property.
+====  ========  ========================================  ====================================  ==============================
