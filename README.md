@@ -147,9 +147,9 @@ Release 1.2 changes how the views are written, not the builds: models for
 both modes at every corner with the block's derates in every arc, effective
 clock pin loads, no arcs on the asynchronous resets and the constant index
 byte as a function; stand-alone constraints for each corner; sign-off's
-parasitics. The plan of the trial was reviewed before it ran (R47 to R58 of
-the design review), and the recovery build's drop rise was traced to the
-east edge, where each rail reaches the last VDD strap through one via stack
+parasitics. The plan of the trial was reviewed by a reviewer outside it (R47 to R58 of
+the design review, with R59 and R60 for two points of the block itself),
+and the recovery build's drop rise was traced to the east edge, where each rail reaches the last VDD strap through one via stack
 and the recovery clock tree put more mesh clock buffers on one rail
 (integration notes, section 5.1). Nothing stands in `signoff/pending`.
 
