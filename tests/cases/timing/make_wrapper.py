@@ -52,7 +52,7 @@ def bits(name, width):
     return [(f"{name}[{bit}]", f"{name}_{bit}") for bit in range(width)]
 
 
-def write_wrapper(ports, path, clock_driver):
+def write_wrapper(ports, path, clock_driver, loops=()):
     lines = [
         "// " + "=" * 70,
         "// psd_wrap.v    Trial top around psd_top for timing",
@@ -86,7 +86,8 @@ def write_wrapper(ports, path, clock_driver):
             continue
         for bit, label in bits(name, width):
             target = f"{name}_block[{bit[len(name) + 1:-1]}]" if width else f"{name}_block"
-            lines.append(f"  {INPUT_DRIVER} u_drive_{label} (.A({bit}), .Y({target}));")
+            source = loops.get(bit, bit)
+            lines.append(f"  {INPUT_DRIVER} u_drive_{label} (.A({source}), .Y({target}));")
     lines.append("")
 
     lines.append("  psd_top u_block (")
@@ -106,18 +107,24 @@ def spef_name(bit):
     return bit
 
 
-def write_spef(ports, path, clock_wire):
+def write_spef(ports, path, clock_wire, loops=()):
     # One stub resistor a top net joins each driver to its loads, so that
     # the block's own networks, read under u_block, have a driver to join.
     nets = []
     for direction, name, width in ports:
         for bit, label in bits(name, width):
             if direction == "output":
-                nets.append((bit, [("*P", bit, "O"), ("*I", f"u_block:{bit}", "O")]))
+                connections = [("*P", bit, "O"), ("*I", f"u_block:{bit}", "O")]
+                for loop_input, loop_output in loops.items():
+                    if loop_output == bit:
+                        label_in = loop_input.replace("[", "_").replace("]", "")
+                        connections.append(("*I", f"u_drive_{label_in}:A", "I"))
+                nets.append((bit, connections))
                 continue
             inner = f"{name}_block[{bit[len(name) + 1:-1]}]" if width else f"{name}_block"
             driver = f"u_clock_{name}" if name in CLOCKS else f"u_drive_{label}"
-            nets.append((bit, [("*P", bit, "I"), ("*I", f"{driver}:A", "I")]))
+            if bit not in loops:
+                nets.append((bit, [("*P", bit, "I"), ("*I", f"{driver}:A", "I")]))
             nets.append((inner, [("*I", f"{driver}:Y", "O"), ("*I", f"u_block:{bit}", "I")]))
     lines = [
         '*SPEF "ieee 1481-1999"',
@@ -148,7 +155,8 @@ def write_spef(ports, path, clock_wire):
             lines.append(f"1 {connections[0][1]} {capacitance / 2:g}")
             lines.append(f"2 {connections[1][1]} {capacitance / 2:g}")
         lines.append("*RES")
-        lines.append(f"1 {connections[0][1]} {connections[1][1]} {resistance:g}")
+        for number, connection in enumerate(connections[1:], start=1):
+            lines.append(f"{number} {connections[0][1]} {connection[1]} {resistance:g}")
         lines.append("*END")
         lines.append("")
     with open(path, "w") as output:
@@ -163,10 +171,16 @@ def main():
     parser.add_argument("--clock-driver", default=CLOCK_DRIVER)
     parser.add_argument("--clock-wire", nargs=2, type=float, default=(0.1, 0.0),
                         metavar=("OHM", "PF"), help="top wire of each clock net")
+    parser.add_argument("--loop", action="append", default=[], metavar="OUTPUT:INPUT",
+                        help="drive an input's top buffer from an output of the block")
     arguments = parser.parse_args()
     ports = read_ports(arguments.rtl)
-    write_wrapper(ports, arguments.output, arguments.clock_driver)
-    write_spef(ports, arguments.spef, arguments.clock_wire)
+    loops = {}
+    for pair in arguments.loop:
+        output, _, loop_input = pair.partition(":")
+        loops[loop_input] = output
+    write_wrapper(ports, arguments.output, arguments.clock_driver, loops)
+    write_spef(ports, arguments.spef, arguments.clock_wire, loops)
     inputs = sum(max(width, 1) for direction, _, width in ports if direction == "input")
     outputs = sum(max(width, 1) for direction, _, width in ports if direction == "output")
     print(f"make_wrapper: {len(ports)} ports, {inputs} input and {outputs} output bits")
