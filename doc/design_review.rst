@@ -302,9 +302,9 @@ R48   high      The clock pin loads are the effective     The driver is a rule o
                 the model read input hold up to 5.3 ps    most 60 ohm and 12 fF of wire. The    (handoff-trial-drivers)
                 optimistic at SS.                         margin that other drivers need is
                                                           measured and given there.
-R49   medium    A path that leaves the block and comes    Recorded as a limit of the models     not covered by a run; the
-                back through the top (a scan chain        in the integration notes: such        probe figure is the
-                joined through a top buffer) keeps no     paths are pessimistic with the        reviewer's
+R49   medium    A path that leaves the block and comes    Recorded as a limit of the models     run 29, chain join timed flat
+                back through the top (a scan chain        in the integration notes: such        and with the model
+                joined through a top buffer) keeps no     paths are pessimistic with the
                 credit for the clock path common inside   model and are timed flat where
                 the block. The model read it 18.9 ps      margins are tight.
                 pessimistic at FF and 32.6 ps at SS.

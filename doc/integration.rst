@@ -509,8 +509,8 @@ loads and constraints given there. The following was not checked.
   the pin's paths reach.
 * Minimum pulse width and minimum period at the clock pins were not
   compared between model and netlist.
-* A path that leaves the block and returns through the top was not part of
-  the trial (section 12.2).
+* Of the paths that leave the block and return through the top, only one
+  scan chain join was timed (section 12.2).
 * The trial top's routing is light (3.2% of the margin's capacity) and
   bends only the APB bus and four scan nets. The top's own supply drop and
   the design rules of a merged top GDS were not checked.
@@ -646,9 +646,9 @@ top follows.
 * A path that leaves the block and comes back into it through the top, such
   as a scan chain joined through a top buffer, gets no credit for the clock
   path that its two ends share inside the block. The model reads it
-  pessimistic by up to the block's own credit (about 19 ps at FF and 33 ps
-  at SS in a probe on the recovery build's shift mode). Such paths are
-  timed flat where their margin is tight.
+  pessimistic by the block's own credit: 18.9 ps at FF and 32.6 ps at SS
+  for ``scan_out[0]`` joined to ``scan_in[1]`` in the recovery build's shift
+  mode (run 29). Such paths are timed flat where their margin is tight.
 
 In the flat session, the block's own exceptions between its registers (the
 crossing bounds of the register interface) apply with their objects under

@@ -2,9 +2,9 @@
 .. 12_release.rst    Release run with the trial of the hand-off views
 .. ----------------------------------------------------------------------
 
-============================
-Runs 27 and 28: release 1.2
-============================
+==================================
+Runs 27 to 29: release 1.2
+==================================
 
 Run 28 is release 1.2. It ran on a clean checkout of commit 7515a27 with an
 empty build folder, on 15 cores, as the following steps, one after the
@@ -232,10 +232,33 @@ each equal to a GDS shape) and refused the copy with ``apb_paddr[0]`` moved:
 
 .. image:: trial_top.png
 
-5. Not checked
+5. Run 29: a chain joined through the top
+=========================================
+
+Run 29 is ``make handoff-trial-loop`` at commit 4e53328, in the checkout of
+run 28 brought up to that commit, on its builds and views. The trial top
+drives ``scan_in[1]`` from ``scan_out[0]`` through a top buffer, and the
+recovery build is timed flat and with its shift model at SS and FF. The
+model was optimistic by no more than 1 ps at any pin, and on the joined
+path it read:
+
+=======  ===========  ===========  ==========
+Corner   Check        Flat (ps)    Model (ps)
+=======  ===========  ===========  ==========
+SS       setup        9,389.21     9,356.85
+SS       hold         243.46       210.85
+FF       setup        9,535.56     9,516.63
+FF       hold         122.09       103.14
+=======  ===========  ===========  ==========
+
+The model reads the path 32.6 ps (SS) and 18.9 ps (FF) pessimistic on hold,
+the credit for the clock path that the two ends share inside the block,
+which the flat session removes and the model cannot.
+
+6. Not checked
 ==============
 
-The trial does not time the switching of ``scan_en``, pulse width and
-period at the clock pins, or paths that leave the block and return through
-the top, and it does not analyse the top's own supply drop or the rules of
-a merged top GDS (integration notes, section 9).
+The trial does not time the switching of ``scan_en`` or pulse width and
+period at the clock pins, times one chain join only, and does not analyse
+the top's own supply drop or the rules of a merged top GDS (integration
+notes, section 9).

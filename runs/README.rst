@@ -44,6 +44,7 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 26   7bb7280  release x3    (e)            0         (e)        0         0    (e)        11_release.rst
 27   68eaf0c  release x3    (e)            0         (e)        0         0    (e)        12_release.rst
 28   7515a27  release x3    (e)            0         (e)        0         0    (e)        12_release.rst
+29   4e53328  trial loop    (e)            0         (e)        0         0    (e)        12_release.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -63,7 +64,8 @@ checkout and signed off both; their figures are given as frozen/ECO. Run
 13 used the release bars and is release 1.0. Run 26 rebuilt and signed off
 all three builds with the release bars and is release 1.1. Runs 27 and 28
 did the same and tried the hand-off views in a trial top; run 28 is
-release 1.2.
+release 1.2. Run 29 timed a scan chain joined through the trial top on the
+builds and views of run 28.
 
 Run 09 times the frozen layout of run 07 under the updated kit, without a
 change. Run 10 is timed by the flow's own extraction, which reads setup

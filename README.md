@@ -141,7 +141,8 @@ It gave SIGNOFF PASS for the three configurations with every figure of
 release 1.1, and the synthesized netlists, routed and final databases, DEF,
 netlists and SPEF of all three builds are equal byte for byte to those of a
 clean build of release 1.1 (the GDS files differ only in their dates). Later
-commits change documents and run records only.
+commits add the timing of a scan chain joined through the top (run 29, on
+the builds of run 28) and change documents and run records.
 
 Release 1.2 changes how the views are written, not the builds: models for
 both modes at every corner with the block's derates in every arc, effective
@@ -160,8 +161,8 @@ Open and weak points of release 1.2:
 - The comparison takes one figure a pin over all clocks, and pulse width and
   period at the clock pins were not compared.
 - Paths that leave the block and return through the top read pessimistic
-  with the models (about 19 ps at FF and 33 ps at SS in a probe of a scan
-  chain joined through a top buffer).
+  with the models (18.9 ps at FF and 32.6 ps at SS for a scan chain joined
+  through a top buffer, run 29).
 - The clock pin loads suit a strong driver only (see above).
 - The trial's routing is light and bends only the APB bus and four scan
   nets; the top's own drop and the rules of a merged top GDS were not
