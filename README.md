@@ -280,6 +280,7 @@ dates.
 | `make handoff-trial` | the views tried in a trial top: models against flat timing, the abstract placed, supplied and routed, the abstract against the GDS |
 | `make handoff-trial-bad handoff-trial-layout-bad` | the spoiled cases of the trial, each of which must fail |
 | `make handoff-trial-drivers` | the models timed with other clock drivers, against the margins of the integration notes |
+| `make handoff-trial-loop` | a scan chain joined through the trial top, timed flat and with the model |
 | `make pictures trial-pictures` | pictures of the placed and routed frozen build, of the routed ECO and recovery builds, and of the trial top |
 
 The test command is `make ci`.
