@@ -299,6 +299,36 @@ signoff:
 	$(MAKE) signoff-recovery
 
 # ----------------------------------------------------------------------
+# Drop estimate of the grid plan
+# ----------------------------------------------------------------------
+
+.PHONY: grid-estimate
+
+# Planning aid for the regular grid: the recovery build's signed-off
+# placement and cell power, solved with its own grid and with the plan's
+# (flow/grid_estimate.tcl), then compared by scripts/drop_map.py. It needs
+# the recovery build's sign-off run.
+GRID_ESTIMATE_FROM ?= $(BUILD_DIR)/signoff/recovery
+GRID_ESTIMATE_DIR  := $(BUILD_DIR)/grid_estimate
+
+grid-estimate:
+	test -f $(GRID_ESTIMATE_FROM)/layout/final.odb
+	for grid in kept plan; do \
+	  mkdir -p $(GRID_ESTIMATE_DIR)/$$grid; \
+	  cp $(GRID_ESTIMATE_FROM)/ir/VDD.tcl $(GRID_ESTIMATE_FROM)/ir/VSS.tcl $(GRID_ESTIMATE_DIR)/$$grid/; \
+	  for net in VDD VSS; do \
+	    LAYOUT=$(GRID_ESTIMATE_FROM)/layout/final.odb POWER_FROM=$(GRID_ESTIMATE_FROM)/ir NET=$$net \
+	      OUT=$(GRID_ESTIMATE_DIR)/$$grid GRID=$$([ $$grid = plan ] && echo flow/pdn_grid.tcl) \
+	      openroad -no_init -exit flow/grid_estimate.tcl > $(GRID_ESTIMATE_DIR)/$$grid/$$net.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for net in VDD VSS; do grep -q '^estimate: finished' $(GRID_ESTIMATE_DIR)/$$grid/$$net.log \
+	    || { tail -n 5 $(GRID_ESTIMATE_DIR)/$$grid/$$net.log; exit 1; }; done; \
+	done
+	python3 scripts/drop_map.py $(GRID_ESTIMATE_DIR)/kept $(GRID_ESTIMATE_DIR)/plan --stacks 8 \
+	  | tee $(GRID_ESTIMATE_DIR)/drop_map.txt
+
+# ----------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------
 

@@ -498,6 +498,128 @@ The static drop counts the same 83.9 mW, so the macro power in it is about
 twice the figures above, which errs on the safe side.
 
 
+9.1 Regular grid of the regrid build
+------------------------------------
+
+The frozen, ECO and recovery builds share the grid described above, whose
+M9 straps stand in pairs at irregular places and which has 26 full VDD
+straps against 28 VSS (Euskirchen-PSD integration notes, section 5). The
+regrid build (section 14) replaces it by the regular grid of this section.
+Its figures are held in ``flow/grid_plan.tcl``, which the grid script and
+the grid check both read. Positions are in um from the die's origin.
+
+==========================  ===============================================
+Item                        Plan
+==========================  ===============================================
+M9 straps                   1.2 um wide, full core height (y 1.08 to
+                            147.69), vertical; VDD and VSS alternate
+M9 pitch                    5.04 um from a strap to the next of its net;
+                            2.52 um between centres of neighbours, 1.32 um
+                            between their edges
+M9 places                   VDD centres at 2.04 + 5.04 k, VSS centres at
+                            4.56 + 5.04 k, k = 0 to 46: 47 straps of each
+                            net, from x 1.44 to 237.00 (core 1.08 to
+                            237.006)
+M8 straps                   0.08 um wide, horizontal, as in the other
+                            builds: in each band two VDD and VSS pairs at a
+                            10.8 um pitch, midway between two rails (VDD at
+                            y 2.835 and 13.635 in the south band); over each
+                            macro, one pair every eight supply bars (6.144
+                            um), midway between two bars
+Rail stacks                 at every crossing of an M1/M2 rail with an M9
+                            strap of its net: one cut on each of V2 to V8
+                            (80.7 ohm with sign-off's cut resistances)
+Macro stacks                at every crossing of a macro's M4 supply bar
+                            with an M9 strap of its net: one cut on each of
+                            V4 to V8
+M8 to M9                    cuts at a pitch of 0.114 um where an M8 strap
+                            crosses an M9 strap of its net
+Supply pins                 the 94 M9 straps only; the M8 straps are wiring
+==========================  ===============================================
+
+Drawing. All 94 M9 straps are drawn by one call of the grid generator, as
+a repeated VDD and VSS set at the pitch. Between calls the generator leaves
+out, without a message, a strap that comes within 2.0 um of an other-net
+strap of an earlier call; within one call it refuses a spacing fault as an
+error. The neighbours' edges stand 1.32 um apart, above the 1.0 um that M9
+needs between straps of 1.2 um over a parallel run of 1.8 um or more. The
+grid script then reads back every M9 shape of both nets and stops unless
+each planned strap is drawn at its place, width and height and no other M9
+shape exists. The eastmost strap ends 6 nm inside the core, and the
+generator draws it (the floorplan stage of the regrid build).
+
+Edge columns. The mesh stages are fenced at x 1.08 to 7.08 and 231.006 to
+237.006, and the rows there run 1.08 to 6.858 and 231.228 to 237.006 in the
+height of the macro rows. The west column holds the VDD strap at 2.04 and
+the VSS strap at 4.56, and the east column the VSS strap at 231.36, the VDD
+strap at 233.88 and the VSS strap at 236.40. At the core's west edge a rail
+ends 0.96 um (VDD) and 3.48 um (VSS) beyond its last stack, and at the east
+edge 3.126 um (VDD) and 0.606 um (VSS), against 4.40 um for VDD at the east
+edge and 4.35 um for VSS at the west edge in the recovery build.
+
+Short rows. Rows are cut back under each pin-escape keep-out, so no rail
+and no stack lies in a keep-out. The shortest rows are the strip of 4.86 um
+between the bank macros of channel A's east column and the keep-out of the
+list macros (x 110.268 to 115.128), which holds the VSS strap at 110.40 and
+the VDD strap at 112.92, and the mesh columns. The plan's reach is one
+pitch: every rail segment of either net has a stack of its net within 5.04
+um of each of its ends.
+
+Macros. Each bank macro (33.25 um) lies under six or seven straps of each
+net, and each list macro (8.36 um, x 119.178 to 127.538) under two VSS straps
+(120.48 and 125.52) and one VDD strap (123.00); the VDD strap at 128.04
+overlaps the macro by 0.098 um, short of its bars, and has no stack there. Two VSS straps cross a pin edge, at x 40.324 (39.24 to 40.44) and
+161.284 (160.20 to 161.40). Their stacks land only on the supply bars, which
+end 0.096 um inside the macro, and on rails, which the keep-out leaves out,
+so none stands at the pins or in the escape strip.
+
+Signal tracks. A stack column stands under each strap wherever rows run,
+with a stack every 0.54 um on the rails of its net. It takes one track on
+each of the vertical layers M3, M5 and M7 there and interrupts one M4 and
+one M6 track at each rail. The 94 columns take 94 of the 6,553 M3 tracks
+(1.4%), 94 of the 4,915 M5 tracks (1.9%) and 94 of the 3,686 M7 tracks
+(2.6%) across the core, against 56 columns in the recovery build. Each
+channel carries a bank's write bus and its pooling read fan-in on M4 to M7;
+across the rows of channel A (x 44.334 to 72.738) stand twelve columns, six
+of each net, against six in the recovery build.
+
+Current and drop. The figures below come from the recovery build's drop and
+current tables of its sign-off run (run 28) as ``scripts/drop_map.py
+--stacks`` reads them; a stack's current is that of its V2 cut, and the rail
+length it serves runs from midway to the neighbouring stacks of its rail, or
+to the rail's end.
+
+========================================  ===========  =======  ========  ==========
+Stack (recovery build)                    Current      Serves   Density   Cut drop
+========================================  ===========  =======  ========  ==========
+VDD (232.606, 26.73), east edge           105.8 uA     9.22 um  11.5/um   8.54 mV
+VDD (2.619, 27.27), west edge             87.3 uA      6.37 um  13.7/um   7.05 mV
+VDD (101.511, 122.85), north of channel   85.5 uA      9.60 um  8.9/um    6.90 mV
+VSS (235.251, 123.12), east edge          79.3 uA      6.52 um  12.2/um   6.40 mV
+========================================  ===========  =======  ========  ==========
+
+The recovery build's worst point (VDD, 12.49 mV at x 236.655 um on the rail
+at y 26.73 um) lies 4.27 um beyond the worst stack, whose cuts take 8.54 mV;
+the rail takes the remaining 3.95 mV. Under the plan the VDD stack at 233.88
+serves 231.36 to 236.87 um of that rail, 5.51 um, which at the same density
+gives 63 uA, 5.1 mV in the cuts, and a rail end of 3.0 um, whose drop under
+a uniform load scales with the square of its length, 1.9 mV: about 7.0 mV
+in all. Interior stacks serve one pitch, 5.04 um, so the stack north of
+channel A takes about 45 uA (3.6 mV), and the east VSS stack 3.0 um (37 uA,
+3.0 mV).
+
+The same placement and cell power solved again with the plan's grid
+(``make grid-estimate``, run 30: ``flow/grid_estimate.tcl`` on the layout
+that sign-off exported, with the resistances and the per-instance power of
+its drop analysis) gives 8.15 mV on VDD (worst stack 78.4 uA at (233.70,
+26.73), 5.65 um served) and 6.73 mV on VSS, against 12.49 mV and 9.07 mV
+for the grid kept, which that run reproduced exactly. The load is denser at
+the rail's end than the uniform estimate assumes. The target of the regrid
+build is a sign-off drop below the frozen build's, 9.68 mV on VDD and 8.93
+mV on VSS. Stacks of two cuts a layer gave 6.03 mV on VDD in the same
+estimate; they are kept in reserve, since their cut spacing on V3 to V6 has
+not been judged by sign-off's rule check.
+
 10. Clock tree, clock gating and scan
 =====================================
 
@@ -846,3 +968,26 @@ Setup at SS is 15.5 ps lower than in the ECO build, on the path from
 ``m_idx_tready`` to the index FIFO count, which keeps 121.9 ps of slack.
 The VDD drop rose to 1.78%, at the east edge beside the east mesh stage,
 against a limit of 3%.
+
+
+14. Regrid build
+================
+
+The regrid build is a derivative of the recovery build (section 13) with
+the regular grid of section 9.1. It lays out the same synthesized netlist
+under the same updated kit, from the recovery build's floorplan database
+with only the grid drawn again: its outline, rows, macro places and
+orientations, fences, taps, signal ports and signal pin shapes are those of
+the recovery build by construction. Its recipe is the recovery build's
+(hold repair at its causes, chains stitched after the tree, each unit's
+clock gates together), so only the grid and what it moves (placement, clock
+tree, hold repair and routing) differ.
+
+Its targets are SIGNOFF PASS with the release flag under the same limits;
+at most 2,000 hold cells and fewer than 5% of standard cells; a static drop
+on each rail below the frozen build's (9.68 mV on VDD and 8.93 mV on VSS at
+0.70 V); the grid bars of section 9.1 on its placed and final layouts; and
+signal pin shapes of its abstract equal to the recovery build's, so that a
+top that routes to the recovery build keeps its signal routing. Its supply
+pins differ: a top joins 47 VDD and 47 VSS straps at one pitch.
+

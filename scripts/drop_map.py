@@ -55,12 +55,92 @@ def read_script(path):
     return number(volts.group(1), path), power
 
 
+def read_ohms(path):
+    """Resistance of each layer and cut that the IR run was given (ohm a square or a cut)."""
+    with open(need(path)) as handle:
+        text = handle.read()
+    found = re.search(r"^set ::so::ohms \[list (.*)\]$", text, re.M)
+    if found is None:
+        fail("%s: no resistance list" % path)
+    words = re.findall(r'"([^"]*)"', found.group(1))
+    if not words or len(words) % 2:
+        fail("%s: resistance list is empty or odd" % path)
+    return {name: number(value, path) for name, value in zip(words[0::2], words[1::2])}
+
+
+def read_stacks(path):
+    """Current of every via from the lowest strap layer up (the stack's foot), and the
+    rail segments of that layer's lower neighbour, by row."""
+    feet = {}
+    rails = {}
+    with open(need(path), newline="") as handle:
+        rows = csv.reader(handle)
+        if next(rows, None) != CURRENT_HEADER:
+            fail("%s: unexpected header" % path)
+        for line, row in enumerate(rows, 2):
+            if len(row) != 7:
+                fail("%s:%d: %d fields" % (path, line, len(row)))
+            where = "%s:%d" % (path, line)
+            if (row[0], row[3]) == ("M2", "M3") and row[2] == row[5]:
+                feet[(number(row[1], where), number(row[2], where))] = abs(number(row[6], where))
+            elif row[0] == row[3] == "M1" and row[2] == row[5]:
+                y = number(row[2], where)
+                x0, x1 = sorted((number(row[1], where), number(row[4], where)))
+                rails.setdefault(y, []).append((x0, x1))
+    if not feet:
+        fail("%s: no M2-M3 vias" % path)
+    spans = {}
+    for y, pieces in rails.items():
+        pieces.sort()
+        merged = [list(pieces[0])]
+        for x0, x1 in pieces[1:]:
+            if x0 <= merged[-1][1] + 1e-6:
+                merged[-1][1] = max(merged[-1][1], x1)
+            else:
+                merged.append([x0, x1])
+        spans[y] = merged
+    return feet, spans
+
+
+def stack_table(label, rail, build, count):
+    """The stacks with most current, the rail length each serves and its cut drop."""
+    ohms = read_ohms(os.path.join(os.path.dirname(build.current_file), rail + ".tcl"))
+    cuts = ["V%d" % n for n in range(2, 9)]
+    missing = [cut for cut in cuts if cut not in ohms]
+    if missing:
+        fail("%s: no resistance for %s" % (rail, " ".join(missing)))
+    r_stack = sum(ohms[cut] for cut in cuts)
+    feet, spans = read_stacks(build.current_file)
+    values = sorted(feet.values())
+    print("%s %s: %d stacks, median %.1f uA, cuts V2 to V8 %.1f ohm a stack"
+          % (label, rail, len(feet), values[len(values) // 2] * 1e6, r_stack))
+    print("  %-18s %9s %8s %-18s %9s %9s" % ("stack x,y (um)", "uA", "cuts_mV", "rail span (um)",
+                                             "serves", "uA/um"))
+    by_row = {}
+    for x, y in feet:
+        by_row.setdefault(y, []).append(x)
+    for (x, y), current in sorted(feet.items(), key=lambda item: -item[1])[:count]:
+        span = next((s for s in spans.get(y, []) if s[0] - 1e-6 <= x <= s[1] + 1e-6), None)
+        if span is None:
+            fail("%s: stack at %.3f,%.3f stands on no M1 rail" % (rail, x, y))
+        mates = sorted(other for other in by_row[y] if span[0] <= other <= span[1])
+        index = mates.index(x)
+        west = span[0] if index == 0 else (mates[index - 1] + x) / 2
+        east = span[1] if index == len(mates) - 1 else (x + mates[index + 1]) / 2
+        print("  %-18s %9.1f %8.2f %-18s %9.2f %9.2f"
+              % ("%.3f,%.3f" % (x, y), current * 1e6, current * r_stack * 1e3,
+                 "%.3f-%.3f" % tuple(span), east - west, current * 1e6 / (east - west)))
+
+
 def read_log(path):
     with open(need(path)) as handle:
         text = handle.read()
     supply = re.search(r"^Supply voltage\s*:\s*(\S+) V", text, re.M)
     worst = re.search(r"^Worstcase IR drop\s*:\s*(\S+) V", text, re.M)
-    if supply is None or worst is None or "SCRIPT FINISHED" not in text:
+    # Sign-off's analysis ends its log with the first marker, and
+    # flow/grid_estimate.tcl with the second.
+    finished = "SCRIPT FINISHED" in text or "estimate: finished" in text
+    if supply is None or worst is None or not finished:
         fail("%s: no finished IR report" % path)
     return number(supply.group(1), path), number(worst.group(1), path)
 
@@ -236,6 +316,8 @@ def main():
     parser.add_argument("--spec-supply", type=float, default=0.63, help="supply of the specification in V")
     parser.add_argument("--limit", type=float, default=3.0, help="drop limit in percent of that supply")
     parser.add_argument("--out", help="folder that gets the full bin tables")
+    parser.add_argument("--stacks", type=int, default=0,
+                        help="list the N stacks from the rails to the top layer with the most current")
     args = parser.parse_args()
 
     labels = [os.path.basename(os.path.dirname(os.path.abspath(folder))) or folder
@@ -267,6 +349,13 @@ def main():
           % (builds[0]["VDD"].supply, args.spec_supply, args.limit, budget))
     for label, build in zip(labels, builds):
         print("power given to the solver, %s: %.3f mW" % (label, sum(build["VDD"].power.values()) * 1e3))
+
+    # Stacks with most current
+    if args.stacks:
+        for rail in RAILS:
+            print()
+            for label, build in zip(labels, builds):
+                stack_table(label, rail, build[rail], args.stacks)
 
     # Bin tables
     for rail in RAILS:
