@@ -163,3 +163,63 @@ $(RECOVERY_DIR)/6_final.odb: $(RECOVERY_DIR)/6_route.odb $(STAMP_DIR)/recovery_f
 
 $(RECOVERY_DIR)/3_place.def: $(RECOVERY_DIR)/3_place.odb
 $(RECOVERY_DIR)/6_final.def $(RECOVERY_DIR)/6_final.v $(RECOVERY_DIR)/6_final.spef: $(RECOVERY_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Regular-grid build: the recovery build with the supply grid redrawn
+# ----------------------------------------------------------------------
+
+REGRID_DIR := $(BUILD_DIR)/$(DESIGN)_regrid
+
+# The recovery build's stage scripts, with results in REGRID_DIR. The
+# floorplan is the recovery build's with its grid drawn again from the
+# plan (flow/floorplan_regrid.tcl).
+define run_regrid_stage
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/regrid
+	RESULTS_DIR=$(REGRID_DIR) REPORTS_DIR=$(REPORT_DIR)/regrid UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  HOLD_REPAIR_TCL=tools/hold_repair.tcl FLOORPLAN_START=$(RECOVERY_DIR)/2_floorplan.odb \
+	  $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/regrid_$(2).log
+endef
+
+REGRID_FLOOR_TCL := flow/setup.tcl flow/floorplan_regrid.tcl flow/pdn_grid.tcl flow/grid_plan.tcl
+
+STAMP_INPUTS_regrid_floorplan := $(FUNC_SDC) $(REGRID_FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_regrid_place     := $(STAMP_INPUTS_recovery_place)
+STAMP_INPUTS_regrid_cts       := $(STAMP_INPUTS_recovery_cts)
+STAMP_INPUTS_regrid_route     := $(STAMP_INPUTS_recovery_route)
+STAMP_INPUTS_regrid_final     := $(STAMP_INPUTS_recovery_final)
+
+$(addprefix $(STAMP_DIR)/regrid_,floorplan.sha place.sha cts.sha route.sha final.sha): $(RECOVERY_KIT)
+
+.PHONY: regrid regrid-place
+
+regrid:       $(REGRID_DIR)/6_final.odb
+regrid-place: $(REGRID_DIR)/3_place.odb
+
+$(REGRID_DIR)/1_synth.v: $(RESULT_DIR)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REGRID_DIR)/2_floorplan.odb: $(RECOVERY_DIR)/2_floorplan.odb $(REGRID_DIR)/1_synth.v \
+                               $(STAMP_DIR)/regrid_floorplan.sha
+	$(call run_regrid_stage,flow/floorplan_regrid.tcl,2_floorplan)
+
+$(REGRID_DIR)/3_place.odb: $(REGRID_DIR)/2_floorplan.odb $(STAMP_DIR)/regrid_place.sha
+	$(call run_regrid_stage,flow/place_recovery.tcl,3_place)
+
+$(REGRID_DIR)/5_cts.odb: $(REGRID_DIR)/3_place.odb $(STAMP_DIR)/regrid_cts.sha
+	$(call run_regrid_stage,flow/cts_recovery.tcl,5_cts)
+
+$(REGRID_DIR)/6_route.odb: $(REGRID_DIR)/5_cts.odb $(STAMP_DIR)/regrid_route.sha
+	$(call run_regrid_stage,flow/route.tcl,6_route)
+
+# The last stage is the ECO's repair on the routed database, as in the
+# recovery build.
+$(REGRID_DIR)/6_final.odb: $(REGRID_DIR)/6_route.odb $(STAMP_DIR)/regrid_final.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/regrid
+	RESULTS_DIR=$(REGRID_DIR) REPORTS_DIR=$(REPORT_DIR)/regrid UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(REGRID_DIR)/6_route.odb ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/regrid_6_final.log
+
+$(REGRID_DIR)/2_floorplan.def: $(REGRID_DIR)/2_floorplan.odb
+$(REGRID_DIR)/3_place.def: $(REGRID_DIR)/3_place.odb
+$(REGRID_DIR)/6_final.def $(REGRID_DIR)/6_final.v $(REGRID_DIR)/6_final.spef: $(REGRID_DIR)/6_final.odb
