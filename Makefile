@@ -54,7 +54,8 @@ early-recovery: $(RECOVERY_DIR)/3_place.def
 # Pictures
 # ----------------------------------------------------------------------
 
-pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png $(RECOVERY_DIR)/6_final.png
+pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png $(RECOVERY_DIR)/6_final.png \
+          $(REGRID_DIR)/6_final.png
 
 $(RESULT_DIR)/3_place.png: $(RESULT_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
@@ -187,6 +188,14 @@ check-dropin-bad:
 	    echo "check_dropin accepted bad_$$case.def"; exit 1; \
 	  fi; \
 	done
+	python3 scripts/check_dropin.py $(ECO_CASES)/start.def $(ECO_CASES)/good.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --own-grid > /dev/null
+	for case in macro pin; do \
+	  if python3 scripts/check_dropin.py $(ECO_CASES)/start.def $(ECO_CASES)/bad_$$case.def \
+	       $(addprefix --lef ,$(ECO_LEFS)) --own-grid > /dev/null; then \
+	    echo "check_dropin --own-grid accepted bad_$$case.def"; exit 1; \
+	  fi; \
+	done
 	@echo "dropin: every bad floorplan was rejected"
 
 # ----------------------------------------------------------------------
@@ -290,13 +299,65 @@ $(call HANDOFF_PARASITICS,recovery): $(RECOVERY_DIR)/6_final.def signoff/$(DESIG
 	signoff run signoff/$(DESIGN)_recovery.toml --only parasitics \
 	  --out $(BUILD_DIR)/signoff/recovery_parasitics
 
-# The ECO starts from the frozen build's routed database and the recovery
-# build from its netlist, so all three come from the same checkout; each
-# run waits for the one before.
+# The ECO starts from the frozen build's routed database, the recovery
+# build from its netlist and the regrid build from the recovery floorplan,
+# so all four come from the same checkout; each run waits for the one
+# before.
 signoff:
 	$(MAKE) signoff-frozen
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-recovery
+	$(MAKE) signoff-regrid
+
+# ----------------------------------------------------------------------
+# Regrid build: the recovery build with the regular grid
+# ----------------------------------------------------------------------
+
+.PHONY: early-regrid check-grid check-grid-placed check-grid-bad check-dropin-regrid \
+        check-hold-regrid regrid-checks signoff-regrid
+
+REGRID_CHECKS := $(BUILD_DIR)/checks/regrid
+GRID_CHECK     = python3 scripts/check_grid.py --plan flow/grid_plan.tcl \
+                   --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+early-regrid: $(REGRID_DIR)/3_place.def
+	signoff run signoff/$(DESIGN)_regrid.toml --early $<
+
+check-grid: $(REGRID_DIR)/6_final.def
+	$(GRID_CHECK) $<
+
+check-grid-placed: $(REGRID_DIR)/3_place.def
+	$(GRID_CHECK) $<
+
+# The recovery build's grid, with 26 full VDD straps against 28 VSS, must
+# fail, and so must every bad case.
+check-grid-bad: $(RECOVERY_DIR)/3_place.def
+	mkdir -p $(BUILD_DIR)/grid_cases
+	! $(GRID_CHECK) $< > $(BUILD_DIR)/grid_cases/recovery.log 2>&1
+	grep "26 VDD against 28 VSS" $(BUILD_DIR)/grid_cases/recovery.log
+	grep "rail ends beyond" $(BUILD_DIR)/grid_cases/recovery.log
+	FLOW_HOME=$(FLOW_HOME) bash tests/cases/grid/run_cases.sh $(BUILD_DIR)/grid_cases
+
+# Macros, rows, outline and signal pins as in the ECO build; no banned cell
+check-dropin-regrid: $(ECO_DIR)/6_final.def $(REGRID_DIR)/6_final.def $(KIT_FILES)
+	python3 scripts/check_dropin.py $(ECO_DIR)/6_final.def $(REGRID_DIR)/6_final.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_DIR)/dont_use.txt --own-grid
+
+check-hold-regrid: $(REGRID_DIR)/6_final.def
+	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) \
+	  --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(REGRID_DIR)/hold_buffers.txt
+
+regrid-checks: check-grid check-hold-regrid check-dropin-regrid check-kit $(REGRID_DIR)/6_final.v
+	python3 scripts/check_cells.py $(REGRID_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(REGRID_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(REGRID_DIR)/6_final.v CHECKS_DIR=$(REGRID_CHECKS)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(REGRID_DIR)/6_final.v CHECKS_DIR=$(REGRID_CHECKS)
+
+signoff-regrid: regrid-checks $(REGRID_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN)_regrid.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/regrid
+
+$(call HANDOFF_PARASITICS,regrid): $(REGRID_DIR)/6_final.def signoff/$(DESIGN)_regrid.toml
+	signoff run signoff/$(DESIGN)_regrid.toml --only parasitics --out $(BUILD_DIR)/signoff/regrid_parasitics
 
 # ----------------------------------------------------------------------
 # Drop estimate of the grid plan
@@ -356,7 +417,7 @@ check-mesh: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/3_place.v
 
 # Every bad input must be refused; this target passes only when each is.
 checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check-dropin-bad \
-            check-abstract-bad check-timing-bad
+            check-abstract-bad check-timing-bad check-grid-bad
 	$(MAKE) -C tests/cases/checks
 
 # ----------------------------------------------------------------------
@@ -370,7 +431,8 @@ SIGNOFF_CI := lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci
 
-ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence early early-recovery
+ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence \
+    early early-recovery early-regrid check-grid-placed
 
 # ----------------------------------------------------------------------
 # Abstract against GDS
@@ -387,10 +449,17 @@ ABSTRACT_CHECK = python3 scripts/check_abstract.py --lef $(1)/handoff/$(DESIGN).
 # 0.2 um must fail.
 MOVED_DIR = $(RECOVERY_DIR)/trial/moved_pin
 
+# The regrid build's supply pins are compared as its signal pins are, and
+# its signal pins must equal the recovery build's.
 check-abstract:
 	$(call ABSTRACT_CHECK,$(RESULT_DIR))
 	$(call ABSTRACT_CHECK,$(ECO_DIR))
 	$(call ABSTRACT_CHECK,$(RECOVERY_DIR))
+	$(call ABSTRACT_CHECK,$(REGRID_DIR)) --supply-pins strict
+	python3 scripts/compare_pins.py $(RECOVERY_DIR)/handoff/$(DESIGN).lef $(REGRID_DIR)/handoff/$(DESIGN).lef
+	FLOW_HOME=$(FLOW_HOME) bash tests/cases/abstract/run_cases.sh $(BUILD_DIR)/abstract_case $(RECOVERY_DIR)/handoff
+	bash tests/cases/pins/run_cases.sh $(BUILD_DIR)/pins_case $(RECOVERY_DIR)/handoff/$(DESIGN).lef \
+	  $(ECO_DIR)/handoff/$(DESIGN).lef
 	mkdir -p $(MOVED_DIR)/handoff
 	sed '/^  PIN apb_paddr\[0\]$$/,/^  END apb_paddr\[0\]$$/s/RECT  4.416 148.7 4.448 148.77/RECT  4.616 148.7 4.648 148.77/' \
 	  $(RECOVERY_DIR)/handoff/$(DESIGN).lef > $(MOVED_DIR)/handoff/$(DESIGN).lef
@@ -407,7 +476,7 @@ check-abstract-bad:
 	FLOW_HOME=$(FLOW_HOME) bash tests/cases/abstract/run_cases.sh $(BUILD_DIR)/abstract_case
 
 # Pictures of the trial top, from the DEF that the trial writes
-trial-pictures: $(addsuffix /trial/layout/psd_trial.png,$(RESULT_DIR) $(ECO_DIR) $(RECOVERY_DIR))
+trial-pictures: $(addsuffix /trial/layout/psd_trial.png,$(RESULT_DIR) $(ECO_DIR) $(RECOVERY_DIR) $(REGRID_DIR))
 
 $(BUILD_DIR)/%/trial/layout/psd_trial.png: $(BUILD_DIR)/%/trial/layout/psd_trial.def tests/cases/trial/picture.tcl
 	QT_QPA_PLATFORM=offscreen TRIAL_LEF=$(BUILD_DIR)/$*/handoff/$(DESIGN).lef DEF=$< IMAGE=$(abspath $@) \

@@ -511,8 +511,9 @@ the grid check both read. Positions are in um from the die's origin.
 ==========================  ===============================================
 Item                        Plan
 ==========================  ===============================================
-M9 straps                   1.2 um wide, full core height (y 1.08 to
-                            147.69), vertical; VDD and VSS alternate
+M9 straps                   1.2 um wide, vertical, over the core's height
+                            (VDD y 1.071 to 147.730, VSS y 1.040 to
+                            147.699); VDD and VSS alternate
 M9 pitch                    5.04 um from a strap to the next of its net;
                             2.52 um between centres of neighbours, 1.32 um
                             between their edges
@@ -520,20 +521,19 @@ M9 places                   VDD centres at 2.04 + 5.04 k, VSS centres at
                             4.56 + 5.04 k, k = 0 to 46: 47 straps of each
                             net, from x 1.44 to 237.00 (core 1.08 to
                             237.006)
-M8 straps                   0.08 um wide, horizontal, as in the other
-                            builds: in each band two VDD and VSS pairs at a
-                            10.8 um pitch, midway between two rails (VDD at
-                            y 2.835 and 13.635 in the south band); over each
-                            macro, one pair every eight supply bars (6.144
-                            um), midway between two bars
+M8 straps                   0.08 um wide, horizontal, in the south and
+                            north bands only: two VDD and VSS pairs in each
+                            band at a 10.8 um pitch, midway between two
+                            rails (VDD at y 2.835 and 13.635 in the south
+                            band); none over the macros
 Rail stacks                 at every crossing of an M1/M2 rail with an M9
                             strap of its net: one cut on each of V2 to V8
                             (80.7 ohm with sign-off's cut resistances)
 Macro stacks                at every crossing of a macro's M4 supply bar
                             with an M9 strap of its net: one cut on each of
                             V4 to V8
-M8 to M9                    cuts at a pitch of 0.114 um where an M8 strap
-                            crosses an M9 strap of its net
+M8 to M9                    cuts at a pitch of 0.114 um where a band M8
+                            strap crosses an M9 strap of its net
 Supply pins                 the 94 M9 straps only; the M8 straps are wiring
 ==========================  ===============================================
 
@@ -544,68 +544,93 @@ strap of an earlier call; within one call it refuses a spacing fault as an
 error. The neighbours' edges stand 1.32 um apart, above the 1.0 um that M9
 needs between straps of 1.2 um over a parallel run of 1.8 um or more. The
 grid script then reads back every M9 shape of both nets and stops unless
-each planned strap is drawn at its place, width and height and no other M9
-shape exists. The eastmost strap ends 6 nm inside the core, and the
-generator draws it (the floorplan stage of the regrid build).
+each planned strap is drawn at its place and width over the core's height
+and no other M9 shape exists. The eastmost strap ends 6 nm inside the core.
+
+Four straps overhang a macro's edge on its side without pins: VDD 7.08 over
+7.074, VSS 110.40 over 110.038, VDD 128.04 over 128.034 and VSS 231.36 over
+230.998. No offset avoids this with 47 straps of each net at this pitch,
+since the first centre must lie between 1.68 and 2.046 um. With M8 straps
+over the macros, drawn to the far side of those straps, the M8 to M9 cuts
+stood beside the rail stacks there and left 46 spacing faults on V8 and M8
+that the router could not repair (run 31). The macros therefore get no M8
+straps; their bars reach M9 through the macro stacks alone.
+
+Keep-outs. Rows are cut back under each pin-escape keep-out, but the
+generator runs rails on into a keep-out to reach a strap (in run 31, 346
+rails of each bank keep-out and the VSS rails of the list macros' keep-outs,
+with 154 stacks 3.74 um from the list pins). The grid script therefore
+blocks M2 to M8 over every keep-out while the generator draws, to 0.1 um
+short of the keep-out's ends so that the rails along the macros' edges keep
+their stacks, and frees the layers afterwards. No rail or stack then lies
+in a keep-out.
 
 Edge columns. The mesh stages are fenced at x 1.08 to 7.08 and 231.006 to
 237.006, and the rows there run 1.08 to 6.858 and 231.228 to 237.006 in the
-height of the macro rows. The west column holds the VDD strap at 2.04 and
-the VSS strap at 4.56, and the east column the VSS strap at 231.36, the VDD
-strap at 233.88 and the VSS strap at 236.40. At the core's west edge a rail
-ends 0.96 um (VDD) and 3.48 um (VSS) beyond its last stack, and at the east
-edge 3.126 um (VDD) and 0.606 um (VSS), against 4.40 um for VDD at the east
-edge and 4.35 um for VSS at the west edge in the recovery build.
+height of the macro rows. In the west column the VDD strap at 2.04, the VSS
+strap at 4.56 and the VDD strap at 7.08 (whose stacks stand at 6.67, over
+the rows) carry the rails, and in the east column the VSS straps at 231.36
+and 236.40 and the VDD strap at 233.88. The rails of the far net at each
+edge (VSS in the west, VDD in the east) thus hang on one stack each, since
+two straps of each net need 7.56 um at this pitch and the rows are 5.78 um
+long. At the core's west edge a rail ends 0.96 um (VDD) and 3.48 um (VSS)
+beyond its last stack, and at the east edge 3.126 um (VDD) and 0.606 um
+(VSS), against 4.40 um for VDD at the east edge and 4.35 um for VSS at the
+west edge in the recovery build.
 
-Short rows. Rows are cut back under each pin-escape keep-out, so no rail
-and no stack lies in a keep-out. The shortest rows are the strip of 4.86 um
-between the bank macros of channel A's east column and the keep-out of the
-list macros (x 110.268 to 115.128), which holds the VSS strap at 110.40 and
-the VDD strap at 112.92, and the mesh columns. The plan's reach is one
-pitch: every rail segment of either net has a stack of its net within 5.04
-um of each of its ends.
+Reach. Every rail segment of either net must reach a stack of its net
+within one pitch, 5.04 um, of each of its ends. The worst ends of the
+drawn grid are 4.818 um on VDD (the rail at y 75.33 in the west column,
+whose crossing with the strap at 7.08 has no stack) and 4.326 um on VSS
+(the rail at y 28.08 along the bank macros' south edge in channel A). The
+shortest rows, the strip of 4.86 um between bank 0's and bank 2's
+``u_buf1`` macros and the list macros' keep-out (x 110.268 to 115.128), hold
+the VSS strap at 110.40 and the VDD strap at 112.92.
 
 Macros. Each bank macro (33.25 um) lies under six or seven straps of each
-net, and each list macro (8.36 um, x 119.178 to 127.538) under two VSS straps
-(120.48 and 125.52) and one VDD strap (123.00); the VDD strap at 128.04
-overlaps the macro by 0.098 um, short of its bars, and has no stack there. Two VSS straps cross a pin edge, at x 40.324 (39.24 to 40.44) and
-161.284 (160.20 to 161.40). Their stacks land only on the supply bars, which
-end 0.096 um inside the macro, and on rails, which the keep-out leaves out,
-so none stands at the pins or in the escape strip.
+net, and every bank bar has seven stacks of its net. Each list macro (x
+119.178 to 127.538) lies under the VSS straps at 120.48 and 125.52 and the
+VDD strap at 123.00, and the VDD strap at 128.04 overlaps its bars by 0.050
+um and stacks onto them as well, so every list bar has two stacks. Two VSS
+straps cross a pin edge, at x 40.324 (39.24 to 40.44) and 161.284 (160.20 to
+161.40). Their stacks land on the supply bars, 0.567 um from the pins, and
+none stands in the escape strip.
 
 Signal tracks. A stack column stands under each strap wherever rows run,
-with a stack every 0.54 um on the rails of its net. It takes one track on
-each of the vertical layers M3, M5 and M7 there and interrupts one M4 and
-one M6 track at each rail. The 94 columns take 94 of the 6,553 M3 tracks
-(1.4%), 94 of the 4,915 M5 tracks (1.9%) and 94 of the 3,686 M7 tracks
-(2.6%) across the core, against 56 columns in the recovery build. Each
-channel carries a bank's write bus and its pooling read fan-in on M4 to M7;
-across the rows of channel A (x 44.334 to 72.738) stand twelve columns, six
-of each net, against six in the recovery build.
+with a stack every 0.54 um on the rails of its net. The stack's pads on M5
+and M6 are 46 to 54 nm wide, and signal wires keep the 72 nm of wide-metal
+spacing from them, so a column takes two M3 tracks, four M5 tracks and one
+or two M7 tracks, and interrupts two M4 and about four M6 tracks at each
+stack. Measured on the first routed layout of the regrid build (run 31),
+the 94 columns take 194 of the 6,554 M3 tracks (3.0%), 392 of the 4,915 M5
+tracks (8.0%) and 184 of the 3,686 M7 tracks (5.0%) across the core. Each
+channel carries a bank's write bus and its pooling read fan-in on M4 to
+M7. Across channel A the regrid build loses 24 of 789 M3, 48 of 592 M5 and
+22 of 444 M7 tracks, against 12, 27 and 12 in the recovery build.
 
 Current and drop. The figures below come from the recovery build's drop and
 current tables of its sign-off run (run 28) as ``scripts/drop_map.py
---stacks`` reads them; a stack's current is that of its V2 cut, and the rail
-length it serves runs from midway to the neighbouring stacks of its rail, or
-to the rail's end.
+--stacks`` reads them. A stack's current is that of its V2 cut, and the rail
+length it serves runs from midway to the neighbouring stacks of its rail,
+or to the rail's end.
 
 ========================================  ===========  =======  ========  ==========
 Stack (recovery build)                    Current      Serves   Density   Cut drop
 ========================================  ===========  =======  ========  ==========
 VDD (232.606, 26.73), east edge           105.8 uA     9.22 um  11.5/um   8.54 mV
 VDD (2.619, 27.27), west edge             87.3 uA      6.37 um  13.7/um   7.05 mV
-VDD (101.511, 122.85), north of channel   85.5 uA      9.60 um  8.9/um    6.90 mV
+VDD (101.511, 122.85), north of bank 0    85.5 uA      9.60 um  8.9/um    6.90 mV
 VSS (235.251, 123.12), east edge          79.3 uA      6.52 um  12.2/um   6.40 mV
 ========================================  ===========  =======  ========  ==========
 
 The recovery build's worst point (VDD, 12.49 mV at x 236.655 um on the rail
-at y 26.73 um) lies 4.27 um beyond the worst stack, whose cuts take 8.54 mV;
+at y 26.73 um) lies 4.05 um beyond the worst stack, whose cuts take 8.54 mV;
 the rail takes the remaining 3.95 mV. Under the plan the VDD stack at 233.88
 serves 231.36 to 236.87 um of that rail, 5.51 um, which at the same density
 gives 63 uA, 5.1 mV in the cuts, and a rail end of 3.0 um, whose drop under
 a uniform load scales with the square of its length, 1.9 mV: about 7.0 mV
 in all. Interior stacks serve one pitch, 5.04 um, so the stack north of
-channel A takes about 45 uA (3.6 mV), and the east VSS stack 3.0 um (37 uA,
+bank 0 takes about 45 uA (3.6 mV), and the east VSS stack 3.0 um (37 uA,
 3.0 mV).
 
 The same placement and cell power solved again with the plan's grid
@@ -614,11 +639,12 @@ that sign-off exported, with the resistances and the per-instance power of
 its drop analysis) gives 8.15 mV on VDD (worst stack 78.4 uA at (233.70,
 26.73), 5.65 um served) and 6.73 mV on VSS, against 12.49 mV and 9.07 mV
 for the grid kept, which that run reproduced exactly. The load is denser at
-the rail's end than the uniform estimate assumes. The target of the regrid
-build is a sign-off drop below the frozen build's, 9.68 mV on VDD and 8.93
-mV on VSS. Stacks of two cuts a layer gave 6.03 mV on VDD in the same
-estimate; they are kept in reserve, since their cut spacing on V3 to V6 has
-not been judged by sign-off's rule check.
+the rail's end than the uniform estimate assumes, and the stacks of the
+east fence carry 3.94 mA on VDD, as under the old grid. The target of the
+regrid build is a sign-off drop below the frozen build's, 9.68 mV on VDD
+and 8.93 mV on VSS. Stacks of two cuts a layer gave 6.03 mV on VDD in the
+same estimate; they are kept in reserve, since their cut spacing on V3 to
+V6 has not been judged by sign-off's rule check.
 
 10. Clock tree, clock gating and scan
 =====================================

@@ -18,7 +18,7 @@ set build frozen
 if {[info exists ::env(HANDOFF_BUILD)]} {
   set build $::env(HANDOFF_BUILD)
 }
-if {$build ni {frozen eco recovery}} {
+if {$build ni {frozen eco recovery regrid}} {
   error "handoff: unknown build $build"
 }
 set views $results/handoff
@@ -460,7 +460,10 @@ if {$kind eq "views"} {
   # The raw abstract blocks M8 and M9 over the whole die and carries the
   # grid's pins on M9 only. The blockages above M7 and on the implant
   # layers are dropped, and the M8 straps join the supply pins, so that
-  # the top grid can land on either layer.
+  # the top grid can land on either layer. The regrid build's supply pins
+  # are its M9 straps alone, as its GDS labels them, and its M8 straps are
+  # obstructions.
+  set m8_pins [expr {$build ne "regrid"}]
   set signal_layers {M1 M2 M3 M4 M5 M6 M7}
   set input  [open $raw_lef r]
   set output [open $views/$design.lef w]
@@ -473,6 +476,14 @@ if {$kind eq "views"} {
     } elseif {$word eq "OBS"} {
       set section OBS
     } elseif {$word eq "END" && $section eq "OBS"} {
+      if {!$m8_pins} {
+        puts $output "    LAYER M8 ;"
+        foreach net {VDD VSS} {
+          foreach rect $straps($net,M8) {
+            puts $output "      RECT  [join $rect] ;"
+          }
+        }
+      }
       set section ""
       set keep 1
     }
@@ -484,7 +495,7 @@ if {$kind eq "views"} {
       continue
     }
 
-    if {$section in {VDD VSS} && $word eq "LAYER"} {
+    if {$m8_pins && $section in {VDD VSS} && $word eq "LAYER"} {
       puts $output "      LAYER M8 ;"
       foreach rect $straps($section,M8) {
         puts $output "        RECT  [join $rect] ;"
@@ -914,7 +925,7 @@ if {$kind in {func shift}} {
     dict set arrivals $clock flops [dict get $figures arrivals $clock flops]
   }
   set title [dict get {func "Functional mode" shift "Scan shift mode"} $kind]
-  set build_name [dict get {frozen frozen eco ECO recovery recovery} $build]
+  set build_name [dict get {frozen frozen eco ECO recovery recovery regrid regrid} $build]
   write_standalone_sdc $root/constraints/$design.$kind.sdc $views/${design}_${kind}_$corner.sdc \
     "$title constraints, $build_name build, $corner" $corner $arrivals
   puts "handoff: wrote ${design}_${kind}_$corner.sdc"

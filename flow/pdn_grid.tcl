@@ -23,7 +23,6 @@ set grid_right  [microns [$grid_core xMax]]
 set grid_bottom [microns [$grid_core yMin]]
 set grid_top    [microns [$grid_core yMax]]
 set grid_row    0.270
-set grid_bar    0.768
 
 # The bank macros' rows, from their places
 set grid_macro_bottom {}
@@ -117,16 +116,33 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------
 
 # The macros' supply pins are M4 bars across their full width, which the
-# M9 straps above reach by stacks through M5 to M8.
+# M9 straps above reach by stacks through M5 to M8. The macros get no M8
+# straps of their own: four M9 straps overhang a macro's edge, and M8
+# straps drawn to their far side put V8 cuts beside the rail stacks there,
+# closer than V8 spacing allows.
 define_pdn_grid -macro -name rams -voltage_domains CORE \
   -cells {fakeram7_64x256 fakeram7_256x32} -halo {0 0 0 0}
-add_pdn_stripe -grid rams -layer M8 -width $m8_width \
-  -spacing [expr {2.5 * $grid_bar - $m8_width}] -pitch [expr {8 * $grid_bar}] \
-  -offset [expr {0.3125 * $grid_bar}] -starts_with POWER
 add_pdn_connect -grid rams -layers {M4 M9} -max_columns 1 -max_rows 1
-add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch 0.114
+
+# The generator runs rails on into the pin-escape keep-outs to reach a
+# strap, so M2 to M8 are blocked over every placement blockage while it
+# draws, and freed afterwards. The blocks stop 0.1 um short of the
+# keep-out's ends, so that the rails along the macros' edges keep their
+# stacks.
+set keepout_layers {}
+foreach blockage [[block] getBlockages] {
+  set box [$blockage getBBox]
+  foreach layer {M2 M3 M4 M5 M6 M7 M8} {
+    lappend keepout_layers [odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [expr {[$box yMin] + [dbu 0.1]}] [$box xMax] [expr {[$box yMax] - [dbu 0.1]}]]
+  }
+}
 
 pdngen
+
+foreach obstruction $keepout_layers {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # ----------------------------------------------------------------------
 # The drawn M9 shapes against the plan

@@ -322,8 +322,9 @@ def read_gds(path, cell_name):
 # ----------------------------------------------------------------------
 
 class Check:
-    def __init__(self, macro, tech, layout, cell):
+    def __init__(self, macro, tech, layout, cell, strict=False):
         self.macro = macro
+        self.strict = strict
         self.tech = tech
         self.layout = layout
         self.cell = cell
@@ -437,9 +438,20 @@ class Check:
                 row["pins"] += 1
                 # Supply shapes that the GDS does not mark as pins are
                 # looked for on the drawing layer, where the straps are.
+                # Strict mode refuses them whole, as one mismatch per pin,
+                # rather than listing thousands of straps one by one.
                 target = pin_layer
                 if not pin_layer.records and pin.supply():
-                    drawing_layer = target = self.gds(self.tech.drawing(layer))
+                    drawing = self.gds(self.tech.drawing(layer))
+                    if self.strict:
+                        row["rects"] += len(rects)
+                        found = sum(1 for record in drawing.records if record.net in (None, name))
+                        self.fail("pin %s %s: %d supply RECTs, but the GDS has no pin shapes on %s (%s%s), "
+                                  "and strict mode takes none of the %d %s shapes on the drawing layer %s"
+                                  % (name, layer, len(rects), pin_layer.name(), layer, self.tech.pin_suffix,
+                                     found, name, drawing.name()))
+                        continue
+                    drawing_layer = target = drawing
                     drawing_nets.add(name)
                 held = set()
                 for rect in rects:
@@ -564,6 +576,8 @@ def report(check, args):
     print("check_abstract: %s against %s, cell %s, dbu %s um"
           % (os.path.basename(args.lef), os.path.basename(args.gds), macro.name, check.dbu))
     print("outline  %s" % check.outline_text)
+    if check.strict:
+        print("supply   strict, held by pin shapes alone as signal pins are")
     print("%-6s %6s %7s %7s %7s %7s %7s  %s"
           % ("layer", "pins", "rects", "exact", "within", "shapes", "labels", "checked on"))
     for layer, row in check.rows.items():
@@ -590,6 +604,10 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--gds", required=True, help="GDS of the block")
     parser.add_argument("--cell", required=True, help="macro and GDS cell name")
+    parser.add_argument("--supply-pins", choices=("fallback", "strict"), default="fallback",
+                        help="fallback: supply RECTs on a layer without pin shapes are looked for on the "
+                        "drawing layer; strict: supply pins must match pin shapes and labels exactly as "
+                        "signal pins do (default: fallback)")
     parser.add_argument("--tech", help="KLayout technology file that the GDS was streamed with "
                         "(default: the ASAP7 platform's)")
     args = parser.parse_args()
@@ -601,7 +619,7 @@ def main():
         tech = Tech(args.tech)
         macro = read_lef(args.lef, args.cell)
         layout, cell = read_gds(args.gds, args.cell)
-        check = Check(macro, tech, layout, cell)
+        check = Check(macro, tech, layout, cell, strict=args.supply_pins == "strict")
         check.outline()
         check.pins()
         check.extras()

@@ -7,12 +7,29 @@
 # die, rows, pins in the same order and shapes, supply wiring (straps,
 # via stacks and rails) and macros in the same places and orientations.
 # Standard cells and signal wiring may differ, but no banned cell may be
-# used.
+# used. A build with a supply grid of its own (--own-grid) keeps the
+# signal pins only, and its grid is judged by scripts/check_grid.py.
 
 import argparse
+import re
 import sys
 
 from check_eco import Layout, read_classes
+
+
+def signal_pins(build):
+    """PINS records in order, without those of supply nets."""
+    records = re.split(r"\n(?=\s*- )", "\n" + build.pins)
+    kept = []
+    for record in records:
+        if not record.strip():
+            continue
+        if not record.strip().startswith("- "):
+            sys.exit("check_dropin: %s: unreadable PINS record %r" % (build.path, record[:60]))
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)\b", record):
+            continue
+        kept.append(record.strip())
+    return kept
 
 
 def main():
@@ -21,6 +38,8 @@ def main():
     parser.add_argument("layout", help="DEF of the build that drops in")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' classes")
     parser.add_argument("--banned", help="ban list, one cell a line, of which no instance may be left")
+    parser.add_argument("--own-grid", action="store_true",
+                        help="compare signal pins only and leave the supply nets out")
     args = parser.parse_args()
 
     classes = read_classes(args.lef)
@@ -46,9 +65,15 @@ def main():
     check(reference.die == layout.die, "die %s" % " ".join(layout.die))
     check(reference.rows == layout.rows and len(layout.rows) > 0,
           "%d rows as in the reference" % len(layout.rows))
-    check(reference.pins == layout.pins, "pins, their shapes, layers and order as in the reference")
-    check(reference.special == layout.special,
-          "supply nets as in the reference (M8 and M9 straps, via stacks and rails)")
+    if args.own_grid:
+        pins = [signal_pins(build) for build in (reference, layout)]
+        check(pins[0] == pins[1] and len(pins[1]) > 0,
+              "%d signal pins, their shapes, layers and order as in the reference" % len(pins[1]))
+        print("      supply pins and nets not compared: the layout has a grid of its own")
+    else:
+        check(reference.pins == layout.pins, "pins, their shapes, layers and order as in the reference")
+        check(reference.special == layout.special,
+              "supply nets as in the reference (M8 and M9 straps, via stacks and rails)")
     before = macros(reference)
     after = macros(layout)
     check(before == after and len(before) > 0,
