@@ -15,9 +15,9 @@ HANDOFF_STEPS := views \
                  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),read_$(mode)_$(corner))) \
                  check
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-recovery
+.PHONY: handoff handoff-frozen handoff-eco handoff-recovery handoff-regrid
 
-handoff: handoff-frozen handoff-eco handoff-recovery
+handoff: handoff-frozen handoff-eco handoff-recovery handoff-regrid
 
 # One laypnr session a step, given the results folder and the build
 define handoff_views
@@ -43,6 +43,9 @@ handoff-eco: $(call HANDOFF_INPUTS,$(ECO_DIR),eco) check-eco
 
 handoff-recovery: $(call HANDOFF_INPUTS,$(RECOVERY_DIR),recovery)
 	$(call handoff_views,$(RECOVERY_DIR),recovery)
+
+handoff-regrid: $(call HANDOFF_INPUTS,$(REGRID_DIR),regrid)
+	$(call handoff_views,$(REGRID_DIR),regrid)
 
 # ----------------------------------------------------------------------
 # Trial of the views in a top
@@ -80,6 +83,7 @@ handoff-trial-timing:
 	$(call trial_timing,$(RESULT_DIR),frozen)
 	$(call trial_timing,$(ECO_DIR),eco)
 	$(call trial_timing,$(RECOVERY_DIR),recovery)
+	$(call trial_timing,$(REGRID_DIR),regrid)
 
 handoff-trial: handoff-trial-timing handoff-trial-layout check-abstract
 
