@@ -370,3 +370,62 @@ R60   low       The block's GDS holds the M8 supply       Recorded in the integr
                 shape or label, while the abstract        compares them on the drawing layer
                 gives them as supply pins.                with the GDS net property.
 ====  ========  ========================================  ====================================  ==============================
+
+
+7. Review of the regular grid plan
+==================================
+
+The grid plan of the regrid build (specification, section 9.1) was given,
+with the requirements, to a reviewer who had no part in it. The reviewer
+worked cases through it on the build's floorplan and first routed layout
+(run 31), on the recovery build's layout and drop tables, and with the
+drop solver from the layout databases, and reported the following faults.
+Run 30 is the drop estimate on the recovery placement, run 31 the first
+layout of the regrid build, and run 32 its layout with the fixes, signed
+off.
+
+====  ========  ========================================  ====================================  ==============================
+ID    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ==============================
+R61   high      Four M9 straps overhang a macro's edge    The macros get no M8 straps; their    run 32, 0 router violations
+                on the side without pins (7.074,          bars reach M9 through the macro       and sign-off's rule check
+                110.038, 128.034 and 230.998 um). The     stacks alone, which the M9 straps     clean; the drop solver is fed
+                macro grid's M8 straps ran to the far     over them keep (7,272). No offset     at the M9 straps, so the
+                side of those straps, over the rows,      of 47 straps a net at 5.04 um         estimate is unchanged
+                and their M8 to M9 cuts stood beside      avoids the overhang.
+                the rail stacks: 46 V8 and M8 faults
+                that the router left (run 31).
+R62   high      A rough drop analysis of run 31 put       Left as it stands: sign-off's         run 32, sign-off drop 6.65 mV
+                VSS at 9.96 mV, above the 8.93 mV         analysis of run 32, with the          on VSS and 7.33 mV on VDD
+                target. A mesh clock buffer stood in      workload's own power, gives 6.65 mV
+                the 0.48 um row between the macro         on VSS. Closing the escape strips
+                rows inside a pin-escape strip, whose     across that row would move the end
+                VSS rail ends 4.33 um beyond its          cells of the row under a blockage
+                first stack.                              and change the recovery build's
+                                                          rows, which the build keeps.
+R63   medium    The plan counted one signal track a       The plan gives the measured           run 31, tracks measured on the
+                stack column on M3, M5 and M7. The        figures: 3.0% of M3, 8.0% of M5       routed layout
+                stacks' M5 and M6 pads are 46 to 54 nm    and 5.0% of M7 across the core, 24,
+                wide and wires keep 72 nm from them,      48 and 22 tracks of channel A
+                so a column takes two M3, four M5 and     against 12, 27 and 12 in the
+                one or two M7 tracks.                     recovery build.
+R64   medium    The generator ran rails into the          M2 to M8 are blocked over every       run 32, no rail or stack in a
+                pin-escape keep-outs to reach a strap,    keep-out while the grid is drawn,     keep-out; grid check worst
+                and put 154 VSS stacks 3.74 um from the   to 0.1 um short of its ends so that   ends 4.818 um (VDD) and 4.326
+                list macros' pins (run 31).               the rails along the macros' edges     um (VSS)
+                                                          keep their stacks.
+R65   medium    In each mesh column the rails of one      Recorded in the plan: two straps of   run 32, sign-off drop; the
+                net hang on one stack (VSS in the west,   each net need 7.56 um at this pitch   two-cut stacks stay in reserve
+                VDD in the east), as do the VDD rails     and the rows are 5.78 um long. The
+                of the strip beside the list macros.      fence stacks carry 3.94 mA, as under
+                The plan's derived 63 uA for the worst    the old grid, and the estimate's
+                stack is below the estimate's 78.4 uA.    figure is the one given.
+R66   low       The text disagreed with the layout:       Corrected in the plan.                specification, section 9.1
+                the VDD strap at 128.04 um does stack
+                onto the list macros' bars, the west
+                column also holds the VDD strap at
+                7.08 um, the M9 straps span y 1.071
+                (VDD) and 1.040 (VSS), and the
+                recovery build's worst point lies 4.05
+                um beyond its stack.
+====  ========  ========================================  ====================================  ==============================

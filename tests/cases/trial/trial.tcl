@@ -17,6 +17,17 @@ if {$fault ni {"" pin strap short crowd stub over open}} {
   error "trial: unknown fault $fault"
 }
 
+# TRIAL_SUPPLY=regular lays the top's supply as one regular grid at the
+# pitch of the block's M9 supply pins, and stops unless those pins are
+# regular. The default, shapes, wires over each pin shape as drawn.
+set supply_mode shapes
+if {[info exists ::env(TRIAL_SUPPLY)]} {
+  set supply_mode $::env(TRIAL_SUPPLY)
+}
+if {$supply_mode ni {shapes regular}} {
+  error "trial: unknown supply mode $supply_mode"
+}
+
 # The block origin must lie a multiple of 0.96 um, the least common
 # multiple of the M4 to M9 pitches, from the top's track origin. The
 # platform's tracks in the top then fall on those of the block, and
@@ -274,7 +285,8 @@ foreach net $signal_nets {
 
 # The grid is drawn as special wires by odb rather than by pdngen,
 # because its M9 straps must lie exactly on the block's pin shapes,
-# which are irregular (two missing VDD straps, two narrow pieces).
+# which are irregular in the frozen, ECO and recovery builds (two missing
+# VDD straps, two narrow pieces).
 #
 # Each block M9 strap gets a top M9 strap of the same width over it,
 # run out through the north and south margins to the net's M8 rails
@@ -345,51 +357,231 @@ foreach name {VDD VSS} {
   }
 }
 
-# The strap fault leaves out the top strap over the block's VDD strap
-# at x 101.011 um.
+# Supply port on an M8 rail or row
+proc supply_port {net box} {
+  global m8
+  set bterm [odb::dbBTerm_create $net [$net getName]]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $m8 {*}$box
+  $bpin setPlacementStatus FIRM
+}
+
+# The strap fault leaves out the top strap over the twelfth VDD strap of
+# the block from the west (x 101.011 um in the recovery build).
 set missing_strap [lindex [lsort -integer -index 0 $pin_shapes(VDD,m9)] 11]
-foreach name {VDD VSS} {
-  set swire [odb::dbSWire_create $supply($name) ROUTED]
-  set low   [dbu $rail_offset($name)]
-  set high  [expr {$low + [dbu $rail_width]}]
-  set rails [list \
-    [list $block_left $low $block_right $high] \
-    [list $block_left [expr {$die_height - $high}] $block_right [expr {$die_height - $low}]]]
-  foreach rail $rails {
-    odb::dbSBox_create $swire $m8 {*}$rail STRIPE
-  }
-
-  set straps {}
-  foreach shape $pin_shapes($name,m9) {
-    if {$fault eq "strap" && $shape eq $missing_strap} {
-      continue
-    }
-    lassign $shape x0 y0 x1 y1
-    set strap [list $x0 $low $x1 [expr {$die_height - $low}]]
-    odb::dbSBox_create $swire $m9 {*}$strap STRIPE
+if {$supply_mode eq "shapes"} {
+  foreach name {VDD VSS} {
+    set swire [odb::dbSWire_create $supply($name) ROUTED]
+    set low   [dbu $rail_offset($name)]
+    set high  [expr {$low + [dbu $rail_width]}]
+    set rails [list \
+      [list $block_left $low $block_right $high] \
+      [list $block_left [expr {$die_height - $high}] $block_right [expr {$die_height - $low}]]]
     foreach rail $rails {
-      add_cuts $swire [overlap $strap $rail]
+      odb::dbSBox_create $swire $m8 {*}$rail STRIPE
     }
-    lappend straps $strap
-  }
 
-  foreach shape $pin_shapes($name,m8) {
-    odb::dbSBox_create $swire $m8 {*}$shape STRIPE
-    foreach strap $straps {
-      set cross [overlap $shape $strap]
-      if {$cross ne ""} {
-        add_cuts $swire $cross
+    set straps {}
+    foreach shape $pin_shapes($name,m9) {
+      if {$fault eq "strap" && $shape eq $missing_strap} {
+        continue
+      }
+      lassign $shape x0 y0 x1 y1
+      set strap [list $x0 $low $x1 [expr {$die_height - $low}]]
+      odb::dbSBox_create $swire $m9 {*}$strap STRIPE
+      foreach rail $rails {
+        add_cuts $swire [overlap $strap $rail]
+      }
+      lappend straps $strap
+    }
+
+    foreach shape $pin_shapes($name,m8) {
+      odb::dbSBox_create $swire $m8 {*}$shape STRIPE
+      foreach strap $straps {
+        set cross [overlap $shape $strap]
+        if {$cross ne ""} {
+          add_cuts $swire $cross
+        }
       }
     }
+
+    # Supply ports on the south rails
+    supply_port $supply($name) [lindex $rails 0]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Regular supply grid on M8 and M9
+# ----------------------------------------------------------------------
+
+# Starts of a strap pattern along a span from 0 to length, with one
+# strap starting at origin
+proc pattern_starts {origin pitch width length} {
+  set starts {}
+  for {set start [expr {$origin % $pitch}]} {$start + $width <= $length} {incr start $pitch} {
+    lappend starts $start
+  }
+  return $starts
+}
+
+# The block's M9 pins must repeat one VDD and VSS pair at a single pitch,
+# all of one width and each net's of one height. The two nets' straps
+# may end at different heights (0.031 um apart in the regrid build). The
+# pattern is measured from the block origin, so that it holds for any
+# margin on the lattice.
+if {$supply_mode eq "regular"} {
+  set pins {}
+  foreach name {VDD VSS} {
+    foreach shape $pin_shapes($name,m9) {
+      lassign $shape x0 y0 x1 y1
+      lappend pins [list $name [expr {$x0 - $block_left}] [expr {$x1 - $block_left}] \
+        [expr {$y0 - $block_bottom}] [expr {$y1 - $block_bottom}]]
+    }
+  }
+  set pins [lsort -integer -index 1 $pins]
+  if {[llength $pins] < 4} {
+    error "trial: [llength $pins] M9 supply pin shapes, too few to measure a pattern"
+  }
+  lassign [lindex $pins 0] first_net first first_end
+  set order [list $first_net [lindex $pins 1 0]]
+  foreach pin [lrange $pins 0 1] {
+    lassign $pin name x0 x1 y0 y1
+    set pin_low($name)  $y0
+    set pin_high($name) $y1
+  }
+  set width [expr {$first_end - $first}]
+  set gap   [expr {[lindex $pins 1 1] - $first}]
+  set pitch [expr {[lindex $pins 2 1] - $first}]
+  if {[lindex $order 0] eq [lindex $order 1] || $gap <= $width || $pitch - $gap <= $width} {
+    error "trial: the M9 supply pins are not regular: the first three start at\
+      [join [lmap pin [lrange $pins 0 2] {microns [lindex $pin 1]}] {, }] um\
+      ([join [lmap pin [lrange $pins 0 2] {lindex $pin 0}] {, }]), [microns $width] um wide"
+  }
+  set index 0
+  foreach pin $pins {
+    lassign $pin name x0 x1 y0 y1
+    set expected_net [lindex $order [expr {$index % 2}]]
+    set expected [expr {$first + $index / 2 * $pitch + $index % 2 * $gap}]
+    if {$name ne $expected_net || $x0 != $expected || $x1 - $x0 != $width
+        || $y0 != $pin_low($expected_net) || $y1 != $pin_high($expected_net)} {
+      error "trial: the M9 supply pins are not regular: pin shape [expr {$index + 1}] from the west\
+        is $name at x [microns $x0] to [microns $x1], y [microns $y0] to [microns $y1] um, where the\
+        pattern has $expected_net at x [microns $expected] to [microns [expr {$expected + $width}]],\
+        y [microns $pin_low($expected_net)] to [microns $pin_high($expected_net)] um"
+    }
+    incr index
+  }
+  set offset([lindex $order 0]) $first
+  set offset([lindex $order 1]) [expr {$first + $gap}]
+  foreach name {VDD VSS} {
+    set count [expr {[llength $pin_shapes($name,m8)] + [llength $pin_shapes($name,landing)]}]
+    if {$count > 0} {
+      error "trial: the regular grid takes supply pins on M9 alone, and $name has $count pin shapes on M8"
+    }
+    set pin_count($name) [llength $pin_shapes($name,m9)]
+  }
+  set pattern_text [join [list \
+    "[llength $pins] M9 pin shapes, each [microns $width] um wide: $pin_count(VDD) VDD from y" \
+    "[microns $pin_low(VDD)] to [microns $pin_high(VDD)] um and $pin_count(VSS) VSS from y" \
+    "[microns $pin_low(VSS)] to [microns $pin_high(VSS)] um; [lindex $order 0] at [microns $first] um" \
+    "from the block origin, [lindex $order 1] [microns $gap] um after it, [microns $pitch] um" \
+    "from a strap to the next of its net"]]
+  puts "trial: regular supply pattern of $pattern_text"
+
+  # Block M8 obstructions in top coordinates
+  set m8_obstructions {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M8"} {
+      continue
+    }
+    set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    [$inst getTransform] apply $rect
+    lappend m8_obstructions [box_list $rect]
   }
 
-  # Supply ports on the south rails
-  set bterm [odb::dbBTerm_create $supply($name) $name]
-  $bterm setIoType INOUT
-  $bterm setSigType [$supply($name) getSigType]
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $m8 {*}[lindex $rails 0]
-  $bpin setPlacementStatus FIRM
+  # The top's M9 straps continue the pattern over the whole die, full
+  # height, so that each one over a block pin strap lies exactly on it.
+  # The M8 rows repeat the pattern across the die from the block
+  # origin. A row that would come within the M8 spacing of a wide strap
+  # of a block M8 obstruction is cut at the block's outline and at every
+  # such obstruction, and only its pieces that cross a whole M9 strap of
+  # their net are drawn. In a margin of 12.48 um these are the rows of the
+  # north and south margins and the pieces beside the block.
+  set clearance [$m8 getSpacing $width $die_width]
+  foreach name {VDD VSS} {
+    set swire [odb::dbSWire_create $supply($name) ROUTED]
+    set top_straps($name) {}
+    foreach x [pattern_starts [expr {$block_left + $offset($name)}] $pitch $width $die_width] {
+      if {$fault eq "strap" && $name eq "VDD" && $x == [lindex $missing_strap 0]} {
+        continue
+      }
+      set strap [list $x 0 [expr {$x + $width}] $die_height]
+      odb::dbSBox_create $swire $m9 {*}$strap STRIPE
+      lappend top_straps($name) $strap
+    }
+
+    set full_rows($name) {}
+    set side_pieces($name) 0
+    foreach y [pattern_starts [expr {$block_bottom + $offset($name)}] $pitch $width $die_height] {
+      set y1 [expr {$y + $width}]
+      set blocked {}
+      foreach obstruction $m8_obstructions {
+        lassign $obstruction ox0 oy0 ox1 oy1
+        if {$oy0 < $y1 + $clearance && $oy1 > $y - $clearance} {
+          lappend blocked [list [expr {$ox0 - $clearance}] [expr {$ox1 + $clearance}]]
+        }
+      }
+      if {[llength $blocked]} {
+        lappend blocked [list $block_left $block_right]
+      }
+      set free {}
+      set start 0
+      foreach span [lsort -integer -index 0 $blocked] {
+        lassign $span bx0 bx1
+        if {$bx0 > $start} {
+          lappend free [list $start $bx0]
+        }
+        set start [expr {max($start, $bx1)}]
+      }
+      if {$start < $die_width} {
+        lappend free [list $start $die_width]
+      }
+
+      foreach span $free {
+        lassign $span x0 x1
+        set row [list $x0 $y $x1 $y1]
+        set crossings {}
+        set crossed 0
+        foreach strap $top_straps($name) {
+          set cross [overlap $row $strap]
+          if {$cross ne ""} {
+            lappend crossings $cross
+            incr crossed [expr {[lindex $strap 0] >= $x0 && [lindex $strap 2] <= $x1}]
+          }
+        }
+        if {$crossed == 0} {
+          continue
+        }
+        odb::dbSBox_create $swire $m8 {*}$row STRIPE
+        foreach cross $crossings {
+          add_cuts $swire $cross
+        }
+        if {$x0 == 0 && $x1 == $die_width} {
+          lappend full_rows($name) $row
+        } else {
+          incr side_pieces($name)
+        }
+      }
+    }
+    if {[llength $full_rows($name)] == 0} {
+      error "trial: no $name M8 row of the regular grid runs clear across the die"
+    }
+
+    # Supply port on the southmost full row
+    supply_port $supply($name) [lindex $full_rows($name) 0]
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -855,6 +1047,22 @@ bar over_block [expr {[llength $over] == 0}] $text
 # Supply nets
 # ----------------------------------------------------------------------
 
+if {$supply_mode eq "regular"} {
+  set line "trial: pattern     regular supply grid from $pattern_text"
+  puts $line
+  puts $report $line
+
+  # Block M8 obstructions by bands of 1 um in y
+  set band_height [dbu 1]
+  set m8_bands [dict create]
+  foreach obstruction $m8_obstructions {
+    lassign $obstruction ox0 oy0 ox1 oy1
+    for {set band [expr {$oy0 / $band_height}]} {$band <= $oy1 / $band_height} {incr band} {
+      dict lappend m8_bands $band $obstruction
+    }
+  }
+}
+
 # The platform gives M8 and M9 no resistance, which the grid check needs.
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -932,14 +1140,62 @@ foreach name {VDD VSS} {
   set m9_count      [llength $pin_shapes($name,m9)]
   set m8_count      [llength $pin_shapes($name,m8)]
   set landing_count [llength $pin_shapes($name,landing)]
-  set joined [expr {$top_pieces == 1 && [llength $m9_joined] == $m9_count
-                    && $m8_joined == $m8_count && $landings_joined == $landing_count}]
-  bar $name $joined [join [list \
-    "carries the supply bar: the top's own wiring, walked shape by shape, is" \
-    "$top_pieces piece of [llength $elements] shapes and vias and joins block M9 pin shapes" \
-    "[llength $m9_joined] of $m9_count ($narrow_joined of $narrow_count narrow pieces among them)," \
-    "M8 straps $m8_joined of $m8_count and M8 stack landings under joined M9 shapes" \
-    "$landings_joined of $landing_count"]]
+  if {$supply_mode eq "shapes"} {
+    set joined [expr {$top_pieces == 1 && [llength $m9_joined] == $m9_count
+                      && $m8_joined == $m8_count && $landings_joined == $landing_count}]
+    bar $name $joined [join [list \
+      "carries the supply bar: the top's own wiring, walked shape by shape, is" \
+      "$top_pieces piece of [llength $elements] shapes and vias and joins block M9 pin shapes" \
+      "[llength $m9_joined] of $m9_count ($narrow_joined of $narrow_count narrow pieces among them)," \
+      "M8 straps $m8_joined of $m8_count and M8 stack landings under joined M9 shapes" \
+      "$landings_joined of $landing_count"]]
+  } else {
+    # Pin straps with a top M9 strap of the same span over their height
+    set covered 0
+    foreach shape $pin_shapes($name,m9) {
+      lassign $shape x0 y0 x1 y1
+      foreach element $m9_elements {
+        lassign [lindex $element 0] layer sx0 sy0 sx1 sy1
+        if {$sx0 == $x0 && $sx1 == $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
+          incr covered
+          break
+        }
+      }
+    }
+
+    # The block's M8 is no pin here, so the top's M8 must keep clear of
+    # it instead. The gap is the larger of the x and y gaps, which never
+    # exceeds the true distance.
+    set reach [expr {2 * $clearance}]
+    set nearest ""
+    foreach element $m8_elements {
+      lassign [lindex $element 0] layer sx0 sy0 sx1 sy1
+      for {set band [expr {($sy0 - $reach) / $band_height}]} \
+          {$band <= ($sy1 + $reach) / $band_height} {incr band} {
+        if {![dict exists $m8_bands $band]} {
+          continue
+        }
+        foreach obstruction [dict get $m8_bands $band] {
+          lassign $obstruction ox0 oy0 ox1 oy1
+          set distance [expr {max($ox0 - $sx1, $sx0 - $ox1, $oy0 - $sy1, $sy0 - $oy1)}]
+          if {$distance < $reach && ($nearest eq "" || $distance < $nearest)} {
+            set nearest $distance
+          }
+        }
+      }
+    }
+    set clear [expr {$nearest eq "" || $nearest >= $clearance}]
+    set joined [expr {$top_pieces == 1 && [llength $m9_joined] == $m9_count
+                      && $covered == $m9_count && $clear}]
+    bar $name $joined [join [list \
+      "carries the supply bar: the top's own wiring, walked shape by shape, is" \
+      "$top_pieces piece of [llength $elements] shapes and vias and joins block M9 pin shapes" \
+      "[llength $m9_joined] of $m9_count ($covered of them under a top strap of their own span);" \
+      "the block's M8 is no pin but [llength $m8_obstructions] obstruction shapes, and the top's" \
+      "M8 ([llength $full_rows($name)] rows across the die, $side_pieces($name) pieces beside the block)" \
+      "keeps [expr {$nearest eq "" ? "more than [microns $reach]" : "at least [microns $nearest]"}] um" \
+      "from them, [microns $clearance] um needed"]]
+  }
 
   # The grid check takes the block's pin shapes as joined inside the
   # block, so it cannot see a strap left out. It stays as a second check
