@@ -126,10 +126,12 @@ handoff-trial-bad: handoff-trial-timing
 LAYOUT_CASES := tests/cases/trial
 
 # One session a build, which builds a top round the build's abstract,
-# routes it and fails on any bar of its report.
+# routes it and fails on any bar of its report. The third argument is the
+# top's supply: shape by shape over the block's pins, or one regular
+# pattern measured from them.
 define trial_layout
 	mkdir -p $(1)/trial/layout $(LOG_DIR)
-	TRIAL_LEF=$(1)/handoff/$(DESIGN).lef TRIAL_OUT=$(1)/trial/layout \
+	TRIAL_SUPPLY=$(or $(3),shapes) TRIAL_LEF=$(1)/handoff/$(DESIGN).lef TRIAL_OUT=$(1)/trial/layout \
 	  $(PNR) $(PNR_FLAGS) $(LAYOUT_CASES)/trial.tcl > $(LOG_DIR)/trial_layout_$(2).log 2>&1
 	grep -h '^trial: ' $(1)/trial/layout/trial.rpt
 endef
@@ -138,6 +140,7 @@ handoff-trial-layout:
 	$(call trial_layout,$(RESULT_DIR),frozen)
 	$(call trial_layout,$(ECO_DIR),eco)
 	$(call trial_layout,$(RECOVERY_DIR),recovery)
+	$(call trial_layout,$(REGRID_DIR),regrid,regular)
 
 # Each fault of the trial script must fail the session on its own bars,
 # given after the colon. A block placed off the tracks' lattice must fail
@@ -145,17 +148,22 @@ handoff-trial-layout:
 LAYOUT_FAULTS := pin:ports strap:VDD short:violations crowd:overflow \
                  stub:routed,reached over:over_block open:over_block
 
+# The faults are tried on the recovery build's top, supplied shape by
+# shape, and on the regrid build's, supplied as one pattern.
 handoff-trial-layout-bad:
 	mkdir -p $(LOG_DIR)
-	for case in $(LAYOUT_FAULTS); do \
-	  fault=$${case%%:*}; bars=$${case#*:}; out=$(RECOVERY_DIR)/trial/layout_$$fault; \
-	  mkdir -p $$out; \
-	  if TRIAL_FAULT=$$fault TRIAL_LEF=$(RECOVERY_DIR)/handoff/$(DESIGN).lef TRIAL_OUT=$$out \
-	       $(PNR) $(PNR_FLAGS) $(LAYOUT_CASES)/trial.tcl > $(LOG_DIR)/trial_layout_$$fault.log 2>&1; then \
-	    echo "trial: fault $$fault passed the trial"; exit 1; \
-	  fi; \
-	  for bar in $$(echo $$bars | tr , ' '); do \
-	    grep "^trial: $$bar  *FAIL" $$out/trial.rpt || exit 1; \
+	for build in recovery:shapes:$(RECOVERY_DIR) regrid:regular:$(REGRID_DIR); do \
+	  IFS=: read name supply dir <<< "$$build"; \
+	  for case in $(LAYOUT_FAULTS); do \
+	    fault=$${case%%:*}; bars=$${case#*:}; out=$$dir/trial/layout_$$fault; \
+	    mkdir -p $$out; \
+	    if TRIAL_SUPPLY=$$supply TRIAL_FAULT=$$fault TRIAL_LEF=$$dir/handoff/$(DESIGN).lef TRIAL_OUT=$$out \
+	         $(PNR) $(PNR_FLAGS) $(LAYOUT_CASES)/trial.tcl > $(LOG_DIR)/trial_layout_$${name}_$$fault.log 2>&1; then \
+	      echo "trial: fault $$fault passed the $$name trial"; exit 1; \
+	    fi; \
+	    for bar in $$(echo $$bars | tr , ' '); do \
+	      grep "^trial: $$bar  *FAIL" $$out/trial.rpt || exit 1; \
+	    done; \
 	  done; \
 	done
 	mkdir -p $(RECOVERY_DIR)/trial/layout_margin
