@@ -48,3 +48,19 @@ psd_top_recovery,setup_slack_ns,0.121933
 psd_top_recovery,synth_cells,28357
 psd_top_recovery,timed_endpoints,42574
 psd_top_recovery,wire_length_um,653862
+psd_top_regrid,bench_ingress_excess_cycles,0
+psd_top_regrid,bench_workload_end_ns,4178
+psd_top_regrid,bench_workload_start_ns,129
+psd_top_regrid,cell_area_um2,5979.27
+psd_top_regrid,core_area_um2,34589.1
+psd_top_regrid,die_area_um2,35420.1
+psd_top_regrid,excepted_endpoints,1860
+psd_top_regrid,exceptions,30
+psd_top_regrid,hold_slack_ns,0.004363
+psd_top_regrid,max_delays_ns,10.943
+psd_top_regrid,period_ns,0.943
+psd_top_regrid,power_mw,83.2388
+psd_top_regrid,setup_slack_ns,0.119849
+psd_top_regrid,synth_cells,28357
+psd_top_regrid,timed_endpoints,42574
+psd_top_regrid,wire_length_um,661423
