@@ -335,7 +335,7 @@ check-grid-bad: $(RECOVERY_DIR)/3_place.def
 	mkdir -p $(BUILD_DIR)/grid_cases
 	! $(GRID_CHECK) $< > $(BUILD_DIR)/grid_cases/recovery.log 2>&1
 	grep "26 VDD against 28 VSS" $(BUILD_DIR)/grid_cases/recovery.log
-	grep "rail ends beyond" $(BUILD_DIR)/grid_cases/recovery.log
+	grep -m 1 "beyond the reach" $(BUILD_DIR)/grid_cases/recovery.log
 	FLOW_HOME=$(FLOW_HOME) bash tests/cases/grid/run_cases.sh $(BUILD_DIR)/grid_cases
 
 # Macros, rows, outline and signal pins as in the ECO build; no banned cell

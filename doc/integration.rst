@@ -17,15 +17,25 @@ from south to north. It has three mutually asynchronous clocks
 formats and registers are given in the Euskirchen-PSD interface document,
 and the floorplan and clocking in the Euskirchen-PSD specification.
 
-The block is handed over as three builds. The frozen build is the routed
+The block is handed over as four builds. The frozen build is the routed
 database that passed sign-off in run 07 (see ``runs/``). The ECO build is the
 same database after the kit-update ECO (section 10), and the recovery build
 is a second layout of the frozen netlist under the updated kit (section 11).
-``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-recovery``
-write the views of each build into ``build/psd_top/handoff/``,
-``build/psd_top_eco/handoff/`` and ``build/psd_top_recovery/handoff/``, and
-``make handoff`` writes all three. ``make handoff-trial`` then tries them in
-a top (sections 12 and 13).
+The regrid build is the recovery build laid out again with a regular supply
+grid (section 5.2, and the Euskirchen-PSD specification, sections 9.1 and
+14). ``make handoff-frozen``, ``make handoff-eco``, ``make handoff-recovery``
+and ``make handoff-regrid`` write the views of each build into
+``build/psd_top/handoff/``, ``build/psd_top_eco/handoff/``,
+``build/psd_top_recovery/handoff/`` and ``build/psd_top_regrid/handoff/``,
+and ``make handoff`` writes all four. ``make handoff-trial`` then tries them
+in a top (sections 12 and 13).
+
+A top that is planned now should take the regrid build. Its signal pins are
+those of the recovery and ECO builds, shape for shape, so a top's signal
+routing stays as it is. Its supply pins are 47 VDD and 47 VSS M9 straps at
+one pitch, which a top grid can continue as one pattern, and its drop is the
+lowest of the four builds (section 5). The ECO build stays the deliverable
+of the kit update, and the recovery build fits its abstract unchanged.
 
 The views carry the parasitics that sign-off extracts from each build, and
 the timing models and constraint figures are computed on them. Unless a
@@ -312,8 +322,7 @@ this release. The narrow horizontal M8 straps (0.08 um) are part of the
 supply pins too. The top connects its grid to the M9 straps, and can land
 on the M8 straps where it runs M8 over the block.
 
-The static drop of each build in the sign-off run of release 1.2 (run 28)
-is given in the following table. Sign-off solves each rail with every M9
+The static drop of each build is given in the following table. Sign-off solves each rail with every M9
 pin shape of the block as an ideal feed point, because no bump plan is
 given, at 0.70 V, with the typical power of the workload run. Each macro
 enters with its Liberty power plus the specification's power (3.5 mW for
@@ -331,7 +340,13 @@ ECO       VDD    10.07 mV   1.44%      1.60%      (236.817, 27.810)    8.83 mV
 ECO       VSS    9.24 mV    1.32%      1.47%      (230.877, 123.660)   9.66 mV
 recovery  VDD    12.49 mV   1.78%      1.98%      (236.655, 26.730)    6.41 mV
 recovery  VSS    9.07 mV    1.30%      1.44%      (1.512, 27.000)      9.83 mV
+regrid    VDD    7.33 mV    1.05%      1.16%      (236.655, 123.390)   11.57 mV
+regrid    VSS    6.65 mV    0.95%      1.06%      (1.296, 123.660)     12.25 mV
 ========  =====  =========  =========  =========  ===================  =================
+
+The regrid build's figures come from its sign-off run of release 1.3 (run
+34), the others from run 28. Its grid is that of section 5.2, with 47 M9
+pin shapes a net.
 
 The limit of 3% per rail holds for the chip as a whole, and the drops of the
 two levels add. The top's own drop down to the M9 straps must therefore stay
@@ -387,6 +402,58 @@ placement of a signed-off build. The comparison is made by
 ``scripts/drop_map.py`` from the drop and current tables of the sign-off
 run.
 
+
+5.2 Regrid build
+----------------
+
+The regrid build replaces the grid by one regular pattern (specification,
+section 9.1). Its M9 straps are 1.2 um wide, VDD centred at x 2.04 + 5.04 k
+um and VSS at x 4.56 + 5.04 k um for k = 0 to 46, 47 of each net, over the
+core's height (VDD y 1.071 to 147.730 um, VSS y 1.040 to 147.699 um). They
+are the supply pins of its abstract. Its M8 straps, in the south and north
+bands only, are wiring, and the abstract gives them as M8 obstructions, so
+a top must not run M8 over the block. Each rail reaches a stack of its net
+within 5.04 um of each end (4.818 um on VDD and 4.326 um on VSS at worst),
+and ``scripts/check_grid.py`` holds these figures on the placed and final
+layouts (``make check-grid``).
+
+A top joins the block by continuing the pattern: M9 straps of 1.2 um at
+2.52 um from centre to centre, alternating VDD and VSS, with a VDD strap
+1.44 um east of the block's west edge measured to the strap's edge. The
+trial top of section 12.5 does so from the pins' own positions and joins
+all 94 of them.
+
+The drop of the recovery build and of the regrid build, from the tables of
+their sign-off runs (run 28 and run 34) compared by ``scripts/drop_map.py``,
+is given below. The edge stacks are the stacks that carry the most current
+within 6 um of the core's west and east edges.
+
+==============================  ====================  ====================
+Figure                          Recovery build        Regrid build
+==============================  ====================  ====================
+M9 straps, VDD and VSS          26 and 2 pieces, 28   47, 47
+Rail stacks, VDD and VSS        4,331, 4,333          7,418, 7,572
+VDD drop, worst point           12.49 mV at           7.33 mV at
+                                (236.655, 26.73)      (236.655, 123.39)
+VSS drop, worst point           9.07 mV at            6.65 mV at
+                                (1.512, 27.00)        (1.296, 123.66)
+VDD east edge stack             105.8 uA at           73.3 uA at
+                                (232.606, 26.73)      (233.703, 123.39)
+VDD west edge stack             87.3 uA at            48.0 uA at
+                                (2.619, 27.27)        (1.971, 123.39)
+VSS east edge stack             79.3 uA at            60.1 uA at
+                                (235.251, 123.12)     (231.327, 123.12)
+VSS west edge stack             75.6 uA at            57.2 uA at
+                                (5.427, 27.00)        (4.560, 123.66)
+Left of 3% of 0.63 V, VDD       6.41 mV               11.57 mV
+Left of 3% of 0.63 V, VSS       9.83 mV               12.25 mV
+==============================  ====================  ====================
+
+The worst points of both rails now lie on the rails at y 123.39 um (VDD)
+and 123.66 um (VSS), just north of the mesh fences, where the rail of the
+far net of each edge reaches its last stack about 3.1 um before the core's
+edge. The mesh stages' current is the same as
+before, and no longer meets a rail end of 4.4 um.
 
 6. Stream interfaces and mesh bus
 =================================
@@ -517,6 +584,14 @@ loads and constraints given there. The following was not checked.
 * The SRAM macros have typical timing views only and no layout, so every
   figure that rests on them is an estimate, and a top must merge their
   layout into the GDS itself.
+* The regrid build's drop was solved with ideal feeds at its 94 M9 pin
+  shapes, like the other builds'. A top grid that feeds only some of them
+  adds the drop of the block's M8 and M9 between them, which was not
+  solved.
+* The regrid build's hold cells rose from 1,135 to 1,662, nearly all at the
+  input ports (1,544 against 1,045), and its core clock tree reaches the
+  registers 9.6 ps later on average at SS in the tree stage. The cause was
+  not traced further.
 
 
 10. ECO build
@@ -712,6 +787,17 @@ macros included) and joined to M8 rails in the north and south margins.
 Every signal net is routed by the router, globally and in detail, on M4 to
 M7 with no buffer.
 
+For the regrid build the top lays its own supply as one pattern instead
+(``TRIAL_SUPPLY=regular``). The session measures width, pitch, first offset
+and net order from the abstract's M9 pin shapes and stops unless they form
+one regular pattern. It then draws top M9 straps of that width and pitch
+over the whole die height, 52 of each net, of which 47 lie exactly on the
+block's pins, and top M8 rows at the same pitch where they stay 1.0 um
+clear of the block's M8 obstructions (four full rows a net in the north and
+south margins and 60 pieces beside the block), joined to the M9 straps by
+V8 arrays. The westmost top VSS strap overlaps the block's outline by 0.12
+um where the block has no M9 shape.
+
 Each bar is shown by a report of the layout tool or by a walk of the layout
 tool's database, and the session fails on any bar that is not met.
 
@@ -728,7 +814,10 @@ bends           every APB net changes layer in the margin
 over_block      no top shape on M1 to M7 over the block beyond its pins
 VDD, VSS        the top's own wiring walked shape by shape is one piece per
                 net and joins every M9 pin shape of the block, every M8
-                strap and every M8 landing under a joined strap
+                strap and every M8 landing under a joined strap; for the
+                regrid build, every M9 pin shape under a top strap of its
+                span, and the top's M8 at least 1.0 um from the block's M8
+                obstructions
 ==============  ============================================================
 
 The layout tool's own grid check (``check_power_grid``) runs too, but it
@@ -738,7 +827,8 @@ on a fault of its own (``make handoff-trial-layout-bad``): a top pin moved
 by 0.96 um, a strap left out, a blockage over a pin, a crowded margin, a
 wire cut short of its pin, a wire run into the block, and an abstract
 without its M1 to M7 obstructions, over which the router then cuts across
-the block.
+the block. The faults are tried on the recovery build's top and on the
+regrid build's top with its regular supply.
 
 ``scripts/check_abstract.py`` compares the abstract with the block's GDS:
 the outline, and every pin shape on its layer with its net's label. Signal
@@ -747,6 +837,16 @@ holds no pin shape or label for the M8 supply straps, which the merge writes
 from the DEF's special wiring, so these are compared on the drawing layer
 with their net taken from the GDS net property. The check is seen to fail
 on a copy of an abstract with one pin moved (``make check-abstract-bad``).
+
+The regrid build's abstract declares only the M9 straps as supply pins,
+which its GDS holds on the pin datatype with their nets' labels, and gives
+the M8 straps as obstructions. Its supply pins are therefore compared as the
+signal pins are (``--supply-pins strict``), with no drawing layer taken in
+their place, and strict mode is seen to fail on an abstract that declares
+the M8 straps as pins and on one that lacks an M9 strap. ``scripts/compare_pins.py``
+shows that its 1,772 signal pins equal the recovery build's in name,
+direction, layer and every rectangle; it is seen to fail on a copy with a
+pin moved, missing, given a second rectangle, or turned round.
 
 
 13. Results of the trial
