@@ -417,7 +417,7 @@ check-mesh: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/3_place.v
 
 # Every bad input must be refused; this target passes only when each is.
 checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check-dropin-bad \
-            check-abstract-bad check-timing-bad check-grid-bad
+            check-abstract-bad check-timing-bad check-grid-bad check-grid-script-bad
 	$(MAKE) -C tests/cases/checks
 
 # ----------------------------------------------------------------------

@@ -1017,3 +1017,44 @@ signal pin shapes of its abstract equal to the recovery build's, so that a
 top that routes to the recovery build keeps its signal routing. Its supply
 pins differ: a top joins 47 VDD and 47 VSS straps at one pitch.
 
+
+14.1 Results
+------------
+
+The regrid build met its targets. The following table compares it with the
+recovery build, each from its sign-off run on a clean checkout (run 28 for
+the recovery build, run 34 for the regrid build). Hold cells and standard
+cells are counted on the final layout by the project's hold check, the grid
+figures by its grid check, and the clock, drop and power figures are those
+of sign-off.
+
+==================================  ==================  ==================
+Figure                              Recovery            Regrid
+==================================  ==================  ==================
+Full M9 straps, VDD and VSS         26 (and 2 pieces),  47, 47
+                                    28
+Rail stacks, VDD and VSS            4,331, 4,333        7,418, 7,572
+Worst rail end beyond a stack       7.89 um, 7.90 um    4.82 um, 4.33 um
+Static drop, VDD                    12.49 mV (1.78%)    7.33 mV (1.05%)
+Static drop, VSS                    9.07 mV (1.30%)     6.65 mV (0.95%)
+Hold cells                          1,135 (3.0%)        1,662 (4.37%)
+from input ports                    1,045               1,544
+on internal paths                   90                  118
+Standard cells                      37,568              38,028
+Standard cell area (um²)            5,953.5             5,979.3
+Setup WNS at SS, FF (ps)            +121.9, +270.8      +119.8, +269.2
+Hold WNS at SS, FF (ps)             +19.2, +3.4         +19.0, +4.4
+Wire length (um)                    653,862             661,423
+Global route usage, overflow        20.0%, 0            20.6%, 0
+Router violations, rule check       0, 0                0, 0
+Power on the workload at TT (mW)    83.13               83.24
+==================================  ==================  ==================
+
+The drop fell below the frozen build's on both rails (9.68 mV and 8.93
+mV), and the worst points moved from the rail ends beyond the edge stacks
+to the rails just north of the mesh fences. The worst setup path is the
+same in both builds (``m_idx_tready`` to the index FIFO count). The
+worst hold path at FF moved from ``m_bev_tready`` into a bank's datapath
+(``u_bank1.s2_data[144]`` to ``s3_data[144]``). Hold cells rose by 527,
+nearly all at the input ports, and stay within both bounds. The stacks
+took 2% of the global router's capacity.

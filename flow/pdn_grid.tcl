@@ -144,6 +144,35 @@ foreach obstruction $keepout_layers {
   odb::dbObstruction_destroy $obstruction
 }
 
+# GRID_FAULT spoils the drawn grid on purpose, so that the read-back below
+# is seen to fail once: drop removes the twelfth VDD strap, and piece adds a
+# narrow VDD shape beside it.
+if {[info exists ::env(GRID_FAULT)] && $::env(GRID_FAULT) ne ""} {
+  set fault_centre [lindex $planned(VDD) 11]
+  set fault_wire [lindex [[[block] findNet VDD] getSWires] 0]
+  switch $::env(GRID_FAULT) {
+    drop {
+      foreach swire [[[block] findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"
+              && abs([$box xMin] - [dbu [expr {$fault_centre - $m9_width / 2}]]) <= 1} {
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+    }
+    piece {
+      odb::dbSBox_create $fault_wire [[ord::get_db_tech] findLayer M9] \
+        [dbu [expr {$fault_centre + 1.0}]] [$grid_core yMin] \
+        [dbu [expr {$fault_centre + 1.3}]] [$grid_core yMax] STRIPE
+    }
+    default {
+      error "grid: unknown fault $::env(GRID_FAULT)"
+    }
+  }
+  puts "grid: fault $::env(GRID_FAULT) applied at x $fault_centre um"
+}
+
 # ----------------------------------------------------------------------
 # The drawn M9 shapes against the plan
 # ----------------------------------------------------------------------
@@ -195,7 +224,10 @@ if {[llength $faults] > 0} {
   foreach fault [lrange $faults 0 9] {
     puts "grid: $fault"
   }
-  foreach fault [lrange $faults end-9 end] {
+  if {[llength $faults] > 20} {
+    puts "grid: ..."
+  }
+  foreach fault [lrange $faults [expr {max(10, [llength $faults] - 10)}] end] {
     puts "grid: $fault"
   }
   error "grid: [llength $faults] differences between the drawn M9 straps and the plan"
