@@ -223,3 +223,18 @@ $(REGRID_DIR)/6_final.odb: $(REGRID_DIR)/6_route.odb $(STAMP_DIR)/regrid_final.s
 $(REGRID_DIR)/2_floorplan.def: $(REGRID_DIR)/2_floorplan.odb
 $(REGRID_DIR)/3_place.def: $(REGRID_DIR)/3_place.odb
 $(REGRID_DIR)/6_final.def $(REGRID_DIR)/6_final.v $(REGRID_DIR)/6_final.spef: $(REGRID_DIR)/6_final.odb
+
+# The grid script must stop on a strap left out and on an M9 shape that
+# the plan lacks (GRID_FAULT in flow/pdn_grid.tcl).
+.PHONY: check-grid-script-bad
+
+check-grid-script-bad: $(RECOVERY_DIR)/2_floorplan.odb $(RECOVERY_KIT)
+	for fault in drop piece; do \
+	  out=$(BUILD_DIR)/grid_fault/$$fault; mkdir -p $$out; \
+	  if RESULTS_DIR=$$out REPORTS_DIR=$$out UPDATED_KIT_DIR=$(ECO_KIT_DIR) GRID_FAULT=$$fault \
+	       FLOORPLAN_START=$(RECOVERY_DIR)/2_floorplan.odb \
+	       $(PNR) $(PNR_FLAGS) flow/floorplan_regrid.tcl > $$out/grid.log 2>&1; then \
+	    echo "grid: fault $$fault passed the grid script"; exit 1; \
+	  fi; \
+	  grep "differences between the drawn M9 straps and the plan" $$out/grid.log || exit 1; \
+	done
