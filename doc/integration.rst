@@ -152,6 +152,10 @@ recovery  core_clk        216.8 (206.9-226.8)    163.1 (154.8-168.9)    132.9 (1
 recovery  core_clk SRAMs  (140.6-144.9)          (106.2-110.1)          (86.6-91.2)
 recovery  mesh_clk        219.0 (210.2-233.3)    169.5 (160.7-185.0)    142.1 (133.8-159.1)
 recovery  apb_pclk        44.6 (44.2-45.1)       34.0 (33.7-34.4)       28.1 (27.7-28.5)
+regrid    core_clk        219.2 (206.9-226.7)    165.6 (155.1-171.9)    135.4 (126.4-143.0)
+regrid    core_clk SRAMs  (146.5-154.4)          (110.5-117.6)          (90.0-96.6)
+regrid    mesh_clk        218.3 (206.9-233.5)    167.4 (160.2-182.0)    139.4 (132.3-154.7)
+regrid    apb_pclk        44.8 (44.3-45.4)       34.3 (33.7-34.9)       28.5 (27.8-29.1)
 ========  ==============  =====================  =====================  =====================
 
 A top balances its clock tree against the mean. The timing models are
@@ -196,6 +200,9 @@ ECO       apb_pclk  57.85   42.54   33.88
 recovery  core_clk  240.00  177.15  141.93
 recovery  mesh_clk  239.07  182.03  150.47
 recovery  apb_pclk  56.12   41.68   33.62
+regrid    core_clk  242.41  179.60  144.38
+regrid    mesh_clk  238.75  180.13  147.88
+regrid    apb_pclk  57.85   42.94   34.53
 ========  ========  ======  ======  ======
 
 Each constraint file is read back at its corner in a fresh session, which
@@ -242,6 +249,23 @@ APB        in 6.0 ps apb_paddr[3]          in 6.2 ps apb_pwdata[9]         in 5.
 scan       in 5.9 ps scan_in[7]            in 5.9 ps scan_in[7]            in 5.2 ps scan_in[7]
            out 20.7 ps scan_out[2]         out 21.8 ps scan_out[2]         out 44.0 ps scan_out[0]
 =========  ==============================  ==============================  ==============================
+
+The regrid build gave the following margins, in the same way.
+
+=========  ==============================
+Interface  Regrid
+=========  ==============================
+ingress    in 6.8 ps s_pil_tdata[0]
+           out 41.6 ps s_pil_tready
+egress     in 14.2 ps m_bev_tready
+           out 20.0 ps m_idx_tdata[9]
+mesh       in 11.1 ps mesh_in_data[279]
+           out 36.0 ps mesh_out_ctrl[27]
+APB        in 5.5 ps apb_paddr[3]
+           out 39.8 ps apb_prdata[24]
+scan       in 11.4 ps scan_in[7]
+           out 47.3 ps scan_out[7]
+=========  ==============================
 
 The resets have no hold check, and ``scan_en`` and ``test_mode`` are
 constant in each mode. An input margin is the time by which the input may
@@ -521,6 +545,9 @@ ECO       FF      756.4       9,933.4
 recovery  SS      624.3       9,883.6
 recovery  TT      712.1       9,917.0
 recovery  FF      758.9       9,934.3
+regrid    SS      608.4       9,878.6
+regrid    TT      700.7       9,914.0
+regrid    FF      750.3       9,932.4
 ========  ======  ==========  ===========
 
 In test mode the synchronizers are bypassed, and
@@ -860,14 +887,16 @@ with an empty build folder, after ``make signoff`` and ``make handoff``:
 ``make handoff-trial`` (the timing comparison, the trial layout and the
 abstract check of all three builds), ``make handoff-trial-bad`` and ``make
 handoff-trial-layout-bad`` (the spoiled cases) and ``make
-handoff-trial-drivers`` (other clock drivers). Every figure of this section
-comes from that run.
+handoff-trial-drivers`` (other clock drivers). Run 34, the release run of
+release 1.3, ran the same steps with the regrid build added, and gave the
+same results for the other three builds, file for file. The regrid build's
+figures come from run 34, the others from run 28.
 
 13.2 Timing models
 ------------------
 
-Every comparison of the three builds, two modes and three corners met its
-bars: 18 comparisons of 3,510 checks each (1,772 pins, setup and hold), and
+Every comparison of the four builds, two modes and three corners met its
+bars: 18 comparisons a build of 3,510 checks each (1,772 pins, setup and hold), and
 34 checks without timing by the rules of section 12.4. The worst
 differences of each build are given in the following table, as model slack
 less flat slack. The run record gives them by mode, corner and interface.
@@ -878,15 +907,16 @@ Build     Worst optimistic (bar 1 ps)         Worst pessimistic (bar 5 ps)
 frozen    +0.54 ps, apb_prdata[13] hold, SS   -2.59 ps, apb_paddr[11] hold, SS
 ECO       +0.54 ps, apb_prdata[6] hold, SS    -2.25 ps, apb_paddr[10] hold, SS
 recovery  +0.66 ps, scan_in[4] hold, TT       -3.19 ps, apb_paddr[4] hold, SS
+regrid    +0.62 ps, s_pil_tvalid hold, TT     -2.18 ps, apb_paddr[5] hold, SS
 ========  ==================================  ==================================
 
 Each model read in a fresh session of the layout tool without a warning,
 and so did each top constraint file. The only warning of the sessions is
 the layout tool's note that no LEF was read, since they time only. In every flat session the block's own
 exceptions applied without a warning and no path inside the block missed.
-The worst hold inside the block at FF was 3.96 ps (frozen), 5.36 ps (ECO)
-and 4.55 ps (recovery), against 4.0, 5.4 and 3.4 ps that sign-off reads for
-the block alone with an ideal clock at its pins.
+The worst hold inside the block at FF was 3.96 ps (frozen), 5.36 ps (ECO),
+4.55 ps (recovery) and 4.41 ps (regrid), against 4.0, 5.4, 3.4 and 4.4 ps
+that sign-off reads for the block alone with an ideal clock at its pins.
 
 Three spoiled inputs were refused: the recovery build's FF model with the
 hold arc of ``s_pil_tdata[4]`` moved by 10 ps (optimistic by 10.57 ps), a
@@ -939,6 +969,17 @@ Each of the seven faults failed its own bar, and the block placed at a
 margin of 12.50 um failed the router (no access point for 1,914 pins). A
 picture of the trial is ``runs/trial_top.png``.
 
+The regrid build's trial, with the top's supply laid as one pattern, gave
+the same figures for every signal bar. Its supply bars read as follows: the
+measured pattern was 94 M9 pin shapes of 1.2 um, VDD at 1.44 um from the
+block's origin, VSS 2.52 um after it and 5.04 um from a strap to the next of
+its net; each net's top wiring was one piece of 474 shapes and vias joining
+47 of 47 M9 pin shapes, each under a top strap of its own span; and the
+top's M8 (four rows across the die and 60 pieces beside the block) kept at
+least 1.086 um from the block's 22,270 M8 obstruction shapes. Each of the
+seven faults failed its own bar on this top too. Its picture is
+``runs/regrid_trial_top.png``.
+
 The abstract agreed with the GDS in every build: the outline, and 1,774
 pins (1,772 signal pins, VDD and VSS) with 14,756 rectangles, each equal to
 one GDS shape. The signal pins and the M9 supply shapes matched on the pin
@@ -946,7 +987,10 @@ datatype with their labels. The M9 supply pins carry one label per net, and
 the M8 straps have neither pin shapes nor labels in the GDS, so they were
 matched on the drawing layer with the GDS net property (12,928 shapes).
 The copy of the recovery abstract with ``apb_paddr[0]`` moved by 0.2 um
-failed on that pin.
+failed on that pin. The regrid build's abstract agreed with its GDS with the
+supply pins held as strictly as the signal pins: 1,774 pins with 1,866
+rectangles, of which 94 M9 supply rectangles on the pin datatype, each
+equal to one GDS shape. Its 1,772 signal pins equal the recovery build's.
 
 13.4 Parasitics
 ---------------

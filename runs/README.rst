@@ -45,6 +45,11 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 27   68eaf0c  release x3    (e)            0         (e)        0         0    (e)        12_release.rst
 28   7515a27  release x3    (e)            0         (e)        0         0    (e)        12_release.rst
 29   4e53328  trial loop    (e)            0         (e)        0         0    (e)        12_release.rst
+30   963fa92  drop estim.   n/a            n/a       n/a        n/a       n/a  n/a        13_regrid.rst
+31   f74eead  regrid        +120.7         0         +5.3       0         46   n/a        13_regrid.rst
+32   33b283d  sign-off      +119.8         0         +4.4       0         0    55.7       13_regrid.rst
+33   33b283d  sign-off      +119.8         0         +4.4       0         0    55.7       13_regrid.rst
+34   3ac053f  release x4    (e)            0         (e)        0         0    (e)        13_regrid.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -52,8 +57,10 @@ split, with the layout scripts as they grew toward commit 86ab8f4. (c) The froze
 scripts of commit 86ab8f4. (d) The working tree between commits
 f8173a5 and ad7a30b, from the recovery placement; runs 14 to 24 are timed by
 the flow's own extraction, and their DRC column is the router's count. (e)
-The figures of run 13 for the frozen and ECO builds and of run 25 for the
-recovery build. Hold is the worst of both modes at SS and FF.
+The figures of run 13 for the frozen and ECO builds, of run 25 for the
+recovery build and of run 32 for the regrid build. Hold is the worst of
+both modes at SS and FF. Run 31 is timed by the flow's own extraction, and
+its DRC column is the router's count.
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
@@ -65,7 +72,11 @@ checkout and signed off both; their figures are given as frozen/ECO. Run
 all three builds with the release bars and is release 1.1. Runs 27 and 28
 did the same and tried the hand-off views in a trial top; run 28 is
 release 1.2. Run 29 timed a scan chain joined through the trial top on the
-builds and views of run 28.
+builds and views of run 28. Run 30 estimated the drop of the regular grid
+on the recovery build's placement, runs 31 to 33 laid out and signed off
+the regrid build in a working build folder, and run 34 rebuilt and signed
+off all four builds with the release bars on a clean checkout; it is
+release 1.3.
 
 Run 09 times the frozen layout of run 07 under the updated kit, without a
 change. Run 10 is timed by the flow's own extraction, which reads setup
