@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# psd_top_fast.limits.toml    Limits of the 1.25 GHz speed grade
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_64x256 = 3.5
+macro_mw.fakeram7_256x32 = 1.5
+
+# ----------------------------------------------------------------------
+# Clocks, functional mode
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 0.800
+uncertainty_ns = [0.008, 0.024]
+
+[[timing.clock]]
+name           = ["mesh_clk"]
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["apb_pclk"]
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# ----------------------------------------------------------------------
+# Clocks, scan shift mode
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# ----------------------------------------------------------------------
+# Port budgets, functional mode, percent of the port's clock period
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["s_pil_*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["m_bev_*", "m_idx_*"]
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = ["mesh_in_*", "mesh_out_*"]
+modes      = ["func"]
+input_pct  = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name       = ["apb_*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ----------------------------------------------------------------------
+# Throughput
+# ----------------------------------------------------------------------
+
+# Cycles beyond one pillar a cycle plus the collision cost, worse phase
+[[goal]]
+figure = "bench_ingress_excess_cycles"
+max    = 0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 238.086 x 148.770 um
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 35420.0
+max    = 35420.1
