@@ -238,3 +238,75 @@ check-grid-script-bad: $(RECOVERY_DIR)/2_floorplan.odb $(RECOVERY_KIT)
 	  fi; \
 	  grep "differences between the drawn M9 straps and the plan" $$out/grid.log || exit 1; \
 	done
+
+# ----------------------------------------------------------------------
+# Speed grade: the regrid build's recipe at an 800 ps core clock
+# ----------------------------------------------------------------------
+
+# The floorplan is made as the regrid build's is: the recovery build's
+# floorplan stage on the speed grade's netlist, then the grid drawn again
+# from the plan. Every stage reads the speed grade's constraints.
+define run_fast_stage
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/fast
+	RESULTS_DIR=$(FAST_DIR)$(3) REPORTS_DIR=$(REPORT_DIR)/fast UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  SDC_FILE=$(FAST_SDC) HOLD_REPAIR_TCL=tools/hold_repair.tcl \
+	  FLOORPLAN_START=$(FAST_DIR)/base/2_floorplan.odb \
+	  $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/fast_$(2).log
+endef
+
+STAMP_INPUTS_fast_base      := $(FAST_SDC) $(FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_floorplan := $(FAST_SDC) $(REGRID_FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_place     := $(FAST_SDC) $(RECOVERY_PLACE_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_cts       := $(FAST_SDC) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_route     := $(FAST_SDC) $(SHIFT_SDC) $(ROUTE_TCL) tools/hold_repair.tcl $(RECOVERY_KIT)
+STAMP_INPUTS_fast_final     := $(FAST_SDC) $(SHIFT_SDC) $(ECO_TCL) $(RECOVERY_KIT)
+
+$(addprefix $(STAMP_DIR)/fast_,base.sha floorplan.sha place.sha cts.sha route.sha final.sha): $(RECOVERY_KIT)
+
+.PHONY: fast fast-place
+
+fast:       $(FAST_DIR)/6_final.odb
+fast-place: $(FAST_DIR)/3_place.odb
+
+$(FAST_DIR)/base/1_synth.v: $(FAST_DIR)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FAST_DIR)/base/2_floorplan.odb: $(FAST_DIR)/base/1_synth.v $(STAMP_DIR)/fast_base.sha
+	$(call run_fast_stage,flow/floorplan.tcl,2_floorplan_base,/base)
+
+$(FAST_DIR)/2_floorplan.odb: $(FAST_DIR)/base/2_floorplan.odb $(STAMP_DIR)/fast_floorplan.sha
+	$(call run_fast_stage,flow/floorplan_regrid.tcl,2_floorplan)
+
+$(FAST_DIR)/3_place.odb: $(FAST_DIR)/2_floorplan.odb $(STAMP_DIR)/fast_place.sha
+	$(call run_fast_stage,flow/place_recovery.tcl,3_place)
+
+$(FAST_DIR)/5_cts.odb: $(FAST_DIR)/3_place.odb $(STAMP_DIR)/fast_cts.sha
+	$(call run_fast_stage,flow/cts_recovery.tcl,5_cts)
+
+$(FAST_DIR)/6_route.odb: $(FAST_DIR)/5_cts.odb $(STAMP_DIR)/fast_route.sha
+	$(call run_fast_stage,flow/route.tcl,6_route)
+
+$(FAST_DIR)/6_final.odb: $(FAST_DIR)/6_route.odb $(STAMP_DIR)/fast_final.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/fast
+	RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(REPORT_DIR)/fast UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  SDC_FILE=$(FAST_SDC) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(FAST_DIR)/6_route.odb \
+	  ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/fast_6_final.log
+
+$(FAST_DIR)/2_floorplan.def: $(FAST_DIR)/2_floorplan.odb
+$(FAST_DIR)/3_place.def: $(FAST_DIR)/3_place.odb
+$(FAST_DIR)/6_final.def $(FAST_DIR)/6_final.v $(FAST_DIR)/6_final.spef: $(FAST_DIR)/6_final.odb
+
+# Sign-off's endpoint slacks by path class, and the worst path of each
+# class read in full with the router's timer on sign-off's extraction:
+# path_report(sign-off run, layout database, output folder, constraints)
+define path_report
+	mkdir -p $(3)
+	python3 scripts/path_classes.py $(1) --pairs $(3)/pairs.txt | tee $(3)/classes.txt
+	LAYOUT=$(2) PARASITICS=$(1)/parasitics OUT=$(3) PAIRS=$(3)/pairs.txt RESULTS_DIR=$(3) \
+	  REPORTS_DIR=$(3) UPDATED_KIT_DIR=$(ECO_KIT_DIR) SDC_FILE=$(4) \
+	  $(PNR) $(PNR_FLAGS) flow/path_report.tcl > $(3)/paths.log 2>&1 \
+	  || { tail -n 5 $(3)/paths.log; exit 1; }
+	grep '^paths:' $(3)/paths.log
+endef

@@ -84,3 +84,30 @@ eqcheck: $(RESULT_DIR)/3_place.v $(EQ_REF)
 
 # Tool-neutral name used by the top-level Makefile
 equivalence: eqcheck
+
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# The same RTL and script, with the speed grade's own functional
+# constraints (core clock at 800 ps) and the kit update's ban.
+FAST_DIR       ?= $(BUILD_DIR)/$(DESIGN)_fast
+FAST_SDC       := constraints/$(DESIGN)_fast.func.sdc
+FAST_SYNTH_DIR := $(BUILD_DIR)/synth_fast
+FAST_BANNED    := $(BUILD_DIR)/kit/dont_use.txt
+
+.PHONY: synth-fast
+
+synth-fast: $(FAST_DIR)/1_synth.v
+
+STAMP_INPUTS_fast_synth := tools/synth.tcl $(RTL_FILES) $(FAST_SDC) $(FAST_BANNED)
+
+$(STAMP_DIR)/fast_synth.sha: $(FAST_BANNED)
+
+$(FAST_DIR)/1_synth.v: $(RTL_LIST) $(STAMP_DIR)/fast_synth.sha
+	mkdir -p $(FAST_DIR) $(FAST_SYNTH_DIR)
+	rm -rf $(FAST_SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(RTL_LIST) $(FAST_DIR) $(FAST_SYNTH_DIR) $(FAST_SDC) $(FAST_BANNED) \
+	    > $(FAST_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(FAST_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	cat $(FAST_SYNTH_DIR)/synth_counts.txt

@@ -2,7 +2,10 @@
 # synth.tcl    Synthesis of psd_top to ASAP7 LVT cells
 # ----------------------------------------------------------------------
 
-lassign $argv file_list result_dir report_dir
+lassign $argv file_list result_dir report_dir sdc_file banned_file
+if {$sdc_file eq ""} {
+    set sdc_file constraints/psd_top.func.sdc
+}
 file mkdir $result_dir $report_dir
 set_thread_count 4
 
@@ -31,6 +34,15 @@ set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQ* DFFASRHQN*
     SDF* DHL* DLL*
+}
+
+# A build under the kit update also bars the cells that it bans.
+if {$banned_file ne ""} {
+    set banned_list [open $banned_file r]
+    set banned [lsearch -all -inline [split [read $banned_list] \n] *_ASAP7_75t_L]
+    close $banned_list
+    set_dont_use $banned
+    puts "synthesis: [llength $banned] LVT cells banned by the kit update"
 }
 
 # ----------------------------------------------------------------------
@@ -62,7 +74,7 @@ set_design_rules -same_polarity
 # Each scan output gets its own tie cell, which the chain stitching removes.
 set_tie_cells -per_port
 
-read_sdc -read_dir /opt/signoff constraints/psd_top.func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # ----------------------------------------------------------------------
 # Synthesis
