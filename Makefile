@@ -360,6 +360,28 @@ $(call HANDOFF_PARASITICS,regrid): $(REGRID_DIR)/6_final.def signoff/$(DESIGN)_r
 	signoff run signoff/$(DESIGN)_regrid.toml --only parasitics --out $(BUILD_DIR)/signoff/regrid_parasitics
 
 # ----------------------------------------------------------------------
+# Speed grade: the regrid recipe at an 800 ps core clock
+# ----------------------------------------------------------------------
+
+.PHONY: fast-start fast-paths
+
+FAST_START := $(BUILD_DIR)/signoff/fast_start
+
+# Starting point: the regrid build's routed layout timed at 800 ps. It
+# misses the period on a few paths, so sign-off's FAIL (exit 1) is the
+# expected verdict here, and only a run that cannot be made (exit 2)
+# stops the target.
+fast-start: $(REGRID_DIR)/6_final.def $(REGRID_DIR)/6_final.odb $(KIT_FILES)
+	signoff run signoff/$(DESIGN)_fast.toml -D layout=$(DESIGN)_regrid -D netlist=$(DESIGN) \
+	  --only corners,parasitics,slack,clocks,electrical --out $(FAST_START) \
+	  || [ $$? -eq 1 ]
+	$(call path_report,$(FAST_START),$(REGRID_DIR)/6_final.odb,$(BUILD_DIR)/paths/start,$(FAST_SDC))
+
+# The same tables for the speed grade, from its whole sign-off run
+fast-paths: $(FAST_DIR)/6_final.odb
+	$(call path_report,$(BUILD_DIR)/signoff/fast,$<,$(BUILD_DIR)/paths/fast,$(FAST_SDC))
+
+# ----------------------------------------------------------------------
 # Drop estimate of the grid plan
 # ----------------------------------------------------------------------
 

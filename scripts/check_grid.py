@@ -5,10 +5,12 @@
 
 import argparse
 import bisect
+import os
 import re
 import sys
 
-TECH_LEF = "/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                        "platforms", "asap7", "lef", "asap7_tech_1x_201209.lef")
 SUPPLY_NETS = ("VDD", "VSS")
 STRAP_LAYER = "M9"
 STACK_BOTTOM = "M2"
