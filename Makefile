@@ -363,7 +363,7 @@ $(call HANDOFF_PARASITICS,regrid): $(REGRID_DIR)/6_final.def signoff/$(DESIGN)_r
 # Speed grade: the regrid recipe at an 800 ps core clock
 # ----------------------------------------------------------------------
 
-.PHONY: fast-start fast-paths
+.PHONY: fast-start fast-paths check-classes-bad
 
 FAST_START := $(BUILD_DIR)/signoff/fast_start
 
@@ -376,6 +376,10 @@ fast-start: $(REGRID_DIR)/6_final.def $(REGRID_DIR)/6_final.odb $(KIT_FILES)
 	  --only corners,parasitics,slack,clocks,electrical --out $(FAST_START) \
 	  || [ $$? -eq 1 ]
 	$(call path_report,$(FAST_START),$(REGRID_DIR)/6_final.odb,$(BUILD_DIR)/paths/start,$(FAST_SDC))
+
+# The case must give its figures and every spoiled one be refused.
+check-classes-bad:
+	bash tests/cases/classes/run_cases.sh $(BUILD_DIR)/class_cases
 
 # The same tables for the speed grade, from its whole sign-off run
 fast-paths: $(FAST_DIR)/6_final.odb
@@ -439,7 +443,8 @@ check-mesh: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/3_place.v
 
 # Every bad input must be refused; this target passes only when each is.
 checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check-dropin-bad \
-            check-abstract-bad check-timing-bad check-grid-bad check-grid-script-bad
+            check-abstract-bad check-timing-bad check-grid-bad check-grid-script-bad \
+            check-classes-bad
 	$(MAKE) -C tests/cases/checks
 
 # ----------------------------------------------------------------------
