@@ -249,7 +249,7 @@ check-grid-script-bad: $(RECOVERY_DIR)/2_floorplan.odb $(RECOVERY_KIT)
 define run_fast_stage
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/fast
 	RESULTS_DIR=$(FAST_DIR)$(3) REPORTS_DIR=$(REPORT_DIR)/fast UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
-	  SDC_FILE=$(FAST_SDC) HOLD_REPAIR_TCL=tools/hold_repair.tcl \
+	  SDC_FILE=$(FAST_SDC) HOLD_REPAIR_TCL=tools/hold_repair.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
 	  FLOORPLAN_START=$(FAST_DIR)/base/2_floorplan.odb \
 	  $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/fast_$(2).log
 endef
@@ -257,7 +257,7 @@ endef
 STAMP_INPUTS_fast_base      := $(FAST_SDC) $(FLOOR_TCL) $(RECOVERY_KIT)
 STAMP_INPUTS_fast_floorplan := $(FAST_SDC) $(REGRID_FLOOR_TCL) $(RECOVERY_KIT)
 STAMP_INPUTS_fast_place     := $(FAST_SDC) $(RECOVERY_PLACE_TCL) $(RECOVERY_KIT)
-STAMP_INPUTS_fast_cts       := $(FAST_SDC) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_cts       := $(FAST_SDC) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) flow/port_hold.tcl $(RECOVERY_KIT)
 STAMP_INPUTS_fast_route     := $(FAST_SDC) $(SHIFT_SDC) $(ROUTE_TCL) tools/hold_repair.tcl $(RECOVERY_KIT)
 STAMP_INPUTS_fast_final     := $(FAST_SDC) $(SHIFT_SDC) $(ECO_TCL) $(RECOVERY_KIT)
 
