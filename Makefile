@@ -221,8 +221,10 @@ hold-figures: $(RESULT_DIR)/6_final.def $(ECO_DIR)/6_final.def
 	    --max 1000000 --max-share 100 --out $$build/hold_buffers.txt || exit 1; \
 	done
 
-# The case has one hold buffer of each cause but the output port. Every
-# bad input must be refused; this target passes only when each is.
+# The case has one hold buffer of each cause but the output port, and a
+# copy of it a delay cell as its port buffer, which counts only when
+# asked. Every bad input must be refused; this target passes only when
+# each is.
 check-hold-bad:
 	mkdir -p $(BUILD_DIR)
 	python3 scripts/check_hold.py $(HOLD_CASES)/good.def $(addprefix --lef ,$(ECO_LEFS)) \
@@ -240,6 +242,12 @@ check-hold-bad:
 	    echo "check_hold accepted bad_$$case.def"; exit 1; \
 	  fi; \
 	done
+	python3 scripts/check_hold.py $(HOLD_CASES)/port_delay.def $(addprefix --lef ,$(ECO_LEFS)) \
+	  --max 3 --max-share 50 | grep '^FIGURE port_delay_cells 1$$'
+	if python3 scripts/check_hold.py $(HOLD_CASES)/port_delay.def $(addprefix --lef ,$(ECO_LEFS)) \
+	     --max 3 --max-share 50 --count-port-delay > /dev/null; then \
+	  echo "check_hold passed port_delay.def with its delay cell counted"; exit 1; \
+	fi
 	@echo "hold: the case counts as expected and every bad input was refused"
 
 # ----------------------------------------------------------------------
@@ -301,13 +309,14 @@ $(call HANDOFF_PARASITICS,recovery): $(RECOVERY_DIR)/6_final.def signoff/$(DESIG
 
 # The ECO starts from the frozen build's routed database, the recovery
 # build from its netlist and the regrid build from the recovery floorplan,
-# so all four come from the same checkout; each run waits for the one
-# before.
+# and the speed grade is checked against the regrid build, so all five
+# come from the same checkout; each run waits for the one before.
 signoff:
 	$(MAKE) signoff-frozen
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-recovery
 	$(MAKE) signoff-regrid
+	$(MAKE) signoff-fast
 
 # ----------------------------------------------------------------------
 # Regrid build: the recovery build with the regular grid
@@ -384,6 +393,39 @@ check-classes-bad:
 # The same tables for the speed grade, from its whole sign-off run
 fast-paths: $(FAST_DIR)/6_final.odb
 	$(call path_report,$(BUILD_DIR)/signoff/fast,$<,$(BUILD_DIR)/paths/fast,$(FAST_SDC))
+
+.PHONY: early-fast check-grid-fast check-dropin-fast check-hold-fast fast-checks signoff-fast
+
+FAST_CHECKS := $(BUILD_DIR)/checks/fast
+
+early-fast: $(FAST_DIR)/3_place.def
+	signoff run signoff/$(DESIGN)_fast.toml --early $<
+
+check-grid-fast: $(FAST_DIR)/6_final.def
+	$(GRID_CHECK) $<
+
+# Macros, rows, outline, grid and signal pins as in the regrid build; no
+# banned cell
+check-dropin-fast: $(REGRID_DIR)/6_final.def $(FAST_DIR)/6_final.def $(KIT_FILES)
+	python3 scripts/check_dropin.py $(REGRID_DIR)/6_final.def $(FAST_DIR)/6_final.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_DIR)/dont_use.txt
+
+# The speed grade's port delay cells count as hold cells.
+check-hold-fast: $(FAST_DIR)/6_final.def
+	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) --count-port-delay \
+	  --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(FAST_DIR)/hold_buffers.txt
+
+fast-checks: check-grid-fast check-hold-fast check-dropin-fast check-kit $(FAST_DIR)/6_final.v
+	python3 scripts/check_cells.py $(FAST_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(FAST_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_DIR)/6_final.v CHECKS_DIR=$(FAST_CHECKS)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(FAST_DIR)/6_final.v CHECKS_DIR=$(FAST_CHECKS)
+
+signoff-fast: fast-checks $(FAST_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/fast
+
+$(call HANDOFF_PARASITICS,fast): $(FAST_DIR)/6_final.def signoff/$(DESIGN)_fast.toml
+	signoff run signoff/$(DESIGN)_fast.toml --only parasitics --out $(BUILD_DIR)/signoff/fast_parasitics
 
 # ----------------------------------------------------------------------
 # Drop estimate of the grid plan

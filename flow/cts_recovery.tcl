@@ -263,6 +263,9 @@ repair_timing -setup -setup_margin $setup_margin
 # place of two or three buffers. Everywhere else they stay barred.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
+if {[info exists ::env(PORT_HOLD_TCL)]} {
+  source $::env(PORT_HOLD_TCL)
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 if {[info exists ::env(HOLD_REPAIR_TCL)]} {

@@ -18,6 +18,11 @@
 # clocks end at clock pins, the resets are asynchronous with no hold check
 # and the two test controls are constant in every mode.
 #
+# Repair and the speed grade's recipe can also turn the buffer of a data
+# input port into a delay cell (port_delay). These are counted apart, and
+# with --count-port-delay they join the hold buffers that the targets
+# judge.
+#
 # The check fails above the target count or share of standard cells, and
 # on any layout that it cannot read in full.
 
@@ -30,6 +35,7 @@ CONTROL_PORTS = {"core_clk", "mesh_clk", "apb_pclk", "core_rst_n", "apb_presetn"
                  "scan_en", "test_mode"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 HOLD_NAME = re.compile(r"^hold\d+$")
+DELAY_CELL = re.compile(r"^HB\dxp67_ASAP7_75t_")
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP")
 CAUSES = ("input_port", "scan_hop", "output_port", "internal")
 
@@ -258,6 +264,20 @@ def classify(netlist):
     return causes, by_source
 
 
+def port_delay_cells(netlist):
+    """Delay cells that are not hold buffers and take a data input port
+    straight from its pin."""
+    found = {}
+    for inst, master in netlist.components.items():
+        if HOLD_NAME.match(inst) or not DELAY_CELL.match(master):
+            continue
+        for net in netlist.inputs[inst].values():
+            source = netlist.driver.get(net)
+            if source and source[0] == "PIN" and source[1] not in CONTROL_PORTS:
+                found[inst] = source[1]
+    return found
+
+
 def port_group(name):
     return re.sub(r"\[\d+\]$", "", name)
 
@@ -270,6 +290,8 @@ def main():
     parser.add_argument("--max-share", type=float, required=True,
                         help="hold buffers must stay under this percentage of standard cells")
     parser.add_argument("--out", help="file that gets the figures")
+    parser.add_argument("--count-port-delay", action="store_true",
+                        help="judge port delay cells with the hold buffers")
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
@@ -286,6 +308,11 @@ def main():
     hold_area = sum(cells[components[i]]["area"] for i in causes)
     count = collections.Counter(causes.values())
     total = len(causes)
+    port_delay = port_delay_cells(netlist)
+    port_delay_area = sum(cells[components[i]]["area"] for i in port_delay)
+    if args.count_port_delay:
+        total += len(port_delay)
+        hold_area += port_delay_area
     share = 100.0 * total / len(standard)
 
     lines = ["standard_cells %d" % len(standard),
@@ -294,6 +321,8 @@ def main():
              "hold_buffer_area_um2 %.1f" % hold_area,
              "hold_share_pct %.2f" % share]
     lines += ["hold_%s %d" % (cause, count[cause]) for cause in CAUSES]
+    lines += ["port_delay_cells %d" % len(port_delay),
+              "port_delay_area_um2 %.1f" % port_delay_area]
     for line in lines:
         print("FIGURE " + line)
     groups = collections.Counter()
@@ -301,6 +330,9 @@ def main():
         groups[port_group(name)] += number
     for name, number in groups.most_common(12):
         print("      input_port source %-16s %5d" % (name, number))
+    delay_groups = collections.Counter(port_group(name) for name in port_delay.values())
+    for name, number in delay_groups.most_common(12):
+        print("      port_delay source %-16s %5d" % (name, number))
     masters = collections.Counter(components[i] for i in causes)
     for name, number in masters.most_common(6):
         print("      cell %-24s %5d" % (name, number))

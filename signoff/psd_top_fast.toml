@@ -101,6 +101,15 @@ from   = ["u_regs.request_offset", "u_regs.request_clear", "u_cdc.snapshot_q"]
 reason = "held by the sending side from before the request rises until the acknowledge has returned"
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload runs the core clock at the speed grade's period, which the
+# bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.800"
+
+# ----------------------------------------------------------------------
 # Updated kit: 12% more capacitance on M2 to M5
 # ----------------------------------------------------------------------
 
