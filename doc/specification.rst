@@ -1058,3 +1058,189 @@ worst hold path at FF moved from ``m_bev_tready`` into a bank's datapath
 (``u_bank1.s2_data[144]`` to ``s3_data[144]``). Hold cells rose by 527,
 nearly all at the input ports, and stay within both bounds. The stacks
 took 2% of the global router's capacity.
+
+
+15. Speed grade
+===============
+
+The speed grade runs ``core_clk`` at 1.25 GHz (800 ps) with a setup
+uncertainty of 24 ps (3%). ``mesh_clk`` (1.0 GHz, pass-through),
+``apb_pclk`` and the scan shift clocks (100 MHz) keep their periods, and
+every other limit of this specification holds unchanged. The port budgets
+stay percentages of each port's clock, so the core ports lose time in
+proportion. The speed grade is a derivative of the regrid build (section
+14) and drops in for it with the same LEF abstract. Its outline, rows,
+macro places, fences, taps, ports, signal pin shapes and M9 supply straps
+are those of the regrid build, so a top that takes the regrid build changes
+only the Liberty models that it reads.
+
+The RTL, the testbench and the functional constraints of the other builds
+are unchanged. The speed grade has its own functional constraints, equal to
+the others except for the core period and its setup uncertainty, and is
+synthesized from the frozen RTL against them. No timing exception is added
+for the new period.
+
+
+15.1 Starting point
+-------------------
+
+The regrid build's routed database, timed at 800 ps under the updated kit
+by sign-off (run 35), misses setup at SS on 2 of 20,415 endpoints by 5.5 ps
+in all. Every other check of timing passes in both modes at SS and FF.
+The following table gives sign-off's worst slack and failing endpoints of
+each path class in the functional mode. The shift mode has more than
+3,900 ps of setup slack and the same hold figures.
+
+==================  =========  =========  =========  =========  ==========================================
+Path class          Endpoints  Setup at   Failing    Hold at    Worst setup path
+                               SS (ps)    endpoints  FF (ps)
+==================  =========  =========  =========  =========  ==========================================
+merge loop          2,112      -3.6       1          +22.0      ``u_bank2.s3_buffer`` to ``u_buf1`` write data
+pooling             2,121      -1.9       1          +13.5      ``u_pool.buffer_q`` to ``level_data_q[128]``
+bank issue and      10,540     +12.8      0          +4.4       ``u_ingress.read_slot_q`` to ``u_bank2.we_q``
+forwarding
+index list, FIFO    720        +24.6      0          +14.2      ``u_ingress.read_slot_q`` to ``u_index.full_q``
+core ports          889        +45.5      0          +7.1       ``m_idx_tready`` to the index FIFO count
+ingress steering    604        +48.7      0          +11.5      ``read_slot_q`` to ``collision_event``
+clock gating        33         +84.5      0          +62.3      ``m_bev_tready`` to the egress gate enable
+reset               40         +126.0     0          +7.6       core reset synchronizer to ``m_idx_tvalid``
+mesh                2,721      +128.1     0          +7.1       east stage to ``mesh_out_data[358]``
+occupancy           1,024      +151.9     0          +15.0
+registers, CDC      263        +160.9     0          +9.9
+tile control        16         +256.6     0          +15.9
+crossings to APB    67         +341.4     0          (none)     bounded by one core period
+SRAM read           16         +451.4     0          +162.2     list read into the prefetch FIFO
+APB                 186        +4,285.3   0          +5.5
+==================  =========  =========  =========  =========  ==========================================
+
+Both failing paths start at a select register of one stage and fan out
+through a chain of repair buffers to several hundred bits. In the merge
+loop, ``s3_buffer`` selects between the two buffers' read data. Its
+register sits behind the bank's stage-3 clock gate and is clocked 264 ps
+after the clock edge at SS. The macro that captures the write data is
+clocked at 161 ps, so the path loses 103 ps to the clock, of which the
+planned SRAM lead is about 60 ps and the gated branch 22 ps. Its data part
+is 652 ps: 72 ps of clock-to-output, 114 ps in two repair buffers on the
+select, 320 ps through the forward select and the 8-bit maximum, 114 ps in
+the write-data mux driving 22 fF, and 32 ps in two inverters at the macro
+pin. In the pooling path, ``buffer_q`` is clocked 264 ps after the edge
+through nine tree levels and drives the masked maximum of 512 bits through
+five repair buffers (201 ps) before the max tree (439 ps).
+
+The worst paths of all classes are read in full by ``make fast-start``
+(the router's timer on sign-off's extraction), which reads the merge loop
+up to 9 ps worse than sign-off.
+
+
+15.2 Budgets at 800 ps
+----------------------
+
+The merge loop of section 6.1 keeps its form at the new period, as shown
+in the following table.
+
+=====================================  ==========
+Item                                   ps
+=====================================  ==========
+core_clk period                        800.0
+setup uncertainty (3%)                 -24.0
+budget between registers               776.0
+SRAM setup                             -50.0
+macro clock lead at SS (section 6.2)   -50.0
+left for clock-to-Q, logic and wire    676.0
+=====================================  ==========
+
+The loop's own logic is about 400 to 530 ps. The starting point shows that
+the select fan-out and a late gated branch come on top, so the select
+must be buffered by synthesis against 800 ps and not left to repair. The
+pooling path has the full 776 ps between registers and needs the same
+treatment of its select. The SRAM read keeps more than 400 ps of slack.
+
+The port budgets at 800 ps are given in the following table.
+
+=====================  ===========  ===========  ==================  ================
+Interface              Period (ps)  Budget       Taken outside (ps)  Left inside (ps)
+=====================  ===========  ===========  ==================  ================
+pillar ingress         800          40%          320.0               456.0
+BEV and index streams  800          45%          360.0               416.0
+mesh bus               1000         55%          550.0               420.0
+APB                    10000        50%          5000.0              4700.0
+=====================  ===========  ===========  ==================  ================
+
+``m_bev_tready`` and ``m_idx_tready`` keep one gate and the enable of their
+output register inside their 416 ps. The crossings between ``apb_pclk``
+and ``core_clk`` stay bounded by one core period, now 800 ps, against a
+worst path of about 440 ps.
+
+
+15.3 Clock trees
+----------------
+
+The trees keep the targets of sections 6.2 and 10. ``core_clk`` reaches
+the SRAM clock pins 30 to 100 ps before the mean register arrival at SS
+(50 to 70 ps planned), so that no SRAM input needs more than one hold
+cell, and the tree stage stops outside that range. The registers on port
+paths stay within 5% of each clock's period of its mean arrival (40 ps for
+``core_clk``, 50 ps for ``mesh_clk``), with 16 ps planned. The mean
+register latency at SS is about 250 to 290 ps, and clock slew at TT stays
+within 40 ps against the limit of 60 ps. ``mesh_clk`` keeps its own tree
+to the two fenced columns at 1.0 GHz, beside the faster core tree, and
+the mesh paths keep the 970 ps of section 6.3.
+
+
+15.4 Recipe
+-----------
+
+The speed grade takes the regrid build's recipe. The following table
+gives what differs and the path class of the starting point that each
+change serves.
+
+==============================  ====================================================  ==================
+Step                            Change                                                Path class
+==============================  ====================================================  ==================
+synthesis                       against the speed grade's constraints (800 ps)        merge loop,
+                                                                                      pooling, bank
+                                                                                      issue, index
+synthesis                       bars the cells that the kit update bans, since the    (kit update)
+                                netlist is new
+floorplan                       the recovery floorplan stage on the new netlist,      (drop-in)
+                                then the grid of section 9.1 drawn again, as in the
+                                regrid build
+placement and tree              timing-driven against 800 ps, same settings           all core classes
+hold repair                     input ports that miss hold take a delay cell as       core ports, mesh
+                                their own buffer before repair (section 15.5)
+repair margins                  unchanged: 20 ps setup and 5 ps hold at the tree,     all
+                                15 and 5 ps after routing
+==============================  ====================================================  ==================
+
+The macros stay at the regrid build's places, since no path class of the
+starting point ends at a macro from a register placed out of reach.
+
+
+15.5 Hold cells at input ports
+------------------------------
+
+The regrid build has 527 more hold cells than the recovery build, nearly
+all at input ports, though the two differ only in the grid. The grid's via
+stacks change the global placer's routing estimate, which moves cells by
+about half a micron. The tree builder then clusters the sinks into a
+different tree, one level deeper, whose mean arrival is 9.6 ps later at SS.
+That shift costs input hold almost nothing, since the port delays count
+from the mean. What costs is the branch of the two ingress slot gates,
+which feeds all 512 ``s_pil_tdata`` registers. It moved from 2.8 ps before
+the mean to 1.8 ps after it at FF. Each input port's hold is timed against
+the mean arrival at a reference register, with no common clock path to
+credit, so the derates of a 150 ps tree alone leave each port about 25 to
+30 ps short at FF. One HB4xp67 (about 29 ps) covers such a port in the
+recovery build, and the later branch pushed 256 ports past that step, to
+2.6 smaller hold cells each (669 against 259).
+
+The cost thus rests on where one gated branch falls, which the recipe
+leaves to chance, and on hold repair building each port's delay from
+small cells after the port buffer. The speed grade removes both causes
+at the port. Before hold repair, each data input port that misses hold,
+has more than 100 ps of setup slack and whose buffer drives at most two
+pins gets the delay cell as its own buffer in place of the buffer that
+the tree stage inserted. A swap that leaves the port less than the 20 ps
+setup margin is taken back. Hold repair then adds only what is still
+missing. The project's hold check counts these port delay cells together
+with the hold cells against the targets.
