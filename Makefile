@@ -55,7 +55,7 @@ early-recovery: $(RECOVERY_DIR)/3_place.def
 # ----------------------------------------------------------------------
 
 pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png $(RECOVERY_DIR)/6_final.png \
-          $(REGRID_DIR)/6_final.png
+          $(REGRID_DIR)/6_final.png $(FAST_DIR)/6_final.png
 
 $(RESULT_DIR)/3_place.png: $(RESULT_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
@@ -64,6 +64,11 @@ $(RESULT_DIR)/3_place.png: $(RESULT_DIR)/3_place.def flow/picture.tcl
 
 $(BUILD_DIR)/%/6_final.png: $(BUILD_DIR)/%/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
+	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1
+
+# The speed grade's picture also shows its supply grid alone.
+$(FAST_DIR)/6_final.png: $(FAST_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) GRID_IMAGE=$(abspath $(FAST_DIR)/6_final_grid.png) \
 	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1
 
 # ----------------------------------------------------------------------
@@ -394,7 +399,7 @@ check-classes-bad:
 fast-paths: $(FAST_DIR)/6_final.odb
 	$(call path_report,$(BUILD_DIR)/signoff/fast,$<,$(BUILD_DIR)/paths/fast,$(FAST_SDC))
 
-.PHONY: early-fast check-grid-fast check-dropin-fast check-hold-fast fast-checks signoff-fast
+.PHONY: early-fast check-grid-fast check-grid-fast-placed check-dropin-fast check-hold-fast fast-checks signoff-fast
 
 FAST_CHECKS := $(BUILD_DIR)/checks/fast
 
@@ -402,6 +407,9 @@ early-fast: $(FAST_DIR)/3_place.def
 	signoff run signoff/$(DESIGN)_fast.toml --early $<
 
 check-grid-fast: $(FAST_DIR)/6_final.def
+	$(GRID_CHECK) $<
+
+check-grid-fast-placed: $(FAST_DIR)/3_place.def
 	$(GRID_CHECK) $<
 
 # Macros, rows, outline, grid and signal pins as in the regrid build; no
@@ -501,7 +509,7 @@ ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci
 
 ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence \
-    early early-recovery early-regrid check-grid-placed
+    early early-recovery early-regrid check-grid-placed early-fast check-grid-fast-placed
 
 # ----------------------------------------------------------------------
 # Abstract against GDS

@@ -33,3 +33,19 @@ if {[info exists ::env(CONGESTION_IMAGE)]} {
     -display_option [list "Heat Maps/Routing Congestion" true] \
     $::env(CONGESTION_IMAGE)
 }
+
+# Supply grid over the placed cells, with every signal layer hidden, so
+# that the M9 straps and the M8 straps between the macro rows can be seen
+if {[info exists ::env(GRID_IMAGE)]} {
+  set hidden {}
+  foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7} {
+    lappend hidden -display_option [list "Layers/$layer" false]
+  }
+  save_image -width 1000 \
+    -display_option [list "Nets/Signal" false] \
+    -display_option [list "Nets/Clock" false] \
+    -display_option [list "Nets/Power" true] \
+    -display_option [list "Nets/Ground" true] \
+    {*}$hidden \
+    $::env(GRID_IMAGE)
+}
