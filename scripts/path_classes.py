@@ -163,6 +163,7 @@ def main():
                     if mode == "func":
                         pairs.append("%s %s %s %s" % (check, name, *row["path"]))
                 print("FIGURE %s_%s_failing %d" % (mode, check, len(failing)))
+                print("FIGURE %s_%s_tns_ps %.1f" % (mode, check, sum(item[0] for item in failing)))
                 for slack, name, unit_name, start, end in failing[:args.listed]:
                     print("  failing %8.1f ps  %-12s %-10s %s -> %s" % (slack, name, unit_name, start, end))
                 if len(failing) > args.listed:
