@@ -15,9 +15,9 @@ HANDOFF_STEPS := views \
                  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),read_$(mode)_$(corner))) \
                  check
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-recovery handoff-regrid
+.PHONY: handoff handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast
 
-handoff: handoff-frozen handoff-eco handoff-recovery handoff-regrid
+handoff: handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast
 
 # One laypnr session a step, given the results folder and the build
 define handoff_views
@@ -31,8 +31,9 @@ define handoff_views
 	grep -h '^handoff: ' $(foreach step,$(HANDOFF_STEPS),$(LOG_DIR)/handoff_$(2)_$(step).log)
 endef
 
+# A third argument stands for the project's functional constraints.
 HANDOFF_INPUTS = $(addprefix $(1)/,6_final.odb 6_final.v 6_final.gds) $(call HANDOFF_PARASITICS,$(2)) \
-                 flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+                 flow/handoff.tcl $(or $(3),$(FUNC_SDC)) $(SHIFT_SDC)
 
 handoff-frozen: $(call HANDOFF_INPUTS,$(RESULT_DIR),frozen)
 	$(call handoff_views,$(RESULT_DIR),frozen)
@@ -47,6 +48,9 @@ handoff-recovery: $(call HANDOFF_INPUTS,$(RECOVERY_DIR),recovery)
 handoff-regrid: $(call HANDOFF_INPUTS,$(REGRID_DIR),regrid)
 	$(call handoff_views,$(REGRID_DIR),regrid)
 
+handoff-fast: $(call HANDOFF_INPUTS,$(FAST_DIR),fast,$(FAST_SDC))
+	$(call handoff_views,$(FAST_DIR),fast)
+
 # ----------------------------------------------------------------------
 # Trial of the views in a top
 # ----------------------------------------------------------------------
@@ -57,7 +61,9 @@ TRIAL_CASES := tests/cases/timing
 
 # Every build's models against its flat netlist, one session a view, mode
 # and corner, then the comparison of each pair. Every pair is compared
-# before the step fails, so that the table holds all of them.
+# before the step fails, so that the table holds all of them. A third
+# argument names the top's own constraints, read as NAME.MODE.sdc in
+# place of psd_wrap.MODE.sdc.
 define trial_timing
 	mkdir -p $(1)/trial $(LOG_DIR)
 	python3 $(TRIAL_CASES)/make_wrapper.py --output $(1)/trial/psd_wrap.v.check \
@@ -69,6 +75,7 @@ define trial_timing
 	  for view in flat model; do \
 	    WRAP_VIEW=$$view WRAP_CORNER=$$corner WRAP_MODE=$$mode WRAP_VIEWS=$(1)/handoff \
 	    WRAP_SPEF=$(1)/trial/psd_wrap.spef WRAP_OUT=$(1)/trial/$${mode}_$${corner}_$$view.csv \
+	    $(if $(3),WRAP_SDC=$(TRIAL_CASES)/$(3).$$mode.sdc) \
 	      $(PNR) $(PNR_FLAGS) $(TRIAL_CASES)/time_wrap.tcl \
 	      > $(LOG_DIR)/trial_$(2)_$${mode}_$${corner}_$$view.log 2>&1 || exit 1; \
 	    grep '^time_wrap: ' $(LOG_DIR)/trial_$(2)_$${mode}_$${corner}_$$view.log; \
@@ -84,6 +91,7 @@ handoff-trial-timing:
 	$(call trial_timing,$(ECO_DIR),eco)
 	$(call trial_timing,$(RECOVERY_DIR),recovery)
 	$(call trial_timing,$(REGRID_DIR),regrid)
+	$(call trial_timing,$(FAST_DIR),fast,psd_wrap_fast)
 
 handoff-trial: handoff-trial-timing handoff-trial-layout check-abstract
 
@@ -141,6 +149,7 @@ handoff-trial-layout:
 	$(call trial_layout,$(ECO_DIR),eco)
 	$(call trial_layout,$(RECOVERY_DIR),recovery)
 	$(call trial_layout,$(REGRID_DIR),regrid,regular)
+	$(call trial_layout,$(FAST_DIR),fast,regular)
 
 # Each fault of the trial script must fail the session on its own bars,
 # given after the colon. A block placed off the tracks' lattice must fail
