@@ -527,13 +527,18 @@ ABSTRACT_CHECK = python3 scripts/check_abstract.py --lef $(1)/handoff/$(DESIGN).
 MOVED_DIR = $(RECOVERY_DIR)/trial/moved_pin
 
 # The regrid build's supply pins are compared as its signal pins are, and
-# its signal pins must equal the recovery build's.
+# its signal pins must equal the recovery build's. The speed grade drops in
+# for the regrid build, so its abstract must equal that build's byte for
+# byte, obstructions included.
 check-abstract:
 	$(call ABSTRACT_CHECK,$(RESULT_DIR))
 	$(call ABSTRACT_CHECK,$(ECO_DIR))
 	$(call ABSTRACT_CHECK,$(RECOVERY_DIR))
 	$(call ABSTRACT_CHECK,$(REGRID_DIR)) --supply-pins strict
 	python3 scripts/compare_pins.py $(RECOVERY_DIR)/handoff/$(DESIGN).lef $(REGRID_DIR)/handoff/$(DESIGN).lef
+	$(call ABSTRACT_CHECK,$(FAST_DIR)) --supply-pins strict
+	python3 scripts/compare_pins.py --supply $(REGRID_DIR)/handoff/$(DESIGN).lef $(FAST_DIR)/handoff/$(DESIGN).lef
+	cmp $(REGRID_DIR)/handoff/$(DESIGN).lef $(FAST_DIR)/handoff/$(DESIGN).lef
 	FLOW_HOME=$(FLOW_HOME) bash tests/cases/abstract/run_cases.sh $(BUILD_DIR)/abstract_case $(RECOVERY_DIR)/handoff
 	bash tests/cases/pins/run_cases.sh $(BUILD_DIR)/pins_case $(RECOVERY_DIR)/handoff/$(DESIGN).lef \
 	  $(ECO_DIR)/handoff/$(DESIGN).lef
@@ -553,7 +558,8 @@ check-abstract-bad:
 	FLOW_HOME=$(FLOW_HOME) bash tests/cases/abstract/run_cases.sh $(BUILD_DIR)/abstract_case
 
 # Pictures of the trial top, from the DEF that the trial writes
-trial-pictures: $(addsuffix /trial/layout/psd_trial.png,$(RESULT_DIR) $(ECO_DIR) $(RECOVERY_DIR) $(REGRID_DIR))
+trial-pictures: $(addsuffix /trial/layout/psd_trial.png,$(RESULT_DIR) $(ECO_DIR) $(RECOVERY_DIR) $(REGRID_DIR) \
+                  $(FAST_DIR))
 
 $(BUILD_DIR)/%/trial/layout/psd_trial.png: $(BUILD_DIR)/%/trial/layout/psd_trial.def tests/cases/trial/picture.tcl
 	QT_QPA_PLATFORM=offscreen TRIAL_LEF=$(BUILD_DIR)/$*/handoff/$(DESIGN).lef DEF=$< IMAGE=$(abspath $@) \

@@ -18,9 +18,18 @@ set build frozen
 if {[info exists ::env(HANDOFF_BUILD)]} {
   set build $::env(HANDOFF_BUILD)
 }
-if {$build ni {frozen eco recovery regrid}} {
+if {$build ni {frozen eco recovery regrid fast}} {
   error "handoff: unknown build $build"
 }
+
+# Every build reads the same constraints but the speed grade, which has
+# functional constraints of its own.
+set constraints(func)  $root/constraints/$design.func.sdc
+set constraints(shift) $root/constraints/$design.shift.sdc
+if {$build eq "fast"} {
+  set constraints(func) $root/constraints/${design}_fast.func.sdc
+}
+
 set views $results/handoff
 set work  $results/handoff_work
 file mkdir $views $work
@@ -460,10 +469,10 @@ if {$kind eq "views"} {
   # The raw abstract blocks M8 and M9 over the whole die and carries the
   # grid's pins on M9 only. The blockages above M7 and on the implant
   # layers are dropped, and the M8 straps join the supply pins, so that
-  # the top grid can land on either layer. The regrid build's supply pins
-  # are its M9 straps alone, as its GDS labels them, and its M8 straps are
-  # obstructions.
-  set m8_pins [expr {$build ne "regrid"}]
+  # the top grid can land on either layer. The supply pins of the regrid
+  # build and of the speed grade are their M9 straps alone, as their GDS
+  # labels them, and their M8 straps are obstructions.
+  set m8_pins [expr {$build ni {regrid fast}}]
   set signal_layers {M1 M2 M3 M4 M5 M6 M7}
   set input  [open $raw_lef r]
   set output [open $views/$design.lef w]
@@ -713,7 +722,7 @@ if {$kind eq "model"} {
   # bound ignores the clock latency, which a setup arc cannot express.
   set resets {core_rst_n apb_presetn}
   set model_sdc $work/$design.$mode.$corner.model.sdc
-  set input  [open $root/constraints/$design.$mode.sdc r]
+  set input  [open $constraints($mode) r]
   set output [open $model_sdc w]
   set dropped 0
   foreach line [split [read $input] \n] {
@@ -732,7 +741,7 @@ if {$kind eq "model"} {
   close $input
   close $output
   if {$dropped != 4} {
-    error "handoff: $dropped reset bounds found in $design.$mode.sdc, 4 expected"
+    error "handoff: $dropped reset bounds found in [file tail $constraints($mode)], 4 expected"
   }
 
   # Port budgets are taken against the clock tree as built.
@@ -883,7 +892,7 @@ if {$kind in {func shift}} {
   read_db $results/6_final.odb
   read_spef $views/$design.spef
   set ::clock_tree_built 1
-  read_constraints $root/constraints/$design.$kind.sdc
+  read_constraints $constraints($kind)
 
   set figures {}
   foreach clock {core_clk mesh_clk apb_pclk} {
@@ -925,8 +934,8 @@ if {$kind in {func shift}} {
     dict set arrivals $clock flops [dict get $figures arrivals $clock flops]
   }
   set title [dict get {func "Functional mode" shift "Scan shift mode"} $kind]
-  set build_name [dict get {frozen frozen eco ECO recovery recovery regrid regrid} $build]
-  write_standalone_sdc $root/constraints/$design.$kind.sdc $views/${design}_${kind}_$corner.sdc \
+  set build_name [dict get {frozen frozen eco ECO recovery recovery regrid regrid fast {speed grade}} $build]
+  write_standalone_sdc $constraints($kind) $views/${design}_${kind}_$corner.sdc \
     "$title constraints, $build_name build, $corner" $corner $arrivals
   puts "handoff: wrote ${design}_${kind}_$corner.sdc"
 }

@@ -51,8 +51,12 @@ if {$view eq "flat"} {
   read_spef -path u_block $views/psd_top.spef
 }
 
+set top_sdc $here/psd_wrap.$mode.sdc
+if {[info exists ::env(WRAP_SDC)]} {
+  set top_sdc $::env(WRAP_SDC)
+}
 with_output_to_variable messages {
-  read_sdc $here/psd_wrap.$mode.sdc
+  read_sdc $top_sdc
   if {[info exists ::env(WRAP_EXTRA_SDC)]} {
     read_sdc $::env(WRAP_EXTRA_SDC)
   }
