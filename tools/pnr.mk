@@ -245,12 +245,14 @@ check-grid-script-bad: $(RECOVERY_DIR)/2_floorplan.odb $(RECOVERY_KIT)
 
 # The floorplan is made as the regrid build's is: the recovery build's
 # floorplan stage on the speed grade's netlist, then the grid drawn again
-# from the plan. Every stage reads the speed grade's constraints.
+# from the plan. Every stage reads the speed grade's constraints. The tree
+# stage bounds the SRAM clock lead at 70 ps, spreads the mesh tree along
+# its fences and gives input ports delay cells as their buffers.
 define run_fast_stage
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/fast
 	RESULTS_DIR=$(FAST_DIR)$(3) REPORTS_DIR=$(REPORT_DIR)/fast UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
 	  SDC_FILE=$(FAST_SDC) HOLD_REPAIR_TCL=tools/hold_repair.tcl PORT_HOLD_TCL=flow/port_hold.tcl \
-	  FLOORPLAN_START=$(FAST_DIR)/base/2_floorplan.odb \
+	  SRAM_LEAD_MAX=70 MESH_TREE_SPREAD=1 FLOORPLAN_START=$(FAST_DIR)/base/2_floorplan.odb \
 	  $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/fast_$(2).log
 endef
 
