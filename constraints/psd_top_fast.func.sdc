@@ -4,9 +4,9 @@
 
 # Times in ps, loads in fF
 
-# These are the functional constraints of the other builds with the core
-# clock at 800 ps and its setup uncertainty at 3 % of that; no other line
-# differs.
+# The core clock runs at 800 ps with a setup uncertainty of 3 %. Every
+# other clock, budget and exception is as in the other builds'
+# functional constraints.
 
 # ----------------------------------------------------------------------
 # Clocks

@@ -83,37 +83,57 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer {*}$cts_arg
 # builder stacks their leaf buffers at the two ends of each column, about
 # 60 in a few rows, which made the worst static drop of the die there.
 # Each leaf buffer whose loads are all in one fence joins that fence at
-# the centre of its loads.
-set moved 0
-foreach inst [[block] getInsts] {
-  if {![string match clkbuf_*mesh_clk [$inst getName]]} {
-    continue
-  }
-  set groups {}
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
+# the centre of its loads. With MESH_TREE_SPREAD set, further passes do
+# the same for the buffers above the leaves, whose loads the pass before
+# moved into the fence, until a pass moves none.
+proc move_mesh_buffers {pass} {
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {![string match clkbuf_*mesh_clk [$inst getName]]} {
       continue
     }
-    set load [$iterm getInst]
-    lappend groups [$load getGroup]
-    lassign [$load getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr loads
+    if {$pass > 1 && [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set groups {}
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      lappend groups [$load getGroup]
+      lassign [$load getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    set groups [lsort -unique $groups]
+    if {$loads == 0 || [llength $groups] != 1 || $groups eq "NULL"} {
+      continue
+    }
+    $groups addInst $inst
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    incr moved
   }
-  set groups [lsort -unique $groups]
-  if {$loads == 0 || [llength $groups] != 1 || $groups eq "NULL"} {
-    continue
-  }
-  $groups addInst $inst
-  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
-  incr moved
+  return $moved
 }
+
+set moved [move_mesh_buffers 1]
 detailed_placement
 puts "cts: $moved mesh leaf buffers moved into the fences"
+if {[info exists ::env(MESH_TREE_SPREAD)]} {
+  for {set pass 2} {$pass <= 10} {incr pass} {
+    set moved [move_mesh_buffers $pass]
+    if {$moved == 0} {
+      break
+    }
+    detailed_placement
+    puts "cts: $moved mesh buffers above the leaves moved into the fences"
+  }
+}
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -135,14 +155,19 @@ proc slow_arrival {pin} {
 
 # A lead under 30 ps leaves the SRAM hold to chains of delay cells, and
 # one over 100 ps takes that much from the merge loop, so either stops
-# the stage.
+# the stage. A build with a shorter period may ask for a lower bound in
+# SRAM_LEAD_MAX.
+set sram_lead_max 100
+if {[info exists ::env(SRAM_LEAD_MAX)]} {
+  set sram_lead_max $::env(SRAM_LEAD_MAX)
+}
 set register_mean [mean_clock_arrival core_clk slow]
 puts [format "cts: core_clk mean register arrival %5.1f ps at the slow corner" $register_mean]
 foreach pin $sram_clock_pins {
   set name [get_full_name $pin]
   set lead [expr {$register_mean - [slow_arrival $name]}]
   puts [format "cts: %-30s lead %5.1f ps" $name $lead]
-  if {$lead < 30 || $lead > 100} {
+  if {$lead < 30 || $lead > $sram_lead_max} {
     error "cts: SRAM clock lead of $lead ps at $name"
   }
 }

@@ -8,9 +8,11 @@
 # misses hold, has setup to spare and its buffer drives at most two
 # pins, that buffer becomes the delay cell, and hold repair adds only
 # what is still missing. The cell is weak, so a swap that leaves the
-# port less than the setup margin is taken back.
+# port less setup slack than the room asked for, or a slower edge than
+# the slew bound, is taken back.
 set port_delay_cell HB4xp67_ASAP7_75t_L
 set port_setup_room 100
+set port_slew_bound 200
 set port_fanout     2
 
 proc port_of {bterm} {
@@ -47,7 +49,9 @@ estimate_parasitics -placement
 set restored 0
 foreach swap $swapped {
   lassign $swap bterm buffer master
-  if {[get_property [port_of $bterm] slack_max] < $setup_margin} {
+  set output [get_pins [string map {[ \\[ ] \\]} [plain_name $buffer]]/Y]
+  if {[get_property [port_of $bterm] slack_max] < $port_setup_room
+      || [get_property $output slew_max] > $port_slew_bound} {
     $buffer swapMaster $master
     incr restored
   }
