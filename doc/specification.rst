@@ -1071,8 +1071,11 @@ stay percentages of each port's clock, so the core ports lose time in
 proportion. The speed grade is a derivative of the regrid build (section
 14) and drops in for it with the same LEF abstract. Its outline, rows,
 macro places, fences, taps, ports, signal pin shapes and M9 supply straps
-are those of the regrid build, so a top that takes the regrid build changes
-only the Liberty models that it reads.
+are those of the regrid build, and its LEF abstract is the regrid build's
+byte for byte. A top that takes the regrid build therefore keeps its floorplan,
+routing and supply and changes the Liberty models that it reads. A top that
+times the block flat, or merges its GDS, takes the speed grade's netlist,
+parasitics, constraints and GDS as well, since its cells differ.
 
 The RTL, the testbench and the functional constraints of the other builds
 are unchanged. The speed grade has its own functional constraints, equal to
@@ -1088,7 +1091,8 @@ The regrid build's routed database, timed at 800 ps under the updated kit
 by sign-off (run 35), misses setup at SS on 2 of 20,415 endpoints by 5.5 ps
 in all. Every other check of timing passes in both modes at SS and FF.
 The following table gives sign-off's worst slack and failing endpoints of
-each path class in the functional mode. The shift mode has more than
+each path class in the functional mode, with each of sign-off's 21,353
+setup and output checks counted once. The shift mode has more than
 3,900 ps of setup slack and the same hold figures.
 
 ==================  =========  =========  =========  =========  ==========================================
@@ -1111,6 +1115,7 @@ tile control        16         +256.6     0          +15.9
 crossings to APB    67         +341.4     0          (none)     bounded by one core period
 SRAM read           16         +451.4     0          +162.2     list read into the prefetch FIFO
 APB                 186        +4,285.3   0          +5.5
+other               1          +639.6     0          +32.7      a scan hop into the reset synchronizer
 ==================  =========  =========  =========  =========  ==========================================
 
 Both failing paths start at a select register of one stage and fan out
@@ -1118,14 +1123,15 @@ through a chain of repair buffers to several hundred bits. In the merge
 loop, ``s3_buffer`` selects between the two buffers' read data. Its
 register sits behind the bank's stage-3 clock gate and is clocked 264 ps
 after the clock edge at SS. The macro that captures the write data is
-clocked at 161 ps, so the path loses 103 ps to the clock, of which the
-planned SRAM lead is about 60 ps and the gated branch 22 ps. Its data part
-is 652 ps: 72 ps of clock-to-output, 114 ps in two repair buffers on the
-select, 320 ps through the forward select and the 8-bit maximum, 114 ps in
-the write-data mux driving 22 fF, and 32 ps in two inverters at the macro
-pin. In the pooling path, ``buffer_q`` is clocked 264 ps after the edge
-through nine tree levels and drives the masked maximum of 512 bits through
-five repair buffers (201 ps) before the max tree (439 ps).
+clocked at 161 ps, so the path loses 103 ps to the clock, of which 17 ps
+come back as common path credit. The SRAM lead accounts for about 60 to
+75 ps of it and the gated branch for 22 ps. Its data part is 644 ps: 72 ps
+of clock-to-output, 114 ps in two repair buffers on the select, about
+285 ps through the forward select and the 8-bit maximum, 100 to 114 ps in
+the write-data mux driving 22 fF, and 67 to 70 ps in two inverters at the
+macro pin. In the pooling path, ``buffer_q`` is clocked 264 ps after the
+edge through nine tree levels and drives the masked maximum of 1,024 mux
+bits through six repair buffers (201 ps) before the max tree (443 ps).
 
 The worst paths of all classes are read in full by ``make fast-start``
 (the router's timer on sign-off's extraction), which reads the merge loop
@@ -1138,22 +1144,28 @@ up to 9 ps worse than sign-off.
 The merge loop of section 6.1 keeps its form at the new period, as shown
 in the following table.
 
-=====================================  ==========
-Item                                   ps
-=====================================  ==========
-core_clk period                        800.0
-setup uncertainty (3%)                 -24.0
-budget between registers               776.0
-SRAM setup                             -50.0
-macro clock lead at SS (section 6.2)   -50.0
-left for clock-to-Q, logic and wire    676.0
-=====================================  ==========
+=============================================  ==========
+Item                                           ps
+=============================================  ==========
+core_clk period                                800.0
+setup uncertainty (3%)                         -24.0
+budget between registers                       776.0
+SRAM setup                                     -50.0
+macro clock lead at SS after routing, at the   -90.0
+tree stage's bound of 70 ps
+launch register behind its stage's clock gate  -22.0
+derates after common path credit               -5.0
+left for clock-to-Q, logic and wire            609.0
+=============================================  ==========
 
-The loop's own logic is about 400 to 530 ps. The starting point shows that
-the select fan-out and a late gated branch come on top, so the select
+The lead is measured at the tree stage on estimated wires and reads about
+20 ps more after routing, so the table takes the bound of section 15.3
+with that allowance. The loop's own logic is about 400 to 530 ps, and the
+starting point shows that the select fan-out comes on top, so the select
 must be buffered by synthesis against 800 ps and not left to repair. The
-pooling path has the full 776 ps between registers and needs the same
-treatment of its select. The SRAM read keeps more than 400 ps of slack.
+pooling path loses about 21 ps to the clock and 41 ps to setup, which
+leaves about 714 ps, and needs the same treatment of its select. The SRAM
+read keeps more than 400 ps of slack and gains with the lead.
 
 The port budgets at 800 ps are given in the following table.
 
@@ -1166,8 +1178,11 @@ mesh bus               1000         55%          550.0               420.0
 APB                    10000        50%          5000.0              4700.0
 =====================  ===========  ===========  ==================  ================
 
-``m_bev_tready`` and ``m_idx_tready`` keep one gate and the enable of their
-output register inside their 416 ps. The crossings between ``apb_pclk``
+``m_bev_tready`` reaches the enable of the egress clock gate, whose clock
+pin lies near the root of the tree and whose setup is 54 ps, so its path
+has about 233 ps inside the block rather than 416 ps. ``m_idx_tready``
+reaches the index FIFO count through its adder. Neither input may take a
+port delay cell (section 15.5). The crossings between ``apb_pclk``
 and ``core_clk`` stay bounded by one core period, now 800 ps, against a
 worst path of about 440 ps.
 
@@ -1176,15 +1191,26 @@ worst path of about 440 ps.
 ----------------
 
 The trees keep the targets of sections 6.2 and 10. ``core_clk`` reaches
-the SRAM clock pins 30 to 100 ps before the mean register arrival at SS
-(50 to 70 ps planned), so that no SRAM input needs more than one hold
-cell, and the tree stage stops outside that range. The registers on port
+the SRAM clock pins 30 to 70 ps before the mean register arrival at SS, as
+the tree stage measures it on estimated wires (about 50 to 90 ps after
+routing), so that no SRAM input needs more than one hold cell and the
+merge loop keeps the budget of section 15.2. The tree stage stops outside
+that range; the other builds keep their bound of 100 ps. The registers on port
 paths stay within 5% of each clock's period of its mean arrival (40 ps for
 ``core_clk``, 50 ps for ``mesh_clk``), with 16 ps planned. The mean
 register latency at SS is about 250 to 290 ps, and clock slew at TT stays
 within 40 ps against the limit of 60 ps. ``mesh_clk`` keeps its own tree
 to the two fenced columns at 1.0 GHz, beside the faster core tree, and
-the mesh paths keep the 970 ps of section 6.3.
+the mesh paths keep the 970 ps of section 6.3. Every mesh clock buffer
+whose loads lie in one fence is placed in that fence at the centre of its
+loads, level by level from the leaves up, so that the upper levels do not
+stack at the ends of the columns.
+
+The static drop target of the speed grade is that of the regrid build:
+within 3% on each rail, and below the frozen build's 9.68 mV on VDD and
+8.93 mV on VSS. At 800 ps the dynamic power rises by up to 943/800, to
+about 92 mW on the workload against 83.2 mW, which scales the regrid
+build's 7.33 and 6.65 mV to about 8.1 to 8.7 mV and 7.4 to 7.9 mV.
 
 
 15.4 Recipe
@@ -1206,6 +1232,9 @@ floorplan                       the recovery floorplan stage on the new netlist,
                                 then the grid of section 9.1 drawn again, as in the
                                 regrid build
 placement and tree              timing-driven against 800 ps, same settings           all core classes
+tree                            SRAM clock lead bounded at 70 ps (section 15.3)       merge loop
+tree                            mesh clock buffers spread into the fences level by    (drop)
+                                level (section 15.3)
 hold repair                     input ports that miss hold take a delay cell as       core ports, mesh
                                 their own buffer before repair (section 15.5)
 repair margins                  unchanged: 20 ps setup and 5 ps hold at the tree,     all
@@ -1236,11 +1265,17 @@ recovery build, and the later branch pushed 256 ports past that step, to
 
 The cost thus rests on where one gated branch falls, which the recipe
 leaves to chance, and on hold repair building each port's delay from
-small cells after the port buffer. The speed grade removes both causes
-at the port. Before hold repair, each data input port that misses hold,
-has more than 100 ps of setup slack and whose buffer drives at most two
-pins gets the delay cell as its own buffer in place of the buffer that
-the tree stage inserted. A swap that leaves the port less than the 20 ps
-setup margin is taken back. Hold repair then adds only what is still
-missing. The project's hold check counts these port delay cells together
-with the hold cells against the targets.
+small cells after the port buffer. The speed grade does not place the
+branches, but it takes the second cause away at the port. Before hold
+repair, each data input port that misses hold, has more than 100 ps of
+setup slack and whose buffer drives at most two pins gets the delay cell
+as its own buffer in place of the buffer that the tree stage inserted.
+A swap that leaves the port less than 100 ps of setup slack, or an edge
+slower than 200 ps at SS (the limit is 320 ps, and the kit update adds
+12% to the wire capacitance of M2 to M5), is taken back. This keeps the
+cell off ``m_bev_tready`` and ``m_idx_tready``. Hold repair then adds
+only what is still missing, which at the mesh inputs can still be one
+cell. The project's hold check counts these port delay cells together
+with the hold cells against the targets. Repair had already made 32 port
+buffers of the recovery build and 43 of the regrid build delay cells, so
+counted the same way those builds have 1,167 and 1,705 cells.
