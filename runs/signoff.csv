@@ -32,6 +32,22 @@ psd_top_eco,setup_slack_ns,0.137421
 psd_top_eco,synth_cells,28357
 psd_top_eco,timed_endpoints,42574
 psd_top_eco,wire_length_um,632267
+psd_top_fast,bench_ingress_excess_cycles,0
+psd_top_fast,bench_workload_end_ns,4178
+psd_top_fast,bench_workload_start_ns,129
+psd_top_fast,cell_area_um2,5923.04
+psd_top_fast,core_area_um2,34589.1
+psd_top_fast,die_area_um2,35420.1
+psd_top_fast,excepted_endpoints,1860
+psd_top_fast,exceptions,30
+psd_top_fast,hold_slack_ns,0.005773
+psd_top_fast,max_delays_ns,10.8
+psd_top_fast,period_ns,0.8
+psd_top_fast,power_mw,89.682
+psd_top_fast,setup_slack_ns,0.061987
+psd_top_fast,synth_cells,28765
+psd_top_fast,timed_endpoints,42574
+psd_top_fast,wire_length_um,622768
 psd_top_recovery,bench_ingress_excess_cycles,0
 psd_top_recovery,bench_workload_end_ns,4178
 psd_top_recovery,bench_workload_start_ns,129
