@@ -1,0 +1,261 @@
+.. ==========================================================================
+.. release_notes.rst : releases of psd_top
+.. ==========================================================================
+
+==============================
+Euskirchen-PSD release notes
+==============================
+
+Euskirchen-PSD (``psd_top``) is the pillar scatter and BEV downsampling
+block of the lidar perception NPU, one flat level in ASAP7 at 1.06 GHz with
+ten SRAM macros. This document gives each release of the block, newest
+first, with its commit, the run that signed it off, what it changed and its
+open and weak points.
+
+
+1. Release 1.3
+==============
+
+Release 1.3 is commit 3ac053f. Run 34 is ``make signoff
+SIGNOFF_FLAGS=--release``, ``make handoff``, ``make handoff-trial`` with its
+spoiled cases, the grid checks and the drop estimate on a clean checkout of
+it (``runs/13_regrid.rst``). It gave SIGNOFF PASS for the four
+configurations with the release bars. The frozen, ECO and recovery builds
+are equal byte for byte to those of run 28 (release 1.2) in their
+synthesized netlists, routed and final databases, DEF, netlists and SPEF,
+their GDS files differ only in their dates, every sign-off figure but the
+bench's simulation time is equal, and their views and trial results are
+unchanged. Later commits add the grid script's spoiled cases (whose layout
+of the regrid build is equal to run 34's) and change documents and run
+records.
+
+Release 1.3 adds the regrid build. Its grid was planned in the
+specification (section 9.1) from the recovery build's own drop and current
+tables and an estimate on its placement (run 30), and reviewed before the
+build by a reviewer outside the plan (R61 to R66 of the design review). Its
+first layout (run 31) left 46 supply-via faults where straps overhang a
+macro's edge, which the review also found; the macros then lost their M8
+straps, and the pin-escape keep-outs were blocked while the grid is drawn.
+``scripts/check_grid.py`` holds the grid to the plan on the placed and final
+layouts, the grid script stops when what it drew differs from the plan, and
+both are seen to fail on bad inputs, the recovery build's grid among them.
+Its drop fell from 12.49 to 7.33 mV on VDD and from 9.07 to 6.65 mV on VSS,
+below the frozen build's 9.68 and 8.93 mV. Nothing stands in
+``signoff/pending``.
+
+1.1 Hold repair before and after
+--------------------------------
+
+The following table compares the recovery and regrid builds with the two
+builds of release 1.0 (runs 13, 25 and 34). Hold cells and standard cells
+are counted on the final layout by ``scripts/check_hold.py``.
+
+===============================  ====================  ====================  ====================  ====================
+Figure                           Frozen (run 13)       ECO (run 13)          Recovery (run 25)     Regrid (run 34)
+===============================  ====================  ====================  ====================  ====================
+Hold cells, all                  7,081 (16.3 %)        7,083 (16.3 %)        1,135 (3.0 %)         1,662 (4.37 %)
+from input ports                 2,972                 2,972                 1,045                 1,544
+on scan hops                     3,281                 3,283                 0                     0
+on internal paths                827                   827                   90                    118
+to output ports                  1                     1                     0                     0
+Hold cell area                   582.7 um²             582.8 um²             102.4 um²             142.4 um²
+Standard cells, area             43,417, 6,440.6 um²   43,419, 6,440.8 um²   37,568, 5,953.5 um²   38,028, 5,979.3 um²
+Setup WNS at SS, FF              +140.8 ps, +271.1 ps  +137.4 ps, +268.8 ps  +121.9 ps, +270.8 ps  +119.8 ps, +269.2 ps
+Hold WNS at SS, FF (both modes)  +17.3 ps, +4.0 ps     +16.9 ps, +5.4 ps     +19.2 ps, +3.4 ps     +19.0 ps, +4.4 ps
+Clock slew at TT                 31.0 ps               32.0 ps               27.0 ps               31.8 ps
+Static drop, VDD and VSS         1.38 %, 1.28 %        1.44 %, 1.32 %        1.78 %, 1.30 %        1.05 %, 0.95 %
+===============================  ====================  ====================  ====================  ====================
+
+1.2 Trial of the views
+----------------------
+
+``make handoff`` writes the views of each build into ``handoff/`` of its
+build folder: GDS, LEF abstract, routed netlist, the parasitics that
+sign-off extracts (one file serves SS, TT and FF, whose extractions are
+equal), a Liberty model and a stand-alone SDC for each mode (functional and
+scan shift) and corner. ``make handoff-trial`` then uses every view as chip
+integration would, in a trial top kept in ``tests/cases/`` (integration
+notes, sections 12 and 13). Run 34 gave the following results.
+
+* Each build's models were timed against the routed netlist with its
+  parasitics in the same top, at every pin, corner and mode: 18 comparisons
+  of 3,510 checks each, 72 in all. The model was at most 0.66 ps
+  optimistic (bar 1 ps) and at most 3.19 ps pessimistic (bar 5 ps), in
+  run 34.
+* The abstract was placed, supplied on M8 and M9 and routed to: 1,772 of
+  1,772 nets routed and pins reached, no overflow, no router or rule
+  violation, no top wire on M1 to M7 over the block. For the frozen, ECO
+  and recovery builds the top's supply is drawn over each pin shape and
+  joins all 28 M9 pin shapes, 82 M8 straps and every M8 landing of each
+  net; for the regrid build it is one regular pattern measured from the
+  abstract and joins all 47 M9 pin shapes of each net.
+* The abstract agreed with the GDS in its outline and every pin rectangle.
+  The regrid build's supply pins, its M9 straps only, are compared with the
+  GDS as strictly as its signal pins, and its 1,772 signal pins are equal
+  to the recovery build's, rectangle for rectangle.
+
+1.3 Open and weak points
+------------------------
+
+Open and weak points of release 1.3:
+
+* The regrid build's hold cells rose to 1,662 (4.37 %) from the recovery
+  build's 1,135, nearly all at input ports, within the target of 2,000 and
+  5 %; its core clock tree came out 9.6 ps later at SS in the tree stage.
+  The cause was not traced further.
+* In the regrid build's mesh columns the rails of one net hang on one stack
+  each (VSS in the west, VDD in the east), since two straps of each net do
+  not fit in the 5.78 um rows at the plan's pitch. Stacks of two cuts,
+  which gave 6.03 mV in the estimate, were not tried in a layout.
+* The stacks take 3.0 % of M3, 8.0 % of M5 and 5.0 % of M7 tracks across
+  the core (run 31), about twice the recovery build's.
+* The regrid build's drop was solved with ideal feeds at all 94 M9 straps;
+  a top that feeds only some adds a drop that was not solved.
+* Carried over from release 1.2: the switching of ``scan_en`` is timed in
+  no mode; the comparison takes one figure a pin over all clocks, and pulse
+  width and period at the clock pins were not compared; paths that leave
+  the block and return through the top read pessimistic with the models
+  (up to 32.6 ps at SS, run 29); the clock pin loads suit a strong driver
+  only; the trial's routing is light, and the top's own drop and a merged
+  top GDS were not checked; the recovery build's VDD drop is 1.78 % with
+  its cause known, and the frozen, ECO and recovery builds keep the
+  irregular grid; hold at FF is met by 3.4 ps in the recovery build with
+  the kit's delay cells; the SRAM clock lead depends on a tree-builder
+  option; in scan shift mode the resets reach some handshake outputs
+  through the reset bypass; counter bits above bit 19 are reached by no
+  bench run; the SRAM figures are estimates.
+
+
+2. Release 1.2
+==============
+
+Release 1.2 is commit 7515a27. Run 28 is ``make signoff
+SIGNOFF_FLAGS=--release``, ``make handoff`` and ``make handoff-trial`` with
+its spoiled cases on a clean checkout of it (``runs/12_release.rst``). It
+gave SIGNOFF PASS for the three configurations with every figure of release
+1.1, and the synthesized netlists, routed and final databases, DEF,
+netlists and SPEF of all three builds are equal byte for byte to those of a
+clean build of release 1.1 (the GDS files differ only in their dates).
+Later commits add the timing of a scan chain joined through the top (run
+29, on the builds of run 28) and change documents and run records.
+
+Release 1.2 changes how the views are written, not the builds: models for
+both modes at every corner with the block's derates in every arc, effective
+clock pin loads, no arcs on the asynchronous resets and the constant index
+byte as a function; stand-alone constraints for each corner; sign-off's
+parasitics. The plan of the trial was reviewed by a reviewer outside it
+(R47 to R58 of the design review, with R59 and R60 for two points of the
+block itself), and the recovery build's drop rise was traced to the east
+edge, where each rail reaches the last VDD strap through one via stack and
+the recovery clock tree put more mesh clock buffers on one rail
+(integration notes, section 5.1). Nothing stands in ``signoff/pending``.
+
+Open and weak points of release 1.2:
+
+* The switching of ``scan_en`` is timed in no mode, and capture at the
+  functional clock rates is not constrained.
+* The comparison takes one figure a pin over all clocks, and pulse width
+  and period at the clock pins were not compared.
+* Paths that leave the block and return through the top read pessimistic
+  with the models (18.9 ps at FF and 32.6 ps at SS for a scan chain joined
+  through a top buffer, run 29).
+* The clock pin loads suit a strong driver only (integration notes,
+  section 12.2).
+* The trial's routing is light and bends only the APB bus and four scan
+  nets; the top's own drop and the rules of a merged top GDS were not
+  checked.
+* The recovery build's VDD drop is 1.78 % (of 0.70 V), with its cause known
+  and not repaired, since a repair changes a signed-off layout.
+* Carried over from release 1.1: hold at FF is met by 3.4 ps in the
+  recovery build, which uses the kit's delay cells; the SRAM clock lead
+  depends on a tree-builder option; in scan shift mode the resets reach
+  some handshake outputs through the reset bypass; counter bits above bit
+  19 are reached by no bench run; the SRAM figures are estimates; every
+  build has 26 full VDD straps on M9 against 28 for VSS.
+
+
+3. Release 1.1
+==============
+
+Release 1.1 is commit 7bb7280. Run 26 is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of it: it rebuilt the three
+builds from the RTL, passed the project's own checks on each, and gave
+SIGNOFF PASS for the three configurations with the release bars, with every
+figure of runs 13 and 25 again; ``make handoff`` wrote and read back the
+views of all three (``runs/11_release.rst``). Its frozen and ECO databases
+are equal byte for byte to a clean build of release 1.0, and the three
+builds' abstracts are equal. Later commits change documents and run
+records only.
+
+Release 1.1 adds the recovery build to the two builds of release 1.0, which
+stay as they were. Its hold cells fell from 7,083 in the ECO build to
+1,135, by stitching the scan chains after the clock tree in its order, by
+placing each unit's clock gates together, by the kit's delay cells in hold
+repair, and by keeping hold repair to the flow's margin with a last repair
+on the routed database (specification, section 13, and runs 14 to 25). A
+clock lead of the port registers was tried and dropped on the evidence of
+runs 22 to 24. The plan of the build was reviewed before its first run, and
+the findings are R21 to R41 of the design review.
+
+Open and weak points of release 1.1:
+
+* Hold at FF is met by 3.4 ps in the recovery build, against 5.4 ps in the
+  ECO build, because its hold repair keeps only the flow's 5 ps margin on
+  the flow's own extraction. The frozen and ECO builds keep their 7,081 and
+  7,083 hold cells.
+* The recovery build's static drop on VDD is 1.78 %, up from 1.44 %.
+* The recovery build uses the kit's delay cells, which the platform bars to
+  ease congestion. Its router, design rule, routing and connectivity checks
+  are clean with them.
+* The SRAM clock lead depends on a tree-builder option held in the tool
+  settings.
+* The hand-off SDC gives one figure for each port delay (``-max`` at SS,
+  ``-min`` at FF), so read at SS alone it reads input hold pessimistically.
+  The Liberty models leave out the crossing bounds, and the eight constant
+  pins of the index byte have no arcs. Neither the abstract nor the models
+  have been used in a top.
+* In scan shift mode the reset ports reach some stream handshake outputs
+  without a register, through the reset bypass.
+* Counter bits above bit 19 are reached by no bench run.
+* Every build has 26 full VDD straps on M9 against 28 for VSS, with a
+  narrow strap that the grid generator adds over the index list macros.
+  The cause is known (integration notes, section 5), and a repair would
+  move M9 pin shapes, so no build of this release has one.
+
+
+4. Release 1.0
+==============
+
+Release 1.0 is commit 393f586. Closed: the specification, reference model,
+RTL (frozen at commit 622a949) and testbench; the constraints of the
+functional and scan shift modes; the flow from synthesis to GDS; the kit
+update generated from the installed kit; the ECO on the routed frozen
+database; the whole sign-off of both builds with the release bars; the
+project's own checks on both; CI; and the hand-off views of both builds
+(``make handoff``). Nothing stands in ``signoff/pending``.
+
+The kit update bans 130 cells of the kit. The frozen build used none of
+them, because its dont-use list already barred drive-1 SLVT cells and
+synthesis chose no AOI or OAI cell of five or more inputs, and the 12% of
+extra capacitance on M2 to M5 cost 3.4 ps of setup and no hold (run 09).
+The ECO therefore replaced nothing. It repaired the two ends that missed
+the flow's 5 ps hold margin under the updated kit with two hold buffers,
+and changed no other cell, macro, pin or supply wire (runs 10 and 11). The
+ECO needed no change of the RTL or the bench, so it has no patch and the
+repository has no ``eco/`` folder.
+
+Open and weak points of release 1.0, before the recovery build:
+
+* Hold repair adds 7,082 buffers (16% of standard cells) in the frozen
+  build, most on paths from ports and on scan hops between clock-gated
+  branches; hold at FF is met by 4.0 ps there and 5.4 ps in the ECO build.
+* The SRAM clock lead depends on a tree-builder option held in the tool
+  settings.
+* The hand-off SDC gives one figure for each port delay (``-max`` at SS,
+  ``-min`` at FF), so read at SS alone it reads input hold pessimistically.
+  The Liberty models leave out the crossing bounds, and the eight constant
+  pins of the index byte have no arcs. Neither the abstract nor the models
+  have been used in a top.
+* In scan shift mode the reset ports reach some stream handshake outputs
+  without a register, through the reset bypass.
+* Counter bits above bit 19 are reached by no bench run.
