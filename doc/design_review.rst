@@ -429,3 +429,74 @@ R66   low       The text disagreed with the layout:       Corrected in the plan.
                 recovery build's worst point lies 4.05
                 um beyond its stack.
 ====  ========  ========================================  ====================================  ==============================
+
+
+8. Review of the speed grade plan
+=================================
+
+The plan of the speed grade (specification, section 15) was given, with
+the requirements, to a reviewer who had no part in it. The reviewer worked
+cases through it on the starting point (run 35), on the first layouts of
+the speed grade (runs 36 and 37) and their sign-off reports, and on the
+RTL, and reported the following faults. Run 38 is the layout with the
+fixes, signed off.
+
+====  ========  ========================================  ====================================  ==============================
+ID    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ==============================
+R67   medium    The merge-loop budget took 50 ps of       The budget table takes the lead       run 38: leads of 49.2 to
+                clock loss, but the failing path of the   after routing at the tree stage's     61.3 ps at the tree stage;
+                starting point lost 85.9 ps (launch at    bound with a 20 ps allowance, the     merge loop +119.1 ps at SS
+                264.1 ps behind the stage-3 clock gate,   gated branch (22 ps) and the
+                capture at 161.1 ps, 17.1 ps of common    derates (5 ps), which leaves 609 ps.
+                path credit). The tree stage measures     The speed grade's tree stage stops
+                the lead on estimated wires, about 20 ps  above a lead of 70 ps instead of
+                short of the routed lead, so its bound    100 ps.
+                of 100 ps allowed about 120 ps.
+R68   medium    ``m_bev_tready`` reaches the enable of    The specification gives the           run 38: neither input holds a
+                the egress clock gate, whose clock is     effective budgets. A port delay cell  port delay cell; the stage
+                early and whose setup is 54 ps, so its    that leaves its port less than        took 6 swaps back; worst setup
+                path has about 233 ps inside, not         100 ps of setup slack is taken        +62.0 ps at
+                416 ps. The port delay-cell step gave     back, which keeps it off both tready  ``m_idx_tready``
+                it an HB4xp67 (94.3 ps at SS) and made    inputs.
+                it the worst path (+77.2 ps, run 37).
+                ``m_idx_tready`` ends at the FIFO count
+                through its adder.
+R69   medium    The VSS drop of run 37 was 9.01 mV,       The drop target of the regrid build   run 38: 7.46 mV on VDD and
+                above the regrid build's 6.65 mV and the  stands in the plan. Every mesh        6.43 mV on VSS; mesh port
+                frozen build's 8.93 mV. The mesh tree     clock buffer whose loads lie in one   skew 29.2 ps at SS against a
+                came out one level deeper, with 26        fence is moved into it at the centre  bound of 50 ps
+                buffers stacked at the north end of the   of its loads, level by level (109
+                west fence against 13. The plan gave no   buffers above the leaves).
+                drop target.
+R70   low       The plan said the speed grade removes     Restated with the measured split and  run 38: 1,335 cells (481 hold
+                both causes of the port hold cells, but   with the earlier builds counted the   cells, 854 port delay cells),
+                it places no branch, and the mesh inputs  same way (1,167 and 1,705).           3.68% of standard cells
+                still needed a hold cell each after the
+                delay cell (run 37). The regrid build's
+                1,662 left out its 43 port buffers that
+                repair had made delay cells.
+R71   low       A swap was taken back for setup alone.    A swap whose output edge is slower    run 38: no slew or load
+                HB4xp67 reaches the 320 ps slew limit at  than 200 ps at SS is taken back.      violation at sign-off
+                about 18 fF, and swapped cells drove up
+                to 60 um of wire.
+R72   low       The starting point's figures disagreed    Corrected in the plan.                specification, section 15.1
+                with its reports: the merge loop's split
+                (about 285 ps of logic, 67 to 70 ps in
+                the pin inverters), the pooling select
+                (1,024 bits, six repair buffers), the
+                pooling budget and the missing class
+                "other".
+R73   low       The drop-in claim held only for the LEF.  The plan says what a top takes: the   specification, section 15
+                A top that times the block flat or        same LEF, and for flat timing and
+                merges its GDS needs the speed grade's    GDS the speed grade's other views.
+                netlist, parasitics, constraints and
+                GDS.
+====  ========  ========================================  ====================================  ==============================
+
+The reviewer found no fault in the three-cycle release of a colliding
+bank, the SRAM read, the forwarding compare, the bank issue paths, the
+arithmetic of the port budgets, the mesh timing, the bound of the
+crossings to the APB clock, hold at FF, the scan shift mode with the delay
+cells, a delay cell as a port buffer, the honesty of the hold count, the
+uncertainty, the clock slew and the SLVT share.

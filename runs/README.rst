@@ -50,6 +50,11 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 32   33b283d  sign-off      +119.8         0         +4.4       0         0    55.7       13_regrid.rst
 33   33b283d  sign-off      +119.8         0         +4.4       0         0    55.7       13_regrid.rst
 34   3ac053f  release x4    (e)            0         (e)        0         0    (e)        13_regrid.rst
+35   7221417  800 ps start  -3.6           -5.5      +4.4       n/a       n/a  55.7       14_speed_grade.rst
+36   7221417  speed grade   +58.5          0         +5.4       0         0    55.3       14_speed_grade.rst
+37   f4a2995  speed grade   +77.2          0         +5.5       0         0    55.1       14_speed_grade.rst
+38   2be11c3  speed grade   +62.0          0         +5.8       0         0    55.1       14_speed_grade.rst
+39   f279d4b  release x5    (e)            0         (e)        0         0    (e)        14_speed_grade.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -58,7 +63,8 @@ scripts of commit 86ab8f4. (d) The working tree between commits
 f8173a5 and ad7a30b, from the recovery placement; runs 14 to 24 are timed by
 the flow's own extraction, and their DRC column is the router's count. (e)
 The figures of run 13 for the frozen and ECO builds, of run 25 for the
-recovery build and of run 32 for the regrid build. Hold is the worst of
+recovery build, of run 32 for the regrid build and of run 38 for the
+speed grade. Hold is the worst of
 both modes at SS and FF. Run 31 is timed by the flow's own extraction, and
 its DRC column is the router's count.
 
@@ -76,7 +82,12 @@ builds and views of run 28. Run 30 estimated the drop of the regular grid
 on the recovery build's placement, runs 31 to 33 laid out and signed off
 the regrid build in a working build folder, and run 34 rebuilt and signed
 off all four builds with the release bars on a clean checkout; it is
-release 1.3.
+release 1.3. Run 35 timed the regrid build's routed layout at 800 ps, runs 36 to
+38 laid out and signed off the speed grade in a working build folder, and
+run 39 rebuilt and signed off all five builds with the release bars on a
+clean checkout; it is release 1.4. Run 35 is the regrid layout of run 34,
+so its utilization is that build's, and it was not judged for overflow or
+rule checks.
 
 Run 09 times the frozen layout of run 07 under the updated kit, without a
 change. Run 10 is timed by the flow's own extraction, which reads setup
