@@ -17,20 +17,27 @@ from south to north. It has three mutually asynchronous clocks
 formats and registers are given in the Euskirchen-PSD interface document,
 and the floorplan and clocking in the Euskirchen-PSD specification.
 
-The block is handed over as four builds. The frozen build is the routed
+The block is handed over as five builds. The frozen build is the routed
 database that passed sign-off in run 07 (see ``runs/``). The ECO build is the
 same database after the kit-update ECO (section 10), and the recovery build
 is a second layout of the frozen netlist under the updated kit (section 11).
 The regrid build is the recovery build laid out again with a regular supply
 grid (section 5.2, and the Euskirchen-PSD specification, sections 9.1 and
-14). ``make handoff-frozen``, ``make handoff-eco``, ``make handoff-recovery``
-and ``make handoff-regrid`` write the views of each build into
-``build/psd_top/handoff/``, ``build/psd_top_eco/handoff/``,
-``build/psd_top_recovery/handoff/`` and ``build/psd_top_regrid/handoff/``,
-and ``make handoff`` writes all four. ``make handoff-trial`` then tries them
-in a top (sections 12 and 13).
+14). The speed grade runs ``core_clk`` at 800 ps with the regrid build's
+abstract (section 14, and the Euskirchen-PSD specification, section 15).
+``make handoff-frozen``, ``make handoff-eco``, ``make handoff-recovery``,
+``make handoff-regrid`` and ``make handoff-fast`` write the views of each
+build into ``handoff/`` of its build folder (``build/psd_top/``,
+``build/psd_top_eco/``, ``build/psd_top_recovery/``,
+``build/psd_top_regrid/`` and ``build/psd_top_fast/``), and ``make
+handoff`` writes all five. ``make handoff-trial`` then tries them in a top
+(sections 12 and 13).
 
-A top that is planned now should take the regrid build. Its signal pins are
+A top that is planned now should take the regrid build if its core clock
+is 943 ps or slower, and the speed grade if it is faster, down to 800 ps.
+The two have one LEF abstract, equal byte for byte, so a top changes from
+one to the other by reading the other build's timing models and
+constraints (section 14). The regrid build's signal pins are
 those of the recovery and ECO builds, shape for shape, so a top's signal
 routing stays as it is. Its supply pins are 47 VDD and 47 VSS M9 straps at
 one pitch, which a top grid can continue as one pattern, and its drop is the

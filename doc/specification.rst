@@ -1279,3 +1279,42 @@ cell. The project's hold check counts these port delay cells together
 with the hold cells against the targets. Repair had already made 32 port
 buffers of the recovery build and 43 of the regrid build delay cells, so
 counted the same way those builds have 1,167 and 1,705 cells.
+
+
+15.6 Results
+------------
+
+The speed grade met its targets. The following table compares it with the
+regrid build, each from its sign-off run (run 34 for the regrid build,
+run 38 for the speed grade, which the release run 39 gave again). Hold
+cells and standard cells are counted on the final layout by the project's
+hold check, with the port delay cells of each build counted as hold cells.
+
+==================================  ======================  ======================
+Figure                              Regrid (943 ps)         Speed grade (800 ps)
+==================================  ======================  ======================
+Setup WNS at SS, FF (ps)            +119.8, +269.2          +62.0, +220.9
+Hold WNS at SS, FF (ps)             +19.0, +4.4             +20.4, +5.8
+Hold cells, of which port delay     1,705, 43               1,335, 854
+cells
+from input ports                    1,544                   382
+on internal paths                   118                     99
+Standard cells                      38,028                  36,286
+Standard cell area (um²)            5,979.3                 5,923.0
+SLVT share                          0.72%                   3.53%
+SRAM clock lead at the tree stage   53.9 to 61.8 ps         49.2 to 61.3 ps
+Port register skew, core and mesh   12.3, 15.2 ps           10.0, 29.2 ps
+Static drop, VDD and VSS            7.33, 6.65 mV           7.46, 6.43 mV
+Wire length (um)                    661,423                 622,768
+Power on the workload at TT (mW)    83.24                   89.68
+==================================  ======================  ======================
+
+Every path class of section 15.1 closed with room at SS: the merge loop at
++119.1 ps, pooling at +121.9 ps and the bank issue at +118.5 ps. The worst
+setup path is again ``m_idx_tready`` to the index FIFO count, at +62.0 ps
+against its budget of 360 ps outside. The worst hold path at FF stays in a
+bank's datapath (``u_bank3.s2_data[103]`` to ``s3_data[103]``, +5.8 ps).
+Hold cells and port delay cells together fell by 370 against the regrid
+build counted the same way, and the standard cells by 1,742. Power rose by
+6.4 mW, less than the 943/800 scaling of section 15.3, and both rails stay
+below the frozen build's drop.
