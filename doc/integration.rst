@@ -1007,3 +1007,83 @@ FF, so one SPEF serves every corner. On the recovery build, the flat timing
 of the trial top with the flow's own extraction differed from that with
 sign-off's by up to 15.2 ps at SS and 8.0 ps at FF at the ports (section
 2), which is why the views carry sign-off's.
+
+
+14. Speed grade
+===============
+
+The speed grade is the regrid build's recipe on a netlist synthesized for
+a core clock of 800 ps (Euskirchen-PSD specification, section 15). Its LEF
+abstract is the regrid build's, equal byte for byte, which ``make
+check-abstract`` requires, so a top that places the regrid build places the
+speed grade on the same site with the same signal routing and supply grid.
+Every other view is the speed grade's own: its netlist, parasitics, GDS,
+timing models and stand-alone constraints. A top reads the models and
+constraints of the build that matches its core clock, as given in the
+following table.
+
+========================  ==================  ==========================================
+Top's core_clk period     Build               Views that the top reads
+========================  ==================  ==========================================
+943 ps or slower          regrid build        ``build/psd_top_regrid/handoff/``
+800 ps or slower          speed grade         ``build/psd_top_fast/handoff/``
+below 800 ps              none                the block is not signed off there
+========================  ==================  ==========================================
+
+Both builds are signed off at their own period only. A top between 800 and
+943 ps takes the speed grade, and a top at 943 ps may take either. The
+speed grade's constraints keep every budget as a percentage of the period,
+so its stand-alone files give the port delays at 800 ps, and a top that
+runs slower scales them as the interface document gives them. The mesh
+clock, the APB clock and scan shift are the same for both builds.
+
+14.1 Clock insertion and port timing
+------------------------------------
+
+The speed grade's clock insertion delay is given in the following table in
+the form of section 3.1, as mean (min to max) in ps, from run 39.
+
+==============  =====================  =====================  =====================
+Clock pins      SS                     TT                     FF
+==============  =====================  =====================  =====================
+core_clk        247.3 (236.5-260.7)    186.1 (179.4-195.6)    151.6 (145.0-158.9)
+core_clk SRAMs  (172.4-188.6)          (131.9-141.7)          (107.9-114.7)
+mesh_clk        237.7 (208.5-266.5)    183.7 (161.5-206.8)    153.2 (135.1-172.9)
+apb_pclk        74.9 (69.5-75.9)       56.2 (53.7-57.1)       45.4 (44.6-46.3)
+==============  =====================  =====================  =====================
+
+The core tree is about 28 ps later than the regrid build's at SS and the
+APB tree about 30 ps later. The mesh tree spreads wider, because its upper
+buffers are placed in the fences (specification, section 15.3), and its
+west stage is clocked ahead of the east stage. The mean arrivals A of
+section 3.2 are 271.45, 200.64 and 160.75 ps for ``core_clk``, 259.13,
+196.78 and 161.67 ps for ``mesh_clk``, and 83.19, 61.72 and 49.58 ps for
+``apb_pclk``, at SS, TT and FF.
+
+Most input ports of the speed grade have a delay cell as their buffer
+(specification, section 15.5). These cells are part of the block and of
+its models, so a top changes nothing for them. ``core_rst_n`` reaches its
+synchronizer with 457.6 ps of slack at SS against the bound of one core
+period.
+
+14.2 Trial
+----------
+
+The speed grade went through the trial of section 12 in run 39, its top
+constrained at 800 ps (``tests/cases/timing/psd_wrap_fast.*.sdc``). The
+models agreed with the flat netlist in all 6 comparisons of 3,510 checks,
+with 34 checks without timing by rule and no fault. The model was at most
+0.70 ps optimistic (``mesh_in_data[314]`` hold at TT) and at most 4.70 ps
+pessimistic (``apb_paddr[5]`` hold at SS), against the bars of 1 and 5 ps.
+The pessimism at the APB inputs is the largest of the five builds (2.18 ps
+in the regrid build), because the APB tree is longer. The abstract agreed
+with the GDS with the supply pins held strictly, 1,774 pins with 1,866
+rectangles, and the trial top placed, supplied and routed it with every
+bar passed, as for the regrid build.
+
+14.3 Supply
+-----------
+
+The speed grade's static drop is 7.46 mV on VDD and 6.43 mV on VSS at
+its workload's 89.7 mW, so a top has 11.44 mV of VDD and 12.47 mV of VSS
+left of 3% of 0.63 V, against 11.57 and 12.25 mV with the regrid build.

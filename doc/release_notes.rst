@@ -13,7 +13,73 @@ first, with its commit, the run that signed it off, what it changed and its
 open and weak points.
 
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is commit f279d4b. Run 39 is ``make signoff
+SIGNOFF_FLAGS=--release``, ``make handoff``, ``make handoff-trial`` with its
+spoiled cases, the grid checks, the path classes of the speed grade and its
+starting point, and the drop estimate on a clean checkout of it
+(``runs/14_speed_grade.rst``). It gave SIGNOFF PASS for the five
+configurations with the release bars. The frozen, ECO, recovery and regrid
+builds are equal byte for byte to those of run 34 (release 1.3) in their
+synthesized netlists, routed and final databases, DEF, netlists and SPEF,
+their GDS files differ only in their dates, and their views are unchanged.
+
+Release 1.4 adds the speed grade, which runs the core clock at 800 ps
+(1.25 GHz) under limits of its own and drops in for the regrid build with
+the same LEF abstract. The regrid build timed at 800 ps missed setup on 2
+endpoints by 5.5 ps in all (run 35), both at select registers that fan out
+through repair buffers, in the merge loop and the pooling tree. The plan
+(specification, section 15) synthesizes the frozen RTL against 800 ps with
+the kit update's ban and lays it out with the regrid build's recipe and
+floorplan. It was reviewed by a reviewer outside the plan (R67 to R73 of
+the design review), which bounded the SRAM lead at 70 ps at the tree stage,
+spread the mesh tree along its fences and set the take-back rules of the
+port delay cells. The RTL, the bench and the other builds' constraints are
+unchanged, and no timing exception was added.
+
+The regrid build's rise in hold cells was traced to the placer's routing
+estimate, which the grid's via stacks changed: the tree came out one level
+deeper, and the branch of the two ingress slot gates moved about 4.6 ps
+later at FF, which pushed 256 ports past the step of one delay cell each.
+The speed grade gives every input port that misses hold a delay cell as its
+own buffer before hold repair, and counts those cells as hold cells.
+
+The speed grade's figures are given in the README and the specification,
+section 15.6: setup +62.0 ps at SS at 800 ps, hold +5.8 ps at FF, 1,335
+hold and port delay cells (3.68%), a drop of 7.46 mV on VDD and 6.43 mV on
+VSS, and 89.7 mW on the workload at TT. Its abstract is the regrid build's
+byte for byte, and its models and abstract passed the trial top like the
+other builds'.
+
+
+1.1 Open and weak points
+------------------------
+
+The following points of release 1.4 are open or weak:
+
+* The input-port hold cells still depend on where the tree puts the port
+  registers' branches, and the mesh inputs take a hold cell besides the
+  delay cell.
+* The speed grade's SRAM lead is bounded at the tree stage on estimated
+  wires. After routing it is read from the hand-off's insertion figures,
+  not barred.
+* The mesh spread raised the speed grade's mesh port register skew to
+  29.2 ps, within the bound of 50 ps.
+* The full worst paths of the class tables come from the router's timer,
+  which read the merge loop 9 ps worse than sign-off at the starting
+  point.
+* The speed grade's models read the APB input hold up to 4.70 ps
+  pessimistic, 0.30 ps inside the trial's bar of 5 ps, since its APB tree
+  is about 30 ps longer than the regrid build's.
+* The points of release 1.3 that concern the regrid build's grid, the
+  views, the trial, the recovery build, the SRAM lead option, the reset
+  bypass in scan shift, the counter bits above 19 and the SRAM estimates
+  stay open, as section 2.3 gives them, and apply to the speed grade
+  where they concern the regrid build.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit 3ac053f. Run 34 is ``make signoff
@@ -43,7 +109,7 @@ Its drop fell from 12.49 to 7.33 mV on VDD and from 9.07 to 6.65 mV on VSS,
 below the frozen build's 9.68 and 8.93 mV. Nothing stands in
 ``signoff/pending``.
 
-1.1 Hold repair before and after
+2.1 Hold repair before and after
 --------------------------------
 
 The following table compares the recovery and regrid builds with the two
@@ -66,7 +132,7 @@ Clock slew at TT                 31.0 ps               32.0 ps               27.
 Static drop, VDD and VSS         1.38 %, 1.28 %        1.44 %, 1.32 %        1.78 %, 1.30 %        1.05 %, 0.95 %
 ===============================  ====================  ====================  ====================  ====================
 
-1.2 Trial of the views
+2.2 Trial of the views
 ----------------------
 
 ``make handoff`` writes the views of each build into ``handoff/`` of its
@@ -94,7 +160,7 @@ notes, sections 12 and 13). Run 34 gave the following results.
   GDS as strictly as its signal pins, and its 1,772 signal pins are equal
   to the recovery build's, rectangle for rectangle.
 
-1.3 Open and weak points
+2.3 Open and weak points
 ------------------------
 
 Open and weak points of release 1.3:
@@ -126,7 +192,7 @@ Open and weak points of release 1.3:
   bench run; the SRAM figures are estimates.
 
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit 7515a27. Run 28 is ``make signoff
@@ -174,7 +240,7 @@ Open and weak points of release 1.2:
   build has 26 full VDD straps on M9 against 28 for VSS.
 
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit 7bb7280. Run 26 is ``make signoff
@@ -223,7 +289,7 @@ Open and weak points of release 1.1:
   move M9 pin shapes, so no build of this release has one.
 
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 393f586. Closed: the specification, reference model,

@@ -177,8 +177,51 @@ share of standard cells           3.11%       4.48%       3.68%
 5. Release run (run 39)
 =======================
 
-The figures of the release run are given in the next section of this
-record once it has ended.
+Run 39 ran the steps below in order on a clean checkout of commit
+f279d4b, with an empty build folder, on 15 cores. Every step passed.
+
+==================================================================  ========
+Step                                                                Time (s)
+==================================================================  ========
+``make signoff SIGNOFF_FLAGS=--release`` (five builds)              4,324
+``make handoff``                                                    922
+``make handoff-trial``                                              130
+``make handoff-trial-bad``                                          73
+``make handoff-trial-layout-bad``                                   17
+``make handoff-trial-drivers``                                      17
+``make handoff-trial-loop``                                         5
+``make pictures trial-pictures``                                    56
+``make check-abstract``                                             50
+``make check-grid`` with the placed, bad and speed grade targets     18
+``make fast-paths``                                                 5
+``make fast-start``                                                 496
+``make grid-estimate``                                              89
+==================================================================  ========
+
+.. code-block:: text
+
+   SIGNOFF PASS psd_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_regrid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen, ECO, recovery and regrid builds are equal byte for byte to
+those of run 34 in ``1_synth.v``, ``6_route.odb`` (but the ECO build, which
+has none), ``6_final.odb``, ``6_final.def``, ``6_final.v`` and
+``6_final.spef``, and their GDS files are equal record by record without
+the dates. Every sign-off figure of the four equals run 34's but the bench's
+simulation time. Their hand-off views are equal byte for byte, the SPEF
+files without their date line. The speed grade is equal byte for byte to
+run 38 in the same files, with the same sign-off figures, and its LEF
+abstract equals the regrid build's. The starting point gave run 35's
+tables again, and the drop estimate run 30's.
+
+The speed grade's models agreed with its flat netlist in all 6
+comparisons, at most 0.70 ps optimistic and 4.70 ps pessimistic
+(``apb_paddr[5]`` hold at SS, bar 5 ps). The pictures are
+``runs/fast_routed.png`` and ``runs/fast_grid.png``, the second with the
+signal layers hidden so that the M9 straps show.
 
 6. Not done or not checked
 ==========================
@@ -193,3 +236,6 @@ record once it has ended.
   checked by a bar.
 * The mesh spread was tried with one set of settings. It raised the mesh
   port register skew from 15.2 to 29.2 ps, within the bound of 50 ps.
+* The speed grade's models read the APB input hold up to 4.70 ps
+  pessimistic, 0.30 ps inside the trial's bar, since its APB tree is about
+  30 ps longer than the regrid build's.
