@@ -25,6 +25,7 @@ configurations with the release bars. The frozen, ECO, recovery and regrid
 builds are equal byte for byte to those of run 34 (release 1.3) in their
 synthesized netlists, routed and final databases, DEF, netlists and SPEF,
 their GDS files differ only in their dates, and their views are unchanged.
+Later commits change documents and run records only.
 
 Release 1.4 adds the speed grade, which runs the core clock at 800 ps
 (1.25 GHz) under limits of its own and drops in for the regrid build with
