@@ -74,6 +74,8 @@ The following points of release 1.4 are open or weak:
 * The speed grade's models read the APB input hold up to 4.70 ps
   pessimistic, 0.30 ps inside the trial's bar of 5 ps, since its APB tree
   is about 30 ps longer than the regrid build's.
+* The tree stage's move of the mesh buffers into the fences stands in
+  both tree scripts, the frozen build's and that of the later builds.
 * The points of release 1.3 that concern the regrid build's grid, the
   views, the trial, the recovery build, the SRAM lead option, the reset
   bypass in scan shift, the counter bits above 19 and the SRAM estimates

@@ -100,6 +100,7 @@ items are these:
 - The speed grade's mesh spread raised its mesh port register skew to 29.2 ps (bound 50 ps).
 - The class tables' full paths come from the router's timer, which read the merge loop 9 ps worse than sign-off.
 - The speed grade's models read APB input hold up to 4.70 ps pessimistic, 0.30 ps inside the trial's bar.
+- The tree stage's mesh-buffer move stands in both tree scripts, the frozen build's and the later builds'.
 - In the regrid mesh columns the rails of one net hang on one stack each.
 - The regrid stacks take 3.0 % of M3, 8.0 % of M5 and 5.0 % of M7 tracks.
 - The regrid drop assumes ideal feeds at all 94 M9 straps.
