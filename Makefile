@@ -35,6 +35,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
+include tools/tile_bench.mk
 
 .PHONY: ci-flow early early-recovery pictures check-floorplan check-floorplan-bad
 
@@ -314,14 +315,18 @@ $(call HANDOFF_PARASITICS,recovery): $(RECOVERY_DIR)/6_final.def signoff/$(DESIG
 
 # The ECO starts from the frozen build's routed database, the recovery
 # build from its netlist and the regrid build from the recovery floorplan,
-# and the speed grade is checked against the regrid build, so all five
-# come from the same checkout; each run waits for the one before.
+# the speed grade is checked against the regrid build, the spare build
+# starts from the speed grade's tree and the tile-number ECO from the
+# spare build, so all seven come from the same checkout; each run waits
+# for the one before.
 signoff:
 	$(MAKE) signoff-frozen
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-recovery
 	$(MAKE) signoff-regrid
 	$(MAKE) signoff-fast
+	$(MAKE) signoff-spare
+	$(MAKE) signoff-tile-number
 
 # ----------------------------------------------------------------------
 # Regrid build: the recovery build with the regular grid
@@ -434,6 +439,108 @@ signoff-fast: fast-checks $(FAST_DIR)/6_final.gds
 
 $(call HANDOFF_PARASITICS,fast): $(FAST_DIR)/6_final.def signoff/$(DESIGN)_fast.toml
 	signoff run signoff/$(DESIGN)_fast.toml --only parasitics --out $(BUILD_DIR)/signoff/fast_parasitics
+
+# ----------------------------------------------------------------------
+# Spare build: the speed grade with spare cells
+# ----------------------------------------------------------------------
+
+.PHONY: early-spare check-grid-spare check-dropin-spare check-hold-spare spare-checks signoff-spare
+
+SPARE_CHECKS := $(BUILD_DIR)/checks/spare
+SPARE_LIST   := $(SPARE_DIR)/spares.txt
+
+# The spare build shares the speed grade's placement; its spares come
+# after the tree.
+early-spare: $(FAST_DIR)/3_place.def
+	signoff run signoff/$(DESIGN)_spare.toml --early $<
+
+check-grid-spare: $(SPARE_DIR)/6_final.def
+	$(GRID_CHECK) $<
+
+check-dropin-spare: $(REGRID_DIR)/6_final.def $(SPARE_DIR)/6_final.def $(KIT_FILES)
+	python3 scripts/check_dropin.py $(REGRID_DIR)/6_final.def $(SPARE_DIR)/6_final.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_DIR)/dont_use.txt
+
+# Spares and their tie cells are left out of the standard cells.
+check-hold-spare: $(SPARE_DIR)/6_final.def
+	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) --count-port-delay \
+	  --spares $(SPARE_LIST) --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(SPARE_DIR)/hold_buffers.txt
+
+spare-checks: check-grid-spare check-hold-spare check-dropin-spare check-kit $(SPARE_DIR)/6_final.v
+	python3 scripts/check_cells.py $(SPARE_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(SPARE_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(SPARE_DIR)/6_final.v CHECKS_DIR=$(SPARE_CHECKS) SCAN_SPARES=$(SPARE_LIST)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(SPARE_DIR)/6_final.v CHECKS_DIR=$(SPARE_CHECKS)
+
+signoff-spare: spare-checks $(SPARE_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN)_spare.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/spare
+
+$(call HANDOFF_PARASITICS,spare): $(SPARE_DIR)/6_final.def signoff/$(DESIGN)_spare.toml
+	signoff run signoff/$(DESIGN)_spare.toml --only parasitics --out $(BUILD_DIR)/signoff/spare_parasitics
+
+# ----------------------------------------------------------------------
+# Tile-number ECO: patched sources
+# ----------------------------------------------------------------------
+
+.PHONY: tile-number-src
+
+TILE_PATCHES := $(sort $(wildcard eco/tile_number/*.patch))
+
+STAMP_INPUTS_tile_src := design.json scripts/patched_design.py $(TILE_PATCHES) \
+                         $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f)
+
+tile-number-src: $(TILE_SRC)/design.json
+
+# The patches apply to a copy of the RTL, the model and the bench, and the
+# copy's design description names the patched files.
+$(TILE_SRC)/design.json: $(STAMP_DIR)/tile_src.sha
+	rm -rf $(TILE_SRC)
+	mkdir -p $(TILE_SRC)
+	cp -r rtl model tb $(TILE_SRC)/
+	for patch in $(TILE_PATCHES); do patch -s -p1 -d $(TILE_SRC) < $$patch || exit 1; done
+	python3 scripts/patched_design.py design.json $(TILE_SRC) > $@
+
+# ----------------------------------------------------------------------
+# Tile-number ECO: checks and sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: early-tile-number check-masks check-masks-bad check-dropin-tile-number check-hold-tile-number \
+        tile-number-checks signoff-tile-number
+
+TILE_CHECKS := $(BUILD_DIR)/checks/tile_number
+
+# A level that CI does not lay out: its synthesized netlist
+early-tile-number: $(TILE_DIR)/1_synth.v
+	signoff run signoff/$(DESIGN)_tile_number.toml --early $<
+
+# Masks that differ between the spare build and the ECO; a base layer fails.
+check-masks: $(SPARE_DIR)/6_final.gds $(TILE_DIR)/6_final.gds
+	python3 scripts/compare_masks.py $(SPARE_DIR)/6_final.gds $(TILE_DIR)/6_final.gds \
+	  | tee $(TILE_DIR)/masks.txt
+
+check-masks-bad: $(FAST_DIR)/6_final.gds
+	bash tests/cases/masks/run_cases.sh $(BUILD_DIR)/mask_cases $<
+
+check-dropin-tile-number: $(REGRID_DIR)/6_final.def $(TILE_DIR)/6_final.def $(KIT_FILES)
+	python3 scripts/check_dropin.py $(REGRID_DIR)/6_final.def $(TILE_DIR)/6_final.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_DIR)/dont_use.txt
+
+check-hold-tile-number: $(TILE_DIR)/6_final.def
+	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) --count-port-delay \
+	  --spares $(SPARE_LIST) --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(TILE_DIR)/hold_buffers.txt
+
+tile-number-checks: check-masks check-hold-tile-number check-dropin-tile-number check-kit $(TILE_DIR)/6_final.v
+	$(GRID_CHECK) $(TILE_DIR)/6_final.def
+	python3 scripts/check_cells.py $(TILE_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(TILE_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS) SCAN_SPARES=$(SPARE_LIST)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS)
+
+signoff-tile-number: tile-number-checks $(TILE_DIR)/6_final.gds $(TILE_SRC)/design.json $(TILE_DIR)/1_synth.v
+	signoff run signoff/$(DESIGN)_tile_number.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/tile_number
+
+$(call HANDOFF_PARASITICS,tile_number): $(TILE_DIR)/6_final.def signoff/$(DESIGN)_tile_number.toml
+	signoff run signoff/$(DESIGN)_tile_number.toml --only parasitics --out $(BUILD_DIR)/signoff/tile_number_parasitics
 
 # ----------------------------------------------------------------------
 # Drop estimate of the grid plan

@@ -210,6 +210,35 @@ P0 to P299 (TLAST on P299)                     256 pillar entries (tlast 0), one
 Pillars that collide on a cell are each listed, in arrival order, as long as
 they are among the first 256 of the tile.
 
+3.4 Tile number of the tile-number build
+----------------------------------------
+
+In the tile-number build (Euskirchen-PSD specification, section 16),
+``m_idx_tdata[31:24]`` carries the tile number of the entry in place of 0,
+on pillar and void entries alike. Every other build keeps the byte at 0. The
+tile number lets the receiver tell which tile an index list belongs to after
+a lost beat or a reset. Its behaviour is given in the following table.
+
+==============================================  ==========================================
+Event                                           Tile number
+==============================================  ==========================================
+first tile sent after the core domain leaves    0 on every entry of the tile
+reset
+each later tile                                 one more than the tile before, modulo 256,
+                                                so tile 256 is numbered 0 again
+transfer of an entry with ``m_idx_tlast``       advances by one after that transfer, so the
+                                                next entry carries the new number
+``m_idx_tvalid`` high, ``m_idx_tready`` low     stable, as the rest of the payload
+``core_rst_n``, also in mid-tile                set to 0, so the first entry sent after
+                                                the reset is numbered 0
+``apb_presetn`` alone                           not changed
+==============================================  ==========================================
+
+The number counts tiles as they leave on the index stream, and a tile
+dropped by a core reset is not counted. The other bits of every port and
+register, the throughput and the reset behaviour are the same as in the other
+builds.
+
 
 4. Mesh bus
 ===========

@@ -1318,3 +1318,173 @@ Hold cells and port delay cells together fell by 370 against the regrid
 build counted the same way, and the standard cells by 1,742. Power rose by
 6.4 mW, less than the 943/800 scaling of section 15.3, and both rails stay
 below the frozen build's drop.
+
+
+16. Spare cells and the tile-number ECO
+=======================================
+
+The spare build is the speed grade (section 15) with a planned set of
+spare cells, so that a functional change found after a top has taken the
+block can be made in metal alone. The tile-number build is the first such
+change: a metal-only ECO on the spare build's routed database that puts
+the tile number of each index entry on ``m_idx_tdata[31:24]`` (Euskirchen-PSD
+interface, section 3.4). Both builds are held to the speed grade's limits
+at 800 ps and drop in for the regrid build with its LEF abstract. The
+RTL, the bench and the constraints of the other builds are unchanged, and
+both builds read the speed grade's constraint files as they are.
+
+16.1 Spare cells
+----------------
+
+The spare cells are LVT cells of the kit that the update of section 11
+does not ban. Each cluster holds the mix in the following table, and the
+index cluster holds more: the change of section 16.3 as synthesis maps it
+to these masters, and about a third as much again.
+
+======================  ===============  ============  =====================================
+Cell                    Kind             Per cluster   Index cluster
+======================  ===============  ============  =====================================
+SDFHx1                  scan flop        2             12
+INVx2                   inverter         3             16
+NAND2x1, NOR2x1         gates            3 each        12 each
+AND2x2                  gate             2             20
+OR2x2                   gate             2             8
+XOR2x1, XNOR2x1         gates            2 each        8 each
+AOI21x1, OAI21x1        gates            2 each        8 each
+BUFx2                   buffer           2             6
+HB4xp67                 hold delay cell  2             8
+======================  ===============  ============  =====================================
+
+The clusters are placed from the data flow, at the mean place of the
+registers of the logic that they serve, as given in the following table.
+Control logic gets the clusters, and the datapath and the mesh stages get
+none.
+
+===========  ======================================  ========  =========
+Cluster      Registers                               Clock     Cells
+===========  ======================================  ========  =========
+ingress      ``u_ingress``                           core      27
+occupancy    ``u_occupancy`` (collision steering)    core      27
+bank0..3     each bank's issue and datapath          core      27 each
+tilectl      ``u_tilectl``                           core      27
+pool         ``u_pool``                              core      27
+index        ``u_index.out_*`` (stream register)     core      126
+registers    ``u_regs`` and ``u_cdc``                APB       27
+===========  ======================================  ========  =========
+
+That is 369 spare cells and 53 tie cells. The spares are 1.0% of the
+speed grade's 36,125 standard cells after its tree stage and 0.8% of their
+area, within the bound of 2% of cells and area. The spares are placed after the speed grade's tree stage
+(flow/spares.tcl), on free sites nearest each cluster's centre, with one
+free site on each side so that their pins stay reachable later, and are
+then fixed. Every spare input, the flops' clock, data, scan input and scan
+enable included, is tied low by a tie cell of its cluster, which drives at
+most 16 inputs. Outputs are left unloaded. Spares and tie nets are kept
+from repair and resizing (dont_touch). The spare flops stay out of the
+scan chains and out of the tree build, which is done before they exist.
+A flop with its clock pin tied is a register without a clock, which
+sign-off's check of constraints refuses, so each spare flop's clock pin is
+hung on one of the nearest leaf nets of its cluster's clock, at most two
+spares a leaf. The index cluster's flops take leaves that no clock gate
+feeds. The tree, the scan chains and every repair before the spare stage
+are the speed grade's own.
+
+The project's checks count spares apart. The hold check leaves unused
+spares and their tie cells out of the standard cells behind the hold share
+and counts a spare delay cell as a hold cell once an ECO wires it in. The
+scan trace reports unused spare flops apart from unchained flops, and a
+spare flop that an ECO clocks must be in a chain. Cell and area figures
+of the run record give the spares on a line of their own.
+
+16.2 Spare build
+----------------
+
+The spare build is the speed grade's netlist and recipe to the tree
+stage, then the spare stage, then the speed grade's routing and last
+repair stages unchanged. Its abstract must equal the regrid build's byte
+for byte, and it is held to every target of the speed grade: setup at
+800 ps, hold with 8 ps at SS and FF in both modes, at most 2,000 hold
+cells and less than 5% of standard cells (spares left out), SLVT at most
+28%, clock slew at TT within 60 ps, static drop within 3% per rail, no
+signal net above M7, clean routing, DRC and LVS, and an ingress excess of
+at most 0 with the locked bench.
+
+16.3 Tile number
+----------------
+
+The change adds an 8-bit counter to the stream register of ``psd_index``.
+It is cleared by the unit's synchronous core reset and advances when an
+entry with ``m_idx_tlast`` is transferred (``out_valid_q``,
+``m_idx_tready`` and ``out_last_q`` all high), and its value drives
+``m_idx_tdata[31:24]``. The change is a patch of the RTL, the reference
+model and the bench (eco/tile_number), which make applies to a copy of the
+sources, as the ECO rule of the requirements asks. The bench keeps all its
+checks, expects the tile number in the top byte, and adds the cases of the
+interface's section 3.4 within its existing runs: more than 256 short tiles
+for the wrap, a core reset in mid-tile, a transfer in the first cycle
+after a core reset, an APB reset alone in mid-traffic and back-pressure on
+the index stream.
+
+16.4 Metal-only ECO
+-------------------
+
+The ECO is a stage on the spare build's final database (flow/tile_number.tcl)
+that changes wiring only: no cell is added, removed, resized or moved, and
+the base layers stay as they are.
+
+The new logic comes from synthesis. The patched RTL is synthesized with
+the speed grade's script and constraints, which gives the netlist that
+sign-off's equivalence check takes. It is synthesized a second time with
+every kit cell barred but the spare masters (the flop as its synthesis
+twin DFFHQNx1), and scripts/eco_plan.py takes from that netlist the fan-in
+cones of the eight new registers and of the eight output ports, back to
+registers, ports and cells that the layout already holds
+(``u_index.out_valid_q``, ``u_index.out_last_q``, ``m_idx_tready`` behind
+its port buffer, and the core reset select ``u_core_rst_sync.u_bypass``).
+Gates between them are new and are put, in order from the cone's inputs,
+each on the free spare of its master nearest the mean place of its
+drivers. The mapping reads the speed grade's constraints with
+``m_idx_tready`` 120 ps later than its budget, because the leaf of the new
+flops runs 30 ps ahead of the mean arrival at SS and the spares, of fixed
+drive and a few microns apart, are slower than the gates that synthesis
+sizes (constraints/psd_top_tile_number.map.sdc, read by that synthesis
+only). Mapped against the budget alone, the carry chain took ten gates
+behind ``m_idx_tready`` and missed setup by 43 ps in the router's timing;
+mapped so, it takes seven. The result is 8 flops and 45 gates (15 AND2,
+11 inverters, 7 NOR2, 5 OAI21, 4 buffers, 2 OR2 and 1 XOR2), which the
+index cluster holds.
+
+The new flops are moved from the leaves that they were parked on to the
+leaf net of the core tree that clocks ``u_index.out_valid_q``, which is
+ungated, since the counter must follow every transfer and every reset. The
+eight clock pins add about 5 fF to the leaf, which moves its arrival by a
+picosecond or two. The counter's inputs
+come from registers on the same leaf, so the skew on its paths is near
+zero. The flops take the scan enable from the net of ``u_index.out_valid_q``
+and join its scan chain right after it, in order of the counter's bits:
+the scan input of the register that followed ``u_index.out_valid_q`` moves
+to the last new flop's output. That chain grows by eight flops; the other
+chains keep their lengths, and the chain lengths of the ECO build are given
+in the run record.
+
+Hold is met with spare cells only. The counter's paths from registers
+start on its own leaf and pass at least two gates. ``m_idx_tready`` has a
+minimum input delay of 0 from the mean arrival, and at FF the leaf of the
+new flops runs about 25 ps after that mean, so the port enters the new
+logic through a spare HB4xp67 delay cell of the index cluster, tapped at
+the port ahead of its own port buffer (an HB2xp67, 60 ps at SS) so that
+setup keeps its margin.
+
+The wires of every net whose pins change are removed and the router routes
+them again: the new nets, the eight port nets, the leaf clock net, the scan
+enable net, the nets of the leaves, the scan hop, and the tie nets that lose
+loads. The tie cells that drove the eight ports stay in place, unloaded.
+Only metal and via masks (M1 to M7, V0 to V6) are expected to change, and
+scripts/compare_masks.py lists the masks that differ between the spare
+build's GDS and the ECO's and fails on any difference in a base layer. The
+sign-off configuration of the ECO takes the patched copy as its design,
+the first synthesis as its reference netlist, and a frozen table against
+the spare build's final DEF that keeps ports, placement, base layers,
+pins, pin order, outline and the M8, M9 and V8 straps, with a goal that
+holds the sum of cells added, removed, resized and moved at 0. The
+constant-output entry of the eight port bits is left out of it.

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------
+# psd_top_tile_number.map.sdc    Budget of the tile number's spare mapping
+# ----------------------------------------------------------------------
+
+# Times in ps
+
+# Only the synthesis that maps the tile number onto spare functions reads
+# this file. Layout and sign-off read the speed grade's constraints.
+source constraints/psd_top_fast.func.sdc
+
+# In the spare build, the leaf that clocks the new flops runs 30 ps ahead
+# of the mean arrival that the port budget counts from, and the spares,
+# of fixed drive and a few microns apart, are slower than the sized gates
+# that synthesis assumes. The new logic is therefore mapped as if
+# m_idx_tready came 120 ps later than its budget.
+set_input_delay {*}$core_outside -max [expr {0.45 * $core_period + 120}] [get_ports m_idx_tready]

@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# psd_top_spare.toml    Sign-off configuration of the spare-cell build
+# ----------------------------------------------------------------------
+
+# The speed grade's settings, for its netlist laid out with spare cells.
+# Included files cannot override one another, so they stand here in full.
+include = ["signoff/psd_top_fast.limits.toml"]
+
+design   = "design.json"
+patience = 3
+
+[vars]
+layout  = "psd_top_spare"
+netlist = "psd_top_fast"
+
+[files]
+synth = "build/$netlist/1_synth.v"
+def   = "build/$layout/6_final.def"
+gds   = "build/$layout/6_final.gds"
+
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/psd_top_fast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/psd_top.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Ports beyond the locked budgets
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["s_pil_*", "m_bev_*", "m_idx_*", "mesh_in_*", "mesh_out_*", "apb_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_idx_tdata[24]", "m_idx_tdata[25]", "m_idx_tdata[26]", "m_idx_tdata[27]", "m_idx_tdata[28]", "m_idx_tdata[29]", "m_idx_tdata[30]", "m_idx_tdata[31]"]
+reason = "the index beat's top byte is zero by definition of the index stream format"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "both reset ports are asserted asynchronously and pass their domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request", "u_cdc.acknowledge_q", "u_core_rst_sync.second_q"]
+reason = "four-phase request and acknowledge between apb_pclk and core_clk, and the core reset state seen by the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_offset", "u_regs.request_clear", "u_cdc.snapshot_q"]
+reason = "held by the sending side from before the request rises until the acknowledge has returned"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload runs the core clock at the speed grade's period, which the
+# bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.800"
+
+# ----------------------------------------------------------------------
+# Updated kit: 12% more capacitance on M2 to M5
+# ----------------------------------------------------------------------
+
+[[corner]]
+name = "SS"
+rcx  = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "build/kit/rcx_patterns.rules"
+
+# ----------------------------------------------------------------------
+# What the spare build keeps of the regrid build
+# ----------------------------------------------------------------------
+
+# Macro places and rows are held by scripts/check_dropin.py, the grid by
+# scripts/check_grid.py, and the abstract's pins by scripts/compare_pins.py.
+[frozen]
+start  = "build/psd_top_regrid/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+reason = "the spare build drops in for the regrid build with the same abstract, so it keeps its ports, signal pins, pin order, outline and supply straps, and only its timing models differ"
+
+# ----------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched in clock tree order after the tree is built"

@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------
+# psd_top_tile_number.toml    Sign-off of the tile-number metal-only ECO
+# ----------------------------------------------------------------------
+
+# The speed grade's settings, for the patched design laid out by a
+# metal-only ECO on the spare build. Included files cannot override one
+# another, so they stand here in full.
+include = ["signoff/psd_top_fast.limits.toml"]
+
+# The patched copy of the RTL, the model and the bench (make tile-number-src)
+design   = "build/psd_top_tile_number/src/design.json"
+patience = 3
+
+# files.synth is the patched RTL synthesized.
+[files]
+synth = "build/psd_top_tile_number/1_synth.v"
+def   = "build/psd_top_tile_number/6_final.def"
+gds   = "build/psd_top_tile_number/6_final.gds"
+
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/psd_top_fast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/psd_top.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Ports beyond the locked budgets
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["s_pil_*", "m_bev_*", "m_idx_*", "mesh_in_*", "mesh_out_*", "apb_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset within a word is ignored"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "both reset ports are asserted asynchronously and pass their domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request", "u_cdc.acknowledge_q", "u_core_rst_sync.second_q"]
+reason = "four-phase request and acknowledge between apb_pclk and core_clk, and the core reset state seen by the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_offset", "u_regs.request_clear", "u_cdc.snapshot_q"]
+reason = "held by the sending side from before the request rises until the acknowledge has returned"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload runs the core clock at the speed grade's period, which the
+# bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.800"
+
+# ----------------------------------------------------------------------
+# Updated kit: 12% more capacitance on M2 to M5
+# ----------------------------------------------------------------------
+
+[[corner]]
+name = "SS"
+rcx  = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "build/kit/rcx_patterns.rules"
+
+# ----------------------------------------------------------------------
+# What the ECO keeps of the spare build
+# ----------------------------------------------------------------------
+
+# A metal-only change: every cell stays where it was, and the supply
+# straps, ports, pins and outline as they were.
+[frozen]
+start  = "build/psd_top_spare/6_final.def"
+keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+reason = "the tile number is wired from spare cells already placed, so the base layers, the placement, the supply straps and the abstract's pins stay as in the spare build"
+
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched in clock tree order after the tree is built"
