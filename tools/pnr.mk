@@ -312,3 +312,74 @@ define path_report
 	  || { tail -n 5 $(3)/paths.log; exit 1; }
 	grep '^paths:' $(3)/paths.log
 endef
+
+# ----------------------------------------------------------------------
+# Spare build: the speed grade with spare cells
+# ----------------------------------------------------------------------
+
+# The speed grade's tree stage is the start. The spare stage places the
+# spare cells and their tie cells on free sites around each cluster, and
+# the speed grade's routing and last repair follow.
+SPARE_DIR ?= $(BUILD_DIR)/$(DESIGN)_spare
+
+define run_spare_stage
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/spare
+	RESULTS_DIR=$(SPARE_DIR) REPORTS_DIR=$(REPORT_DIR)/spare UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  SDC_FILE=$(FAST_SDC) HOLD_REPAIR_TCL=tools/hold_repair.tcl SPARE_START=$(FAST_DIR)/5_cts.odb \
+	  $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/spare_$(2).log
+endef
+
+STAMP_INPUTS_spare_place := flow/setup.tcl flow/spares.tcl flow/spare_cells.txt $(RECOVERY_KIT)
+STAMP_INPUTS_spare_route := $(STAMP_INPUTS_fast_route)
+STAMP_INPUTS_spare_final := $(STAMP_INPUTS_fast_final)
+
+$(addprefix $(STAMP_DIR)/spare_,place.sha route.sha final.sha): $(RECOVERY_KIT)
+
+.PHONY: spare
+
+spare: $(SPARE_DIR)/6_final.odb
+
+$(SPARE_DIR)/5_cts.odb: $(FAST_DIR)/5_cts.odb $(STAMP_DIR)/spare_place.sha
+	$(call run_spare_stage,flow/spares.tcl,5_spares)
+
+$(SPARE_DIR)/6_route.odb: $(SPARE_DIR)/5_cts.odb $(STAMP_DIR)/spare_route.sha
+	$(call run_spare_stage,flow/route.tcl,6_route)
+
+$(SPARE_DIR)/6_final.odb: $(SPARE_DIR)/6_route.odb $(STAMP_DIR)/spare_final.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/spare
+	RESULTS_DIR=$(SPARE_DIR) REPORTS_DIR=$(REPORT_DIR)/spare UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  SDC_FILE=$(FAST_SDC) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(SPARE_DIR)/6_route.odb \
+	  ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/spare_6_final.log
+
+$(SPARE_DIR)/5_cts.def: $(SPARE_DIR)/5_cts.odb
+$(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.spef: $(SPARE_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Tile-number ECO: metal only, on the spare build's final database
+# ----------------------------------------------------------------------
+
+TILE_PORTS := $(foreach bit,24 25 26 27 28 29 30 31,m_idx_tdata[$(bit)])
+
+.PHONY: tile-number
+
+tile-number: $(TILE_DIR)/6_final.odb $(TILE_DIR)/1_synth.v
+
+# The new logic as spare functions, cut at what the spare build holds
+$(TILE_DIR)/eco_plan.tcl: $(TILE_SPARE_DIR)/1_synth.v $(SPARE_DIR)/6_final.v scripts/eco_plan.py scripts/check_mesh.py
+	mkdir -p $(@D)
+	python3 scripts/eco_plan.py $(TILE_SPARE_DIR)/1_synth.v $(SPARE_DIR)/6_final.v \
+	  --registers 'u_index.tile_number_q*' --ports $(TILE_PORTS) --scan-after u_index.out_valid_q \
+	  --out $@ | tee $(TILE_DIR)/eco_plan.log
+
+STAMP_INPUTS_tile_number := $(FAST_SDC) $(SHIFT_SDC) flow/setup.tcl flow/tile_number.tcl $(RECOVERY_KIT)
+
+$(STAMP_DIR)/tile_number.sha: $(RECOVERY_KIT)
+
+$(TILE_DIR)/6_final.odb: $(SPARE_DIR)/6_final.odb $(TILE_DIR)/eco_plan.tcl $(STAMP_DIR)/tile_number.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/tile_number
+	RESULTS_DIR=$(TILE_DIR) REPORTS_DIR=$(REPORT_DIR)/tile_number UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  SDC_FILE=$(FAST_SDC) ECO_START=$(SPARE_DIR)/6_final.odb ECO_PLAN=$(TILE_DIR)/eco_plan.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/tile_number.tcl 2>&1 | tee $(LOG_DIR)/tile_number.log
+
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb

@@ -111,3 +111,57 @@ $(FAST_DIR)/1_synth.v: $(RTL_LIST) $(STAMP_DIR)/fast_synth.sha
 	    > $(FAST_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 40 $(FAST_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	cat $(FAST_SYNTH_DIR)/synth_counts.txt
+
+# ----------------------------------------------------------------------
+# Tile-number ECO
+# ----------------------------------------------------------------------
+
+# The patched RTL synthesized as the speed grade is, for sign-off's
+# equivalence check, and a second time with only the spare cells' masters
+# allowed, which gives the new logic as a netlist of spare functions.
+TILE_DIR         ?= $(BUILD_DIR)/$(DESIGN)_tile_number
+TILE_SRC         ?= $(TILE_DIR)/src
+TILE_SYNTH_DIR   := $(BUILD_DIR)/synth_tile
+TILE_SPARE_DIR   := $(BUILD_DIR)/synth_tile_spares
+TILE_RTL_LIST    := $(TILE_SYNTH_DIR)/files.f
+TILE_SPARE_BAN   := $(TILE_SPARE_DIR)/banned.txt
+TILE_SPARE_CELLS := flow/spare_cells.txt
+TILE_MAP_SDC     := constraints/$(DESIGN)_tile_number.map.sdc
+
+.PHONY: synth-tile synth-tile-spares
+
+synth-tile:        $(TILE_DIR)/1_synth.v
+synth-tile-spares: $(TILE_SPARE_DIR)/1_synth.v
+
+$(TILE_RTL_LIST): $(TILE_SRC)/design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+STAMP_INPUTS_tile_synth := tools/synth.tcl $(FAST_SDC) $(FAST_BANNED)
+
+$(TILE_DIR)/1_synth.v: $(TILE_RTL_LIST) $(STAMP_DIR)/tile_synth.sha $(STAMP_DIR)/tile_src.sha
+	mkdir -p $(TILE_DIR) $(TILE_SYNTH_DIR)
+	rm -rf $(TILE_SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(TILE_RTL_LIST) $(TILE_DIR) $(TILE_SYNTH_DIR) $(FAST_SDC) $(FAST_BANNED) \
+	    > $(TILE_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(TILE_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	cat $(TILE_SYNTH_DIR)/synth_counts.txt
+
+# Every LVT cell of the kit but the spare masters is barred.
+$(TILE_SPARE_BAN): $(TILE_SPARE_CELLS) $(STAMP_DIR)/tile_spare_ban.sha
+	mkdir -p $(@D)
+	python3 scripts/spare_ban.py $(TILE_SPARE_CELLS) $(LIB_DIR) > $@
+
+STAMP_INPUTS_tile_spare_ban  := scripts/spare_ban.py $(TILE_SPARE_CELLS)
+STAMP_INPUTS_tile_spare_synth := tools/synth.tcl $(TILE_MAP_SDC) $(FAST_SDC)
+
+# The mapping reads the speed grade's constraints with m_idx_tready later,
+# as the spare build delivers it to the index cluster.
+$(TILE_SPARE_DIR)/1_synth.v: $(TILE_RTL_LIST) $(TILE_SPARE_BAN) $(STAMP_DIR)/tile_spare_synth.sha \
+                             $(STAMP_DIR)/tile_src.sha
+	mkdir -p $(TILE_SPARE_DIR)
+	rm -rf $(TILE_SPARE_DIR)/stages
+	gatesyn tools/synth.tcl $(TILE_RTL_LIST) $(TILE_SPARE_DIR) $(TILE_SPARE_DIR) $(TILE_MAP_SDC) $(TILE_SPARE_BAN) \
+	    > $(TILE_SPARE_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(TILE_SPARE_DIR)/synth.log; rm -f $@; exit 1; }
+	cat $(TILE_SPARE_DIR)/synth_counts.txt
