@@ -56,7 +56,15 @@ early-recovery: $(RECOVERY_DIR)/3_place.def
 # ----------------------------------------------------------------------
 
 pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png $(RECOVERY_DIR)/6_final.png \
-          $(REGRID_DIR)/6_final.png $(FAST_DIR)/6_final.png
+          $(REGRID_DIR)/6_final.png $(FAST_DIR)/6_final.png $(SPARE_DIR)/6_final.png $(TILE_DIR)/6_final.png \
+          $(SPARE_DIR)/spares.png $(TILE_DIR)/spares.png
+
+# Placed cells with the spares marked, and those that the ECO uses apart
+$(SPARE_DIR)/spares.png: $(SPARE_DIR)/6_final.def scripts/spare_map.py
+	python3 scripts/spare_map.py $< $@
+
+$(TILE_DIR)/spares.png: $(TILE_DIR)/6_final.def scripts/spare_map.py
+	python3 scripts/spare_map.py $< $@ --used $(TILE_DIR)/eco_changes.txt
 
 $(RESULT_DIR)/3_place.png: $(RESULT_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
@@ -248,6 +256,7 @@ check-hold-bad:
 	    echo "check_hold accepted bad_$$case.def"; exit 1; \
 	  fi; \
 	done
+	bash $(HOLD_CASES)/run_spares.sh $(BUILD_DIR)/hold_spare_cases $(ECO_LEFS)
 	python3 scripts/check_hold.py $(HOLD_CASES)/port_delay.def $(addprefix --lef ,$(ECO_LEFS)) \
 	  --max 3 --max-share 50 | grep '^FIGURE port_delay_cells 1$$'
 	if python3 scripts/check_hold.py $(HOLD_CASES)/port_delay.def $(addprefix --lef ,$(ECO_LEFS)) \
@@ -529,7 +538,7 @@ check-hold-tile-number: $(TILE_DIR)/6_final.def
 	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) --count-port-delay \
 	  --spares $(SPARE_LIST) --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(TILE_DIR)/hold_buffers.txt
 
-tile-number-checks: check-masks check-hold-tile-number check-dropin-tile-number check-kit $(TILE_DIR)/6_final.v
+tile-number-checks: check-masks check-masks-bad check-hold-tile-number check-dropin-tile-number check-kit $(TILE_DIR)/6_final.v
 	$(GRID_CHECK) $(TILE_DIR)/6_final.def
 	python3 scripts/check_cells.py $(TILE_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
 	python3 scripts/check_mesh.py $(TILE_DIR)/6_final.v
@@ -610,13 +619,20 @@ checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check
 
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-tile-number
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci
 
+# The patched design's bench, coverage and mutants, and the counter's own
+# mutants
+ci-tile-number: $(TILE_SRC)/design.json
+	signoff run signoff/$(DESIGN)_tile_number.toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci_tile_number
+	$(MAKE) tile-bench tile-mutants
+
 ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence \
-    early early-recovery early-regrid check-grid-placed early-fast check-grid-fast-placed
+    early early-recovery early-regrid check-grid-placed early-fast check-grid-fast-placed \
+    ci-tile-number early-spare early-tile-number
 
 # ----------------------------------------------------------------------
 # Abstract against GDS
@@ -634,9 +650,10 @@ ABSTRACT_CHECK = python3 scripts/check_abstract.py --lef $(1)/handoff/$(DESIGN).
 MOVED_DIR = $(RECOVERY_DIR)/trial/moved_pin
 
 # The regrid build's supply pins are compared as its signal pins are, and
-# its signal pins must equal the recovery build's. The speed grade drops in
-# for the regrid build, so its abstract must equal that build's byte for
-# byte, obstructions included.
+# its signal pins must equal the recovery build's. The speed grade, the
+# spare build and the tile-number build drop in for the regrid build, so
+# each abstract must equal that build's byte for byte, obstructions
+# included.
 check-abstract:
 	$(call ABSTRACT_CHECK,$(RESULT_DIR))
 	$(call ABSTRACT_CHECK,$(ECO_DIR))
@@ -646,6 +663,12 @@ check-abstract:
 	$(call ABSTRACT_CHECK,$(FAST_DIR)) --supply-pins strict
 	python3 scripts/compare_pins.py --supply $(REGRID_DIR)/handoff/$(DESIGN).lef $(FAST_DIR)/handoff/$(DESIGN).lef
 	cmp $(REGRID_DIR)/handoff/$(DESIGN).lef $(FAST_DIR)/handoff/$(DESIGN).lef
+	$(call ABSTRACT_CHECK,$(SPARE_DIR)) --supply-pins strict
+	python3 scripts/compare_pins.py --supply $(REGRID_DIR)/handoff/$(DESIGN).lef $(SPARE_DIR)/handoff/$(DESIGN).lef
+	cmp $(REGRID_DIR)/handoff/$(DESIGN).lef $(SPARE_DIR)/handoff/$(DESIGN).lef
+	$(call ABSTRACT_CHECK,$(TILE_DIR)) --supply-pins strict
+	python3 scripts/compare_pins.py --supply $(REGRID_DIR)/handoff/$(DESIGN).lef $(TILE_DIR)/handoff/$(DESIGN).lef
+	cmp $(REGRID_DIR)/handoff/$(DESIGN).lef $(TILE_DIR)/handoff/$(DESIGN).lef
 	FLOW_HOME=$(FLOW_HOME) bash tests/cases/abstract/run_cases.sh $(BUILD_DIR)/abstract_case $(RECOVERY_DIR)/handoff
 	bash tests/cases/pins/run_cases.sh $(BUILD_DIR)/pins_case $(RECOVERY_DIR)/handoff/$(DESIGN).lef \
 	  $(ECO_DIR)/handoff/$(DESIGN).lef
@@ -666,7 +689,7 @@ check-abstract-bad:
 
 # Pictures of the trial top, from the DEF that the trial writes
 trial-pictures: $(addsuffix /trial/layout/psd_trial.png,$(RESULT_DIR) $(ECO_DIR) $(RECOVERY_DIR) $(REGRID_DIR) \
-                  $(FAST_DIR))
+                  $(FAST_DIR) $(SPARE_DIR) $(TILE_DIR))
 
 $(BUILD_DIR)/%/trial/layout/psd_trial.png: $(BUILD_DIR)/%/trial/layout/psd_trial.def tests/cases/trial/picture.tcl
 	QT_QPA_PLATFORM=offscreen TRIAL_LEF=$(BUILD_DIR)/$*/handoff/$(DESIGN).lef DEF=$< IMAGE=$(abspath $@) \

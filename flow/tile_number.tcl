@@ -77,6 +77,7 @@ if {$anchor_inst eq "NULL"} {
 # ----------------------------------------------------------------------
 
 set touched {}
+set released {}
 set new_nets {}
 set new_count 0
 
@@ -114,16 +115,21 @@ proc token_net {token} {
       return $net
     }
     P: {
+      global released
       set net [[block] findNet $name]
       if {$net eq "NULL"} {
         error "eco: no port net $name"
       }
       # The tie cell that held the port low lets go of it, and stays.
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          puts "eco: [plain_name [$iterm getInst]] no longer drives $name"
-          $iterm disconnect
+      if {![dict exists $released $name]} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "OUTPUT"} {
+            puts "eco: [plain_name [$iterm getInst]] no longer drives $name"
+            touch $net
+            $iterm disconnect
+          }
         }
+        dict set released $name 1
       }
       return $net
     }
@@ -290,6 +296,30 @@ dict for {name net} $tie_nets {
 }
 puts "eco: [llength $used] spares used, [dict size $new_nets] new nets"
 
+# Each changed net has exactly one driver: a cell output or an input port.
+set faults 0
+dict for {name net} $touched {
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - $drivers}]
+  if {$drivers != 1 && !($drivers == 0 && $loads == 0)} {
+    puts "eco: net $name has $drivers drivers"
+    incr faults
+  }
+}
+if {$faults > 0} {
+  error "eco: $faults changed nets without exactly one driver"
+}
+
 # ----------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------
@@ -330,6 +360,32 @@ if {$changed > 0 || [dict size $end_cells] != [dict size $start_cells]} {
   error "eco: $changed cells changed, [dict size $end_cells] against [dict size $start_cells]"
 }
 puts "eco: every cell kept its master, place and orientation"
+
+# Change record for the hand-off: spares used by master, and the nets
+# whose wiring was removed and routed again
+set by_master {}
+foreach inst $used {
+  dict incr by_master [[$inst getMaster] getName]
+}
+set changes [open $results/eco_changes.txt w]
+puts $changes "# Tile-number ECO on the spare build: spares wired in, nets routed again"
+puts $changes "cells_added 0"
+puts $changes "cells_removed 0"
+puts $changes "cells_resized 0"
+puts $changes "cells_moved 0"
+puts $changes "spares_used [llength $used]"
+dict for {master count} [lsort -stride 2 -index 0 $by_master] {
+  puts $changes "spares_used $master $count"
+}
+puts $changes "nets_new [expr {$new_count}]"
+puts $changes "nets_rerouted $rerouted"
+foreach inst $used {
+  puts $changes "spare [plain_name $inst] [[$inst getMaster] getName]"
+}
+foreach name [lsort [dict keys $touched]] {
+  puts $changes "net $name"
+}
+close $changes
 
 # ----------------------------------------------------------------------
 # Results

@@ -36,6 +36,7 @@ CONTROL_PORTS = {"core_clk", "mesh_clk", "apb_pclk", "core_rst_n", "apb_presetn"
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_CELL = re.compile(r"^HB\dxp67_ASAP7_75t_")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP")
 CAUSES = ("input_port", "scan_hop", "output_port", "internal")
 
@@ -124,6 +125,36 @@ def read_def(path):
 
 
 # ----------------------------------------------------------------------
+# Spare cells: instance, master, cluster and place in um
+# ----------------------------------------------------------------------
+
+def read_spares(path, components):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        fail("cannot read the spares list: %s" % error)
+    spares = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        try:
+            if len(words) != 5:
+                raise ValueError
+            float(words[3]), float(words[4])
+        except ValueError:
+            fail("the spares list %s, line %d: not 'instance master cluster x_um y_um'" % (path, number))
+        inst, master = words[0], words[1]
+        if components.get(inst) != master:
+            fail("spare %s (%s) is not an instance of that cell in the DEF" % (inst, master))
+        spares[inst] = master
+    if not spares:
+        fail("the spares list %s names no spare cell" % path)
+    return spares
+
+
+# ----------------------------------------------------------------------
 # Netlist graph
 # ----------------------------------------------------------------------
 
@@ -207,8 +238,8 @@ class Netlist:
 # Hold buffers by cause
 # ----------------------------------------------------------------------
 
-def classify(netlist):
-    hold = {inst for inst in netlist.components if HOLD_NAME.match(inst)}
+def classify(netlist, extra_hold=()):
+    hold = {inst for inst in netlist.components if HOLD_NAME.match(inst)} | set(extra_hold)
     data_inputs = [net for net in netlist.input_ports
                    if netlist.driver[net][1] not in CONTROL_PORTS]
     from_ports = netlist.reach_forward(data_inputs)
@@ -264,18 +295,38 @@ def classify(netlist):
     return causes, by_source
 
 
-def port_delay_cells(netlist):
+def port_delay_cells(netlist, spares):
     """Delay cells that are not hold buffers and take a data input port
     straight from its pin."""
     found = {}
     for inst, master in netlist.components.items():
-        if HOLD_NAME.match(inst) or not DELAY_CELL.match(master):
+        if HOLD_NAME.match(inst) or inst in spares or not DELAY_CELL.match(master):
             continue
         for net in netlist.inputs[inst].values():
             source = netlist.driver.get(net)
             if source and source[0] == "PIN" and source[1] not in CONTROL_PORTS:
                 found[inst] = source[1]
     return found
+
+
+def used_spares(netlist, spares):
+    """Spares wired by an ECO, and the delay cells among them that take a
+    signal other than a tie net."""
+    ties = {net for inst, master in spares.items() if TIE_CELL.match(master)
+            for net in netlist.outputs[inst].values()}
+    used = set()
+    delay = set()
+    for inst, master in spares.items():
+        if TIE_CELL.match(master):
+            continue
+        # The clock pin is left out, because each spare flop hangs on a
+        # leaf of its cluster's clock tree.
+        driven = any(net not in ties for pin, net in netlist.inputs[inst].items() if pin != "CLK")
+        if driven or any(netlist.loads.get(net) for net in netlist.outputs[inst].values()):
+            used.add(inst)
+        if driven and DELAY_CELL.match(master):
+            delay.add(inst)
+    return used, delay
 
 
 def port_group(name):
@@ -292,6 +343,7 @@ def main():
     parser.add_argument("--out", help="file that gets the figures")
     parser.add_argument("--count-port-delay", action="store_true",
                         help="judge port delay cells with the hold buffers")
+    parser.add_argument("--spares", help="spare and tie cells, counted apart from the standard cells")
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
@@ -300,15 +352,18 @@ def main():
         if master not in cells or cells[master]["class"] is None or cells[master]["area"] is None:
             fail("no LEF class or size for %s (%s)" % (inst, master))
     netlist = Netlist(components, ports, nets, cells)
-    causes, by_source = classify(netlist)
+    spares = read_spares(args.spares, components) if args.spares else {}
+    spares_used, spare_delay = used_spares(netlist, spares)
+    causes, by_source = classify(netlist, spare_delay)
 
-    standard = [m for m in components.values()
-                if cells[m]["class"].startswith("CORE") and cells[m]["class"] not in PHYSICAL]
+    standard = [m for inst, m in components.items()
+                if cells[m]["class"].startswith("CORE") and cells[m]["class"] not in PHYSICAL
+                and inst not in spares]
     area = sum(cells[m]["area"] for m in standard)
     hold_area = sum(cells[components[i]]["area"] for i in causes)
     count = collections.Counter(causes.values())
     total = len(causes)
-    port_delay = port_delay_cells(netlist)
+    port_delay = port_delay_cells(netlist, spares)
     port_delay_area = sum(cells[components[i]]["area"] for i in port_delay)
     if args.count_port_delay:
         total += len(port_delay)
@@ -323,6 +378,12 @@ def main():
     lines += ["hold_%s %d" % (cause, count[cause]) for cause in CAUSES]
     lines += ["port_delay_cells %d" % len(port_delay),
               "port_delay_area_um2 %.1f" % port_delay_area]
+    if args.spares:
+        ties = [inst for inst, master in spares.items() if TIE_CELL.match(master)]
+        lines += ["spare_cells %d" % (len(spares) - len(ties)),
+                  "spare_tie_cells %d" % len(ties),
+                  "spare_cells_used %d" % len(spares_used),
+                  "spare_hold_cells %d" % len(spare_delay)]
     for line in lines:
         print("FIGURE " + line)
     groups = collections.Counter()
@@ -336,6 +397,8 @@ def main():
     masters = collections.Counter(components[i] for i in causes)
     for name, number in masters.most_common(6):
         print("      cell %-24s %5d" % (name, number))
+    for name, number in sorted(collections.Counter(spares[i] for i in spares_used).items()):
+        print("      spare used %-24s %5d" % (name, number))
     if args.out:
         with open(args.out, "w") as out:
             out.write("\n".join(lines) + "\n")

@@ -90,7 +90,7 @@ class Plan:
             token = f"I:{name}/{pin}"
             self.leaves[token] = f"{self.synth.cells[instance][0]} {base_name(instance)}"
         else:
-            token = f"N:{net}"
+            token = self.output_token(net)
             self.tokens[net] = token
             self.add_gate(instance)
         self.tokens[net] = token

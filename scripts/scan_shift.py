@@ -80,6 +80,56 @@ def trace_chain(netlist, index, ends, chained):
 
 
 # ----------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------
+
+def read_spares(path, netlist):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CheckError(f"cannot read the spares list: {error}")
+    spares = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 5 or not all(re.fullmatch(r"-?\d+(\.\d*)?", word) for word in words[3:]):
+            raise CheckError(f"{path} line {number}: not 'instance master cluster x_um y_um'")
+        instance, master = words[:2]
+        if netlist.cells.get(instance, (None,))[0] != master:
+            raise CheckError(f"spare {instance} ({master}) is not an instance of that cell")
+        spares[instance] = master
+    if not spares:
+        raise CheckError(f"{path} lists no spare cells")
+    return spares
+
+
+def unused_spare_flops(netlist, spares):
+    """Listed flops whose data and scan pins sit on spare tie nets and
+    whose outputs drive nothing."""
+    def pins(instance, output):
+        cell, connections = netlist.cells[instance]
+        return [netlist.find(net) for pin, net in connections.items()
+                if (netlist.lef[cell].get(pin) == "OUTPUT") == output]
+
+    ties = set()
+    for instance, master in spares.items():
+        if master.startswith("TIE"):
+            ties.update(pins(instance, True))
+    unused = set()
+    for instance, master in spares.items():
+        if not FLOP.match(master):
+            continue
+        # The clock pin is left out, because the build hangs each spare
+        # flop on a leaf of its cluster's clock tree.
+        inputs = set(pins(instance, False)) - {netlist.find(netlist.cells[instance][1].get("CLK"))}
+        if inputs <= ties and not any(netlist.loads.get(net) for net in pins(instance, True)):
+            unused.add(instance)
+    return unused
+
+
+# ----------------------------------------------------------------------
 # Cell models for the other threshold voltages
 # ----------------------------------------------------------------------
 
@@ -167,6 +217,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="project cell and macro models")
     parser.add_argument("--lef-dir", default=os.path.join(platform, "lef"))
     parser.add_argument("--cell-dir", default=os.path.join(platform, "verilog", "stdcell"))
+    parser.add_argument("--spares", help="spare and tie cells; unused spare flops are counted apart")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.top, args.lef_dir)
@@ -185,10 +236,14 @@ def main():
             misses += 1
         plusargs += [f"+chain_length{index}={length}", f"+chain_invert{index}={inverted}"]
 
+    spares = read_spares(args.spares, netlist) if args.spares else {}
+    unused = unused_spare_flops(netlist, spares)
     flops = [name for name, (cell, _) in netlist.cells.items() if FLOP.match(cell)]
-    unchained = [name for name in flops if name not in chained]
+    unchained = [name for name in flops if name not in chained and name not in unused]
     print(f"FIGURE scan_flops {len(chained)}")
     print(f"FIGURE scan_flops_unchained {len(unchained)}")
+    if args.spares:
+        print(f"FIGURE scan_spare_flops_unused {len(unused)}")
     for name in unchained[:10]:
         print(f"MISS {name} ({netlist.cells[name][0]}) is in no chain")
     misses += bool(unchained)
