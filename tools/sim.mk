@@ -7,6 +7,7 @@ SIM_FLAGS     ?= -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 --
 SIM_MODELS    ?= $(wildcard sim/*.sv)
 CHECKS_DIR    ?= build/checks
 SCAN_NETLIST  ?= build/psd_top/3_place.v
+SCAN_SPARES   ?=
 XPROP_DESIGN  ?= design.json
 XPROP_NETLIST ?= build/psd_top/1_synth.v
 
@@ -19,7 +20,8 @@ XPROP_NETLIST ?= build/psd_top/1_synth.v
 scan-shift:
 	@mkdir -p $(CHECKS_DIR)/scan
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan \
-	    --models $(SIM_MODELS) > $(CHECKS_DIR)/scan/trace.log; \
+	    --models $(SIM_MODELS) $(if $(SCAN_SPARES),--spares $(SCAN_SPARES)) \
+	    > $(CHECKS_DIR)/scan/trace.log; \
 	    status=$$?; cat $(CHECKS_DIR)/scan/trace.log; exit $$status
 	$(SIM) $(SIM_FLAGS) --top psd_scan_tb -f $(CHECKS_DIR)/scan/cells.f $(SIM_MODELS) \
 	    $(SCAN_NETLIST) tb/scan/psd_scan_tb.sv -f $(CHECKS_DIR)/scan/chains.f \
