@@ -534,15 +534,16 @@ check-dropin-tile-number: $(REGRID_DIR)/6_final.def $(TILE_DIR)/6_final.def $(KI
 	python3 scripts/check_dropin.py $(REGRID_DIR)/6_final.def $(TILE_DIR)/6_final.def \
 	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_DIR)/dont_use.txt
 
+# The ECO's spare list adds the tie cells that the ports freed.
 check-hold-tile-number: $(TILE_DIR)/6_final.def
 	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) --count-port-delay \
-	  --spares $(SPARE_LIST) --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(TILE_DIR)/hold_buffers.txt
+	  --spares $(TILE_DIR)/spares.txt --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(TILE_DIR)/hold_buffers.txt
 
 tile-number-checks: check-masks check-masks-bad check-hold-tile-number check-dropin-tile-number check-kit $(TILE_DIR)/6_final.v
 	$(GRID_CHECK) $(TILE_DIR)/6_final.def
 	python3 scripts/check_cells.py $(TILE_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
 	python3 scripts/check_mesh.py $(TILE_DIR)/6_final.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS) SCAN_SPARES=$(SPARE_LIST)
+	$(MAKE) scan-shift SCAN_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS) SCAN_SPARES=$(TILE_DIR)/spares.txt
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS)
 
 signoff-tile-number: tile-number-checks $(TILE_DIR)/6_final.gds $(TILE_SRC)/design.json $(TILE_DIR)/1_synth.v

@@ -500,3 +500,62 @@ arithmetic of the port budgets, the mesh timing, the bound of the
 crossings to the APB clock, hold at FF, the scan shift mode with the delay
 cells, a delay cell as a port buffer, the honesty of the hold count, the
 uncertainty, the clock slew and the SLVT share.
+
+
+9. Review of the spare-cell and tile-number plan
+================================================
+
+The plan of the spare build and the tile-number ECO (specification,
+section 16, and interface, section 3.4) was given, with the requirements,
+to a reviewer who had no part in it. The reviewer worked cases through it
+on the first spare build and the first complete ECO database (run 41),
+timed with the router's timer on the flow's extraction, and reported the
+following faults. Runs 42 and 43 are the builds with the fixes, signed off.
+
+====  ========  ========================================  ====================================  ==============================
+ID    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ==============================
+R74   high      The counter's state was never fed back.   The plan names a port net the same    run 41: the ECO stage stopped
+                Each output inverter drives a port net    on both sides, so the logic reads     on eight port nets without a
+                that the carry logic also reads, but the  the port net it drives, and the ECO   driver before the fix; run 43:
+                plan named it as a port on one side and   stage stops on any changed net        equivalence, RTL comparison
+                as a new net on the other, so eight new   without exactly one driver.           and gate simulation pass
+                nets had loads and no driver. Bits 1 to
+                7 would stay 0.
+R75   medium    Nothing told a top that the tile-number   The integration notes say which       integration notes, sections 1
+                build's model differs: the eight pins     build a top takes for the tile        and 15; run 43 hand-off
+                become clocked outputs (+246 ps setup at  number, that its LEF is the regrid
+                SS, +34 ps hold at FF), and               build's, and which pins change in
+                ``m_idx_tready`` gains arcs to the new    its views.
+                flops and about 2.3 fF of load.
+R76   low       The cone takes the core reset at the      Recorded in the plan with its cost.   run 43: every core reset
+                root of its tree (``u_core_rst_sync``'s   No buffered copy stands nearer the    endpoint keeps more than
+                select), and its three loads and 15 um    index cluster than the root.          100 ps of slack at SS
+                of wire slow every core reset endpoint
+                by about 21 ps (``m_idx_tvalid`` +125.2
+                to +104.5 ps).
+R77   low       The clusters of banks 0 and 2 lie 20 to   The plan gives each cluster's         specification, section 16.1;
+                38 um from the mean place of their        farthest spare and the reason (the    run 42 picture
+                registers, which falls on their macros;   channel between the macros is full).
+                an 8-step carry with hops of 20 to 60 um  A cluster's cells stand within a few
+                would need 100 to 360 ps.                 microns of each other, so only the
+                                                          wire to the bank's logic is long.
+R78   low       The interface gave one set of chain       The interface gives the tile-number   interface, section 7; run 43
+                lengths for every build, but chain 0 of   build's lengths.                      scan shift simulation
+                the tile-number build holds 1,330 flops.
+R79   low       The plan cut the cone behind the port     Corrected: the port is tapped ahead   specification, sections 15.5
+                buffer of ``m_idx_tready`` in one         of its buffer. The speed grade's      and 16.4
+                sentence and ahead of it in another, and  section says that hold repair gave
+                section 15.5 said no delay cell stands    that buffer its HB2xp67 after the
+                on that port, whose buffer is an          port step.
+                HB2xp67.
+====  ========  ========================================  ====================================  ==============================
+
+The reviewer found no fault in the carry timing at 800 ps within the
+index cluster, hold at FF into the new flops with the spare delay cell,
+the effect of the tap on the existing ``m_idx_tready`` paths (up to 8 ps),
+the clocking of the new flops from the stream register's leaf, the reset
+cases of the interface, the wrap, the output budget, the tie cells left
+behind, the constant-output entry, the scan parity and shift hold of the
+new hops, renamed registers, the spare count and the spares' power and
+routing.

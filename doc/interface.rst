@@ -400,19 +400,24 @@ Chains   Clock       Content
 =======  ==========  ==========================================
 
 The chains are stitched in layout, so in the RTL ``scan_out`` is tied to 0.
-The lengths are the same in every build of release 1.1, as given in the
-following table. The frozen and ECO builds order each chain by location, and
+The lengths are the same in every build since release 1.1 but the
+tile-number build, as given in the following table. The frozen and ECO builds order each chain by location, and
 the recovery build in the order of its clock tree, so the content of a chain
 differs between the builds.
 
-=======  ==========  =====
-Chain    Clock       Flops
-=======  ==========  =====
-0 to 4   core_clk    1,322
-5        core_clk    1,321
-6        mesh_clk    1,088
-7        apb_pclk    79
-=======  ==========  =====
+=======  ==========  ===========  ==================
+Chain    Clock       Flops        Tile-number build
+=======  ==========  ===========  ==================
+0        core_clk    1,322        1,330
+1 to 4   core_clk    1,322        1,322
+5        core_clk    1,321        1,321
+6        mesh_clk    1,088        1,088
+7        apb_pclk    79           79
+=======  ==========  ===========  ==================
+
+The tile-number build adds its eight counter flops to chain 0, right after
+``u_index.out_valid_q``. Its spare flops that are not in use are in no
+chain, as in the spare build.
 
 
 8. Requests that meet

@@ -1273,7 +1273,10 @@ as its own buffer in place of the buffer that the tree stage inserted.
 A swap that leaves the port less than 100 ps of setup slack, or an edge
 slower than 200 ps at SS (the limit is 320 ps, and the kit update adds
 12% to the wire capacitance of M2 to M5), is taken back. This keeps the
-cell off ``m_bev_tready`` and ``m_idx_tready``. Hold repair then adds
+cell off ``m_bev_tready`` and ``m_idx_tready``, though hold repair later
+made the buffer of ``m_idx_tready`` an HB2xp67 in the speed grade's
+layout, as it had made port buffers of the earlier builds delay cells.
+Hold repair then adds
 only what is still missing, which at the mesh inputs can still be one
 cell. The project's hold check counts these port delay cells together
 with the hold cells against the targets. Repair had already made 32 port
@@ -1360,17 +1363,28 @@ registers of the logic that they serve, as given in the following table.
 Control logic gets the clusters, and the datapath and the mesh stages get
 none.
 
-===========  ======================================  ========  =========
-Cluster      Registers                               Clock     Cells
-===========  ======================================  ========  =========
-ingress      ``u_ingress``                           core      27
-occupancy    ``u_occupancy`` (collision steering)    core      27
-bank0..3     each bank's issue and datapath          core      27 each
-tilectl      ``u_tilectl``                           core      27
-pool         ``u_pool``                              core      27
-index        ``u_index.out_*`` (stream register)     core      126
-registers    ``u_regs`` and ``u_cdc``                APB       27
-===========  ======================================  ========  =========
+===========  ======================================  ========  =========  ===============
+Cluster      Registers                               Clock     Cells      Farthest spare
+                                                                          from the centre
+===========  ======================================  ========  =========  ===============
+ingress      ``u_ingress``                           core      27         3.1 um
+occupancy    ``u_occupancy`` (collision steering)    core      27         3.4 um
+bank0        bank 0's issue and datapath             core      27         38.1 um
+bank1        bank 1's issue and datapath             core      27         2.5 um
+bank2        bank 2's issue and datapath             core      27         21.8 um
+bank3        bank 3's issue and datapath             core      27         2.5 um
+tilectl      ``u_tilectl``                           core      27         4.8 um
+pool         ``u_pool``                              core      27         7.6 um
+index        ``u_index.out_*`` (stream register)     core      126        5.7 um
+registers    ``u_regs`` and ``u_cdc``                APB       27         2.6 um
+===========  ======================================  ========  =========  ===============
+
+The logic of banks 0 and 2 fills the channel between their macros, so
+their clusters sit at the channel's north and south ends, the nearest
+free rows, 20 to 38 um from the mean place of their registers. The cells
+of a cluster stand within a few microns of each other, so logic built
+from one cluster has short wires inside it and one longer wire to the
+bank's logic (about 35 um, some 15 ps at SS).
 
 That is 369 spare cells and 53 tie cells. The spares are 1.0% of the
 speed grade's 36,125 standard cells after its tree stage and 0.8% of their
@@ -1439,8 +1453,12 @@ every kit cell barred but the spare masters (the flop as its synthesis
 twin DFFHQNx1), and scripts/eco_plan.py takes from that netlist the fan-in
 cones of the eight new registers and of the eight output ports, back to
 registers, ports and cells that the layout already holds
-(``u_index.out_valid_q``, ``u_index.out_last_q``, ``m_idx_tready`` behind
-its port buffer, and the core reset select ``u_core_rst_sync.u_bypass``).
+(``u_index.out_valid_q``, ``u_index.out_last_q``, the port
+``m_idx_tready`` and the core reset select ``u_core_rst_sync.u_bypass``).
+Each of the eight port nets is both the output of the counter and the
+state that its carry logic reads, so the ECO drives it from the new
+logic and reads it back there, and the stage stops on any changed net
+without exactly one driver.
 Gates between them are new and are put, in order from the cone's inputs,
 each on the free spare of its master nearest the mean place of its
 drivers. The mapping reads the speed grade's constraints with
@@ -1471,14 +1489,22 @@ Hold is met with spare cells only. The counter's paths from registers
 start on its own leaf and pass at least two gates. ``m_idx_tready`` has a
 minimum input delay of 0 from the mean arrival, and at FF the leaf of the
 new flops runs about 25 ps after that mean, so the port enters the new
-logic through a spare HB4xp67 delay cell of the index cluster, tapped at
-the port ahead of its own port buffer (an HB2xp67, 60 ps at SS) so that
-setup keeps its margin.
+logic through a spare HB4xp67 delay cell of the index cluster. It is
+tapped at the port, ahead of the port's own buffer (an HB2xp67, 60 ps at
+SS), so that the new paths keep their setup margin. The existing paths
+from ``m_idx_tready`` see the port's load rise by about 2.3 fF and lose
+up to 8 ps of setup.
+
+The new logic takes the core reset at the root of its tree, the output of
+``u_core_rst_sync.u_bypass``, which stands about 15 um from the index
+cluster and nearer to it than any buffered copy. Its three new loads and
+the wire slow every core reset endpoint by about 20 ps at SS, which all
+keep more than 100 ps of slack.
 
 The wires of every net whose pins change are removed and the router routes
-them again: the new nets, the eight port nets, the leaf clock net, the scan
-enable net, the nets of the leaves, the scan hop, and the tie nets that lose
-loads. The tie cells that drove the eight ports stay in place, unloaded.
+them again: the new nets, the eight port nets, the leaf clock net and the
+leaves that the new flops were parked on, the scan enable net, the nets of
+the cone's inputs, the scan hop, and the tie nets that lose loads. The tie cells that drove the eight ports stay in place, unloaded.
 Only metal and via masks (M1 to M7, V0 to V6) are expected to change, and
 scripts/compare_masks.py lists the masks that differ between the spare
 build's GDS and the ECO's and fails on any difference in a base layer. The

@@ -18,17 +18,22 @@ set build frozen
 if {[info exists ::env(HANDOFF_BUILD)]} {
   set build $::env(HANDOFF_BUILD)
 }
-if {$build ni {frozen eco recovery regrid fast}} {
+if {$build ni {frozen eco recovery regrid fast spare tile_number}} {
   error "handoff: unknown build $build"
 }
 
-# Every build reads the same constraints but the speed grade, which has
-# functional constraints of its own.
+# Every build reads the same constraints but the speed grade and the two
+# builds made from it, which have functional constraints of their own.
 set constraints(func)  $root/constraints/$design.func.sdc
 set constraints(shift) $root/constraints/$design.shift.sdc
-if {$build eq "fast"} {
+if {$build in {fast spare tile_number}} {
   set constraints(func) $root/constraints/${design}_fast.func.sdc
 }
+
+# The tile number drives m_idx_tdata[31:24] from registers on core_clk in
+# the tile-number build. Every other build ties them low.
+set tile_pins [lmap bit {24 25 26 27 28 29 30 31} {string cat m_idx_tdata\[$bit\]}]
+set tied_pins [expr {$build eq "tile_number" ? {} : $tile_pins}]
 
 set views $results/handoff
 set work  $results/handoff_work
@@ -115,6 +120,30 @@ proc load_figures {name} {
   set figures [read $input]
   close $input
   return $figures
+}
+
+# One pin's group of a model, nested groups included
+proc pin_group {text pin} {
+  set start [string first "pin(\"$pin\") \{" $text]
+  if {$start < 0} {
+    error "handoff: no pin $pin in the model"
+  }
+  set depth 0
+  set end [string first "\{" $text $start]
+  while {$end >= 0} {
+    if {[string index $text $end] eq "\{"} {
+      incr depth
+    } else {
+      incr depth -1
+      if {$depth == 0} {
+        return [string range $text $start $end]
+      }
+    }
+    set open  [string first "\{" $text [expr {$end + 1}]]
+    set close [string first "\}" $text [expr {$end + 1}]]
+    set end [expr {$open >= 0 && $open < $close ? $open : $close}]
+  }
+  error "handoff: pin $pin of the model has no end"
 }
 
 # Clock arrival at the flops, midway between early and late. The SRAM
@@ -413,9 +442,9 @@ if {$kind eq "views"} {
   # Models and constraints of an earlier run go, since later steps write
   # them anew.
   file delete {*}[glob -nocomplain $views/*.lib $views/*.sdc] $views/eco_changes.txt
-  if {$build eq "eco"} {
+  if {$build in {eco tile_number}} {
     if {![file exists $results/eco_changes.txt]} {
-      error "handoff: the ECO build has no eco_changes.txt"
+      error "handoff: the [dict get {eco ECO tile_number tile-number} $build] build has no eco_changes.txt"
     }
     copy_view $results/eco_changes.txt $views/eco_changes.txt
   }
@@ -470,9 +499,10 @@ if {$kind eq "views"} {
   # grid's pins on M9 only. The blockages above M7 and on the implant
   # layers are dropped, and the M8 straps join the supply pins, so that
   # the top grid can land on either layer. The supply pins of the regrid
-  # build and of the speed grade are their M9 straps alone, as their GDS
-  # labels them, and their M8 straps are obstructions.
-  set m8_pins [expr {$build ni {regrid fast}}]
+  # build, the speed grade, the spare build and the tile-number build are
+  # their M9 straps alone, as their GDS labels them, and their M8 straps
+  # are obstructions.
+  set m8_pins [expr {$build ni {regrid fast spare tile_number}}]
   set signal_layers {M1 M2 M3 M4 M5 M6 M7}
   set input  [open $raw_lef r]
   set output [open $views/$design.lef w]
@@ -781,6 +811,9 @@ if {$kind eq "model"} {
       }
     }
   }
+  if {[lsort [dict keys $edits]] ne [lsort $tied_pins]} {
+    error "handoff: outputs tied to a constant {[dict keys $edits]}, {$tied_pins} expected in the $build build"
+  }
   edit_model $model $edits "Clock pin loads are set by the drive step."
   set derates [global_derates $model_sdc]
   set scaled [derate_model $model [dict get $derates early] [dict get $derates late]]
@@ -934,7 +967,8 @@ if {$kind in {func shift}} {
     dict set arrivals $clock flops [dict get $figures arrivals $clock flops]
   }
   set title [dict get {func "Functional mode" shift "Scan shift mode"} $kind]
-  set build_name [dict get {frozen frozen eco ECO recovery recovery regrid regrid fast {speed grade}} $build]
+  set build_name [dict get {frozen frozen eco ECO recovery recovery regrid regrid fast {speed grade}
+                            spare spare tile_number tile-number} $build]
   write_standalone_sdc $constraints($kind) $views/${design}_${kind}_$corner.sdc \
     "$title constraints, $build_name build, $corner" $corner $arrivals
   puts "handoff: wrote ${design}_${kind}_$corner.sdc"
@@ -992,7 +1026,7 @@ if {$kind eq "check"} {
       lappend files $views/${design}_${mode}_$corner.lib $views/${design}_${mode}_$corner.sdc
     }
   }
-  if {$build eq "eco"} {
+  if {$build in {eco tile_number}} {
     lappend files $views/eco_changes.txt
   }
   set missing 0
@@ -1054,6 +1088,17 @@ if {$kind eq "check"} {
           if {![regexp "pin\\(\"$reset\"\\) \\{\[^\}\]*\\}" $text group]
               || [string match "*timing()*" $group]} {
             error "handoff: $name has no pin $reset or an arc on it"
+          }
+        }
+        foreach pin $tile_pins {
+          set group [pin_group $text $pin]
+          set constant [regexp {\n\s*function : "[01]";} $group]
+          set clocked [regexp {related_pin : "core_clk";\s*timing_type : rising_edge;} $group]
+          if {$pin in $tied_pins && (!$constant || [string match "*timing()*" $group])} {
+            error "handoff: $name gives $pin no constant or an arc, a tie expected in the $build build"
+          }
+          if {$pin ni $tied_pins && ($constant || !$clocked)} {
+            error "handoff: $name gives $pin no clock to output arc from core_clk"
           }
         }
         # Counted from the text: the six models hold one cell, and a top

@@ -78,6 +78,7 @@ if {$anchor_inst eq "NULL"} {
 
 set touched {}
 set released {}
+set freed_ties {}
 set new_nets {}
 set new_count 0
 
@@ -127,6 +128,7 @@ proc token_net {token} {
             puts "eco: [plain_name [$iterm getInst]] no longer drives $name"
             touch $net
             $iterm disconnect
+            lappend ::freed_ties [$iterm getInst]
           }
         }
         dict set released $name 1
@@ -238,6 +240,7 @@ global_route -start_incremental
 
 set used {}
 set tie_nets {}
+set retied {}
 set leaf_clock  [[$anchor_inst findITerm CLK] getNet]
 set scan_enable [[$anchor_inst findITerm SE] getNet]
 set anchor_out  [[$anchor_inst findITerm QN] getNet]
@@ -285,6 +288,48 @@ foreach gate $gates {
   foreach {pin token} $pins {
     wire_pin $inst $pin [token_net $token]
   }
+}
+
+# The tie cells that held the ports low stay where they are. Each takes
+# over one input of the nearest unused spare from its cluster's tie cell,
+# so that no cell of the layout is left without a connection.
+set tie_count 0
+foreach tie $freed_ties {
+  lassign [$tie getLocation] tie_x tie_y
+  set best ""
+  set best_distance inf
+  dict for {master insts} $free {
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
+      if {$distance < $best_distance && ![dict exists $retied [plain_name $inst]]} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no unused spare left for [plain_name $tie]"
+  }
+  dict set retied [plain_name $best] 1
+  set pin ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_tie_*_low [[$iterm getNet] getName]]} {
+      set pin [[$iterm getMTerm] getName]
+      break
+    }
+  }
+  if {$pin eq ""} {
+    error "eco: [plain_name $best] has no tied input"
+  }
+  set net [odb::dbNet_create [block] tile_number_tie$tie_count]
+  incr tie_count
+  [$tie findITerm L] connect $net
+  $best setDoNotTouch 0
+  wire_pin $best $pin $net
+  $best setDoNotTouch 1
+  dict set tie_nets [$net getName] $net
+  puts "eco: [plain_name $tie] now ties [plain_name $best]/$pin"
 }
 
 # Every spare, tie net and port net keeps its dont_touch, used or not.
@@ -377,7 +422,7 @@ puts $changes "spares_used [llength $used]"
 dict for {master count} [lsort -stride 2 -index 0 $by_master] {
   puts $changes "spares_used $master $count"
 }
-puts $changes "nets_new [expr {$new_count}]"
+puts $changes "nets_new [expr {$new_count + $tie_count}]"
 puts $changes "nets_rerouted $rerouted"
 foreach inst $used {
   puts $changes "spare [plain_name $inst] [[$inst getMaster] getName]"
@@ -386,6 +431,17 @@ foreach name [lsort [dict keys $touched]] {
   puts $changes "net $name"
 }
 close $changes
+
+# The spare list of the spare build, with the tie cells that the ports
+# freed, which now tie spare inputs
+set spare_list [file join [file dirname $start_db] spares.txt]
+file copy -force $spare_list $results/spares.txt
+set list_file [open $results/spares.txt a]
+foreach tie $freed_ties {
+  lassign [$tie getLocation] x y
+  puts $list_file [format "%s %s index %.3f %.3f" [plain_name $tie] [[$tie getMaster] getName] [microns $x] [microns $y]]
+}
+close $list_file
 
 # ----------------------------------------------------------------------
 # Results

@@ -64,6 +64,10 @@ sed 's/^mesh_in_data\[7\],input,241.30,34.10$/mesh_in_data[7],input,241.30/' \
 run unread 2 "line 8 cannot be read" --flat "$cases/flat.csv" --model "$out/unread.csv"
 run no_file 2 "cannot read" --flat "$cases/flat.csv" --model "$out/absent.csv"
 
+# The tile-number build's rules leave no tied pin untimed.
+run tile_number 1 "m_idx_tdata\[31\] setup: no figure on either side, and no rule" \
+  --flat "$cases/flat.csv" --model "$cases/model.csv" --rules "$here/untimed_tile_number.txt"
+
 if [ "$failures" -ne 0 ]; then
   echo "run_compare_cases: $failures cases gave the wrong result"
   exit 1
