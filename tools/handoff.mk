@@ -15,9 +15,11 @@ HANDOFF_STEPS := views \
                  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),read_$(mode)_$(corner))) \
                  check
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast
+.PHONY: handoff handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast handoff-spare \
+        handoff-tile-number
 
-handoff: handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast
+handoff: handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast handoff-spare \
+         handoff-tile-number
 
 # One laypnr session a step, given the results folder and the build
 define handoff_views
@@ -51,6 +53,32 @@ handoff-regrid: $(call HANDOFF_INPUTS,$(REGRID_DIR),regrid)
 handoff-fast: $(call HANDOFF_INPUTS,$(FAST_DIR),fast,$(FAST_SDC))
 	$(call handoff_views,$(FAST_DIR),fast)
 
+handoff-spare: $(call HANDOFF_INPUTS,$(SPARE_DIR),spare,$(FAST_SDC))
+	$(call handoff_views,$(SPARE_DIR),spare)
+
+# The views step fails where the tile-number build has no eco_changes.txt.
+handoff-tile-number: $(call HANDOFF_INPUTS,$(TILE_DIR),tile_number,$(FAST_SDC))
+	$(call handoff_views,$(TILE_DIR),tile_number)
+
+# The check step must refuse the tile-number build's models checked as
+# the spare build's, and the spare build's checked as the tile-number
+# build's, which are given its eco_changes.txt.
+.PHONY: handoff-check-bad
+
+CONSTANT_DIR = $(SPARE_DIR)/trial/constant
+
+handoff-check-bad:
+	mkdir -p $(LOG_DIR) $(CONSTANT_DIR)/handoff $(CONSTANT_DIR)/handoff_work
+	! RESULTS_DIR=$(TILE_DIR) HANDOFF_BUILD=spare HANDOFF_STEP=check \
+	  $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(LOG_DIR)/handoff_bad_clocked.log 2>&1
+	grep 'psd_top_func_SS.lib gives m_idx_tdata\[24\] no constant or an arc' $(LOG_DIR)/handoff_bad_clocked.log
+	ln -sf $(abspath $(SPARE_DIR))/handoff/* $(CONSTANT_DIR)/handoff/
+	ln -sf $(abspath $(SPARE_DIR))/handoff_work/* $(CONSTANT_DIR)/handoff_work/
+	ln -sf $(abspath $(TILE_DIR))/handoff/eco_changes.txt $(CONSTANT_DIR)/handoff/
+	! RESULTS_DIR=$(CONSTANT_DIR) HANDOFF_BUILD=tile_number HANDOFF_STEP=check \
+	  $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(LOG_DIR)/handoff_bad_constant.log 2>&1
+	grep 'psd_top_func_SS.lib gives m_idx_tdata\[24\] no clock to output arc' $(LOG_DIR)/handoff_bad_constant.log
+
 # ----------------------------------------------------------------------
 # Trial of the views in a top
 # ----------------------------------------------------------------------
@@ -63,7 +91,8 @@ TRIAL_CASES := tests/cases/timing
 # and corner, then the comparison of each pair. Every pair is compared
 # before the step fails, so that the table holds all of them. A third
 # argument names the top's own constraints, read as NAME.MODE.sdc in
-# place of psd_wrap.MODE.sdc.
+# place of psd_wrap.MODE.sdc, and a fourth the rules of untimed pins in
+# place of untimed.txt.
 define trial_timing
 	mkdir -p $(1)/trial $(LOG_DIR)
 	python3 $(TRIAL_CASES)/make_wrapper.py --output $(1)/trial/psd_wrap.v.check \
@@ -82,7 +111,7 @@ define trial_timing
 	  done; \
 	  python3 scripts/compare_timing.py --mode $$mode --label "$(2) $$mode $$corner" \
 	    --flat $(1)/trial/$${mode}_$${corner}_flat.csv --model $(1)/trial/$${mode}_$${corner}_model.csv \
-	    --rules $(TRIAL_CASES)/untimed.txt --table $(1)/trial/timing.csv || status=1; \
+	    --rules $(or $(4),$(TRIAL_CASES)/untimed.txt) --table $(1)/trial/timing.csv || status=1; \
 	done; done; exit $$status
 endef
 
@@ -92,6 +121,8 @@ handoff-trial-timing:
 	$(call trial_timing,$(RECOVERY_DIR),recovery)
 	$(call trial_timing,$(REGRID_DIR),regrid)
 	$(call trial_timing,$(FAST_DIR),fast,psd_wrap_fast)
+	$(call trial_timing,$(SPARE_DIR),spare,psd_wrap_fast)
+	$(call trial_timing,$(TILE_DIR),tile_number,psd_wrap_fast,$(TRIAL_CASES)/untimed_tile_number.txt)
 
 handoff-trial: handoff-trial-timing handoff-trial-layout check-abstract
 
@@ -150,6 +181,8 @@ handoff-trial-layout:
 	$(call trial_layout,$(RECOVERY_DIR),recovery)
 	$(call trial_layout,$(REGRID_DIR),regrid,regular)
 	$(call trial_layout,$(FAST_DIR),fast,regular)
+	$(call trial_layout,$(SPARE_DIR),spare,regular)
+	$(call trial_layout,$(TILE_DIR),tile_number,regular)
 
 # Each fault of the trial script must fail the session on its own bars,
 # given after the colon. A block placed off the tracks' lattice must fail
