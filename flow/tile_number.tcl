@@ -164,6 +164,20 @@ proc port_input {name} {
   return $net
 }
 
+# The new logic reads each output bit from a net of its own, driven by a
+# NAND2x1 copy of the port's inverter. A port net that fed the logic would
+# let the top's load on the pin slow the paths from m_idx_tready, and the
+# timing models, timed at the pins' largest load, would read them 30 ps late.
+set bit_nets {}
+proc bit_net {name} {
+  global bit_nets new_count
+  if {![dict exists $bit_nets $name]} {
+    dict set bit_nets $name [odb::dbNet_create [block] tile_number_n$new_count]
+    incr new_count
+  }
+  return [dict get $bit_nets $name]
+}
+
 # The mean place of the cells that drive a gate's inputs
 proc driver_place {pins} {
   set sum_x 0
@@ -285,8 +299,31 @@ foreach gate $gates {
   set inst [take_spare $master $place]
   $inst setDoNotTouch 0
   lappend used $inst
+  set port ""
   foreach {pin token} $pins {
-    wire_pin $inst $pin [token_net $token]
+    if {![string match P:* $token]} {
+      wire_pin $inst $pin [token_net $token]
+    } elseif {[[$inst findITerm $pin] isOutputSignal]} {
+      wire_pin $inst $pin [token_net $token]
+      set port [string range $token 2 end]
+    } else {
+      wire_pin $inst $pin [bit_net [string range $token 2 end]]
+    }
+  }
+
+  # Copy of a port's inverter for the new logic
+  if {$port ne ""} {
+    if {$master ne "INVx2_ASAP7_75t_L"} {
+      error "eco: $port is driven by $master, an inverter expected"
+    }
+    set input [[$inst findITerm A] getNet]
+    set copy [take_spare NAND2x1_ASAP7_75t_L $place]
+    $copy setDoNotTouch 0
+    lappend used $copy
+    wire_pin $copy A $input
+    wire_pin $copy B $input
+    wire_pin $copy Y [bit_net $port]
+    puts "eco: the new logic reads $port from [plain_name $copy]"
   }
 }
 
@@ -339,7 +376,7 @@ foreach inst $used {
 dict for {name net} $tie_nets {
   $net setDoNotTouch 1
 }
-puts "eco: [llength $used] spares used, [dict size $new_nets] new nets"
+puts "eco: [llength $used] spares used, [expr {[dict size $new_nets] + [dict size $bit_nets]}] new nets"
 
 # Each changed net has exactly one driver: a cell output or an input port.
 set faults 0
