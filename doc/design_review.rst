@@ -549,6 +549,15 @@ R79   low       The plan cut the cone behind the port     Corrected: the port is
                 section 15.5 said no delay cell stands    that buffer its HB2xp67 after the
                 on that port, whose buffer is an          port step.
                 HB2xp67.
+R80   medium    Found by the trial, not the review: the   The logic reads each bit from a       run 45: the trial's model and
+                tile-number models read ``m_idx_tready``  spare NAND2x1 copy of the port's      flat timing agree within
+                setup 29.7 ps late at SS (16.5 at TT,     inverter, so that each port net       1 ps on ``m_idx_tready``
+                12.1 at FF), above the trial's bar of     carries its port alone.
+                5 ps. The carry logic read the eight
+                port nets, and the model writer times
+                setup with every output at its largest
+                load (92 fF in all), which slowed those
+                side inputs.
 ====  ========  ========================================  ====================================  ==============================
 
 The reviewer found no fault in the carry timing at 800 ps within the

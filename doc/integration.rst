@@ -17,7 +17,7 @@ from south to north. It has three mutually asynchronous clocks
 formats and registers are given in the Euskirchen-PSD interface document,
 and the floorplan and clocking in the Euskirchen-PSD specification.
 
-The block is handed over as five builds. The frozen build is the routed
+The block is handed over as seven builds. The frozen build is the routed
 database that passed sign-off in run 07 (see ``runs/``). The ECO build is the
 same database after the kit-update ECO (section 10), and the recovery build
 is a second layout of the frozen netlist under the updated kit (section 11).
@@ -25,12 +25,17 @@ The regrid build is the recovery build laid out again with a regular supply
 grid (section 5.2, and the Euskirchen-PSD specification, sections 9.1 and
 14). The speed grade runs ``core_clk`` at 800 ps with the regrid build's
 abstract (section 14, and the Euskirchen-PSD specification, section 15).
+The spare build is the speed grade with spare cells, and the tile-number
+build is a metal-only ECO on it that puts the tile number on the index
+stream (section 15, and the Euskirchen-PSD specification, section 16).
 ``make handoff-frozen``, ``make handoff-eco``, ``make handoff-recovery``,
-``make handoff-regrid`` and ``make handoff-fast`` write the views of each
-build into ``handoff/`` of its build folder (``build/psd_top/``,
+``make handoff-regrid``, ``make handoff-fast``, ``make handoff-spare`` and
+``make handoff-tile-number`` write the views of each build into
+``handoff/`` of its build folder (``build/psd_top/``,
 ``build/psd_top_eco/``, ``build/psd_top_recovery/``,
-``build/psd_top_regrid/`` and ``build/psd_top_fast/``), and ``make
-handoff`` writes all five. ``make handoff-trial`` then tries them in a top
+``build/psd_top_regrid/``, ``build/psd_top_fast/``,
+``build/psd_top_spare/`` and ``build/psd_top_tile_number/``), and ``make
+handoff`` writes all seven. ``make handoff-trial`` then tries them in a top
 (sections 12 and 13).
 
 A top that is planned now should take the regrid build if its core clock
@@ -42,7 +47,11 @@ those of the recovery and ECO builds, shape for shape, so a top's signal
 routing stays as it is. Its supply pins are 47 VDD and 47 VSS M9 straps at
 one pitch, which a top grid can continue as one pattern, and its drop is the
 lowest of the four builds (section 5). The ECO build stays the deliverable
-of the kit update, and the recovery build fits its abstract unchanged.
+of the kit update, and the recovery build fits its abstract unchanged. A
+top that needs the tile number in ``m_idx_tdata[31:24]`` takes the
+tile-number build, and a top that wants spare cells for a later change in
+metal takes the spare build; both run ``core_clk`` down to 800 ps and
+have the regrid build's LEF abstract, byte for byte (section 15).
 
 The views carry the parasitics that sign-off extracts from each build, and
 the timing models and constraint figures are computed on them. Unless a
@@ -93,7 +102,10 @@ pin. Three edits follow the writer, each for a reason found in the trial
   a top treats the resets as asynchronous.
 * The eight pins ``m_idx_tdata[31:24]``, which tie cells drive, carry the
   tie cell's constant as their function (``function : "0"``), so a top's
-  timer propagates the constant and reads them without a warning.
+  timer propagates the constant and reads them without a warning. In the
+  tile-number build they are clocked outputs of ``core_clk`` like the
+  other bits (section 15), and the views step fails on a build whose
+  models give these pins the other form.
 
 The model writer warns that it leaves out every exception given with
 ``-to`` or ``-through``. In the project's constraints these are the crossing
@@ -751,7 +763,8 @@ top follows.
 * The resets are asynchronous. The models carry no arc on them, and the top
   keeps to the budget of section 7 from its reset source to each reset pin.
 * The eight pins ``m_idx_tdata[31:24]`` carry the constant of their tie
-  cell, which the top's timer propagates.
+  cell, which the top's timer propagates, except in the tile-number build,
+  where they are timed as the other outputs.
 * A path that leaves the block and comes back into it through the top, such
   as a scan chain joined through a top buffer, gets no credit for the clock
   path that its two ends share inside the block. The model reads it
@@ -796,7 +809,8 @@ core_clk, mesh_clk,      both            clocks, which time every other pin
 apb_pclk
 scan_en, test_mode       both            constant by case analysis in each mode
 core_rst_n, apb_presetn  both            asynchronous, into two-flop synchronizers
-m_idx_tdata[31:24]       both            tied low inside the block (section 13)
+m_idx_tdata[31:24]       both            tied low inside the block (section 13), in
+                                         every build but the tile-number build
 apb_paddr[1:0]           both            not connected inside the block
 =======================  ==============  =============================================
 
@@ -1087,3 +1101,58 @@ bar passed, as for the regrid build.
 The speed grade's static drop is 7.46 mV on VDD and 6.43 mV on VSS at
 its workload's 89.7 mW, so a top has 11.44 mV of VDD and 12.47 mV of VSS
 left of 3% of 0.63 V, against 11.57 and 12.25 mV with the regrid build.
+
+
+15. Spare and tile-number builds
+================================
+
+The spare build is the speed grade with 369 spare cells in ten clusters
+and their 53 tie cells, placed after the clock tree (Euskirchen-PSD
+specification, section 16). The tile-number build is a metal-only ECO on
+the spare build's routed database: it wires 62 spares into an 8-bit
+counter that drives ``m_idx_tdata[31:24]`` with the tile number of each
+index entry (Euskirchen-PSD interface, section 3.4), and changes no cell,
+place or base layer. Both run ``core_clk`` down to 800 ps with the speed
+grade's constraints, and their LEF abstracts are the regrid build's,
+equal byte for byte, so a top places either on the regrid build's site
+with the same signal routing and supply grid. A top takes the build by
+what it needs, as given in the following table.
+
+=========================================  ===================  ==========================================
+Top needs                                  Build                Views that the top reads
+=========================================  ===================  ==========================================
+tile number on the index stream            tile-number build    ``build/psd_top_tile_number/handoff/``
+spare cells for a later change in metal    spare build          ``build/psd_top_spare/handoff/``
+neither, core clock down to 800 ps         speed grade          ``build/psd_top_fast/handoff/``
+=========================================  ===================  ==========================================
+
+The spare build's views differ from the speed grade's only as its cells
+and wires do, and its ports behave the same. The tile-number build's
+views differ at three groups of pins:
+
+* ``m_idx_tdata[31:24]`` are clocked outputs of ``core_clk`` with the
+  port budget of the index stream (45%), where the other builds carry a
+  constant. Each is driven by a spare inverter through its own wire,
+  so its pin capacitance in the models is 2.3 to 2.6 fF. A top that tied
+  these bits off or took them as constant must time them.
+* ``m_idx_tready`` reaches the new counter through a spare delay cell as
+  well as its own buffer, so its pin capacitance rises by about 2.3 fF and
+  its models gain the counter's setup and hold arcs.
+* Scan chain 0 holds eight more flops (1,330), as the interface document
+  gives.
+
+The hand-off folder of the tile-number build also holds its change record,
+``eco_changes.txt``: the cells added, removed, resized and moved (each 0),
+the spares used by master, the nets routed again and the new nets. The
+masks that differ from the spare build's GDS are M1 to M7 and V1 to V6,
+and no base layer differs (``make check-masks``).
+
+The two builds went through the trial of section 12 in run 46, at 800 ps.
+The spare build's models agreed with its flat netlist in all 6
+comparisons, as the speed grade's did. The tile-number build's compared
+3,526 checks each, 16 more than the other builds because the eight index
+bits are timed, with 18 without timing by rule, and no fault; its
+``m_idx_tready`` setup and hold agreed within 0.8 ps and the eight new
+outputs within 0.8 ps. Both abstracts agreed with their GDS with the
+supply pins held strictly, and the trial top placed, supplied and routed
+each with every bar passed.

@@ -1455,10 +1455,14 @@ cones of the eight new registers and of the eight output ports, back to
 registers, ports and cells that the layout already holds
 (``u_index.out_valid_q``, ``u_index.out_last_q``, the port
 ``m_idx_tready`` and the core reset select ``u_core_rst_sync.u_bypass``).
-Each of the eight port nets is both the output of the counter and the
-state that its carry logic reads, so the ECO drives it from the new
-logic and reads it back there, and the stage stops on any changed net
-without exactly one driver.
+In that netlist each of the eight port nets is both the output of the
+counter and the state that its carry logic reads. The ECO keeps each port
+net for its port alone and gives the logic its own copy of the bit, from
+a spare NAND2x1 with both inputs on the flop's output, beside the port's
+inverter. A port net that fed the logic would let the top's load on the
+pin slow the paths from ``m_idx_tready``, and the timing models, which
+are written at the pins' largest load, read those paths 30 ps late at SS.
+The stage stops on any changed net without exactly one driver.
 Gates between them are new and are put, in order from the cone's inputs,
 each on the free spare of its master nearest the mean place of its
 drivers. The mapping reads the speed grade's constraints with
@@ -1469,8 +1473,9 @@ sizes (constraints/psd_top_tile_number.map.sdc, read by that synthesis
 only). Mapped against the budget alone, the carry chain took ten gates
 behind ``m_idx_tready`` and missed setup by 43 ps in the router's timing;
 mapped so, it takes seven. The result is 8 flops and 45 gates (15 AND2,
-11 inverters, 7 NOR2, 5 OAI21, 4 buffers, 2 OR2 and 1 XOR2), which the
-index cluster holds.
+11 inverters, 7 NOR2, 5 OAI21, 4 buffers, 2 OR2 and 1 XOR2). With the
+eight bit copies and the delay cell below, the ECO uses 62 spares, all of
+the index cluster.
 
 The new flops are moved from the leaves that they were parked on to the
 leaf net of the core tree that clocks ``u_index.out_valid_q``, which is

@@ -80,3 +80,36 @@ psd_top_regrid,setup_slack_ns,0.119849
 psd_top_regrid,synth_cells,28357
 psd_top_regrid,timed_endpoints,42574
 psd_top_regrid,wire_length_um,661423
+psd_top_spare,bench_ingress_excess_cycles,0
+psd_top_spare,bench_workload_end_ns,4178
+psd_top_spare,bench_workload_start_ns,129
+psd_top_spare,cell_area_um2,5951.12
+psd_top_spare,core_area_um2,34589.1
+psd_top_spare,die_area_um2,35420.1
+psd_top_spare,excepted_endpoints,1860
+psd_top_spare,exceptions,30
+psd_top_spare,hold_slack_ns,0.005297
+psd_top_spare,max_delays_ns,10.8
+psd_top_spare,period_ns,0.8
+psd_top_spare,power_mw,89.5722
+psd_top_spare,setup_slack_ns,0.096431
+psd_top_spare,synth_cells,28765
+psd_top_spare,timed_endpoints,42574
+psd_top_spare,wire_length_um,625786
+psd_top_tile_number,bench_ingress_excess_cycles,0
+psd_top_tile_number,bench_workload_end_ns,4178
+psd_top_tile_number,bench_workload_start_ns,129
+psd_top_tile_number,cell_area_um2,5951.12
+psd_top_tile_number,core_area_um2,34589.1
+psd_top_tile_number,die_area_um2,35420.1
+psd_top_tile_number,eco_cells_changed,0
+psd_top_tile_number,excepted_endpoints,1876
+psd_top_tile_number,exceptions,30
+psd_top_tile_number,hold_slack_ns,0.005719
+psd_top_tile_number,max_delays_ns,10.8
+psd_top_tile_number,period_ns,0.8
+psd_top_tile_number,power_mw,89.5707
+psd_top_tile_number,setup_slack_ns,0.057842
+psd_top_tile_number,synth_cells,28496
+psd_top_tile_number,timed_endpoints,42622
+psd_top_tile_number,wire_length_um,626118
