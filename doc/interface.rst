@@ -46,7 +46,8 @@ m_bev_tuser       1      out  core_clk  north  45%     window occupied
 m_bev_tlast       1      out  core_clk  north  45%     beat 63 of a tile
 m_idx_tvalid      1      out  core_clk  north  45%     index beat valid
 m_idx_tready      1      in   core_clk  north  45%     index beat taken
-m_idx_tdata       32     out  core_clk  north  45%     {8'b0, cell[7:0], pillar_id[15:0]} (section 3.3)
+m_idx_tdata       32     out  core_clk  north  45%     {8'b0, cell[7:0], pillar_id[15:0]} (section 3.3),
+                                                        top byte the tile number in one build (3.4)
 m_idx_tuser       1      out  core_clk  north  45%     void entry
 m_idx_tlast       1      out  core_clk  north  45%     entry that ends a tile
 mesh_in_data      512    in   mesh_clk  west   55%     mesh data from the west neighbour

@@ -13,7 +13,49 @@ first, with its commit, the run that signed it off, what it changed and its
 open and weak points.
 
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is commit 14f9787. Run 46 is ``make signoff
+SIGNOFF_FLAGS=--release``, ``make handoff``, ``make handoff-trial`` with its
+spoiled cases, the grid checks, the path classes, the drop estimate and the
+tile-number bench with its mutants on a clean checkout of it
+(``runs/15_spare_eco.rst``). It gave SIGNOFF PASS for the seven
+configurations with the release bars. The frozen, ECO, recovery and regrid
+builds and the speed grade are equal byte for byte to those of run 39
+(release 1.4) in their synthesized netlists, routed and final databases,
+DEF, netlists and SPEF, their GDS files differ only in their dates, their
+views are unchanged and every sign-off figure is release 1.4's.
+
+Release 1.5 adds two builds, both held to the speed grade's limits at
+800 ps with the regrid build's LEF abstract (specification, section 16):
+
+* The spare build is the speed grade with 369 spare cells (1.0% of the
+  standard cells, 0.8% of their area) in ten clusters placed from the data
+  flow after the clock tree, with 53 tie cells. Setup at SS is +96.4 ps,
+  hold at FF +5.3 ps, with 1,423 hold cells (3.90%).
+* The tile-number build is a metal-only ECO on the spare build that puts
+  the tile number of each index entry on ``m_idx_tdata[31:24]``
+  (interface, section 3.4). The change is a patch of the RTL, the model and
+  the bench in ``eco/tile_number``, applied to a copy. The new logic comes
+  from a synthesis of the patched RTL to the spare masters and takes 62
+  spares; no cell is added, removed, resized or moved, only M1 to M7 and
+  V1 to V6 change, and sign-off proves the layout equal to the patched
+  RTL. Setup at SS is +57.8 ps on the new counter, hold at FF +5.7 ps.
+
+The review of the plan found one high fault (R74, the counter's state not
+fed back) and five lesser ones, and the trial a sixth (R80, the models'
+load on the index bits); all are fixed or recorded in the design review.
+
+The open and weak points are those of the README at this release: spare
+flops hung on the nearest clock leaves rather than left off the trees, the
+bank 0 and 2 clusters at the ends of their full channels, the reset tap at
+the root of the core reset tree, the mapping constraint, the mutant draw
+that missed the counter, the repeated functional constraints of the speed
+grade, and the points carried over from release 1.4.
+
+
+2. Release 1.4
 ==============
 
 Release 1.4 is commit f279d4b. Run 39 is ``make signoff
@@ -55,7 +97,7 @@ byte for byte, and its models and abstract passed the trial top like the
 other builds'.
 
 
-1.1 Open and weak points
+2.1 Open and weak points
 ------------------------
 
 The following points of release 1.4 are open or weak:
@@ -79,10 +121,10 @@ The following points of release 1.4 are open or weak:
 * The points of release 1.3 that concern the regrid build's grid, the
   views, the trial, the recovery build, the SRAM lead option, the reset
   bypass in scan shift, the counter bits above 19 and the SRAM estimates
-  stay open, as section 2.3 gives them, and apply to the speed grade
+  stay open, as section 3.3 gives them, and apply to the speed grade
   where they concern the regrid build.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is commit 3ac053f. Run 34 is ``make signoff
@@ -112,7 +154,7 @@ Its drop fell from 12.49 to 7.33 mV on VDD and from 9.07 to 6.65 mV on VSS,
 below the frozen build's 9.68 and 8.93 mV. Nothing stands in
 ``signoff/pending``.
 
-2.1 Hold repair before and after
+3.1 Hold repair before and after
 --------------------------------
 
 The following table compares the recovery and regrid builds with the two
@@ -135,7 +177,7 @@ Clock slew at TT                 31.0 ps               32.0 ps               27.
 Static drop, VDD and VSS         1.38 %, 1.28 %        1.44 %, 1.32 %        1.78 %, 1.30 %        1.05 %, 0.95 %
 ===============================  ====================  ====================  ====================  ====================
 
-2.2 Trial of the views
+3.2 Trial of the views
 ----------------------
 
 ``make handoff`` writes the views of each build into ``handoff/`` of its
@@ -163,7 +205,7 @@ notes, sections 12 and 13). Run 34 gave the following results.
   GDS as strictly as its signal pins, and its 1,772 signal pins are equal
   to the recovery build's, rectangle for rectangle.
 
-2.3 Open and weak points
+3.3 Open and weak points
 ------------------------
 
 Open and weak points of release 1.3:
@@ -195,7 +237,7 @@ Open and weak points of release 1.3:
   bench run; the SRAM figures are estimates.
 
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is commit 7515a27. Run 28 is ``make signoff
@@ -243,7 +285,7 @@ Open and weak points of release 1.2:
   build has 26 full VDD straps on M9 against 28 for VSS.
 
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit 7bb7280. Run 26 is ``make signoff
@@ -292,7 +334,7 @@ Open and weak points of release 1.1:
   move M9 pin shapes, so no build of this release has one.
 
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit 393f586. Closed: the specification, reference model,

@@ -1388,12 +1388,13 @@ bank's logic (about 35 um, some 15 ps at SS).
 
 That is 369 spare cells and 53 tie cells. The spares are 1.0% of the
 speed grade's 36,125 standard cells after its tree stage and 0.8% of their
-area, within the bound of 2% of cells and area. The spares are placed after the speed grade's tree stage
-(flow/spares.tcl), on free sites nearest each cluster's centre, with one
-free site on each side so that their pins stay reachable later, and are
-then fixed. Every spare input, the flops' clock, data, scan input and scan
-enable included, is tied low by a tie cell of its cluster, which drives at
-most 16 inputs. Outputs are left unloaded. Spares and tie nets are kept
+area, within the bound of 2% of cells and area. The spares are placed
+after the speed grade's tree stage (flow/spares.tcl), on free sites
+nearest each cluster's centre, with one free site on each side so that
+their pins stay reachable later, and are then fixed. Every spare input
+but the flops' clock pins, the flops' data, scan input and scan enable
+included, is tied low by a tie cell of its cluster, which drives at most
+16 inputs. Outputs are left unloaded. Spares and tie nets are kept
 from repair and resizing (dont_touch). The spare flops stay out of the
 scan chains and out of the tree build, which is done before they exist.
 A flop with its clock pin tied is a register without a clock, which
@@ -1455,14 +1456,6 @@ cones of the eight new registers and of the eight output ports, back to
 registers, ports and cells that the layout already holds
 (``u_index.out_valid_q``, ``u_index.out_last_q``, the port
 ``m_idx_tready`` and the core reset select ``u_core_rst_sync.u_bypass``).
-In that netlist each of the eight port nets is both the output of the
-counter and the state that its carry logic reads. The ECO keeps each port
-net for its port alone and gives the logic its own copy of the bit, from
-a spare NAND2x1 with both inputs on the flop's output, beside the port's
-inverter. A port net that fed the logic would let the top's load on the
-pin slow the paths from ``m_idx_tready``, and the timing models, which
-are written at the pins' largest load, read those paths 30 ps late at SS.
-The stage stops on any changed net without exactly one driver.
 Gates between them are new and are put, in order from the cone's inputs,
 each on the free spare of its master nearest the mean place of its
 drivers. The mapping reads the speed grade's constraints with
@@ -1477,13 +1470,21 @@ mapped so, it takes seven. The result is 8 flops and 45 gates (15 AND2,
 eight bit copies and the delay cell below, the ECO uses 62 spares, all of
 the index cluster.
 
+In that netlist each of the eight port nets is both the output of the
+counter and the state that its carry logic reads. The ECO keeps each port
+net for its port alone and gives the logic its own copy of the bit, from
+a spare NAND2x1 with both inputs on the flop's output, beside the port's
+inverter. A port net that fed the logic would let the top's load on the
+pin slow the paths from ``m_idx_tready``, and the timing models, which
+are written at the pins' largest load, read those paths 30 ps late at SS.
+The stage stops on any changed net without exactly one driver.
+
 The new flops are moved from the leaves that they were parked on to the
 leaf net of the core tree that clocks ``u_index.out_valid_q``, which is
 ungated, since the counter must follow every transfer and every reset. The
 eight clock pins add about 5 fF to the leaf, which moves its arrival by a
-picosecond or two. The counter's inputs
-come from registers on the same leaf, so the skew on its paths is near
-zero. The flops take the scan enable from the net of ``u_index.out_valid_q``
+picosecond or two. The counter's inputs come from registers on the same
+leaf, so the skew on its paths is near zero. The flops take the scan enable from the net of ``u_index.out_valid_q``
 and join its scan chain right after it, in order of the counter's bits:
 the scan input of the register that followed ``u_index.out_valid_q`` moves
 to the last new flop's output. That chain grows by eight flops; the other
@@ -1509,8 +1510,11 @@ keep more than 100 ps of slack.
 The wires of every net whose pins change are removed and the router routes
 them again: the new nets, the eight port nets, the leaf clock net and the
 leaves that the new flops were parked on, the scan enable net, the nets of
-the cone's inputs, the scan hop, and the tie nets that lose loads. The tie cells that drove the eight ports stay in place, unloaded.
-Only metal and via masks (M1 to M7, V0 to V6) are expected to change, and
+the cone's inputs, the scan hop, and the tie nets that lose loads. The
+tie cells that drove the eight ports stay in place and each takes over one
+input of the nearest unused spare from its cluster's tie cell, since
+sign-off counts a cell left without any connection as removed. Only metal
+and via masks (M1 to M7, V0 to V6) are expected to change, and
 scripts/compare_masks.py lists the masks that differ between the spare
 build's GDS and the ECO's and fails on any difference in a base layer. The
 sign-off configuration of the ECO takes the patched copy as its design,
@@ -1519,3 +1523,34 @@ the spare build's final DEF that keeps ports, placement, base layers,
 pins, pin order, outline and the M8, M9 and V8 straps, with a goal that
 holds the sum of cells added, removed, resized and moved at 0. The
 constant-output entry of the eight port bits is left out of it.
+
+16.5 Results
+------------
+
+Both builds met their targets. The following table compares them with the
+speed grade, each from its sign-off run (run 39 for the speed grade, runs
+44 and 45 for the spare and tile-number builds, which the release run 46
+gave again). Hold cells and standard cells are counted by the project's
+hold check with the spares and their tie cells left out.
+
+==================================  ===============  ===============  ===============
+Figure                              Speed grade      Spare build      Tile number
+==================================  ===============  ===============  ===============
+Setup WNS at SS, FF (ps)            +62.0, +220.9    +96.4, +238.3    +57.8, +225.6
+Hold WNS at SS, FF (ps)             +20.4, +5.8      +18.6, +5.3      +19.2, +5.7
+Hold cells                          1,335            1,423            1,424
+Standard cells                      36,286           36,479           36,471
+Spare and tie cells                 none             369, 53          369, 61
+Spares in use                       none             none             62
+SLVT share                          3.53%            2.22%            2.22%
+Static drop, VDD and VSS (mV)       7.46, 6.43       7.27, 6.45       7.27, 6.45
+Power on the workload at TT (mW)    89.68            89.57            89.57
+==================================  ===============  ===============  ===============
+
+The spare build's routing and repair start again from the tree with the
+spares in place, and came out with 88 more hold cells and setup 34 ps
+higher on the same path. The tile-number build's worst setup path is its
+own counter's, from ``m_idx_tready`` through the spare delay cell and
+seven gates. The tile-number build's standard cells are the spare build's
+less the eight port tie cells, which it counts with the spares, and its
+one extra hold cell is the spare delay cell at ``m_idx_tready``.

@@ -55,6 +55,13 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 37   f4a2995  speed grade   +77.2          0         +5.5       0         0    55.1       14_speed_grade.rst
 38   2be11c3  speed grade   +62.0          0         +5.8       0         0    55.1       14_speed_grade.rst
 39   f279d4b  release x5    (e)            0         (e)        0         0    (e)        14_speed_grade.rst
+40   (f)      spare build   +95.6          0         +5.9       0         0    55.7       15_spare_eco.rst
+41   (g)      tile ECO      +55.3          0         +25.2 (h)  n/a       0    55.7       15_spare_eco.rst
+42   (f)      spare build   +96.4          0         +5.3       0         0    55.7       15_spare_eco.rst
+43   564a8bd  tile ECO      +56.0          0         +5.8       0         0    55.7       15_spare_eco.rst
+44   5066657  spare build   +96.4          0         +5.3       0         0    55.7       15_spare_eco.rst
+45   e21c987  tile ECO      +57.8          0         +5.7       0         0    55.7       15_spare_eco.rst
+46   14f9787  release x7    (e)            0         (e)        0         0    (e)        15_spare_eco.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -63,8 +70,12 @@ scripts of commit 86ab8f4. (d) The working tree between commits
 f8173a5 and ad7a30b, from the recovery placement; runs 14 to 24 are timed by
 the flow's own extraction, and their DRC column is the router's count. (e)
 The figures of run 13 for the frozen and ECO builds, of run 25 for the
-recovery build, of run 32 for the regrid build and of run 38 for the
-speed grade. Hold is the worst of
+recovery build, of run 32 for the regrid build, of run 38 for the
+speed grade and of runs 44 and 45 for the spare and tile-number builds.
+(f) The work that became commit e44ac4c, before (run 40) and after (run
+42) the spare flops' clocks were hung on leaves. (g) Six attempts between
+commits e44ac4c and 564a8bd, timed by the flow's own extraction; the
+last is given. (h) Hold on the new paths at FF. Hold is the worst of
 both modes at SS and FF. Run 31 is timed by the flow's own extraction, and
 its DRC column is the router's count.
 
@@ -85,7 +96,10 @@ off all four builds with the release bars on a clean checkout; it is
 release 1.3. Run 35 timed the regrid build's routed layout at 800 ps, runs 36 to
 38 laid out and signed off the speed grade in a working build folder, and
 run 39 rebuilt and signed off all five builds with the release bars on a
-clean checkout; it is release 1.4. Run 35 is the regrid layout of run 34,
+clean checkout; it is release 1.4. Runs 40 to 45 laid out and signed off
+the spare build and the tile-number ECO in a working build folder, and run
+46 rebuilt and signed off all seven builds with the release bars on a clean
+checkout; it is release 1.5. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 
