@@ -25,7 +25,8 @@ configurations with the release bars. The frozen, ECO, recovery and regrid
 builds and the speed grade are equal byte for byte to those of run 39
 (release 1.4) in their synthesized netlists, routed and final databases,
 DEF, netlists and SPEF, their GDS files differ only in their dates, their
-views are unchanged and every sign-off figure is release 1.4's.
+views are unchanged and every sign-off figure is release 1.4's. Later
+commits change documents and run records only.
 
 Release 1.5 adds two builds, both held to the speed grade's limits at
 800 ps with the regrid build's LEF abstract (specification, section 16):

@@ -98,8 +98,8 @@ tile-number ECO. Run 46 ran the release sign-off, the hand-off, the trial
 with its spoiled cases, the grid checks, the path classes, the drop
 estimate and the tile-number bench with its mutants on a clean checkout of
 it ([runs/15_spare_eco.rst](runs/15_spare_eco.rst)), and gave SIGNOFF PASS
-for all seven builds. Nothing stands in `signoff/pending`. The open items
-are these:
+for all seven builds. Later commits change documents and run records
+only. Nothing stands in `signoff/pending`. The open items are these:
 
 - Spare flops are clocked by the nearest leaves of their cluster's clock, not left off the trees, since sign-off refuses a register without a clock.
 - The clusters of banks 0 and 2 sit 20 to 38 um from their banks' registers, at the ends of full channels.
