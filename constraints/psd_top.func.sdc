@@ -8,15 +8,19 @@
 # Clocks
 # ----------------------------------------------------------------------
 
-set core_period 943
-set mesh_period 1000
-set apb_period  10000
+set core_period            943
+set core_setup_uncertainty 28.3
+set mesh_period            1000
+set apb_period             10000
+if {[info exists grade_core_period]} {set core_period $grade_core_period}   ;# a speed grade's own values
+if {[info exists grade_core_setup_uncertainty]} {set core_setup_uncertainty $grade_core_setup_uncertainty}
+unset -nocomplain grade_core_period grade_core_setup_uncertainty
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name mesh_clk -period $mesh_period [get_ports mesh_clk]
 create_clock -name apb_pclk -period $apb_period  [get_ports apb_pclk]
 
-set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 30.0 [get_clocks mesh_clk]
 set_clock_uncertainty -setup 300  [get_clocks apb_pclk]
 set_clock_uncertainty -hold  8    [all_clocks]

@@ -131,16 +131,16 @@ puts "eco: $violations router violations"
 # Results
 # ----------------------------------------------------------------------
 
-write_db  $results/6_final.odb
-write_def $results/6_final.def
+write_db  $results/6_finish.odb
+write_def $results/6_finish.def
 
 set physical_only {TAPCELL_ASAP7_75t_L}
 foreach vt {L SL} {
   lappend physical_only DECAPx*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt
 }
-write_verilog -remove_cells $physical_only $results/6_final.v
+write_verilog -remove_cells $physical_only $results/6_finish.v
 
-extract_updated 6_final
+extract_updated 6_finish
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_corner_slacks eco_final

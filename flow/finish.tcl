@@ -33,23 +33,23 @@ check_supplies
 
 # The database and DEF are written before extraction, which would drop
 # the router's patches.
-write_db  $results/6_final.odb
-write_def $results/6_final.def
+write_db  $results/6_finish.odb
+write_def $results/6_finish.def
 
 set physical_only {TAPCELL_ASAP7_75t_L}
 foreach vt {L SL} {
   lappend physical_only DECAPx*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt
 }
-write_verilog -remove_cells $physical_only $results/6_final.v
+write_verilog -remove_cells $physical_only $results/6_finish.v
 
 # ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/6_final.spef
+write_spef $results/6_finish.spef
 foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $results/6_final.spef
+  read_spef -corner $scene $results/6_finish.spef
 }
 
 report_worst_slack -max -digits 1
@@ -60,8 +60,8 @@ report_corner_slacks final
 foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1
 }
-report_checks -path_delay max -corner slow -digits 1 -group_path_count 5 > $reports/6_final_setup.rpt
-report_checks -path_delay min -corner fast -digits 1 -group_path_count 5 > $reports/6_final_hold.rpt
+report_checks -path_delay max -corner slow -digits 1 -group_path_count 5 > $reports/6_finish_setup.rpt
+report_checks -path_delay min -corner fast -digits 1 -group_path_count 5 > $reports/6_finish_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 puts "final: [llength [[block] getInsts]] instances"

@@ -24,10 +24,12 @@ if {$build ni {frozen eco recovery regrid fast spare tile_number}} {
 
 # Every build reads the same constraints but the speed grade and the two
 # builds made from it, which have functional constraints of their own.
-set constraints(func)  $root/constraints/$design.func.sdc
-set constraints(shift) $root/constraints/$design.shift.sdc
+# The capture mode reads the shift mode's file and then its own.
+set constraints(func)    [list $root/constraints/$design.func.sdc]
+set constraints(shift)   [list $root/constraints/$design.shift.sdc]
+set constraints(capture) [list $root/constraints/$design.shift.sdc $root/constraints/$design.capture.sdc]
 if {$build in {fast spare tile_number}} {
-  set constraints(func) $root/constraints/${design}_fast.func.sdc
+  set constraints(func) [list $root/constraints/${design}_fast.func.sdc]
 }
 
 # The tile number drives m_idx_tdata[31:24] from registers on core_clk in
@@ -45,13 +47,14 @@ set_thread_count 4
 # sees a second corner's libraries and every constraint read starts from
 # nothing.
 set step $::env(HANDOFF_STEP)
-set modes {func shift}
-if {[regexp {^model_(func|shift)_(SS|TT|FF)$} $step -> mode corner]} {
+set modes {func shift capture}
+set sdc_modes $modes
+if {[regexp {^model_(func|shift|capture)_(SS|TT|FF)$} $step -> mode corner]} {
   set kind model
-} elseif {![regexp {^(drive|func|shift|read_func|read_shift)_(SS|TT|FF)$} $step -> kind corner]} {
+} elseif {![regexp {^(drive|func|shift|capture|read_func|read_shift|read_capture)_(SS|TT|FF)$} $step -> kind corner]} {
   set kind $step
 }
-if {$kind ni {views model drive func shift read_func read_shift check}} {
+if {$kind ni {views model drive func shift capture read_func read_shift read_capture check}} {
   error "handoff: unknown step $step"
 }
 
@@ -87,12 +90,14 @@ proc microns {dbu} {
 
 # A constraint file must read without a single warning, since a name that
 # matches nothing only warns and leaves its paths unconstrained.
-proc read_constraints {file} {
-  with_output_to_variable messages { read_sdc $file }
-  puts -nonewline $messages
-  set warnings [regexp -all -inline -nocase -line {^.*warning.*$} $messages]
-  if {[llength $warnings] > 0} {
-    error "handoff: [llength $warnings] warnings while reading $file"
+proc read_constraints {files} {
+  foreach file $files {
+    with_output_to_variable messages { read_sdc $file }
+    puts -nonewline $messages
+    set warnings [regexp -all -inline -nocase -line {^.*warning.*$} $messages]
+    if {[llength $warnings] > 0} {
+      error "handoff: [llength $warnings] warnings while reading $file"
+    }
   }
 }
 
@@ -264,6 +269,106 @@ proc print_port_slacks {label corner figures} {
 }
 
 # ----------------------------------------------------------------------
+# Scan enable network
+# ----------------------------------------------------------------------
+
+# Loads and buffers of the scan_en tree, its latency and slew at the SE
+# pins, and the window in which a top must hold scan_en at the pin. The
+# window counts from the tester's clock edge at the clock pins: scan_en
+# may change no earlier than the hold figure after the capture edge, and
+# must be settled the setup figure before it.
+proc scan_enable_figures {corner arrivals} {
+  set buffers {}
+  set loads {}
+  set nets [list [[[[ord::get_db] getChip] getBlock] findNet scan_en]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        dict incr buffers [regsub {_ASAP7_75t_.*} $master {}]
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        dict incr loads "[regsub {_ASAP7_75t_.*} $master {}]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set load_count [tcl::mathop::+ {*}[dict values $loads]]
+  set buffer_count [tcl::mathop::+ {*}[dict values $buffers]]
+  puts "handoff: scan_en $corner $load_count loads: [lsort -stride 2 -index 0 $loads]"
+  puts "handoff: scan_en $corner $buffer_count buffers and inverters: [lsort -stride 2 -index 0 $buffers]"
+
+  # Each path counts from the mean arrival of the clock that its input
+  # delay names, at half a tester period for setup and at 0 for hold.
+  set worst(max) ""
+  set worst(min) ""
+  set latest ""
+  set earliest ""
+  set slowest 0
+  set first ""
+  set last ""
+  foreach check {max min} {
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $check \
+                    -group_path_count 100000 -endpoint_path_count 3] {
+      set clock [get_name [get_property $path startpoint_clock]]
+      set period [get_property [get_clocks $clock] period]
+      set mean [dict get $arrivals $clock mean]
+      set slack [get_property $path slack]
+      set arrival [get_property $path arrival]
+      set pin [get_property $path endpoint]
+      if {$worst($check) eq "" || $slack < [lindex $worst($check) 0]} {
+        set worst($check) [list $slack [get_full_name $pin] $clock]
+      }
+      if {$check eq "max"} {
+        set budget [expr {$mean + 0.5 * $period}]
+        set window [expr {$period - ($budget + $slack)}]
+        if {$latest eq "" || $window > [lindex $latest 0]} {
+          set latest [list $window [get_full_name $pin] $clock]
+        }
+        set delay [expr {$arrival - $budget}]
+        if {$last eq "" || $delay > $last} {
+          set last $delay
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $slowest} {
+          set slowest $slew
+        }
+      } else {
+        set window [expr {$mean - $slack}]
+        if {$earliest eq "" || $window > [lindex $earliest 0]} {
+          set earliest [list $window [get_full_name $pin] $clock]
+        }
+        set delay [expr {$arrival - $mean}]
+        if {$first eq "" || $delay < $first} {
+          set first $delay
+        }
+      }
+    }
+  }
+  if {$latest eq "" || $earliest eq ""} {
+    error "handoff: no timed path from scan_en at $corner"
+  }
+  puts [format "handoff: scan_en %s latency %.1f to %.1f ps from the pin, slew at most %.1f ps at the SE pins" \
+    $corner $first $last $slowest]
+  foreach check {max min} name {setup hold} {
+    lassign $worst($check) slack pin clock
+    puts [format "handoff: scan_en %s worst %s slack %.1f ps at %s (input delay on %s)" \
+      $corner $name $slack $pin $clock]
+  }
+  lassign $latest window pin clock
+  puts [format "handoff: scan_en %s must settle %.1f ps before the capture edge (%s, input delay on %s)" \
+    $corner $window $pin $clock]
+  lassign $earliest window pin clock
+  puts [format "handoff: scan_en %s must hold %.1f ps after the capture edge (%s, input delay on %s)" \
+    $corner $window $pin $clock]
+}
+
+# ----------------------------------------------------------------------
 # Stand-alone constraints
 # ----------------------------------------------------------------------
 
@@ -274,6 +379,34 @@ proc print_port_slacks {label corner figures} {
 # taken from the mean arrival gets this build's figure instead: the SS
 # mean for -max and the FF mean for -min, added on inputs and subtracted
 # on outputs, as a reference pin would move the clock edge.
+
+# A constraint file of the project, which another may read
+proc project_constraint {file} {
+  global root
+  set path [file normalize [file join $root $file]]
+  if {[file dirname $path] ne [file normalize $root/constraints] || ![file exists $path]} {
+    return ""
+  }
+  return $path
+}
+
+# The text of constraint files with every project file that they source
+# written in its place
+proc flat_constraints {files} {
+  set text ""
+  foreach file $files {
+    set input [open $file r]
+    foreach line [split [string trimright [read $input] \n] \n] {
+      if {[regexp {^\s*source\s+(\S+)} $line -> name] && [project_constraint $name] ne ""} {
+        append text [flat_constraints [list [project_constraint $name]]]
+      } else {
+        append text $line \n
+      }
+    }
+    close $input
+  }
+  return $text
+}
 
 proc sdc_number {value} {
   set text [format %.3f $value]
@@ -306,7 +439,10 @@ proc sdc_query {name args} {
 }
 
 proc sdc_source {file} {
-  if {![string match */signoff/sdc.tcl $file]} {
+  global sdc_child
+  if {[project_constraint $file] ne ""} {
+    sdc_read_file $sdc_child [project_constraint $file] 1
+  } elseif {![string match */signoff/sdc.tcl $file]} {
     error "handoff: the constraints source $file"
   }
 }
@@ -344,6 +480,30 @@ proc sdc_mean_arrival {clock} {
 
 proc sdc_record {name args} {
   global sdc_state
+  # A later file that frees a pin takes out the case analysis set before,
+  # with the comment above it.
+  if {$name eq "unset_case_analysis"} {
+    set lines [dict get $sdc_state lines]
+    set target [lsearch -exact $lines [sdc_command set_case_analysis [concat 1 $args]]]
+    if {$target < 0} {
+      set target [lsearch -exact $lines [sdc_command set_case_analysis [concat 0 $args]]]
+    }
+    if {$target < 0} {
+      error "handoff: unset_case_analysis $args frees no case analysis written before"
+    }
+    set first $target
+    while {$first > 0 && [string match #* [lindex $lines [expr {$first - 1}]]]} {
+      incr first -1
+    }
+    if {$first > 0 && [lindex $lines [expr {$first - 1}]] eq ""} {
+      incr first -1
+    }
+    dict set sdc_state lines [lreplace $lines $first $target]
+    if {[dict get $sdc_state last_clock] > $first} {
+      dict set sdc_state last_clock [expr {[dict get $sdc_state last_clock] - ($target - $first + 1)}]
+    }
+    return ""
+  }
   if {$name in {set_input_delay set_output_delay}} {
     set options {}
     set values  {}
@@ -385,30 +545,37 @@ proc sdc_record {name args} {
   return ""
 }
 
-proc write_standalone_sdc {source target title corner arrivals} {
-  global sdc_state
-  set sdc_state [dict create arrivals $arrivals corner $corner lines {} last_clock 0 pending 0 silent 0]
-
-  set child [interp create]
-  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells
-                 all_inputs all_outputs all_clocks all_registers} {
-    interp alias $child $query {} sdc_query $query
-  }
-  interp alias $child source           {} sdc_source
-  interp alias $child at_mean_arrival  {} sdc_mean_arrival
-  interp alias $child unknown          {} sdc_record
-
+# One constraint file into the stand-alone copy. A file read after the
+# first, or sourced by it, leaves out its title block and what precedes
+# its first section, since the copy has a title of its own.
+proc sdc_read_file {child source nested} {
+  global sdc_state sdc_title
   set input [open $source r]
   set text [read $input]
   close $input
   set chunk ""
+  set header $nested
+  set line_number 0
   foreach line [split [string trimright $text \n] \n] {
+    incr line_number
+    if {$header} {
+      if {$line_number > 3 && [regexp {^\s*#\s*-{10,}\s*$} $line]} {
+        set header 0
+        if {[llength [dict get $sdc_state lines]] > 0} {
+          dict set sdc_state pending 1
+        }
+      } elseif {[regexp {^\s*(#.*)?$} $line]} {
+        continue
+      } else {
+        error "handoff: [file tail $source] line $line_number holds a constraint before its first section"
+      }
+    }
     append chunk $line \n
     if {![info complete $chunk]} {
       continue
     }
     if {[regexp {^\s*#\s+\S+\.sdc\s{2,}} $chunk]} {
-      sdc_emit "# [file tail $target]    $title"
+      sdc_emit "# $sdc_title"
     } elseif {[regexp {^\s*\n$} $chunk]} {
       if {[llength [dict get $sdc_state lines]] > 0} {
         dict set sdc_state pending 1
@@ -420,6 +587,28 @@ proc write_standalone_sdc {source target title corner arrivals} {
       $child eval $chunk
     }
     set chunk ""
+  }
+}
+
+proc write_standalone_sdc {sources target title corner arrivals} {
+  global sdc_state sdc_title sdc_child
+  set sdc_state [dict create arrivals $arrivals corner $corner lines {} last_clock 0 pending 0 silent 0]
+  set sdc_title "[file tail $target]    $title"
+
+  set child [interp create]
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells
+                 all_inputs all_outputs all_clocks all_registers} {
+    interp alias $child $query {} sdc_query $query
+  }
+  interp alias $child source           {} sdc_source
+  interp alias $child at_mean_arrival  {} sdc_mean_arrival
+  interp alias $child unknown          {} sdc_record
+  set sdc_child $child
+
+  set nested 0
+  foreach source $sources {
+    sdc_read_file $child $source $nested
+    set nested 1
   }
   interp delete $child
 
@@ -752,10 +941,9 @@ if {$kind eq "model"} {
   # bound ignores the clock latency, which a setup arc cannot express.
   set resets {core_rst_n apb_presetn}
   set model_sdc $work/$design.$mode.$corner.model.sdc
-  set input  [open $constraints($mode) r]
   set output [open $model_sdc w]
   set dropped 0
-  foreach line [split [read $input] \n] {
+  foreach line [split [flat_constraints $constraints($mode)] \n] {
     set text [string trimleft $line]
     if {[string match "set_driving_cell *" $text]} {
       continue
@@ -768,10 +956,9 @@ if {$kind eq "model"} {
     puts $output $line
   }
   puts $output "set_false_path -from \[get_ports {$resets}\]"
-  close $input
   close $output
   if {$dropped != 4} {
-    error "handoff: $dropped reset bounds found in [file tail $constraints($mode)], 4 expected"
+    error "handoff: $dropped reset bounds found in the $mode constraints, 4 expected"
   }
 
   # Port budgets are taken against the clock tree as built.
@@ -919,7 +1106,7 @@ if {$kind eq "drive"} {
 # ----------------------------------------------------------------------
 
 # Project constraints, driving cells included
-if {$kind in {func shift}} {
+if {$kind in {func shift capture}} {
   read_physical_views
   read_corner_libraries $corner
   read_db $results/6_final.odb
@@ -960,13 +1147,17 @@ if {$kind in {func shift}} {
     puts "handoff:   [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
   }
 
+  if {$kind eq "capture"} {
+    scan_enable_figures $corner [dict get $figures arrivals]
+  }
+
   # Stand-alone constraints of this corner
   set arrivals {}
   foreach clock {core_clk mesh_clk apb_pclk} {
     dict set arrivals $clock mean  [dict get $figures arrivals $clock mean]
     dict set arrivals $clock flops [dict get $figures arrivals $clock flops]
   }
-  set title [dict get {func "Functional mode" shift "Scan shift mode"} $kind]
+  set title [dict get {func "Functional mode" shift "Scan shift mode" capture "Scan capture mode"} $kind]
   set build_name [dict get {frozen frozen eco ECO recovery recovery regrid regrid fast {speed grade}
                             spare spare tile_number tile-number} $build]
   write_standalone_sdc $constraints($kind) $views/${design}_${kind}_$corner.sdc \
@@ -979,7 +1170,7 @@ if {$kind in {func shift}} {
 # ----------------------------------------------------------------------
 
 # Fresh session, as a top would start one
-if {$kind in {read_func read_shift}} {
+if {$kind in {read_func read_shift read_capture}} {
   set mode [string range $kind 5 end]
   set sdc $views/${design}_${mode}_$corner.sdc
   set input [open $sdc r]
@@ -1023,7 +1214,12 @@ if {$kind eq "check"} {
   }
   foreach mode $modes {
     foreach corner {SS TT FF} {
-      lappend files $views/${design}_${mode}_$corner.lib $views/${design}_${mode}_$corner.sdc
+      lappend files $views/${design}_${mode}_$corner.lib
+    }
+  }
+  foreach mode $sdc_modes {
+    foreach corner {SS TT FF} {
+      lappend files $views/${design}_${mode}_$corner.sdc
     }
   }
   if {$build in {eco tile_number}} {
@@ -1041,7 +1237,7 @@ if {$kind eq "check"} {
   }
 
   # Read-back since the last write of each constraint file
-  foreach mode $modes {
+  foreach mode $sdc_modes {
     foreach corner {SS TT FF} {
       set sdc ${design}_${mode}_$corner.sdc
       set figures [load_figures read_${mode}_$corner]

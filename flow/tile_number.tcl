@@ -29,11 +29,22 @@ proc cell_record {} {
 }
 set start_cells [cell_record]
 
-# Free spares by master, with their places
+# Free spares by master, with their places. A spare whose output drives
+# a load is in use already.
 set free {}
 foreach inst [[block] getInsts] {
   set name [plain_name $inst]
-  if {[string match spare_* $name] && ![string match spare_*_tie_* $name]} {
+  if {![string match spare_* $name] || [string match spare_*_tie_* $name]} {
+    continue
+  }
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      set in_use 1
+    }
+  }
+  if {!$in_use} {
     dict lappend free [[$inst getMaster] getName] $inst
   }
 }

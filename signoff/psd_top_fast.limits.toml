@@ -50,6 +50,16 @@ period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
 
 # ----------------------------------------------------------------------
+# Clocks, scan capture mode: the tester's clock of the shift mode
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# ----------------------------------------------------------------------
 # Port budgets, functional mode, percent of the port's clock period
 # ----------------------------------------------------------------------
 

@@ -31,6 +31,10 @@ sdc  = ["constraints/psd_top_fast.func.sdc"]
 name = "shift"
 sdc  = ["constraints/psd_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/psd_top.shift.sdc", "constraints/psd_top.capture.sdc"]
+
 # ----------------------------------------------------------------------
 # Ports beyond the locked budgets
 # ----------------------------------------------------------------------
@@ -46,10 +50,28 @@ input_pct  = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
-name       = ["s_pil_*", "m_bev_*", "m_idx_*", "mesh_in_*", "mesh_out_*", "apb_*"]
-modes      = ["shift"]
+name       = ["s_pil_*"]
+modes      = ["shift", "capture"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["m_bev_*", "m_idx_*"]
+modes      = ["shift", "capture"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = ["mesh_in_*", "mesh_out_*"]
+modes      = ["shift", "capture"]
+input_pct  = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name       = ["apb_*"]
+modes      = ["shift", "capture"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -86,6 +108,12 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
 reason = "both reset ports are asserted asynchronously and pass their domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["capture"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets inactive from the first shift edge to the last, so in the capture cycle they are static inputs"
 
 [[crossing]]
 scheme = "synchroniser"
