@@ -10,9 +10,10 @@ ECO_DIR ?= $(BUILD_DIR)/$(DESIGN)_eco
 # constraint file, and the check of every view.
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_STEPS := views \
-                 $(foreach corner,$(HANDOFF_CORNERS),model_func_$(corner) model_shift_$(corner) drive_$(corner)) \
-                 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner))) \
-                 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),read_$(mode)_$(corner))) \
+                 $(foreach corner,$(HANDOFF_CORNERS),model_func_$(corner) model_shift_$(corner) \
+                   model_capture_$(corner) drive_$(corner)) \
+                 $(foreach mode,func shift capture,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner))) \
+                 $(foreach mode,func shift capture,$(foreach corner,$(HANDOFF_CORNERS),read_$(mode)_$(corner))) \
                  check
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast handoff-spare \
@@ -35,7 +36,7 @@ endef
 
 # A third argument stands for the project's functional constraints.
 HANDOFF_INPUTS = $(addprefix $(1)/,6_final.odb 6_final.v 6_final.gds) $(call HANDOFF_PARASITICS,$(2)) \
-                 flow/handoff.tcl $(or $(3),$(FUNC_SDC)) $(SHIFT_SDC)
+                 flow/handoff.tcl $(or $(3),$(FUNC_SDC)) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 
 handoff-frozen: $(call HANDOFF_INPUTS,$(RESULT_DIR),frozen)
 	$(call handoff_views,$(RESULT_DIR),frozen)

@@ -21,6 +21,7 @@ export CTS_ARGS    ?= -latency_as_skew
 export SDC_HARMLESS_WARNINGS ?= STA-1556 STA-3373
 
 SHIFT_SDC   := constraints/$(DESIGN).shift.sdc
+CAPTURE_SDC := constraints/$(DESIGN).capture.sdc
 FLOOR_TCL   := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                flow/pdn.tcl flow/scan.tcl
 PLACE_TCL   := flow/setup.tcl flow/place.tcl flow/scan.tcl
@@ -37,6 +38,19 @@ endef
 
 .PHONY: floorplan place grt cts route finish
 
+# Every build ends with the scan enable stage on its finished database:
+# a buffer at the scan_en port and delay cells ahead of the enable tree,
+# so that scan_en holds at each SE pin in the capture mode. The spare
+# build wires its own spare delay cells, in metal alone.
+# scan_enable_stage(results, reports, updated kit or empty, log name, spares)
+SCAN_ENABLE_TCL := flow/setup.tcl flow/scan_enable.tcl $(SHIFT_SDC) $(CAPTURE_SDC)
+
+define scan_enable_stage
+	mkdir -p $(LOG_DIR) $(2)
+	RESULTS_DIR=$(1) REPORTS_DIR=$(2) $(if $(3),UPDATED_KIT_DIR=$(3)) SCAN_ENABLE_START=$(1)/6_finish.odb $(5) \
+	  $(PNR) $(PNR_FLAGS) flow/scan_enable.tcl 2>&1 | tee $(LOG_DIR)/$(4).log
+endef
+
 floorplan: $(RESULT_DIR)/2_floorplan.odb
 place:     $(RESULT_DIR)/3_place.odb
 grt:       $(RESULT_DIR)/4_grt.odb
@@ -50,6 +64,7 @@ STAMP_INPUTS_grt       := $(GRT_TCL)
 STAMP_INPUTS_cts       := $(FUNC_SDC) $(SHIFT_SDC) $(CTS_TCL)
 STAMP_INPUTS_route     := $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_TCL)
 STAMP_INPUTS_finish    := $(FUNC_SDC) $(SHIFT_SDC) $(FINISH_TCL)
+STAMP_INPUTS_scan_enable := $(SCAN_ENABLE_TCL)
 
 $(RESULT_DIR)/2_floorplan.odb: $(RESULT_DIR)/1_synth.v $(STAMP_DIR)/floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
@@ -66,8 +81,11 @@ $(RESULT_DIR)/5_cts.odb: $(RESULT_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
 $(RESULT_DIR)/6_route.odb: $(RESULT_DIR)/5_cts.odb $(STAMP_DIR)/route.sha
 	$(call run_stage,flow/route.tcl,6_route)
 
-$(RESULT_DIR)/6_final.odb: $(RESULT_DIR)/6_route.odb $(STAMP_DIR)/finish.sha
-	$(call run_stage,flow/finish.tcl,6_final)
+$(RESULT_DIR)/6_finish.odb: $(RESULT_DIR)/6_route.odb $(STAMP_DIR)/finish.sha
+	$(call run_stage,flow/finish.tcl,6_finish)
+
+$(RESULT_DIR)/6_final.odb: $(RESULT_DIR)/6_finish.odb $(STAMP_DIR)/scan_enable.sha
+	$(call scan_enable_stage,$(RESULT_DIR),$(REPORT_DIR),,6_final)
 
 $(RESULT_DIR)/2_floorplan.def: $(RESULT_DIR)/2_floorplan.odb
 $(RESULT_DIR)/3_place.def $(RESULT_DIR)/3_place.v: $(RESULT_DIR)/3_place.odb
@@ -94,11 +112,20 @@ eco: $(ECO_DIR)/6_final.odb
 
 # repair_routed_timing, laypnr's repair on extracted wires, is the
 # repair step of flow/eco.tcl (tools/eco_repair.tcl).
-$(ECO_DIR)/6_final.odb: $(RESULT_DIR)/6_final.odb $(STAMP_DIR)/eco.sha
+$(ECO_DIR)/6_finish.odb: $(RESULT_DIR)/6_final.odb $(STAMP_DIR)/eco.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR) $(ECO_DIR)
 	RESULTS_DIR=$(ECO_DIR) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(RESULT_DIR)/6_final.odb \
 	  ECO_REPAIR_TCL=tools/eco_repair.tcl \
 	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+
+# The frozen build's scan enable chain comes with its database, so this
+# stage only checks it under the updated kit.
+STAMP_INPUTS_eco_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
+
+$(STAMP_DIR)/eco_scan_enable.sha: $(RECOVERY_KIT)
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_finish.odb $(STAMP_DIR)/eco_scan_enable.sha
+	$(call scan_enable_stage,$(ECO_DIR),$(REPORT_DIR),$(ECO_KIT_DIR),eco_scan_enable)
 
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
 
@@ -130,7 +157,7 @@ STAMP_INPUTS_recovery_cts       := $(FUNC_SDC) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) 
 STAMP_INPUTS_recovery_route     := $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_TCL) tools/hold_repair.tcl $(RECOVERY_KIT)
 STAMP_INPUTS_recovery_final     := $(FUNC_SDC) $(SHIFT_SDC) $(ECO_TCL) $(RECOVERY_KIT)
 
-$(addprefix $(STAMP_DIR)/recovery_,floorplan.sha place.sha cts.sha route.sha final.sha): $(RECOVERY_KIT)
+$(addprefix $(STAMP_DIR)/recovery_,floorplan.sha place.sha cts.sha route.sha final.sha scan_enable.sha): $(RECOVERY_KIT)
 
 .PHONY: recovery recovery-place
 
@@ -155,11 +182,16 @@ $(RECOVERY_DIR)/6_route.odb: $(RECOVERY_DIR)/5_cts.odb $(STAMP_DIR)/recovery_rou
 
 # repair_routed_timing (tools/eco_repair.tcl) mends the last hold misses
 # on extracted wires, with the ECO's margins.
-$(RECOVERY_DIR)/6_final.odb: $(RECOVERY_DIR)/6_route.odb $(STAMP_DIR)/recovery_final.sha
+$(RECOVERY_DIR)/6_finish.odb: $(RECOVERY_DIR)/6_route.odb $(STAMP_DIR)/recovery_final.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/recovery
 	RESULTS_DIR=$(RECOVERY_DIR) REPORTS_DIR=$(REPORT_DIR)/recovery UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
 	  KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(RECOVERY_DIR)/6_route.odb ECO_REPAIR_TCL=tools/eco_repair.tcl \
-	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/recovery_6_final.log
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/recovery_6_finish.log
+
+STAMP_INPUTS_recovery_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
+
+$(RECOVERY_DIR)/6_final.odb: $(RECOVERY_DIR)/6_finish.odb $(STAMP_DIR)/recovery_scan_enable.sha
+	$(call scan_enable_stage,$(RECOVERY_DIR),$(REPORT_DIR)/recovery,$(ECO_KIT_DIR),recovery_6_final)
 
 $(RECOVERY_DIR)/3_place.def: $(RECOVERY_DIR)/3_place.odb
 $(RECOVERY_DIR)/6_final.def $(RECOVERY_DIR)/6_final.v $(RECOVERY_DIR)/6_final.spef: $(RECOVERY_DIR)/6_final.odb
@@ -188,7 +220,7 @@ STAMP_INPUTS_regrid_cts       := $(STAMP_INPUTS_recovery_cts)
 STAMP_INPUTS_regrid_route     := $(STAMP_INPUTS_recovery_route)
 STAMP_INPUTS_regrid_final     := $(STAMP_INPUTS_recovery_final)
 
-$(addprefix $(STAMP_DIR)/regrid_,floorplan.sha place.sha cts.sha route.sha final.sha): $(RECOVERY_KIT)
+$(addprefix $(STAMP_DIR)/regrid_,floorplan.sha place.sha cts.sha route.sha final.sha scan_enable.sha): $(RECOVERY_KIT)
 
 .PHONY: regrid regrid-place
 
@@ -214,11 +246,16 @@ $(REGRID_DIR)/6_route.odb: $(REGRID_DIR)/5_cts.odb $(STAMP_DIR)/regrid_route.sha
 
 # The last stage is the ECO's repair on the routed database, as in the
 # recovery build.
-$(REGRID_DIR)/6_final.odb: $(REGRID_DIR)/6_route.odb $(STAMP_DIR)/regrid_final.sha
+$(REGRID_DIR)/6_finish.odb: $(REGRID_DIR)/6_route.odb $(STAMP_DIR)/regrid_final.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/regrid
 	RESULTS_DIR=$(REGRID_DIR) REPORTS_DIR=$(REPORT_DIR)/regrid UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
 	  KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(REGRID_DIR)/6_route.odb ECO_REPAIR_TCL=tools/eco_repair.tcl \
-	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/regrid_6_final.log
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/regrid_6_finish.log
+
+STAMP_INPUTS_regrid_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
+
+$(REGRID_DIR)/6_final.odb: $(REGRID_DIR)/6_finish.odb $(STAMP_DIR)/regrid_scan_enable.sha
+	$(call scan_enable_stage,$(REGRID_DIR),$(REPORT_DIR)/regrid,$(ECO_KIT_DIR),regrid_6_final)
 
 $(REGRID_DIR)/2_floorplan.def: $(REGRID_DIR)/2_floorplan.odb
 $(REGRID_DIR)/3_place.def: $(REGRID_DIR)/3_place.odb
@@ -256,14 +293,14 @@ define run_fast_stage
 	  $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/fast_$(2).log
 endef
 
-STAMP_INPUTS_fast_base      := $(FAST_SDC) $(FLOOR_TCL) $(RECOVERY_KIT)
-STAMP_INPUTS_fast_floorplan := $(FAST_SDC) $(REGRID_FLOOR_TCL) $(RECOVERY_KIT)
-STAMP_INPUTS_fast_place     := $(FAST_SDC) $(RECOVERY_PLACE_TCL) $(RECOVERY_KIT)
-STAMP_INPUTS_fast_cts       := $(FAST_SDC) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) flow/port_hold.tcl $(RECOVERY_KIT)
-STAMP_INPUTS_fast_route     := $(FAST_SDC) $(SHIFT_SDC) $(ROUTE_TCL) tools/hold_repair.tcl $(RECOVERY_KIT)
-STAMP_INPUTS_fast_final     := $(FAST_SDC) $(SHIFT_SDC) $(ECO_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_base      := $(FAST_SDCS) $(FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_floorplan := $(FAST_SDCS) $(REGRID_FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_place     := $(FAST_SDCS) $(RECOVERY_PLACE_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_fast_cts       := $(FAST_SDCS) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) flow/port_hold.tcl $(RECOVERY_KIT)
+STAMP_INPUTS_fast_route     := $(FAST_SDCS) $(SHIFT_SDC) $(ROUTE_TCL) tools/hold_repair.tcl $(RECOVERY_KIT)
+STAMP_INPUTS_fast_final     := $(FAST_SDCS) $(SHIFT_SDC) $(ECO_TCL) $(RECOVERY_KIT)
 
-$(addprefix $(STAMP_DIR)/fast_,base.sha floorplan.sha place.sha cts.sha route.sha final.sha): $(RECOVERY_KIT)
+$(addprefix $(STAMP_DIR)/fast_,base.sha floorplan.sha place.sha cts.sha route.sha final.sha scan_enable.sha): $(RECOVERY_KIT)
 
 .PHONY: fast fast-place
 
@@ -289,12 +326,17 @@ $(FAST_DIR)/5_cts.odb: $(FAST_DIR)/3_place.odb $(STAMP_DIR)/fast_cts.sha
 $(FAST_DIR)/6_route.odb: $(FAST_DIR)/5_cts.odb $(STAMP_DIR)/fast_route.sha
 	$(call run_fast_stage,flow/route.tcl,6_route)
 
-$(FAST_DIR)/6_final.odb: $(FAST_DIR)/6_route.odb $(STAMP_DIR)/fast_final.sha
+$(FAST_DIR)/6_finish.odb: $(FAST_DIR)/6_route.odb $(STAMP_DIR)/fast_final.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/fast
 	RESULTS_DIR=$(FAST_DIR) REPORTS_DIR=$(REPORT_DIR)/fast UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
 	  SDC_FILE=$(FAST_SDC) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(FAST_DIR)/6_route.odb \
 	  ECO_REPAIR_TCL=tools/eco_repair.tcl \
-	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/fast_6_final.log
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/fast_6_finish.log
+
+STAMP_INPUTS_fast_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
+
+$(FAST_DIR)/6_final.odb: $(FAST_DIR)/6_finish.odb $(STAMP_DIR)/fast_scan_enable.sha
+	$(call scan_enable_stage,$(FAST_DIR),$(REPORT_DIR)/fast,$(ECO_KIT_DIR),fast_6_final)
 
 $(FAST_DIR)/2_floorplan.def: $(FAST_DIR)/2_floorplan.odb
 $(FAST_DIR)/3_place.def: $(FAST_DIR)/3_place.odb
@@ -333,7 +375,7 @@ STAMP_INPUTS_spare_place := flow/setup.tcl flow/spares.tcl flow/spare_cells.txt 
 STAMP_INPUTS_spare_route := $(STAMP_INPUTS_fast_route)
 STAMP_INPUTS_spare_final := $(STAMP_INPUTS_fast_final)
 
-$(addprefix $(STAMP_DIR)/spare_,place.sha route.sha final.sha): $(RECOVERY_KIT)
+$(addprefix $(STAMP_DIR)/spare_,place.sha route.sha final.sha scan_enable.sha): $(RECOVERY_KIT)
 
 .PHONY: spare
 
@@ -345,12 +387,18 @@ $(SPARE_DIR)/5_cts.odb: $(FAST_DIR)/5_cts.odb $(STAMP_DIR)/spare_place.sha
 $(SPARE_DIR)/6_route.odb: $(SPARE_DIR)/5_cts.odb $(STAMP_DIR)/spare_route.sha
 	$(call run_spare_stage,flow/route.tcl,6_route)
 
-$(SPARE_DIR)/6_final.odb: $(SPARE_DIR)/6_route.odb $(STAMP_DIR)/spare_final.sha
+$(SPARE_DIR)/6_finish.odb: $(SPARE_DIR)/6_route.odb $(STAMP_DIR)/spare_final.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/spare
 	RESULTS_DIR=$(SPARE_DIR) REPORTS_DIR=$(REPORT_DIR)/spare UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
 	  SDC_FILE=$(FAST_SDC) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(SPARE_DIR)/6_route.odb \
 	  ECO_REPAIR_TCL=tools/eco_repair.tcl \
-	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/spare_6_final.log
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/spare_6_finish.log
+
+STAMP_INPUTS_spare_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
+
+$(SPARE_DIR)/6_final.odb: $(SPARE_DIR)/6_finish.odb $(STAMP_DIR)/spare_scan_enable.sha
+	$(call scan_enable_stage,$(SPARE_DIR),$(REPORT_DIR)/spare,$(ECO_KIT_DIR),spare_6_final,\
+	  SCAN_ENABLE_SPARES=$(SPARE_DIR)/spares.txt)
 
 $(SPARE_DIR)/5_cts.def: $(SPARE_DIR)/5_cts.odb
 $(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.spef: $(SPARE_DIR)/6_final.odb
@@ -372,7 +420,7 @@ $(TILE_DIR)/eco_plan.tcl: $(TILE_SPARE_DIR)/1_synth.v $(SPARE_DIR)/6_final.v scr
 	  --registers 'u_index.tile_number_q*' --ports $(TILE_PORTS) --scan-after u_index.out_valid_q \
 	  --out $@ | tee $(TILE_DIR)/eco_plan.log
 
-STAMP_INPUTS_tile_number := $(FAST_SDC) $(SHIFT_SDC) flow/setup.tcl flow/tile_number.tcl $(RECOVERY_KIT)
+STAMP_INPUTS_tile_number := $(FAST_SDCS) $(SHIFT_SDC) flow/setup.tcl flow/tile_number.tcl $(RECOVERY_KIT)
 
 $(STAMP_DIR)/tile_number.sha: $(RECOVERY_KIT)
 

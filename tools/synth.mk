@@ -93,6 +93,8 @@ equivalence: eqcheck
 # constraints (core clock at 800 ps) and the kit update's ban.
 FAST_DIR       ?= $(BUILD_DIR)/$(DESIGN)_fast
 FAST_SDC       := constraints/$(DESIGN)_fast.func.sdc
+# The speed grade's file reads the functional file of the other builds.
+FAST_SDCS      := $(FAST_SDC) $(FUNC_SDC)
 FAST_SYNTH_DIR := $(BUILD_DIR)/synth_fast
 FAST_BANNED    := $(BUILD_DIR)/kit/dont_use.txt
 
@@ -100,7 +102,7 @@ FAST_BANNED    := $(BUILD_DIR)/kit/dont_use.txt
 
 synth-fast: $(FAST_DIR)/1_synth.v
 
-STAMP_INPUTS_fast_synth := tools/synth.tcl $(RTL_FILES) $(FAST_SDC) $(FAST_BANNED)
+STAMP_INPUTS_fast_synth := tools/synth.tcl $(RTL_FILES) $(FAST_SDCS) $(FAST_BANNED)
 
 $(STAMP_DIR)/fast_synth.sha: $(FAST_BANNED)
 
@@ -137,7 +139,7 @@ $(TILE_RTL_LIST): $(TILE_SRC)/design.json
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-STAMP_INPUTS_tile_synth := tools/synth.tcl $(FAST_SDC) $(FAST_BANNED)
+STAMP_INPUTS_tile_synth := tools/synth.tcl $(FAST_SDCS) $(FAST_BANNED)
 
 $(TILE_DIR)/1_synth.v: $(TILE_RTL_LIST) $(STAMP_DIR)/tile_synth.sha $(STAMP_DIR)/tile_src.sha
 	mkdir -p $(TILE_DIR) $(TILE_SYNTH_DIR)
@@ -153,7 +155,7 @@ $(TILE_SPARE_BAN): $(TILE_SPARE_CELLS) $(STAMP_DIR)/tile_spare_ban.sha
 	python3 scripts/spare_ban.py $(TILE_SPARE_CELLS) $(LIB_DIR) > $@
 
 STAMP_INPUTS_tile_spare_ban  := scripts/spare_ban.py $(TILE_SPARE_CELLS)
-STAMP_INPUTS_tile_spare_synth := tools/synth.tcl $(TILE_MAP_SDC) $(FAST_SDC)
+STAMP_INPUTS_tile_spare_synth := tools/synth.tcl $(TILE_MAP_SDC) $(FAST_SDCS)
 
 # The mapping reads the speed grade's constraints with m_idx_tready later,
 # as the spare build delivers it to the index cluster.
