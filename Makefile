@@ -108,13 +108,22 @@ $(BUILD_DIR)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(@D)
 
 # The SRAM macros have no layout in the platform and stay empty cells.
-$(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/klayout.lyt $(CELL_GDS)
+define stream_gds
 	mkdir -p $(BUILD_DIR)/flow/logs
 	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz \
 	  -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/flow/logs/6_gds_$*.log 2>&1 \
-	  || { tail -n 20 $(BUILD_DIR)/flow/logs/6_gds_$*.log; rm -f $@; exit 1; }
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/flow/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/flow/logs/$(1).log; rm -f $@; exit 1; }
+endef
+
+$(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/klayout.lyt $(CELL_GDS)
+	$(call stream_gds,6_gds_$*)
+
+# The finished layout ahead of the scan enable stage, for the comparison
+# of masks
+$(BUILD_DIR)/%/6_finish.gds: $(BUILD_DIR)/%/6_finish.def $(BUILD_DIR)/%/klayout.lyt $(CELL_GDS)
+	$(call stream_gds,6_gds_finish_$*)
 
 # ----------------------------------------------------------------------
 # Kit update
@@ -379,6 +388,7 @@ regrid-checks: check-grid check-hold-regrid check-dropin-regrid check-kit $(REGR
 	python3 scripts/check_cells.py $(REGRID_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
 	python3 scripts/check_mesh.py $(REGRID_DIR)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(REGRID_DIR)/6_final.v CHECKS_DIR=$(REGRID_CHECKS)
+	$(MAKE) scan-capture scan-capture-bad CAPTURE_NETLIST=$(REGRID_DIR)/6_final.v CHECKS_DIR=$(REGRID_CHECKS)
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(REGRID_DIR)/6_final.v CHECKS_DIR=$(REGRID_CHECKS)
 
 signoff-regrid: regrid-checks $(REGRID_DIR)/6_final.gds
@@ -441,6 +451,7 @@ fast-checks: check-grid-fast check-hold-fast check-dropin-fast check-kit $(FAST_
 	python3 scripts/check_cells.py $(FAST_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
 	python3 scripts/check_mesh.py $(FAST_DIR)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_DIR)/6_final.v CHECKS_DIR=$(FAST_CHECKS)
+	$(MAKE) scan-capture scan-capture-bad CAPTURE_NETLIST=$(FAST_DIR)/6_final.v CHECKS_DIR=$(FAST_CHECKS)
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(FAST_DIR)/6_final.v CHECKS_DIR=$(FAST_CHECKS)
 
 signoff-fast: fast-checks $(FAST_DIR)/6_final.gds
@@ -475,10 +486,12 @@ check-hold-spare: $(SPARE_DIR)/6_final.def
 	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) --count-port-delay \
 	  --spares $(SPARE_LIST) --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(SPARE_DIR)/hold_buffers.txt
 
-spare-checks: check-grid-spare check-hold-spare check-dropin-spare check-kit $(SPARE_DIR)/6_final.v
+spare-checks: check-grid-spare check-hold-spare check-dropin-spare check-masks-spare check-kit $(SPARE_DIR)/6_final.v
 	python3 scripts/check_cells.py $(SPARE_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
 	python3 scripts/check_mesh.py $(SPARE_DIR)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(SPARE_DIR)/6_final.v CHECKS_DIR=$(SPARE_CHECKS) SCAN_SPARES=$(SPARE_LIST)
+	$(MAKE) scan-capture scan-capture-bad CAPTURE_NETLIST=$(SPARE_DIR)/6_final.v CHECKS_DIR=$(SPARE_CHECKS) \
+	  CAPTURE_SPARES=$(SPARE_LIST)
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(SPARE_DIR)/6_final.v CHECKS_DIR=$(SPARE_CHECKS)
 
 signoff-spare: spare-checks $(SPARE_DIR)/6_final.gds
@@ -527,6 +540,12 @@ check-masks: $(SPARE_DIR)/6_final.gds $(TILE_DIR)/6_final.gds
 	python3 scripts/compare_masks.py $(SPARE_DIR)/6_final.gds $(TILE_DIR)/6_final.gds \
 	  | tee $(TILE_DIR)/masks.txt
 
+# The spare build's scan enable stage wires spares in metal alone, so its
+# final masks differ from its finished layout's in no base layer.
+check-masks-spare: $(SPARE_DIR)/6_finish.gds $(SPARE_DIR)/6_final.gds
+	python3 scripts/compare_masks.py $(SPARE_DIR)/6_finish.gds $(SPARE_DIR)/6_final.gds \
+	  | tee $(SPARE_DIR)/masks.txt
+
 check-masks-bad: $(FAST_DIR)/6_final.gds
 	bash tests/cases/masks/run_cases.sh $(BUILD_DIR)/mask_cases $<
 
@@ -544,6 +563,8 @@ tile-number-checks: check-masks check-masks-bad check-hold-tile-number check-dro
 	python3 scripts/check_cells.py $(TILE_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
 	python3 scripts/check_mesh.py $(TILE_DIR)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS) SCAN_SPARES=$(TILE_DIR)/spares.txt
+	$(MAKE) scan-capture scan-capture-bad CAPTURE_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS) \
+	  CAPTURE_SPARES=$(TILE_DIR)/spares.txt
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS)
 
 signoff-tile-number: tile-number-checks $(TILE_DIR)/6_final.gds $(TILE_SRC)/design.json $(TILE_DIR)/1_synth.v
@@ -620,7 +641,7 @@ checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check
 
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-tile-number
+.PHONY: ci ci-signoff ci-tile-number ci-capture
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci
@@ -631,9 +652,14 @@ ci-tile-number: $(TILE_SRC)/design.json
 	signoff run signoff/$(DESIGN)_tile_number.toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci_tile_number
 	$(MAKE) tile-bench tile-mutants
 
+# Load, capture and unload on the speed grade's final netlist, with the
+# check's bad inputs
+ci-capture: $(FAST_DIR)/6_final.v
+	$(MAKE) scan-capture scan-capture-bad CAPTURE_NETLIST=$< CHECKS_DIR=$(BUILD_DIR)/checks/ci_capture
+
 ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence \
     early early-recovery early-regrid check-grid-placed early-fast check-grid-fast-placed \
-    ci-tile-number early-spare early-tile-number
+    ci-tile-number early-spare early-tile-number ci-capture
 
 # ----------------------------------------------------------------------
 # Abstract against GDS
