@@ -401,6 +401,7 @@ $(SPARE_DIR)/6_final.odb: $(SPARE_DIR)/6_finish.odb $(STAMP_DIR)/spare_scan_enab
 	  SCAN_ENABLE_SPARES=$(SPARE_DIR)/spares.txt)
 
 $(SPARE_DIR)/5_cts.def: $(SPARE_DIR)/5_cts.odb
+$(SPARE_DIR)/6_finish.def: $(SPARE_DIR)/6_finish.odb
 $(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.spef: $(SPARE_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------

@@ -30,6 +30,77 @@ scan-shift:
 	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/shift.log
 
 # ----------------------------------------------------------------------
+# Scan load, capture and unload against a deposited reference
+# ----------------------------------------------------------------------
+
+# The shift run is split into shards that run side by side, because the
+# simulator keeps one netlist on about one thread whatever it is given.
+# Two shards of one simulation and one build thread each stay within four
+# threads.
+CAPTURE_NETLIST  ?= build/psd_top/3_place.v
+CAPTURE_SPARES   ?=
+CAPTURE_SEED     ?= 1
+CAPTURE_PATTERNS ?= 24
+CAPTURE_SHARDS   ?= 2
+CAPTURE_FLAGS    ?= -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1
+CAPTURE_MAP_ARGS ?=
+CAPTURE_PLUSARGS ?=
+CAPTURE_SWAP     ?= 3:400:900
+CAPTURE_DIR       = $(CHECKS_DIR)/capture
+
+CAPTURE_SIM = $(SIM) $(CAPTURE_FLAGS) --top psd_capture_tb -f $(CAPTURE_DIR)/$(1) $(SIM_MODELS) \
+    $(CAPTURE_NETLIST) +incdir+$(CAPTURE_DIR) tb/scan/psd_capture_tb.sv \
+    +capture_map=$(CAPTURE_DIR)/capture_map.txt +capture_expected=$(CAPTURE_DIR)/expected \
+    +patterns=$(CAPTURE_PATTERNS) +capture_seed=$(CAPTURE_SEED)
+
+.PHONY: scan-capture scan-capture-bad
+
+scan-capture:
+	@mkdir -p $(CAPTURE_DIR)/expected
+	@rm -f $(CAPTURE_DIR)/expected/*.mem $(CAPTURE_DIR)/*.log
+	@date +%s > $(CAPTURE_DIR)/start
+	python3 scripts/scan_capture.py map $(CAPTURE_NETLIST) $(CAPTURE_DIR) --models $(SIM_MODELS) \
+	    $(if $(CAPTURE_SPARES),--spares $(CAPTURE_SPARES)) $(CAPTURE_MAP_ARGS) \
+	    > $(CAPTURE_DIR)/map.log; \
+	    status=$$?; cat $(CAPTURE_DIR)/map.log; exit $$status
+	$(call CAPTURE_SIM,cells_reference.f) +capture_reference > $(CAPTURE_DIR)/reference.log 2>&1; \
+	    status=$$?; grep -E '^(capture:|CAPTURE|ERROR|FATAL)' $(CAPTURE_DIR)/reference.log | head -40; \
+	    if [ $$status -ne 0 ]; then \
+	        python3 scripts/scan_capture.py summary $(CAPTURE_DIR)/reference.log > $(CAPTURE_DIR)/capture.log; \
+	        tail -n 1 $(CAPTURE_DIR)/capture.log; exit 1; \
+	    fi
+	for shard in $$(seq 0 $$(($(CAPTURE_SHARDS) - 1))); do \
+	    $(call CAPTURE_SIM,cells_shift.f) +capture_shard=$$shard +capture_shards=$(CAPTURE_SHARDS) \
+	        $(CAPTURE_PLUSARGS) > $(CAPTURE_DIR)/shift_$$shard.log 2>&1 & \
+	done; \
+	wait
+	python3 scripts/scan_capture.py summary $(CAPTURE_DIR)/reference.log $(CAPTURE_DIR)/shift_*.log \
+	    --seconds $$(( $$(date +%s) - $$(cat $(CAPTURE_DIR)/start) )) > $(CAPTURE_DIR)/capture.log; \
+	    status=$$?; grep -Ev ' position [0-9]+ ' $(CAPTURE_DIR)/capture.log | tail -n 40; exit $$status
+	tail -n 1 $(CAPTURE_DIR)/capture.log | grep -qx 'CAPTURE PASS'
+
+# The first bad input exchanges two positions of one chain in the map, and
+# the second keeps scan_en high through the capture edge. Each must fail
+# with its own message.
+CAPTURE_SWAP_WORDS = $(subst :, ,$(CAPTURE_SWAP))
+CAPTURE_BAD_ORDER  = $(CHECKS_DIR)/capture_bad_order/capture/capture.log
+CAPTURE_BAD_ENABLE = $(CHECKS_DIR)/capture_bad_enable/capture/capture.log
+
+scan-capture-bad:
+	! $(MAKE) -f tools/sim.mk scan-capture CHECKS_DIR=$(CHECKS_DIR)/capture_bad_order \
+	    CAPTURE_MAP_ARGS=--swap=$(CAPTURE_SWAP) CAPTURE_PLUSARGS=
+	tail -n 1 $(CAPTURE_BAD_ORDER) | grep -qx 'CAPTURE FAIL'
+	grep -Eq 'map check: chain $(word 1,$(CAPTURE_SWAP_WORDS)) position ($(word 2,$(CAPTURE_SWAP_WORDS))|$(word 3,$(CAPTURE_SWAP_WORDS))) ' \
+	    $(CAPTURE_BAD_ORDER)
+	! grep -Eq 'map check: chain [^$(word 1,$(CAPTURE_SWAP_WORDS))] ' $(CAPTURE_BAD_ORDER)
+	! $(MAKE) -f tools/sim.mk scan-capture CHECKS_DIR=$(CHECKS_DIR)/capture_bad_enable \
+	    CAPTURE_MAP_ARGS= CAPTURE_PLUSARGS=+scan_en_late
+	tail -n 1 $(CAPTURE_BAD_ENABLE) | grep -qx 'CAPTURE FAIL'
+	grep -q 'came out shifted by one, so scan_en was high at the capture edge' $(CAPTURE_BAD_ENABLE)
+	! grep -Eq ' as loaded$$|map check' $(CAPTURE_BAD_ENABLE)
+	@echo "scan-capture-bad: both bad inputs were rejected for their own reason"
+
+# ----------------------------------------------------------------------
 # Four-state run from X through both resets
 # ----------------------------------------------------------------------
 
