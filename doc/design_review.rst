@@ -568,3 +568,74 @@ cases of the interface, the wrap, the output budget, the tie cells left
 behind, the constant-output entry, the scan parity and shift hold of the
 new hops, renamed registers, the spare count and the spares' power and
 routing.
+
+
+10. Review of the test-mode plan
+================================
+
+The plan of the capture mode (specification, section 17, and its
+constraints, sign-off settings and scan enable stage) was given, with the
+requirements, to a reviewer who had no part in it. The reviewer read the
+plan, the RTL and the first capture-mode sign-off of the regrid build with
+the scan enable stage, and reported the following faults. The fixes were
+made before the sign-off runs of every build in run 48.
+
+====  ========  ========================================  ========================================  ==============================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ==============================
+R81   high      The scan enable stage placed new delay    The spare build wires two of its own      run 48: the spare build's
+                cells in the spare build and cleared 308  spare HB4xp67 cells in metal alone, and   final masks differ from its
+                fill and decap cells next to the index    the stage checks that no cell moved or    finished layout in M1 to M7
+                cluster, so its base layers differed      changed. The tile-number ECO takes only   and V1 to V6 only (make check-
+                from release 1.5. A top that took the     spares whose output drives nothing. The   masks-spare)
+                spare build for later changes in metal    frozen, recovery and regrid builds and
+                would need new base layers for the tile   the speed grade take new cells in a
+                number.                                   stage of their own after their last
+                                                          stage, whose results are kept as
+                                                          6_finish.
+R82   medium    The speed grade's functional file now     The speed grade's stamps cover both       run 47: synthesized netlists
+                reads the other builds' file, but its     files, and the shared file unsets the     of the frozen build, the speed
+                stamps named only its own, so a change    two values once read. Constraints are     grade and both tile-number
+                of the shared file would leave the        read from the project's root, as          syntheses equal to run 46;
+                speed-grade builds stale. The two values  sign-off reads them.                      views written from both forms
+                that it sets stayed defined in the                                                  equal
+                session.
+R83   medium    In capture the resets are static, so      The rule stands in the interface          run 47: with the resets timed,
+                capture patterns do not test the reset    (section 7) and the integration notes     hold misses by up to 9.2 ps at
+                distribution, and a pattern that toggles  (section 8). Timed as synchronous inputs  SS and 8.2 ps at FF at
+                a reset is untimed.                       in capture, the resets would miss hold    u_core_rst_sync.first_q
+                                                          at the first stages of both
+                                                          synchronizers, so the rule is kept and
+                                                          the gap listed.
+R84   medium    Nothing but prose limits a capture cycle  The rule is given in the interface        run 49: each pattern pulses
+                to one clock. The crossings from          (section 7) and the integration notes     one domain
+                apb_pclk to core_clk have no hold check,  (section 8). Pulsing two domains
+                and core registers clock 185 ps after     together is not supported.
+                APB ones at SS.
+R85   medium    A top could not time scan_en at the       The hand-off writes capture-mode models   run 48: capture models of
+                block: only the functional and shift      at each corner beside the constraints,    every build pass the view
+                modes had models, and both hold it        and the integration notes give the        check
+                constant.                                 window of scan_en at each corner.
+R86   low       The interface listed scan_en as static    The port table and section 7 give the     interface, sections 1 and 7
+                and covered only shift.                   capture rules.
+R87   low       Sign-off held every functional port to    Per-interface entries for both test       run 48: sdc check
+                40% in the test modes, below the 45, 55   modes, as in the locked functional
+                and 50% of the constraints.               entries.
+R88   low       The stage put plain fillers where it had  The stage fills its gaps with decap and   run 48
+                cleared decap cells, and the plan named   filler cells ahead of the router's pass,
+                a stage in the tile-number build.         which mends any spacing, and the plan
+                                                          was corrected.
+R89   low       The plan said the registers behind an     Corrected: a read register takes the      specification, section 17.2
+                SRAM capture an unknown word, but a       macro's word only when it loads from the
+                forwarded read takes the write data and   macro, and only that path and the macro
+                a register that does not load keeps its   inputs go untested.
+                value.
+====  ========  ========================================  ========================================  ==============================
+
+The reviewer found no fault in the coverage of the SE pins (9,131 of
+them, 9,098 flops and 33 clock gates, timed at SS and FF), the clock
+gates' latch in a pulsed or idle domain, the reset crossing entry under
+the static rule, the crossings' setup in capture, the counter flops and
+spare flops of the tile-number build, the mesh stages, the tied index
+byte, the speed grade's period and uncertainty as read, and the stand-alone
+constraints written from nested files.

@@ -77,12 +77,16 @@ psd_top_func_SS.lib, _TT, _FF        timing model of the functional mode, one   
                                      corner each
 psd_top_shift_SS.lib, _TT, _FF       timing model of the scan shift mode, one        crossing bounds, arcs of the resets
                                      corner each
+psd_top_capture_SS.lib, _TT, _FF     timing model of the scan capture mode, with     crossing bounds, arcs of the resets
+                                     ``scan_en`` timed, one corner each
 psd_top.v                            routed netlist                                  taps, decap and filler cells
 psd_top.spef                         parasitics as sign-off extracts them            nothing: one set serves every corner
 psd_top_func_SS.sdc, _TT, _FF        stand-alone functional constraints, one
                                      corner each (3.2)
 psd_top_shift_SS.sdc, _TT, _FF       stand-alone scan shift constraints, one
                                      corner each (3.2)
+psd_top_capture_SS.sdc, _TT, _FF     stand-alone scan capture constraints, one
+                                     corner each (8.1)
 eco_changes.txt                      ECO build only: count of changed instances
 ===================================  ==============================================  ==========================================
 
@@ -605,8 +609,66 @@ simulation through every chain of the final netlist passed. The recovery
 build has the same ports and lengths, but its chains are stitched after the
 clock tree, in the tree's order (section 11), and its shift simulation
 passed on its own final netlist. Each scan port
-has a budget of 50% of its chain's clock period. Only the shift mode is
-constrained. Capture at the functional clock rates is not.
+has a budget of 50% of its chain's clock period. The shift and capture
+modes are constrained at the tester's period. Capture at the functional
+clock rates is not.
+
+8.1 Capture mode
+----------------
+
+A stuck-at pattern is loaded in shift mode, captured with one pulse of one
+domain's clock, and unloaded in shift mode (Euskirchen-PSD specification,
+section 17). A top's test controller must keep these rules:
+
+* ``test_mode`` stays 1 through load, capture and unload, and
+  ``core_rst_n`` and ``apb_presetn`` stay 1, so the resets take no part in
+  a pattern.
+* The tester drives all three clocks from one clock. Exactly one domain is
+  pulsed in a capture cycle, because the crossings between the APB and core
+  domains have no hold check and the core registers clock about 190 ps
+  after the APB registers.
+* ``scan_en`` falls after the last load edge and rises after the capture
+  edge, within the window of the following table.
+* The registers that load an SRAM macro's read data capture a word that no
+  pattern sets, so their captured bits are unknown.
+
+Every port keeps its shift-mode budget in capture. ``scan_en`` carries an
+input delay of 0 to 50% on each of the three clocks, counted from each
+domain's mean arrival, so the constraints allow it to move at the APB
+domain's mean arrival, the earliest of the three. Each build holds it at
+the pin through a chain of HB4xp67 delay cells ahead of its tree, whose
+first cell is the pin's buffer.
+
+The window of ``scan_en`` at the pin is given in the following table for
+each build, counted from the tester's edge at the clock pins, from the
+hand-off steps of run 48, with the edge at the same time on the three
+clock pins; a skew between them at the top adds to the hold figure. Settle
+is the time by which ``scan_en`` must be stable before the capture edge at
+SS, and hold the time for which it must stay after the capture edge, the
+larger of SS and FF. The last column is the block's own worst hold slack
+on a ``scan_en`` path.
+
+===========  ==================  ===============  ===========================
+Build        Settle before (ps)  Hold after (ps)  Worst hold slack at FF (ps)
+===========  ==================  ===============  ===========================
+frozen       1,741               25.8             16.6
+ECO          1,769               23.9             18.2
+recovery     1,726               22.4             18.9
+regrid       1,720               28.1             14.8
+speed grade  1,892               24.3             33.3
+spare        1,884               30.7             27.5
+tile number  1,885               28.5             28.5
+===========  ==================  ===============  ===========================
+
+A test controller that moves ``scan_en`` at the middle of the tester's
+period meets every build with nanoseconds to spare.
+
+The ``scan_en`` tree has 9,131 loads in every build but the tile-number
+build, which has 9,139: the SE pins of the 9,098 scan flops (9,106) and
+of the 33 clock gates. The spare flops' SE pins are tied and are no loads. The capture
+models carry ``scan_en`` with setup and hold arcs to each clock, and the
+capture constraints read as the shift constraints do, with ``scan_en``
+free.
 
 
 9. What was not checked
@@ -615,9 +677,13 @@ constrained. Capture at the functional clock rates is not.
 The views were tried in a trial top (sections 12 and 13) with the drivers,
 loads and constraints given there. The following was not checked.
 
-* The switching of ``scan_en`` is timed in no mode, since both modes hold
-  it constant, and capture at the functional clock rates is not
-  constrained.
+* Capture at the functional clock rates is not constrained, and two
+  domains pulsed in one capture cycle are not timed for hold across the
+  crossings.
+* The capture models were not compared with the netlist in the trial top,
+  as the functional and shift models were.
+* The reset distribution takes no part in capture, since both resets are
+  held, so no capture pattern covers it.
 * The comparison takes one figure a pin, the worst over every clock that
   the pin's paths reach.
 * Minimum pulse width and minimum period at the clock pins were not

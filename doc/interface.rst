@@ -62,7 +62,7 @@ apb_pwdata        32     in   apb_pclk  north  50%     write data
 apb_prdata        32     out  apb_pclk  north  50%     read data
 apb_pready        1      out  apb_pclk  north  50%     access complete
 apb_pslverr       1      out  apb_pclk  north  50%     access error, valid with apb_pready
-scan_en           1      in   static    north          scan shift enable, also the clock gates' test enable
+scan_en           1      in   all       north  50%     scan enable, also the clock gates' test enable (section 7)
 test_mode         1      in   static    north          test mode, bypasses the reset synchronizers
 scan_in           8      in   chain     north  shift   scan chain inputs (section 7)
 scan_out          8      out  chain     north  shift   scan chain outputs (section 7)
@@ -78,16 +78,17 @@ with their domain's synchronized reset (section 6).
 The three clocks are mutually asynchronous. Their periods are given in the
 following table.
 
-==========  ===================  ==================
-Clock       Functional mode      Scan shift mode
-==========  ===================  ==================
+==========  ===================  ==========================
+Clock       Functional mode      Scan shift and capture
+==========  ===================  ==========================
 core_clk    943 ps (1.06 GHz)    10 ns
 mesh_clk    1000 ps              10 ns
 apb_pclk    10 ns                10 ns
-==========  ===================  ==================
+==========  ===================  ==========================
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0. In shift mode
-both are 1 and the tester drives every clock.
+both are 1 and the tester drives every clock. In capture mode ``test_mode``
+is 1 and ``scan_en`` switches, with the timing of section 7.
 
 
 2. Stream rules
@@ -419,6 +420,24 @@ Chain    Clock       Flops        Tile-number build
 The tile-number build adds its eight counter flops to chain 0, right after
 ``u_index.out_valid_q``. Its spare flops that are not in use are in no
 chain, as in the spare build.
+
+A stuck-at pattern is loaded in shift mode, captured with one clock pulse,
+and unloaded in shift mode. The capture cycle keeps the following rules.
+
+* ``test_mode`` stays 1, and ``core_rst_n`` and ``apb_presetn`` stay 1 from
+  the first load edge to the last unload edge.
+* ``scan_en`` falls after the last load edge and rises after the capture
+  edge. Its input delay is 0 to 50% of the period after the mean clock
+  arrival of each of the three domains, so it must settle before the
+  capture edge and hold after it by the figures of the integration notes,
+  section 8.
+* Exactly one of ``core_clk``, ``mesh_clk`` and ``apb_pclk`` is pulsed in a
+  capture cycle. The crossings between the APB and core domains have no
+  hold check, so two domains pulsed together can capture wrong data.
+* The registers that take an SRAM macro's read data capture a word that
+  the pattern does not set, so their captured value is unknown.
+
+Every other port keeps its shift-mode timing in capture (section 1).
 
 
 8. Requests that meet

@@ -13,7 +13,51 @@ first, with its commit, the run that signed it off, what it changed and its
 open and weak points.
 
 
-1. Release 1.5
+1. Since release 1.5
+====================
+
+The commits after release 1.5 add the scan capture mode to every build
+(specification, section 17). Runs 47 to 49 (``runs/16_capture.rst``) ran
+them in a working build folder at commits 9607268 and 62a415d; release
+1.6 has not been made from a clean checkout.
+
+* The capture mode reads the shift mode's constraints and frees
+  ``scan_en``; every configuration has the mode, a reset crossing entry for
+  it and per-interface port limits in both test modes.
+* On the release 1.5 layouts ``scan_en`` missed capture hold by up to
+  198 ps at SS (run 47), because the tester may move it at the APB
+  domain's mean arrival while core and mesh flops clock up to 200 ps
+  later. A stage after each build's last stage puts HB4xp67 delay cells
+  between the pin and its tree, the first being the pin's buffer: three
+  new cells in the frozen, recovery and regrid builds, two in the speed
+  grade, and two of its own spares, in metal alone, in the spare build.
+  The ECO and tile-number builds take them with their start databases.
+* All seven builds signed off with the capture mode (run 48), with their
+  functional and shift figures those of release 1.5 but in the spare and
+  tile-number builds, which moved by up to 0.6 ps.
+* The hand-off writes capture-mode models and constraints and the
+  ``scan_en`` figures of every build, and the integration notes give the
+  window of ``scan_en`` at the pin (section 8.1).
+* A load, capture and unload simulation of the four builds that a top
+  takes passed with no mismatch in 218,352 bits each and failed on both of
+  its bad inputs (run 49).
+* The speed grade's functional constraints set only its core period and
+  setup uncertainty and read every other line from the other builds'
+  file; the synthesized netlists and views are unchanged by it.
+* The review of the plan found one high fault (R81, the spare build's
+  base layers) and eight lesser ones (R82 to R89), all fixed or recorded.
+
+The open items of the frozen, ECO and recovery builds, besides those that
+the README lists for every build, are these:
+
+* The recovery VDD drop is 1.78 %, and the first three builds keep the
+  irregular grid.
+* Recovery hold at FF is met by 3.4 ps.
+* The frozen and ECO builds have 7,081 and 7,083 hold cells, over the
+  later builds' bar of 2,000, which the recovery build was made to meet.
+
+
+2. Release 1.5
 ==============
 
 Release 1.5 is commit 14f9787. Run 46 is ``make signoff
@@ -56,7 +100,7 @@ that missed the counter, the repeated functional constraints of the speed
 grade, and the points carried over from release 1.4.
 
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is commit f279d4b. Run 39 is ``make signoff
@@ -125,7 +169,7 @@ The following points of release 1.4 are open or weak:
   stay open, as section 3.3 gives them, and apply to the speed grade
   where they concern the regrid build.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is commit 3ac053f. Run 34 is ``make signoff
@@ -238,7 +282,7 @@ Open and weak points of release 1.3:
   bench run; the SRAM figures are estimates.
 
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit 7515a27. Run 28 is ``make signoff
@@ -286,7 +330,7 @@ Open and weak points of release 1.2:
   build has 26 full VDD straps on M9 against 28 for VSS.
 
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit 7bb7280. Run 26 is ``make signoff
@@ -335,7 +379,7 @@ Open and weak points of release 1.1:
   move M9 pin shapes, so no build of this release has one.
 
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 393f586. Closed: the specification, reference model,

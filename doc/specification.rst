@@ -71,10 +71,12 @@ The periods are given in the Euskirchen-PSD interface, section 1.
 3.2 Modes
 ---------
 
-The block has two modes. In ``func`` the clocks run at their functional
+The block has three modes. In ``func`` the clocks run at their functional
 periods and ``scan_en`` and ``test_mode`` are 0. In ``shift`` ``scan_en`` and
-``test_mode`` are 1 and the tester drives every clock at 100 MHz. Each mode has
-its own constraint file.
+``test_mode`` are 1 and the tester drives every clock at 100 MHz. In
+``capture`` ``test_mode`` is 1, ``scan_en`` is timed, and the tester gives
+one clock pulse to one domain (section 17). Each mode has its own constraint
+file, and the capture file is read after the shift file.
 
 3.3 Resets
 ----------
@@ -1554,3 +1556,227 @@ own counter's, from ``m_idx_tready`` through the spare delay cell and
 seven gates. The tile-number build's standard cells are the spare build's
 less the eight port tie cells, which it counts with the spares, and its
 one extra hold cell is the spare delay cell at ``m_idx_tready``.
+
+
+17. Test modes
+==============
+
+The block is tested for stuck-at faults through its eight scan chains
+(section 10, and the Euskirchen-PSD interface, section 7). The tester loads a
+pattern in shift mode, gives one capture pulse in capture mode, and unloads
+the response in shift mode while it loads the next pattern. Every build has
+both test modes, with the same constraint files and chain lengths, and
+the tile-number build adds its eight counter flops to chain 0.
+
+17.1 Clocks
+-----------
+
+The tester drives ``core_clk``, ``mesh_clk`` and ``apb_pclk`` from its one
+100 MHz clock, so in both test modes the three clocks have the same period
+and the same edges at their pins. The constraints time them as related
+clocks. Their trees differ in insertion delay, which appears as skew
+between the domains, as given in the following table for the regrid build
+(sign-off's figures of run 48).
+
+==========  =============  =============
+Clock       Mean at SS     Mean at FF
+==========  =============  =============
+core_clk    242.5 ps       144.4 ps
+mesh_clk    238.7 ps       147.9 ps
+apb_pclk    57.8 ps        34.5 ps
+==========  =============  =============
+
+Each capture cycle pulses exactly one domain, and the other two clocks stay
+low. The only paths between domains are the crossings of section 4.6
+between ``apb_pclk`` and ``core_clk``. In capture they are launched by the
+last shift edge and captured one tester period later, within their bound
+of one core period, which is 10 ns in the test modes. The crossings have no
+hold check in any mode, so two domains must never be pulsed in the same
+capture cycle: the core registers clock about 185 ps after the APB
+registers at SS and would take the new APB data. The mesh domain has no path to
+or from the other two.
+
+17.2 Capture cycle
+------------------
+
+In the capture cycle ``scan_en`` is 0, so every scan flop takes its
+functional input. The other parts of the block behave as given in the
+following table.
+
+====================  =====================================================
+Part                  Capture cycle
+====================  =====================================================
+Clock gates           ``scan_en`` is the test enable of every gate, so each
+                      gate follows its functional enable as the pattern
+                      loaded it. The gate's latch takes the enable while the
+                      clock is low, so ``scan_en`` must fall before the
+                      capture edge (section 17.3).
+SRAM macros           Clocked by ``core_clk``. A macro whose select and
+                      write enable the pattern sets reads or writes, but its
+                      read data appears only after the capture edge. A read
+                      register that loads from the macro takes the word
+                      left there by the last shift edge, which the pattern
+                      does not set, so that capture is unknown. A forwarded
+                      read takes the write data, and a register that does
+                      not load keeps its value.
+Reset synchronizers   ``test_mode`` takes each domain's reset straight from
+                      its pin. The tester holds ``core_rst_n`` and
+                      ``apb_presetn`` high from the first load edge to the
+                      last unload edge, so both resets are static. The
+                      synchronizer flops are in the chains and take the pin.
+Mesh stages           Clocked by ``mesh_clk`` alone, so they capture only in
+                      a mesh pulse.
+Index byte            ``m_idx_tdata[31:24]`` is tied low in every build but
+                      the tile-number build, where the counter flops drive
+                      it and capture in a core pulse.
+Spare cells           Inputs tied and outputs unloaded. The spare flops hang
+                      on a leaf of their cluster's clock with D, SI and SE
+                      tied, so they capture a constant and are in no chain.
+====================  =====================================================
+
+17.3 Tester timing
+------------------
+
+Capture keeps the port timing of the shift mode, as given in the following
+table. Each delay counts from the mean clock arrival at the registers of
+the port's domain, as in every mode (section 6.3), and the functional ports
+keep the fraction of the period that they have in functional mode.
+
+=========================  =========  ==============  =========================
+Ports                      Clock      Input, output   Note
+=========================  =========  ==============  =========================
+pillar ingress             core_clk   0 to 40%
+BEV and index streams      core_clk   0 to 45%
+mesh bus                   mesh_clk   0 to 55%
+APB                        apb_pclk   0 to 50%
+scan_in, scan_out          chain's    0 to 50%
+scan_en, test_mode         all three  0 to 50%        input delay on each clock
+core_rst_n, apb_presetn    own        static          bounded by one period
+=========================  =========  ==============  =========================
+
+``scan_en`` carries an input delay on each of the three clocks, so it may
+move as early as the APB mean arrival, the shortest of the three, while
+core and mesh flops clock up to about 200 ps later. In the capture cycle it
+falls after the last shift edge and must settle before the capture edge,
+and it rises after the capture edge and must hold until every SE pin has
+seen that edge. Its setup and hold are timed from the pin to every SE pin of
+a scan flop and a clock gate.
+
+17.4 Scan enable network
+------------------------
+
+The layout buffers ``scan_en`` as a tree of 289 to 433 buffers and
+inverters to its 9,131 loads: the SE pins of the 9,098 scan flops and of
+the 33 clock gates (9,139 and 9,106 in the tile-number build). The spare
+flops' SE pins are tied and are not loads.
+A stage after the last stage of each build (``flow/scan_enable.tcl``) puts
+HB4xp67 delay cells between the pin and the tree. The first is the pin's
+buffer, and further cells are added until the placement estimate,
+corrected by the extracted start, gives hold of 15 ps at SS and FF. New
+cells go on sites freed of fill and decap cells within 6 um of the pin,
+the gaps are filled again, and only the changed nets are routed. The spare
+build wires its own spare HB4xp67 cells of the index cluster instead, in
+metal alone, so that its base layers stay those of release 1.5. The stage
+stops on any router violation and on a ``scan_en`` path that misses at
+its own extraction. The ECO build starts from the frozen build's final
+database, so its stage finds the pin buffered and changes nothing, and the
+tile-number ECO, which runs no such stage, starts from the spare build's.
+The finished layout ahead of the stage is kept as ``6_finish``. The
+figures of each build are given in the following table, from the hand-off
+step of run 48. Cells counts the buffers and inverters of the tree, with
+the delay cells in parentheses (in the ECO build the frozen build's, in
+the spare and tile-number builds two spares). Latency runs from the pin to
+the earliest and the latest SE pin, slew is the slowest at an SE pin at SS
+and FF, setup is the worst slack at SS and hold the worst at SS and FF.
+Settle is the time by which ``scan_en`` must be stable before the capture
+edge at SS, and hold after the time for which it must stay after that
+edge, the larger of SS and FF; both count from the tester's edge at the
+clock pins, with the edge at the three clock pins at the same time. All
+times are in ps.
+
+===========  =====  =======  ============  ==========  ========  ======  =============  ======  ==========
+Build        Loads  Cells    Latency SS    Latency FF  Slew      Setup   Hold           Settle  Hold after
+===========  =====  =======  ============  ==========  ========  ======  =============  ======  ==========
+frozen       9,131  406 (3)  247 to 1,613  128 to 888  274, 224  +3,017  +64.8, +16.6   1,741   25.8
+ECO          9,131  406 (3)  253 to 1,643  132 to 901  290, 228  +2,987  +69.0, +18.2   1,769   23.9
+recovery     9,131  433 (3)  251 to 1,599  132 to 888  289, 243  +3,034  +73.1, +18.9   1,726   22.4
+regrid       9,131  433 (3)  243 to 1,598  127 to 887  266, 223  +3,038  +60.3, +14.8   1,720   28.1
+speed grade  9,131  289 (2)  303 to 1,794  152 to 962  260, 230  +2,836  +104.6, +33.3  1,892   24.3
+spare        9,131  294 (2)  295 to 1,786  147 to 959  263, 255  +2,844  +96.7, +27.5   1,884   30.7
+tile number  9,139  294 (2)  298 to 1,788  149 to 959  263, 255  +2,842  +99.4, +28.5   1,885   28.5
+===========  =====  =======  ============  ==========  ========  ======  =============  ======  ==========
+
+The constraints set no slew limit of their own, so the cells' limit of
+320 ps binds, and the slowest edge at an SE pin is 290 ps. A top meets the
+block's timing if it settles ``scan_en`` at least 1.9 ns before the capture
+edge, holds it at least 31 ps after it, and drives the pin as a BUFx4 does
+(the driving cell of every input in the constraints).
+
+17.5 Load, capture and unload
+-----------------------------
+
+The routed netlist of each build that a top takes (regrid, speed grade,
+spare and tile number) is simulated through whole patterns (``make
+scan-capture``). Each pattern holds random values on every functional input
+and random contents in every SRAM macro, loads a random pattern into all
+eight chains, lowers ``scan_en`` at a falling edge, pulses one domain's
+clock once, raises ``scan_en``, and unloads all eight chains. Eight patterns
+pulse each domain. The expected response comes from a second run of the
+same netlist, in which the register models can be loaded: the pattern is
+deposited into the flops through a map of chain positions taken from the
+netlist, the macros get the same contents and read words, and the same
+domain is clocked once with ``scan_en`` at 0. The flops of the domains that
+are not pulsed must come out as loaded. Before each capture, the reference
+run shifts its deposited state by one position and checks that each value
+reached the next flop of its chain with the expected polarity, which proves
+the map against the netlist. The simulation has no cell delays, so it
+checks the scan function and not its timing. The two bad inputs must each
+fail with their own message (``make scan-capture-bad``): the map with two
+positions of chain 3 exchanged, and ``scan_en`` falling 1 ns after the
+capture edge. The results of run 49 are given in the following table, with
+the flops that the pulses changed in the reference, summed over each
+domain's eight patterns (core, mesh, APB), the map faults of the
+exchanged positions, and the mismatches with the late enable.
+
+===========  =====  ========  =======  ======  =======  ==================  ==========  ===========
+Build        Flops  Patterns  Bits     Misses  Unknown  Flops changed       Map faults  Late enable
+===========  =====  ========  =======  ======  =======  ==================  ==========  ===========
+regrid       9,098  8, 8, 8   218,352  0       0        8,691, 4,340, 107   42          36,363
+speed grade  9,098  8, 8, 8   218,352  0       0        7,878, 4,277, 81    42          36,483
+spare        9,098  8, 8, 8   218,352  0       0        7,878, 4,277, 81    42          36,483
+tile number  9,106  8, 8, 8   218,544  0       0        9,109, 4,302, 115   48          36,378
+===========  =====  ========  =======  ======  =======  ==================  ==========  ===========
+
+17.6 Results
+------------
+
+Every build signed off with the capture mode in run 48 (``signoff run
+--record``, which sign-off runs apart from the release bars, in a working
+build folder). The following table gives the capture mode's worst slack of
+any path at SS and FF, and the functional setup at SS and hold at FF
+against those of release 1.5, all in ps. Setup in capture is set by
+``scan_en`` in every build, and capture hold by the same internal or port
+paths as in the functional and shift modes, since those have the same
+hold uncertainty and the delay cells hold every ``scan_en`` path above
+them.
+
+===========  ====================  ===================  =================  =============
+Build        Capture setup SS, FF  Capture hold SS, FF  Setup SS, hold FF  Release 1.5
+===========  ====================  ===================  =================  =============
+frozen       +3,017, +3,765        +17.3, +4.0          +164.3, +4.0       +164.3, +4.0
+ECO          +2,986, +3,750        +16.9, +5.4          +158.3, +5.4       +158.3, +5.4
+recovery     +3,036, +3,761        +19.2, +3.4          +121.9, +3.4       +121.9, +3.4
+regrid       +3,039, +3,765        +19.0, +4.4          +119.8, +4.4       +119.8, +4.4
+speed grade  +2,836, +3,694        +20.4, +5.8          +62.0, +5.8        +62.0, +5.8
+spare        +2,844, +3,696        +19.1, +5.3          +97.0, +5.3        +96.4, +5.3
+tile number  +2,841, +3,697        +19.1, +6.2          +57.8, +6.2        +57.8, +5.7
+===========  ====================  ===================  =================  =============
+
+The stage changed only the ``scan_en`` nets and the cells next to its pin,
+so the functional and shift figures of the frozen, recovery and regrid
+builds and the speed grade are those of release 1.5. The spare build's
+routing changed around the index cluster, and the tile-number ECO was
+routed again on it, which moved their figures by up to 0.6 ps. The hold
+cell counts are release 1.5's, but the spare and tile-number builds count
+the two spare delay cells of ``scan_en`` among theirs (1,425 and 1,426).
+

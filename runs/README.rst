@@ -62,6 +62,9 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 44   5066657  spare build   +96.4          0         +5.3       0         0    55.7       15_spare_eco.rst
 45   e21c987  tile ECO      +57.8          0         +5.7       0         0    55.7       15_spare_eco.rst
 46   14f9787  release x7    (e)            0         (e)        0         0    (e)        15_spare_eco.rst
+47   (i)      capture mode  +119.8         0         -197.8     n/a       n/a  55.7       16_capture.rst
+48   9607268  scan enable   (j)            0         (j)        0         0    (j)        16_capture.rst
+49   62a415d  capture sim   n/a            n/a       n/a        n/a       n/a  n/a        16_capture.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -77,7 +80,10 @@ speed grade and of runs 44 and 45 for the spare and tile-number builds.
 commits e44ac4c and 564a8bd, timed by the flow's own extraction; the
 last is given. (h) Hold on the new paths at FF. Hold is the worst of
 both modes at SS and FF. Run 31 is timed by the flow's own extraction, and
-its DRC column is the router's count.
+its DRC column is the router's count. (i) The regrid layout of run 46
+with the capture mode added at commit 7f9a68f; hold is the capture mode's
+worst, on a ``scan_en`` path. (j) All seven builds with the scan enable
+stage, each as its sign-off run gives it (runs/16_capture.rst, section 3).
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
@@ -99,7 +105,11 @@ run 39 rebuilt and signed off all five builds with the release bars on a
 clean checkout; it is release 1.4. Runs 40 to 45 laid out and signed off
 the spare build and the tile-number ECO in a working build folder, and run
 46 rebuilt and signed off all seven builds with the release bars on a clean
-checkout; it is release 1.5. Run 35 is the regrid layout of run 34,
+checkout; it is release 1.5. Run 47 timed the capture mode on release
+1.5's layouts, run 48 laid out the scan enable stage of every build and
+signed off all seven in a working build folder with ``--record``, and run
+49 simulated load, capture and unload on the four builds that a top
+takes. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 

@@ -2,10 +2,10 @@ name,figure,value
 psd_top,bench_ingress_excess_cycles,0
 psd_top,bench_workload_end_ns,4178
 psd_top,bench_workload_start_ns,129
-psd_top,cell_area_um2,6440.64
+psd_top,cell_area_um2,6440.95
 psd_top,core_area_um2,34589.1
 psd_top,die_area_um2,35420.1
-psd_top,excepted_endpoints,1860
+psd_top,excepted_endpoints,3576
 psd_top,exceptions,30
 psd_top,hold_slack_ns,0.003957
 psd_top,max_delays_ns,10.943
@@ -13,16 +13,16 @@ psd_top,period_ns,0.943
 psd_top,power_mw,83.9194
 psd_top,setup_slack_ns,0.14078
 psd_top,synth_cells,28357
-psd_top,timed_endpoints,42574
-psd_top,wire_length_um,632265
+psd_top,timed_endpoints,72991
+psd_top,wire_length_um,632266
 psd_top_eco,bench_ingress_excess_cycles,0
 psd_top_eco,bench_workload_end_ns,4178
 psd_top_eco,bench_workload_start_ns,129
-psd_top_eco,cell_area_um2,6440.79
+psd_top_eco,cell_area_um2,6441.09
 psd_top_eco,core_area_um2,34589.1
 psd_top_eco,die_area_um2,35420.1
 psd_top_eco,eco_changed_pct,0.00460649
-psd_top_eco,excepted_endpoints,1860
+psd_top_eco,excepted_endpoints,3576
 psd_top_eco,exceptions,30
 psd_top_eco,hold_slack_ns,0.005367
 psd_top_eco,max_delays_ns,10.943
@@ -30,15 +30,15 @@ psd_top_eco,period_ns,0.943
 psd_top_eco,power_mw,84.4991
 psd_top_eco,setup_slack_ns,0.137421
 psd_top_eco,synth_cells,28357
-psd_top_eco,timed_endpoints,42574
-psd_top_eco,wire_length_um,632267
+psd_top_eco,timed_endpoints,72991
+psd_top_eco,wire_length_um,632268
 psd_top_fast,bench_ingress_excess_cycles,0
 psd_top_fast,bench_workload_end_ns,4178
 psd_top_fast,bench_workload_start_ns,129
-psd_top_fast,cell_area_um2,5923.04
+psd_top_fast,cell_area_um2,5923.24
 psd_top_fast,core_area_um2,34589.1
 psd_top_fast,die_area_um2,35420.1
-psd_top_fast,excepted_endpoints,1860
+psd_top_fast,excepted_endpoints,3576
 psd_top_fast,exceptions,30
 psd_top_fast,hold_slack_ns,0.005773
 psd_top_fast,max_delays_ns,10.8
@@ -46,15 +46,15 @@ psd_top_fast,period_ns,0.8
 psd_top_fast,power_mw,89.682
 psd_top_fast,setup_slack_ns,0.061987
 psd_top_fast,synth_cells,28765
-psd_top_fast,timed_endpoints,42574
-psd_top_fast,wire_length_um,622768
+psd_top_fast,timed_endpoints,72991
+psd_top_fast,wire_length_um,622769
 psd_top_recovery,bench_ingress_excess_cycles,0
 psd_top_recovery,bench_workload_end_ns,4178
 psd_top_recovery,bench_workload_start_ns,129
-psd_top_recovery,cell_area_um2,5953.45
+psd_top_recovery,cell_area_um2,5953.76
 psd_top_recovery,core_area_um2,34589.1
 psd_top_recovery,die_area_um2,35420.1
-psd_top_recovery,excepted_endpoints,1860
+psd_top_recovery,excepted_endpoints,3576
 psd_top_recovery,exceptions,30
 psd_top_recovery,hold_slack_ns,0.003423
 psd_top_recovery,max_delays_ns,10.943
@@ -62,40 +62,40 @@ psd_top_recovery,period_ns,0.943
 psd_top_recovery,power_mw,83.1306
 psd_top_recovery,setup_slack_ns,0.121933
 psd_top_recovery,synth_cells,28357
-psd_top_recovery,timed_endpoints,42574
-psd_top_recovery,wire_length_um,653862
+psd_top_recovery,timed_endpoints,72991
+psd_top_recovery,wire_length_um,653863
 psd_top_regrid,bench_ingress_excess_cycles,0
 psd_top_regrid,bench_workload_end_ns,4178
 psd_top_regrid,bench_workload_start_ns,129
-psd_top_regrid,cell_area_um2,5979.27
+psd_top_regrid,cell_area_um2,5979.58
 psd_top_regrid,core_area_um2,34589.1
 psd_top_regrid,die_area_um2,35420.1
-psd_top_regrid,excepted_endpoints,1860
+psd_top_regrid,excepted_endpoints,3576
 psd_top_regrid,exceptions,30
 psd_top_regrid,hold_slack_ns,0.004363
 psd_top_regrid,max_delays_ns,10.943
 psd_top_regrid,period_ns,0.943
 psd_top_regrid,power_mw,83.2388
-psd_top_regrid,setup_slack_ns,0.119849
+psd_top_regrid,setup_slack_ns,0.119846
 psd_top_regrid,synth_cells,28357
-psd_top_regrid,timed_endpoints,42574
-psd_top_regrid,wire_length_um,661423
+psd_top_regrid,timed_endpoints,72991
+psd_top_regrid,wire_length_um,661425
 psd_top_spare,bench_ingress_excess_cycles,0
 psd_top_spare,bench_workload_end_ns,4178
 psd_top_spare,bench_workload_start_ns,129
 psd_top_spare,cell_area_um2,5951.12
 psd_top_spare,core_area_um2,34589.1
 psd_top_spare,die_area_um2,35420.1
-psd_top_spare,excepted_endpoints,1860
+psd_top_spare,excepted_endpoints,3576
 psd_top_spare,exceptions,30
 psd_top_spare,hold_slack_ns,0.005297
 psd_top_spare,max_delays_ns,10.8
 psd_top_spare,period_ns,0.8
-psd_top_spare,power_mw,89.5722
-psd_top_spare,setup_slack_ns,0.096431
+psd_top_spare,power_mw,89.5723
+psd_top_spare,setup_slack_ns,0.096993
 psd_top_spare,synth_cells,28765
-psd_top_spare,timed_endpoints,42574
-psd_top_spare,wire_length_um,625786
+psd_top_spare,timed_endpoints,72991
+psd_top_spare,wire_length_um,625780
 psd_top_tile_number,bench_ingress_excess_cycles,0
 psd_top_tile_number,bench_workload_end_ns,4178
 psd_top_tile_number,bench_workload_start_ns,129
@@ -103,13 +103,13 @@ psd_top_tile_number,cell_area_um2,5951.12
 psd_top_tile_number,core_area_um2,34589.1
 psd_top_tile_number,die_area_um2,35420.1
 psd_top_tile_number,eco_cells_changed,0
-psd_top_tile_number,excepted_endpoints,1876
+psd_top_tile_number,excepted_endpoints,3608
 psd_top_tile_number,exceptions,30
-psd_top_tile_number,hold_slack_ns,0.005719
+psd_top_tile_number,hold_slack_ns,0.006177
 psd_top_tile_number,max_delays_ns,10.8
 psd_top_tile_number,period_ns,0.8
-psd_top_tile_number,power_mw,89.5707
-psd_top_tile_number,setup_slack_ns,0.057842
+psd_top_tile_number,power_mw,89.5705
+psd_top_tile_number,setup_slack_ns,0.057823
 psd_top_tile_number,synth_cells,28496
-psd_top_tile_number,timed_endpoints,42622
-psd_top_tile_number,wire_length_um,626118
+psd_top_tile_number,timed_endpoints,73071
+psd_top_tile_number,wire_length_um,626111

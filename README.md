@@ -14,9 +14,10 @@ index entry on the index stream's top byte.
 
 ![Placement of the tile-number build](runs/tile_number_spares.png)
 
-Tile-number build (run 46): standard cells grey, SRAM macros dark, the ten
-spare clusters red and the 62 spares that the metal-only ECO wired in blue
-(top centre, at the index stream register).
+Tile-number build (run 46, drawn the same from run 48): standard cells
+grey, SRAM macros dark, the ten spare clusters red and the 62 spares that
+the metal-only ECO wired in blue (top centre, at the index stream
+register).
 
 The specification, ports and registers, design review, integration notes
 and release notes are in [doc/specification.rst](doc/specification.rst),
@@ -37,20 +38,26 @@ again with a regular M9 supply grid. The speed grade is the regrid build's
 recipe on a netlist synthesized for a core clock of 800 ps, with the regrid
 build's abstract. The spare build is the speed grade with 369 spare cells
 placed after its clock tree, and the tile-number build is a metal-only ECO
-on it that changes no cell, place or base layer. Run 46 rebuilt and signed
-off all seven on a clean checkout of commit 14f9787. Its first five builds
-are equal byte for byte to earlier runs, so their figures are quoted from
-runs 13, 25, 34 and 39, which run 46 gave again. Timing has extracted
-parasitics, 5% OCV and the specification's uncertainty, with the updated
-kit's wire values in all but the frozen build.
+on it that changes no cell, place or base layer. Every build ends with a
+stage that buffers the `scan_en` pin and holds it with delay cells for the
+scan capture mode; the spare build does so with two of its own spares, in
+metal alone. Run 48 signed off all seven in a working build folder with
+the layout scripts and sign-off settings of commit 9607268, in three
+modes, functional, scan shift and scan capture, and run 49 simulated load,
+capture and unload on the four builds that a top takes at commit 62a415d. Timing has extracted parasitics, 5% OCV and the specification's
+uncertainty, with the updated kit's wire values in all but the frozen
+build.
 
-| Target | Specification | Frozen (run 13) | ECO (run 13) | Recovery (run 25) | Regrid (run 34) | Speed grade (run 39) | Spare (run 46) | Tile number (run 46) |
+| Target | Specification | Frozen | ECO | Recovery | Regrid | Speed grade | Spare | Tile number |
 |---|---|---|---|---|---|---|---|---|
-| core_clk setup, SS | 943 ps (last three 800 ps), slack 0 or better | +164.3 ps | +158.3 ps | +121.9 ps | +119.8 ps | +62.0 ps | +96.4 ps | +57.8 ps (the new counter) |
-| Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk) | +137.4 ps (mesh_clk) | +121.9 ps | +119.8 ps | +62.0 ps | +96.4 ps | +57.8 ps |
-| Hold at FF and SS, both modes | met with 8 ps uncertainty | +4.0, +17.3 ps | +5.4, +16.9 ps | +3.4, +19.2 ps | +4.4, +19.0 ps | +5.8, +20.4 ps | +5.3, +18.6 ps | +5.7, +19.2 ps |
-| Hold cells | the last five at most 2,000 and under 5 % | 7,081 (16.3 %) | 7,083 (16.3 %) | 1,135 (3.0 %) | 1,662 (4.37 %) | 1,335 (3.68 %) | 1,423 (3.90 %) | 1,424 (3.90 %), one a spare |
-| Port budgets (register skew core, mesh) | 40, 45, 55, 50 % of period | met (9.9, 11.2 ps) | met (10.3, 11.3 ps) | met (9.9, 16.9 ps) | met (12.3, 15.3 ps) | met (10.0, 29.2 ps) | met (12.5, 27.3 ps) | met (12.5, 27.3 ps) |
+| core_clk setup, SS | 943 ps (last three 800 ps), slack 0 or better | +164.3 ps | +158.3 ps | +121.9 ps | +119.8 ps | +62.0 ps | +97.0 ps | +57.8 ps (the new counter) |
+| Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk) | +137.4 ps (mesh_clk) | +121.9 ps | +119.8 ps | +62.0 ps | +97.0 ps | +57.8 ps |
+| Hold at FF and SS, all three modes | met with 8 ps uncertainty | +4.0, +17.3 ps | +5.4, +16.9 ps | +3.4, +19.2 ps | +4.4, +19.0 ps | +5.8, +20.4 ps | +5.3, +19.1 ps | +6.2, +19.1 ps |
+| Scan capture at 100 MHz: setup at SS, FF | 0 or better, 300 ps uncertainty | +3,017, +3,765 ps | +2,986, +3,750 ps | +3,036, +3,761 ps | +3,039, +3,765 ps | +2,836, +3,694 ps | +2,844, +3,696 ps | +2,841, +3,697 ps |
+| Worst `scan_en` path, hold at SS, FF | 0 or better, 8 ps uncertainty | +64.8, +16.6 ps | +69.0, +18.2 ps | +73.1, +18.9 ps | +60.3, +14.8 ps | +104.6, +33.3 ps | +96.7, +27.5 ps | +99.4, +28.5 ps |
+| Load, capture and unload, 24 patterns | no mismatch, bad inputs fail | | | | pass | pass | pass | pass |
+| Hold cells | the last five at most 2,000 and under 5 % | 7,081 (16.3 %) | 7,083 (16.3 %) | 1,135 (3.0 %) | 1,662 (4.37 %) | 1,335 (3.68 %) | 1,425 (3.91 %) | 1,426 (3.91 %), one a spare |
+| Port budgets (register skew core, mesh) | 40, 45, 55, 50 % of period | met (9.9, 11.2 ps) | met (10.3, 11.3 ps) | met (9.9, 14.4 ps) | met (12.3, 15.2 ps) | met (10.0, 29.2 ps) | met (12.5, 27.3 ps) | met (12.6, 27.3 ps) |
 | Clock slew, TT | 60 ps | 31.0 ps | 32.0 ps | 27.0 ps | 31.8 ps | 33.2 ps | 33.3 ps | 33.4 ps |
 | Throughput (`ingress_excess_cycles`) | 0 or less | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | Outline, 238.086 x 148.770 um | 35,420.0 to 35,420.1 um² | met | met | met | met | met | met | met |
@@ -59,15 +66,17 @@ kit's wire values in all but the frozen build.
 | Signal layers, DRC, LVS | M1 to M7, 0, pass | met | met | met | met | met | met | met |
 | Equivalence of routed to synthesized netlist and RTL | proved | proved | proved | proved | proved | proved | proved | proved, to the patched RTL |
 | Bench, coverage, mutants | pass, 90 % lines and branches | pass, 100 %, 99.4 %, 30/30, 20/20 | same | same | same | same | same | patched bench: pass, 100 %, 99.4 %, 30/30, 20/20 |
-| Cells added, removed, resized, moved by the ECO | 0 (tile number) | | | | | | | 0, 0, 0, 0; 62 spares, 96 nets |
+| Cells added, removed, resized, moved by the ECO | 0 (tile number) | | | | | | | 0, 0, 0, 0; 62 spares, 95 nets |
 | Power on the workload, TT | | 83.9 mW | 84.5 mW | 83.1 mW | 83.2 mW | 89.7 mW | 89.6 mW | 89.6 mW |
 
-Figures that rest on the SRAM macros are estimates, because their timing
-views are typical only. The power figure counts the macros about twice
-(their own views and the specification's 3.5 and 1.5 mW per macro), and
-the drop is computed at that power with the supplies fed over every M9 pin
-shape, since no bump plan is given. psd_top is the only level, so flat
-timing across a hierarchy has nothing to judge.
+The capture rows count from the tester's edge with `scan_en` free; every
+other path of the capture mode is also in the hold row. Figures that rest
+on the SRAM macros are estimates, because their timing views are typical
+only. The power figure counts the macros about twice (their own views and
+the specification's 3.5 and 1.5 mW per macro), and the drop is computed at
+that power with the supplies fed over every M9 pin shape, since no bump
+plan is given. psd_top is the only level, so flat timing across a
+hierarchy has nothing to judge.
 
 ## Which build a top takes
 
@@ -83,49 +92,51 @@ build's netlist, parasitics, constraints and GDS. In the tile-number build
 the eight top index bits are clocked outputs, where the other builds tie
 them low. The regrid build's signal pins and outline are those of the
 recovery and ECO builds. The ECO build stays the deliverable of the kit
-update, with 2 of 43,417 standard cells changed.
+update.
 
 A top that uses the views keeps to the rules of the integration notes for
 timing corners and derates (sections 3.2 and 12.2), clock pin drivers
-(12.2 and 13.2), resets and the index byte (7, 12.2 and 15), the block
+(12.2 and 13.2), resets and the index byte (7, 12.2 and 15), scan capture
+(8.1: one domain a capture, resets held, the `scan_en` window), the block
 origin (12.5), the supply pattern and drop (5 and 5.2), and flat timing of
 paths that return into the block (12.2).
 
-## Current release
+## Current state
 
-Release 1.5 is commit 14f9787 and adds the spare build and the
-tile-number ECO. Run 46 ran the release sign-off, the hand-off, the trial
-with its spoiled cases, the grid checks, the path classes, the drop
-estimate and the tile-number bench with its mutants on a clean checkout of
-it ([runs/15_spare_eco.rst](runs/15_spare_eco.rst)), and gave SIGNOFF PASS
-for all seven builds. Later commits change documents and run records
-only. Nothing stands in `signoff/pending`. The open items are these:
+Release 1.5 is commit 14f9787 (run 46). The commits after it add the scan
+capture mode to every build: its constraints, the scan enable stage, the
+capture views of the hand-off and the load, capture and unload check. Runs
+47 to 49 ([runs/16_capture.rst](runs/16_capture.rst)) ran in a working
+build folder at commits 9607268 and 62a415d; the figures above are theirs,
+and later commits change documents and run records only. Release 1.6
+has not been made: its run of the release sign-off, hand-off, trial and
+capture checks on a clean checkout is open. Nothing stands in
+`signoff/pending`. The open items of the builds that a top takes are
+these:
 
+- Release 1.6 is not yet signed off from a clean checkout with the release bars.
+- In capture both resets are held, so no capture pattern covers the reset distribution; timed as synchronous inputs they would miss hold at the synchronizers' first stages by up to 9.2 ps.
+- Exactly one domain may be pulsed in a capture cycle, a rule of the test controller that no check of the block enforces.
+- Registers that load an SRAM's read data capture a word that no pattern sets.
+- The capture models were checked by the view check only, not against flat timing in the trial top.
 - Spare flops are clocked by the nearest leaves of their cluster's clock, not left off the trees, since sign-off refuses a register without a clock.
 - The clusters of banks 0 and 2 sit 20 to 38 um from their banks' registers, at the ends of full channels.
 - The tile number takes the core reset at the root of its tree, which costs every core reset endpoint about 20 ps (all keep over 100 ps).
 - The tile number's logic is mapped against `m_idx_tready` 120 ps later than its budget, a synthesis-only constraint file.
 - The sign-off draw of mutants put none on the counter; seven hand-written mutants stand in.
-- `constraints/psd_top_fast.func.sdc` repeats 198 of the 202 lines of `psd_top.func.sdc`.
 - The input-port hold cells still depend on where the tree puts the port registers' branches; the mesh inputs take a hold cell besides the delay cell.
 - The speed grade's SRAM lead is bounded at the tree stage on estimated wires; after routing it is read, not barred.
 - The speed grade's mesh spread raised its mesh port register skew to 29.2 ps (bound 50 ps).
-- The class tables' full paths come from the router's timer, which read the merge loop 9 ps worse than sign-off.
 - The speed grade's models read APB input hold up to 4.70 ps pessimistic, 0.30 ps inside the trial's bar.
-- The tree stage's mesh-buffer move stands in both tree scripts, the frozen build's and the later builds'.
-- In the regrid mesh columns the rails of one net hang on one stack each, and the regrid stacks take 3.0 % of M3, 8.0 % of M5 and 5.0 % of M7 tracks.
-- The regrid drop assumes ideal feeds at all 94 M9 straps.
-- The switching of `scan_en` is timed in no mode.
-- The model comparison takes one figure a pin and skips clock pulse width and period; paths that return into the block read up to 32.6 ps pessimistic with the models.
-- The clock pin loads suit a strong driver only.
-- The trial routing is light, and the top's drop and a merged GDS were not checked.
-- The recovery VDD drop is 1.78 %, and the first three builds keep the irregular grid; recovery hold at FF is met by 3.4 ps.
-- The SRAM clock lead depends on a tree-builder option.
+- In the regrid mesh columns the rails of one net hang on one stack each, the regrid stacks take 3.0 % of M3, 8.0 % of M5 and 5.0 % of M7 tracks, and the regrid drop assumes ideal feeds at all 94 M9 straps.
+- The class tables' full paths come from the router's timer, which read the merge loop 9 ps worse than sign-off.
+- The tree stage's mesh-buffer move stands in both tree scripts, and the SRAM clock lead depends on a tree-builder option.
+- The model comparison takes one figure a pin and skips clock pulse width and period; the clock pin loads suit a strong driver only; the trial routing is light.
 - In scan shift the resets reach some handshake outputs through the reset bypass.
-- Counter bits above bit 19 are reached by no bench run.
-- The SRAM figures are estimates.
+- Counter bits above bit 19 are reached by no bench run, and the SRAM figures are estimates.
 
-Earlier releases are given in [doc/release_notes.rst](doc/release_notes.rst).
+The open items of the frozen, ECO and recovery builds, and the history of
+each release, are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Use
 
@@ -137,8 +148,8 @@ dates. The test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants of the frozen RTL and of the tile-number patch, the counter's own mutants, the unit bench, the four-state reset run, the flow through placement with the floorplan, cell, mesh and scan checks, the other checks on their bad inputs, equivalence of the placed netlist, and the early sign-off runs of every build |
-| `make signoff` | the seven builds to GDS, each with the project's checks and the whole sign-off run |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants of the frozen RTL and of the tile-number patch, the counter's own mutants, the unit bench, the four-state reset run, the flow through placement with the floorplan, cell, mesh and scan checks, the other checks on their bad inputs, equivalence of the placed netlist, and the early sign-off runs of every build, and the speed grade laid out to its final netlist with the load, capture and unload check and its bad inputs |
+| `make signoff` | the seven builds to GDS, each with the project's checks and the whole sign-off run, and the load, capture and unload check of the four builds that a top takes |
 | `make synth floorplan place cts route finish gds` | the frozen build stage by stage into `build/psd_top/` |
 | `make kit eco` | the kit update into `build/kit/` and the ECO into `build/psd_top_eco/` |
 | `make recovery` | the recovery build into `build/psd_top_recovery/` |
@@ -153,7 +164,9 @@ dates. The test command is `make ci`.
 | `make check-grid check-grid-placed check-grid-fast` | the regrid and speed grade layouts against the grid plan |
 | `make grid-estimate` | the grid plan's drop on the recovery placement |
 | `make eco-start` | the frozen layout timed under the updated kit |
-| `make handoff` | the views of every build into `handoff/` of its build folder |
+| `make handoff` | the views of every build into `handoff/` of its build folder, with the capture mode's models and constraints and the `scan_en` figures |
+| `make scan-capture scan-capture-bad CAPTURE_NETLIST=...` | load, capture and unload on one netlist, and the check's two bad inputs |
+| `make check-masks-spare` | the spare build's masks before and after its scan enable stage |
 | `make handoff-trial` | the views tried in a trial top |
 | `make handoff-trial-bad handoff-trial-layout-bad handoff-check-bad` | the spoiled cases of the trial and of the index bits' views, each of which must fail |
 | `make handoff-trial-drivers` | the models timed with other clock drivers |
