@@ -613,9 +613,10 @@ R84   medium    Nothing but prose limits a capture cycle  The rule is given in t
                 and core registers clock 185 ps after     together is not supported.
                 APB ones at SS.
 R85   medium    A top could not time scan_en at the       The hand-off writes capture-mode models   run 48: capture models of
-                block: only the functional and shift      at each corner beside the constraints,    every build pass the view
-                modes had models, and both hold it        and the integration notes give the        check
-                constant.                                 window of scan_en at each corner.
+                block: only the functional and shift      at each corner beside the constraints,    every build match flat timing
+                modes had models, and both hold it        the trial top compares them with flat     in the trial top, 0 faults in
+                constant.                                 timing, and the integration notes give    63 comparisons
+                                                          the window of scan_en at each corner.
 R86   low       The interface listed scan_en as static    The port table and section 7 give the     interface, sections 1 and 7
                 and covered only shift.                   capture rules.
 R87   low       Sign-off held every functional port to    Per-interface entries for both test       run 48: sdc check

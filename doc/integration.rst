@@ -668,7 +668,11 @@ build, which has 9,139: the SE pins of the 9,098 scan flops (9,106) and
 of the 33 clock gates. The spare flops' SE pins are tied and are no loads. The capture
 models carry ``scan_en`` with setup and hold arcs to each clock, and the
 capture constraints read as the shift constraints do, with ``scan_en``
-free.
+free. In the trial top of run 48, with ``scan_en`` driven from the top's
+registers on the three clocks within the block's budget, the capture
+models of every build agreed with flat timing at every pin within the
+bars of section 13.2 (model less flat from -4.70 to +0.80 ps, and within
+0.6 ps on ``scan_en``).
 
 
 9. What was not checked
@@ -680,8 +684,6 @@ loads and constraints given there. The following was not checked.
 * Capture at the functional clock rates is not constrained, and two
   domains pulsed in one capture cycle are not timed for hold across the
   crossings.
-* The capture models were not compared with the netlist in the trial top,
-  as the functional and shift models were.
 * The reset distribution takes no part in capture, since both resets are
   held, so no capture pattern covers it.
 * The comparison takes one figure a pin, the worst over every clock that

@@ -430,7 +430,7 @@ and unloaded in shift mode. The capture cycle keeps the following rules.
   edge. Its input delay is 0 to 50% of the period after the mean clock
   arrival of each of the three domains, so it must settle before the
   capture edge and hold after it by the figures of the integration notes,
-  section 8.
+  section 8.1.
 * Exactly one of ``core_clk``, ``mesh_clk`` and ``apb_pclk`` is pulsed in a
   capture cycle. The crossings between the APB and core domains have no
   hold check, so two domains pulsed together can capture wrong data.

@@ -143,7 +143,13 @@ on a ``scan_en`` path is 14.8 ps at FF in the regrid build, at the SE pin
 of ``u_core_rst_sync.first_q`` with the input delay on ``apb_pclk``, and
 the slowest edge at an SE pin is 290 ps (ECO build, SS), under the cells'
 320 ps. Every capture model and capture constraint file of every build
-passed the view check.
+passed the view check. The trial top (``make handoff-trial``, with
+``scan_en`` free and timed from the top's test controller in capture,
+``tests/cases/timing/psd_wrap.capture.sdc``) compared the models of all
+three modes with flat timing at every corner on the views of run 48: 63
+comparisons of 3,512 checks each (3,528 in the tile-number build), 0
+faults, with model less flat from -4.70 ps to +0.80 ps over every pin; on
+``scan_en`` itself the models read within 0.6 ps of flat timing.
 
 5. Load, capture and unload (run 49)
 ====================================
@@ -167,7 +173,5 @@ position. A whole run took 6 to 11 s of simulation after compiling, about
   SIGNOFF_FLAGS=--release``, ``make handoff``, the trial and the load,
   capture and unload runs) has not been made. Run 48 used ``--record``,
   which sign-off runs apart from the release bars.
-* The trial top compares only the functional and shift models with flat
-  timing; the capture models were checked by the view check alone.
 * The simulation has no cell delays, so it checks the scan function, not
   its timing, and its 24 random patterns give no fault coverage.

@@ -16,7 +16,7 @@ import fnmatch
 import sys
 
 CHECKS = ("setup", "hold")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 INTERFACES = (
     ("ingress", ("s_pil_*",)),
     ("egress", ("m_bev_*", "m_idx_*")),
@@ -82,12 +82,13 @@ def read_rules(path, mode):
             if not text:
                 continue
             fields = text.split(None, 3)
-            if len(fields) != 4 or fields[0] not in MODES + ("both",):
+            modes = MODES if fields[0] == "all" else tuple(fields[0].split(","))
+            if len(fields) != 4 or any(name not in MODES for name in modes):
                 fail(f"{path} line {number} cannot be read: {line.rstrip()}")
             checks = fields[1].split(",")
             if any(check not in CHECKS for check in checks):
                 fail(f"{path} line {number} names an unknown check: {fields[1]}")
-            if fields[0] in (mode, "both"):
+            if mode in modes:
                 rules.append((checks, fields[2], fields[3]))
     return rules
 

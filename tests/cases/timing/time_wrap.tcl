@@ -10,7 +10,7 @@ set mode     $::env(WRAP_MODE)
 set views    [file normalize $::env(WRAP_VIEWS)]
 set output   $::env(WRAP_OUT)
 
-if {$view ni {flat model} || $corner ni {SS TT FF} || $mode ni {func shift}} {
+if {$view ni {flat model} || $corner ni {SS TT FF} || $mode ni {func shift capture}} {
   error "time_wrap: view $view, corner $corner, mode $mode"
 }
 

@@ -118,7 +118,6 @@ these:
 - In capture both resets are held, so no capture pattern covers the reset distribution; timed as synchronous inputs they would miss hold at the synchronizers' first stages by up to 9.2 ps.
 - Exactly one domain may be pulsed in a capture cycle, a rule of the test controller that no check of the block enforces.
 - Registers that load an SRAM's read data capture a word that no pattern sets.
-- The capture models were checked by the view check only, not against flat timing in the trial top.
 - Spare flops are clocked by the nearest leaves of their cluster's clock, not left off the trees, since sign-off refuses a register without a clock.
 - The clusters of banks 0 and 2 sit 20 to 38 um from their banks' registers, at the ends of full channels.
 - The tile number takes the core reset at the root of its tree, which costs every core reset endpoint about 20 ps (all keep over 100 ps).
