@@ -89,7 +89,8 @@ handoff-check-bad:
 TRIAL_CASES := tests/cases/timing
 
 # Every build's models against its flat netlist, one session a view, mode
-# and corner, then the comparison of each pair. Every pair is compared
+# and corner (the capture mode with scan_en timed), then the comparison of
+# each pair. Every pair is compared
 # before the step fails, so that the table holds all of them. A third
 # argument names the top's own constraints, read as NAME.MODE.sdc in
 # place of psd_wrap.MODE.sdc, and a fourth the rules of untimed pins in
@@ -101,7 +102,7 @@ define trial_timing
 	cmp $(1)/trial/psd_wrap.v.check $(TRIAL_CASES)/psd_wrap.v
 	rm -f $(1)/trial/timing.csv
 	status=0; \
-	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	for mode in func shift capture; do for corner in $(HANDOFF_CORNERS); do \
 	  for view in flat model; do \
 	    WRAP_VIEW=$$view WRAP_CORNER=$$corner WRAP_MODE=$$mode WRAP_VIEWS=$(1)/handoff \
 	    WRAP_SPEF=$(1)/trial/psd_wrap.spef WRAP_OUT=$(1)/trial/$${mode}_$${corner}_$$view.csv \
