@@ -107,8 +107,10 @@ Release 1.5 is commit 14f9787 (run 46). The commits after it add the scan
 capture mode to every build: its constraints, the scan enable stage, the
 capture views of the hand-off and the load, capture and unload check. Runs
 47 to 49 ([runs/16_capture.rst](runs/16_capture.rst)) ran in a working
-build folder at commits 9607268 and 62a415d; the figures above are theirs,
-and later commits change documents and run records only. Release 1.6
+build folder at commits 9607268 (layouts, sign-off and hand-off), 62a415d
+(load, capture and unload) and 7e28102 (the trial top in all three
+modes); the figures above are theirs, and later commits change documents
+and run records only. Release 1.6
 has not been made: its run of the release sign-off, hand-off, trial and
 capture checks on a clean checkout is open. Nothing stands in
 `signoff/pending`. The open items of the builds that a top takes are
