@@ -1080,9 +1080,10 @@ times the block flat, or merges its GDS, takes the speed grade's netlist,
 parasitics, constraints and GDS as well, since its cells differ.
 
 The RTL, the testbench and the functional constraints of the other builds
-are unchanged. The speed grade has its own functional constraints, equal to
-the others except for the core period and its setup uncertainty, and is
-synthesized from the frozen RTL against them. No timing exception is added
+are unchanged. The speed grade's functional constraints set only the core
+period and its setup uncertainty and read every other line from the other
+builds' file, and the speed grade is synthesized from the frozen RTL
+against them. No timing exception is added
 for the new period.
 
 
