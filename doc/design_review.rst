@@ -615,7 +615,7 @@ R84   medium    Nothing but prose limits a capture cycle  The rule is given in t
 R85   medium    A top could not time scan_en at the       The hand-off writes capture-mode models   run 48: capture models of
                 block: only the functional and shift      at each corner beside the constraints,    every build match flat timing
                 modes had models, and both hold it        the trial top compares them with flat     in the trial top, 0 faults in
-                constant.                                 timing, and the integration notes give    63 comparisons
+                constant.                                 timing, and the integration notes give    21 capture comparisons
                                                           the window of scan_en at each corner.
 R86   low       The interface listed scan_en as static    The port table and section 7 give the     interface, sections 1 and 7
                 and covered only shift.                   capture rules.

@@ -38,8 +38,8 @@ them in a working build folder at commits 9607268 and 62a415d; release
 * The hand-off writes capture-mode models and constraints and the
   ``scan_en`` figures of every build, and the integration notes give the
   window of ``scan_en`` at the pin (section 8.1). The trial top compares
-  the capture models with flat timing as it does the other two modes: 63
-  comparisons, 0 faults.
+  the capture models with flat timing as it does the other two modes: 21
+  capture comparisons of 63, 0 faults.
 * A load, capture and unload simulation of the four builds that a top
   takes passed with no mismatch in 218,352 bits each and failed on both of
   its bad inputs (run 49).

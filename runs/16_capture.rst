@@ -147,9 +147,9 @@ passed the view check. The trial top (``make handoff-trial``, with
 ``scan_en`` free and timed from the top's test controller in capture,
 ``tests/cases/timing/psd_wrap.capture.sdc``) compared the models of all
 three modes with flat timing at every corner on the views of run 48, at
-commit 7e28102: 63
-comparisons of 3,512 checks each (3,528 in the tile-number build), 0
-faults, with model less flat from -4.70 ps to +0.80 ps over every pin; on
+commit 7e28102: 63 comparisons with 0 faults, 21 of them in capture with
+3,512 checks each (3,528 in the tile-number build). In capture the model
+less flat runs from -4.70 ps to +0.80 ps over every pin, and on
 ``scan_en`` itself the models read within 0.6 ps of flat timing.
 
 5. Load, capture and unload (run 49)
