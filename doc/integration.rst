@@ -641,12 +641,12 @@ first cell is the pin's buffer.
 
 The window of ``scan_en`` at the pin is given in the following table for
 each build, counted from the tester's edge at the clock pins, from the
-hand-off steps of run 48, with the edge at the same time on the three
-clock pins; a skew between them at the top adds to the hold figure. Settle
-is the time by which ``scan_en`` must be stable before the capture edge at
-SS, and hold the time for which it must stay after the capture edge, the
-larger of SS and FF. The last column is the block's own worst hold slack
-on a ``scan_en`` path.
+hand-off steps of run 48 (equal in run 50, release 1.6), with the edge at
+the same time on the three clock pins; a skew between them at the top adds
+to the hold figure. Settle is the time by which ``scan_en`` must be stable
+before the capture edge at SS, and hold the time for which it must stay
+after the capture edge, the larger of SS and FF. The last column is the
+block's own worst hold slack on a ``scan_en`` path.
 
 ===========  ==================  ===============  ===========================
 Build        Settle before (ps)  Hold after (ps)  Worst hold slack at FF (ps)

@@ -13,13 +13,26 @@ first, with its commit, the run that signed it off, what it changed and its
 open and weak points.
 
 
-1. Since release 1.5
-====================
+1. Release 1.6
+==============
 
-The commits after release 1.5 add the scan capture mode to every build
-(specification, section 17). Runs 47 to 49 (``runs/16_capture.rst``) ran
-them in a working build folder at commits 9607268 and 62a415d; release
-1.6 has not been made from a clean checkout.
+Release 1.6 is commit 9de7f4e. Run 50 is ``make signoff
+SIGNOFF_FLAGS=--release`` (with the load, capture and unload runs of the
+four builds that a top takes), ``make handoff``, ``make handoff-trial``
+with its spoiled cases, the grid checks, the path classes, the drop
+estimate and the tile-number bench with its mutants on a clean checkout of
+it (``runs/16_capture.rst``, section 6). It gave SIGNOFF PASS for the seven
+configurations with the release bars. Ahead of the scan enable stage, the
+frozen, recovery and regrid builds, the speed grade and the spare build
+are equal byte for byte to release 1.5 in their synthesized netlists
+(the spare build takes the speed grade's), tree and routed databases and
+finished layouts; the final layouts of all seven builds, all
+views and every sign-off figure equal those of the working run 48, and
+the LEF abstracts those of release 1.5. Later commits change documents
+and run records only.
+
+Release 1.6 adds the scan capture mode to every build (specification,
+section 17), first laid out and signed off in runs 47 to 49:
 
 * The capture mode reads the shift mode's constraints and frees
   ``scan_en``; every configuration has the mode, a reset crossing entry for
@@ -32,17 +45,18 @@ them in a working build folder at commits 9607268 and 62a415d; release
   new cells in the frozen, recovery and regrid builds, two in the speed
   grade, and two of its own spares, in metal alone, in the spare build.
   The ECO and tile-number builds take them with their start databases.
-* All seven builds signed off with the capture mode (run 48), with their
-  functional and shift figures those of release 1.5 but in the spare and
-  tile-number builds, which moved by up to 0.6 ps.
+* All seven builds signed off with the capture mode (runs 48 and 50), with
+  their functional and shift figures those of release 1.5 but in the spare
+  and tile-number builds, which moved by up to 0.6 ps.
 * The hand-off writes capture-mode models and constraints and the
   ``scan_en`` figures of every build, and the integration notes give the
   window of ``scan_en`` at the pin (section 8.1). The trial top compares
   the capture models with flat timing as it does the other two modes: 21
   capture comparisons of 63, 0 faults.
 * A load, capture and unload simulation of the four builds that a top
-  takes passed with no mismatch in 218,352 bits each and failed on both of
-  its bad inputs (run 49).
+  takes passed with no mismatch in 218,352 bits each (218,544 in the
+  tile-number build) and failed on both of its bad inputs (runs 49 and
+  50).
 * The speed grade's functional constraints set only its core period and
   setup uncertainty and read every other line from the other builds'
   file; the synthesized netlists and views are unchanged by it.

@@ -1577,7 +1577,7 @@ The tester drives ``core_clk``, ``mesh_clk`` and ``apb_pclk`` from its one
 and the same edges at their pins. The constraints time them as related
 clocks. Their trees differ in insertion delay, which appears as skew
 between the domains, as given in the following table for the regrid build
-(sign-off's figures of run 48).
+(sign-off's figures of run 48, equal in run 50, release 1.6).
 
 ==========  =============  =============
 Clock       Mean at SS     Mean at FF
@@ -1684,7 +1684,7 @@ database, so its stage finds the pin buffered and changes nothing, and the
 tile-number ECO, which runs no such stage, starts from the spare build's.
 The finished layout ahead of the stage is kept as ``6_finish``. The
 figures of each build are given in the following table, from the hand-off
-step of run 48. Cells counts the buffers and inverters of the tree, with
+step of run 48, equal in run 50 (release 1.6). Cells counts the buffers and inverters of the tree, with
 the delay cells in parentheses (in the ECO build the frozen build's, in
 the spare and tile-number builds two spares). Latency runs from the pin to
 the earliest and the latest SE pin, slew is the slowest at an SE pin at SS
@@ -1734,7 +1734,8 @@ the map against the netlist. The simulation has no cell delays, so it
 checks the scan function and not its timing. The two bad inputs must each
 fail with their own message (``make scan-capture-bad``): the map with two
 positions of chain 3 exchanged, and ``scan_en`` falling 1 ns after the
-capture edge. The results of run 49 are given in the following table, with
+capture edge. The results of run 49, equal in run 50 (release 1.6) but
+for their run times, are given in the following table, with
 the flops that the pulses changed in the reference, summed over each
 domain's eight patterns (core, mesh, APB), the map faults of the
 exchanged positions, and the mismatches with the late enable.
@@ -1753,7 +1754,8 @@ tile number  9,106  8, 8, 8   218,544  0       0        9,109, 4,302, 115   48  
 
 Every build signed off with the capture mode in run 48 (``signoff run
 --record``, which sign-off runs apart from the release bars, in a working
-build folder). The following table gives the capture mode's worst slack of
+build folder), and again with the release bars in run 50 on a clean
+checkout (release 1.6), with every figure equal. The following table gives the capture mode's worst slack of
 any path at SS and FF, and the functional setup at SS and hold at FF
 against those of release 1.5, all in ps. Setup in capture is set by
 ``scan_en`` in every build, and capture hold by the same internal or port

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 ==================================================
-Runs 47 to 49: scan capture mode in every build
+Runs 47 to 50: scan capture mode in every build
 ==================================================
 
 Release 1.5 held ``scan_en`` and ``test_mode`` by case analysis in both of
@@ -12,8 +12,9 @@ nowhere. The capture mode (specification, section 17) is the shift mode's
 constraints with ``scan_en`` freed. Run 47 timed it on the layouts of
 release 1.5, run 48 laid out the scan enable stage of every build and
 signed off all seven in a working build folder, and run 49 is the load,
-capture and unload simulation of the four builds that a top takes. The
-release run on a clean checkout has not been made yet.
+capture and unload simulation of the four builds that a top takes. Run
+50 made all of it again on a clean checkout of commit 9de7f4e with the
+release bars; it is release 1.6.
 
 1. Capture mode on the release 1.5 layouts (run 47)
 ===================================================
@@ -167,12 +168,129 @@ none elsewhere, and ``scan_en`` falling 1 ns after the capture edge gave
 position. A whole run took 6 to 11 s of simulation after compiling, about
 25 s with the bad inputs.
 
-6. What was not run
+6. Release 1.6 (run 50)
+=======================
+
+Run 50 is the release run on a clean checkout of commit 9de7f4e with an
+empty build folder, the steps one after another (the layout stages at a
+pinned 8 threads, the hand-off at 4), each of which ended with status 0:
+
+==========================================================  =======
+Step                                                        Seconds
+==========================================================  =======
+``make signoff SIGNOFF_FLAGS=--release``                    8,314
+``make handoff``                                            1,807
+``make handoff-trial``                                      240
+``make handoff-trial-bad``                                  164
+``make handoff-check-bad``                                  0
+``make handoff-trial-layout-bad``                           18
+``make handoff-trial-drivers``                              15
+``make handoff-trial-loop``                                 4
+``make pictures trial-pictures``                            70
+``make check-abstract``                                     46
+grid checks (regrid, speed grade, spare, bad cases)         20
+``make fast-paths``                                         5
+``make fast-start``                                         756
+``make grid-estimate``                                      94
+``make tile-bench tile-mutants``                            7
+==========================================================  =======
+
+``make signoff`` built all seven layouts from synthesis, ran the
+project's checks of each build, the load, capture and unload runs of the
+regrid, speed grade, spare and tile-number builds with their bad inputs,
+and sign-off with the release bars, one build at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS psd_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_regrid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_tile_number: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check, not applicable in run 48, passed in each build against
+``runs/signoff.csv``. The outputs were compared file by file (``cmp``;
+GDS record by record with the date records blanked):
+
+* Against run 46 (release 1.5): the synthesized netlists of every build
+  that synthesizes (the ECO build does not), and the tree and routed
+  databases of the frozen, recovery and regrid builds, the speed grade
+  and the spare build, are equal byte for byte. The finished layouts
+  ahead of the scan enable stage (``6_finish`` database, DEF, netlist and
+  SPEF) of those five builds are equal byte for byte to run 46's final
+  ones. The ECO and tile-number builds' ``6_finish`` files differ from
+  run 46's final ones, since they start from the frozen and spare
+  builds' final databases, which now hold the scan enable cells.
+* Against run 48 (working folder): the final database, DEF, netlist and
+  SPEF of all seven builds are equal byte for byte, the GDS files equal
+  but for their dates, and every hand-off view of every build is equal
+  (SPEF without its date line, GDS without dates), capture files
+  included. Every sign-off figure equals run 48's but the bench's
+  simulation time, so the tables of sections 3 and 4 and of the
+  specification, section 17.4, stand for run 50. The LEF abstracts are
+  equal to run 46's; the other views differ from run 46's through the
+  scan enable stage (for example the regrid build's mean ``core_clk``
+  arrival at SS moved from 242.41 to 242.45 ps, and every port delay of
+  its standalone constraints with it).
+
+Capture-mode timing and the ``scan_en`` network of run 50 are given in
+the following table, in ps, from sign-off (capture setup and hold, the
+worst of all endpoints in the mode) and from the hand-off's trace of the
+``scan_en`` tree (the rest). Cells counts the tree's buffers and
+inverters with its HB4xp67 delay cells in parentheses; latency is to the
+latest SE pin; setup and hold are the worst ``scan_en`` paths; settle and
+hold are the window at the pin, the larger of SS and FF (specification,
+section 17.4).
+
+===========  ====================  ===================  =====  =======  ==============  ============  ========  =============  =============
+Build        Capture setup SS, FF  Capture hold SS, FF  Loads  Cells    Latency SS, FF  Slew SS, FF   Setup SS  Hold SS, FF    Settle, hold
+===========  ====================  ===================  =====  =======  ==============  ============  ========  =============  =============
+frozen       +3,017.4, +3,764.6    +17.3, +4.0          9,131  406 (3)  1,613.4, 887.9  274.2, 223.6  +3,017.1  +64.8, +16.6   1,741.2, 25.8
+ECO          +2,985.8, +3,750.4    +16.9, +5.4          9,131  406 (3)  1,643.0, 901.4  289.8, 227.5  +2,987.3  +69.0, +18.2   1,769.3, 23.9
+recovery     +3,035.9, +3,760.8    +19.2, +3.4          9,131  433 (3)  1,599.4, 887.6  289.1, 243.3  +3,034.2  +73.1, +18.9   1,725.8, 22.4
+regrid       +3,039.3, +3,764.7    +19.0, +4.4          9,131  433 (3)  1,598.0, 886.9  266.1, 222.8  +3,037.7  +60.3, +14.8   1,719.9, 28.1
+speed grade  +2,835.9, +3,693.8    +20.4, +5.8          9,131  289 (2)  1,794.3, 961.5  260.0, 230.2  +2,836.4  +104.6, +33.3  1,892.2, 24.3
+spare        +2,843.6, +3,696.4    +19.1, +5.3          9,131  294 (2)  1,786.4, 958.6  262.5, 255.2  +2,843.6  +96.7, +27.5   1,883.6, 30.7
+tile number  +2,841.2, +3,696.9    +19.1, +6.2          9,139  294 (2)  1,788.2, 959.3  262.5, 255.2  +2,841.7  +99.4, +28.5   1,885.4, 28.5
+===========  ====================  ===================  =====  =======  ==============  ============  ========  =============  =============
+
+Capture hold in the mode as a whole is set by the same internal paths as
+in the functional and shift modes; the worst ``scan_en`` hold path is
+14.8 ps at FF in the regrid build, at the SE pin of
+``u_core_rst_sync.first_q`` with the input delay on ``apb_pclk``, and the
+slowest edge at an SE pin is 289.8 ps (ECO build, SS), under the cells'
+320 ps.
+
+Load, capture and unload, inside ``make signoff`` (seed 1, 24 patterns, 8
+per domain):
+
+===========  =============  ==========  =======  ===================  =======================
+Build        Bits compared  Mismatches  Unknown  Chain order swapped  ``scan_en`` late
+===========  =============  ==========  =======  ===================  =======================
+regrid       218,352        0           0        FAIL, 42 map faults  FAIL, 36,363 mismatches
+speed grade  218,352        0           0        FAIL, 42 map faults  FAIL, 36,483 mismatches
+spare        218,352        0           0        FAIL, 42 map faults  FAIL, 36,483 mismatches
+tile number  218,544        0           0        FAIL, 48 map faults  FAIL, 36,378 mismatches
+===========  =============  ==========  =======  ===================  =======================
+
+Each good run reported ``CAPTURE PASS`` and each bad input ``CAPTURE
+FAIL`` for its own reason (map faults in chain 3 only; mismatches with
+the pulsed chains shifted by one). The logs of the good runs equal run
+49's but for their run times.
+
+The trial top (``make handoff-trial``) compared the models of all seven
+builds with flat timing in the three modes at SS, TT and FF: 63
+comparisons, 0 faults, 21 of them in capture. Its spoiled cases, the view
+step's bad inputs and the layout trial's bad cases failed as each is meant
+to, and the driver sweep and the loop check passed. The path classes of
+the speed grade and of its starting point, the drop estimate and the grid
+checks printed the same lines as in run 46, and the tile-number bench
+passed with 0 of its 7 counter mutants surviving.
+
+7. What was not run
 ===================
 
-* Release 1.6 from a clean checkout (``make signoff
-  SIGNOFF_FLAGS=--release``, ``make handoff``, the trial and the load,
-  capture and unload runs) has not been made. Run 48 used ``--record``,
-  which sign-off runs apart from the release bars.
 * The simulation has no cell delays, so it checks the scan function, not
   its timing, and its 24 random patterns give no fault coverage.

@@ -65,6 +65,7 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 47   (i)      capture mode  +119.8         0         -197.8     n/a       n/a  55.7       16_capture.rst
 48   9607268  scan enable   (j)            0         (j)        0         0    (j)        16_capture.rst
 49   62a415d  capture sim   n/a            n/a       n/a        n/a       n/a  n/a        16_capture.rst
+50   9de7f4e  release x7    (j)            0         (j)        0         0    (j)        16_capture.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -83,7 +84,8 @@ both modes at SS and FF. Run 31 is timed by the flow's own extraction, and
 its DRC column is the router's count. (i) The regrid layout of run 46
 with the capture mode added at commit 7f9a68f; hold is the capture mode's
 worst, on a ``scan_en`` path. (j) All seven builds with the scan enable
-stage, each as its sign-off run gives it (runs/16_capture.rst, section 3).
+stage, each as its sign-off run gives it (runs/16_capture.rst, sections
+3 and 6); run 50 gave every figure of run 48.
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
@@ -109,7 +111,9 @@ checkout; it is release 1.5. Run 47 timed the capture mode on release
 1.5's layouts, run 48 laid out the scan enable stage of every build and
 signed off all seven in a working build folder with ``--record``, and run
 49 simulated load, capture and unload on the four builds that a top
-takes. Run 35 is the regrid layout of run 34,
+takes. Run 50 rebuilt and signed off all seven builds with the release
+bars on a clean checkout, with the hand-off, the trial and the load,
+capture and unload runs; it is release 1.6. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 

@@ -14,7 +14,7 @@ index entry on the index stream's top byte.
 
 ![Placement of the tile-number build](runs/tile_number_spares.png)
 
-Tile-number build (run 46, drawn the same from run 48): standard cells
+Tile-number build (run 46, drawn the same from runs 48 and 50): standard cells
 grey, SRAM macros dark, the ten spare clusters red and the 62 spares that
 the metal-only ECO wired in blue (top centre, at the index stream
 register).
@@ -41,12 +41,12 @@ placed after its clock tree, and the tile-number build is a metal-only ECO
 on it that changes no cell, place or base layer. Every build ends with a
 stage that buffers the `scan_en` pin and holds it with delay cells for the
 scan capture mode; the spare build does so with two of its own spares, in
-metal alone. Run 48 signed off all seven in a working build folder with
-the layout scripts and sign-off settings of commit 9607268, in three
-modes, functional, scan shift and scan capture, and run 49 simulated load,
-capture and unload on the four builds that a top takes at commit 62a415d. Timing has extracted parasitics, 5% OCV and the specification's
-uncertainty, with the updated kit's wire values in all but the frozen
-build.
+metal alone. Release 1.6 (run 50, a clean checkout of commit 9de7f4e)
+signed off all seven with the release bars in three modes, functional,
+scan shift and scan capture, and simulated load, capture and unload on the
+four builds that a top takes. Timing has extracted parasitics, 5% OCV
+and the specification's uncertainty, with the updated kit's wire values in
+all but the frozen build.
 
 | Target | Specification | Frozen | ECO | Recovery | Regrid | Speed grade | Spare | Tile number |
 |---|---|---|---|---|---|---|---|---|
@@ -103,20 +103,18 @@ paths that return into the block (12.2).
 
 ## Current state
 
-Release 1.5 is commit 14f9787 (run 46). The commits after it add the scan
-capture mode to every build: its constraints, the scan enable stage, the
-capture views of the hand-off and the load, capture and unload check. Runs
-47 to 49 ([runs/16_capture.rst](runs/16_capture.rst)) ran in a working
-build folder at commits 9607268 (layouts, sign-off and hand-off), 62a415d
-(load, capture and unload) and 7e28102 (the trial top in all three
-modes); the figures above are theirs, and later commits change documents
-and run records only. Release 1.6
-has not been made: its run of the release sign-off, hand-off, trial and
-capture checks on a clean checkout is open. Nothing stands in
-`signoff/pending`. The open items of the builds that a top takes are
-these:
+Release 1.6 is commit 9de7f4e (run 50,
+[runs/16_capture.rst](runs/16_capture.rst)); the figures above are its
+own, and later commits change documents and run records only. It adds the
+scan capture mode to every build: its constraints, the scan enable stage,
+the capture views of the hand-off and the load, capture and unload check.
+Ahead of the scan enable stage, the layouts of the frozen, recovery and
+regrid builds, the speed grade and the spare build are release 1.5's byte
+for byte; the ECO and tile-number builds start from databases that hold
+the stage's cells. The final layouts, views and figures equal those of
+the working runs 48 and 49. Nothing stands in `signoff/pending`. The open items of the
+builds that a top takes are these:
 
-- Release 1.6 is not yet signed off from a clean checkout with the release bars.
 - In capture both resets are held, so no capture pattern covers the reset distribution; timed as synchronous inputs they would miss hold at the synchronizers' first stages by up to 9.2 ps.
 - Exactly one domain may be pulsed in a capture cycle, a rule of the test controller that no check of the block enforces.
 - Registers that load an SRAM's read data capture a word that no pattern sets.
