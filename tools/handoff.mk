@@ -17,10 +17,10 @@ HANDOFF_STEPS := views \
                  check
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast handoff-spare \
-        handoff-tile-number
+        handoff-tile-number handoff-lowpower
 
 handoff: handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast handoff-spare \
-         handoff-tile-number
+         handoff-tile-number handoff-lowpower
 
 # One laypnr session a step, given the results folder and the build
 define handoff_views
@@ -60,6 +60,9 @@ handoff-spare: $(call HANDOFF_INPUTS,$(SPARE_DIR),spare,$(FAST_SDC))
 # The views step fails where the tile-number build has no eco_changes.txt.
 handoff-tile-number: $(call HANDOFF_INPUTS,$(TILE_DIR),tile_number,$(FAST_SDC))
 	$(call handoff_views,$(TILE_DIR),tile_number)
+
+handoff-lowpower: $(call HANDOFF_INPUTS,$(LOWPOWER_DIR),lowpower)
+	$(call handoff_views,$(LOWPOWER_DIR),lowpower)
 
 # The check step must refuse the tile-number build's models checked as
 # the spare build's, and the spare build's checked as the tile-number
@@ -125,6 +128,7 @@ handoff-trial-timing:
 	$(call trial_timing,$(FAST_DIR),fast,psd_wrap_fast)
 	$(call trial_timing,$(SPARE_DIR),spare,psd_wrap_fast)
 	$(call trial_timing,$(TILE_DIR),tile_number,psd_wrap_fast,$(TRIAL_CASES)/untimed_tile_number.txt)
+	$(call trial_timing,$(LOWPOWER_DIR),lowpower)
 
 handoff-trial: handoff-trial-timing handoff-trial-layout check-abstract
 
@@ -185,6 +189,7 @@ handoff-trial-layout:
 	$(call trial_layout,$(FAST_DIR),fast,regular)
 	$(call trial_layout,$(SPARE_DIR),spare,regular)
 	$(call trial_layout,$(TILE_DIR),tile_number,regular)
+	$(call trial_layout,$(LOWPOWER_DIR),lowpower,regular)
 
 # Each fault of the trial script must fail the session on its own bars,
 # given after the colon. A block placed off the tracks' lattice must fail

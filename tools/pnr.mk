@@ -432,3 +432,69 @@ $(TILE_DIR)/6_final.odb: $(SPARE_DIR)/6_final.odb $(TILE_DIR)/eco_plan.tcl $(STA
 	  $(PNR) $(PNR_FLAGS) flow/tile_number.tcl 2>&1 | tee $(LOG_DIR)/tile_number.log
 
 $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Low-power build: the regrid recipe on the clock-gated netlist
+# ----------------------------------------------------------------------
+
+# The floorplan is made as the speed grade's is, so that outline, macros,
+# pins and grid are the regrid build's, and every stage is the regrid
+# build's.
+LOWPOWER_ENV       = RESULTS_DIR=$(LOWPOWER_DIR)$(1) REPORTS_DIR=$(REPORT_DIR)/lowpower UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+                     HOLD_REPAIR_TCL=tools/hold_repair.tcl \
+                     FLOORPLAN_START=$(LOWPOWER_DIR)/base/2_floorplan.odb
+
+define run_lowpower_stage
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/lowpower
+	$(call LOWPOWER_ENV,$(3)) $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/lowpower_$(2).log
+endef
+
+STAMP_INPUTS_lowpower_base      := $(FUNC_SDC) $(FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_lowpower_floorplan := $(FUNC_SDC) $(REGRID_FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_lowpower_place     := $(FUNC_SDC) $(RECOVERY_PLACE_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_lowpower_cts       := $(FUNC_SDC) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_lowpower_route     := $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_TCL) tools/hold_repair.tcl \
+                                   $(RECOVERY_KIT)
+STAMP_INPUTS_lowpower_final     := $(FUNC_SDC) $(SHIFT_SDC) $(ECO_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_lowpower_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
+
+$(addprefix $(STAMP_DIR)/lowpower_,base.sha floorplan.sha place.sha cts.sha route.sha final.sha scan_enable.sha): \
+  $(RECOVERY_KIT)
+
+.PHONY: lowpower lowpower-place lowpower-cts
+
+lowpower:       $(LOWPOWER_DIR)/6_final.odb
+lowpower-place: $(LOWPOWER_DIR)/3_place.odb
+lowpower-cts:   $(LOWPOWER_DIR)/5_cts.odb
+
+$(LOWPOWER_DIR)/base/1_synth.v: $(LOWPOWER_DIR)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LOWPOWER_DIR)/base/2_floorplan.odb: $(LOWPOWER_DIR)/base/1_synth.v $(STAMP_DIR)/lowpower_base.sha
+	$(call run_lowpower_stage,flow/floorplan.tcl,2_floorplan_base,/base)
+
+$(LOWPOWER_DIR)/2_floorplan.odb: $(LOWPOWER_DIR)/base/2_floorplan.odb $(STAMP_DIR)/lowpower_floorplan.sha
+	$(call run_lowpower_stage,flow/floorplan_regrid.tcl,2_floorplan)
+
+$(LOWPOWER_DIR)/3_place.odb: $(LOWPOWER_DIR)/2_floorplan.odb $(STAMP_DIR)/lowpower_place.sha
+	$(call run_lowpower_stage,flow/place_recovery.tcl,3_place)
+
+$(LOWPOWER_DIR)/5_cts.odb: $(LOWPOWER_DIR)/3_place.odb $(STAMP_DIR)/lowpower_cts.sha
+	$(call run_lowpower_stage,flow/cts_recovery.tcl,5_cts)
+
+$(LOWPOWER_DIR)/6_route.odb: $(LOWPOWER_DIR)/5_cts.odb $(STAMP_DIR)/lowpower_route.sha
+	$(call run_lowpower_stage,flow/route.tcl,6_route)
+
+$(LOWPOWER_DIR)/6_finish.odb: $(LOWPOWER_DIR)/6_route.odb $(STAMP_DIR)/lowpower_final.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/lowpower
+	$(call LOWPOWER_ENV,) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(LOWPOWER_DIR)/6_route.odb ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/lowpower_6_finish.log
+
+$(LOWPOWER_DIR)/6_final.odb: $(LOWPOWER_DIR)/6_finish.odb $(STAMP_DIR)/lowpower_scan_enable.sha
+	$(call scan_enable_stage,$(LOWPOWER_DIR),$(REPORT_DIR)/lowpower,$(ECO_KIT_DIR),lowpower_6_final)
+
+$(LOWPOWER_DIR)/2_floorplan.def: $(LOWPOWER_DIR)/2_floorplan.odb
+$(LOWPOWER_DIR)/3_place.def: $(LOWPOWER_DIR)/3_place.odb
+$(LOWPOWER_DIR)/5_cts.def: $(LOWPOWER_DIR)/5_cts.odb
+$(LOWPOWER_DIR)/6_final.def $(LOWPOWER_DIR)/6_final.v $(LOWPOWER_DIR)/6_final.spef: $(LOWPOWER_DIR)/6_final.odb

@@ -167,3 +167,44 @@ $(TILE_SPARE_DIR)/1_synth.v: $(TILE_RTL_LIST) $(TILE_SPARE_BAN) $(STAMP_DIR)/til
 	    > $(TILE_SPARE_DIR)/synth.log 2>&1 \
 	    || { tail -n 40 $(TILE_SPARE_DIR)/synth.log; rm -f $@; exit 1; }
 	cat $(TILE_SPARE_DIR)/synth_counts.txt
+
+# ----------------------------------------------------------------------
+# Low-power build
+# ----------------------------------------------------------------------
+
+# The patched RTL at the regrid build's constraints, with the kit
+# update's ban.
+LOWPOWER_DIR       ?= $(BUILD_DIR)/$(DESIGN)_lowpower
+LOWPOWER_SRC       ?= $(LOWPOWER_DIR)/src
+LOWPOWER_SYNTH_DIR := $(BUILD_DIR)/synth_lowpower
+LOWPOWER_RTL_LIST  := $(LOWPOWER_SYNTH_DIR)/files.f
+
+.PHONY: synth-lowpower
+
+synth-lowpower: $(LOWPOWER_DIR)/1_synth.v
+
+$(LOWPOWER_RTL_LIST): $(LOWPOWER_SRC)/design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+STAMP_INPUTS_lowpower_synth := tools/synth.tcl $(FUNC_SDC) $(FAST_BANNED)
+
+$(STAMP_DIR)/lowpower_synth.sha: $(FAST_BANNED)
+
+$(LOWPOWER_DIR)/1_synth.v: $(LOWPOWER_RTL_LIST) $(STAMP_DIR)/lowpower_synth.sha $(STAMP_DIR)/lowpower_src.sha
+	mkdir -p $(LOWPOWER_DIR) $(LOWPOWER_SYNTH_DIR)
+	rm -rf $(LOWPOWER_SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(LOWPOWER_RTL_LIST) $(LOWPOWER_DIR) $(LOWPOWER_SYNTH_DIR) $(FUNC_SDC) $(FAST_BANNED) \
+	    > $(LOWPOWER_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(LOWPOWER_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	cat $(LOWPOWER_SYNTH_DIR)/synth_counts.txt
+
+# The low-power netlist against the frozen RTL: the new gates must change
+# no register's next value and no output. Sign-off proves the netlist
+# equal to the patched RTL, so together the two proofs tie the patched RTL
+# to the frozen one.
+.PHONY: eqcheck-lowpower-frozen
+
+eqcheck-lowpower-frozen: $(LOWPOWER_DIR)/1_synth.v $(EQ_REF)
+	tclsh tools/eqcheck.tcl lowpower $(LOWPOWER_DIR)/1_synth.v $(EQ_DIR) $(EQ_LIBS)
+	cd $(EQ_DIR) && eqcheck --config eq_lowpower.yaml
