@@ -36,6 +36,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include tools/tile_bench.mk
+include tools/lockstep.mk
 
 .PHONY: ci-flow early early-recovery pictures check-floorplan check-floorplan-bad
 
@@ -57,7 +58,7 @@ early-recovery: $(RECOVERY_DIR)/3_place.def
 
 pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png $(RECOVERY_DIR)/6_final.png \
           $(REGRID_DIR)/6_final.png $(FAST_DIR)/6_final.png $(SPARE_DIR)/6_final.png $(TILE_DIR)/6_final.png \
-          $(SPARE_DIR)/spares.png $(TILE_DIR)/spares.png
+          $(LOWPOWER_DIR)/6_final.png $(SPARE_DIR)/spares.png $(TILE_DIR)/spares.png
 
 # Placed cells with the spares marked, and those that the ECO uses apart
 $(SPARE_DIR)/spares.png: $(SPARE_DIR)/6_final.def scripts/spare_map.py
@@ -345,6 +346,7 @@ signoff:
 	$(MAKE) signoff-fast
 	$(MAKE) signoff-spare
 	$(MAKE) signoff-tile-number
+	$(MAKE) signoff-lowpower
 
 # ----------------------------------------------------------------------
 # Regrid build: the recovery build with the regular grid
@@ -523,6 +525,78 @@ $(TILE_SRC)/design.json: $(STAMP_DIR)/tile_src.sha
 	python3 scripts/patched_design.py design.json $(TILE_SRC) > $@
 
 # ----------------------------------------------------------------------
+# Low-power build: patched sources
+# ----------------------------------------------------------------------
+
+.PHONY: lowpower-src early-lowpower
+
+LOWPOWER_PATCHES := $(sort $(wildcard eco/lowpower/*.patch))
+
+STAMP_INPUTS_lowpower_src := design.json scripts/patched_design.py $(LOWPOWER_PATCHES) \
+                             $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f)
+
+lowpower-src: $(LOWPOWER_SRC)/design.json
+
+# As for the tile number: the patches apply to a copy, whose design
+# description names the patched files.
+$(LOWPOWER_SRC)/design.json: $(STAMP_DIR)/lowpower_src.sha
+	rm -rf $(LOWPOWER_SRC)
+	mkdir -p $(LOWPOWER_SRC)
+	cp -r rtl model tb $(LOWPOWER_SRC)/
+	for patch in $(LOWPOWER_PATCHES); do patch -s -p1 -d $(LOWPOWER_SRC) < $$patch || exit 1; done
+	python3 scripts/patched_design.py design.json $(LOWPOWER_SRC) > $@
+
+# A level that CI does not lay out: its synthesized netlist
+early-lowpower: $(LOWPOWER_DIR)/1_synth.v
+	signoff run signoff/$(DESIGN)_lowpower.toml --early $<
+
+# ----------------------------------------------------------------------
+# Low-power build: checks and sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: check-grid-lowpower check-dropin-lowpower check-hold-lowpower lowpower-checks signoff-lowpower \
+        lowpower-power-table
+
+LOWPOWER_CHECKS := $(BUILD_DIR)/checks/lowpower
+
+check-grid-lowpower: $(LOWPOWER_DIR)/6_final.def
+	$(GRID_CHECK) $<
+
+# Macros, rows, outline, grid and signal pins as in the regrid build; no
+# banned cell
+check-dropin-lowpower: $(REGRID_DIR)/6_final.def $(LOWPOWER_DIR)/6_final.def $(KIT_FILES)
+	python3 scripts/check_dropin.py $(REGRID_DIR)/6_final.def $(LOWPOWER_DIR)/6_final.def \
+	  $(addprefix --lef ,$(ECO_LEFS)) --banned $(KIT_DIR)/dont_use.txt
+
+check-hold-lowpower: $(LOWPOWER_DIR)/6_final.def
+	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) \
+	  --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(LOWPOWER_DIR)/hold_buffers.txt
+
+# The floorplan check reads the tree stage's layout, where the regrid
+# recipe first stitches the chains.
+lowpower-checks: check-grid-lowpower check-hold-lowpower check-dropin-lowpower check-kit $(LOWPOWER_DIR)/6_final.v \
+                 $(LOWPOWER_DIR)/5_cts.def
+	python3 scripts/check_floorplan.py --netlist $(LOWPOWER_DIR)/1_synth.v --flow flow $(LOWPOWER_DIR)/5_cts.def
+	python3 scripts/check_cells.py $(LOWPOWER_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(LOWPOWER_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(LOWPOWER_DIR)/6_final.v CHECKS_DIR=$(LOWPOWER_CHECKS)
+	$(MAKE) scan-capture scan-capture-bad CAPTURE_NETLIST=$(LOWPOWER_DIR)/6_final.v CHECKS_DIR=$(LOWPOWER_CHECKS)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(LOWPOWER_DIR)/6_final.v XPROP_DESIGN=$(LOWPOWER_SRC)/design.json \
+	  CHECKS_DIR=$(LOWPOWER_CHECKS)
+	$(MAKE) lowpower-lockstep lowpower-lockstep-bad
+
+signoff-lowpower: lowpower-checks $(LOWPOWER_DIR)/6_final.gds $(LOWPOWER_SRC)/design.json $(LOWPOWER_DIR)/1_synth.v
+	signoff run signoff/$(DESIGN)_lowpower.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lowpower
+
+# The power table of the specification, from the last whole sign-off run
+lowpower-power-table: $(LOWPOWER_DIR)/6_final.v
+	python3 scripts/power_table.py $(BUILD_DIR)/signoff/lowpower/power/instances.tsv \
+	  $(BUILD_DIR)/signoff/lowpower/activity/activity.tcl $< --summary
+
+$(call HANDOFF_PARASITICS,lowpower): $(LOWPOWER_DIR)/6_final.def signoff/$(DESIGN)_lowpower.toml
+	signoff run signoff/$(DESIGN)_lowpower.toml --only parasitics --out $(BUILD_DIR)/signoff/lowpower_parasitics
+
+# ----------------------------------------------------------------------
 # Tile-number ECO: checks and sign-off
 # ----------------------------------------------------------------------
 
@@ -641,25 +715,61 @@ checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check
 
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-tile-number ci-capture
+.PHONY: ci ci-signoff ci-builds ci-checks ci-runs ci-capture check-parallel-bad
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci
 
-# The patched design's bench, coverage and mutants, and the counter's own
-# mutants
-ci-tile-number: $(TILE_SRC)/design.json
-	signoff run signoff/$(DESIGN)_tile_number.toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci_tile_number
-	$(MAKE) tile-bench tile-mutants
+# What the sign-off runs of CI read, built one after the other
+ci-builds: ci-flow $(RECOVERY_DIR)/3_place.def $(REGRID_DIR)/3_place.def $(FAST_DIR)/3_place.def \
+           $(TILE_SRC)/design.json $(TILE_DIR)/1_synth.v $(LOWPOWER_SRC)/design.json $(LOWPOWER_DIR)/1_synth.v
 
-# Load, capture and unload on the speed grade's final netlist, with the
-# check's bad inputs
-ci-capture: $(FAST_DIR)/6_final.v
+# Load, capture and unload on the frozen build's placed netlist, which CI
+# lays out, with the check's bad inputs
+ci-capture: $(RESULT_DIR)/3_place.v
 	$(MAKE) scan-capture scan-capture-bad CAPTURE_NETLIST=$< CHECKS_DIR=$(BUILD_DIR)/checks/ci_capture
 
-ci: ci-signoff unit-bench xprop ci-flow check-floorplan check-cells check-mesh scan-shift checks-bad equivalence \
-    early early-recovery early-regrid check-grid-placed early-fast check-grid-fast-placed \
-    ci-tile-number early-spare early-tile-number ci-capture
+# The project's own checks, whose simulations are short
+ci-checks: ci-builds
+	$(MAKE) unit-bench xprop check-floorplan check-cells check-mesh scan-shift checks-bad equivalence \
+	  check-grid-placed check-grid-fast-placed tile-bench tile-mutants lowpower-lockstep lowpower-lockstep-bad \
+	  ci-capture check-parallel-bad
+
+# The sign-off runs read only built files and write each to a folder of
+# its own, so they run four at a time beside the checks above: the
+# bench, coverage and mutants of
+# the frozen RTL and of the two patched copies, and the early run of
+# every build (ECO on the frozen placement, the spare build on the speed
+# grade's, the tile-number and low-power builds on their netlists).
+CI_RUNS := $(BUILD_DIR)/ci/runs.txt
+
+ci-runs: ci-builds
+	mkdir -p $(BUILD_DIR)/ci
+	printf '%s\n' \
+	  "checks $(MAKE) ci-checks" \
+	  "signoff_frozen signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci" \
+	  "signoff_tile_number signoff run signoff/$(DESIGN)_tile_number.toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci_tile_number" \
+	  "signoff_lowpower signoff run signoff/$(DESIGN)_lowpower.toml --only $(SIGNOFF_CI) --out $(BUILD_DIR)/signoff/ci_lowpower" \
+	  "early_frozen signoff run signoff/$(DESIGN).toml --early $(RESULT_DIR)/3_place.def" \
+	  "early_eco signoff run signoff/$(DESIGN)_eco.toml --early $(RESULT_DIR)/3_place.def" \
+	  "early_recovery signoff run signoff/$(DESIGN)_recovery.toml --early $(RECOVERY_DIR)/3_place.def" \
+	  "early_regrid signoff run signoff/$(DESIGN)_regrid.toml --early $(REGRID_DIR)/3_place.def" \
+	  "early_fast signoff run signoff/$(DESIGN)_fast.toml --early $(FAST_DIR)/3_place.def" \
+	  "early_spare signoff run signoff/$(DESIGN)_spare.toml --early $(FAST_DIR)/3_place.def" \
+	  "early_tile_number signoff run signoff/$(DESIGN)_tile_number.toml --early $(TILE_DIR)/1_synth.v" \
+	  "early_lowpower signoff run signoff/$(DESIGN)_lowpower.toml --early $(LOWPOWER_DIR)/1_synth.v" \
+	  > $(CI_RUNS)
+	python3 scripts/parallel_runs.py $(CI_RUNS) --jobs 5 --logs $(BUILD_DIR)/ci/logs
+
+# The runner must fail when one of its runs fails.
+check-parallel-bad:
+	if python3 scripts/parallel_runs.py tests/cases/parallel/one_fails.txt --jobs 2 \
+	     --logs $(BUILD_DIR)/parallel_case > $(BUILD_DIR)/parallel_case.log 2>&1; then \
+	  echo "parallel_runs passed a list with a failing run"; exit 1; \
+	fi
+	grep -q '^parallel: 3 of 4 runs passed; failed: broken$$' $(BUILD_DIR)/parallel_case.log
+
+ci: ci-builds ci-runs
 
 # ----------------------------------------------------------------------
 # Abstract against GDS
@@ -696,6 +806,9 @@ check-abstract:
 	$(call ABSTRACT_CHECK,$(TILE_DIR)) --supply-pins strict
 	python3 scripts/compare_pins.py --supply $(REGRID_DIR)/handoff/$(DESIGN).lef $(TILE_DIR)/handoff/$(DESIGN).lef
 	cmp $(REGRID_DIR)/handoff/$(DESIGN).lef $(TILE_DIR)/handoff/$(DESIGN).lef
+	$(call ABSTRACT_CHECK,$(LOWPOWER_DIR)) --supply-pins strict
+	python3 scripts/compare_pins.py --supply $(REGRID_DIR)/handoff/$(DESIGN).lef $(LOWPOWER_DIR)/handoff/$(DESIGN).lef
+	cmp $(REGRID_DIR)/handoff/$(DESIGN).lef $(LOWPOWER_DIR)/handoff/$(DESIGN).lef
 	FLOW_HOME=$(FLOW_HOME) bash tests/cases/abstract/run_cases.sh $(BUILD_DIR)/abstract_case $(RECOVERY_DIR)/handoff
 	bash tests/cases/pins/run_cases.sh $(BUILD_DIR)/pins_case $(RECOVERY_DIR)/handoff/$(DESIGN).lef \
 	  $(ECO_DIR)/handoff/$(DESIGN).lef
@@ -716,7 +829,7 @@ check-abstract-bad:
 
 # Pictures of the trial top, from the DEF that the trial writes
 trial-pictures: $(addsuffix /trial/layout/psd_trial.png,$(RESULT_DIR) $(ECO_DIR) $(RECOVERY_DIR) $(REGRID_DIR) \
-                  $(FAST_DIR) $(SPARE_DIR) $(TILE_DIR))
+                  $(FAST_DIR) $(SPARE_DIR) $(TILE_DIR) $(LOWPOWER_DIR))
 
 $(BUILD_DIR)/%/trial/layout/psd_trial.png: $(BUILD_DIR)/%/trial/layout/psd_trial.def tests/cases/trial/picture.tcl
 	QT_QPA_PLATFORM=offscreen TRIAL_LEF=$(BUILD_DIR)/$*/handoff/$(DESIGN).lef DEF=$< IMAGE=$(abspath $@) \
