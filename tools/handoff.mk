@@ -87,7 +87,7 @@ handoff-check-bad:
 # Trial of the views in a top
 # ----------------------------------------------------------------------
 
-.PHONY: handoff-trial handoff-trial-timing handoff-trial-bad
+.PHONY: handoff-trial handoff-trial-timing handoff-trial-bad handoff-trial-lowpower
 
 TRIAL_CASES := tests/cases/timing
 
@@ -131,6 +131,11 @@ handoff-trial-timing:
 	$(call trial_timing,$(LOWPOWER_DIR),lowpower)
 
 handoff-trial: handoff-trial-timing handoff-trial-layout check-abstract
+
+# The low-power build alone, timing and layout, for a run of its own
+handoff-trial-lowpower:
+	$(call trial_timing,$(LOWPOWER_DIR),lowpower)
+	$(call trial_layout,$(LOWPOWER_DIR),lowpower,regular)
 
 # The comparison must refuse the recovery build's FF model with one hold
 # arc moved by 10 ps, a top that derates the model a second time, and a

@@ -439,7 +439,8 @@ $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef: $(TILE_D
 
 # The floorplan is made as the speed grade's is, so that outline, macros,
 # pins and grid are the regrid build's, and every stage is the regrid
-# build's.
+# build's. The scan enable tree starts at loads far from the pin, so the
+# scan enable stage gives them a buffer behind the delay cells.
 LOWPOWER_ENV       = RESULTS_DIR=$(LOWPOWER_DIR)$(1) REPORTS_DIR=$(REPORT_DIR)/lowpower UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
                      HOLD_REPAIR_TCL=tools/hold_repair.tcl \
                      FLOORPLAN_START=$(LOWPOWER_DIR)/base/2_floorplan.odb
@@ -456,7 +457,7 @@ STAMP_INPUTS_lowpower_cts       := $(FUNC_SDC) $(SHIFT_SDC) $(RECOVERY_CTS_TCL) 
 STAMP_INPUTS_lowpower_route     := $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_TCL) tools/hold_repair.tcl \
                                    $(RECOVERY_KIT)
 STAMP_INPUTS_lowpower_final     := $(FUNC_SDC) $(SHIFT_SDC) $(ECO_TCL) $(RECOVERY_KIT)
-STAMP_INPUTS_lowpower_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_lowpower_scan_enable := $(SCAN_ENABLE_TCL) tools/pnr.mk $(RECOVERY_KIT)
 
 $(addprefix $(STAMP_DIR)/lowpower_,base.sha floorplan.sha place.sha cts.sha route.sha final.sha scan_enable.sha): \
   $(RECOVERY_KIT)
@@ -492,7 +493,8 @@ $(LOWPOWER_DIR)/6_finish.odb: $(LOWPOWER_DIR)/6_route.odb $(STAMP_DIR)/lowpower_
 	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/lowpower_6_finish.log
 
 $(LOWPOWER_DIR)/6_final.odb: $(LOWPOWER_DIR)/6_finish.odb $(STAMP_DIR)/lowpower_scan_enable.sha
-	$(call scan_enable_stage,$(LOWPOWER_DIR),$(REPORT_DIR)/lowpower,$(ECO_KIT_DIR),lowpower_6_final)
+	$(call scan_enable_stage,$(LOWPOWER_DIR),$(REPORT_DIR)/lowpower,$(ECO_KIT_DIR),lowpower_6_final,\
+	  SCAN_ENABLE_DRIVER=BUFx4_ASAP7_75t_L)
 
 $(LOWPOWER_DIR)/2_floorplan.def: $(LOWPOWER_DIR)/2_floorplan.odb
 $(LOWPOWER_DIR)/3_place.def: $(LOWPOWER_DIR)/3_place.odb
