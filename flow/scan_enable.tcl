@@ -173,6 +173,16 @@ if {$existing || min($slow_start, $fast_start) >= $hold_target} {
 
   global_route -start_incremental
 
+  # A build whose tree starts at loads far from the pin gives them a
+  # buffer of their own behind the chain (SCAN_ENABLE_DRIVER), since the
+  # last delay cell's edge over that wire would pass the cells' slew limit.
+  if {[info exists ::env(SCAN_ENABLE_DRIVER)] && $spare_list eq ""} {
+    set driver [insert_buffer -buffer_cell $::env(SCAN_ENABLE_DRIVER) -net [get_nets [$port_net getName]] \
+                  -location $location -buffer_name scan_enable_driver -net_name scan_enable_tree]
+    detailed_placement
+    puts "scan_enable: [get_full_name $driver] drives the tree"
+  }
+
   set net $port_net
   while {1} {
     if {$spare_list eq ""} {
