@@ -640,3 +640,64 @@ the static rule, the crossings' setup in capture, the counter flops and
 spare flops of the tile-number build, the mesh stages, the tied index
 byte, the speed grade's period and uncertainty as read, and the stand-alone
 constraints written from nested files.
+
+11. Review of the power recovery plan
+=====================================
+
+The plan of the low-power build (specification, section 18, in its first
+form with measures 1 to 6, the RTL patch and the layout recipe) was given,
+with the requirements, to a reviewer who had no part in it. The reviewer
+read the plan, the patch and the RTL, ran the lockstep check with its own
+bad case besides the project's, the four-state run on the patched RTL, the
+scan shift and capture checks and a timing script on a first layout (the
+patch with measure 4), and reported the following faults. The fixes were
+made before the sign-off runs of the low-power build.
+
+====  ========  ========================================  ========================================  ==============================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ==============================
+R90   high      The first layout, with the tree aimed at  Measure 4 was taken back and the build    run 60: 1,881 hold cells,
+                a 50 ps clock slew, had 2,497 hold cells  keeps the regrid recipe; its hold cells   4.84 % (make check-hold-
+                (6.35 %), over the limit of 2,000 and     are checked by cause as in the other      lowpower)
+                5 %, mostly at input ports.               builds.
+R91   high      With the slower tree the scan_en tree     Measure 4 was taken back. The build's     runs 60 and 61: scan_en setup
+                grew, so the time by which a top must     scan enable stage gives the tree loads a  +2,941.9 ps at SS in the
+                settle scan_en rose to about 2.45 ns,     buffer behind the delay cells, which the  stage's own timing; settle
+                past the 1.9 ns that the integration      layout needed for the slew limit, and     and hold-after in the hand-
+                notes give a top.                         the hand-off gives its settle time.       off (section 17.4)
+R92   medium    The goal is met only through the macros'  Section 18.2 says so, gives the power     run 58: 81.60 mW without
+                views, which charge a fixed 1.345 pJ on   without the macro gates, and the README   measure 1; run 60 with it
+                every clock edge of either macro; the     lists the caveat among the open items.
+                plan did not say so plainly.
+R93   medium    The plan said nothing of the static       The drop of the build is judged by        run 61: ir check
+                drop where power moves, and the drop      sign-off as for every build and given in
+                analysis counts each macro at its fixed   section 18.4.
+                3.5 or 1.5 mW.
+R94   low       Several figures were wrong: the gated     Corrected in section 18.1. The new-entry  specification, sections 18.1
+                registers are 7,008 and the ungated       gate was dropped and measure 3 expects    and 18.2
+                2,090; each occupancy gate opens in       0.1 mW.
+                about 11 % of the cycles, so measure 2
+                is worth about 0.55 mW; the index unit's
+                new entry loads in 81 % of the cycles,
+                so its gate saves nothing.
+R95   low       Measures 5 and 6 were in the plan but     Both were tried on layouts and taken      runs 53 and 55
+                not in the recipe, and their expected     back; section 18.2 gives what they did.
+                savings had no measured basis.
+R96   low       The recovery floor cited the wrong        Corrected to the kit update's losses in   specification, section 18.3
+                sections and a loss of 25 ps that the     sections 13.7 and 17.6.
+                specification does not give.
+====  ========  ========================================  ========================================  ==============================
+
+The reviewer found no fault in the following. Each macro gate's enable is
+that macro's own chip enable at the same edge, and each list gate's is
+``list_ce_q``; the held-entry and counter gates open on the old load
+conditions; no forwarding or collision path passes a new gate. Each
+occupancy gate serves one buffer and bank, and a release still wins over
+a set. The registers behind new gates that have a reset (occupancy words,
+counters' upper halves) open for it. The test enable opens every new gate
+in shift. The new enables' setup at SS was at least 186.6 ps and their
+hold at FF at least 78.7 ps on the first layout, the SRAM clock lead came
+out at 50.9 to 58.3 ps through the gates with no hold cell ahead of any
+SRAM input, gating is exact for the macro models, and the mesh keeps its
+two stages and 1,088 chain flops. The reviewer's own bad case, a macro
+gate's enable delayed by one register, failed all twelve lockstep runs.

@@ -17,7 +17,7 @@ from south to north. It has three mutually asynchronous clocks
 formats and registers are given in the Euskirchen-PSD interface document,
 and the floorplan and clocking in the Euskirchen-PSD specification.
 
-The block is handed over as seven builds. The frozen build is the routed
+The block is handed over as eight builds. The frozen build is the routed
 database that passed sign-off in run 07 (see ``runs/``). The ECO build is the
 same database after the kit-update ECO (section 10), and the recovery build
 is a second layout of the frozen netlist under the updated kit (section 11).
@@ -28,15 +28,18 @@ abstract (section 14, and the Euskirchen-PSD specification, section 15).
 The spare build is the speed grade with spare cells, and the tile-number
 build is a metal-only ECO on it that puts the tile number on the index
 stream (section 15, and the Euskirchen-PSD specification, section 16).
-``make handoff-frozen``, ``make handoff-eco``, ``make handoff-recovery``,
-``make handoff-regrid``, ``make handoff-fast``, ``make handoff-spare`` and
-``make handoff-tile-number`` write the views of each build into
+The low-power build is the regrid build's recipe on a clock-gated copy of
+the RTL, with the regrid build's abstract (section 16, and the
+Euskirchen-PSD specification, section 18). ``make handoff-frozen``,
+``make handoff-eco``, ``make handoff-recovery``, ``make handoff-regrid``,
+``make handoff-fast``, ``make handoff-spare``, ``make handoff-tile-number``
+and ``make handoff-lowpower`` write the views of each build into
 ``handoff/`` of its build folder (``build/psd_top/``,
 ``build/psd_top_eco/``, ``build/psd_top_recovery/``,
 ``build/psd_top_regrid/``, ``build/psd_top_fast/``,
-``build/psd_top_spare/`` and ``build/psd_top_tile_number/``), and ``make
-handoff`` writes all seven. ``make handoff-trial`` then tries them in a top
-(sections 12 and 13).
+``build/psd_top_spare/``, ``build/psd_top_tile_number/`` and
+``build/psd_top_lowpower/``), and ``make handoff`` writes all eight.
+``make handoff-trial`` then tries them in a top (sections 12 and 13).
 
 A top that is planned now should take the regrid build if its core clock
 is 943 ps or slower, and the speed grade if it is faster, down to 800 ps.
@@ -1107,7 +1110,7 @@ following table.
 ========================  ==================  ==========================================
 Top's core_clk period     Build               Views that the top reads
 ========================  ==================  ==========================================
-943 ps or slower          regrid build        ``build/psd_top_regrid/handoff/``
+943 ps or slower          low-power build     ``build/psd_top_lowpower/handoff/``
 800 ps or slower          speed grade         ``build/psd_top_fast/handoff/``
 below 800 ps              none                the block is not signed off there
 ========================  ==================  ==========================================
@@ -1224,3 +1227,39 @@ bits are timed, with 18 without timing by rule, and no fault; its
 outputs within 0.8 ps. Both abstracts agreed with their GDS with the
 supply pins held strictly, and the trial top placed, supplied and routed
 each with every bar passed.
+
+16. Low-power build
+===================
+
+A top with a core clock of 943 ps or slower takes the low-power build in
+place of the regrid build. Its LEF abstract is the regrid build's byte for
+byte, so a top keeps its floorplan, signal routing and supply grid and
+changes the rest of the views: the netlist, the parasitics, the GDS, the
+timing models and the stand-alone constraints, all from
+``build/psd_top_lowpower/handoff/``. The constraints are the regrid
+build's, and the port budgets, clock periods, reset and scan rules of the
+other sections hold unchanged. The regrid build stays signed off and may
+still be taken.
+
+The build differs from the regrid build in these points:
+
+* Its RTL has 22 more clock gates (55 in all), on the clock pin of each of
+  the ten SRAM macros, on the occupancy words, on the index unit's held
+  entry and on the upper halves of the three event counters. Each opens on
+  the cycles in which its registers or macro load, and its test enable is
+  ``scan_en``, so scan shift reaches every flop as before.
+* Its power on the workload at TT is 63.72 mW against 83.24 mW, mostly
+  because the macros' views charge their clock energy only on the edges
+  that a gate passes (Euskirchen-PSD specification, section 18.2). The
+  static drop is counted with each macro at its fixed power, 1.14 % on VDD
+  and 0.88 % on VSS.
+* Its clock insertion and port timing come from its own tree; the models
+  and stand-alone constraints give them, and the trial of section 12
+  compares them with the flat netlist.
+* Its scan enable stage drives the tree from a BUFx4 behind four delay
+  cells. The time by which a top must settle ``scan_en`` before the capture
+  edge and hold it after is given by the hand-off as for every build and
+  stays within the 1.9 ns and 31 ps of section 8.1.
+* The scan chains keep their lengths and pin places (section 8), with the
+  flops in the new tree's order.
+

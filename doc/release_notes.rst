@@ -72,6 +72,24 @@ the README lists for every build, are these:
 * The frozen and ECO builds have 7,081 and 7,083 hold cells, over the
   later builds' bar of 2,000, which the recovery build was made to meet.
 
+The recovery build's figures at release 1.6 (run 50), which the README's
+table no longer carries, are given in the following table.
+
+==========================================  ==========================
+Target                                      Recovery build
+==========================================  ==========================
+Worst setup of any clock, SS                +121.9 ps
+Hold at FF and SS, all three modes          +3.4, +19.2 ps
+Capture setup at SS, FF                     +3,036, +3,761 ps
+Worst ``scan_en`` path, hold at SS, FF      +73.1, +18.9 ps
+Hold cells                                  1,135 (3.0 %)
+Port register skew, core, mesh              9.9, 14.4 ps
+Clock slew, TT                              27.0 ps
+SLVT share                                  0.68 %
+Static drop, VDD and VSS                    1.78 %, 1.30 %
+Power on the workload, TT                   83.1 mW
+==========================================  ==========================
+
 
 2. Release 1.5
 ==============

@@ -1684,9 +1684,11 @@ database, so its stage finds the pin buffered and changes nothing, and the
 tile-number ECO, which runs no such stage, starts from the spare build's.
 The finished layout ahead of the stage is kept as ``6_finish``. The
 figures of each build are given in the following table, from the hand-off
-step of run 48, equal in run 50 (release 1.6). Cells counts the buffers and inverters of the tree, with
-the delay cells in parentheses (in the ECO build the frozen build's, in
-the spare and tile-number builds two spares). Latency runs from the pin to
+step of run 48, equal in run 50 (release 1.6), and for the low-power
+build (section 18) from its hand-off after run 61. Cells counts the
+buffers and inverters of the tree, with the delay cells in parentheses (in
+the ECO build the frozen build's, in the spare and tile-number builds two
+spares; the low-power build's count holds its BUFx4 driver as well). Latency runs from the pin to
 the earliest and the latest SE pin, slew is the slowest at an SE pin at SS
 and FF, setup is the worst slack at SS and hold the worst at SS and FF.
 Settle is the time by which ``scan_en`` must be stable before the capture
@@ -1705,6 +1707,7 @@ regrid       9,131  433 (3)  243 to 1,598  127 to 887  266, 223  +3,038  +60.3, 
 speed grade  9,131  289 (2)  303 to 1,794  152 to 962  260, 230  +2,836  +104.6, +33.3  1,892   24.3
 spare        9,131  294 (2)  295 to 1,786  147 to 959  263, 255  +2,844  +96.7, +27.5   1,884   30.7
 tile number  9,139  294 (2)  298 to 1,788  149 to 959  263, 255  +2,842  +99.4, +28.5   1,885   28.5
+low power    9,153  449 (4)  251 to 1,640  136 to 938  306, 240  +2,974  +53.3, +17.9   1,777   25.1
 ===========  =====  =======  ============  ==========  ========  ======  =============  ======  ==========
 
 The constraints set no slew limit of their own, so the cells' limit of
@@ -1783,3 +1786,233 @@ routed again on it, which moved their figures by up to 0.6 ps. The hold
 cell counts are release 1.5's, but the spare and tile-number builds count
 the two spare delay cells of ``scan_en`` among theirs (1,425 and 1,426).
 
+
+18. Power recovery
+==================
+
+The low-power build (``psd_top_lowpower``) takes the regrid build's place
+in a top with a core clock of 943 ps. Its outline, rows, macro places,
+fences, taps, ports, signal pin shapes and M9 supply straps are the regrid
+build's, and its LEF abstract is the regrid build's byte for byte. Its
+RTL is the frozen RTL with clock gates added on macros and registers that
+seldom load, and its layout recipe is the regrid build's. Its power on the
+workload at TT must be 80.0 mW or less, against 83.24 mW for the regrid
+build, and every other limit of this specification holds unchanged.
+
+18.1 Where the power goes
+-------------------------
+
+Sign-off reports the power of the final netlist with its extracted
+parasitics on the activity of the testbench's workload run (4,778 ns at the
+943 ps core period). The regrid build, laid out again from the commit of
+release 1.6, gives 83.239 mW, the figure of release 1.6 (run 51). Internal
+power is 38.64 mW, switching 12.26 mW and leakage 1.34 mW, which sum to the
+52.24 mW of the Liberty views, and sign-off adds this specification's 3.5
+and 1.5 mW for each 64x256 and 256x32 macro (31.0 mW) on top. By sign-off's
+groups, the clock network takes 4.30 mW, registers 7.59 mW, other logic
+10.19 mW and the macros 61.16 mW.
+
+The following table divides the Liberty part by unit and kind, from
+sign-off's power of each instance (``scripts/power_table.py --summary``).
+A logic cell is counted with the registers, macros or ports that it feeds,
+and a clock buffer with its clock and whether a gate is above it. The last
+two columns are the low-power build with measures 2 and 3 of section 18.2
+alone (run 58) and with measures 1 to 3 (run 60), in mW.
+
+======================================  ======  ========  ==========  ==========
+Group                                   Cells   Regrid    2 and 3     1 to 3
+======================================  ======  ========  ==========  ==========
+SRAM macros (Liberty views)             10      30.158    30.132      11.254
+``core_clk`` tree, ungated branches     139     1.434     1.243       1.106
+``core_clk`` tree, gated branches       297     0.722     0.800       0.784
+``mesh_clk`` tree                       283     1.998     2.069       2.087
+Clock gates                             33      0.138     0.139       0.216
+Mesh stage registers                    1,088   3.143     3.424       3.172
+Mesh span (repeaters and inverters)     3,500   4.720     3.696       4.744
+Occupancy registers                     512     0.638     0.076       0.076
+Bank registers, gated                   5,192   1.773     1.811       1.824
+Bank registers, ungated                 84      0.186     0.176       0.178
+Bank datapaths (logic and repeaters)    11,441  3.063     2.884       3.009
+Pooling registers                       1,066   0.600     0.622       0.621
+Pooling logic and repeaters             6,312   0.785     0.733       0.775
+Ingress registers                       592     0.656     0.658       0.660
+Index registers                         338     0.423     0.377       0.383
+Occupancy, ingress and index logic      2,608   0.302     0.358       0.368
+Registers, counters and synchronizers   937     0.174     0.110       0.109
+Hold cells                              1,662   0.363     0.365       0.417
+Port buffers                            1,760   0.911     0.889       0.903
+Other logic, repeaters and ties         187     0.049     0.037       0.035
+Total                                   38,041  52.239    50.599      32.721
+Sign-off's power (with 31.0 mW)                 83.239    81.599      63.721
+======================================  ======  ========  ==========  ==========
+
+The macros' timing views charge 1.345 pJ on each edge of the clock pin,
+whether the macro is enabled or not, and nearly nothing for an access. At
+1.06 GHz this is 2.86 mW a macro and 28.6 mW for the ten. The banks'
+macros are enabled in 22 % of the cycles of the workload and the list
+macros in 81 %.
+
+The mesh passes every bit in every cycle, and the workload moves half of
+them, so its two stages and the span between them take 7.9 mW, and its
+tree 2.0 mW. The span is 226 um long for every bit, over the macro
+columns, and takes 52 to 62 fF a bit, most of it wire. Layouts of one
+recipe differ by up to 1.0 mW in the span alone (3.70 to 4.74 mW in runs
+51 to 59), as its repeaters are sized and placed by the repair steps, so a
+change of less than that is not judged from one layout.
+
+The 33 clock gates of release 1.6 cover 7,008 registers. The following
+table gives the share of cycles in which each gate's enable is high on the
+workload.
+
+==========================================  ==========  ============
+Gates                                       Registers   Enable duty
+==========================================  ==========  ============
+Bank issue stage, each bank                 265         0.20
+Bank forward stage, each bank               264         0.04
+Bank write stage, each bank                 257         0.04
+Bank read registers, each buffer            256         0.12
+Ingress slots, each                         282         0.40
+Pooling level, output and skid              514, 256,   0.20
+                                            258
+Index FIFO places, each                     26          0.20
+Index list write data, each                 32          0.40
+Index stream output                         24          0.81
+Status snapshot                             32          0.001
+==========================================  ==========  ============
+
+Of the 2,090 registers that no gate covers, the mesh stages (1,088) take a
+new value in half the cycles and must be clocked in every cycle, and the
+APB registers (79) run at 100 MHz. The occupancy words (512 registers,
+0.64 mW) change in 0.3 % of the cycles, the upper halves of the three
+event counters (48) almost never, and the index unit's held entry (35)
+never on the workload. Its new entry (35) loads in 81 % of the cycles.
+The other 376 core registers (bank addresses and enables, pooling state,
+index pointers, counters' lower halves and synchronizers) take 0.55 mW
+together.
+
+18.2 Measures
+-------------
+
+The following table lists the measures in the order in which they were
+taken, each with the saving that the tables above lead to expect and the
+saving measured by sign-off's power. A measure that changes the RTL is a
+patch to a copy of it (``eco/lowpower/rtl.patch``, applied by ``make
+lowpower-src``), and each new gate is a ``psd_icg`` whose test enable is
+``scan_en``, as for every gate of section 10.
+
+===  ============================================  ========  ==========  ==========
+No.  Measure                                       Expected  Measured    Kept
+===  ============================================  ========  ==========  ==========
+1    A gate on each macro's clock, enabled by the  18.9 mW   17.88 mW    yes
+     macro's own chip enable (10 gates)
+2    A gate on each bank's occupancy words of      0.55 mW   1.64 mW     yes
+     each buffer (8 gates of 64 registers), open   (with 3)  (with 3)
+     for reset, a release or a set
+3    Gates on the index unit's held entry (35      0.10 mW
+     registers) and on the counters' upper halves
+     (3 of 16)
+4    Tree aimed at a 50 to 65 ps register clock    1.2 mW    1.2 to      no
+     slew (clock_tree_synthesis -max_slew)                   2.4 mW
+5    Mesh span kept on M6 and M7                   0.5 mW    -0.56 mW    no
+6    Power priced in placement and repair, from    not       -0.34 to    no
+     the workload's port activity                  known     -0.52 mW
+===  ============================================  ========  ==========  ==========
+
+Measure 1 takes away the clock edges that reach a macro in a cycle without
+an access. A macro whose enable is low does nothing on an edge and keeps
+its read data, so the macro sees the same accesses with or without the
+other edges; the lockstep run of section 18.4 compares both forms at every
+port. Its saving is as the macros' views count it, and it meets the
+power goal alone: without it the measures kept give 81.60 mW (run 58). On
+silicon the saving depends on how much of its clock energy a macro already
+saves when its enable is low, which the views do not tell. The gate adds
+an ICGx1 between the tree and each macro clock pin, and the tree builds
+the SRAM clock lead of section 6.2 through it (51 to 58 ps at SS).
+
+Measures 2 and 3 together saved 1.64 mW in run 58, of which about 0.9 mW
+comes from the occupancy words and their tree branches and the rest from
+the mesh span, which came out 1.02 mW lower in that layout (section
+18.1). A gate on the index unit's new entry was dropped from measure 3,
+since that entry loads in 81 % of the cycles.
+
+Measure 4 cut the ``mesh_clk`` tree from 283 to about 80 buffers on the
+regrid netlist, but the slower edges raised the registers' own power and
+made the ``scan_en`` tree slower: with the 50 ps aim the low-power build
+had 2,497 hold cells against the limit of 2,000, and with the 50 or 65 ps
+aim a ``scan_en`` settle time of 2.40 to 2.45 ns against the 1.9 ns that
+section 17.4 gives a top. It was taken back. Measure 5 follows from
+the layer values of the updated kit (0.176 fF/um on M6 against 0.212 fF/um
+on M4), but on the regrid layout the span's repeaters switched 0.54 mW
+more, with the stacks of vias down to each repeater in the channels, and it
+was taken back. Measure 6 had placement and repair price the power of
+the workload's port activity against area, with and without giving up
+slack beyond the target, and both layouts drew more. Vt and size choices
+are left to the repair steps, which size for slack and area before
+routing.
+
+The mesh bus keeps exactly two register stages on ``mesh_clk`` and passes
+every bit in every cycle, and the bank, pooling and ingress gates keep
+the enables of section 10. No stimulus, period or share of annotated pins
+of the workload run is changed.
+
+18.3 Recovery floor
+-------------------
+
+Every clock keeps at least 25 ps of setup slack at SS in the functional
+mode, and at least 0 in the shift and capture modes. The kit update took
+6.0 ps from the frozen build's worst core path and 3.4 ps from its worst
+mesh path (sections 13.7 and 17.6), and the floor leaves about four such
+changes, so that a metal fix or a later kit update does not need the cells
+to be sized again. No measure kept comes near it.
+
+18.4 Results
+------------
+
+The low-power build was signed off with the release bars in run 61 (run
+60 recorded its figures). The following table compares it with the regrid
+build of release 1.6. Setup is the worst of any clock in the functional
+mode at SS, and hold the worst of the three modes.
+
+==================================  ================  ================
+Figure                              Regrid            Low power
+==================================  ================  ================
+Power on the workload, TT           83.24 mW          63.72 mW
+Setup at SS, functional mode        +119.8 ps         +93.3 ps
+Hold at FF and SS, all modes        +4.4, +19.0 ps    +5.4, +13.2 ps
+Capture setup at SS, FF             +3,039, +3,765    +2,972, +3,707
+                                    ps                ps
+Hold cells                          1,662 (4.37 %)    1,881 (4.84 %)
+SLVT share                          0.72 %            0.52 %
+Clock slew at TT                    31.8 ps           29.0 ps
+Static drop, VDD and VSS            1.05 %, 0.95 %    1.14 %, 0.88 %
+Clock gates                         33                55
+==================================  ================  ================
+
+The worst setup path runs from ``m_idx_tready`` to the index FIFO's count
+(+93.3 ps), well above the recovery floor, and the worst mesh output
+keeps +129.9 ps. The drop counts each macro at its fixed 3.5 or 1.5 mW,
+so the macro gates do not lower it. The scan enable stage of this build
+puts a BUFx4 behind its four delay cells to drive the tree, since the
+last delay cell's edge at the tree's first loads was 361 ps at SS, over
+the cells' limit of 320 ps (run 59); ``scan_en`` setup is then +2,941.9 ps
+at SS in the stage's own timing. Its hand-off gives a settle time of
+1,777 ps and a hold-after of 25.1 ps (section 17.4), within what a top is
+told to give, and its LEF abstract is the regrid build's byte for byte.
+
+The patched RTL passes the testbench's twelve runs with sign-off's
+coverage (100 % of lines, 98.1 % of branches) and mutants (30 of 30 and
+20 of 20, drawn on the patched RTL). Sign-off proves the routed netlist
+equal to the synthesized netlist and to the patched RTL. A lockstep run
+(``make lowpower-lockstep``) simulates the frozen and the patched RTL side
+by side on the same stimulus in every run of the testbench and compares
+every output port on both edges of every clock, 38.5 million comparisons
+without a difference; a copy that holds one occupancy gate shut for the
+first cycle it would open fails 10 of the 12 runs (``make
+lowpower-lockstep-bad``). The equivalence checker, given the low-power
+netlist against the frozen RTL, finds the designs different at the ten
+macro clock pins, which it compares as outputs of a black box, so the
+patch is not proved equal to the frozen RTL by it; the lockstep run stands
+in. Scan shift through all eight chains, load, capture and unload (24
+patterns, 218,352 bits, no mismatch, both bad inputs refused), the
+four-state reset run on the routed netlist, the hold cells by cause, the
+grid, drop-in and floorplan checks pass on the build.

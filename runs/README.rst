@@ -66,6 +66,17 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 48   9607268  scan enable   (j)            0         (j)        0         0    (j)        16_capture.rst
 49   62a415d  capture sim   n/a            n/a       n/a        n/a       n/a  n/a        16_capture.rst
 50   9de7f4e  release x7    (j)            0         (j)        0         0    (j)        16_capture.rst
+51   cf925ac  regrid power  +119.8         0         +4.4       0         0    55.7       17_power.rst
+52   (k)      tree aim      n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+53   (k)      span M6, M7   n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+54   (k)      gates 2, 3    n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+55   (k)      power priced  n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+56   (k)      tree aim      n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+57   (k)      macro gates   n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+58   (k)      gates 2, 3    n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+59   8d9ed3a  low power     +93.3          0         +5.4       0         0    55.9       17_power.rst
+60   1fec225  low power     +93.3          0         +5.4       0         0    55.9       17_power.rst
+61   1fec225  release bars  +93.3          0         +5.4       0         0    55.9       17_power.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -86,6 +97,11 @@ with the capture mode added at commit 7f9a68f; hold is the capture mode's
 worst, on a ``scan_en`` path. (j) All seven builds with the scan enable
 stage, each as its sign-off run gives it (runs/16_capture.rst, sections
 3 and 6); run 50 gave every figure of run 48.
+(k) Layouts of the working tree between commits cf925ac and 1fec225,
+judged by sign-off's power alone (runs/17_power.rst, section 2). Run 51
+is the regrid build laid out again at the commit of release 1.6, with
+release 1.6's figures. Runs 59 to 61 are the low-power build; run 59
+failed the slew limit on the scan enable tree, which run 60 mended.
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
@@ -113,7 +129,10 @@ signed off all seven in a working build folder with ``--record``, and run
 49 simulated load, capture and unload on the four builds that a top
 takes. Run 50 rebuilt and signed off all seven builds with the release
 bars on a clean checkout, with the hand-off, the trial and the load,
-capture and unload runs; it is release 1.6. Run 35 is the regrid layout of run 34,
+capture and unload runs; it is release 1.6. Runs 51 to 58 broke the
+regrid build's power down and tried the measures of the power plan, and
+runs 59 to 61 signed off the low-power build in a working build folder,
+run 60 with ``--record`` and run 61 with the release bars. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 

@@ -48,6 +48,22 @@ psd_top_fast,setup_slack_ns,0.061987
 psd_top_fast,synth_cells,28765
 psd_top_fast,timed_endpoints,72991
 psd_top_fast,wire_length_um,622769
+psd_top_lowpower,bench_ingress_excess_cycles,0
+psd_top_lowpower,bench_workload_end_ns,4178
+psd_top_lowpower,bench_workload_start_ns,129
+psd_top_lowpower,cell_area_um2,6044.61
+psd_top_lowpower,core_area_um2,34589.1
+psd_top_lowpower,die_area_um2,35420.1
+psd_top_lowpower,excepted_endpoints,3620
+psd_top_lowpower,exceptions,30
+psd_top_lowpower,hold_slack_ns,0.005399
+psd_top_lowpower,max_delays_ns,10.943
+psd_top_lowpower,period_ns,0.943
+psd_top_lowpower,power_mw,63.7214
+psd_top_lowpower,setup_slack_ns,0.093262
+psd_top_lowpower,synth_cells,29050
+psd_top_lowpower,timed_endpoints,73079
+psd_top_lowpower,wire_length_um,670220
 psd_top_recovery,bench_ingress_excess_cycles,0
 psd_top_recovery,bench_workload_end_ns,4178
 psd_top_recovery,bench_workload_start_ns,129

@@ -1,0 +1,157 @@
+.. ----------------------------------------------------------------------
+.. 17_power.rst    Power recovery in the low-power build
+.. ----------------------------------------------------------------------
+
+=====================================================
+Runs 51 to 62: power recovery in the low-power build
+=====================================================
+
+The low-power build (specification, section 18) takes the regrid build's
+place in a top at 943 ps and must draw 80.0 mW or less on the workload at
+TT. Run 51 laid out the regrid build again from the commit of release 1.6
+and broke its power down, runs 52 to 58 tried the measures of the plan,
+runs 59 and 60 signed off the chosen build in a working build folder
+(run 60 with ``--record``), run 61 with the release bars, and run 62 is
+the CI rehearsal. Layouts ran at 8 threads. Power is sign-off's
+(``signoff run --only power``, each with its own ``--out``), on layouts
+routed by the scripted stages, since the figure reads extracted wires.
+
+1. Power of the regrid build (run 51)
+=====================================
+
+``make regrid`` on a build folder made empty by a new machine, then
+``signoff run signoff/psd_top_regrid.toml --only power``, gave 83.239 mW,
+release 1.6's figure. ``scripts/power_table.py`` divides sign-off's
+``power/instances.tsv`` by unit and kind, using the final netlist for the
+clock tree and the fan-out of each logic cell and the workload's
+activity file for the gates' duty and the registers that no gate covers.
+
+.. code-block:: text
+
+   figures: power_mw=83.239 internal_power_mw=38.637 switching_power_mw=12.259
+            leakage_power_mw=1.343 clock_power_mw=4.299 sequential_power_mw=7.587
+            combinational_power_mw=10.195 macro_power_mw=61.158
+
+The table of the specification, section 18.1, comes from this run. The ten
+macros' Liberty views give 30.16 mW, all of it the 1.345 pJ that each view
+charges on each clock edge, and sign-off adds 31.0 mW for them. The
+standard cells take 22.08 mW, of which the mesh takes 10.3 mW with its tree.
+
+2. Measures (runs 52 to 58)
+===========================
+
+Each row is one layout and one power run. Runs 52, 53 start from the
+regrid build's placement, the others from the low-power netlist's own
+floorplan; "tree" is the tree builder's aimed register clock slew
+(``-max_slew``), "default" the 32.6 ps that it takes from the libraries.
+
+===  ==========================  ============  =========  ==========  ===================
+Run  Netlist                     Layout        Power mW   Hold cells  Result
+===  ==========================  ============  =========  ==========  ===================
+52   frozen (regrid)             tree 50       82.017     2,048       measure 4 alone
+52   frozen (regrid)             tree 50,      81.952                 clusters of 40
+                                 clusters 40
+52   frozen (regrid)             tree 65       80.848     1,919
+53   frozen (regrid)             tree 50, M6   82.581                 measure 5: worse
+                                 and M7 span
+54   measures 2, 3 (with new-    tree 50       80.181
+     entry gate)
+55   as run 54                   tree 50,      80.521                 measure 6: worse
+                                 power priced
+55   as run 54                   as above,     80.699                 measure 6: worse
+                                 slack spent
+56   as run 54                   tree 60       80.633     1,609
+56   as run 54                   tree 65       79.772     1,175
+57   measures 1 to 3             tree 50       62.508     2,497       reviewed: R90, R91
+57   measures 1 to 3             tree 65       61.732                 scan_en settle 2.40 ns
+57   measures 1 to 3             default       62.689
+58   measures 2, 3               default       81.599                 without measure 1
+===  ==========================  ============  =========  ==========  ===================
+
+The figures of one recipe move by up to 1 mW from layout to layout,
+nearly all in the mesh span (3.70 to 4.74 mW), whose repeaters the repair
+steps size and place. The tree aim (measure 4) saved 1.0 mW in the
+``mesh_clk`` tree, whose leaves drove 4.6 registers each, but the slower
+edges made the ``scan_en`` tree slower and, at 50 ps, raised the hold
+cells over the bar, so it was taken back. Keeping the span on M6 and M7
+(measure 5) made its repeaters switch 0.54 mW more. Pricing power in
+placement and repair (measure 6) from a VCD of the workload's ports drew
+more power with and without spending the slack. The gate on the index
+unit's new entry was dropped, since that entry loads in 81 % of the
+cycles. The plan and the first layout of run 57 went to a reviewer; the
+findings R90 to R96 are in the design review, section 11.
+
+3. Sign-off (runs 59 to 61)
+===========================
+
+Run 59 is ``make lowpower`` and ``signoff run --record`` on the chosen
+form: measures 1 to 3 with the regrid recipe unchanged. It passed every
+check but one:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 6 pins over; worst rebuffer213/A 0.361 ns (at most 0.32)
+
+The six pins are the first loads of the ``scan_en`` tree, driven over one
+long wire by the last delay cell of the scan enable stage. The stage now
+takes a driver cell of the build's choice (``SCAN_ENABLE_DRIVER``), which
+the low-power build sets to BUFx4, placed behind the delay cells; the
+other builds set none and their stage is unchanged. The stage alone was
+run again on the routed database. Run 60 (``make lowpower-checks`` and
+``--record``) and run 61 (``--release``) then gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed; worst load_slew10995/A 0.3119 ns (at most 0.32)
+   PASS  goals        power_mw 63.721 (at most 80)
+   PASS  slack        setup/func/SS 0.093262 ns, m_idx_tready to u_index.fifo_count_q[2]$_SDFF_PP0_/D
+                      hold/func/FF 0.005399 ns, mesh_in_data[64] to u_mesh.west_stage_q[64]$_DFF_P_/D
+   PASS  ir           drop/VDD 1.1377 %, 7.96 mV; drop/VSS 0.881 %, 6.17 mV
+   PASS  mutants      30 of 30 caught; control 20 of 20 caught
+   PASS  rtl          9108 of 9108 registers' next states proved equal to the RTL
+   SIGNOFF PASS psd_top_lowpower: 29 passed
+
+The project's checks on the build (``make lowpower-checks``): grid,
+hold cells by cause (1,881, 4.84 %, all but two at input ports), drop-in
+against the regrid build, floorplan on the tree stage's layout, cells
+(203 SLVT, 0.52 %), mesh, scan shift (8 chains), load, capture and unload
+(218,352 bits, 0 mismatches, both bad inputs refused), the four-state run
+on the routed netlist, and the lockstep run (12 of 12 runs,
+38,525,505 comparisons, 0 mismatches; the bad copy failed 10 of 12 runs
+on a port mismatch).
+
+The equivalence checker was given the low-power netlist against the
+frozen RTL (``make eqcheck-lowpower-frozen``). It ended NOT-EQUIVALENT at
+the ten macro clock pins, which it compares as outputs, and left the
+renamed occupancy registers unpaired, so it does not decide the patch
+against the frozen RTL; the lockstep run stands in.
+
+4. Before and after
+===================
+
+==================================  ================  ================
+Figure                              Regrid (run 51)   Low power (60)
+==================================  ================  ================
+Power on the workload, TT           83.239 mW         63.721 mW
+Liberty power of the macros         30.158 mW         11.254 mW
+Standard cells                      22.081 mW         21.467 mW
+Setup at SS, functional             +119.8 ps         +93.3 ps
+Hold at FF, SS                      +4.4, +19.0 ps    +5.4, +13.2 ps
+Hold cells                          1,662             1,881
+Clock gates                         33                55
+==================================  ================  ================
+
+Measure 1 took 18.90 mW from the macros' views, measures 2 and 3 about
+0.9 mW from the occupancy words, their tree branches and the counters,
+and the layout's mesh span came out 1.0 mW higher than run 58's. The setup
+cost is 26.5 ps on the worst path, which is a port path of the index
+unit, untouched by the patch.
+
+5. What was not done
+====================
+
+The gated macro clocks save power only as the macros' views count it,
+which no silicon figure confirms. The full clean-checkout release of all
+eight builds (``make signoff SIGNOFF_FLAGS=--release``, ``make handoff``,
+the trial) is not part of these runs.

@@ -8,9 +8,9 @@ pillars that land on the same cell, and sends each closed 16x16 tile out as an
 also carries the NPU mesh bus from west to east through exactly two register
 stages. The block is one flat level in ASAP7 at 1.06 GHz with ten SRAM macros,
 and a speed grade of it runs the core clock at 1.25 GHz. A spare-cell build
-of the speed grade carries spare cells for changes in metal, and the
-tile-number build is the first such change: it puts the tile number of each
-index entry on the index stream's top byte.
+of the speed grade carries spare cells for changes in metal, the
+tile-number build is the first such change, and a low-power build with
+clock-gated macros drops in for the 1.06 GHz build.
 
 ![Placement of the tile-number build](runs/tile_number_spares.png)
 
@@ -30,112 +30,70 @@ in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Seven builds are signed off. The frozen build is the routed database of the
-RTL frozen at commit 622a949, and the ECO build is that database after the
-kit-update ECO. The recovery build lays out the same netlist again with hold
-repair fixed at its causes, and the regrid build lays out the recovery build
-again with a regular M9 supply grid. The speed grade is the regrid build's
-recipe on a netlist synthesized for a core clock of 800 ps, with the regrid
-build's abstract. The spare build is the speed grade with 369 spare cells
-placed after its clock tree, and the tile-number build is a metal-only ECO
-on it that changes no cell, place or base layer. Every build ends with a
-stage that buffers the `scan_en` pin and holds it with delay cells for the
-scan capture mode; the spare build does so with two of its own spares, in
-metal alone. Release 1.6 (run 50, a clean checkout of commit 9de7f4e)
-signed off all seven with the release bars in three modes, functional,
-scan shift and scan capture, and simulated load, capture and unload on the
-four builds that a top takes. Timing has extracted parasitics, 5% OCV
-and the specification's uncertainty, with the updated kit's wire values in
-all but the frozen build.
+Eight builds are signed off. The frozen build is the RTL frozen at commit
+622a949, and the ECO build is its layout after the kit-update ECO. The
+regrid build lays the same netlist out again under the updated kit with a
+regular M9 supply grid (the recovery build before it, with the ECO's
+grid, is in the release notes). The speed grade is the regrid recipe at a
+core clock of 800 ps, the spare build the speed grade with 369 spare
+cells, and the tile-number build a metal-only ECO on it. The low-power
+build is the regrid recipe on the RTL with 22 more clock gates, on the
+ten macro clocks and on registers that seldom load. Every build is signed
+off in the functional, scan shift and scan capture modes. Timing has
+extracted parasitics, 5% OCV and the specification's uncertainty.
 
-| Target | Specification | Frozen | ECO | Recovery | Regrid | Speed grade | Spare | Tile number |
+| Target | Specification | Frozen | ECO | Regrid | Speed grade | Spare | Tile number | Low power |
 |---|---|---|---|---|---|---|---|---|
-| core_clk setup, SS | 943 ps (last three 800 ps), slack 0 or better | +164.3 ps | +158.3 ps | +121.9 ps | +119.8 ps | +62.0 ps | +97.0 ps | +57.8 ps (the new counter) |
-| Worst setup of any clock, SS | 0 or better | +140.8 ps (mesh_clk) | +137.4 ps (mesh_clk) | +121.9 ps | +119.8 ps | +62.0 ps | +97.0 ps | +57.8 ps |
-| Hold at FF and SS, all three modes | met with 8 ps uncertainty | +4.0, +17.3 ps | +5.4, +16.9 ps | +3.4, +19.2 ps | +4.4, +19.0 ps | +5.8, +20.4 ps | +5.3, +19.1 ps | +6.2, +19.1 ps |
-| Scan capture at 100 MHz: setup at SS, FF | 0 or better, 300 ps uncertainty | +3,017, +3,765 ps | +2,986, +3,750 ps | +3,036, +3,761 ps | +3,039, +3,765 ps | +2,836, +3,694 ps | +2,844, +3,696 ps | +2,841, +3,697 ps |
-| Worst `scan_en` path, hold at SS, FF | 0 or better, 8 ps uncertainty | +64.8, +16.6 ps | +69.0, +18.2 ps | +73.1, +18.9 ps | +60.3, +14.8 ps | +104.6, +33.3 ps | +96.7, +27.5 ps | +99.4, +28.5 ps |
-| Load, capture and unload, 24 patterns | no mismatch, bad inputs fail | | | | pass | pass | pass | pass |
-| Hold cells | the last five at most 2,000 and under 5 % | 7,081 (16.3 %) | 7,083 (16.3 %) | 1,135 (3.0 %) | 1,662 (4.37 %) | 1,335 (3.68 %) | 1,425 (3.91 %) | 1,426 (3.91 %), one a spare |
-| Port budgets (register skew core, mesh) | 40, 45, 55, 50 % of period | met (9.9, 11.2 ps) | met (10.3, 11.3 ps) | met (9.9, 14.4 ps) | met (12.3, 15.2 ps) | met (10.0, 29.2 ps) | met (12.5, 27.3 ps) | met (12.6, 27.3 ps) |
-| Clock slew, TT | 60 ps | 31.0 ps | 32.0 ps | 27.0 ps | 31.8 ps | 33.2 ps | 33.3 ps | 33.4 ps |
-| Throughput (`ingress_excess_cycles`) | 0 or less | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| Outline, 238.086 x 148.770 um | 35,420.0 to 35,420.1 um² | met | met | met | met | met | met | met |
-| SLVT share | at most 28 % | 0.55 % | 0.55 % | 0.68 % | 0.72 % | 3.53 % | 2.22 % | 2.22 % |
-| Static IR drop, VDD and VSS | 3 % | 1.38 %, 1.28 % | 1.44 %, 1.32 % | 1.78 %, 1.30 % | 1.05 %, 0.95 % | 1.07 %, 0.92 % | 1.04 %, 0.92 % | 1.04 %, 0.92 % |
-| Signal layers, DRC, LVS | M1 to M7, 0, pass | met | met | met | met | met | met | met |
-| Equivalence of routed to synthesized netlist and RTL | proved | proved | proved | proved | proved | proved | proved | proved, to the patched RTL |
-| Bench, coverage, mutants | pass, 90 % lines and branches | pass, 100 %, 99.4 %, 30/30, 20/20 | same | same | same | same | same | patched bench: pass, 100 %, 99.4 %, 30/30, 20/20 |
-| Cells added, removed, resized, moved by the ECO | 0 (tile number) | | | | | | | 0, 0, 0, 0; 62 spares, 95 nets |
-| Power on the workload, TT | | 83.9 mW | 84.5 mW | 83.1 mW | 83.2 mW | 89.7 mW | 89.6 mW | 89.6 mW |
+| Worst setup, SS (ps) | 0 or better (low power 25) | +140.8 | +137.4 | +119.8 | +62.0 | +97.0 | +57.8 | +93.3 |
+| Hold at FF, SS, all modes (ps) | 0, 8 ps uncertainty | +4.0, +17.3 | +5.4, +16.9 | +4.4, +19.0 | +5.8, +20.4 | +5.3, +19.1 | +6.2, +19.1 | +5.4, +13.2 |
+| Capture setup at SS, FF (ps) | 0, 300 ps uncertainty | +3,017, +3,765 | +2,986, +3,750 | +3,039, +3,765 | +2,836, +3,694 | +2,844, +3,696 | +2,841, +3,697 | +2,972, +3,707 |
+| Load, capture, unload | no mismatch | | | pass | pass | pass | pass | pass |
+| Hold cells | at most 2,000, under 5 % (not frozen, ECO) | 7,081 | 7,083 | 1,662 | 1,335 | 1,425 | 1,426 | 1,881 (4.84 %) |
+| Port register skew, core, mesh (ps) | 47, 50 | 9.9, 11.2 | 10.3, 11.3 | 12.3, 15.2 | 10.0, 29.2 | 12.5, 27.3 | 12.6, 27.3 | 11.2, 22.5 |
+| Clock slew, TT | 60 ps | 31.0 | 32.0 | 31.8 | 33.2 | 33.3 | 33.4 | 29.0 |
+| SLVT share | 28 % | 0.55 % | 0.55 % | 0.72 % | 3.53 % | 2.22 % | 2.22 % | 0.52 % |
+| Static drop, VDD, VSS | 3 % | 1.38, 1.28 % | 1.44, 1.32 % | 1.05, 0.95 % | 1.07, 0.92 % | 1.04, 0.92 % | 1.04, 0.92 % | 1.14, 0.88 % |
+| Outline, layers, DRC, LVS, throughput | 35,420 um², M1-M7, 0, pass, 0 | met | met | met | met | met | met | met |
+| Equivalence, bench, coverage, mutants | proved, pass, 90 % | met | met | met | met | met | met (patched RTL) | met (patched RTL) |
+| Power on the workload, TT | 80 mW (low power) | 83.9 mW | 84.5 mW | 83.2 mW | 89.7 mW | 89.6 mW | 89.6 mW | 63.7 mW |
 
-The capture rows count from the tester's edge with `scan_en` free; every
-other path of the capture mode is also in the hold row. Figures that rest
-on the SRAM macros are estimates, because their timing views are typical
-only. The power figure counts the macros about twice (their own views and
-the specification's 3.5 and 1.5 mW per macro), and the drop is computed at
-that power with the supplies fed over every M9 pin shape, since no bump
-plan is given. psd_top is the only level, so flat timing across a
-hierarchy has nothing to judge.
+The figures of the first six builds are release 1.6's (run 50) and those
+of the low-power build run 61's. Figures that rest on the SRAM macros are
+estimates, because their timing views are typical only. The power counts
+the macros twice, by their views and by the specification's 3.5 and
+1.5 mW each, and the drop is computed with ideal feeds at the M9 pins.
 
 ## Which build a top takes
 
-A top with a core clock of 943 ps (1.06 GHz) or slower takes the regrid
-build, and a top with a core clock down to 800 ps (1.25 GHz) the speed
-grade. A top that needs the tile number in `m_idx_tdata[31:24]` takes the
-tile-number build, and one that wants spare cells for a later change in
-metal the spare build; both run down to 800 ps. These four share one LEF
-abstract byte for byte, so a top laid out for one takes another with its
-floorplan, routing and supply unchanged and reads the other build's Liberty
-models; a top that times the block flat or merges its GDS also takes that
-build's netlist, parasitics, constraints and GDS. In the tile-number build
-the eight top index bits are clocked outputs, where the other builds tie
-them low. The regrid build's signal pins and outline are those of the
-recovery and ECO builds. The ECO build stays the deliverable of the kit
-update.
-
-A top that uses the views keeps to the rules of the integration notes for
-timing corners and derates (sections 3.2 and 12.2), clock pin drivers
-(12.2 and 13.2), resets and the index byte (7, 12.2 and 15), scan capture
-(8.1: one domain a capture, resets held, the `scan_en` window), the block
-origin (12.5), the supply pattern and drop (5 and 5.2), and flat timing of
-paths that return into the block (12.2).
+A top with a core clock of 943 ps takes the low-power build or the regrid
+build, and one down to 800 ps the speed grade, the spare build or the
+tile-number build (which puts the tile number in `m_idx_tdata[31:24]`).
+These five share one LEF abstract byte for byte, so a top keeps its
+floorplan, routing and supply and reads the other build's models, and
+takes its netlist, parasitics, constraints and GDS where it times flat or
+merges GDS. The integration notes give the rules for corners and derates,
+clock drivers, resets, scan capture and the supply.
 
 ## Current state
 
-Release 1.6 is commit 9de7f4e (run 50,
-[runs/16_capture.rst](runs/16_capture.rst)); the figures above are its
-own, and later commits change documents and run records only. It adds the
-scan capture mode to every build: its constraints, the scan enable stage,
-the capture views of the hand-off and the load, capture and unload check.
-Ahead of the scan enable stage, the layouts of the frozen, recovery and
-regrid builds, the speed grade and the spare build are release 1.5's byte
-for byte; the ECO and tile-number builds start from databases that hold
-the stage's cells. The final layouts, views and figures equal those of
-the working runs 48 and 49. Nothing stands in `signoff/pending`. The open items of the
-builds that a top takes are these:
+The low-power build is signed off with the release bars in a working build
+folder (runs 51 to 61, [runs/17_power.rst](runs/17_power.rst)), at commit
+1fec225; the other builds and their figures are release 1.6 (commit
+9de7f4e). Release 1.7, a clean-checkout run of all eight builds with the
+hand-off and the trial, has not been run yet. Nothing stands in
+`signoff/pending`. Open or weak points of the builds that a top takes:
 
-- In capture both resets are held, so no capture pattern covers the reset distribution; timed as synchronous inputs they would miss hold at the synchronizers' first stages by up to 9.2 ps.
-- Exactly one domain may be pulsed in a capture cycle, a rule of the test controller that no check of the block enforces.
-- Registers that load an SRAM's read data capture a word that no pattern sets.
-- Spare flops are clocked by the nearest leaves of their cluster's clock, not left off the trees, since sign-off refuses a register without a clock.
-- The clusters of banks 0 and 2 sit 20 to 38 um from their banks' registers, at the ends of full channels.
-- The tile number takes the core reset at the root of its tree, which costs every core reset endpoint about 20 ps (all keep over 100 ps).
-- The tile number's logic is mapped against `m_idx_tready` 120 ps later than its budget, a synthesis-only constraint file.
-- The sign-off draw of mutants put none on the counter; seven hand-written mutants stand in.
-- The input-port hold cells still depend on where the tree puts the port registers' branches; the mesh inputs take a hold cell besides the delay cell.
-- The speed grade's SRAM lead is bounded at the tree stage on estimated wires; after routing it is read, not barred.
-- The speed grade's mesh spread raised its mesh port register skew to 29.2 ps (bound 50 ps).
-- The speed grade's models read APB input hold up to 4.70 ps pessimistic, 0.30 ps inside the trial's bar.
-- In the regrid mesh columns the rails of one net hang on one stack each, the regrid stacks take 3.0 % of M3, 8.0 % of M5 and 5.0 % of M7 tracks, and the regrid drop assumes ideal feeds at all 94 M9 straps.
-- The class tables' full paths come from the router's timer, which read the merge loop 9 ps worse than sign-off.
-- The tree stage's mesh-buffer move stands in both tree scripts, and the SRAM clock lead depends on a tree-builder option.
-- The model comparison takes one figure a pin and skips clock pulse width and period; the clock pin loads suit a strong driver only; the trial routing is light.
-- In scan shift the resets reach some handshake outputs through the reset bypass.
-- Counter bits above bit 19 are reached by no bench run, and the SRAM figures are estimates.
+- The low-power build meets its power goal through the gated macro clocks, whose saving is as the macros' views count it (1.345 pJ an edge, enabled or not); without them it draws 81.6 mW (run 58). No silicon figure confirms the saving.
+- The equivalence checker finds the low-power netlist different from the frozen RTL at the ten macro clock pins, so the patch is not proved equal to the frozen RTL; a lockstep simulation of both RTL copies over the twelve bench runs stands in.
+- The mesh span's power moves by up to 1 mW between layouts of one recipe.
+- In capture both resets are held (untested reset distribution), one domain a capture cycle is a test-controller rule, and registers that load SRAM read data capture unset words.
+- Spare flops are clocked by the nearest leaves; the bank 0 and 2 spare clusters sit 20 to 38 um from their registers.
+- The tile number takes the core reset at its tree's root, its mapping rests on a synthesis-only constraint file, and seven hand-written mutants stand in for the sign-off draw.
+- Input-port hold cells depend on the tree; the speed grade's SRAM lead is read, not barred, after routing, and its mesh port skew is 29.2 ps.
+- Model pessimism up to 4.70 ps on APB input hold, regrid stacks and ideal drop feeds, light trial routing, the shift-mode reset bypass, counter bits above bit 19 and the SRAM estimates.
 
-The open items of the frozen, ECO and recovery builds, and the history of
-each release, are in [doc/release_notes.rst](doc/release_notes.rst).
+The details, and the open items of the frozen, ECO and recovery builds,
+are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Use
 
@@ -147,27 +105,16 @@ dates. The test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants of the frozen RTL and of the tile-number patch, the counter's own mutants, the unit bench, the four-state reset run, the flow through placement with the floorplan, cell, mesh and scan checks, the other checks on their bad inputs, equivalence of the placed netlist, and the early sign-off runs of every build, and the speed grade laid out to its final netlist with the load, capture and unload check and its bad inputs |
-| `make signoff` | the seven builds to GDS, each with the project's checks and the whole sign-off run, and the load, capture and unload check of the four builds that a top takes |
-| `make synth floorplan place cts route finish gds` | the frozen build stage by stage into `build/psd_top/` |
-| `make kit eco` | the kit update into `build/kit/` and the ECO into `build/psd_top_eco/` |
-| `make recovery` | the recovery build into `build/psd_top_recovery/` |
-| `make regrid` | the regrid build into `build/psd_top_regrid/` |
-| `make fast` | the speed grade into `build/psd_top_fast/` |
-| `make spare` | the spare build into `build/psd_top_spare/` |
-| `make tile-number-src tile-number` | the patched sources, and the tile-number ECO into `build/psd_top_tile_number/` |
-| `make tile-bench tile-mutants` | the patched bench, and each hand-written mutant of the counter, which must fail it |
-| `make check-masks check-masks-bad` | the masks that differ between the spare build and the ECO, and the comparison's bad cases |
-| `make fast-start fast-paths` | the regrid layout timed at 800 ps, and the speed grade, by path class with the worst path of each class |
-| `make check-hold check-hold-regrid check-hold-fast check-hold-spare check-hold-tile-number` | hold cells of the last five builds by cause, spares apart |
-| `make check-grid check-grid-placed check-grid-fast` | the regrid and speed grade layouts against the grid plan |
-| `make grid-estimate` | the grid plan's drop on the recovery placement |
-| `make eco-start` | the frozen layout timed under the updated kit |
-| `make handoff` | the views of every build into `handoff/` of its build folder, with the capture mode's models and constraints and the `scan_en` figures |
-| `make scan-capture scan-capture-bad CAPTURE_NETLIST=...` | load, capture and unload on one netlist, and the check's two bad inputs |
-| `make check-masks-spare` | the spare build's masks before and after its scan enable stage |
-| `make handoff-trial` | the views tried in a trial top |
-| `make handoff-trial-bad handoff-trial-layout-bad handoff-check-bad` | the spoiled cases of the trial and of the index bits' views, each of which must fail |
-| `make handoff-trial-drivers` | the models timed with other clock drivers |
-| `make handoff-trial-loop` | a scan chain joined through the trial top |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants of the frozen RTL and both patched copies, the early run of every build, the flow through placement with its checks, equivalence of the placed netlist, the unit bench, four-state, scan shift, capture, lockstep and counter-mutant runs, and every check on its bad inputs |
+| `make signoff` | the eight builds to GDS, each with its checks and the whole sign-off run |
+| `make synth place cts route finish gds` | the frozen build stage by stage into `build/psd_top/` |
+| `make kit eco recovery regrid fast spare` | the kit update and those builds into `build/psd_top_*/` |
+| `make tile-number-src tile-number tile-bench tile-mutants` | the tile-number ECO, its bench and the counter's mutants |
+| `make lowpower-src lowpower lowpower-checks` | the low-power build and its checks |
+| `make lowpower-lockstep lowpower-lockstep-bad` | frozen and patched RTL in lockstep, and its bad case |
+| `make lowpower-power-table` | the power table from the low-power sign-off run |
+| `make handoff handoff-trial` | the views of every build, tried in a trial top |
 | `make pictures trial-pictures` | pictures of the builds and the trial top |
+
+Further checks, their bad cases and the hand-off's spoiled cases are
+targets of the [Makefile](Makefile), named in the run records.
