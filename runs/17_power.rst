@@ -127,8 +127,35 @@ the ten macro clock pins, which it compares as outputs, and left the
 renamed occupancy registers unpaired, so it does not decide the patch
 against the frozen RTL; the lockstep run stands in.
 
-4. Before and after
-===================
+4. CI (run 62)
+==============
+
+CI took 19 min 41 s in the rehearsal of release 1.6, all of it one step
+after another, of which about 15 min were sign-off runs and 2.5 min the
+speed grade's routing for the capture check. ``make ci`` now builds what
+its sign-off runs read (the frozen, recovery, regrid and speed-grade
+placements and both patched copies with their netlists), then runs twelve
+jobs five at a time (``scripts/parallel_runs.py``, which fails when any
+job fails, ``make check-parallel-bad``): the bench, coverage and mutants
+of the frozen RTL and of both patched copies, the early run of all eight
+builds, and the project's own checks, with the load, capture and unload
+check on the frozen build's placed netlist. Run 62, ``.ci/run`` on a
+clean clone of commit 1fec225 with ``../shared`` beside it and an empty
+HOME on this machine, ended with status 0 in 801 s (13 min 21 s):
+
+.. code-block:: text
+
+   parallel: signoff_frozen ended with 0 after 292 s
+   parallel: signoff_lowpower ended with 0 after 303 s
+   parallel: early_regrid ended with 0 after 188 s
+   parallel: checks ended with 0 after 716 s
+   parallel: 12 of 12 runs passed
+
+The project's own checks, one after the other in one job, are now the
+longest path.
+
+5. Before and after
+====================
 
 ==================================  ================  ================
 Figure                              Regrid (run 51)   Low power (60)
@@ -148,10 +175,14 @@ and the layout's mesh span came out 1.0 mW higher than run 58's. The setup
 cost is 26.5 ps on the worst path, which is a port path of the index
 unit, untouched by the patch.
 
-5. What was not done
+6. What was not done
 ====================
 
 The gated macro clocks save power only as the macros' views count it,
-which no silicon figure confirms. The full clean-checkout release of all
+which no silicon figure confirms. A gate held open changes no port, so
+neither the testbench nor the lockstep run can see it; sign-off's proof
+replaced the one such mutant of its draw (the counter gate's reset term
+stuck, run 60), and the power table's duty of each gate is the only
+check of the enables. The full clean-checkout release of all
 eight builds (``make signoff SIGNOFF_FLAGS=--release``, ``make handoff``,
 the trial) is not part of these runs.
