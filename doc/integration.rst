@@ -1263,3 +1263,11 @@ The build differs from the regrid build in these points:
 * The scan chains keep their lengths and pin places (section 8), with the
   flops in the new tree's order.
 
+In the trial of section 12 (run of the low-power views after run 61), the
+functional and capture models agreed with the flat netlist at all 1,772
+pins in 6 comparisons (3,510 and 3,512 checks, within 1 ps), and the
+abstract was placed, supplied and routed with every bar passed. The scan
+shift models read the setup of ``m_idx_tready`` 14.8, 10.6 and 8.6 ps
+pessimistic at SS, TT and FF, over the trial's bar of 5 ps; a top that
+times shift with the models sees that input as that much tighter.
+

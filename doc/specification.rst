@@ -1998,6 +1998,14 @@ the cells' limit of 320 ps (run 59); ``scan_en`` setup is then +2,941.9 ps
 at SS in the stage's own timing. Its hand-off gives a settle time of
 1,777 ps and a hold-after of 25.1 ps (section 17.4), within what a top is
 told to give, and its LEF abstract is the regrid build's byte for byte.
+In the trial top of the integration notes its functional and capture
+models agree with flat timing within 1 ps in all 6 comparisons, but in
+scan shift the models read the setup of ``m_idx_tready`` (into the index
+FIFO's count, through the port's hold cell) 14.8, 10.6 and 8.6 ps
+pessimistic at SS, TT and FF, over the trial's bar of 5 ps. The
+functional model of the same path agrees within 0.3 ps, and the cause is
+not found; the fault stays open. The trial top placed, supplied and routed
+the abstract with every bar passed.
 
 The patched RTL passes the testbench's twelve runs with sign-off's
 coverage (100 % of lines, 98.1 % of branches) and mutants (30 of 30 and

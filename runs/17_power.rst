@@ -127,6 +127,24 @@ the ten macro clock pins, which it compares as outputs, and left the
 renamed occupancy registers unpaired, so it does not decide the patch
 against the frozen RTL; the lockstep run stands in.
 
+The views (``make handoff-regrid handoff-lowpower``) and the trial of the
+low-power build alone (``make handoff-trial-lowpower``, then the layout
+trial and the abstract check) followed run 61. The LEF abstract is the
+regrid build's byte for byte, ``scan_en`` must settle 1,777 ps before the
+capture edge and hold 25.1 ps after it, and the trial top passed every
+layout bar. The timing trial found one fault, in scan shift only:
+
+.. code-block:: text
+
+   compare_timing: FAIL m_idx_tready setup: model 4794.34 ps, flat 4809.15 ps, pessimistic by 14.81 ps
+   compare_timing: lowpower shift SS: 1772 pins, 3510 checks compared, 34 without timing by rule, 1 faults
+   compare_timing: lowpower func SS: 1772 pins, 3510 checks compared, 34 without timing by rule, 0 faults
+
+The flat path runs through the port's HB1xp67 hold cell and the FIFO
+count's adders to ``u_index.fifo_count_q[2]``; the functional model of the
+same input agrees within 0.3 ps, and the regrid build's shift model within
+0.3 ps. The cause was not found in this work.
+
 4. CI (run 62)
 ==============
 

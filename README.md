@@ -86,6 +86,7 @@ hand-off and the trial, has not been run yet. Nothing stands in
 - The low-power build meets its power goal through the gated macro clocks, whose saving is as the macros' views count it (1.345 pJ an edge, enabled or not); without them it draws 81.6 mW (run 58). No silicon figure confirms the saving.
 - The equivalence checker finds the low-power netlist different from the frozen RTL at the ten macro clock pins, so the patch is not proved equal to the frozen RTL; a lockstep simulation of both RTL copies over the twelve bench runs stands in.
 - The mesh span's power moves by up to 1 mW between layouts of one recipe.
+- The low-power build's scan shift models read `m_idx_tready` setup 8.6 to 14.8 ps pessimistic against flat timing, over the trial's bar of 5 ps (every other comparison within 1 ps); the cause is not found.
 - In capture both resets are held (untested reset distribution), one domain a capture cycle is a test-controller rule, and registers that load SRAM read data capture unset words.
 - Spare flops are clocked by the nearest leaves; the bank 0 and 2 spare clusters sit 20 to 38 um from their registers.
 - The tile number takes the core reset at its tree's root, its mapping rests on a synthesis-only constraint file, and seven hand-written mutants stand in for the sign-off draw.
