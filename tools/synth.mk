@@ -203,8 +203,11 @@ $(LOWPOWER_DIR)/1_synth.v: $(LOWPOWER_RTL_LIST) $(STAMP_DIR)/lowpower_synth.sha 
 # no register's next value and no output. Sign-off proves the netlist
 # equal to the patched RTL, so together the two proofs tie the patched RTL
 # to the frozen one.
-.PHONY: eqcheck-lowpower-frozen
+.PHONY: eqcheck-lowpower-frozen equivalence-lowpower-frozen
 
 eqcheck-lowpower-frozen: $(LOWPOWER_DIR)/1_synth.v $(EQ_REF)
 	tclsh tools/eqcheck.tcl lowpower $(LOWPOWER_DIR)/1_synth.v $(EQ_DIR) $(EQ_LIBS)
 	cd $(EQ_DIR) && eqcheck --config eq_lowpower.yaml
+
+# Tool-neutral name used by the project's documents
+equivalence-lowpower-frozen: eqcheck-lowpower-frozen
