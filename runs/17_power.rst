@@ -122,7 +122,7 @@ on the routed netlist, and the lockstep run (12 of 12 runs,
 on a port mismatch).
 
 The equivalence checker was given the low-power netlist against the
-frozen RTL (``make eqcheck-lowpower-frozen``). It ended NOT-EQUIVALENT at
+frozen RTL (``make equivalence-lowpower-frozen``). It found them unequal at
 the ten macro clock pins, which it compares as outputs, and left the
 renamed occupancy registers unpaired, so it does not decide the patch
 against the frozen RTL; the lockstep run stands in.
@@ -158,7 +158,7 @@ job fails, ``make check-parallel-bad``): the bench, coverage and mutants
 of the frozen RTL and of both patched copies, the early run of all eight
 builds, and the project's own checks, with the load, capture and unload
 check on the frozen build's placed netlist. Run 62, ``.ci/run`` on a
-clean clone of commit 1fec225 with ``../shared`` beside it and an empty
+clean clone of commit 1fec225 with the locked limits beside it and an empty
 HOME on this machine, ended with status 0 in 801 s (13 min 21 s):
 
 .. code-block:: text
