@@ -143,7 +143,12 @@ layout bar. The timing trial found one fault, in scan shift only:
 The flat path runs through the port's HB1xp67 hold cell and the FIFO
 count's adders to ``u_index.fifo_count_q[2]``; the functional model of the
 same input agrees within 0.3 ps, and the regrid build's shift model within
-0.3 ps. The cause was not found in this work.
+0.3 ps. A model written from the shift constraints with ``scan_en`` set
+to 0 instead of 1 gives the functional arc (144.0 ps at the first slew
+index against 158.6 ps), and one with ``test_mode`` at 0 gives the shift
+arc, so the difference comes with ``scan_en`` held high, which opens every
+clock gate; flat timing with the same constraints reads the path as in
+the functional mode. The cause was not found further in this work.
 
 4. CI (run 62)
 ==============
