@@ -13,7 +13,46 @@ first, with its commit, the run that signed it off, what it changed and its
 open and weak points.
 
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 is commit 32d50b0. Run 63 is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of it, which gave SIGNOFF
+PASS for the eight configurations with the release bars, and ``make
+handoff`` (``runs/17_power.rst``, section 6). The frozen, ECO, recovery
+and regrid builds, the speed grade and the spare and tile-number builds
+are equal byte for byte to a rebuild of release 1.6 (commit cf925ac) in
+their synthesized netlists, routed and final databases, DEF, netlists and
+SPEF, their GDS files differ only in their dates, and their views are
+equal but for the dates in the GDS and SPEF files. The trial top was not
+run again, since the views of those seven builds are release 1.6's. Later
+commits change documents and run records, and give the
+equivalence probe a second, neutral target name.
+
+Release 1.7 adds the low-power build (specification, section 18), which a
+top at 943 ps takes in place of the regrid build with the same LEF
+abstract:
+
+* It draws 63.72 mW on the workload at TT against 83.24 mW, with setup at
+  SS +93.3 ps, hold +5.4 ps at FF, 1,881 hold cells and 0.52 % SLVT cells.
+* Its RTL is a patch (``eco/lowpower``) that adds 22 clock gates: on each
+  macro's clock (the larger saving, as the macros' views count it), on the
+  occupancy words, the index unit's held entry and the counters' upper
+  halves. The testbench, coverage and mutants pass on it, and a lockstep
+  run compares it with the frozen RTL at every port.
+* Its layout is the regrid recipe; its scan enable stage drives the tree
+  through a BUFx4 behind the delay cells.
+* CI runs its sign-off runs side by side and took 13 min 21 s in run 62.
+* The review of the plan found two high faults (R90, R91, both from a
+  tree aimed at slower edges, which was taken back) and five lesser ones
+  (R92 to R96).
+
+The low-power build's open points are in the README: the saving rests on
+the macros' views, the patch is not proved equal to the frozen RTL by the
+equivalence checker, and its scan shift models read ``m_idx_tready``
+setup up to 14.8 ps pessimistic, over the trial's bar.
+
+2. Release 1.6
 ==============
 
 Release 1.6 is commit 9de7f4e. Run 50 is ``make signoff
@@ -91,7 +130,7 @@ Power on the workload, TT                   83.1 mW
 ==========================================  ==========================
 
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is commit 14f9787. Run 46 is ``make signoff
@@ -134,7 +173,7 @@ that missed the counter, the repeated functional constraints of the speed
 grade, and the points carried over from release 1.4.
 
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is commit f279d4b. Run 39 is ``make signoff
@@ -203,7 +242,7 @@ The following points of release 1.4 are open or weak:
   stay open, as section 3.3 gives them, and apply to the speed grade
   where they concern the regrid build.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is commit 3ac053f. Run 34 is ``make signoff
@@ -316,7 +355,7 @@ Open and weak points of release 1.3:
   bench run; the SRAM figures are estimates.
 
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is commit 7515a27. Run 28 is ``make signoff
@@ -364,7 +403,7 @@ Open and weak points of release 1.2:
   build has 26 full VDD straps on M9 against 28 for VSS.
 
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit 7bb7280. Run 26 is ``make signoff
@@ -413,7 +452,7 @@ Open and weak points of release 1.1:
   move M9 pin shapes, so no build of this release has one.
 
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit 393f586. Closed: the specification, reference model,

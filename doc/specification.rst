@@ -1969,7 +1969,8 @@ to be sized again. No measure kept comes near it.
 ------------
 
 The low-power build was signed off with the release bars in run 61 (run
-60 recorded its figures). The following table compares it with the regrid
+60 recorded its figures) and again in run 63 on a clean checkout, which
+is release 1.7. The following table compares it with the regrid
 build of release 1.6. Setup is the worst of any clock in the functional
 mode at SS, and hold the worst of the three modes.
 

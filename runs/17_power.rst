@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 =====================================================
-Runs 51 to 62: power recovery in the low-power build
+Runs 51 to 63: power recovery in the low-power build
 =====================================================
 
 The low-power build (specification, section 18) takes the regrid build's
@@ -11,8 +11,8 @@ place in a top at 943 ps and must draw 80.0 mW or less on the workload at
 TT. Run 51 laid out the regrid build again from the commit of release 1.6
 and broke its power down, runs 52 to 58 tried the measures of the plan,
 runs 59 and 60 signed off the chosen build in a working build folder
-(run 60 with ``--record``), run 61 with the release bars, and run 62 is
-the CI rehearsal. Layouts ran at 8 threads. Power is sign-off's
+(run 60 with ``--record``), run 61 with the release bars, run 62 is
+the CI rehearsal, and run 63 is release 1.7 on a clean checkout. Layouts ran at 8 threads. Power is sign-off's
 (``signoff run --only power``, each with its own ``--out``), on layouts
 routed by the scripted stages, since the figure reads extracted wires.
 
@@ -198,7 +198,41 @@ and the layout's mesh span came out 1.0 mW higher than run 58's. The setup
 cost is 26.5 ps on the worst path, which is a port path of the index
 unit, untouched by the patch.
 
-6. What was not done
+6. Release 1.7 (run 63)
+=======================
+
+Run 63 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 32d50b0 with an empty build folder (12,070 s, one whole sign-off
+run at a time, with each build's own checks), then ``make -j4 handoff`` (1,055 s).
+
+.. code-block:: text
+
+   SIGNOFF PASS psd_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_regrid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_tile_number: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_lowpower: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The artefacts of run 50 were not kept on this machine, so release 1.6 was
+built again from a clean checkout of commit cf925ac (documents only after
+9de7f4e): ``make eco recovery regrid fast spare tile-number``, the GDS of
+each build and ``make handoff``. Against it, the seven earlier builds of
+run 63 are equal byte for byte in 56 files (synthesized netlists, tree,
+routed and final databases, finished DEF, final DEF, netlists and SPEF),
+and their GDS files are equal once the library and structure dates are
+set aside. Their hand-off views (156 files) are equal byte for byte but for the GDS files, equal without their dates, and the SPEF files, which differ only in their date line. The low-power views are those of run 61 in the same way, and the low-power LEF abstract is the regrid build's byte for byte.
+The low-power build's synthesized netlist, DEF, netlist
+and SPEF are equal to those of runs 60 and 61.
+
+The trial top was not run again in run 63. For the seven earlier builds
+the views are release 1.6's, whose trial passed in run 50; the low-power
+build's trial is that of section 3, with its one fault in the shift
+models.
+
+7. What was not done
 ====================
 
 The gated macro clocks save power only as the macros' views count it,
@@ -206,6 +240,7 @@ which no silicon figure confirms. A gate held open changes no port, so
 neither the testbench nor the lockstep run can see it; sign-off's proof
 replaced the one such mutant of its draw (the counter gate's reset term
 stuck, run 60), and the power table's duty of each gate is the only
-check of the enables. The full clean-checkout release of all
-eight builds (``make signoff SIGNOFF_FLAGS=--release``, ``make handoff``,
-the trial) is not part of these runs.
+check of the enables. Run 63 did not run the trial top, the
+spoiled trial cases, the path classes, the drop estimate or the pictures
+again; the trial results are those of run 50 for the seven earlier builds
+(equal views) and of section 3 for the low-power build.

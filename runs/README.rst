@@ -77,6 +77,8 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 59   8d9ed3a  low power     +93.3          0         +5.4       0         0    55.9       17_power.rst
 60   1fec225  low power     +93.3          0         +5.4       0         0    55.9       17_power.rst
 61   1fec225  release bars  +93.3          0         +5.4       0         0    55.9       17_power.rst
+62   1fec225  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+63   32d50b0  release x8    (e)            0         (e)        0         0    (e)        17_power.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -86,7 +88,8 @@ f8173a5 and ad7a30b, from the recovery placement; runs 14 to 24 are timed by
 the flow's own extraction, and their DRC column is the router's count. (e)
 The figures of run 13 for the frozen and ECO builds, of run 25 for the
 recovery build, of run 32 for the regrid build, of run 38 for the
-speed grade and of runs 44 and 45 for the spare and tile-number builds.
+speed grade and of runs 44 and 45 for the spare and tile-number builds,
+and in run 63 those of runs 50 and 61.
 (f) The work that became commit e44ac4c, before (run 40) and after (run
 42) the spare flops' clocks were hung on leaves. (g) Six attempts between
 commits e44ac4c and 564a8bd, timed by the flow's own extraction; the
@@ -132,7 +135,9 @@ bars on a clean checkout, with the hand-off, the trial and the load,
 capture and unload runs; it is release 1.6. Runs 51 to 58 broke the
 regrid build's power down and tried the measures of the power plan, and
 runs 59 to 61 signed off the low-power build in a working build folder,
-run 60 with ``--record`` and run 61 with the release bars. Run 35 is the regrid layout of run 34,
+run 60 with ``--record`` and run 61 with the release bars. Run 62 is the
+CI rehearsal, and run 63 rebuilt and signed off all eight builds with the
+release bars on a clean checkout; it is release 1.7. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 

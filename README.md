@@ -58,7 +58,7 @@ extracted parasitics, 5% OCV and the specification's uncertainty.
 | Power on the workload, TT | 80 mW (low power) | 83.9 mW | 84.5 mW | 83.2 mW | 89.7 mW | 89.6 mW | 89.6 mW | 63.7 mW |
 
 The figures of the first six builds are release 1.6's (run 50) and those
-of the low-power build run 61's. Figures that rest on the SRAM macros are
+of the low-power build runs 60 and 61's, equal in run 63. Figures that rest on the SRAM macros are
 estimates, because their timing views are typical only. The power counts
 the macros twice, by their views and by the specification's 3.5 and
 1.5 mW each, and the drop is computed with ideal feeds at the M9 pins.
@@ -76,11 +76,13 @@ clock drivers, resets, scan capture and the supply.
 
 ## Current state
 
-The low-power build is signed off with the release bars in a working build
-folder (runs 51 to 61, [runs/17_power.rst](runs/17_power.rst)), at commit
-1fec225; the other builds and their figures are release 1.6 (commit
-9de7f4e). Release 1.7, a clean-checkout run of all eight builds with the
-hand-off and the trial, has not been run yet. Nothing stands in
+Release 1.7 is commit 32d50b0 (run 63, [runs/17_power.rst](runs/17_power.rst)):
+all eight builds signed off with the release bars on a clean checkout. The
+seven earlier builds are equal to a rebuild of release 1.6 in every
+netlist, database, DEF and SPEF, and in their views but for dates; their
+figures above are release 1.6's. The low-power build's are runs 60 and
+61's, equal in run 63. Later commits change documents and run records,
+and give one target a second name. Nothing stands in
 `signoff/pending`. Open or weak points of the builds that a top takes:
 
 - The low-power build meets its power goal through the gated macro clocks, whose saving is as the macros' views count it (1.345 pJ an edge, enabled or not); without them it draws 81.6 mW (run 58). No silicon figure confirms the saving.
