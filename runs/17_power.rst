@@ -150,6 +150,11 @@ arc, so the difference comes with ``scan_en`` held high, which opens every
 clock gate; flat timing with the same constraints reads the path as in
 the functional mode. The cause was not found further in this work.
 
+The routed low-power build (``make build/psd_top_lowpower/6_final.png``
+on the layout of run 61) is drawn in ``lowpower_routed.png`` beside this
+record: the regrid build's floorplan, with the mesh columns at the west
+and east edges and the macro columns between them.
+
 4. CI (run 62)
 ==============
 
