@@ -281,3 +281,28 @@ handoff-trial-loop:
 	    --rules $(TRIAL_CASES)/untimed.txt | grep -v ' FAIL ' || exit 1; \
 	  grep -h '^scan_in\[1\],' $(LOOP_DIR)/shift_$${corner}_flat.csv $(LOOP_DIR)/shift_$${corner}_model.csv; \
 	done
+
+# ----------------------------------------------------------------------
+# Probe of the model writer
+# ----------------------------------------------------------------------
+
+# The low-power build's shift models read m_idx_tready's setup arc worse
+# than flat timing. The probe holds the scan enable of one flop off that
+# port's paths at 1 in a functional model session: the model's arc moves
+# and no timed path does. A flop whose scan enable moves nothing must fail
+# it.
+.PHONY: handoff-model-probe
+
+PROBE_DIR = $(LOWPOWER_DIR)/trial/model_probe
+
+handoff-model-probe:
+	mkdir -p $(LOG_DIR)
+	PROBE_RESULTS=$(LOWPOWER_DIR) PROBE_CORNER=SS PROBE_PORT=m_idx_tready PROBE_BAR=5 \
+	  PROBE_PIN='u_index.fifo_count_q[0]$$_SDFF_PP0_/SE' PROBE_OUT=$(PROBE_DIR)/count \
+	  $(PNR) $(PNR_FLAGS) $(TRIAL_CASES)/model_probe.tcl > $(LOG_DIR)/model_probe.log 2>&1
+	grep '^model_probe: ' $(LOG_DIR)/model_probe.log
+	! PROBE_RESULTS=$(LOWPOWER_DIR) PROBE_CORNER=SS PROBE_PORT=m_idx_tready PROBE_BAR=5 \
+	  PROBE_PIN='u_pool.active_q$$_SDFFE_PP0P_/SE' PROBE_OUT=$(PROBE_DIR)/pool \
+	  $(PNR) $(PNR_FLAGS) $(TRIAL_CASES)/model_probe.tcl > $(LOG_DIR)/model_probe_bad.log 2>&1
+	grep '^model_probe: ' $(LOG_DIR)/model_probe_bad.log
+	grep -q 'moved by no more than 5 ps' $(LOG_DIR)/model_probe_bad.log
