@@ -1263,11 +1263,17 @@ The build differs from the regrid build in these points:
 * The scan chains keep their lengths and pin places (section 8), with the
   flops in the new tree's order.
 
-In the trial of section 12 (run of the low-power views after run 61), the
-functional and capture models agreed with the flat netlist at all 1,772
-pins in 6 comparisons (3,510 and 3,512 checks, within 1 ps), and the
-abstract was placed, supplied and routed with every bar passed. The scan
-shift models read the setup of ``m_idx_tready`` 14.8, 10.6 and 8.6 ps
-pessimistic at SS, TT and FF, over the trial's bar of 5 ps; a top that
-times shift with the models sees that input as that much tighter.
+In the trial of section 12 (release 1.7, run 64), the functional and
+capture models agreed with the flat netlist at all 1,772 pins in 6
+comparisons (3,510 and 3,512 checks, within 1 ps), and the abstract was
+placed, supplied and routed with every bar passed. The scan shift models
+read the setup of ``m_idx_tready`` 14.8, 10.6 and 8.6 ps pessimistic at
+SS, TT and FF, over the trial's bar of 5 ps; a top that times shift with
+the models sees that input as that much tighter, never looser. The cause
+lies in the layout tool's model writer, not in the block: holding the
+scan enable of one flop off that input's paths at 1 moves the arc by the
+same amounts while no timed path moves (``make handoff-model-probe``,
+run 65). A top that times shift flat, or allows the 15 ps at this one
+input, is not affected; shift runs at 100 MHz with about 4.8 ns of slack
+on the input.
 

@@ -19,15 +19,18 @@ open and weak points.
 Release 1.7 is commit 32d50b0. Run 63 is ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean checkout of it, which gave SIGNOFF
 PASS for the eight configurations with the release bars, and ``make
-handoff`` (``runs/17_power.rst``, section 6). The frozen, ECO, recovery
+handoff`` (the power recovery run record, section 6). The frozen, ECO, recovery
 and regrid builds, the speed grade and the spare and tile-number builds
 are equal byte for byte to a rebuild of release 1.6 (commit cf925ac) in
 their synthesized netlists, routed and final databases, DEF, netlists and
 SPEF, their GDS files differ only in their dates, and their views are
-equal but for the dates in the GDS and SPEF files. The trial top was not
-run again, since the views of those seven builds are release 1.6's. Later
-commits change documents and run records, and give the
-equivalence probe a second, neutral target name.
+equal but for the dates in the GDS and SPEF files. Run 64, in the same
+checkout, is ``make -k handoff-trial`` and the other release checks:
+every build's trial top passed every layout bar, 69 of the 72 model
+against flat comparisons passed, and the three low-power shift
+comparisons failed as said below. Later commits change documents and run
+records, give the equivalence probe a second, neutral target name and add
+a probe of the model writer (``make handoff-model-probe``, run 65).
 
 Release 1.7 adds the low-power build (specification, section 18), which a
 top at 943 ps takes in place of the regrid build with the same LEF
@@ -50,7 +53,10 @@ abstract:
 The low-power build's open points are in the README: the saving rests on
 the macros' views, the patch is not proved equal to the frozen RTL by the
 equivalence checker, and its scan shift models read ``m_idx_tready``
-setup up to 14.8 ps pessimistic, over the trial's bar.
+setup up to 14.8 ps pessimistic, over the trial's bar, through a fault
+of the layout tool's model writer that a scan enable held high on one
+off-path flop sets off (run 65). The trial of release 1.7 (run 64) passed
+the other 69 of 72 comparisons and every layout bar of the eight tops.
 
 2. Release 1.6
 ==============

@@ -2004,9 +2004,12 @@ models agree with flat timing within 1 ps in all 6 comparisons, but in
 scan shift the models read the setup of ``m_idx_tready`` (into the index
 FIFO's count, through the port's hold cell) 14.8, 10.6 and 8.6 ps
 pessimistic at SS, TT and FF, over the trial's bar of 5 ps. The
-functional model of the same path agrees within 0.3 ps, and the cause is
-not found; the fault stays open. The trial top placed, supplied and routed
-the abstract with every bar passed.
+functional model of the same path agrees within 0.3 ps. The extra
+pessimism comes from the layout tool's model writer: holding the scan
+enable of one flop off the path (``u_index.fifo_count_q[0]``) at 1 in a
+functional model session moves the arc by the same amounts, while every
+timed path stays the same (run 65). The fault stays open. The trial top
+placed, supplied and routed the abstract with every bar passed.
 
 The patched RTL passes the testbench's twelve runs with sign-off's
 coverage (100 % of lines, 98.1 % of branches) and mutants (30 of 30 and

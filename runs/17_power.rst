@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 =====================================================
-Runs 51 to 63: power recovery in the low-power build
+Runs 51 to 65: power recovery in the low-power build
 =====================================================
 
 The low-power build (specification, section 18) takes the regrid build's
@@ -12,7 +12,8 @@ TT. Run 51 laid out the regrid build again from the commit of release 1.6
 and broke its power down, runs 52 to 58 tried the measures of the plan,
 runs 59 and 60 signed off the chosen build in a working build folder
 (run 60 with ``--record``), run 61 with the release bars, run 62 is
-the CI rehearsal, and run 63 is release 1.7 on a clean checkout. Layouts ran at 8 threads. Power is sign-off's
+the CI rehearsal, and runs 63 and 64 are release 1.7 on a clean
+checkout. Run 65 probes the one fault of the trial. Layouts ran at 8 threads. Power is sign-off's
 (``signoff run --only power``, each with its own ``--out``), on layouts
 routed by the scripted stages, since the figure reads extracted wires.
 
@@ -148,7 +149,7 @@ to 0 instead of 1 gives the functional arc (144.0 ps at the first slew
 index against 158.6 ps), and one with ``test_mode`` at 0 gives the shift
 arc, so the difference comes with ``scan_en`` held high, which opens every
 clock gate; flat timing with the same constraints reads the path as in
-the functional mode. The cause was not found further in this work.
+the functional mode. Section 7 finds the cause in the model writer.
 
 The routed low-power build (``make build/psd_top_lowpower/6_final.png``
 on the layout of run 61) is drawn in ``lowpower_routed.png`` beside this
@@ -203,8 +204,8 @@ and the layout's mesh span came out 1.0 mW higher than run 58's. The setup
 cost is 26.5 ps on the worst path, which is a port path of the index
 unit, untouched by the patch.
 
-6. Release 1.7 (run 63)
-=======================
+6. Release 1.7 (runs 63 and 64)
+===============================
 
 Run 63 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
 commit 32d50b0 with an empty build folder (12,070 s, one whole sign-off
@@ -232,12 +233,84 @@ set aside. Their hand-off views (156 files) are equal byte for byte but for the 
 The low-power build's synthesized netlist, DEF, netlist
 and SPEF are equal to those of runs 60 and 61.
 
-The trial top was not run again in run 63. For the seven earlier builds
-the views are release 1.6's, whose trial passed in run 50; the low-power
-build's trial is that of section 3, with its one fault in the shift
-models.
+Run 64 went on in run 63's checkout and build folder with the trial and
+the checks of release 1.6's list. ``make -k handoff-trial`` (265 s):
 
-7. What was not done
+.. code-block:: text
+
+   compare_timing: FAIL m_idx_tready setup: model 4794.34 ps, flat 4809.15 ps, pessimistic by 14.81 ps
+   compare_timing: lowpower shift SS: 1772 pins, 3510 checks compared, 34 without timing by rule, 1 faults
+   compare_timing: FAIL m_idx_tready setup: model 4855.43 ps, flat 4865.98 ps, pessimistic by 10.55 ps
+   compare_timing: FAIL m_idx_tready setup: model 4885.90 ps, flat 4894.48 ps, pessimistic by 8.58 ps
+   trial: every bar passed
+   check_abstract: PASS
+   compare_pins: PASS
+
+The last three lines came eight, eight and five times: a trial top and
+an abstract check a build, and the pins of the recovery build's abstract
+against the regrid build's and of the regrid build's against the four
+that share it, which are also equal to it byte for byte. Of the 72 model against flat comparisons (eight builds, three modes,
+three corners), 69 found no fault; the three faults are the low-power
+build's shift models at ``m_idx_tready`` setup, as in section 3 and
+explained in section 7. Every build's abstract was placed, supplied and
+routed in its trial top with every bar passed. The trial's bad cases
+(``make -o handoff-trial-timing handoff-trial-bad``, since its
+prerequisite is the failing comparison: a moved hold arc, a model derated
+twice, a lost pin) were each refused, as were the check step's two bad
+builds and the layout trial's faults. The drivers' and loop trials
+passed, the speed grade's path tables were written from its sign-off run
+and from its starting point (the regrid layout timed at 800 ps), the
+three grids passed the grid check, the drop estimate ran, and the
+tile-number bench passed with its seven mutants caught. The pictures were
+drawn again.
+
+7. The shift models' pessimism (run 65)
+=======================================
+
+The probe ``make handoff-model-probe`` (``tests/cases/timing/model_probe.tcl``)
+times the routed low-power build in one session with the functional
+model constraints of one corner, writes a model, holds the scan enable
+pin of ``u_index.fifo_count_q[0]`` at 1 by case analysis, times again and
+writes a second model. The flop is one of the nine endpoints that
+``m_idx_tready`` reaches, not the one on the worst path. Run 65 gave, on
+the layout of run 63 at each corner:
+
+======  ==========  =====================  =============  ==============
+Corner  Functional  Same, scan enable of   Shift model    Trial fault
+        model (ps)  that flop at 1 (ps)    (run 63, ps)   (run 64, ps)
+======  ==========  =====================  =============  ==============
+SS      144.04      158.63                 158.63         14.81
+TT      88.58       98.77                  98.77          10.55
+FF      61.29       69.49                  69.49          8.58
+======  ==========  =====================  =============  ==============
+
+The figures are the first entry of the setup table of ``m_idx_tready``.
+In both states the path report from ``m_idx_tready`` (every endpoint, up
+to four paths each, and the worst path with its slews) is the same text,
+so no timed path moves; the model's arc moves by what the shift model
+adds. The probe fails, as it must, on a flop whose scan enable moves
+nothing (``u_pool.active_q``, +0.00 ps). Further sessions, not kept as
+targets, found at SS: the arc moves as much with every timing arc of that
+flop disabled; the same pin held at 1 on ``fifo_count_q[1]``,
+``fifo_count_q[2]`` or ``u_pool.active_q`` moves nothing; in the shift
+constraints, holding the scan enable of that flop, or of
+``u_index.fetch_valid_q`` before it in its chain, at 0 gives back the
+functional arc; with the AND2 before ``fifo_count_q[2]`` disabled, the
+arc falls to 103.25 ps, and to 107.64 ps with the pin at 1. The open
+timer's model writer, given the same netlist, parasitics and shift and
+functional constraints, wrote one setup figure for ``m_idx_tready`` in
+both modes (116.57 ps, a scalar at the constraints' slew).
+
+The shift models' 8.2 to 14.6 ps on this one arc are therefore a fault of
+the layout tool's model writer, which a scan enable held high on one flop
+off the path sets off, and not a path of the design. The arcs err on the
+pessimistic side: a top that times shift with the models reads this input
+tighter than it is. The open timer's models were not taken in their place,
+since they hold scalar checks where the trial compares every pin at the
+top's own slews. The fault stays open, and the models are written as for
+every other build.
+
+8. What was not done
 ====================
 
 The gated macro clocks save power only as the macros' views count it,
@@ -245,7 +318,6 @@ which no silicon figure confirms. A gate held open changes no port, so
 neither the testbench nor the lockstep run can see it; sign-off's proof
 replaced the one such mutant of its draw (the counter gate's reset term
 stuck, run 60), and the power table's duty of each gate is the only
-check of the enables. Run 63 did not run the trial top, the
-spoiled trial cases, the path classes, the drop estimate or the pictures
-again; the trial results are those of run 50 for the seven earlier builds
-(equal views) and of section 3 for the low-power build.
+check of the enables. The cause of the shift models' fault was found in
+the model writer (section 7) but not mended; the open timer's writer,
+the only other one tried, gives scalar checks.

@@ -79,6 +79,8 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 61   1fec225  release bars  +93.3          0         +5.4       0         0    55.9       17_power.rst
 62   1fec225  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
 63   32d50b0  release x8    (e)            0         (e)        0         0    (e)        17_power.rst
+64   32d50b0  release trial n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+65   (l)      model probe   n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -105,6 +107,8 @@ judged by sign-off's power alone (runs/17_power.rst, section 2). Run 51
 is the regrid build laid out again at the commit of release 1.6, with
 release 1.6's figures. Runs 59 to 61 are the low-power build; run 59
 failed the slew limit on the scan enable tree, which run 60 mended.
+(l) The probe script of commit 4f6a7d0 on run 63's low-power layout,
+at each corner (the power recovery run record, section 7).
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
@@ -137,7 +141,9 @@ regrid build's power down and tried the measures of the power plan, and
 runs 59 to 61 signed off the low-power build in a working build folder,
 run 60 with ``--record`` and run 61 with the release bars. Run 62 is the
 CI rehearsal, and run 63 rebuilt and signed off all eight builds with the
-release bars on a clean checkout; it is release 1.7. Run 35 is the regrid layout of run 34,
+release bars on a clean checkout; with run 64, the trial and the other
+checks in the same checkout, it is release 1.7. Run 65 probed the model
+writer on run 63's low-power layout. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 

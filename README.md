@@ -76,19 +76,21 @@ clock drivers, resets, scan capture and the supply.
 
 ## Current state
 
-Release 1.7 is commit 32d50b0 (run 63, [runs/17_power.rst](runs/17_power.rst)):
-all eight builds signed off with the release bars on a clean checkout. The
+Release 1.7 is commit 32d50b0 (runs 63 and 64, [runs/17_power.rst](runs/17_power.rst)):
+all eight builds signed off with the release bars on a clean checkout,
+and the trial top took every build's views. The
 seven earlier builds are equal to a rebuild of release 1.6 in every
 netlist, database, DEF and SPEF, and in their views but for dates; their
 figures above are release 1.6's. The low-power build's are runs 60 and
 61's, equal in run 63. Later commits change documents and run records,
-and give one target a second name. Nothing stands in
+give one target a second name and add a probe of the model writer.
+Nothing stands in
 `signoff/pending`. Open or weak points of the builds that a top takes:
 
 - The low-power build meets its power goal through the gated macro clocks, whose saving is as the macros' views count it (1.345 pJ an edge, enabled or not); without them it draws 81.6 mW (run 58). No silicon figure confirms the saving.
 - The equivalence checker finds the low-power netlist different from the frozen RTL at the ten macro clock pins, so the patch is not proved equal to the frozen RTL; a lockstep simulation of both RTL copies over the twelve bench runs stands in.
 - The mesh span's power moves by up to 1 mW between layouts of one recipe.
-- The low-power build's scan shift models read `m_idx_tready` setup 8.6 to 14.8 ps pessimistic against flat timing, over the trial's bar of 5 ps (every other comparison within 1 ps); the cause is not found.
+- The low-power build's scan shift models read `m_idx_tready` setup 8.6 to 14.8 ps pessimistic against flat timing, over the trial's bar of 5 ps (69 of 72 comparisons pass, run 64). The model writer of the layout tool causes it: with one off-path flop's scan enable held at 1, the arc moves by as much while no timed path moves (`make handoff-model-probe`, run 65).
 - In capture both resets are held (untested reset distribution), one domain a capture cycle is a test-controller rule, and registers that load SRAM read data capture unset words.
 - Spare flops are clocked by the nearest leaves; the bank 0 and 2 spare clusters sit 20 to 38 um from their registers.
 - The tile number takes the core reset at its tree's root, its mapping rests on a synthesis-only constraint file, and seven hand-written mutants stand in for the sign-off draw.
