@@ -306,8 +306,8 @@ the layout tool's model writer, which a scan enable held high on one flop
 off the path sets off, and not a path of the design. The arcs err on the
 pessimistic side: a top that times shift with the models reads this input
 tighter than it is. The open timer's models were not taken in their place,
-since they hold scalar checks where the trial compares every pin at the
-top's own slews. The fault stays open, and the models are written as for
+nor tried in the trial, since they hold scalar checks at the constraints'
+slew where the views hold tables over input and clock slew. The fault stays open, and the models are written as for
 every other build.
 
 8. What was not done
