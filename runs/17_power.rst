@@ -181,7 +181,9 @@ HOME on this machine, ended with status 0 in 801 s (13 min 21 s):
    parallel: 12 of 12 runs passed
 
 The project's own checks, one after the other in one job, are now the
-longest path.
+longest path. The same rehearsal on commit 3c53b91, which adds the model
+writer's probe (section 7) and changes documents, ended with status 0 in
+767 s, 12 of 12 runs passed.
 
 5. Before and after
 ====================
@@ -299,7 +301,8 @@ functional arc; with the AND2 before ``fifo_count_q[2]`` disabled, the
 arc falls to 103.25 ps, and to 107.64 ps with the pin at 1. The open
 timer's model writer, given the same netlist, parasitics and shift and
 functional constraints, wrote one setup figure for ``m_idx_tready`` in
-both modes (116.57 ps, a scalar at the constraints' slew).
+both modes (116.57 ps, a scalar at the constraints' slew). These sessions
+read the working folder's low-power layout, equal to run 63's.
 
 The shift models' 8.2 to 14.6 ps on this one arc are therefore a fault of
 the layout tool's model writer, which a scan enable held high on one flop
@@ -307,8 +310,8 @@ off the path sets off, and not a path of the design. The arcs err on the
 pessimistic side: a top that times shift with the models reads this input
 tighter than it is. The open timer's models were not taken in their place,
 nor tried in the trial, since they hold scalar checks at the constraints'
-slew where the views hold tables over input and clock slew. The fault stays open, and the models are written as for
-every other build.
+slew where the views hold tables over input and clock slew. The fault
+stays open, and the models are written as for every other build.
 
 8. What was not done
 ====================
