@@ -9,7 +9,11 @@
 # straps are then compared with the plan: the stage stops on any
 # difference.
 
-source [file join [file dirname [info script]] grid_plan.tcl]
+# A build with its own outline names its own plan.
+if {![info exists grid_plan_file]} {
+  set grid_plan_file [file join [file dirname [info script]] grid_plan.tcl]
+}
+source $grid_plan_file
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
