@@ -500,3 +500,87 @@ $(LOWPOWER_DIR)/2_floorplan.def: $(LOWPOWER_DIR)/2_floorplan.odb
 $(LOWPOWER_DIR)/3_place.def: $(LOWPOWER_DIR)/3_place.odb
 $(LOWPOWER_DIR)/5_cts.def: $(LOWPOWER_DIR)/5_cts.odb
 $(LOWPOWER_DIR)/6_final.def $(LOWPOWER_DIR)/6_final.v $(LOWPOWER_DIR)/6_final.spef: $(LOWPOWER_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Compact build: the low-power netlist in a smaller outline
+# ----------------------------------------------------------------------
+
+COMPACT_DIR ?= $(BUILD_DIR)/$(DESIGN)_compact
+
+# The low-power build's stages under the updated kit, after a floorplan
+# of its own. Placement takes its own script, since the channels are
+# fuller than the low-power build's, and global route before the tree
+# judges a floorplan.
+COMPACT_ENV = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(REPORT_DIR)/compact UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+              HOLD_REPAIR_TCL=tools/hold_repair.tcl
+
+define run_compact_stage
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/compact
+	$(COMPACT_ENV) $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/compact_$(2).log
+endef
+
+COMPACT_FLOOR_TCL := flow/setup.tcl flow/floorplan_compact.tcl flow/compact_plan.tcl flow/macros_compact.tcl \
+                     flow/pins_compact.tcl flow/pdn_grid.tcl flow/grid_plan_compact.tcl flow/scan.tcl
+COMPACT_PLACE_TCL := flow/setup.tcl flow/place_compact.tcl
+
+STAMP_INPUTS_compact_floorplan := $(FUNC_SDC) $(COMPACT_FLOOR_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_compact_place     := $(FUNC_SDC) $(COMPACT_PLACE_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_compact_grt       := $(GRT_TCL) $(RECOVERY_KIT)
+STAMP_INPUTS_compact_cts       := $(STAMP_INPUTS_lowpower_cts)
+STAMP_INPUTS_compact_route     := $(STAMP_INPUTS_lowpower_route)
+STAMP_INPUTS_compact_final     := $(STAMP_INPUTS_lowpower_final)
+STAMP_INPUTS_compact_scan_enable := $(STAMP_INPUTS_lowpower_scan_enable)
+
+$(addprefix $(STAMP_DIR)/compact_,floorplan.sha place.sha grt.sha cts.sha route.sha final.sha scan_enable.sha): \
+  $(RECOVERY_KIT)
+
+.PHONY: compact compact-place compact-grt compact-cts
+
+compact:       $(COMPACT_DIR)/6_final.odb
+compact-place: $(COMPACT_DIR)/3_place.odb
+compact-grt:   $(COMPACT_DIR)/4_grt.odb
+compact-cts:   $(COMPACT_DIR)/5_cts.odb
+
+$(COMPACT_DIR)/1_synth.v: $(LOWPOWER_DIR)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(COMPACT_DIR)/2_floorplan.odb: $(COMPACT_DIR)/1_synth.v $(STAMP_DIR)/compact_floorplan.sha
+	$(call run_compact_stage,flow/floorplan_compact.tcl,2_floorplan)
+
+$(COMPACT_DIR)/3_place.odb: $(COMPACT_DIR)/2_floorplan.odb $(STAMP_DIR)/compact_place.sha
+	$(call run_compact_stage,flow/place_compact.tcl,3_place)
+
+$(COMPACT_DIR)/4_grt.odb: $(COMPACT_DIR)/3_place.odb $(STAMP_DIR)/compact_grt.sha
+	$(call run_compact_stage,flow/grt.tcl,4_grt)
+
+$(COMPACT_DIR)/5_cts.odb: $(COMPACT_DIR)/3_place.odb $(STAMP_DIR)/compact_cts.sha
+	$(call run_compact_stage,flow/cts_recovery.tcl,5_cts)
+
+$(COMPACT_DIR)/6_route.odb: $(COMPACT_DIR)/5_cts.odb $(STAMP_DIR)/compact_route.sha
+	$(call run_compact_stage,flow/route.tcl,6_route)
+
+$(COMPACT_DIR)/6_finish.odb: $(COMPACT_DIR)/6_route.odb $(STAMP_DIR)/compact_final.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/compact
+	$(COMPACT_ENV) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(COMPACT_DIR)/6_route.odb ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/compact_6_finish.log
+
+$(COMPACT_DIR)/6_final.odb: $(COMPACT_DIR)/6_finish.odb $(STAMP_DIR)/compact_scan_enable.sha
+	$(call scan_enable_stage,$(COMPACT_DIR),$(REPORT_DIR)/compact,$(ECO_KIT_DIR),compact_6_final,\
+	  SCAN_ENABLE_DRIVER=BUFx4_ASAP7_75t_L)
+
+$(COMPACT_DIR)/2_floorplan.def: $(COMPACT_DIR)/2_floorplan.odb
+$(COMPACT_DIR)/3_place.def: $(COMPACT_DIR)/3_place.odb
+$(COMPACT_DIR)/5_cts.def: $(COMPACT_DIR)/5_cts.odb
+$(COMPACT_DIR)/6_final.def $(COMPACT_DIR)/6_final.v $(COMPACT_DIR)/6_final.spef: $(COMPACT_DIR)/6_final.odb
+
+# Global route of the low-power build's placement, for the figures that
+# the compact floorplan is planned from
+.PHONY: lowpower-grt
+
+lowpower-grt: $(LOWPOWER_DIR)/4_grt.odb
+
+$(LOWPOWER_DIR)/4_grt.odb: $(LOWPOWER_DIR)/3_place.odb $(STAMP_DIR)/compact_grt.sha
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)/lowpower
+	RESULTS_DIR=$(LOWPOWER_DIR) REPORTS_DIR=$(REPORT_DIR)/lowpower UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
+	  $(PNR) $(PNR_FLAGS) flow/grt.tcl 2>&1 | tee $(LOG_DIR)/lowpower_4_grt.log
