@@ -44,6 +44,10 @@ PLACED_GROWTH = 7.0
 # the size of a synchronizer pair at most, plus rounding.
 CHAIN_SPREAD = 0.02
 
+# Figures a compact plan must give
+PLAN_KEYS = ("die_width", "die_height", "die_area_max", "utilization",
+             "mesh_column", "center_column", "keepout")
+
 LEFS = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -203,6 +207,20 @@ def read_def(path):
 
 
 # ----------------------------------------------------------------------
+# Compact plan
+# ----------------------------------------------------------------------
+
+def read_plan(path):
+    plan = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+compact_plan\((\w+)\)\s+(\S+)\s*$", line)
+            if match:
+                plan[match.group(1)] = float(match.group(2))
+    return plan
+
+
+# ----------------------------------------------------------------------
 # Netlist area
 # ----------------------------------------------------------------------
 
@@ -244,12 +262,24 @@ def box_of(design, masters, name):
     return (x, y, x + master.width, y + master.height)
 
 
-def check_flow_settings(flow_dir):
+def read_scripts(flow_dir, scripts):
     texts = {}
-    for script in ("floorplan.tcl", "macros.tcl", "place.tcl", "grt.tcl"):
+    for script in scripts:
         path = os.path.join(flow_dir, script)
         with open(path) as handle:
             texts[script] = handle.read()
+    return texts
+
+
+def check_routing_layers(texts, scripts):
+    for script in scripts:
+        layers = re.findall(r"set_routing_layers\s+-signal\s+(\S+)\s+-clock\s+(\S+)", texts[script])
+        check(layers and all(pair == ("M2-M7", "M2-M7") for pair in layers),
+              "flow: %s routes signals and clocks on M2-M7" % script)
+
+
+def check_flow_settings(flow_dir, place_script):
+    texts = read_scripts(flow_dir, ("floorplan.tcl", "macros.tcl", place_script, "grt.tcl"))
 
     def setting(script, name):
         match = re.search(r"^\s*set\s+%s\s+(\S+)" % name, texts[script], re.M)
@@ -263,22 +293,47 @@ def check_flow_settings(flow_dir):
     keepout = setting("macros.tcl", "keepout")
     check(keepout is not None and keepout >= KEEPOUT - 0.5,
           "flow: pin keep-out %s um, target about %.0f um" % (keepout, KEEPOUT))
-    for script in ("floorplan.tcl", "place.tcl", "grt.tcl"):
-        layers = re.findall(r"set_routing_layers\s+-signal\s+(\S+)\s+-clock\s+(\S+)", texts[script])
-        check(layers and all(pair == ("M2-M7", "M2-M7") for pair in layers),
-              "flow: %s routes signals and clocks on M2-M7" % script)
+    check_routing_layers(texts, ("floorplan.tcl", place_script, "grt.tcl"))
 
 
-def check_die(design, masters, netlist):
+def check_compact_settings(flow_dir, place_script):
+    try:
+        texts = read_scripts(flow_dir, ("floorplan_compact.tcl", "macros_compact.tcl", place_script, "grt.tcl"))
+    except OSError as error:
+        check(False, "flow: cannot read %s" % error.filename)
+        return
+    sourced = [os.path.basename(word) for word in
+               re.findall(r"^\s*source\s+(\S+)\s*$", texts["floorplan_compact.tcl"], re.M)]
+    for script in ("compact_plan.tcl", "macros_compact.tcl"):
+        check(script in sourced, "flow: floorplan_compact.tcl sources %s" % script)
+
+    # Every assignment must take the plan's value, to avoid a later
+    # constant overriding it.
+    for name in ("mesh_column", "center_column", "keepout"):
+        values = re.findall(r"^\s*set\s+%s\s+(\S+)" % name, texts["macros_compact.tcl"], re.M)
+        check(values and all(value == "$compact_plan(%s)" % name for value in values),
+              "flow: macros_compact.tcl sets %s from %s" % (name, ", ".join(values) or "nothing"))
+    check_routing_layers(texts, ("floorplan_compact.tcl", place_script, "grt.tcl"))
+
+
+def check_die(design, masters, netlist, plan):
     x0, y0, x1, y1 = design.die
     aspect = (x1 - x0) / (y1 - y0)
     check(abs(aspect - ASPECT_RATIO) <= 0.01,
           "die %.3f x %.3f um, aspect %.3f" % (x1 - x0, y1 - y0, aspect))
     area = (x1 - x0) * (y1 - y0)
-    check((x0, y0) == (0.0, 0.0) and abs(x1 - DIE_WIDTH) < 5e-4 and abs(y1 - DIE_HEIGHT) < 5e-4
-          and DIE_AREA[0] <= area <= DIE_AREA[1],
-          "die (%.3f, %.3f) to (%.3f, %.3f) um, %.2f um2, frozen outline %.3f x %.3f um, %.1f to %.1f um2"
-          % (x0, y0, x1, y1, area, DIE_WIDTH, DIE_HEIGHT, DIE_AREA[0], DIE_AREA[1]))
+    if plan is None:
+        utilization = UTILIZATION
+        check((x0, y0) == (0.0, 0.0) and abs(x1 - DIE_WIDTH) < 5e-4 and abs(y1 - DIE_HEIGHT) < 5e-4
+              and DIE_AREA[0] <= area <= DIE_AREA[1],
+              "die (%.3f, %.3f) to (%.3f, %.3f) um, %.2f um2, frozen outline %.3f x %.3f um, %.1f to %.1f um2"
+              % (x0, y0, x1, y1, area, DIE_WIDTH, DIE_HEIGHT, DIE_AREA[0], DIE_AREA[1]))
+    else:
+        utilization = plan["utilization"]
+        check((x0, y0) == (0.0, 0.0) and abs(x1 - plan["die_width"]) < 5e-4
+              and abs(y1 - plan["die_height"]) < 5e-4 and area <= plan["die_area_max"],
+              "die (%.3f, %.3f) to (%.3f, %.3f) um, %.2f um2, plan %.3f x %.3f um, at most %.1f um2"
+              % (x0, y0, x1, y1, area, plan["die_width"], plan["die_height"], plan["die_area_max"]))
     core = (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
             max(r[2] for r in design.rows), max(r[1] for r in design.rows) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -290,14 +345,14 @@ def check_die(design, masters, netlist):
     if netlist:
         cells, macros = netlist_area(netlist, masters)
         starting = 100 * (cells + macros) / core_area
-        check(abs(starting - UTILIZATION) <= STARTING_TOLERANCE,
-              "starting utilization %.2f%% (synthesized cells and macros), target %.0f%%"
-              % (starting, UTILIZATION))
+        check(abs(starting - utilization) <= STARTING_TOLERANCE,
+              "starting utilization %.2f%% (synthesized cells and macros), target %g%%"
+              % (starting, utilization))
         check(starting <= placed_utilization <= starting + PLACED_GROWTH,
               "placed utilization %.2f%%, at most %.0f points over the start"
               % (placed_utilization, PLACED_GROWTH))
     else:
-        check(UTILIZATION <= placed_utilization <= UTILIZATION + PLACED_GROWTH,
+        check(utilization <= placed_utilization <= utilization + PLACED_GROWTH,
               "placed utilization %.2f%%, no netlist given for the start" % placed_utilization)
     return core
 
@@ -310,7 +365,7 @@ def find_macros(design, masters):
     return macros
 
 
-def check_macros(design, masters, core):
+def check_macros(design, masters, core, plan):
     macros = find_macros(design, masters)
     check(len(macros) == 10, "%d macros" % len(macros))
     boxes = {}
@@ -363,9 +418,15 @@ def check_macros(design, masters, core):
         check(bank(0, 1)[2] <= box[0] and box[2] <= bank(1, 0)[0],
               "%s in the center column" % name)
     check(lists[0][1] > lists[1][1], "list0 north of list1")
+    mesh_column = MESH_COLUMN
+    if plan is not None:
+        mesh_column = plan["mesh_column"]
+        center = bank(1, 0)[0] - bank(0, 1)[2]
+        check(abs(center - plan["center_column"]) <= 0.1,
+              "center column %.3f um between the bank columns, plan %.3f um" % (center, plan["center_column"]))
     west = bank(0, 0)[0] - core[0]
     east = core[2] - bank(1, 1)[2]
-    check(abs(west - MESH_COLUMN) <= 0.1 and abs(east - MESH_COLUMN) <= 0.1,
+    check(abs(west - mesh_column) <= 0.1 and abs(east - mesh_column) <= 0.1,
           "mesh columns %.3f um west and %.3f um east" % (west, east))
     south_band = south - core[1]
     north_band = core[3] - north - BANK_HEIGHT
@@ -374,24 +435,36 @@ def check_macros(design, masters, core):
     return boxes
 
 
-def check_keepouts(design, masters, boxes):
+def check_keepouts(design, masters, boxes, plan):
     cells = []
     for name, (master_name, location) in design.components.items():
         if location and not masters[master_name].block:
             cells.append((plain(name), box_of(design, masters, name)))
+    keepout = KEEPOUT if plan is None else plan["keepout"]
     for macro, box in sorted(boxes.items()):
         orientation = design.components[find_macros(design, masters)[macro]][1][2]
+        reach = ""
+        wide = True
         if orientation == "FN":
-            strip = (box[2], box[1], box[2] + KEEPOUT - 0.1, box[3])
+            strip = (box[2], box[1], box[2] + keepout - 0.1, box[3])
+        elif plan is not None and "u_list" in macro:
+            # In the compact center column the list keep-out runs on to the
+            # bank macros' edge, so that no sliver of row is left between.
+            edges = [other[2] for name, other in boxes.items() if "u_bank" in name
+                     and other[2] <= box[0] + 1e-6 and other[1] < box[3] and box[1] < other[3]]
+            left = max(edges) if edges else box[0] - keepout + 0.1
+            strip = (left, box[1], box[0], box[3])
+            reach = " to the bank edge, %.3f um" % (box[0] - left)
+            wide = bool(edges) and box[0] - left >= keepout - 0.1
         else:
-            strip = (box[0] - KEEPOUT + 0.1, box[1], box[0], box[3])
+            strip = (box[0] - keepout + 0.1, box[1], box[0], box[3])
         inside = [name for name, cell in cells if overlaps(cell, strip)]
         blocked = any(b[0] <= strip[0] + 1e-6 and b[2] >= strip[2] - 1e-6
                       and b[1] <= strip[1] + 1e-6 and b[3] >= strip[3] - 1e-6
                       for b in design.blockages)
-        check(blocked and not inside,
-              "keep-out at the pin edge of %s: %s, %d cells inside"
-              % (macro, "blocked" if blocked else "no blockage", len(inside)))
+        check(wide and blocked and not inside,
+              "keep-out at the pin edge of %s%s: %s, %d cells inside"
+              % (macro, reach, "blocked" if blocked else "no blockage", len(inside)))
 
 
 def edge_of(design, location):
@@ -440,7 +513,7 @@ def check_layers(design):
     check(not high, "signal routes on %s" % (", ".join(sorted(design.net_layers)) or "no layer yet"))
 
 
-def check_fences(design, masters):
+def check_fences(design, masters, mesh_column):
     for region, pattern in (("mesh_west", r"u_mesh[./]west_stage_q"),
                             ("mesh_east", r"u_mesh[./]east_stage_q")):
         box = design.regions.get(region)
@@ -452,7 +525,7 @@ def check_fences(design, masters):
         check(box is not None and grouped and len(flops) == 544 and not outside,
               "fence %s: %d registers, %d outside" % (region, len(flops), len(outside)))
         if box is not None:
-            check(abs(box[2] - box[0] - MESH_COLUMN) <= 0.1,
+            check(abs(box[2] - box[0] - mesh_column) <= 0.1,
                   "fence %s %.3f um wide" % (region, box[2] - box[0]))
 
 
@@ -607,6 +680,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--place-script", default="place.tcl", help="placement script in the flow folder")
+    parser.add_argument("--plan", help="compact plan, whose figures replace the frozen outline's")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
@@ -616,6 +691,7 @@ def main():
         for lef in LEFS:
             read_lef(os.path.join(arguments.lef_dir, lef), masters)
         design = read_def(arguments.def_file)
+        plan = read_plan(arguments.plan) if arguments.plan else None
     except (OSError, ValueError, IndexError) as error:
         print("FAIL  cannot read the inputs: %s" % error)
         return 1
@@ -626,13 +702,24 @@ def main():
         print("FAIL  DEF has no %s%s" % (", ".join(missing), ": " + ", ".join(unknown[:3]) if unknown else ""))
         return 1
 
-    check_flow_settings(arguments.flow)
-    core = check_die(design, masters, arguments.netlist)
-    boxes = check_macros(design, masters, core)
-    check_keepouts(design, masters, boxes)
+    if plan is None:
+        check_flow_settings(arguments.flow, arguments.place_script)
+    else:
+        absent = [key for key in PLAN_KEYS if key not in plan]
+        if absent:
+            print("FAIL  plan %s has no %s" % (arguments.plan, ", ".join(absent)))
+            return 1
+        print("ok    plan %s: die %.3f x %.3f um, at most %.1f um2, utilization %g%%, "
+              "mesh column %g um, center column %g um, keep-out %g um"
+              % (arguments.plan, plan["die_width"], plan["die_height"], plan["die_area_max"],
+                 plan["utilization"], plan["mesh_column"], plan["center_column"], plan["keepout"]))
+        check_compact_settings(arguments.flow, arguments.place_script)
+    core = check_die(design, masters, arguments.netlist, plan)
+    boxes = check_macros(design, masters, core, plan)
+    check_keepouts(design, masters, boxes, plan)
     check_pins(design, boxes)
     check_layers(design)
-    check_fences(design, masters)
+    check_fences(design, masters, MESH_COLUMN if plan is None else plan["mesh_column"])
     check_chains(design, masters)
 
     print("%d failures" % len(failures))

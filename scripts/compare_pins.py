@@ -18,6 +18,8 @@ MACRO_STATEMENTS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "P
                     "EEQ", "LEQ", "SOURCE", "FIXEDMASK"}
 PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR",
                   "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "PROPERTY"}
+EDGES = ("west", "east", "south", "north")
+LISTED = 10
 
 
 class Unreadable(Exception):
@@ -289,7 +291,7 @@ def layer_counts(pin):
     return ", ".join("%s %d" % (layer, counts[layer]) for layer in pin.layers()) or "no RECTs"
 
 
-def compare_pin(reference, candidate, differences):
+def compare_attributes(reference, candidate, differences):
     name = reference.name
     if reference.direction != candidate.direction:
         differences.append("pin %s: direction %s in the reference, %s in the candidate"
@@ -301,6 +303,11 @@ def compare_pin(reference, candidate, differences):
         differences.append("pin %s: layers %s in the reference, %s in the candidate"
                            % (name, " ".join(reference.layers()) or "none",
                               " ".join(candidate.layers()) or "none"))
+
+
+def compare_pin(reference, candidate, differences):
+    name = reference.name
+    compare_attributes(reference, candidate, differences)
     wanted = collections.Counter(reference.rects)
     found = collections.Counter(candidate.rects)
     for rect in sorted(wanted - found, key=lambda r: (layer_order(r[0]), r[2:])):
@@ -309,27 +316,41 @@ def compare_pin(reference, candidate, differences):
         differences.append("pin %s: RECT %s only in the candidate" % (name, rect_text(rect)))
 
 
-def compare(reference, candidate, units, with_supply):
-    differences = []
-    figures = collections.OrderedDict()
-
+def compare_macro(reference, candidate, units, keywords, differences):
     if reference.name != candidate.name:
         differences.append("macro %s in the reference, %s in the candidate"
                            % (reference.name, candidate.name))
     if units[0] != units[1]:
         differences.append("DATABASE MICRONS %s in the reference, %s in the candidate"
                            % tuple("none" if value is None else plain(value) for value in units))
-    for keyword in ("SIZE", "ORIGIN", "FOREIGN"):
+    for keyword in keywords:
         values = [macro.statements.get(keyword) for macro in (reference, candidate)]
         if values[0] != values[1]:
             differences.append("%s %s in the reference, %s in the candidate"
                                % (keyword, values[0] or "none", values[1] or "none"))
 
+
+def pin_kinds(reference, candidate):
+    """Pin names of both abstracts, and the supply pins among them."""
     # A pin is a supply pin when both abstracts say so
     names = list(reference.pins) + [name for name in candidate.pins if name not in reference.pins]
     supply = [name for name in names
               if all(macro.pins[name].supply() for macro in (reference, candidate) if name in macro.pins)]
+    return names, supply
+
+
+def count_pins(reference, candidate, names, supply, figures):
     signal = [name for name in names if name not in supply]
+    for kind, group in (("signal", signal), ("supply", supply)):
+        figures["%s_pins_reference" % kind] = sum(1 for name in group if name in reference.pins)
+        figures["%s_pins_candidate" % kind] = sum(1 for name in group if name in candidate.pins)
+
+
+def compare(reference, candidate, units, with_supply):
+    differences = []
+    figures = collections.OrderedDict()
+    compare_macro(reference, candidate, units, ("SIZE", "ORIGIN", "FOREIGN"), differences)
+    names, supply = pin_kinds(reference, candidate)
 
     # Pin sets, supply pins included
     compared = {"signal": [0, 0], "supply": [0, 0]}
@@ -344,11 +365,7 @@ def compare(reference, candidate, units, with_supply):
             compared[kind][0] += 1
             compared[kind][1] += len(reference.pins[name].rects)
 
-    for kind in ("signal", "supply"):
-        figures["%s_pins_reference" % kind] = sum(
-            1 for name in (signal if kind == "signal" else supply) if name in reference.pins)
-        figures["%s_pins_candidate" % kind] = sum(
-            1 for name in (signal if kind == "signal" else supply) if name in candidate.pins)
+    count_pins(reference, candidate, names, supply, figures)
     figures["signal_pins_compared"] = compared["signal"][0]
     figures["signal_rects_compared"] = compared["signal"][1]
     if with_supply:
@@ -356,6 +373,97 @@ def compare(reference, candidate, units, with_supply):
         figures["supply_rects_compared"] = compared["supply"][1]
     figures["differences"] = len(differences)
     return supply, figures, differences
+
+
+# ----------------------------------------------------------------------
+# Order along the edges
+# ----------------------------------------------------------------------
+
+def outline(macro):
+    size = (macro.statements.get("SIZE") or "").split()
+    if len(size) != 3 or size[1] != "BY":
+        raise Unreadable("macro %s has no SIZE, so its edges are unknown" % macro.name)
+    origin = (macro.statements.get("ORIGIN") or "0 0").split()
+    try:
+        width, height, x, y = (Decimal(value) for value in (size[0], size[2], origin[0], origin[1]))
+    except (InvalidOperation, IndexError):
+        raise Unreadable("macro %s: cannot read SIZE %s ORIGIN %s"
+                         % (macro.name, " ".join(size), " ".join(origin)))
+    return (-x, -y, width - x, height - y)
+
+
+def edge_place(pin, box):
+    """Edge nearest to the pin's shapes, and the centre of those shapes along it."""
+    left, bottom, right, top = box
+    nearest = {}
+    for rect in pin.rects:
+        _, _, x1, y1, x2, y2 = rect
+        for edge, distance in zip(EDGES, (x1 - left, right - x2, y1 - bottom, top - y2)):
+            if edge not in nearest or distance < nearest[edge][0]:
+                nearest[edge] = (distance, [rect])
+            elif distance == nearest[edge][0]:
+                nearest[edge][1].append(rect)
+    edge = min(EDGES, key=lambda name: nearest[name][0])
+    rects = nearest[edge][1]
+    if edge in ("west", "east"):
+        along = (min(rect[3] for rect in rects) + max(rect[5] for rect in rects)) / 2
+    else:
+        along = (min(rect[2] for rect in rects) + max(rect[4] for rect in rects)) / 2
+    return edge, along
+
+
+def compare_order(reference, candidate, units):
+    differences = []
+    figures = collections.OrderedDict()
+
+    # SIZE is left out, since the outline may change between the abstracts
+    compare_macro(reference, candidate, units, ("ORIGIN", "FOREIGN"), differences)
+    names, supply = pin_kinds(reference, candidate)
+    macros = (reference, candidate)
+    boxes = [outline(macro) for macro in macros]
+
+    places = ({}, {})
+    for name in names:
+        if name in supply:
+            continue
+        if name not in candidate.pins:
+            differences.append("pin %s: in the reference, missing from the candidate" % name)
+        elif name not in reference.pins:
+            differences.append("pin %s: in the candidate, missing from the reference" % name)
+        for index, (macro, box) in enumerate(zip(macros, boxes)):
+            if name not in macro.pins:
+                continue
+            if not macro.pins[name].rects:
+                differences.append("pin %s: no RECT in the %s" % (name, ("reference", "candidate")[index]))
+                continue
+            places[index][name] = edge_place(macro.pins[name], box)
+        if name in reference.pins and name in candidate.pins:
+            compare_attributes(reference.pins[name], candidate.pins[name], differences)
+
+    # Edges, then ranks among the pins that both abstracts put on one edge
+    common = [name for name in names if name in places[0] and name in places[1]]
+    for name in common:
+        if places[0][name][0] != places[1][name][0]:
+            differences.append("pin %s: %s edge in the reference, %s edge in the candidate"
+                               % (name, places[0][name][0], places[1][name][0]))
+    edge_counts = collections.OrderedDict()
+    for edge in EDGES:
+        shared = [name for name in common if places[0][name][0] == edge == places[1][name][0]]
+        orders = [sorted(shared, key=lambda name: (side[name][1], name)) for side in places]
+        for rank, name in enumerate(orders[0], 1):
+            other = orders[1].index(name) + 1
+            if other != rank:
+                differences.append("pin %s: rank %d of %d on the %s edge in the reference, %d in the candidate"
+                                   % (name, rank, len(shared), edge, other))
+        edge_counts[edge] = [sum(1 for place in side.values() if place[0] == edge) for side in places]
+        edge_counts[edge].append(len(shared))
+
+    count_pins(reference, candidate, names, supply, figures)
+    for edge, counts in edge_counts.items():
+        figures["%s_pins_compared" % edge] = counts[2]
+    figures["signal_pins_compared"] = sum(counts[2] for counts in edge_counts.values())
+    figures["differences"] = len(differences)
+    return supply, figures, differences, edge_counts
 
 
 # ----------------------------------------------------------------------
@@ -367,21 +475,27 @@ def main():
     parser.add_argument("reference", help="LEF abstract taken as the reference")
     parser.add_argument("candidate", help="LEF abstract compared with it")
     parser.add_argument("--cell", help="macro name (default: the one macro of each file)")
-    parser.add_argument("--supply", action="store_true",
-                        help="compare the supply pins too, not only list them")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--supply", action="store_true",
+                      help="compare the supply pins too, not only list them")
+    mode.add_argument("--order", action="store_true",
+                      help="compare each signal pin's edge, layer and rank along the edge, not its shapes")
     args = parser.parse_args()
 
+    edge_counts = None
     try:
         abstracts = [read_lef(path) for path in (args.reference, args.candidate)]
         reference, candidate = (macro_of(abstract, args.cell) for abstract in abstracts)
+        units = [abstract.units for abstract in abstracts]
+        if args.order:
+            supply, figures, differences, edge_counts = compare_order(reference, candidate, units)
+        else:
+            supply, figures, differences = compare(reference, candidate, units, args.supply)
     except Unreadable as error:
         for line in str(error).splitlines():
             print("ERROR  " + line)
         print("compare_pins: FAIL, input unreadable")
         sys.exit(2)
-
-    units = [abstract.units for abstract in abstracts]
-    supply, figures, differences = compare(reference, candidate, units, args.supply)
 
     print("compare_pins: %s against %s, macro %s, %s units per um"
           % (args.candidate, args.reference, reference.name,
@@ -392,10 +506,19 @@ def main():
         use = next(pin.use for pin in pins if pin is not None)
         print("%-8s %-6s %-26s %-26s %s" % (name, use, layer_counts(pins[0]), layer_counts(pins[1]),
                                              "yes" if args.supply else "no"))
+    if edge_counts is not None:
+        sizes = [macro.statements.get("SIZE", "none").replace(" BY ", "x") for macro in (reference, candidate)]
+        print("%-8s %-16s %-16s %s" % ("edge", "reference", "candidate", "compared"))
+        print("%-8s %-16s %s" % ("outline", *sizes))
+        for edge, counts in edge_counts.items():
+            print("%-8s %-16d %-16d %d" % (edge, *counts))
     for name, value in figures.items():
         print("FIGURE %s %d" % (name, value))
-    for text in differences:
+    listed = differences if edge_counts is None else differences[:LISTED]
+    for text in listed:
         print("FAIL   " + text)
+    if len(listed) < len(differences):
+        print("       %d more differences not listed" % (len(differences) - len(listed)))
     if differences:
         print("compare_pins: FAIL, %d difference%s" % (len(differences), "" if len(differences) == 1 else "s"))
         sys.exit(1)

@@ -51,7 +51,12 @@ sed '/^  PIN VDD$/,/^  END VSS$/{/LAYER M8 ;/,/LAYER M9 ;/{/LAYER M8 ;/d;/RECT/d
 # VSS left out, which the pin sets show without --supply
 sed '/^  PIN VSS$/,/^  END VSS$/d' "$CANDIDATE" > "$OUT/no_vss.lef"
 
-for lef in moved missing extra direction unparsed m9_supply no_vss; do
+# apb_paddr[0] and apb_paddr[2] trade places on the north edge, both on M7
+sed -e '/^  PIN apb_paddr\[0\]$/,/^  END apb_paddr\[0\]$/s/RECT  4.416 148.7 4.448 148.77 ;/RECT  5.248 148.7 5.28 148.77 ;/' \
+    -e '/^  PIN apb_paddr\[2\]$/,/^  END apb_paddr\[2\]$/s/RECT  5.248 148.7 5.28 148.77 ;/RECT  4.416 148.7 4.448 148.77 ;/' \
+  "$CANDIDATE" > "$OUT/swapped.lef"
+
+for lef in moved missing extra direction unparsed m9_supply no_vss swapped; do
   if cmp -s "$CANDIDATE" "$OUT/$lef.lef"; then
     echo "pins: $lef.lef is not spoiled"
     exit 1
@@ -138,6 +143,21 @@ expect supply_compared "$OUT/m9_supply.lef" 1 \
 
 expect supply_missing "$OUT/no_vss.lef" 1 1 \
   "FAIL   pin VSS: in the reference, missing from the candidate"
+
+# Order along the edges: a small move keeps the order, a swap does not
+expect order "$CANDIDATE" 0 0 \
+  "FIGURE signal_pins_compared $signal" \
+  "compare_pins: PASS" \
+  -- --order
+
+expect moved_order "$OUT/moved.lef" 0 0 \
+  "compare_pins: PASS" \
+  -- --order
+
+expect swapped_order "$OUT/swapped.lef" 1 2 \
+  "FAIL   pin apb_paddr[0]: rank 7 of 399 on the north edge in the reference, 9 in the candidate" \
+  "FAIL   pin apb_paddr[2]: rank 9 of 399 on the north edge in the reference, 7 in the candidate" \
+  -- --order
 
 if [ "$errors" -ne 0 ]; then
   echo "pins: $errors cases not as expected"
