@@ -37,6 +37,7 @@ include tools/handoff.mk
 include tools/sim.mk
 include tools/tile_bench.mk
 include tools/lockstep.mk
+include tools/gate_reading.mk
 
 .PHONY: ci-flow early early-recovery pictures check-floorplan check-floorplan-bad
 
@@ -58,7 +59,8 @@ early-recovery: $(RECOVERY_DIR)/3_place.def
 
 pictures: $(RESULT_DIR)/3_place.png $(RESULT_DIR)/6_final.png $(ECO_DIR)/6_final.png $(RECOVERY_DIR)/6_final.png \
           $(REGRID_DIR)/6_final.png $(FAST_DIR)/6_final.png $(SPARE_DIR)/6_final.png $(TILE_DIR)/6_final.png \
-          $(LOWPOWER_DIR)/6_final.png $(SPARE_DIR)/spares.png $(TILE_DIR)/spares.png
+          $(LOWPOWER_DIR)/6_final.png $(COMPACT_DIR)/3_place.png $(COMPACT_DIR)/6_final.png \
+          $(SPARE_DIR)/spares.png $(TILE_DIR)/spares.png
 
 # Placed cells with the spares marked, and those that the ECO uses apart
 $(SPARE_DIR)/spares.png: $(SPARE_DIR)/6_final.def scripts/spare_map.py
@@ -71,6 +73,11 @@ $(RESULT_DIR)/3_place.png: $(RESULT_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
 	  CONGESTION_IMAGE=$(abspath $(RESULT_DIR)/3_place_congestion.png) \
 	  openroad -no_init -exit flow/picture.tcl > $(RESULT_DIR)/picture.log 2>&1
+
+$(COMPACT_DIR)/3_place.png: $(COMPACT_DIR)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
+	  CONGESTION_IMAGE=$(abspath $(COMPACT_DIR)/3_place_congestion.png) \
+	  openroad -no_init -exit flow/picture.tcl > $(COMPACT_DIR)/picture.log 2>&1
 
 $(BUILD_DIR)/%/6_final.png: $(BUILD_DIR)/%/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) \
@@ -347,6 +354,7 @@ signoff:
 	$(MAKE) signoff-spare
 	$(MAKE) signoff-tile-number
 	$(MAKE) signoff-lowpower
+	$(MAKE) signoff-compact
 
 # ----------------------------------------------------------------------
 # Regrid build: the recovery build with the regular grid
@@ -597,6 +605,70 @@ $(call HANDOFF_PARASITICS,lowpower): $(LOWPOWER_DIR)/6_final.def signoff/$(DESIG
 	signoff run signoff/$(DESIGN)_lowpower.toml --only parasitics --out $(BUILD_DIR)/signoff/lowpower_parasitics
 
 # ----------------------------------------------------------------------
+# Compact build: checks and sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: early-compact check-grid-compact check-grid-compact-placed check-hold-compact \
+        check-floorplan-compact check-floorplan-compact-bad compare-pins-order-bad compact-figures \
+        compact-checks signoff-compact
+
+COMPACT_CHECKS     := $(BUILD_DIR)/checks/compact
+COMPACT_GRID_CHECK  = python3 scripts/check_grid.py --plan flow/grid_plan_compact.tcl \
+                        --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+FIGURE_LEFS        := $(addprefix --lef $(PLATFORM_DIR)/lef/, asap7sc7p5t_28_L_1x_220121a.lef \
+                        asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_256x32.lef)
+
+early-compact: $(COMPACT_DIR)/3_place.def
+	signoff run signoff/$(DESIGN)_compact.toml --early $<
+
+check-grid-compact: $(COMPACT_DIR)/6_final.def
+	$(COMPACT_GRID_CHECK) $<
+
+check-grid-compact-placed: $(COMPACT_DIR)/3_place.def
+	$(COMPACT_GRID_CHECK) $<
+
+check-hold-compact: $(COMPACT_DIR)/6_final.def
+	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) \
+	  --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(COMPACT_DIR)/hold_buffers.txt
+
+# The chains are stitched in the tree stage, so the floorplan check reads
+# its layout, against the compact plan.
+check-floorplan-compact: $(COMPACT_DIR)/5_cts.def $(COMPACT_DIR)/1_synth.v
+	python3 scripts/check_floorplan.py --plan flow/compact_plan.tcl --place-script place_compact.tcl \
+	  --netlist $(COMPACT_DIR)/1_synth.v --flow flow $<
+
+check-floorplan-compact-bad:
+	bash tests/cases/floorplan/run_cases.sh $(BUILD_DIR)/floorplan_cases
+
+compare-pins-order-bad:
+	bash tests/cases/pins/run_order_cases.sh $(BUILD_DIR)/pins_order_case
+
+# Cell area, density and vertical guides by region, of the low-power and
+# compact builds at placement and global route
+compact-figures: $(LOWPOWER_DIR)/3_place.def $(LOWPOWER_DIR)/4_grt.odb $(COMPACT_DIR)/3_place.def \
+                 $(COMPACT_DIR)/4_grt.odb
+	python3 scripts/floorplan_figures.py $(LOWPOWER_DIR)/3_place.def $(FIGURE_LEFS) \
+	  --guides $(LOWPOWER_DIR)/4_grt.guide
+	python3 scripts/floorplan_figures.py $(COMPACT_DIR)/3_place.def $(FIGURE_LEFS) \
+	  --guides $(COMPACT_DIR)/4_grt.guide
+
+compact-checks: check-grid-compact check-hold-compact check-floorplan-compact check-kit $(COMPACT_DIR)/6_final.v
+	python3 scripts/check_cells.py $(COMPACT_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
+	python3 scripts/check_mesh.py $(COMPACT_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_DIR)/6_final.v CHECKS_DIR=$(COMPACT_CHECKS)
+	$(MAKE) scan-capture scan-capture-bad CAPTURE_NETLIST=$(COMPACT_DIR)/6_final.v CHECKS_DIR=$(COMPACT_CHECKS)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(COMPACT_DIR)/6_final.v XPROP_DESIGN=$(LOWPOWER_SRC)/design.json \
+	  CHECKS_DIR=$(COMPACT_CHECKS)
+
+# The pin order is judged against the regrid build's final layout.
+signoff-compact: compact-checks $(COMPACT_DIR)/6_final.gds $(LOWPOWER_SRC)/design.json $(COMPACT_DIR)/1_synth.v \
+                 $(REGRID_DIR)/6_final.def
+	signoff run signoff/$(DESIGN)_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/compact
+
+$(call HANDOFF_PARASITICS,compact): $(COMPACT_DIR)/6_final.def signoff/$(DESIGN)_compact.toml
+	signoff run signoff/$(DESIGN)_compact.toml --only parasitics --out $(BUILD_DIR)/signoff/compact_parasitics
+
+# ----------------------------------------------------------------------
 # Tile-number ECO: checks and sign-off
 # ----------------------------------------------------------------------
 
@@ -706,7 +778,7 @@ check-mesh: $(RESULT_DIR)/1_synth.v $(RESULT_DIR)/3_place.v
 # Every bad input must be refused; this target passes only when each is.
 checks-bad: check-floorplan-bad check-kit-bad check-eco-bad check-hold-bad check-dropin-bad \
             check-abstract-bad check-timing-bad check-grid-bad check-grid-script-bad \
-            check-classes-bad
+            check-classes-bad check-floorplan-compact-bad compare-pins-order-bad
 	$(MAKE) -C tests/cases/checks
 
 # ----------------------------------------------------------------------
@@ -722,7 +794,8 @@ ci-signoff:
 
 # What the sign-off runs of CI read, built one after the other
 ci-builds: ci-flow $(RECOVERY_DIR)/3_place.def $(REGRID_DIR)/3_place.def $(FAST_DIR)/3_place.def \
-           $(TILE_SRC)/design.json $(TILE_DIR)/1_synth.v $(LOWPOWER_SRC)/design.json $(LOWPOWER_DIR)/1_synth.v
+           $(TILE_SRC)/design.json $(TILE_DIR)/1_synth.v $(LOWPOWER_SRC)/design.json $(LOWPOWER_DIR)/1_synth.v \
+           $(COMPACT_DIR)/3_place.def
 
 # Load, capture and unload on the frozen build's placed netlist, which CI
 # lays out, with the check's bad inputs
@@ -732,7 +805,8 @@ ci-capture: $(RESULT_DIR)/3_place.v
 # The project's own checks, whose simulations are short
 ci-checks: ci-builds
 	$(MAKE) unit-bench xprop check-floorplan check-cells check-mesh scan-shift checks-bad equivalence \
-	  check-grid-placed check-grid-fast-placed tile-bench tile-mutants lowpower-lockstep lowpower-lockstep-bad \
+	  check-grid-placed check-grid-fast-placed check-grid-compact-placed tile-bench tile-mutants \
+	  lowpower-lockstep lowpower-lockstep-bad equivalence-lowpower-gates equivalence-lowpower-gates-bad \
 	  ci-capture check-parallel-bad
 
 # The sign-off runs read only built files and write each to a folder of
@@ -740,7 +814,8 @@ ci-checks: ci-builds
 # bench, coverage and mutants of
 # the frozen RTL and of the two patched copies, and the early run of
 # every build (ECO on the frozen placement, the spare build on the speed
-# grade's, the tile-number and low-power builds on their netlists).
+# grade's, the tile-number and low-power builds on their netlists, the
+# compact build on its placement).
 CI_RUNS := $(BUILD_DIR)/ci/runs.txt
 
 ci-runs: ci-builds
@@ -758,6 +833,7 @@ ci-runs: ci-builds
 	  "early_spare signoff run signoff/$(DESIGN)_spare.toml --early $(FAST_DIR)/3_place.def" \
 	  "early_tile_number signoff run signoff/$(DESIGN)_tile_number.toml --early $(TILE_DIR)/1_synth.v" \
 	  "early_lowpower signoff run signoff/$(DESIGN)_lowpower.toml --early $(LOWPOWER_DIR)/1_synth.v" \
+	  "early_compact signoff run signoff/$(DESIGN)_compact.toml --early $(COMPACT_DIR)/3_place.def" \
 	  > $(CI_RUNS)
 	python3 scripts/parallel_runs.py $(CI_RUNS) --jobs 5 --logs $(BUILD_DIR)/ci/logs
 
@@ -790,7 +866,8 @@ MOVED_DIR = $(RECOVERY_DIR)/trial/moved_pin
 # its signal pins must equal the recovery build's. The speed grade, the
 # spare build and the tile-number build drop in for the regrid build, so
 # each abstract must equal that build's byte for byte, obstructions
-# included.
+# included. The compact build keeps the regrid build's pins in edge,
+# layer and order only.
 check-abstract:
 	$(call ABSTRACT_CHECK,$(RESULT_DIR))
 	$(call ABSTRACT_CHECK,$(ECO_DIR))
@@ -809,6 +886,8 @@ check-abstract:
 	$(call ABSTRACT_CHECK,$(LOWPOWER_DIR)) --supply-pins strict
 	python3 scripts/compare_pins.py --supply $(REGRID_DIR)/handoff/$(DESIGN).lef $(LOWPOWER_DIR)/handoff/$(DESIGN).lef
 	cmp $(REGRID_DIR)/handoff/$(DESIGN).lef $(LOWPOWER_DIR)/handoff/$(DESIGN).lef
+	$(call ABSTRACT_CHECK,$(COMPACT_DIR)) --supply-pins strict
+	python3 scripts/compare_pins.py --order $(REGRID_DIR)/handoff/$(DESIGN).lef $(COMPACT_DIR)/handoff/$(DESIGN).lef
 	FLOW_HOME=$(FLOW_HOME) bash tests/cases/abstract/run_cases.sh $(BUILD_DIR)/abstract_case $(RECOVERY_DIR)/handoff
 	bash tests/cases/pins/run_cases.sh $(BUILD_DIR)/pins_case $(RECOVERY_DIR)/handoff/$(DESIGN).lef \
 	  $(ECO_DIR)/handoff/$(DESIGN).lef

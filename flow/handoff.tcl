@@ -18,7 +18,7 @@ set build frozen
 if {[info exists ::env(HANDOFF_BUILD)]} {
   set build $::env(HANDOFF_BUILD)
 }
-if {$build ni {frozen eco recovery regrid fast spare tile_number lowpower}} {
+if {$build ni {frozen eco recovery regrid fast spare tile_number lowpower compact}} {
   error "handoff: unknown build $build"
 }
 
@@ -688,9 +688,10 @@ if {$kind eq "views"} {
   # grid's pins on M9 only. The blockages above M7 and on the implant
   # layers are dropped, and the M8 straps join the supply pins, so that
   # the top grid can land on either layer. The supply pins of the regrid
-  # build and of the builds that drop in for it are their M9 straps alone, as their GDS labels them, and their M8 straps
+  # build, of the builds that drop in for it and of the compact build are
+  # their M9 straps alone, as their GDS labels them, and their M8 straps
   # are obstructions.
-  set m8_pins [expr {$build ni {regrid fast spare tile_number lowpower}}]
+  set m8_pins [expr {$build ni {regrid fast spare tile_number lowpower compact}}]
   set signal_layers {M1 M2 M3 M4 M5 M6 M7}
   set input  [open $raw_lef r]
   set output [open $views/$design.lef w]
@@ -1158,7 +1159,7 @@ if {$kind in {func shift capture}} {
   }
   set title [dict get {func "Functional mode" shift "Scan shift mode" capture "Scan capture mode"} $kind]
   set build_name [dict get {frozen frozen eco ECO recovery recovery regrid regrid fast {speed grade}
-                            spare spare tile_number tile-number lowpower low-power} $build]
+                            spare spare tile_number tile-number lowpower low-power compact compact} $build]
   write_standalone_sdc $constraints($kind) $views/${design}_${kind}_$corner.sdc \
     "$title constraints, $build_name build, $corner" $corner $arrivals
   puts "handoff: wrote ${design}_${kind}_$corner.sdc"
