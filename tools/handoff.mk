@@ -17,10 +17,10 @@ HANDOFF_STEPS := views \
                  check
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast handoff-spare \
-        handoff-tile-number handoff-lowpower
+        handoff-tile-number handoff-lowpower handoff-compact
 
 handoff: handoff-frozen handoff-eco handoff-recovery handoff-regrid handoff-fast handoff-spare \
-         handoff-tile-number handoff-lowpower
+         handoff-tile-number handoff-lowpower handoff-compact
 
 # One laypnr session a step, given the results folder and the build
 define handoff_views
@@ -64,6 +64,9 @@ handoff-tile-number: $(call HANDOFF_INPUTS,$(TILE_DIR),tile_number,$(FAST_SDC))
 handoff-lowpower: $(call HANDOFF_INPUTS,$(LOWPOWER_DIR),lowpower)
 	$(call handoff_views,$(LOWPOWER_DIR),lowpower)
 
+handoff-compact: $(call HANDOFF_INPUTS,$(COMPACT_DIR),compact)
+	$(call handoff_views,$(COMPACT_DIR),compact)
+
 # The check step must refuse the tile-number build's models checked as
 # the spare build's, and the spare build's checked as the tile-number
 # build's, which are given its eco_changes.txt.
@@ -87,7 +90,7 @@ handoff-check-bad:
 # Trial of the views in a top
 # ----------------------------------------------------------------------
 
-.PHONY: handoff-trial handoff-trial-timing handoff-trial-bad handoff-trial-lowpower
+.PHONY: handoff-trial handoff-trial-timing handoff-trial-bad handoff-trial-lowpower handoff-trial-compact
 
 TRIAL_CASES := tests/cases/timing
 
@@ -129,13 +132,19 @@ handoff-trial-timing:
 	$(call trial_timing,$(SPARE_DIR),spare,psd_wrap_fast)
 	$(call trial_timing,$(TILE_DIR),tile_number,psd_wrap_fast,$(TRIAL_CASES)/untimed_tile_number.txt)
 	$(call trial_timing,$(LOWPOWER_DIR),lowpower)
+	$(call trial_timing,$(COMPACT_DIR),compact)
 
 handoff-trial: handoff-trial-timing handoff-trial-layout check-abstract
 
-# The low-power build alone, timing and layout, for a run of its own
+# The low-power and compact builds alone, timing and layout, each for a
+# run of its own
 handoff-trial-lowpower:
 	$(call trial_timing,$(LOWPOWER_DIR),lowpower)
 	$(call trial_layout,$(LOWPOWER_DIR),lowpower,regular)
+
+handoff-trial-compact:
+	$(call trial_timing,$(COMPACT_DIR),compact)
+	$(call trial_layout,$(COMPACT_DIR),compact,regular)
 
 # The comparison must refuse the recovery build's FF model with one hold
 # arc moved by 10 ps, a top that derates the model a second time, and a
@@ -195,6 +204,7 @@ handoff-trial-layout:
 	$(call trial_layout,$(SPARE_DIR),spare,regular)
 	$(call trial_layout,$(TILE_DIR),tile_number,regular)
 	$(call trial_layout,$(LOWPOWER_DIR),lowpower,regular)
+	$(call trial_layout,$(COMPACT_DIR),compact,regular)
 
 # Each fault of the trial script must fail the session on its own bars,
 # given after the colon. A block placed off the tracks' lattice must fail
