@@ -276,6 +276,29 @@ set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin
 
+# A build may bound its scan enable tree (SCAN_ENABLE_BUDGET, in ps from
+# the pin to every SE pin), where the buffering above strings the loads
+# on chains too long for the settle time that a top is given. The pin is
+# then timed from the tester's edge alone against the bound, and repair
+# sizes and restructures the tree; the constraints are read again after.
+if {[info exists ::env(SCAN_ENABLE_BUDGET)]} {
+  unset_case_analysis [get_ports scan_en]
+  foreach clock {core_clk mesh_clk apb_pclk} {
+    unset_input_delay -clock $clock [get_ports scan_en]
+  }
+  set_input_delay 0 -clock core_clk [get_ports scan_en]
+  set_max_delay -ignore_clock_latency $::env(SCAN_ENABLE_BUDGET) -from [get_ports scan_en]
+  report_checks -from [get_ports scan_en] -path_delay max -corner slow -format end -group_path_count 3
+  repair_timing -setup -setup_margin 0
+  report_checks -from [get_ports scan_en] -path_delay max -corner slow -format end -group_path_count 3
+  unset_path_exceptions -from [get_ports scan_en]
+  foreach clock {core_clk mesh_clk apb_pclk} {
+    unset_input_delay -clock $clock [get_ports {scan_en test_mode}]
+  }
+  read_constraints $sdc_file
+  estimate_parasitics -placement
+}
+
 # Hold is repaired in both modes. The shift mode alone leaves the scan
 # flops behind clock gates untimed, since a gate whose test enable is
 # held high passes no edge in the timer. So the scan enable is also
