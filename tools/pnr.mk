@@ -507,12 +507,17 @@ $(LOWPOWER_DIR)/6_final.def $(LOWPOWER_DIR)/6_final.v $(LOWPOWER_DIR)/6_final.sp
 
 COMPACT_DIR ?= $(BUILD_DIR)/$(DESIGN)_compact
 
+# The scan enable tree is bounded in the tree stage, from the pin to every
+# SE pin, so that with the delay cells ahead of it a top's settle time
+# stays that of the other builds.
+COMPACT_SCAN_ENABLE_BUDGET := 1100
+
 # The low-power build's stages under the updated kit, after a floorplan
 # of its own. Placement takes its own script, since the channels are
 # fuller than the low-power build's, and global route before the tree
 # judges a floorplan.
 COMPACT_ENV = RESULTS_DIR=$(COMPACT_DIR) REPORTS_DIR=$(REPORT_DIR)/compact UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
-              HOLD_REPAIR_TCL=tools/hold_repair.tcl
+              HOLD_REPAIR_TCL=tools/hold_repair.tcl SCAN_ENABLE_BUDGET=$(COMPACT_SCAN_ENABLE_BUDGET)
 
 define run_compact_stage
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/compact
@@ -526,7 +531,7 @@ COMPACT_PLACE_TCL := flow/setup.tcl flow/place_compact.tcl
 STAMP_INPUTS_compact_floorplan := $(FUNC_SDC) $(COMPACT_FLOOR_TCL) $(RECOVERY_KIT)
 STAMP_INPUTS_compact_place     := $(FUNC_SDC) $(COMPACT_PLACE_TCL) $(RECOVERY_KIT)
 STAMP_INPUTS_compact_grt       := $(GRT_TCL) $(RECOVERY_KIT)
-STAMP_INPUTS_compact_cts       := $(STAMP_INPUTS_lowpower_cts)
+STAMP_INPUTS_compact_cts       := $(STAMP_INPUTS_lowpower_cts) tools/pnr.mk
 STAMP_INPUTS_compact_route     := $(STAMP_INPUTS_lowpower_route)
 STAMP_INPUTS_compact_final     := $(STAMP_INPUTS_lowpower_final)
 STAMP_INPUTS_compact_scan_enable := $(STAMP_INPUTS_lowpower_scan_enable)
