@@ -1277,3 +1277,42 @@ run 65). A top that times shift flat, or allows the 15 ps at this one
 input, is not affected; shift runs at 100 MHz with about 4.8 ns of slack
 on the input.
 
+
+17. Compact build
+=================
+
+A top with a core clock of 943 ps or slower that needs the smaller area
+takes the compact build: the low-power build's netlist and RTL (section
+16) laid out in a die of 224.208 um by 140.130 um (31,418 um²) instead of
+238.086 um by 148.770 um. Its views are in
+``build/psd_top_compact/handoff/`` and are its own. A top changes these
+from the regrid or low-power build:
+
+* The outline, so its floorplan gives the block a smaller placement and
+  its own keep-out. The aspect ratio stays 1.6.
+* The pin positions. Every port keeps its edge, its layer and its place
+  in the order of its edge, so a top's buses keep their order (the
+  hand-off compares the abstract with the regrid build's by
+  ``scripts/compare_pins.py --order``). The mesh pins stay within the
+  macro rows (y 23.76 to 117.84 um) at the same step of 0.173 um; the
+  north and south pins move with the channels and the center column
+  (specification, section 19.6).
+* The supply straps: 44 M9 straps of 1.2 um a net, VDD centred at
+  x 2.484 + 5.04 k um and VSS at x 5.004 + 5.04 k um for k = 0 to 43, over
+  the core's height. They are the supply pins of the abstract, and the
+  M8 straps in the bands are obstructions. A top continues the pattern
+  with its first VDD strap 1.884 um east of the block's west edge,
+  measured to the strap's edge.
+* The timing models, the stand-alone constraints and the parasitics,
+  which come from its own tree: the mean register arrival of
+  ``core_clk`` is 226.4 ps at SS and 133.7 ps at FF, and of ``mesh_clk``
+  219.0 and 137.7 ps (run 69).
+* The ``scan_en`` figures: the tree has 648 buffers and inverters behind
+  two delay cells, and a top must settle ``scan_en`` 1,357 ps before the
+  capture edge and hold it 15.3 ps after it, within the 1.9 ns and 31 ps
+  of section 8.1.
+
+The port budgets, clock periods and uncertainties, the reset and scan
+rules, the chain lengths and the test modes are those of the other
+builds. The scan pins of core chains 0 to 5 sit at new positions but in
+the same order among the north pins.

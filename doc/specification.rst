@@ -2028,3 +2028,253 @@ in. Scan shift through all eight chains, load, capture and unload (24
 patterns, 218,352 bits, no mismatch, both bad inputs refused), the
 four-state reset run on the routed netlist, the hold cells by cause, the
 grid, drop-in and floorplan checks pass on the build.
+
+
+19. Compact build
+=================
+
+The compact build (``psd_top_compact``) is the low-power netlist of
+section 18, the frozen RTL with ``eco/lowpower/rtl.patch``, laid out at a
+core clock of 943 ps under the updated kit in an outline of at most
+31,500 um², 11 % below the 35,420 um² fixed at RTL freeze. Its ports, the
+edge of every pin and the order of the pins along each edge are those of
+the released builds, so a top keeps its bus order. Its outline, pin
+positions, supply straps, views and parasitics are its own. Every other
+target of this specification holds unchanged: the aspect ratio of 1.6,
+M1 to M7 for signals and M8 and M9 for supply, the clocks, uncertainty,
+port budgets and modes, hold of 8 ps at SS and FF in all three modes, an
+SLVT share of at most 28 %, at most 2,000 hold and port delay cells and
+under 5 % of the cells, a static drop under 3 % a rail, the clock slew
+limit, the throughput and the 25 ps setup floor of section 18.3 in the
+functional mode at SS.
+
+19.1 Where the area goes
+------------------------
+
+The released outline was sized for 51 % utilization of the frozen
+synthesis (section 8.1), and the routed builds hold about 56 % of their
+core in cells and macros. The following table divides the low-power
+build's placement of release 1.7 by region, from its placed DEF
+(``scripts/floorplan_figures.py``, ``make compact-figures``). Free area is
+the area of the rows in the region, which are cut under the macros and
+their keep-outs, and density is the cell area over it. Channels are
+measured between facing macro edges and hold two keep-outs of 4 um.
+
+=================  ==========  ==========  ============  ========
+Region             Width (um)  Free (um²)  Cells (um²)   Density
+=================  ==========  ==========  ============  ========
+West mesh fence    5.994       543.6       221.6         0.41
+Channel A          36.464      2,674.3     1,460.3       0.55
+Center column      17.996      572.5       231.5         0.40
+Channel B          36.464      2,674.3     1,431.0       0.54
+East mesh fence    6.008       543.6       218.6         0.40
+South band         27.000      6,333.6     1,155.7       0.18
+North band         25.530      5,964.3     959.8         0.16
+=================  ==========  ==========  ============  ========
+
+Each channel holds its bank's datapath (about 680 um²), about 610 um² of
+repair and port buffers, pooling level 1 (90 to 135 um²) and taps. The
+center column holds the index unit (115 um²) in the strip between the
+bank macros and the list macros' keep-out. The bands hold the ingress,
+steering and issue stages, the occupancy words, pooling level 2, the
+crossing and the registers at 0.16 to 0.18, and the picture of the routed
+build (run record 17) shows their corners empty. The mesh fences are 40 %
+full. Global route of the same placement (``make lowpower-grt``) leaves no
+overflow, with 18.8 % of the routing resource used. Across the cut
+between the macro rows, the guides of channel A use 89 % of its M3
+tracks, 53 % of its M5 tracks and 51 % of its M7 tracks. The macros and
+their keep-outs are fixed and the channels are half full, so the bands,
+the center column and the fences are where area can be recovered.
+
+19.2 Outline and columns
+------------------------
+
+The outline keeps the aspect ratio of 1.6 and is rounded down to whole
+rows (0.27 um) in height and whole sites (0.054 um) in width:
+
+.. math::
+
+   H = \left\lfloor \frac{1}{0.27}\sqrt{\frac{31{,}500}{1.6}} \right\rfloor \cdot 0.27
+     = 140.130\ \mathrm{um}, \qquad W = 1.6\,H = 224.208\ \mathrm{um}
+
+which gives 31,418.3 um². The core margin stays 1.08 um, so the core is
+222.048 um by 137.970 um (30,636.0 um²). The synthesized cells and macros
+of the low-power netlist (4,520.6 and 13,151.0 um²) fill 57.7 % of it at
+the start, against 51.1 % in the released outline. The figures are held
+in ``flow/compact_plan.tcl``, which the floorplan script places from and
+the floorplan check reads (``make check-floorplan-compact``). The macro
+rows keep their height of 94.08 um, so the two bands share 43.89 um
+instead of 52.53 um. The columns from west to east are given in the
+following table.
+
+======================================  ============
+Column                                  Width (um)
+======================================  ============
+first mesh stage (fence)                5.130
+u_buf0 of banks 0 and 2                 33.25
+channel A                               32.738
+u_buf1 of banks 0 and 2                 33.25
+center, keep-out, u_list0 and u_list1   13.298
+u_buf0 of banks 1 and 3                 33.25
+channel B                               32.738
+u_buf1 of banks 1 and 3                 33.25
+second mesh stage (fence)               5.144
+======================================  ============
+
+The width comes from the center column, the fences and the channels,
+never from the macro rows. The list macros are 42.0 um tall and their
+pins are on M4 along one long edge, so turned they would put those pins
+across the M4 direction, and they cannot stand in a band of 22 um. They
+stay in the center column, which now holds only the macro gap of
+0.48 um, the pin keep-out of 4 um, the list macro (8.36 um) and the gap
+to the next bank. The keep-out runs from the bank macro's edge without
+pins to the list pins, so no row sliver is left there, and the index
+unit moves to the bands above and below the list macros. A fence holds
+three scan flops a row (4.05 um) with its end cells, and its width is
+set by the supply straps (section 19.5). The channels take the rest,
+C = (W - 2.16 - 4 x 33.25 - 13.298 - 5.130 - 5.144) / 2 = 32.738 um,
+24.738 um between the keep-outs. The rows keep their place midway
+between the bands (22.68 um south, 21.21 um north), and the gap row
+between the macro rows is cut across the center column, where its rail
+would have no supply stack within reach.
+
+19.3 Channels and bands
+-----------------------
+
+The following table gives the density of each region in the compact
+build's placement and after routing (filler and decap cells left out),
+against the low-power build's placement.
+
+=================  ==========  ==========  ===========  ==========  ===========
+Region             Width (um)  Free (um²)  Low power    Compact,    Compact,
+                                           placed       placed      routed
+=================  ==========  ==========  ===========  ==========  ===========
+West mesh fence    5.130       462.3       0.41         0.48        0.77
+Channel A          32.738      2,323.8     0.55         0.60        0.63
+Center column      13.298      106.5       0.40         0.43        0.58
+Channel B          32.738      2,323.8     0.54         0.59        0.62
+East mesh fence    5.144       462.3       0.40         0.47        0.62
+South band         22.680      4,999.7     0.18         0.26        0.28
+North band         21.210      4,650.7     0.16         0.23        0.24
+=================  ==========  ==========  ===========  ==========  ===========
+
+A channel's own cells fill about 0.61 of its rows, so the placement of
+this build caps the local density at 0.65 instead of 0.60
+(``flow/place_compact.tcl``) and keeps each bank's datapath in its channel.
+The west fence fills to 0.77 after routing with the tree's leaf buffers
+and the hold cells of the mesh inputs, which the tree stage places in it.
+The bands stay under 0.3.
+
+An outline of 30,107 um² (15 % smaller) would leave channels of about
+27 um, 19 um between the keep-outs, where the same 1,400 to 1,500 um² a
+channel would sit at about 0.78. The bound of 31,500 um² keeps the
+channels above the floorplan check's 30 um and their density near 0.6.
+
+19.4 Routing across the channels
+--------------------------------
+
+The cut between the macro rows carries about 520 wires a channel, the
+banks' write buses and the read words to pooling level 1, on M5 and M7
+beside the via stacks of the supply straps and the mesh repeaters. The
+following table gives the vertical tracks used at global route, as the
+count of nets whose guides on each layer cross a line across the channel
+over the number of tracks in the channel's width
+(``scripts/floorplan_figures.py --guides``).
+
+=====================  ==========  ===============  ===============
+Line, channel A        Layer       Low power        Compact
+=====================  ==========  ===============  ===============
+Between the rows       M3          904 / 1,012      758 / 909
+                       M5          404 / 759        384 / 682
+                       M7          290 / 569        252 / 511
+Middle of south row    M5          435 / 759        362 / 682
+                       M7          328 / 569        256 / 511
+Middle of north row    M5          369 / 759        342 / 682
+                       M7          265 / 569        241 / 511
+=====================  ==========  ===============  ===============
+
+Between the rows the compact channel uses 83 % of its M3 tracks, 56 % of
+its M5 tracks and 49 % of its M7 tracks, against 89 %, 53 % and 51 % in
+the low-power build, and channel B is within 2 points of channel A. The
+macros obstruct M1 to M4 only, so wires that reach pooling level 1 or a
+band may run on M5 to M7 over the macros, and the global route of the
+chosen floorplan has no overflow on any layer.
+
+19.5 Supply grid
+----------------
+
+The grid is the regular grid of section 9.1 on the compact outline
+(``flow/grid_plan_compact.tcl``): M9 straps of 1.2 um at a pitch of
+5.04 um a net, VDD and VSS alternating, 44 of each net instead of 47, the
+first VDD strap at x = 2.484 um; two VDD and VSS pairs of M8 straps at a
+pitch of 10.8 um in each band and none over the macros; one cut a layer
+in every stack. The first strap is placed so that each mesh fence has a
+strap of each net wholly inside it: with the regrid build's place
+(2.04 um), the east fence's VDD strap stood over the bank macro's edge,
+and the grid generator added a stray M9 piece to reach the rails between
+the macro rows there. The fences are 5.13 um wide so that these straps,
+with their stacks, stand at least 0.6 um (one routing cell of global
+route) inside the fence. In the first floorplan, with fences of
+4.536 um, the routing cell at the east fence's edge held both the bank
+macro's obstruction and the stack column of the VDD strap, and global
+route left 151 cells overflowing there, all at x = 218.3 um.
+
+The load per strap rises with the shorter rows, so the drop is expected
+a little above the low-power build's 1.14 % on VDD and 0.88 % on VSS,
+far under the limit of 3 %. The grid check (``make check-grid-compact``)
+judges the drawn grid against the plan.
+
+19.6 Pins
+---------
+
+Every port keeps its edge and layer, and the pins along each edge keep
+the order of the released builds, which the pin comparison of the
+hand-off holds against the regrid build's abstract (``compare_pins.py
+--order``). The pin script (``flow/pins_compact.tcl``) places them as the
+released one does, from the outline and the macro columns, at the
+following pitches.
+
+=====  ======  ===================================  ===========================
+Edge   Pins    Stretch                              Step, layers
+=====  ======  ===================================  ===========================
+west   545     mesh inputs over the macro rows      0.173 um, M4 and M6
+               (94.08 um), ``mesh_clk`` at the
+               middle
+east   544     mesh outputs over the macro rows     0.173 um, M4 and M6
+south  284     pillar data over each channel,       0.256 um over the channels,
+               controls over the center column      0.475 um over the center,
+                                                    M5 and M7
+north  399     egress data over each channel,       0.256 um, 0.302 um,
+               controls, index stream, clocks and   0.443 um, M5 and M7 (scan
+               test over the center column, APB     pins M5, APB scan pair M7)
+               from 2 um to 2 um short of
+               channel A
+=====  ======  ===================================  ===========================
+
+The released script placed the scan pins of core chains 0 to 5 at fixed
+fractions of the core's width. On the narrower edge four of them would
+move past APB and egress pins, so the compact script takes their places
+in the frozen outline and carries them over stretch by stretch (APB,
+channel A, center, channel B) to this edge.
+
+19.7 Clock tree and scan enable
+-------------------------------
+
+The tree is built as in the low-power build. At SS the mean register
+arrival of ``core_clk`` is 239.6 ps (262.3 ps in the low-power build), and
+the SRAM clock lead of section 6.2 is 43.6 to 53.0 ps (50.1 to 57.3 ps),
+with no hold cell ahead of any SRAM input. The port registers are
+clocked at the mean arrival, against which the port budgets count.
+
+With the list macros and their keep-out filling the center column, the
+repair that buffers ``scan_en`` strung its loads on chains up to 31
+cells deep, and in the first layout of this floorplan the worst
+``scan_en`` setup at SS in the capture mode was 2,405.7 ps, 536 ps less
+than the low-power build's. That would have asked a top to settle
+``scan_en`` about 2.3 ns before the capture edge, over the 1.9 ns that
+section 17.4 gives. Before the delay cells, the latest SE pin was reached
+1,698 ps after the pin.
+The tree stage of this build therefore times the pin alone to every SE
+pin against a bound of 1,100 ps and repairs the tree to it
+(``SCAN_ENABLE_BUDGET``); the repair brought the latest SE pin to
+1,125 ps.
