@@ -313,10 +313,10 @@ eco-checks: check-eco check-kit $(ECO_DIR)/6_final.v
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_DIR)/6_final.v CHECKS_DIR=$(ECO_CHECKS)
 
 signoff-frozen: final-checks $(RESULT_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full
 
 signoff-eco: eco-checks $(ECO_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco
 
 recovery-checks: check-hold check-dropin check-kit $(RECOVERY_DIR)/6_final.v
 	python3 scripts/check_cells.py $(RECOVERY_DIR)/6_final.def --planned $(PLANNED_INSTANCES)
@@ -325,7 +325,7 @@ recovery-checks: check-hold check-dropin check-kit $(RECOVERY_DIR)/6_final.v
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(RECOVERY_DIR)/6_final.v CHECKS_DIR=$(RECOVERY_CHECKS)
 
 signoff-recovery: recovery-checks $(RECOVERY_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN)_recovery.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/recovery
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN)_recovery.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/recovery
 
 # Parasitics of the hand-off views, as sign-off extracts them from each
 # build's final layout
@@ -343,18 +343,13 @@ $(call HANDOFF_PARASITICS,recovery): $(RECOVERY_DIR)/6_final.def signoff/$(DESIG
 # build from its netlist and the regrid build from the recovery floorplan,
 # the speed grade is checked against the regrid build, the spare build
 # starts from the speed grade's tree and the tile-number ECO from the
-# spare build, so all seven come from the same checkout; each run waits
-# for the one before.
-signoff:
-	$(MAKE) signoff-frozen
-	$(MAKE) signoff-eco
-	$(MAKE) signoff-recovery
-	$(MAKE) signoff-regrid
-	$(MAKE) signoff-fast
-	$(MAKE) signoff-spare
-	$(MAKE) signoff-tile-number
-	$(MAKE) signoff-lowpower
-	$(MAKE) signoff-compact
+# spare build, so all nine come from the same checkout. Under make -j
+# the builds are laid out and checked side by side, and each whole
+# sign-off run waits for the lock, so only one runs at a time.
+SIGNOFF_WHOLE  = flock $(BUILD_DIR)/signoff.lock signoff run
+SIGNOFF_BUILDS := frozen eco recovery regrid fast spare tile-number lowpower compact
+
+signoff: $(addprefix signoff-,$(SIGNOFF_BUILDS))
 
 # ----------------------------------------------------------------------
 # Regrid build: the recovery build with the regular grid
@@ -402,7 +397,7 @@ regrid-checks: check-grid check-hold-regrid check-dropin-regrid check-kit $(REGR
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(REGRID_DIR)/6_final.v CHECKS_DIR=$(REGRID_CHECKS)
 
 signoff-regrid: regrid-checks $(REGRID_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN)_regrid.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/regrid
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN)_regrid.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/regrid
 
 $(call HANDOFF_PARASITICS,regrid): $(REGRID_DIR)/6_final.def signoff/$(DESIGN)_regrid.toml
 	signoff run signoff/$(DESIGN)_regrid.toml --only parasitics --out $(BUILD_DIR)/signoff/regrid_parasitics
@@ -465,7 +460,7 @@ fast-checks: check-grid-fast check-hold-fast check-dropin-fast check-kit $(FAST_
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(FAST_DIR)/6_final.v CHECKS_DIR=$(FAST_CHECKS)
 
 signoff-fast: fast-checks $(FAST_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/fast
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/fast
 
 $(call HANDOFF_PARASITICS,fast): $(FAST_DIR)/6_final.def signoff/$(DESIGN)_fast.toml
 	signoff run signoff/$(DESIGN)_fast.toml --only parasitics --out $(BUILD_DIR)/signoff/fast_parasitics
@@ -505,7 +500,7 @@ spare-checks: check-grid-spare check-hold-spare check-dropin-spare check-masks-s
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(SPARE_DIR)/6_final.v CHECKS_DIR=$(SPARE_CHECKS)
 
 signoff-spare: spare-checks $(SPARE_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN)_spare.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/spare
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN)_spare.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/spare
 
 $(call HANDOFF_PARASITICS,spare): $(SPARE_DIR)/6_final.def signoff/$(DESIGN)_spare.toml
 	signoff run signoff/$(DESIGN)_spare.toml --only parasitics --out $(BUILD_DIR)/signoff/spare_parasitics
@@ -594,7 +589,7 @@ lowpower-checks: check-grid-lowpower check-hold-lowpower check-dropin-lowpower c
 	$(MAKE) lowpower-lockstep lowpower-lockstep-bad
 
 signoff-lowpower: lowpower-checks $(LOWPOWER_DIR)/6_final.gds $(LOWPOWER_SRC)/design.json $(LOWPOWER_DIR)/1_synth.v
-	signoff run signoff/$(DESIGN)_lowpower.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lowpower
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN)_lowpower.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lowpower
 
 # The power table of the specification, from the last whole sign-off run
 lowpower-power-table: $(LOWPOWER_DIR)/6_final.v
@@ -663,7 +658,7 @@ compact-checks: check-grid-compact check-hold-compact check-floorplan-compact ch
 # The pin order is judged against the regrid build's final layout.
 signoff-compact: compact-checks $(COMPACT_DIR)/6_final.gds $(LOWPOWER_SRC)/design.json $(COMPACT_DIR)/1_synth.v \
                  $(REGRID_DIR)/6_final.def
-	signoff run signoff/$(DESIGN)_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/compact
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN)_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/compact
 
 $(call HANDOFF_PARASITICS,compact): $(COMPACT_DIR)/6_final.def signoff/$(DESIGN)_compact.toml
 	signoff run signoff/$(DESIGN)_compact.toml --only parasitics --out $(BUILD_DIR)/signoff/compact_parasitics
@@ -714,7 +709,7 @@ tile-number-checks: check-masks check-masks-bad check-hold-tile-number check-dro
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(TILE_DIR)/6_final.v CHECKS_DIR=$(TILE_CHECKS)
 
 signoff-tile-number: tile-number-checks $(TILE_DIR)/6_final.gds $(TILE_SRC)/design.json $(TILE_DIR)/1_synth.v
-	signoff run signoff/$(DESIGN)_tile_number.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/tile_number
+	$(SIGNOFF_WHOLE) signoff/$(DESIGN)_tile_number.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/tile_number
 
 $(call HANDOFF_PARASITICS,tile_number): $(TILE_DIR)/6_final.def signoff/$(DESIGN)_tile_number.toml
 	signoff run signoff/$(DESIGN)_tile_number.toml --only parasitics --out $(BUILD_DIR)/signoff/tile_number_parasitics
