@@ -279,8 +279,43 @@ repair_timing -setup -setup_margin $setup_margin
 # A build may bound its scan enable tree (SCAN_ENABLE_BUDGET, in ps from
 # the pin to every SE pin), where the buffering above strings the loads
 # on chains too long for the settle time that a top is given. The pin is
-# then timed from the tester's edge alone against the bound, and repair
-# sizes and restructures the tree; the constraints are read again after.
+# then timed from the tester's edge alone against the bound, with its hold
+# cut, and only the tree's own buffers and inverters may change; every
+# other cell is held while repair sizes and restructures the tree. The
+# stage stops if the bound is missed, and the constraints are read again.
+proc scan_enable_tree {} {
+  set tree {}
+  set nets [list [[block] findNet scan_en]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock]
+            || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend tree $inst
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $tree
+}
+
+proc scan_enable_slack {} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -scene slow]
+  if {[llength $paths] == 0} {
+    error "cts: no timed path from scan_en"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 if {[info exists ::env(SCAN_ENABLE_BUDGET)]} {
   unset_case_analysis [get_ports scan_en]
   foreach clock {core_clk mesh_clk apb_pclk} {
@@ -288,9 +323,43 @@ if {[info exists ::env(SCAN_ENABLE_BUDGET)]} {
   }
   set_input_delay 0 -clock core_clk [get_ports scan_en]
   set_max_delay -ignore_clock_latency $::env(SCAN_ENABLE_BUDGET) -from [get_ports scan_en]
-  report_checks -from [get_ports scan_en] -path_delay max -corner slow -format end -group_path_count 3
-  repair_timing -setup -setup_margin 0
-  report_checks -from [get_ports scan_en] -path_delay max -corner slow -format end -group_path_count 3
+  set_false_path -hold -from [get_ports scan_en]
+
+  set tree_cells [scan_enable_tree]
+  set held {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] && $inst ni $tree_cells} {
+      lappend held [plain_name $inst]
+    }
+  }
+  set held_nets {}
+  set tree_nets [list scan_en]
+  foreach inst $tree_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend tree_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getName] ni $tree_nets} {
+      lappend held_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_cells $held]
+  set_dont_touch [get_nets $held_nets]
+  puts [format "cts: scan enable tree %d cells, %d cells held, slack %.1f ps before repair" \
+    [llength $tree_cells] [llength $held] [scan_enable_slack]]
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+  unset_dont_touch [get_nets $held_nets]
+  unset_dont_touch [get_cells $held]
+  set slack [scan_enable_slack]
+  puts [format "cts: scan enable tree %d cells, slack %.1f ps against %s ps after repair" \
+    [llength [scan_enable_tree]] $slack $::env(SCAN_ENABLE_BUDGET)]
+  if {$slack < 0} {
+    error "cts: the scan enable tree misses its bound of $::env(SCAN_ENABLE_BUDGET) ps"
+  }
+
   unset_path_exceptions -from [get_ports scan_en]
   foreach clock {core_clk mesh_clk apb_pclk} {
     unset_input_delay -clock $clock [get_ports {scan_en test_mode}]

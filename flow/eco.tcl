@@ -93,6 +93,21 @@ remove_fillers
 set repair_pass design
 source $::env(ECO_REPAIR_TCL)
 
+# A build may ask for the design pass again with the scan enable released
+# and its paths cut (ECO_SCAN_ENABLE_SLEW), so that the slews of its tree,
+# which case analysis holds constant above, are judged on the extracted
+# wires as sign-off judges them.
+if {[info exists ::env(ECO_SCAN_ENABLE_SLEW)]} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  report_check_types -max_slew -violators
+  set repair_pass design
+  source $::env(ECO_REPAIR_TCL)
+  report_check_types -max_slew -violators
+  unset_path_exceptions -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Hold in both modes with the scan enable released, as in the frozen
 # build. Its own paths are left out meanwhile, because a released enable
 # is timed against the APB clock's registers as functional data.

@@ -20,8 +20,7 @@ set grid_plan(m9_count)     44
 set grid_plan(m9_first_net) VDD
 
 # M8: narrow straps midway between two rails in the south and north
-# bands, and over the macros midway between two supply bars. They join
-# M9 only and are wiring, not pins.
+# bands only. They join M9 only and are wiring, not pins.
 set grid_plan(m8_width)     0.08
 set grid_plan(m8_pitch)     10.8
 
