@@ -533,7 +533,7 @@ STAMP_INPUTS_compact_place     := $(FUNC_SDC) $(COMPACT_PLACE_TCL) $(RECOVERY_KI
 STAMP_INPUTS_compact_grt       := $(GRT_TCL) $(RECOVERY_KIT)
 STAMP_INPUTS_compact_cts       := $(STAMP_INPUTS_lowpower_cts) tools/pnr.mk
 STAMP_INPUTS_compact_route     := $(STAMP_INPUTS_lowpower_route)
-STAMP_INPUTS_compact_final     := $(STAMP_INPUTS_lowpower_final)
+STAMP_INPUTS_compact_final     := $(STAMP_INPUTS_lowpower_final) tools/pnr.mk
 STAMP_INPUTS_compact_scan_enable := $(STAMP_INPUTS_lowpower_scan_enable)
 
 $(addprefix $(STAMP_DIR)/compact_,floorplan.sha place.sha grt.sha cts.sha route.sha final.sha scan_enable.sha): \
@@ -568,6 +568,7 @@ $(COMPACT_DIR)/6_route.odb: $(COMPACT_DIR)/5_cts.odb $(STAMP_DIR)/compact_route.
 $(COMPACT_DIR)/6_finish.odb: $(COMPACT_DIR)/6_route.odb $(STAMP_DIR)/compact_final.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/compact
 	$(COMPACT_ENV) KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(COMPACT_DIR)/6_route.odb ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  ECO_SCAN_ENABLE_SLEW=1 \
 	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/compact_6_finish.log
 
 $(COMPACT_DIR)/6_final.odb: $(COMPACT_DIR)/6_finish.odb $(STAMP_DIR)/compact_scan_enable.sha
