@@ -623,7 +623,7 @@ check-grid-compact-placed: $(COMPACT_DIR)/3_place.def
 	$(COMPACT_GRID_CHECK) $<
 
 check-hold-compact: $(COMPACT_DIR)/6_final.def
-	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) \
+	python3 scripts/check_hold.py $< $(addprefix --lef ,$(ECO_LEFS)) --count-port-delay \
 	  --max $(HOLD_MAX) --max-share $(HOLD_MAX_SHARE) --out $(COMPACT_DIR)/hold_buffers.txt
 
 # The chains are stitched in the tree stage, so the floorplan check reads

@@ -5,6 +5,7 @@
 
 import argparse
 import re
+import collections
 import sys
 from collections import defaultdict
 
@@ -86,7 +87,17 @@ def read_def(path, sizes):
             for x0, y0, x1, y1 in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                              statement):
                 blockages.append(tuple(float(v) / scale for v in (x0, y0, x1, y1)))
-    return [float(v) / scale for v in die.groups()], cells, rows, blockages
+    nets = {}
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if section:
+        for statement in section.group(1).split(";"):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            head = statement.split(" + ")[0]
+            nets[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in
+                                                 re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    return [float(v) / scale for v in die.groups()], cells, rows, blockages, nets
 
 
 # ----------------------------------------------------------------------
@@ -153,14 +164,52 @@ def unit_of(name):
 
 def read_guides(path):
     crossings = []
+    net = None
     with open(path) as guides:
         for line in guides:
             words = line.split()
-            if len(words) == 5 and words[4] in VERTICAL:
-                crossings.append((float(words[0]), float(words[1]), float(words[2]), float(words[3]), words[4]))
+            if len(words) == 1 and words[0] not in "()":
+                net = words[0].replace("\\", "")
+            elif len(words) == 5 and words[4] in VERTICAL:
+                crossings.append((float(words[0]), float(words[1]), float(words[2]), float(words[3]), words[4],
+                                  net))
     if not crossings:
         raise InputError("%s has no guides on %s" % (path, ", ".join(VERTICAL)))
     return crossings
+
+
+def net_kind(connections):
+    pins = {pin for inst, pin in connections}
+    insts = [inst for inst, pin in connections]
+    if pins & {"wd_in", "addr_in", "we_in", "ce_in"} or any(
+            re.search(r"u_macro$", inst) and pin != "rd_out" and pin != "clk" for inst, pin in connections):
+        return "macro inputs"
+    if any(re.search(r"u_macro$", inst) for inst in insts):
+        return "macro read words"
+    if any(re.search(r"read_data_q", inst) for inst in insts):
+        return "read registers onward"
+    if "CLK" in pins or "clk" in pins:
+        return "clock"
+    if pins & {"SE", "SI"}:
+        return "scan"
+    units = {re.split(r"[./\[]", inst)[0] for inst in insts if inst != "PIN"}
+    if any(unit.startswith("u_pool") for unit in units):
+        return "pooling"
+    if "PIN" in insts or any(re.match(r"(input|output)\d", unit) for unit in units):
+        return "ports"
+    if units and all(unit.startswith("u_bank") for unit in units):
+        return "bank datapath"
+    if any(re.match(r"(rebuffer|remap|load_slew|hold)", unit) for unit in units):
+        return "repair buffers"
+    return "logic"
+
+
+def cut_nets(guides, scale, region, cut_y, nets):
+    x0, _, x1, _ = region
+    crossing = {g[5] for g in guides
+                if g[1] / scale < cut_y < g[3] / scale and x0 <= (g[0] + g[2]) / 2 / scale < x1}
+    kinds = collections.Counter(net_kind(nets.get(name, [])) for name in crossing)
+    return len(crossing), kinds
 
 
 def track_use(guides, scale, regions, cut_y, names):
@@ -193,7 +242,7 @@ def main():
 
     try:
         sizes = read_sizes(args.lef)
-        die, cells, rows, blockages = read_def(args.def_file, sizes)
+        die, cells, rows, blockages, nets = read_def(args.def_file, sizes)
         core, regions = find_regions(cells, rows)
         guides = read_guides(args.guides) if args.guides else None
     except (InputError, OSError) as error:
@@ -260,6 +309,11 @@ def main():
                       + "".join("%8d/%-4d%3.0f%%" % (use[(name, layer)][0], use[(name, layer)][1],
                                                     100.0 * use[(name, layer)][0] / max(use[(name, layer)][1], 1))
                                 for layer in VERTICAL))
+        print()
+        print("nets across the cut between the rows, any vertical layer, by kind")
+        for name in ["channel A", "channel B"]:
+            count, kinds = cut_nets(guides, args.units, regions[name], cuts[0][1], nets)
+            print("%-10s %5d  %s" % (name, count, ", ".join("%s %d" % item for item in kinds.most_common())))
 
 
 if __name__ == "__main__":

@@ -34,6 +34,14 @@ name = "capture"
 sdc  = ["constraints/psd_top.shift.sdc", "constraints/psd_top.capture.sdc"]
 
 # ----------------------------------------------------------------------
+# Recovery floor of the low-power netlist, functional mode at SS
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.025
+
+# ----------------------------------------------------------------------
 # Ports beyond the locked budgets
 # ----------------------------------------------------------------------
 
