@@ -18,19 +18,19 @@ psd_top,wire_length_um,632266
 psd_top_compact,bench_ingress_excess_cycles,0
 psd_top_compact,bench_workload_end_ns,4178
 psd_top_compact,bench_workload_start_ns,129
-psd_top_compact,cell_area_um2,5995.66
+psd_top_compact,cell_area_um2,6012.05
 psd_top_compact,core_area_um2,30636
 psd_top_compact,die_area_um2,31418.3
 psd_top_compact,excepted_endpoints,3620
 psd_top_compact,exceptions,30
-psd_top_compact,hold_slack_ns,0.006709
+psd_top_compact,hold_slack_ns,0.005531
 psd_top_compact,max_delays_ns,10.943
 psd_top_compact,period_ns,0.943
-psd_top_compact,power_mw,62.59
-psd_top_compact,setup_slack_ns,0.129563
+psd_top_compact,power_mw,63.3021
+psd_top_compact,setup_slack_ns,0.155661
 psd_top_compact,synth_cells,29050
 psd_top_compact,timed_endpoints,73079
-psd_top_compact,wire_length_um,610799
+psd_top_compact,wire_length_um,647875
 psd_top_eco,bench_ingress_excess_cycles,0
 psd_top_eco,bench_workload_end_ns,4178
 psd_top_eco,bench_workload_start_ns,129
