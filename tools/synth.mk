@@ -141,6 +141,8 @@ $(TILE_RTL_LIST): $(TILE_SRC)/design.json
 
 STAMP_INPUTS_tile_synth := tools/synth.tcl $(FAST_SDCS) $(FAST_BANNED)
 
+$(STAMP_DIR)/tile_synth.sha: $(FAST_BANNED)
+
 $(TILE_DIR)/1_synth.v: $(TILE_RTL_LIST) $(STAMP_DIR)/tile_synth.sha $(STAMP_DIR)/tile_src.sha
 	mkdir -p $(TILE_DIR) $(TILE_SYNTH_DIR)
 	rm -rf $(TILE_SYNTH_DIR)/stages
