@@ -701,3 +701,81 @@ out at 50.9 to 58.3 ps through the gates with no hold cell ahead of any
 SRAM input, gating is exact for the macro models, and the mesh keeps its
 two stages and 1,088 chain flops. The reviewer's own bad case, a macro
 gate's enable delayed by one register, failed all twelve lockstep runs.
+
+12. Review of the compact floorplan
+===================================
+
+The plan of the compact build (specification, section 19, in its first
+form) was given, with the requirements, to a reviewer who had no part in
+it. Four points came from a budget review of the plan before the build
+was started, and the section answers them with figures (R98 to R101).
+The reviewer worked the listed cases on the first routed layout of the
+chosen floorplan and its sign-off run (run 68), timed both that layout and
+the low-power build's in the layout tool, and reported the following
+faults. The fixes were made before run 69, which recorded the build.
+
+====  ========  ========================================  ========================================  ==============================
+ID    Severity  Failing case                              Fix                                       Covered by
+====  ========  ========================================  ========================================  ==============================
+R97   medium    The first bound on the scan enable tree   The step cuts scan_en's hold, holds every run 69: 318 tree cells, 180
+                ran a repair of the whole design with     cell but the tree's own buffers and       resized, latest SE pin +92.2
+                scan_en's hold uncut: it put 120 hold     inverters, and stops when the bound is    ps inside 1,100 ps; 1,526 hold
+                buffers into the tree, resized 4,296      missed (flow/cts_recovery.tcl).           cells, SLVT 1.35 %
+                cells (1,571 by threshold voltage, SLVT
+                from 0.52 to 2.57 %) and still missed
+                the bound by 82.8 ps without stopping.
+R98   medium    Hold cells against 5 % (budget review):   Section 19 gives the hold cells by        run 69: make check-hold-compact
+                the section gave no count or cause, and   cause, and the check counts the port      (--count-port-delay)
+                the check left out the 35 port delay      delay cells too. The internal cells come
+                cells. The first layout had 1,765 hold    from skew between gated branches (bank
+                cells and 35 port delay cells (4.76 %),   1's s3 registers are clocked 22.5 ps
+                580 of them internal.                     after its s2 registers at FF).
+R99   medium    Channel density at 30,107 um² (budget     Recomputed with the compact columns:      specification, section 19.3
+                review): the section gave 0.78 in 27 um   30.36 um channels, 0.66 placed and 0.70
+                channels, figures of the released         routed; the bound is set by density,
+                columns, not of the compact ones.         since those channels pass 30 um too.
+R100  medium    The cut between the macro rows (budget    The nets across the cut are counted by    specification, section 19.4
+                review): the section repeated about 520   kind from the guides (901 in channel A,
+                wires a channel beside a table that       of which 132 feed macro inputs, 108
+                counts more.                              carry read words and 375 join unnamed
+                                                          gates).
+R101  low       The list macros stay in the center        No change; the floorplan check holds the  run 69: make check-floorplan-
+                column and the width comes from the       center column (13.298 um) and the         compact
+                center, the fences and the bands (budget  keep-out (4.442 um, blocked to the bank
+                review).                                  edge).
+R102  medium    Tree figures were the tree stage's        Section 19.7 gives the routed figures     run 69: sign-off clocks check,
+                estimates; the routed SRAM lead at FF     and names the stage of each; the lead is  hand-off
+                is 24.8 to 33.3 ps, below the "about 26   within what section 6.2 allows, since no
+                ps" of section 6.2.                       SRAM input has a hold cell and macro
+                                                          input hold is met.
+R103  low       The floorplan check holds the plan's own  Section 19.3 gives each region's         specification, section 19.3;
+                widths only, has no bound on density or   density from the figures script; the      make compact-figures
+                band height, and the plan's center        check is not extended, and the plan's
+                column (13.32 um) differs from the        figure is the target that the site grid
+                layout (13.298 um).                       rounds.
+R104  low       The drop was only expected; the grid      Measured figures entered; the comment     run 69: ir check
+                plan's comment put M8 straps over the     corrected.
+                macros.
+R105  low       No figure for the merge loop: its write   Added to section 19.7.                    run 69: slack check
+                port is the build's worst path.
+R106  low       The scan enable figures of section 17.4   Added to sections 17.4 and 19.7.          run 69: hand-off
+                had no row for this build.
+R107  low       The 25 ps setup floor was a target that   A goal of at least 0.025 ns on            run 69: goals check
+                no check held.                            setup_slack_func_SS_ns in the build's
+                                                          configuration.
+R108  low       The APB pin step was wrong (0.443 um for  Corrected; the record row was committed   run 69
+                0.427 um), a stale overflow report of     after run 69 with --record.
+                the first floorplan lay beside the
+                current ones, and sign-off failed on its
+                record row.
+====  ========  ========================================  ========================================  ==============================
+
+The reviewer found no fault in the outline (31,418.3 um², 1.600), the
+columns and bands of the layout, the pins (edge, order and layer equal to
+the low-power build's on every edge), the supply grid (44 straps a net,
+one of each net wholly inside each fence, M8 in the bands only), the
+density tables, the mesh span (+241.8 ps setup at SS and +68.2 ps hold at
+FF in the flow's timing), the SRAM inputs (no hold cell ahead of any,
+worst macro input hold +13.2 ps at FF), global route (no overflow, 21.4 %
+of the resource) and the other targets (hold at least +6.7 ps in all
+modes, SLVT 2.57 %, clock slew 29.1 ps, 62.59 mW, no rule violation).

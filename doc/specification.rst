@@ -1685,7 +1685,8 @@ tile-number ECO, which runs no such stage, starts from the spare build's.
 The finished layout ahead of the stage is kept as ``6_finish``. The
 figures of each build are given in the following table, from the hand-off
 step of run 48, equal in run 50 (release 1.6), and for the low-power
-build (section 18) from its hand-off after run 61. Cells counts the
+build (section 18) from its hand-off after run 61, and for the compact
+build (section 19) from its hand-off after run 69. Cells counts the
 buffers and inverters of the tree, with the delay cells in parentheses (in
 the ECO build the frozen build's, in the spare and tile-number builds two
 spares; the low-power build's count holds its BUFx4 driver as well). Latency runs from the pin to
@@ -1708,6 +1709,7 @@ speed grade  9,131  289 (2)  303 to 1,794  152 to 962  260, 230  +2,836  +104.6,
 spare        9,131  294 (2)  295 to 1,786  147 to 959  263, 255  +2,844  +96.7, +27.5   1,884   30.7
 tile number  9,139  294 (2)  298 to 1,788  149 to 959  263, 255  +2,842  +99.4, +28.5   1,885   28.5
 low power    9,153  449 (4)  251 to 1,640  136 to 938  306, 240  +2,974  +53.3, +17.9   1,777   25.1
+compact      9,153  401 (4)  246 to 1,474  133 to 909  306, 253  +3,123  +52.5, +16.1   1,651   26.3
 ===========  =====  =======  ============  ==========  ========  ======  =============  ======  ==========
 
 The constraints set no slew limit of their own, so the cells' limit of
@@ -2121,7 +2123,9 @@ u_buf1 of banks 1 and 3                 33.25
 second mesh stage (fence)               5.144
 ======================================  ============
 
-The width comes from the center column, the fences and the channels,
+The plan asks for a center column of 13.32 um, and the site grid
+places it at 13.298 um. The width comes from the center column, the
+fences and the channels,
 never from the macro rows. The list macros are 42.0 um tall and their
 pins are on M4 along one long edge, so turned they would put those pins
 across the M4 direction, and they cannot stand in a band of 22 um. They
@@ -2149,37 +2153,44 @@ against the low-power build's placement.
 Region             Width (um)  Free (um²)  Low power    Compact,    Compact,
                                            placed       placed      routed
 =================  ==========  ==========  ===========  ==========  ===========
-West mesh fence    5.130       462.3       0.41         0.48        0.77
-Channel A          32.738      2,323.8     0.55         0.60        0.63
-Center column      13.298      106.5       0.40         0.43        0.58
-Channel B          32.738      2,323.8     0.54         0.59        0.62
+West mesh fence    5.130       462.3       0.41         0.48        0.75
+Channel A          32.738      2,323.8     0.55         0.60        0.61
+Center column      13.298      106.5       0.40         0.43        0.55
+Channel B          32.738      2,323.8     0.54         0.59        0.61
 East mesh fence    5.144       462.3       0.40         0.47        0.62
-South band         22.680      4,999.7     0.18         0.26        0.28
-North band         21.210      4,650.7     0.16         0.23        0.24
+South band         22.680      4,999.7     0.18         0.26        0.29
+North band         21.210      4,650.7     0.16         0.23        0.25
 =================  ==========  ==========  ===========  ==========  ===========
 
 A channel's own cells fill about 0.61 of its rows, so the placement of
 this build caps the local density at 0.65 instead of 0.60
 (``flow/place_compact.tcl``) and keeps each bank's datapath in its channel.
-The west fence fills to 0.77 after routing with the tree's leaf buffers
+The west fence fills to 0.75 after routing with the tree's leaf buffers
 and the hold cells of the mesh inputs, which the tree stage places in it.
-The bands stay under 0.3.
+The bands stay under 0.3. The routed column is run 69's.
 
-An outline of 30,107 um² (15 % smaller) would leave channels of about
-27 um, 19 um between the keep-outs, where the same 1,400 to 1,500 um² a
-channel would sit at about 0.78. The bound of 31,500 um² keeps the
-channels above the floorplan check's 30 um and their density near 0.6.
+An outline of 30,107 um² (15 % smaller, 219.456 by 137.160 um) with the
+same fences and center column would leave channels of 30.36 um, 22.36 um
+between the keep-outs and 2,104 um² of rows, where the same cells would
+sit at 0.66 placed and 0.70 routed, above the placement cap of 0.65. Its
+channels would still pass the floorplan check's 30 um, so the bound of
+31,500 um² is set by the channels' density, not by their width.
 
 19.4 Routing across the channels
 --------------------------------
 
-The cut between the macro rows carries about 520 wires a channel, the
-banks' write buses and the read words to pooling level 1, on M5 and M7
-beside the via stacks of the supply straps and the mesh repeaters. The
-following table gives the vertical tracks used at global route, as the
-count of nets whose guides on each layer cross a line across the channel
-over the number of tracks in the channel's width
-(``scripts/floorplan_figures.py --guides``).
+Section 8.2 puts about 520 wires a channel across the cut between the
+macro rows, the banks' write buses and the read words to pooling level 1.
+At global route, 901 nets cross a line between the rows in channel A and
+863 in channel B on M3, M5 or M7 (985 and 949 in the low-power build), as
+``scripts/floorplan_figures.py --guides`` counts them from the guides. Of
+those in channel A, 132 feed macro inputs, 108 carry read words on from
+the read registers, 38 belong to pooling, 196 join repair buffers, 36
+port buffers, 14 the clock and scan, and 375 join unnamed gates of the
+banks' logic, so the plan's figure counts only the first kinds. The
+following table gives the vertical tracks used, as the count of nets
+whose guides on each layer cross a line across the channel over the
+number of tracks in the channel's width.
 
 =====================  ==========  ===============  ===============
 Line, channel A        Layer       Low power        Compact
@@ -2219,10 +2230,12 @@ route) inside the fence. In the first floorplan, with fences of
 macro's obstruction and the stack column of the VDD strap, and global
 route left 151 cells overflowing there, all at x = 218.3 um.
 
-The load per strap rises with the shorter rows, so the drop is expected
-a little above the low-power build's 1.14 % on VDD and 0.88 % on VSS,
-far under the limit of 3 %. The grid check (``make check-grid-compact``)
-judges the drawn grid against the plan.
+Fewer straps carry the same power, so the drop was expected a little
+above the low-power build's 1.14 % on VDD and 0.88 % on VSS. Sign-off
+measured 1.19 % on VDD (8.36 mV at the east fence) and 1.51 % on VSS
+(10.6 mV at the west edge of the south band) in run 69, under the limit
+of 3 %. The grid check (``make check-grid-compact``) judges the drawn
+grid against the plan.
 
 19.6 Pins
 ---------
@@ -2260,11 +2273,28 @@ channel A, center, channel B) to this edge.
 19.7 Clock tree and scan enable
 -------------------------------
 
-The tree is built as in the low-power build. At SS the mean register
-arrival of ``core_clk`` is 239.6 ps (262.3 ps in the low-power build), and
-the SRAM clock lead of section 6.2 is 43.6 to 53.0 ps (50.1 to 57.3 ps),
-with no hold cell ahead of any SRAM input. The port registers are
-clocked at the mean arrival, against which the port budgets count.
+The tree is built as in the low-power build. The following table gives
+its figures in the routed layout of run 69, from sign-off's clocks check
+and a timing session on the flow's extraction, against the low-power
+build's.
+
+=====================================  ================  ================
+Figure                                 Low power         Compact
+=====================================  ================  ================
+Mean ``core_clk`` arrival, SS and FF   247.4, 146.2 ps   224.0, 132.1 ps
+SRAM clock lead at SS                  49.6 to 58.1 ps   44.9 to 53.5 ps
+SRAM clock lead at FF                  29.5 to 37.3 ps   25.5 to 33.7 ps
+Port register skew, core and mesh      11.2, 22.5 ps     12.5, 9.5 ps
+Clock slew at TT                       29.0 ps           30.7 ps
+Worst macro input hold at FF           not taken         +12.2 ps
+=====================================  ================  ================
+
+The shorter tree takes about 4 ps from the lead, which stays within
+section 6.2: no SRAM input has a hold cell, and the worst macro input
+keeps +12.2 ps of hold at FF. The merge loop's write port, from the s3
+buffer select to ``wd_in``, keeps +181.1 ps of setup at SS, and the
+build's worst path is the index stream's ``m_idx_tready`` input
+(+155.7 ps).
 
 With the list macros and their keep-out filling the center column, the
 repair that buffers ``scan_en`` strung its loads on chains up to 31
@@ -2273,8 +2303,70 @@ cells deep, and in the first layout of this floorplan the worst
 than the low-power build's. That would have asked a top to settle
 ``scan_en`` about 2.3 ns before the capture edge, over the 1.9 ns that
 section 17.4 gives. Before the delay cells, the latest SE pin was reached
-1,698 ps after the pin.
-The tree stage of this build therefore times the pin alone to every SE
-pin against a bound of 1,100 ps and repairs the tree to it
-(``SCAN_ENABLE_BUDGET``); the repair brought the latest SE pin to
-1,125 ps.
+1,698 ps after the pin. The tree stage of this build therefore times the
+pin alone to every SE pin against a bound of 1,100 ps
+(``SCAN_ENABLE_BUDGET`` in ``flow/cts_recovery.tcl``). Meanwhile the
+pin's hold is cut and every cell and net but the tree's own is held, so
+that only the tree is sized and restructured, and the stage stops if
+the bound is missed. In run 69 the repair brought the latest SE pin to
+105.9 ps inside the bound. Its last wires into the east fence then
+came out over the slew limit on extracted wires, which the finishing
+stage's repair had not judged, since the scan enable is held constant
+there. The finishing stage of this build therefore runs its design pass
+once more with ``scan_en`` released and its paths cut
+(``ECO_SCAN_ENABLE_SLEW`` in ``flow/eco.tcl``). The hand-off gives a
+settle time of 1,651 ps and a hold-after of 26.3 ps (section 17.4).
+
+19.8 Hold cells
+---------------
+
+The following table gives the hold cells of the routed builds by cause
+(``scripts/check_hold.py --count-port-delay``, run 69). The limit is
+2,000 cells and under 5 % of the standard cells.
+
+=================================  ================  ================
+Cause                              Low power         Compact
+=================================  ================  ================
+Input ports, ``s_pil_*``           1,147             437
+Input ports, ``mesh_in_*``         729               668
+Input ports, other                 3                 12
+Scan hops                          0                 3
+Between registers                  2                 364
+Port delay cells                   41                35
+Total, share of standard cells     1,922, 4.95 %     1,519, 4.02 %
+=================================  ================  ================
+
+The input ports need fewer cells, because the tree reaches the port
+registers about 23 ps earlier at SS and the pins are closer to them. The
+cells between registers sit mostly ahead of bank 1's s3 registers and
+the banks' s1 registers. The tree gives gated branches their own leaves,
+and in this layout bank 1's s3 registers are clocked 22.5 ps after its
+s2 registers at FF through a deeper branch, while the path between them
+is one inverter.
+
+19.9 Results
+------------
+
+The compact build was signed off in run 69 with ``--record`` and again
+with the release bars in run 72 on a clean checkout, which is release
+1.8. The following table compares it with the low-power build.
+
+==================================  ================  ================
+Figure                              Low power         Compact
+==================================  ================  ================
+Die, core (um²)                     35,420, 34,589    31,418, 30,636
+Utilization, routed                 55.9 %            62.9 %
+Channel width, between keep-outs    36.464, 28.464    32.738, 24.738
+                                    um                um
+Channel density, placed and routed  0.55, 0.56        0.60, 0.61
+Global route overflow, resource     0, 18.8 %         0, 21.4 %
+Setup at SS, functional mode        +93.3 ps          +155.7 ps
+Hold at FF and SS, all modes        +5.4, +13.2 ps    +5.5, +21.1 ps
+Capture setup at SS, FF             +2,972, +3,707    +3,121, +3,741
+                                    ps                ps
+Hold and port delay cells           1,922 (4.95 %)    1,519 (4.02 %)
+SLVT share                          0.52 %            1.42 %
+Power on the workload, TT           63.72 mW          63.30 mW
+Static drop, VDD and VSS            1.14 %, 0.88 %    1.19 %, 1.51 %
+Wire length                         670,220 um        647,875 um
+==================================  ================  ================

@@ -1,0 +1,159 @@
+.. ----------------------------------------------------------------------
+.. 18_compact.rst    Area recovery in the compact build
+.. ----------------------------------------------------------------------
+
+===================================================
+Runs 66 to 73: area recovery in the compact build
+===================================================
+
+The compact build (specification, section 19) lays the low-power netlist
+out in an outline of at most 31,500 um², 11 % below the outline fixed at
+RTL freeze, with every other target unchanged. Run 66 built release 1.7
+again on this machine, run 67 judged three floorplans at placement and
+global route, run 68 laid the chosen one out and signed it off in a
+working build folder, run 69 recorded it and wrote its views, run 70 is
+the proof of the low-power gates read as enables, run 71 the CI
+rehearsal, and runs 72 and 73 are release 1.8 on a clean checkout.
+Layout stages ran at 8 threads and the hand-off at 4.
+
+1. Release 1.7 on this machine (run 66)
+=======================================
+
+The artefacts of run 63 were not kept on this machine. Release 1.7 was
+therefore built again from a clean checkout of commit 32d50b0 with an
+empty build folder (``make -j2 handoff``, 1,364 s): the eight layouts,
+their GDS, sign-off's parasitics and the views. Its 63 layout files
+(synthesized netlists, tree, routed, finished and final databases,
+finished and final DEF, netlists and SPEF) and 178 view files are the
+reference against which release 1.8's eight earlier builds are compared
+in section 7. The low-power build's placement of this run gives the
+figures of specification, section 19.1. Its global route
+(``flow/grt.tcl`` on its ``3_place.odb``, as ``make lowpower-grt`` runs
+it) left no overflow:
+
+.. code-block:: text
+
+   Total          5568387       1045893           18.78%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (232.6, 27.4) (234.8, 29.6) um: 116% of what detailed routing can fill; 2.6% of the die is above 100%.
+   worst slack max 22.5
+
+A clean clone of a later commit with run 66's build folder copied beside
+it then remade the regrid and low-power stages whose scripts had changed
+(the grid script now takes a plan file, the tree stage an optional bound
+on the scan enable tree) and gave all 63 files equal byte for byte.
+
+2. Floorplans at placement and global route (run 67)
+====================================================
+
+Each floorplan was judged by ``make compact-grt`` (floorplan, placement
+and ``flow/grt.tcl``) and read by its congestion report, its overflow
+file, ``scripts/floorplan_figures.py`` and the placed picture. The outline
+was the same in all three, 224.208 by 140.130 um.
+
+===  ========================================  ========  ========  ================  ============
+No.  Floorplan                                 Overflow  WNS, GRT  Tightest gcells   Grid check
+===  ========================================  ========  ========  ================  ============
+1    fences 4.536 um, center 13.298 um,        151       +22.4 ps  132 %, x 218.9    not run
+     channels 33.332 um                        (M4 98,
+                                               M6 46,
+                                               M2 7)
+2    fences 5.130 um, channels 32.738 um,      0         +34.5 ps  116 %, x 220.0    FAIL, 1 rail
+     first M9 strap at 2.484 um
+3    as 2, gap row cut across the center,      0         +53.2 ps  117 %, x 221.2    PASS
+     scan pins in the released order
+===  ========================================  ========  ========  ================  ============
+
+Floorplan 1 first stopped in the grid script: with the regrid build's
+first strap (2.04 um) the east fence's VDD strap stood over the bank
+macro's edge, and the generator drew a stray M9 piece of 74 nm at
+x = 222.96 um to reach the rails between the macro rows. A first strap at
+2.484 um puts a strap of each net wholly inside both fences and drew the
+plan exactly. Global route then left 151 overflowing cells, all in the
+column of routing cells from x = 218.31 to 218.88 um:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   	srcs: net:_00428_ net:_00857_ net:_00884_ net:mesh_out_data[433] net:mesh_out_data[434] ...
+   	comment: capacity:5 usage:8 congestion:3
+   	bbox = (218.3100, 98.6100) - (218.8800, 99.1800) on Layer -
+
+That cell holds the east bank macro's edge (218.578 um), whose
+obstruction takes M1 to M4 in half of it, and the stack column of the
+VDD strap at 219.204 um, which interrupts M6; the mesh span enters the
+fence through it. At the west fence the macro covers only 15 % of the
+cell at its edge. Floorplan 2 widens both fences to 5.13 um, so that the
+stack columns stand at least 0.6 um, one routing cell, inside them, which
+left no overflow. Its grid check failed on one rail:
+
+.. code-block:: text
+
+   grid: VDD M1 rail at y 71.010 um, x 105.678 to 118.530 um: its east end lies 5.166 um from the stack at x 113.364 um, beyond the reach of 5.040 um
+
+That rail runs in the gap between the macro rows across the center
+column, where the bank macros on either side keep the stack of the next
+VDD strap off it. Floorplan 3 cuts and blocks that row sliver, and places
+the scan pins of core chains 0 to 5 where the frozen outline had them,
+carried over stretch by stretch, after the pin comparison found four of
+them moved past APB and egress pins on the north edge. Floorplan 3 is
+the build's. Its figures by region and its vertical track use are in the
+specification, sections 19.3 and 19.4.
+
+3. Layout and the scan enable tree (run 68)
+===========================================
+
+``make compact`` laid floorplan 3 out with the low-power build's stages.
+The first layout met every timing target at the tree, route and finish
+stages (setup +110.9 ps at SS after global-route repair), but its scan
+enable stage needed five delay cells and ended with a ``scan_en`` setup
+slack in the capture mode of 2,405.7 ps at SS, against 2,941.9 ps in
+the low-power build:
+
+.. code-block:: text
+
+   final: scan_en slow setup   2405.7 ps  hold   111.6 ps
+   final: scan_en fast setup   3405.7 ps  hold    49.0 ps
+
+Its worst path to ``u_apb_rst_sync.first_q`` ran through 21 buffers that
+zig-zag through channel A's north end, and loads in the center column
+sat up to 31 cells deep, since the center holds no rows beside the list
+macros for the tree's buffers. A top would have had to settle ``scan_en``
+about 2.3 ns before the capture edge. The tree stage of this build now
+times the pin alone to every SE pin against 1,100 ps and repairs the tree
+to it (``SCAN_ENABLE_BUDGET`` in ``flow/cts_recovery.tcl``):
+
+.. code-block:: text
+
+   before  u_mesh.west_stage_q[227]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L) 1049.57 1698.56 -648.99 (VIOLATED)
+   after   u_bank0.s1_data[134]$_DFF_P_/SE (SDFHx2_ASAP7_75t_L)     1042.29 1125.13  -82.83 (VIOLATED)
+   final: scan_en slow setup   3401.4 ps  hold    70.3 ps
+   final: scan_en fast setup   3956.9 ps  hold    27.6 ps
+
+The scan enable stage then needed two delay cells, and the whole
+sign-off run of this layout (run 68) passed every check but the record
+row, which did not exist yet (SIGNOFF FAIL, 29 passed; failed: record).
+The review of the plan (design review, section 12) then found that this
+first form of the step ran a repair of the whole design with the scan
+enable's hold uncut, which put 120 hold buffers into the tree, resized
+4,296 cells (1,571 of them to another threshold voltage, SLVT from 0.52
+to 2.57 %) and still ended 82.8 ps over the bound without stopping (R97).
+The step now cuts the scan enable's hold, holds every cell and net but
+the tree's own, and stops on a miss:
+
+.. code-block:: text
+
+   cts: scan enable tree 313 cells, 39541 cells held, slack -649.0 ps before repair
+   [INFO RSZ-0051] Resized 192 instances: 161 up, 0 up match, 15 down, 16 VT
+   cts: scan enable tree 316 cells, slack 105.9 ps against 1100 ps after repair
+
+Without the hold buffers, which had also served the tree as repeaters, a
+check of the electrical group on that layout failed: 17 SE pins of the
+east fence were driven by a BUFx2 above the fence through about 60 um of
+wire, at 330.2 ps against the cells' limit of 320 ps at SS. The finishing
+stage's repair on extracted wires had not seen them, since it runs with
+the scan enable held low and the tree's nets then carry no transition.
+The compact build's finishing stage therefore runs the design pass once
+more with the scan enable released and its paths cut
+(``ECO_SCAN_ENABLE_SLEW`` in ``flow/eco.tcl``), which found the east
+fence's SE pins at up to 344.6 ps on its own extraction and inserted three
+buffers. ``signoff run --only electrical`` then passed (19 of 19 items).
