@@ -1305,12 +1305,16 @@ from the regrid or low-power build:
   measured to the strap's edge.
 * The timing models, the stand-alone constraints and the parasitics,
   which come from its own tree: the mean register arrival of
-  ``core_clk`` is 226.4 ps at SS and 133.7 ps at FF, and of ``mesh_clk``
-  219.0 and 137.7 ps (run 69).
-* The ``scan_en`` figures: the tree has 648 buffers and inverters behind
-  two delay cells, and a top must settle ``scan_en`` 1,357 ps before the
-  capture edge and hold it 15.3 ps after it, within the 1.9 ns and 31 ps
-  of section 8.1.
+  ``core_clk`` is 226.2 ps at SS and 133.6 ps at FF, and of ``mesh_clk``
+  214.3 and 134.4 ps (run 69).
+* The ``scan_en`` figures: the tree has 401 buffers and inverters, four
+  of them delay cells, and a top must settle ``scan_en`` 1,651 ps before
+  the capture edge and hold it 26.3 ps after it, within the 1.9 ns and
+  31 ps of section 8.1.
+
+In the trial of section 12 (run 69) the compact build's models agreed
+with the flat netlist in all nine comparisons, scan shift included, and
+the abstract was placed, supplied and routed with every bar passed.
 
 The port budgets, clock periods and uncertainties, the reset and scan
 rules, the chain lengths and the test modes are those of the other

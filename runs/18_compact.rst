@@ -157,3 +157,65 @@ more with the scan enable released and its paths cut
 (``ECO_SCAN_ENABLE_SLEW`` in ``flow/eco.tcl``), which found the east
 fence's SE pins at up to 344.6 ps on its own extraction and inserted three
 buffers. ``signoff run --only electrical`` then passed (19 of 19 items).
+
+4. Sign-off, checks and views of the compact build (run 69)
+===========================================================
+
+Run 69 is ``signoff run signoff/psd_top_compact.toml --record`` on the
+layout with both fixes, in the working build folder, then ``make
+compact-checks``, ``make handoff-compact`` and ``make
+handoff-trial-compact``:
+
+.. code-block:: text
+
+   PASS  goals        die_area_um2 31418 (at most 31500); power_mw 63.302 (at most 80);
+                      setup_slack_func_SS_ns 0.15566 (at least 0.025)
+   PASS  slack        setup/func/SS 0.15566 ns, m_idx_tready to u_index.fifo_count_q[2]$_SDFF_PP0_/D
+                      hold/func/FF 0.005531 ns
+   PASS  electrical   19 of 19 items passed
+   PASS  ir           drop/VDD 1.1943 %, 8.36 mV; drop/VSS 1.5094 %, 10.6 mV
+   PASS  frozen       ports 0 changes; pin_order 0 changes
+   SIGNOFF PASS psd_top_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's checks: grid (44 straps a net as planned, no rail end
+beyond reach), hold cells by cause (1,484 hold buffers and 35 port delay
+cells, 4.02 %; specification, section 19.8), floorplan against the
+compact plan on the tree stage's layout (0 failures), cells (537 SLVT,
+1.42 %), mesh, scan shift through the eight chains, load, capture and
+unload (218,352 bits, 0 mismatches; the swapped chain and the late
+``scan_en`` both refused), and the four-state run on the routed netlist
+all passed. The hand-off wrote the GDS, LEF, netlist, SPEF, nine models
+and nine stand-alone constraint files; ``scan_en`` must settle 1,651 ps
+before the capture edge and hold 26.3 ps after it. The abstract check
+passed with its supply pins judged strictly, and the pin comparison by
+order against the regrid build's abstract found no difference on any
+edge:
+
+.. code-block:: text
+
+   FIGURE west_pins_compared 545
+   FIGURE east_pins_compared 544
+   FIGURE south_pins_compared 284
+   FIGURE north_pins_compared 399
+   FIGURE differences 0
+   compare_pins: PASS
+
+The trial top compared the models with flat timing in nine sessions
+(three modes, three corners), all without a fault; in scan shift the
+``m_idx_tready`` input, which the low-power build's models read up to
+14.8 ps pessimistic, agrees within the bar, so the model writer's fault
+does not show in this build. The top placed the abstract in a die of its
+own, joined the 88 M9 supply pins from their measured pattern and routed
+every port with every bar passed:
+
+.. code-block:: text
+
+   compare_timing: compact shift SS: 1772 pins, 3510 checks compared, 34 without timing by rule, 0 faults
+   compare_timing: compact capture FF: 1772 pins, 3512 checks compared, 32 without timing by rule, 0 faults
+   trial: pattern     regular supply grid from 88 M9 pin shapes, each 1.2 um wide: 44 VDD ... 44 VSS ...
+   trial: every bar passed
+
+The placed and routed compact build are drawn in ``compact_placed.png``
+and ``compact_routed.png`` beside this record: the narrow center column
+with the list macros, the mesh fences at the west and east edges, and
+bands whose corners stay nearly empty.
