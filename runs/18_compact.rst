@@ -29,13 +29,10 @@ reference against which release 1.8's eight earlier builds are compared
 in section 7. The low-power build's placement of this run gives the
 figures of specification, section 19.1. Its global route
 (``flow/grt.tcl`` on its ``3_place.odb``, as ``make lowpower-grt`` runs
-it) left no overflow:
-
-.. code-block:: text
-
-   Total          5568387       1045893           18.78%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (232.6, 27.4) (234.8, 29.6) um: 116% of what detailed routing can fill; 2.6% of the die is above 100%.
-   worst slack max 22.5
+it) left no overflow, used 18.8 % of the routing resource, and found
+2.6 % of the die's routing cells fuller than detailed routing can fill,
+the fullest at the east fence's south end, with a worst setup slack of
++22.5 ps at SS.
 
 A clean clone of a later commit with run 66's build folder copied beside
 it then remade the regrid and low-power stages whose scripts had changed
@@ -69,14 +66,9 @@ macro's edge, and the generator drew a stray M9 piece of 74 nm at
 x = 222.96 um to reach the rails between the macro rows. A first strap at
 2.484 um puts a strap of each net wholly inside both fences and drew the
 plan exactly. Global route then left 151 overflowing cells, all in the
-column of routing cells from x = 218.31 to 218.88 um:
-
-.. code-block:: text
-
-   violation type: Horizontal congestion
-   	srcs: net:_00428_ net:_00857_ net:_00884_ net:mesh_out_data[433] net:mesh_out_data[434] ...
-   	comment: capacity:5 usage:8 congestion:3
-   	bbox = (218.3100, 98.6100) - (218.8800, 99.1800) on Layer -
+column of routing cells from x = 218.31 to 218.88 um, each a horizontal
+overflow of a capacity of 5 tracks against a use of 7 or 8, among mesh
+output and span nets.
 
 That cell holds the east bank macro's edge (218.578 um), whose
 obstruction takes M1 to M4 in half of it, and the stack column of the
@@ -143,8 +135,10 @@ the tree's own, and stops on a miss:
 .. code-block:: text
 
    cts: scan enable tree 313 cells, 39541 cells held, slack -649.0 ps before repair
-   [INFO RSZ-0051] Resized 192 instances: 161 up, 0 up match, 15 down, 16 VT
    cts: scan enable tree 316 cells, slack 105.9 ps against 1100 ps after repair
+
+The repair resized 192 cells of the tree, 16 of them to another
+threshold voltage, and inserted no hold buffer.
 
 Without the hold buffers, which had also served the tree as repeaters, a
 check of the electrical group on that layout failed: 17 SE pins of the
@@ -219,3 +213,64 @@ The placed and routed compact build are drawn in ``compact_placed.png``
 and ``compact_routed.png`` beside this record: the narrow center column
 with the list macros, the mesh fences at the west and east edges, and
 bands whose corners stay nearly empty.
+
+5. Low-power gates read as enables (run 70)
+===========================================
+
+The low-power patch adds 22 clock gates: one on each of the ten SRAM
+macros, eight on the occupancy words, three on the counters' upper halves
+and one on the index unit's held entry. Given the low-power netlist
+against the frozen RTL, the equivalence checker stops at the ten macro
+clock pins, which it compares as outputs of a black box, and leaves the
+renamed occupancy registers without a partner
+(``make equivalence-lowpower-frozen``, NOT-EQUIVALENT, exit 1, again in
+this run), so it decides nothing about the patch.
+
+``scripts/enable_reading.py``, a script of Yosys's Python interface,
+writes a copy of the synthesized low-power netlist in which each added
+gate is read as an enable. A gate counts as added when the frozen RTL's
+reference has no gate of that name (22 of the netlist's 55). Each flop on
+an added gate's clock is moved to the gate's own clock, with D replaced
+by (enable or test enable) ? D : Q; the job holds ``scan_en`` at 0. Each
+macro on a gated clock gets its clock pin back on the gate's clock, and
+the script stops unless the gate's enable pin and the macro's chip
+enable pin are on one net, and on a gated clock that reaches anything but
+a flop or a macro clock. The 512 occupancy bits that the patch renames
+take the frozen RTL's names, word w of buffer b and bank k as bit
+(4b + k) x 64 + w of ``occupied_q``, as the patch assigns them. The
+reading rests on these assumptions, which the proof does not cover:
+
+* The gate cell is a latch open while the clock is low, followed by an
+  AND, as its Liberty view gives; its enable must settle before the
+  rising edge, which timing sign-off checks as the gate's setup.
+* A macro ignores a rising edge while its chip enable is low. The
+  behavioural models of both macros change nothing outside their chip
+  enable's branch, so the assumption holds for them; their Liberty views
+  give no function.
+* Scan mode and glitches on clocks and resets are not compared, as in
+  the other equivalence jobs, and the equality of the netlist with the
+  patched RTL is sign-off's own check.
+
+Run 70 is ``make equivalence-lowpower-gates equivalence-lowpower-gates-bad``
+in a clean clone of commit 833dab7. The checker found the copy equal to
+the frozen RTL (exit 0) in 5.4 s: 3,178 of 3,178 compare points, 873
+outputs and 2,206 macro pins, 9,131 storage elements on each side. The
+bad target applies ``tests/cases/lowpower/word_release_term.patch``,
+which drops the release term from the occupancy word gates' enable, to
+the patched copy, and synthesizes, reads and checks it as above: the
+checker found the designs different at ``u_bank0.u_buf0.u_macro.we_in``
+in the 161st cycle (exit 1), and the target passes only on that exit.
+It also applies ``list_enable_wider.patch``, which opens list macro 1's
+gate on ``list_ce_q[1] || list_we_q[1]``, and the reading refuses it:
+
+.. code-block:: text
+
+   enable_reading: FAIL u_index.u_list1_gate.u_cell: enable is not the chip enable of u_index.u_list1.u_macro
+   gate reading bad: the proof failed on tests/cases/lowpower/word_release_term.patch and the reading refused tests/cases/lowpower/list_enable_wider.patch
+
+A first bad copy dropped ``!new_go`` from the held entry's gate and was
+proved equal: the held entry is read only while ``held_valid_q`` is set,
+which is the registered value of the gate's original enable, so the
+extra loads never reach a port or a macro pin. A term that widens such a
+gate is therefore invisible to this proof by design, and the bad input
+narrows a gate instead. Both targets run in CI.
