@@ -13,7 +13,46 @@ first, with its commit, the run that signed it off, what it changed and its
 open and weak points.
 
 
-1. Release 1.7
+1. Release 1.8
+==============
+
+Release 1.8 is commit 26dd737. Run 72 is ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of it, which gave SIGNOFF
+PASS for the nine configurations with the release bars, the builds laid
+out and checked two at a time with one whole sign-off run at a time, and
+``make -j4 handoff`` (the compact build's run record, section 7). The
+eight earlier builds are equal byte for byte to a rebuild of release 1.7
+(run 66) in their synthesized netlists, tree, routed and final
+databases, DEF, netlists and SPEF, and their views are equal but for the
+dates in the GDS and SPEF files. Run 73, in the same checkout, is the
+trial and the other release checks. Later commits change documents and
+run records.
+
+Release 1.8 adds the compact build (specification, section 19), the
+low-power netlist laid out in an outline of 224.208 by 140.130 um
+(31,418 um², 11 % smaller), which a top at 943 ps takes with its own
+outline, pin positions, straps and views but the same pin edges and
+order:
+
+* Setup at SS is +155.7 ps, hold +5.5 ps at FF, power 63.30 mW on the
+  workload at TT, 1,519 hold and port delay cells (4.02 %), 1.42 % SLVT
+  cells, static drop 1.19 % and 1.51 %.
+* The center column holds only the list macros and their keep-out, the
+  mesh fences are 5.13 um wide, the bands 43.89 um together, and the
+  channels 32.74 um, at a density of 0.61 after routing.
+* Its tree stage bounds the scan enable tree (latest SE pin within
+  1,100 ps), and its finishing stage repairs the tree's slews on
+  extracted wires, so a top settles ``scan_en`` 1,651 ps before the
+  capture edge.
+* The review of the plan found four medium faults of the first scan
+  enable bound and of the figures (R97 to R100, R102) and six lesser ones.
+
+Release 1.8 also lists the low-power build's shift-model miss in
+``signoff/pending``, proves the low-power patch equal to the frozen RTL
+with the added gates read as enables (run 70), and lets ``make signoff``
+lay the builds out side by side under ``make -j``.
+
+2. Release 1.7
 ==============
 
 Release 1.7 is commit 32d50b0. Run 63 is ``make signoff
@@ -58,7 +97,7 @@ of the layout tool's model writer that a scan enable held high on one
 off-path flop sets off (run 65). The trial of release 1.7 (run 64) passed
 the other 69 of 72 comparisons and every layout bar of the eight tops.
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
 Release 1.6 is commit 9de7f4e. Run 50 is ``make signoff
@@ -136,7 +175,7 @@ Power on the workload, TT                   83.1 mW
 ==========================================  ==========================
 
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 is commit 14f9787. Run 46 is ``make signoff
@@ -179,7 +218,7 @@ that missed the counter, the repeated functional constraints of the speed
 grade, and the points carried over from release 1.4.
 
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 is commit f279d4b. Run 39 is ``make signoff
@@ -248,7 +287,7 @@ The following points of release 1.4 are open or weak:
   stay open, as section 3.3 gives them, and apply to the speed grade
   where they concern the regrid build.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 is commit 3ac053f. Run 34 is ``make signoff
@@ -361,7 +400,7 @@ Open and weak points of release 1.3:
   bench run; the SRAM figures are estimates.
 
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 is commit 7515a27. Run 28 is ``make signoff
@@ -409,7 +448,7 @@ Open and weak points of release 1.2:
   build has 26 full VDD straps on M9 against 28 for VSS.
 
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is commit 7bb7280. Run 26 is ``make signoff
@@ -458,7 +497,7 @@ Open and weak points of release 1.1:
   move M9 pin shapes, so no build of this release has one.
 
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit 393f586. Closed: the specification, reference model,

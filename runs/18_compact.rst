@@ -274,3 +274,24 @@ which is the registered value of the gate's original enable, so the
 extra loads never reach a port or a macro pin. A term that widens such a
 gate is therefore invisible to this proof by design, and the bad input
 narrows a gate instead. Both targets run in CI.
+
+6. CI (run 71)
+==============
+
+``make ci`` now also places the compact build and runs its early
+sign-off on the placement, runs the grid check on that placement, the
+floorplan check's and the pin comparison's bad cases without a build,
+and the proof of the low-power gates read as enables with its bad
+cases, beside the jobs of release 1.7 (thirteen jobs five at a time).
+Run 71, ``.ci/run`` on a clean clone of commit a319e9b with the locked
+limits beside it and an empty HOME, ran while release 1.8's sign-off
+runs went on and ended with status 0 in 509 s (8 min 29 s):
+
+.. code-block:: text
+
+   parallel: early_compact ended with 0 after 89 s
+   parallel: checks ended with 0 after 385 s
+   parallel: 13 of 13 runs passed
+
+A first rehearsal, on commit 3401a12 before the review's fixes, took
+482 s.

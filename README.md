@@ -81,7 +81,7 @@ resets, scan capture and the supply.
 
 ## Current state
 
-Release 1.8 is commit RELEASE (runs 72 and 73, [runs/18_compact.rst](runs/18_compact.rst)):
+Release 1.8 is commit 26dd737 (runs 72 and 73, [runs/18_compact.rst](runs/18_compact.rst)):
 all nine builds signed off with the release bars on a clean checkout.
 The eight earlier builds equal a rebuild of release 1.7 (run 66) in
 every netlist, database, DEF and SPEF, and in their views but for dates.
