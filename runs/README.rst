@@ -81,6 +81,14 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 63   32d50b0  release x8    (e)            0         (e)        0         0    (e)        17_power.rst
 64   32d50b0  release trial n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
 65   (l)      model probe   n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+66   32d50b0  rebuild x8    n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
+67   (m)      floorplans    +53.2          0         n/a        0         n/a  61.4       18_compact.rst
+68   (m)      compact       +129.6         0         +6.7       0         0    62.9       18_compact.rst
+69   25951e8  compact       +155.7         0         +5.5       0         0    62.9       18_compact.rst
+70   833dab7  gates proof   n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
+71   a319e9b  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
+72   26dd737  release x9    (e)            0         (e)        0         0    (e)        18_compact.rst
+73   26dd737  release trial n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -91,7 +99,8 @@ the flow's own extraction, and their DRC column is the router's count. (e)
 The figures of run 13 for the frozen and ECO builds, of run 25 for the
 recovery build, of run 32 for the regrid build, of run 38 for the
 speed grade and of runs 44 and 45 for the spare and tile-number builds,
-and in run 63 those of runs 50 and 61.
+in run 63 those of runs 50 and 61, and in run 72 those of runs 63 and
+69.
 (f) The work that became commit e44ac4c, before (run 40) and after (run
 42) the spare flops' clocks were hung on leaves. (g) Six attempts between
 commits e44ac4c and 564a8bd, timed by the flow's own extraction; the
@@ -109,6 +118,12 @@ release 1.6's figures. Runs 59 to 61 are the low-power build; run 59
 failed the slew limit on the scan enable tree, which run 60 mended.
 (l) The probe script of commit 4f6a7d0 on run 63's low-power layout,
 at each corner (the power recovery run record, section 7).
+(m) The working tree between commits 7208f62 and 3401a12. Run 67 is the
+third of three floorplans of the compact build at global route, whose
+placed utilization is given; the first left 151 overflowing cells. Run 68
+is its first layout with the first form of the scan enable bound, which
+the review of the plan found at fault (the compact build's run record,
+section 3).
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
@@ -143,7 +158,13 @@ run 60 with ``--record`` and run 61 with the release bars. Run 62 is the
 CI rehearsal, and run 63 rebuilt and signed off all eight builds with the
 release bars on a clean checkout; with run 64, the trial and the other
 checks in the same checkout, it is release 1.7. Run 65 probed the model
-writer on run 63's low-power layout. Run 35 is the regrid layout of run 34,
+writer on run 63's low-power layout. Run 66 built release 1.7 again on
+a new machine, runs 67 to 69 laid out, reviewed and signed off the
+compact build in a working build folder (run 69 with ``--record``), run
+70 proved the low-power gates read as enables, and run 71 is the CI
+rehearsal. Run 72 rebuilt and signed off all nine builds with the release
+bars on a clean checkout, two builds laid out at a time; with run 73, the
+trial and the other checks in the same checkout, it is release 1.8. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 
