@@ -2074,6 +2074,23 @@ South band         27.000      6,333.6     1,155.7       0.18
 North band         25.530      5,964.3     959.8         0.16
 =================  ==========  ==========  ============  ========
 
+The following table gives the same placement's cell area by unit and
+the regions that hold most of it.
+
+=========================  ==========  ==========================================
+Unit                       Area (um²)  Where
+=========================  ==========  ==========================================
+Banks (four)               1,933       channels (1,393), south band (482)
+Repair and port buffers    2,191       channels (1,223), bands (890)
+Mesh stages                397         fences
+Pooling                    393         channels (224), north band (102)
+Ingress                    216         south band
+Occupancy words            189         north band
+Index unit                 126         center column (115)
+Taps                       150         every region
+Crossing and registers     78          north band
+=========================  ==========  ==========================================
+
 Each channel holds its bank's datapath (about 680 um²), about 610 um² of
 repair and port buffers, pooling level 1 (90 to 135 um²) and taps. The
 center column holds the index unit (115 um²) in the strip between the
@@ -2206,7 +2223,25 @@ Middle of north row    M5          369 / 759        342 / 682
 
 Between the rows the compact channel uses 83 % of its M3 tracks, 56 % of
 its M5 tracks and 49 % of its M7 tracks, against 89 %, 53 % and 51 % in
-the low-power build, and channel B is within 2 points of channel A. The
+the low-power build, and channel B is within 2 points of channel A. Over
+the whole die the global route uses the following share of each layer's
+resource, with no overflow in either build.
+
+=====  ==========  ==========
+Layer  Low power   Compact
+=====  ==========  ==========
+M2     13.9 %      16.6 %
+M3     18.4 %      21.1 %
+M4     25.9 %      30.2 %
+M5     12.9 %      15.2 %
+M6     29.9 %      31.4 %
+M7     14.5 %      17.1 %
+All    18.8 %      21.4 %
+=====  ==========  ==========
+
+The fullest routing cells of both builds lie where the east fence meets
+the south band, at 116 and 117 % of what detailed routing can fill, with
+2.6 and 3.3 % of the die above 100 %. The
 macros obstruct M1 to M4 only, so wires that reach pooling level 1 or a
 band may run on M5 to M7 over the macros, and the global route of the
 chosen floorplan has no overflow on any layer.
