@@ -717,12 +717,12 @@ faults. The fixes were made before run 69, which recorded the build.
 ====  ========  ========================================  ========================================  ==============================
 ID    Severity  Failing case                              Fix                                       Covered by
 ====  ========  ========================================  ========================================  ==============================
-R97   medium    The first bound on the scan enable tree   The step cuts scan_en's hold, holds every run 69: 318 tree cells, 180
-                ran a repair of the whole design with     cell but the tree's own buffers and       resized, latest SE pin +92.2
-                scan_en's hold uncut: it put 120 hold     inverters, and stops when the bound is    ps inside 1,100 ps; 1,526 hold
-                buffers into the tree, resized 4,296      missed (flow/cts_recovery.tcl).           cells, SLVT 1.35 %
-                cells (1,571 by threshold voltage, SLVT
-                from 0.52 to 2.57 %) and still missed
+R97   medium    The first bound on the scan enable tree   The step cuts scan_en's hold, holds       run 69: 316 tree cells before
+                ran a repair of the whole design with     every cell and net but the tree's own,    the delay cells, 192 resized,
+                scan_en's hold uncut: it put 120 hold     and stops when the bound is missed        latest SE pin 105.9 ps inside
+                buffers into the tree, resized 4,296      (flow/cts_recovery.tcl). The finishing    1,100 ps; 1,519 hold and port
+                cells (1,571 by threshold voltage, SLVT   stage repairs the tree's slews on         delay cells, SLVT 1.42 %;
+                from 0.52 to 2.57 %) and still missed     extracted wires.                          electrical check passed
                 the bound by 82.8 ps without stopping.
 R98   medium    Hold cells against 5 % (budget review):   Section 19 gives the hold cells by        run 69: make check-hold-compact
                 the section gave no count or cause, and   cause, and the check counts the port      (--count-port-delay)
@@ -748,7 +748,7 @@ R102  medium    Tree figures were the tree stage's        Section 19.7 gives the
                 is 24.8 to 33.3 ps, below the "about 26   within what section 6.2 allows, since no
                 ps" of section 6.2.                       SRAM input has a hold cell and macro
                                                           input hold is met.
-R103  low       The floorplan check holds the plan's own  Section 19.3 gives each region's         specification, section 19.3;
+R103  low       The floorplan check holds the plan's own  Section 19.3 gives each region's          specification, section 19.3;
                 widths only, has no bound on density or   density from the figures script; the      make compact-figures
                 band height, and the plan's center        check is not extended, and the plan's
                 column (13.32 um) differs from the        figure is the target that the site grid

@@ -79,7 +79,7 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 61   1fec225  release bars  +93.3          0         +5.4       0         0    55.9       17_power.rst
 62   1fec225  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
 63   32d50b0  release x8    (e)            0         (e)        0         0    (e)        17_power.rst
-64   32d50b0  release trial n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
+64   32d50b0  trial         n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
 65   (l)      model probe   n/a            n/a       n/a        n/a       n/a  n/a        17_power.rst
 66   32d50b0  rebuild x8    n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
 67   (m)      floorplans    +53.2          0         n/a        0         n/a  61.4       18_compact.rst
@@ -88,7 +88,7 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 70   833dab7  gates proof   n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
 71   a319e9b  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
 72   26dd737  release x9    (e)            0         (e)        0         0    (e)        18_compact.rst
-73   26dd737  release trial n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
+73   26dd737  trial         n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
