@@ -295,3 +295,35 @@ runs went on and ended with status 0 in 509 s (8 min 29 s):
 
 A first rehearsal, on commit 3401a12 before the review's fixes, took
 482 s.
+
+7. Release 1.8 (runs 72 and 73)
+===============================
+
+Run 72 is ``make -j2 signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 26dd737 with an empty build folder (6,518 s). The
+builds were laid out and checked two at a time, each stage at its pinned
+8 threads, and the nine whole sign-off runs took the lock one after
+another:
+
+.. code-block:: text
+
+   SIGNOFF PASS psd_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_regrid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_lowpower: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_tile_number: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The runs side by side repeat those made one at a time: the 63 layout
+files of the eight earlier builds (synthesized netlists, tree, routed,
+finished and final databases, finished and final DEF, netlists and SPEF)
+are equal byte for byte to run 66's, made by a two-at-a-time rebuild of
+release 1.7's commit, and their GDS files are equal once the library and
+structure dates are set aside. The compact build's nine layout files are
+equal byte for byte to run 69's, made one stage at a time in the working
+build folder, and its GDS is equal but for dates. Each build's record check passed against
+``runs/signoff.csv``, so the compact build's figures are those of run 69
+(section 4 and specification, section 19.9).
