@@ -25,8 +25,10 @@ eight earlier builds are equal byte for byte to a rebuild of release 1.7
 (run 66) in their synthesized netlists, tree, routed and final
 databases, DEF, netlists and SPEF, and their views are equal but for the
 dates in the GDS and SPEF files. Run 73, in the same checkout, is the
-trial and the other release checks. Later commits change documents and
-run records.
+trial and the other release checks: every trial top passed every layout
+bar, the compact build's nine model comparisons passed, and of the
+other 72 only the three low-power shift comparisons failed, as in
+release 1.7. Later commits change documents and run records.
 
 Release 1.8 adds the compact build (specification, section 19), the
 low-power netlist laid out in an outline of 224.208 by 140.130 um

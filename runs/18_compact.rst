@@ -327,3 +327,50 @@ equal byte for byte to run 69's, made one stage at a time in the working
 build folder, and its GDS is equal but for dates. Each build's record check passed against
 ``runs/signoff.csv``, so the compact build's figures are those of run 69
 (section 4 and specification, section 19.9).
+
+``make -j4 handoff`` then wrote the views of all nine builds. Against
+run 66, the eight earlier builds' 178 view files are equal byte for
+byte but for their 16 GDS and SPEF files, which are equal once their
+dates are set aside; the compact build's 22 are those of run 69 in the
+same way.
+
+Run 73 went on in run 72's checkout and build folder with the trial and
+the checks of release 1.7's list. ``make -k handoff-trial`` passed every
+layout bar of the nine trial tops and the abstract checks, with the
+compact build's abstract judged strictly and compared by order with the
+regrid build's, and 72 timing comparisons: 69 without a fault and the
+three low-power shift comparisons with the known fault at
+``m_idx_tready`` (14.81, 10.55 and 8.58 ps, as in run 64). The compact
+build's own timing comparisons come after the low-power build's in that
+target's recipe, so ``make -k`` did not reach them; ``make
+handoff-trial-compact`` in the same checkout ran them, nine comparisons
+without a fault (model less flat -3.10 to +0.74 ps), and its layout
+trial again. The trial's bad cases (``make -o handoff-trial-timing
+handoff-trial-bad``), ``handoff-check-bad``, ``handoff-trial-layout-bad``,
+``handoff-trial-drivers``, ``handoff-trial-loop``, the model probe with its
+bad case, ``pictures trial-pictures``, the grid checks of the regrid,
+speed-grade and compact builds with the grid's bad cases,
+``equivalence-lowpower-gates`` with its bad cases, ``compact-figures``,
+``checks-bad``, ``fast-paths``, ``tile-bench tile-mutants`` (0 of 7
+survived), ``grid-estimate`` and ``fast-start`` each ended with status 0.
+
+8. What was not done
+====================
+
+* Run 63's files were not on this machine, so the eight earlier builds
+  of release 1.8 are compared with run 66, a rebuild of release 1.7's
+  commit on this machine, not with run 63 itself.
+* No outline below 31,418 um² was tried. The bands stay under 0.3 full,
+  but the channels, at 0.61 after routing, would reach about 0.70 in the
+  next smaller outline that keeps 1.6:1 (specification, section 19.3).
+* The floorplan check was not given bounds on density or band height
+  (R103); the figures script reports them and nothing fails on them.
+* The 364 hold cells between registers of the compact build come from
+  skew between gated branches of its tree; the tree was not rebalanced.
+* The proof of the low-power gates rests on the gate cell's Liberty
+  function and on the macro models ignoring an edge with their chip
+  enable low, and it cannot see a term that only widens a gate whose
+  extra loads are never read (section 5).
+* The low-power build's shift models keep the model writer's fault at
+  ``m_idx_tready`` (specification, section 18.4), listed in
+  ``signoff/pending``; the compact build's models do not show it.

@@ -82,9 +82,11 @@ resets, scan capture and the supply.
 ## Current state
 
 Release 1.8 is commit 26dd737 (runs 72 and 73, [runs/18_compact.rst](runs/18_compact.rst)):
-all nine builds signed off with the release bars on a clean checkout.
-The eight earlier builds equal a rebuild of release 1.7 (run 66) in
-every netlist, database, DEF and SPEF, and in their views but for dates.
+all nine builds signed off with the release bars on a clean checkout,
+and the trial top took every build's views, all but the low-power shift
+models' `m_idx_tready` within its bars. The eight earlier builds equal a
+rebuild of release 1.7 (run 66) in every netlist, database, DEF and SPEF,
+and in their views but for dates. Later commits change documents.
 One miss stands in `signoff/pending`, the low-power shift models (below).
 Open or weak points of the builds that a top takes:
 
