@@ -2026,7 +2026,11 @@ lowpower-lockstep-bad``). The equivalence checker, given the low-power
 netlist against the frozen RTL, finds the designs different at the ten
 macro clock pins, which it compares as outputs of a black box, so the
 patch is not proved equal to the frozen RTL by it; the lockstep run stands
-in. Scan shift through all eight chains, load, capture and unload (24
+in. With each added gate read as an enable of the flops or the macro
+behind it, the checker proves the low-power netlist equal to the frozen
+RTL (run 70, the compact build's run record, section 5), on the
+assumption that a macro ignores a clock edge while its chip enable is
+low. Scan shift through all eight chains, load, capture and unload (24
 patterns, 218,352 bits, no mismatch, both bad inputs refused), the
 four-state reset run on the routed netlist, the hold cells by cause, the
 grid, drop-in and floorplan checks pass on the build.
