@@ -354,6 +354,28 @@ speed-grade and compact builds with the grid's bad cases,
 ``checks-bad``, ``fast-paths``, ``tile-bench tile-mutants`` (0 of 7
 survived), ``grid-estimate`` and ``fast-start`` each ended with status 0.
 
+The following table compares the compact build of release 1.8 with the
+low-power build of release 1.7 (runs 66 and 72, and run 67's global route
+for the tracks).
+
+==================================  ==================  ==================
+Figure                              Low power           Compact
+==================================  ==================  ==================
+Die, core (um²)                     35,420.1, 34,589.1  31,418.3, 30,636.0
+Utilization, routed                 55.9 %              62.9 %
+Channel width, between keep-outs    36.464, 28.464 um   32.738, 24.738 um
+Channel density, placed, routed     0.55, 0.56          0.60, 0.61
+Global route overflow, resource     0, 18.8 %           0, 21.4 %
+Channel A tracks between the rows,  89, 53, 51 %        83, 56, 49 %
+M3, M5, M7
+Setup at SS, functional mode        +93.3 ps            +155.7 ps
+Hold at FF and SS, all modes        +5.4, +13.2 ps      +5.5, +21.1 ps
+Hold and port delay cells           1,922 (4.95 %)      1,519 (4.02 %)
+Power on the workload, TT           63.72 mW            63.30 mW
+Static drop, VDD and VSS            1.14 %, 0.88 %      1.19 %, 1.51 %
+Wire length                         670,220 um          647,875 um
+==================================  ==================  ==================
+
 8. What was not done
 ====================
 
