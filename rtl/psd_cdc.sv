@@ -42,7 +42,9 @@ module psd_cdc (
     .q   (request_core)
   );
 
-  assign take = request_core && !acknowledge_q;
+  // No request is taken while the core is in reset, so that the snapshot
+  // holds from the edge that took it until the APB side has read it.
+  assign take = request_core && !acknowledge_q && core_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

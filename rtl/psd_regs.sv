@@ -115,8 +115,10 @@ module psd_regs #(
     end
   end
 
+  // The request's offset and clear bit hold while the APB domain is in
+  // reset, since the core can still take a request that the reset dropped.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start && rst_n) begin
       write_q        <= apb_pwrite;
       request_offset <= word[1:0];
       request_clear  <= apb_pwrite && (word[1:0] == 2'd0) && apb_pwdata[0];

@@ -322,6 +322,13 @@ module psd_tb;
   int unsigned  settled_collisions  = 0;
   int           idle_edges          = 0;
 
+  // Counts as the last core reset found them
+  int           core_resets_started = 0;
+  int unsigned  reset_tiles         = 0;
+  int unsigned  reset_pillars       = 0;
+  int unsigned  reset_collisions    = 0;
+  int unsigned  reset_events        = 0;
+
   // Mirror of the two-flop synchronizer, taken from the ports only
   function automatic bit core_reset_seen();
     if (test_mode)
@@ -552,6 +559,13 @@ module psd_tb;
       clear_events       = overflow_events;
       settled_collisions = 0;
       idle_edges         = 0;
+      if (!core_in_reset) begin
+        core_resets_started++;
+        reset_tiles      = model.tile_count;
+        reset_pillars    = model.pillar_count;
+        reset_collisions = model.collision_count;
+        reset_events     = overflow_events;
+      end
       model.reset();
       bev_pending    = 0;
       idx_pending    = 0;
@@ -658,6 +672,12 @@ module psd_tb;
     int unsigned events_high;
     int          resets_low;
     int          resets_high;
+    bit          status_setup;
+    bit          status_setup_known;
+    int          started_low;
+    int          started_high;
+    longint      reset_count;
+    int unsigned reset_events;
   } apb_result_t;
 
   logic         apb_sync_first  = 1'b0;
@@ -696,6 +716,15 @@ module psd_tb;
     endcase
   endfunction
 
+  function automatic longint reset_count(logic [11:0] address);
+    case (address[11:2])
+      TILE_ADDRESS[11:2]:      return reset_tiles;
+      PILLAR_ADDRESS[11:2]:    return reset_pillars;
+      COLLISION_ADDRESS[11:2]: return reset_collisions;
+      default:                 return 0;
+    endcase
+  endfunction
+
   // Access phase edges are counted only while the domain is out of reset
   always @(posedge apb_pclk) begin : apb_side
     bit in_reset;
@@ -708,6 +737,9 @@ module psd_tb;
       completion.low            = register_floor(apb_paddr);
       completion.events_low     = previous_events;
       completion.resets_low     = core_reset_edges;
+      completion.status_setup       = model.list_overflow;
+      completion.status_setup_known = !status_unknown;
+      completion.started_low        = core_resets_started;
     end
 
     if (in_reset) begin
@@ -738,6 +770,9 @@ module psd_tb;
           completion.high        = register_count(apb_paddr);
           completion.events_high = overflow_events;
           completion.resets_high = core_reset_edges;
+          completion.started_high = core_resets_started;
+          completion.reset_count  = reset_count(apb_paddr);
+          completion.reset_events = reset_events;
           completions++;
           access_edges = 0;
         end
@@ -852,6 +887,24 @@ module psd_tb;
       fail($sformatf("register %h reads %0d, expected %0d to %0d", address, value, result.low, result.high));
   endfunction
 
+  // A read that completes without PSLVERR although a core reset began
+  // during it was acknowledged before that reset, so it returns the
+  // snapshot taken then
+  function automatic void judge_read_before_reset(logic [11:0] address, apb_result_t result);
+    longint value;
+    value = result.data;
+    if (address[11:2] == STATUS_ADDRESS[11:2]) begin
+      if (result.data[31:1] !== '0)
+        fail($sformatf("STATUS reads %h, only bit 0 is defined", result.data));
+      else if (result.status_setup_known && (result.status_setup || result.reset_events == result.events_low) &&
+               result.data[0] !== result.status_setup)
+        fail($sformatf("STATUS.list_overflow reads %b across a core reset, expected %b from before it",
+                       result.data[0], result.status_setup));
+    end else if (value < result.low || value > result.reset_count)
+      fail($sformatf("register %h reads %0d across a core reset, expected %0d to %0d from before it",
+                     address, value, result.low, result.reset_count));
+  endfunction
+
   // An access whose setup phase fell in APB reset has one extra wait state
   function automatic void judge(logic [11:0] address, bit write, logic [31:0] wdata,
                                 apb_result_t result);
@@ -897,6 +950,8 @@ module psd_tb;
                          (result.finish_ps - core_fall_ps) / 1000));
         if (result.error !== 1'b1 && !write && result.resets_low == result.resets_high)
           judge_core_read(address, result);
+        else if (result.error !== 1'b1 && !write && result.started_high == result.started_low + 1)
+          judge_read_before_reset(address, result);
         if (write && result.error !== 1'b1 && address[11:2] == STATUS_ADDRESS[11:2] && wdata[0] &&
             core_reset_edges == result.resets_high) begin
           status_unknown = 1;

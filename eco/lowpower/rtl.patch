@@ -43,7 +43,7 @@
      .addr  (addr_q[1]),
 --- a/rtl/psd_cdc.sv
 +++ b/rtl/psd_cdc.sv
-@@ -75,17 +75,31 @@
+@@ -77,17 +77,31 @@
      logic [15:0] high_q;
      logic        low_full_q;
  

@@ -21,7 +21,7 @@
    // Counts as they stood one edge back, and the collision count at the
    // last point where the ingress held no pillar
    int unsigned  previous_pillars    = 0;
-@@ -440,23 +450,39 @@
+@@ -447,23 +457,39 @@
    function automatic void check_idx();
      idx_beat_t seen;
      idx_beat_t expected;
@@ -64,7 +64,7 @@
          idx_beats_sent++;
          idx_pending = 0;
        end else begin
-@@ -546,6 +572,16 @@
+@@ -553,6 +579,16 @@
          fail("m_bev_tvalid high while the core is in reset");
        if (m_idx_tvalid !== 1'b0)
          fail("m_idx_tvalid high while the core is in reset");
@@ -81,7 +81,7 @@
        core_was_in_reset  = 1;
        core_reset_edges++;
        status_unknown     = 0;
-@@ -1079,6 +1115,25 @@
+@@ -1134,6 +1170,25 @@
      first_access(address == PILLAR_ADDRESS ? STATUS_ADDRESS : PILLAR_ADDRESS);
    endtask
  
@@ -107,7 +107,7 @@
    // ----------------------------------------------------------------------
    // Traffic
    // ----------------------------------------------------------------------
-@@ -1423,6 +1478,10 @@
+@@ -1478,6 +1533,10 @@
      stimulus.gap_percent = 0;
      queue_stimulus();
      wait_idle(60000);
@@ -118,7 +118,7 @@
      finish_checks();
    endtask
  
-@@ -1514,6 +1573,23 @@
+@@ -1569,6 +1628,23 @@
      if (excess > 32 * 8)
        fail($sformatf("alternating long and short tiles lost %0d cycles", excess));
  
@@ -142,7 +142,7 @@
      repeat (6) stimulus.tile_mixed();
      queue_stimulus();
      finish_checks();
-@@ -1732,6 +1808,9 @@
+@@ -1787,6 +1863,9 @@
  
    task automatic test_reset_core();
      int pulses;
@@ -152,7 +152,7 @@
      power_on(0);
      access(1, SCRATCH_ADDRESS, 32'h5a5a_0001);
      set_backpressure(70, 70);
-@@ -1765,6 +1844,45 @@
+@@ -1820,6 +1899,45 @@
        pulses++;
      end
  
@@ -198,7 +198,7 @@
      repeat (300) @(posedge core_clk);
      if (first_transfers < pulses)
        fail($sformatf("%0d of %0d core resets had a beat taken at the first edge", first_transfers, pulses));
-@@ -1778,15 +1896,22 @@
+@@ -1833,15 +1951,22 @@
  
    task automatic test_reset_apb();
      logic [11:0] after [3];
@@ -223,7 +223,7 @@
        reset_pulse(0, 1, MIN_RESET_NS, 9400, n % 2 == 1);
        first_access(after[n % 3]);
        access(0, SCRATCH_ADDRESS);
-@@ -1817,6 +1942,10 @@
+@@ -1872,6 +1997,10 @@
  
      access(0, SCRATCH_ADDRESS);
      finish_checks();
