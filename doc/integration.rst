@@ -42,7 +42,7 @@ and ``make handoff-lowpower`` write the views of each build into
 ``make handoff-trial`` then tries them in a top (sections 12 and 13).
 
 A top that is planned now should take the regrid build if its core clock
-is 943 ps or slower, and the speed grade if it is faster, down to 800 ps.
+is 943 ps to 4 ns, and the speed grade if it is faster, down to 800 ps.
 The two have one LEF abstract, equal byte for byte, so a top changes from
 one to the other by reading the other build's timing models and
 constraints (section 14). The regrid build's signal pins are
@@ -53,7 +53,7 @@ lowest of the four builds (section 5). The ECO build stays the deliverable
 of the kit update, and the recovery build fits its abstract unchanged. A
 top that needs the tile number in ``m_idx_tdata[31:24]`` takes the
 tile-number build, and a top that wants spare cells for a later change in
-metal takes the spare build; both run ``core_clk`` down to 800 ps and
+metal takes the spare build; both run ``core_clk`` from 800 ps to 4 ns and
 have the regrid build's LEF abstract, byte for byte (section 15).
 
 The views carry the parasitics that sign-off extracts from each build, and
@@ -539,8 +539,9 @@ power-up.
 ``core_rst_n`` and ``apb_presetn`` are active low and may be asserted and
 released at any time, asynchronously to every clock and in any order. Each
 must be held low for at least 40 ns, four ``apb_pclk`` periods, alone or
-together with the other (specification, section 3.4). A reset of one domain
-leaves the other domain and the mesh bus running.
+together with the other (specification, section 3.4), with the clocks
+running as the interface document, section 6.1, requires. A reset of one
+domain leaves the other domain and the mesh bus running.
 
 Inside the block each reset passes a two-flop synchronizer. Edges are
 counted from the first rising edge of the domain's clock that samples the
@@ -1110,9 +1111,11 @@ following table.
 ========================  ==================  ==========================================
 Top's core_clk period     Build               Views that the top reads
 ========================  ==================  ==========================================
-943 ps or slower          low-power build     ``build/psd_top_lowpower/handoff/``
-800 ps or slower          speed grade         ``build/psd_top_fast/handoff/``
+943 ps to 4 ns            low-power build     ``build/psd_top_lowpower/handoff/``
+800 ps to 4 ns            speed grade         ``build/psd_top_fast/handoff/``
 below 800 ps              none                the block is not signed off there
+above 4 ns                none                the interface document's access and reset
+                                              timing does not hold there
 ========================  ==================  ==========================================
 
 Both builds are signed off at their own period only. A top between 800 and
@@ -1183,7 +1186,7 @@ specification, section 16). The tile-number build is a metal-only ECO on
 the spare build's routed database: it wires 62 spares into an 8-bit
 counter that drives ``m_idx_tdata[31:24]`` with the tile number of each
 index entry (Euskirchen-PSD interface, section 3.4), and changes no cell,
-place or base layer. Both run ``core_clk`` down to 800 ps with the speed
+place or base layer. Both run ``core_clk`` from 800 ps to 4 ns with the speed
 grade's constraints, and their LEF abstracts are the regrid build's,
 equal byte for byte, so a top places either on the regrid build's site
 with the same signal routing and supply grid. A top takes the build by
@@ -1194,7 +1197,7 @@ Top needs                                  Build                Views that the t
 =========================================  ===================  ==========================================
 tile number on the index stream            tile-number build    ``build/psd_top_tile_number/handoff/``
 spare cells for a later change in metal    spare build          ``build/psd_top_spare/handoff/``
-neither, core clock down to 800 ps         speed grade          ``build/psd_top_fast/handoff/``
+neither, core clock 800 ps to 4 ns         speed grade          ``build/psd_top_fast/handoff/``
 =========================================  ===================  ==========================================
 
 The spare build's views differ from the speed grade's only as its cells
@@ -1231,7 +1234,7 @@ each with every bar passed.
 16. Low-power build
 ===================
 
-A top with a core clock of 943 ps or slower takes the low-power build in
+A top with a core clock of 943 ps to 4 ns takes the low-power build in
 place of the regrid build. Its LEF abstract is the regrid build's byte for
 byte, so a top keeps its floorplan, signal routing and supply grid and
 changes the rest of the views: the netlist, the parasitics, the GDS, the
@@ -1281,7 +1284,7 @@ on the input.
 17. Compact build
 =================
 
-A top with a core clock of 943 ps or slower that needs the smaller area
+A top with a core clock of 943 ps to 4 ns that needs the smaller area
 takes the compact build: the low-power build's netlist and RTL (section
 16) laid out in a die of 224.208 um by 140.130 um (31,418 um²) instead of
 238.086 um by 148.770 um. Its views are in

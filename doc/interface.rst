@@ -78,13 +78,17 @@ with their domain's synchronized reset (section 6).
 The three clocks are mutually asynchronous. Their periods are given in the
 following table.
 
-==========  ===================  ==========================
-Clock       Functional mode      Scan shift and capture
-==========  ===================  ==========================
-core_clk    943 ps (1.06 GHz)    10 ns
-mesh_clk    1000 ps              10 ns
-apb_pclk    10 ns                10 ns
-==========  ===================  ==========================
+==========  =========================  ==========================
+Clock       Functional mode            Scan shift and capture
+==========  =========================  ==========================
+core_clk    943 ps (1.06 GHz) to 4 ns  10 ns
+mesh_clk    1000 ps                    10 ns
+apb_pclk    10 ns                      10 ns
+==========  =========================  ==========================
+
+``core_clk`` may run slower than 943 ps, but not slower than 4 ns. The
+access bound of section 5.1 and the reset length of section 6.1 hold only
+up to that period.
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0. In shift mode
 both are 1 and the tester drives every clock. In capture mode ``test_mode``
@@ -110,8 +114,12 @@ number of merged ones.
 
 Tiles leave in the order in which they arrived, on both master streams. The
 BEV stream and the index stream are independent of each other, so the order
-of beats between the two streams is free. Neither master stream waits for the
-other. Index entries of a tile can leave before the tile has closed.
+of beats between the two streams is free. A held master stream stops the
+other only through the ingress waits listed below. With ``m_bev_tready``
+held low, the index stream sends the entries of the two tiles in the
+buffers and then stops. With ``m_idx_tready`` held low, the BEV stream sends
+every tile before the one whose entry finds the index store full, and then
+stops. Index entries of a tile can leave before the tile has closed.
 
 The ingress accepts one beat per core cycle while it has room. It holds
 ``s_pil_tready`` low in three cases only:
@@ -281,8 +289,8 @@ Offset  Name             Access  Domain  Reset value    Content
 The three counters are 32 bits wide and wrap. ``list_overflow`` is set when
 a pillar past the 256th of a tile is accepted, and it is cleared by a write
 with ``apb_pwdata[0]`` set. Writes to read-only registers are ignored without
-an error. Any offset above 0x01C gives ``apb_pslverr`` with read data 0, and
-a write there is ignored.
+an error. Any word above 0x01C (``apb_paddr[11:2]`` above 7) gives
+``apb_pslverr`` with read data 0, and a write there is ignored.
 
 5.1 Access timing
 -----------------
@@ -297,10 +305,11 @@ the addressed register at a single ``core_clk`` edge (the snapshot edge),
 applies a write to STATUS in the same cycle, and holds the snapshot while the
 acknowledge crosses back. The access then completes with the snapshot's
 value. The snapshot edge lies after the first ``apb_pclk`` edge of the access
-phase and before the access completes. While the core is out of reset an
-access takes at most 8 wait states. Before it raises a new request the APB
-side waits for the acknowledge of the previous one to fall, so an access that
-follows another closely takes longer than a single one.
+phase and before the access completes. While the core is out of reset and
+``core_clk`` is no slower than 4 ns, an access takes at most 6 wait states.
+Before it raises a new request the APB side waits for the acknowledge of the
+previous one to fall, so an access that follows another closely can take
+longer than a single one, within the same bound.
 
 A counter includes an event that happened two or more ``core_clk`` edges
 before the snapshot edge. The events are given in the following table.
@@ -350,12 +359,15 @@ at edge 3. A transfer or access may be presented in the first cycle after
 the port rises. It waits with ``tready`` or ``apb_pready`` low until the
 domain is out of reset, then completes normally. Because the APB responses
 are registered, an APB access whose setup phase is sampled while the APB
-domain is still in reset is taken up at the first edge after release and
-completes with one extra wait state.
+domain is still in reset is taken up at edge 3 after the port rises,
+whatever its setup edge. An access without wait states (section 5.1) then
+completes at edge 4, so one set up at edge 1 has two wait states.
 
 Each reset must be held low for at least 40 ns, four ``apb_pclk`` periods.
-This is derived in the Euskirchen-PSD specification, section 3.4. In test mode
-the synchronizers are bypassed and the resets act directly.
+This is derived in the Euskirchen-PSD specification, section 3.4. Each
+domain's clock must run while its reset is held, and ``core_clk`` must run
+during every access to STATUS or a counter. In test mode the synchronizers
+are bypassed and the resets act directly.
 
 6.2 Effect of each reset
 ------------------------
@@ -375,7 +387,8 @@ core_rst_n      Both tile buffers are freed, the index store is emptied and the
                 register accesses end with an error in that time (section 5.1).
                 APB registers keep their values.
 apb_presetn     SCRATCH reads 0, and an access in progress is dropped. The
-                streams, STATUS and the counters are not affected.
+                streams, STATUS and the counters are not affected. A write
+                to STATUS in progress may or may not clear ``list_overflow``.
 both            Both effects. An access to a core register in the first cycle
                 after both are released can end with an error until CORE_STATE
                 reads 0.
@@ -474,4 +487,6 @@ Pillars followed by a void TLAST beat         One pillar entry per listed pillar
 STATUS and a counter read by two accesses     Two snapshots, one for each access.
 Core reset while a core register access is    The access ends with apb_pslverr = 1, or it
 waiting                                       completes normally if its acknowledge came first.
+                                              A read then returns the snapshot taken before
+                                              the reset.
 ============================================  ==================================================

@@ -132,7 +132,10 @@ two core edges (1.9 ns). The first APB synchronizer flop can lose one
 through the synchronizer. The APB side has therefore seen the reset no later
 than 1.9 ns + 3 x 10 ns = 31.9 ns after the port falls. Rounded up to whole
 APB periods, ``core_rst_n`` must be low for at least 4 periods, 40 ns. This
-also covers the three core edges that the core needs to enter reset.
+also covers the three core edges that the core needs to enter reset. At the
+slowest core clock that the Euskirchen-PSD interface allows (4 ns, section 1)
+the two core edges take 8 ns and the APB side has seen the reset after
+38 ns, so the 40 ns bound holds over that whole range.
 
 ``apb_presetn`` must cover the two synchronizer edges, the edge at which the
 APB logic enters reset and one edge that can be lost to metastability. It
