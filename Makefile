@@ -802,7 +802,7 @@ ci-checks: ci-builds
 	$(MAKE) unit-bench xprop check-floorplan check-cells check-mesh scan-shift checks-bad equivalence \
 	  check-grid-placed check-grid-fast-placed check-grid-compact-placed tile-bench tile-mutants \
 	  lowpower-lockstep lowpower-lockstep-bad equivalence-lowpower-gates equivalence-lowpower-gates-bad \
-	  ci-capture check-parallel-bad
+	  ci-capture check-parallel-bad crossing-bench crossing-bench-bad
 
 # The sign-off runs read only built files and write each to a folder of
 # its own, so they run four at a time beside the checks above: the
