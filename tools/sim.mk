@@ -134,6 +134,46 @@ unit-bench:
 	tail -n 3 $(CHECKS_DIR)/unit/psd_bank_tb.log | grep -q 'BENCH PASS'
 
 # ----------------------------------------------------------------------
+# Register crossing across resets
+# ----------------------------------------------------------------------
+
+.PHONY: crossing-bench crossing-bench-bad
+
+CROSSING_DIR     ?= $(CHECKS_DIR)/crossing
+CROSSING_PERIODS ?= 800 943 4000
+CROSSING_CASES   ?= $(sort $(wildcard tests/cases/crossing/*.patch))
+
+# A run passes on exit 0 with CROSSING PASS as its last line.
+crossing-bench:
+	@mkdir -p $(CROSSING_DIR)
+	@for period in $(CROSSING_PERIODS); do \
+	    log=$(CROSSING_DIR)/core_$$period.log; \
+	    $(SIM) $(SIM_FLAGS) --top psd_crossing_tb $(SIM_MODELS) -f tb/crossing/psd_crossing_tb.f \
+	      +core_period_ps=$$period \
+	      > $$log 2>&1; status=$$?; \
+	    grep -E '^(crossing:|CROSSING)' $$log; grep -m 5 ERROR $$log; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -qx 'CROSSING PASS'; then \
+	      echo "crossing-bench: core_clk $$period ps failed"; exit 1; \
+	    fi; \
+	done
+
+# Each deliberate bug must fail the bench on a hold that it breaks.
+crossing-bench-bad:
+	@for case in $(CROSSING_CASES); do \
+	    name=$$(basename $$case .patch); dir=$(CROSSING_DIR)/$$name; \
+	    rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	    patch -s -p1 -d $$dir < $$case || exit 1; \
+	    sed "s|^rtl/|$$dir/rtl/|" tb/crossing/psd_crossing_tb.f > $$dir/files.f; \
+	    if $(SIM) $(SIM_FLAGS) --top psd_crossing_tb $(SIM_MODELS) -f $$dir/files.f \
+	         > $$dir/run.log 2>&1 && tail -n 1 $$dir/run.log | grep -qx 'CROSSING PASS'; then \
+	      echo "crossing-bench-bad: $$name passed"; exit 1; \
+	    fi; \
+	    grep -q 'ERROR: .*changed from .* at a.* edge in reset' $$dir/run.log \
+	      || { echo "crossing-bench-bad: $$name failed without a broken hold"; tail -n 5 $$dir/run.log; exit 1; }; \
+	    echo "crossing-bench-bad: $$name fails: $$(grep -c '^ERROR' $$dir/run.log) holds broken"; \
+	done
+
+# ----------------------------------------------------------------------
 # Tools the flow needs
 # ----------------------------------------------------------------------
 
