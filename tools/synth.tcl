@@ -30,8 +30,10 @@ read_liberty [list \
 # Fractional drives are barred on this platform. Every plain flop must be
 # a DFFHQN, which the layout swaps for its SDFH scan twin, so flops without
 # a rising-edge scan twin, scan flops and latches are barred too.
+# AOI221x1 is the one cell with five or more inputs that these bars leave.
+# The kit update bans it with no twin, so the ECO could not carry it.
 set_dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7*
+    *x1p*_ASAP7* *xp*_ASAP7* AOI221x1_ASAP7*
     DFFHQx4_* DFFLQ* DFFASRHQN*
     SDF* DHL* DLL*
 }
