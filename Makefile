@@ -17,7 +17,9 @@ FLOW_HOME   ?= /opt/orfs/flow
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
 # when that content changes. A fresh checkout of the same sources beside an
-# old build folder then redoes no stage, whatever the files' dates.
+# old build folder then redoes no stage, whatever the files' dates. The
+# settings that a build's recipe gives a stage (STAMP_SETTINGS_name) count
+# as its input too.
 STAMP_DIR   := $(BUILD_DIR)/stamps
 
 .PHONY: FORCE
@@ -26,6 +28,7 @@ FORCE:
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@$(if $(STAMP_SETTINGS_$*),echo 'settings: $(STAMP_SETTINGS_$*)' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Sign-off's extraction of a build, which its hand-off views carry

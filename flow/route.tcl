@@ -8,7 +8,15 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_cts
 add_shift_mode
-set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The tree is sized for trunks on M5. A build whose router takes them down
+# to the thin layers, where their edges come later than the tree allowed
+# for, keeps its clock nets higher (CLOCK_LAYERS).
+set clock_layers M2-M7
+if {[info exists ::env(CLOCK_LAYERS)]} {
+  set clock_layers $::env(CLOCK_LAYERS)
+}
+set_routing_layers -signal M2-M7 -clock $clock_layers
 
 # ----------------------------------------------------------------------
 # Global route
