@@ -84,8 +84,13 @@ $(RESULT_DIR)/6_route.odb: $(RESULT_DIR)/5_cts.odb $(STAMP_DIR)/route.sha
 $(RESULT_DIR)/6_finish.odb: $(RESULT_DIR)/6_route.odb $(STAMP_DIR)/finish.sha
 	$(call run_stage,flow/finish.tcl,6_finish)
 
+# The frozen build's and the speed grade's enable trees start at loads far
+# from the pin: the last delay cell's edge reached them at 450 and 346 ps
+# at SS, over the 320 ps limit, so a buffer of their own drives them.
+STAMP_SETTINGS_scan_enable := SCAN_ENABLE_DRIVER=BUFx4_ASAP7_75t_L
+
 $(RESULT_DIR)/6_final.odb: $(RESULT_DIR)/6_finish.odb $(STAMP_DIR)/scan_enable.sha
-	$(call scan_enable_stage,$(RESULT_DIR),$(REPORT_DIR),,6_final)
+	$(call scan_enable_stage,$(RESULT_DIR),$(REPORT_DIR),,6_final,$(STAMP_SETTINGS_scan_enable))
 
 $(RESULT_DIR)/2_floorplan.def: $(RESULT_DIR)/2_floorplan.odb
 $(RESULT_DIR)/3_place.def $(RESULT_DIR)/3_place.v: $(RESULT_DIR)/3_place.odb
@@ -143,7 +148,7 @@ RECOVERY_KIT := $(addprefix $(ECO_KIT_DIR)/, dont_use.tcl setRC.tcl rcx_patterns
 define run_recovery_stage
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/recovery
 	RESULTS_DIR=$(RECOVERY_DIR) REPORTS_DIR=$(REPORT_DIR)/recovery UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
-	  HOLD_REPAIR_TCL=tools/hold_repair.tcl \
+	  HOLD_REPAIR_TCL=tools/hold_repair.tcl $(3) \
 	  $(PNR) $(PNR_FLAGS) $(1) 2>&1 | tee $(LOG_DIR)/recovery_$(2).log
 endef
 
@@ -177,15 +182,24 @@ $(RECOVERY_DIR)/3_place.odb: $(RECOVERY_DIR)/2_floorplan.odb $(STAMP_DIR)/recove
 $(RECOVERY_DIR)/5_cts.odb: $(RECOVERY_DIR)/3_place.odb $(STAMP_DIR)/recovery_cts.sha
 	$(call run_recovery_stage,flow/cts_recovery.tcl,5_cts)
 
+# The recovery build's router took a core trunk down to M2 to M4, which
+# cost 18 ps of hold at 442 ends at global route, so its clock nets stay
+# on M4 to M7.
+STAMP_SETTINGS_recovery_route := CLOCK_LAYERS=M4-M7
+
 $(RECOVERY_DIR)/6_route.odb: $(RECOVERY_DIR)/5_cts.odb $(STAMP_DIR)/recovery_route.sha
-	$(call run_recovery_stage,flow/route.tcl,6_route)
+	$(call run_recovery_stage,flow/route.tcl,6_route,$(STAMP_SETTINGS_recovery_route))
 
 # repair_routed_timing (tools/eco_repair.tcl) mends the last hold misses
-# on extracted wires, with the ECO's margins.
+# on extracted wires, with the ECO's margins. A second pass with scan_en
+# released mends the slews of its tree at the mesh SE pins (322 ps at SS).
+STAMP_SETTINGS_recovery_final := ECO_SCAN_ENABLE_SLEW=1
+
 $(RECOVERY_DIR)/6_finish.odb: $(RECOVERY_DIR)/6_route.odb $(STAMP_DIR)/recovery_final.sha
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)/recovery
 	RESULTS_DIR=$(RECOVERY_DIR) REPORTS_DIR=$(REPORT_DIR)/recovery UPDATED_KIT_DIR=$(ECO_KIT_DIR) \
 	  KIT_DIR=$(ECO_KIT_DIR) ECO_START=$(RECOVERY_DIR)/6_route.odb ECO_REPAIR_TCL=tools/eco_repair.tcl \
+	  $(STAMP_SETTINGS_recovery_final) \
 	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/recovery_6_finish.log
 
 STAMP_INPUTS_recovery_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
@@ -335,8 +349,10 @@ $(FAST_DIR)/6_finish.odb: $(FAST_DIR)/6_route.odb $(STAMP_DIR)/fast_final.sha
 
 STAMP_INPUTS_fast_scan_enable := $(SCAN_ENABLE_TCL) $(RECOVERY_KIT)
 
+STAMP_SETTINGS_fast_scan_enable := $(STAMP_SETTINGS_scan_enable)
+
 $(FAST_DIR)/6_final.odb: $(FAST_DIR)/6_finish.odb $(STAMP_DIR)/fast_scan_enable.sha
-	$(call scan_enable_stage,$(FAST_DIR),$(REPORT_DIR)/fast,$(ECO_KIT_DIR),fast_6_final)
+	$(call scan_enable_stage,$(FAST_DIR),$(REPORT_DIR)/fast,$(ECO_KIT_DIR),fast_6_final,$(STAMP_SETTINGS_fast_scan_enable))
 
 $(FAST_DIR)/2_floorplan.def: $(FAST_DIR)/2_floorplan.odb
 $(FAST_DIR)/3_place.def: $(FAST_DIR)/3_place.odb
