@@ -17,8 +17,9 @@ from south to north. It has three mutually asynchronous clocks
 formats and registers are given in the Euskirchen-PSD interface document,
 and the floorplan and clocking in the Euskirchen-PSD specification.
 
-The block is handed over as eight builds. The frozen build is the routed
-database that passed sign-off in run 07 (see ``runs/``). The ECO build is the
+The block is handed over as nine builds. The frozen build is the first
+layout of the RTL under the installed kit, signed off in run 78 (see
+``runs/``). The ECO build is the
 same database after the kit-update ECO (section 10), and the recovery build
 is a second layout of the frozen netlist under the updated kit (section 11).
 The regrid build is the recovery build laid out again with a regular supply
@@ -30,22 +31,25 @@ build is a metal-only ECO on it that puts the tile number on the index
 stream (section 15, and the Euskirchen-PSD specification, section 16).
 The low-power build is the regrid build's recipe on a clock-gated copy of
 the RTL, with the regrid build's abstract (section 16, and the
-Euskirchen-PSD specification, section 18). ``make handoff-frozen``,
+Euskirchen-PSD specification, section 18). The compact build is the
+low-power build's netlist laid out in a smaller die (section 17, and the
+Euskirchen-PSD specification, section 19). ``make handoff-frozen``,
 ``make handoff-eco``, ``make handoff-recovery``, ``make handoff-regrid``,
-``make handoff-fast``, ``make handoff-spare``, ``make handoff-tile-number``
-and ``make handoff-lowpower`` write the views of each build into
-``handoff/`` of its build folder (``build/psd_top/``,
+``make handoff-fast``, ``make handoff-spare``, ``make handoff-tile-number``,
+``make handoff-lowpower`` and ``make handoff-compact`` write the views of
+each build into ``handoff/`` of its build folder (``build/psd_top/``,
 ``build/psd_top_eco/``, ``build/psd_top_recovery/``,
 ``build/psd_top_regrid/``, ``build/psd_top_fast/``,
-``build/psd_top_spare/``, ``build/psd_top_tile_number/`` and
-``build/psd_top_lowpower/``), and ``make handoff`` writes all eight.
+``build/psd_top_spare/``, ``build/psd_top_tile_number/``,
+``build/psd_top_lowpower/`` and ``build/psd_top_compact/``), and ``make
+handoff`` writes all nine.
 ``make handoff-trial`` then tries them in a top (sections 12 and 13).
 
-A top that is planned now should take the regrid build if its core clock
-is 943 ps to 4 ns, and the speed grade if it is faster, down to 800 ps.
-The two have one LEF abstract, equal byte for byte, so a top changes from
-one to the other by reading the other build's timing models and
-constraints (section 14). The regrid build's signal pins are
+A top that is planned now should take the low-power build or the regrid
+build if its core clock is 943 ps to 4 ns, and the speed grade if it is
+faster, down to 800 ps. The three have one LEF abstract, equal byte for
+byte, so a top changes from one to another by reading the other build's
+timing models and constraints (sections 14 and 16). The regrid build's signal pins are
 those of the recovery and ECO builds, shape for shape, so a top's signal
 routing stays as it is. Its supply pins are 47 VDD and 47 VSS M9 straps at
 one pitch, which a top grid can continue as one pattern, and its drop is the
@@ -58,8 +62,8 @@ have the regrid build's LEF abstract, byte for byte (section 15).
 
 The views carry the parasitics that sign-off extracts from each build, and
 the timing models and constraint figures are computed on them. Unless a
-figure names another source, it was measured by ``make handoff`` in the
-release run of section 13. Timing that rests on the SRAM macros is an
+figure names another source, it was measured by ``make handoff`` in run 79,
+the hand-off of release 1.9. Timing that rests on the SRAM macros is an
 estimate, because their timing views are typical only.
 
 
@@ -166,22 +170,22 @@ they are clocked ahead of the flops on purpose (specification, section 6.2).
 ========  ==============  =====================  =====================  =====================
 Build     Clock pins      SS                     TT                     FF
 ========  ==============  =====================  =====================  =====================
-frozen    core_clk        221.6 (211.7-230.9)    166.3 (158.3-173.9)    135.2 (128.0-143.5)
-frozen    core_clk SRAMs  (152.8-166.8)          (113.5-125.0)          (90.8-102.1)
-frozen    mesh_clk        220.0 (212.2-231.1)    168.5 (163.2-181.2)    139.8 (134.7-153.8)
-frozen    apb_pclk        44.4 (43.9-44.9)       33.6 (33.2-34.1)       27.6 (27.2-28.0)
-ECO       core_clk        223.2 (213.0-233.5)    167.5 (159.2-174.6)    136.1 (128.7-144.0)
-ECO       core_clk SRAMs  (153.8-167.9)          (114.2-125.8)          (91.3-102.5)
-ECO       mesh_clk        221.2 (213.3-232.4)    169.4 (164.0-182.2)    140.6 (135.3-154.7)
-ECO       apb_pclk        44.8 (44.3-45.3)       33.9 (33.5-34.4)       27.7 (27.4-28.2)
-recovery  core_clk        216.8 (206.9-226.8)    163.1 (154.8-168.9)    132.9 (125.7-139.5)
-recovery  core_clk SRAMs  (140.6-144.9)          (106.2-110.1)          (86.6-91.2)
-recovery  mesh_clk        219.0 (210.2-233.3)    169.5 (160.7-185.0)    142.1 (133.8-159.1)
-recovery  apb_pclk        44.6 (44.2-45.1)       34.0 (33.7-34.4)       28.1 (27.7-28.5)
-regrid    core_clk        219.2 (206.9-226.7)    165.6 (155.1-171.9)    135.4 (126.4-143.0)
-regrid    core_clk SRAMs  (146.5-154.4)          (110.5-117.6)          (90.0-96.6)
-regrid    mesh_clk        218.3 (206.9-233.5)    167.4 (160.2-182.0)    139.4 (132.3-154.7)
-regrid    apb_pclk        44.8 (44.3-45.4)       34.3 (33.7-34.9)       28.5 (27.8-29.1)
+frozen    core_clk        208.4 (194.9-216.6)    156.1 (143.2-163.5)    126.7 (114.7-134.7)
+frozen    core_clk SRAMs  (134.3-145.9)          (99.8-110.2)           (80.5-90.0)
+frozen    mesh_clk        216.7 (208.5-227.2)    167.1 (159.4-175.6)    140.0 (132.2-148.3)
+frozen    apb_pclk        83.0 (78.0-84.4)       63.5 (59.7-64.3)       52.5 (49.3-53.4)
+ECO       core_clk        210.3 (196.4-218.4)    157.3 (144.2-164.8)    127.6 (115.5-135.9)
+ECO       core_clk SRAMs  (135.1-147.2)          (100.4-111.2)          (80.9-90.7)
+ECO       mesh_clk        218.0 (210.1-228.7)    168.1 (160.5-176.5)    140.8 (132.8-148.9)
+ECO       apb_pclk        83.6 (78.3-84.8)       63.9 (59.9-64.7)       52.7 (49.4-53.7)
+recovery  core_clk        218.5 (208.1-227.9)    163.9 (157.1-170.5)    133.5 (127.3-140.0)
+recovery  core_clk SRAMs  (141.0-156.4)          (106.7-118.2)          (87.5-97.1)
+recovery  mesh_clk        207.9 (191.7-236.7)    159.9 (148.5-188.0)    133.4 (123.6-162.6)
+recovery  apb_pclk        44.6 (44.0-45.1)       34.1 (33.7-34.5)       28.3 (27.8-28.7)
+regrid    core_clk        210.8 (201.0-221.7)    157.6 (150.3-167.7)    127.9 (121.0-137.8)
+regrid    core_clk SRAMs  (143.7-150.4)          (107.1-112.7)          (86.7-91.6)
+regrid    mesh_clk        218.3 (208.5-230.3)    168.3 (159.4-180.9)    140.9 (131.6-155.0)
+regrid    apb_pclk        45.2 (44.8-45.6)       34.7 (34.2-35.1)       28.9 (28.2-29.3)
 ========  ==============  =====================  =====================  =====================
 
 A top balances its clock tree against the mean. The timing models are
@@ -217,18 +221,18 @@ ps. Both modes gave the same values.
 ========  ========  ======  ======  ======
 Build     Clock     SS      TT      FF
 ========  ========  ======  ======  ======
-frozen    core_clk  241.68  178.84  143.64
-frozen    mesh_clk  239.51  180.74  147.95
-frozen    apb_pclk  57.32   42.17   33.63
-ECO       core_clk  243.46  180.06  144.54
-ECO       mesh_clk  240.89  181.73  148.72
-ECO       apb_pclk  57.85   42.54   33.88
-recovery  core_clk  240.00  177.15  141.93
-recovery  mesh_clk  239.07  182.03  150.47
-recovery  apb_pclk  56.12   41.68   33.62
-regrid    core_clk  242.41  179.60  144.38
-regrid    mesh_clk  238.75  180.13  147.88
-regrid    apb_pclk  57.85   42.94   34.53
+frozen    core_clk  230.05  169.34  135.43
+frozen    mesh_clk  236.62  179.39  148.09
+frozen    apb_pclk  99.03   73.90   59.53
+ECO       core_clk  232.14  170.77  136.48
+ECO       mesh_clk  238.04  180.40  148.88
+ECO       apb_pclk  99.82   74.44   59.93
+recovery  core_clk  240.28  177.25  142.24
+recovery  mesh_clk  226.94  171.89  141.45
+recovery  apb_pclk  57.06   42.37   34.11
+regrid    core_clk  226.59  167.94  135.00
+regrid    mesh_clk  237.34  180.15  148.70
+regrid    apb_pclk  58.13   43.23   34.82
 ========  ========  ======  ======  ======
 
 Each constraint file is read back at its corner in a fresh session, which
@@ -241,10 +245,10 @@ recovery build in functional mode.
 ===============================  =====================  ====================
 Check (recovery, functional)     Project constraints    Hand-off constraints
 ===============================  =====================  ====================
-setup at SS, paths from inputs   120.1 ps               138.9 ps
-setup at SS, paths to outputs    121.7 ps               128.1 ps
-hold at FF, paths from inputs    3.4 ps                 7.9 ps
-hold at FF, paths to outputs     22.0 ps                28.3 ps
+setup at SS, paths from inputs   135.2 ps               154.4 ps
+setup at SS, paths to outputs    96.6 ps                97.9 ps
+hold at FF, paths from inputs    5.1 ps                 7.8 ps
+hold at FF, paths to outputs     24.3 ps                31.8 ps
 ===============================  =====================  ====================
 
 The hand-off figures are less pessimistic than the project's by up to
@@ -264,16 +268,16 @@ register and end at the port.
 =========  ==============================  ==============================  ==============================
 Interface  Frozen                          ECO                             Recovery
 =========  ==============================  ==============================  ==============================
-ingress    in 15.5 ps s_pil_tdata[4]       in 16.5 ps s_pil_tdata[4]       in 11.4 ps s_pil_tuser[24]
-           out 40.8 ps s_pil_tready        out 42.3 ps s_pil_tready        out 41.3 ps s_pil_tready
-egress     in 21.5 ps m_idx_tready         in 22.3 ps m_idx_tready         in 3.4 ps m_bev_tready
-           out 20.9 ps m_idx_tdata[11]     out 21.6 ps m_idx_tdata[11]     out 22.0 ps m_idx_tdata[10]
-mesh       in 13.5 ps mesh_in_data[97]     in 13.5 ps mesh_in_data[97]     in 11.9 ps mesh_in_data[286]
-           out 36.3 ps mesh_out_ctrl[28]   out 37.3 ps mesh_out_ctrl[28]   out 40.8 ps mesh_out_ctrl[31]
-APB        in 6.0 ps apb_paddr[3]          in 6.2 ps apb_pwdata[9]         in 5.8 ps apb_pwdata[20]
-           out 40.4 ps apb_prdata[13]      out 40.6 ps apb_prdata[13]      out 40.2 ps apb_prdata[5]
-scan       in 5.9 ps scan_in[7]            in 5.9 ps scan_in[7]            in 5.2 ps scan_in[7]
-           out 20.7 ps scan_out[2]         out 21.8 ps scan_out[2]         out 44.0 ps scan_out[0]
+ingress    in 14.9 ps s_pil_tdata[2]       in 14.4 ps s_pil_tdata[31]      in 10.3 ps s_pil_tdata[247]
+           out 42.3 ps s_pil_tready        out 43.1 ps s_pil_tready        out 38.4 ps s_pil_tready
+egress     in 12.9 ps m_idx_tready         in 12.6 ps m_idx_tready         in 8.3 ps m_bev_tready
+           out 19.7 ps m_bev_tdata[115]    out 19.5 ps m_bev_tdata[115]    out 24.3 ps m_idx_tdata[17]
+mesh       in 15.5 ps mesh_in_ctrl[13]     in 15.5 ps mesh_in_data[23]     in 13.2 ps mesh_in_data[501]
+           out 29.9 ps mesh_out_ctrl[24]   out 30.9 ps mesh_out_ctrl[24]   out 27.6 ps mesh_out_ctrl[26]
+APB        in 7.3 ps apb_pwdata[14]        in 7.6 ps apb_pwdata[14]        in 5.1 ps apb_paddr[3]
+           out 36.2 ps apb_prdata[30]      out 36.7 ps apb_prdata[30]      out 40.2 ps apb_prdata[22]
+scan       in 7.8 ps scan_in[7]            in 8.2 ps scan_in[7]            in 9.3 ps scan_in[7]
+           out 20.8 ps scan_out[3]         out 21.0 ps scan_out[3]         out 34.2 ps scan_out[7]
 =========  ==============================  ==============================  ==============================
 
 The regrid build gave the following margins, in the same way.
@@ -281,16 +285,16 @@ The regrid build gave the following margins, in the same way.
 =========  ==============================
 Interface  Regrid
 =========  ==============================
-ingress    in 6.8 ps s_pil_tdata[0]
-           out 41.6 ps s_pil_tready
-egress     in 14.2 ps m_bev_tready
-           out 20.0 ps m_idx_tdata[9]
-mesh       in 11.1 ps mesh_in_data[279]
-           out 36.0 ps mesh_out_ctrl[27]
-APB        in 5.5 ps apb_paddr[3]
-           out 39.8 ps apb_prdata[24]
-scan       in 11.4 ps scan_in[7]
-           out 47.3 ps scan_out[7]
+ingress    in 6.8 ps s_pil_tdata[234]
+           out 47.2 ps s_pil_tready
+egress     in 7.2 ps m_bev_tready
+           out 22.8 ps m_idx_tdata[13]
+mesh       in 8.9 ps mesh_in_data[477]
+           out 28.6 ps mesh_out_ctrl[29]
+APB        in 4.8 ps apb_paddr[3]
+           out 40.8 ps apb_prdata[27]
+scan       in 8.7 ps scan_in[7]
+           out 33.1 ps scan_out[3]
 =========  ==============================
 
 The resets have no hold check, and ``scan_en`` and ``test_mode`` are
@@ -563,18 +567,18 @@ must not exceed.
 ========  ======  ==========  ===========
 Build     Corner  core_rst_n  apb_presetn
 ========  ======  ==========  ===========
-frozen    SS      624.8       9,881.9
-frozen    TT      710.3       9,916.1
-frozen    FF      757.3       9,934.1
-ECO       SS      620.9       9,880.1
-ECO       TT      708.1       9,915.1
-ECO       FF      756.4       9,933.4
-recovery  SS      624.3       9,883.6
-recovery  TT      712.1       9,917.0
-recovery  FF      758.9       9,934.3
-regrid    SS      608.4       9,878.6
-regrid    TT      700.7       9,914.0
-regrid    FF      750.3       9,932.4
+frozen    SS      640.7       9,840.2
+frozen    TT      725.3       9,883.9
+frozen    FF      769.9       9,907.4
+ECO       SS      640.7       9,838.5
+ECO       TT      723.3       9,882.9
+ECO       FF      767.9       9,907.0
+recovery  SS      636.0       9,885.8
+recovery  TT      718.8       9,917.9
+recovery  FF      763.3       9,935.0
+regrid    SS      650.2       9,884.9
+regrid    TT      729.2       9,917.1
+regrid    FF      771.3       9,934.3
 ========  ======  ==========  ===========
 
 In test mode the synchronizers are bypassed, and
@@ -629,8 +633,8 @@ section 17). A top's test controller must keep these rules:
   a pattern.
 * The tester drives all three clocks from one clock. Exactly one domain is
   pulsed in a capture cycle, because the crossings between the APB and core
-  domains have no hold check and the core registers clock about 190 ps
-  after the APB registers.
+  domains have no hold check and the core registers clock 74 to 174 ps
+  after the APB registers, at every corner of every build.
 * ``scan_en`` falls after the last load edge and rises after the capture
   edge, within the window of the following table.
 * The registers that load an SRAM macro's read data capture a word that no
@@ -645,31 +649,37 @@ first cell is the pin's buffer.
 
 The window of ``scan_en`` at the pin is given in the following table for
 each build, counted from the tester's edge at the clock pins, from the
-hand-off steps of run 48 (equal in run 50, release 1.6), with the edge at
-the same time on the three clock pins; a skew between them at the top adds
-to the hold figure. Settle is the time by which ``scan_en`` must be stable
-before the capture edge at SS, and hold the time for which it must stay
-after the capture edge, the larger of SS and FF. The last column is the
-block's own worst hold slack on a ``scan_en`` path.
+hand-off of run 79 (release 1.9), with the edge at the same time on the
+three clock pins; a skew between them at the top adds to the hold figure.
+Settle is the time by which ``scan_en`` must be stable before the capture
+edge at SS, and hold the time for which it must stay after the capture
+edge, the larger of SS and FF. The last column is the block's own worst
+hold slack on a ``scan_en`` path.
 
 ===========  ==================  ===============  ===========================
 Build        Settle before (ps)  Hold after (ps)  Worst hold slack at FF (ps)
 ===========  ==================  ===============  ===========================
-frozen       1,741               25.8             16.6
-ECO          1,769               23.9             18.2
-recovery     1,726               22.4             18.9
-regrid       1,720               28.1             14.8
-speed grade  1,892               24.3             33.3
-spare        1,884               30.7             27.5
-tile number  1,885               28.5             28.5
+frozen       1,939               39.6             33.9
+ECO          1,957               34.1             36.4
+recovery     1,616               34.1             8.7
+regrid       2,074               4.6              38.2
+speed grade  2,108               43.9             19.6
+spare        2,147               44.7             18.9
+tile number  2,147               44.6             19.0
+low power    1,740               5.8              37.6
+compact      1,349               18.9             29.4
 ===========  ==================  ===============  ===========================
 
-A test controller that moves ``scan_en`` at the middle of the tester's
-period meets every build with nanoseconds to spare.
+A top that settles ``scan_en`` at least 2.2 ns before the capture edge and
+holds it at least 45 ps after it therefore meets every build. A test
+controller that moves ``scan_en`` at the middle of the tester's period
+meets every build with nanoseconds to spare.
 
-The ``scan_en`` tree has 9,131 loads in every build but the tile-number
-build, which has 9,139: the SE pins of the 9,098 scan flops (9,106) and
-of the 33 clock gates. The spare flops' SE pins are tied and are no loads. The capture
+The ``scan_en`` tree has 9,131 loads in the frozen, ECO, recovery, regrid,
+speed grade and spare builds: the SE pins of the 9,098 scan flops and of
+the 33 clock gates. The tile-number build has 9,139, with 9,106 scan
+flops, and the low-power and compact builds have 9,153, with 55 clock
+gates. The spare flops' SE pins are tied and are no loads. The capture
 models carry ``scan_en`` with setup and hold arcs to each clock, and the
 capture constraints read as the shift constraints do, with ``scan_en``
 free. In the trial top of run 48, with ``scan_en`` driven from the top's
@@ -723,14 +733,15 @@ the generated rules of the update, so its timing models and constraint
 figures are those of the updated kit. The cell libraries are the kit's.
 
 The build differs from the frozen one in two BUFx2 hold buffers, on the scan
-inputs of ``u_occupancy.occupied_q[175]`` and ``u_occupancy.occupied_q[192]``,
-and in the fill and wiring around them. No instance is removed, resized or
-moved, none is banned, and the macros, pins, outline and supply wiring are
-those of the frozen build. ``eco_changes.txt`` beside the views gives the
-count: 2 of 43,417 standard cells. Its insertion delays (section 3.1) are
-0.3 to 1.6 ps longer than the frozen build's, because the clock wires on M2
-to M5 carry more capacitance, so a top that was balanced against the frozen
-views takes the ECO views without a change of its tree.
+inputs of ``u_bank2.g_buffer[0].read_data_q[65]`` and
+``u_bank2.g_buffer[0].read_data_q[71]``, and in the fill and wiring around
+them. No instance is removed, resized or moved, none is banned, and the
+macros, pins, outline and supply wiring are those of the frozen build.
+``eco_changes.txt`` beside the views gives the count: 2 of 43,952 standard
+cells. Its mean insertion delays (section 3.1) are 0.2 to 1.9 ps longer
+than the frozen build's, because the clock wires on M2 to M5 carry more
+capacitance, so a top that was balanced against the frozen views takes the
+ECO views without a change of its tree.
 
 
 11. Recovery build
@@ -753,9 +764,9 @@ tree, so its flops and their order differ. The clock gates of each unit
 stand together, so the gated branches are built from other places.
 
 Its insertion delays and port margins are given in sections 3.1 and 3.3.
-The ``core_clk`` insertion is 3.2 ps (FF) to 6.4 ps (SS) shorter than the
-ECO build's, and a top that balances against the mean takes it from these
-views.
+The mean ``core_clk`` insertion is 5.9 ps (FF) to 8.2 ps (SS) longer than
+the ECO build's, and a top that balances against the mean takes it from
+these views.
 
 The timing models have the pins and arcs of the other builds, but their
 delays come from this layout, so a top that was timed with the ECO build's
@@ -1094,6 +1105,45 @@ of the trial top with the flow's own extraction differed from that with
 sign-off's by up to 15.2 ps at SS and 8.0 ps at FF at the ports (section
 2), which is why the views carry sign-off's.
 
+13.5 Release 1.9
+----------------
+
+Every build was laid out again in release 1.9 and tried in the top of
+section 12 in run 79: 81 comparisons of 1,772 pins (3,510 to 3,528 checks
+each, nine a build). Every trial top passed every layout bar, and no
+model was optimistic by more than 0.75 ps. 58 comparisons passed, and 23
+found one pin each more pessimistic than the bar of 5 ps, in two groups:
+
+* ``apb_psel`` hold in functional mode at SS and TT, by 5.18 to 7.26 ps,
+  in the frozen, ECO, recovery, regrid, low-power and compact builds. At
+  SS in the frozen build the model gives the falling edge a hold slack of
+  0.26 ps, where the flat netlist's worst falling path has 12.32 ps and
+  its worst path of either edge 6.57 ps. The cause was not traced.
+* ``m_idx_tready`` setup in shift mode at SS, TT and FF, by 7.02 to
+  16.31 ps, in the recovery, regrid, low-power and compact builds, the
+  fault of section 16 in four builds. The flop whose scan enable moved
+  the arc in release 1.7 moves it by 0.00 ps in the low-power and regrid
+  builds of release 1.9, and the cause was not traced again.
+
+Both read the pin tighter than it is, never looser, so a top that times
+with the models keeps a margin there. The speed grade, spare and
+tile-number builds passed every comparison. The worst differences are
+given in the following table, as model slack less flat slack.
+
+===========  ======================================  =============================================
+Build        Worst optimistic (bar 1 ps)             Worst pessimistic (bar 5 ps)
+===========  ======================================  =============================================
+frozen       +0.53 ps, mesh_in_data[237] hold, SS    -6.31 ps, apb_psel hold, functional, SS
+ECO          +0.54 ps, mesh_in_data[4] hold, SS      -6.30 ps, apb_psel hold, functional, SS
+recovery     +0.61 ps, scan_in[5] hold, TT           -12.41 ps, m_idx_tready setup, shift, SS
+regrid       +0.50 ps, apb_pwdata[2] setup, SS       -16.31 ps, m_idx_tready setup, shift, SS
+speed grade  +0.63 ps, scan_in[6] hold, TT           -0.60 ps, mesh_out_data[279] hold, SS
+spare        +0.60 ps, mesh_in_ctrl[18] hold, TT     -0.58 ps, mesh_out_data[209] hold, SS
+tile number  +0.60 ps, mesh_in_ctrl[18] hold, TT     -0.75 ps, m_idx_tready setup, TT
+low power    +0.55 ps, s_pil_tuser[4] hold, TT       -12.10 ps, m_idx_tready setup, shift, SS
+compact      +0.75 ps, m_bev_tready hold, TT         -12.19 ps, m_idx_tready setup, shift, SS
+===========  ======================================  =============================================
+
 
 14. Speed grade
 ===============
@@ -1129,29 +1179,29 @@ clock, the APB clock and scan shift are the same for both builds.
 ------------------------------------
 
 The speed grade's clock insertion delay is given in the following table in
-the form of section 3.1, as mean (min to max) in ps, from run 39.
+the form of section 3.1, as mean (min to max) in ps.
 
 ==============  =====================  =====================  =====================
 Clock pins      SS                     TT                     FF
 ==============  =====================  =====================  =====================
-core_clk        247.3 (236.5-260.7)    186.1 (179.4-195.6)    151.6 (145.0-158.9)
-core_clk SRAMs  (172.4-188.6)          (131.9-141.7)          (107.9-114.7)
-mesh_clk        237.7 (208.5-266.5)    183.7 (161.5-206.8)    153.2 (135.1-172.9)
-apb_pclk        74.9 (69.5-75.9)       56.2 (53.7-57.1)       45.4 (44.6-46.3)
+core_clk        218.4 (206.6-227.7)    164.4 (156.3-172.4)    134.4 (128.0-143.2)
+core_clk SRAMs  (141.1-148.7)          (106.4-112.9)          (87.2-93.8)
+mesh_clk        199.9 (189.0-227.6)    155.2 (144.8-177.1)    130.2 (120.1-149.1)
+apb_pclk        83.7 (78.6-84.9)       63.2 (60.3-64.3)       51.6 (49.4-52.5)
 ==============  =====================  =====================  =====================
 
-The core tree is about 28 ps later than the regrid build's at SS and the
-APB tree about 30 ps later. The mesh tree spreads wider, because its upper
-buffers are placed in the fences (specification, section 15.3), and its
-west stage is clocked ahead of the east stage. The mean arrivals A of
-section 3.2 are 271.45, 200.64 and 160.75 ps for ``core_clk``, 259.13,
-196.78 and 161.67 ps for ``mesh_clk``, and 83.19, 61.72 and 49.58 ps for
+On the mean at SS, the core tree is 7.6 ps later than the regrid build's
+and the APB tree 38.5 ps later. The mesh tree spreads wider, because its
+upper buffers are placed in the fences (specification, section 15.3), and
+its west stage is clocked ahead of the east stage. The mean arrivals A of
+section 3.2 are 237.72, 176.50 and 142.62 ps for ``core_clk``, 220.54,
+167.76 and 138.34 ps for ``mesh_clk``, and 97.29, 72.17 and 57.86 ps for
 ``apb_pclk``, at SS, TT and FF.
 
 Most input ports of the speed grade have a delay cell as their buffer
 (specification, section 15.5). These cells are part of the block and of
 its models, so a top changes nothing for them. ``core_rst_n`` reaches its
-synchronizer with 457.6 ps of slack at SS against the bound of one core
+synchronizer with 493.2 ps of slack at SS against the bound of one core
 period.
 
 14.2 Trial
@@ -1207,10 +1257,11 @@ views differ at three groups of pins:
 * ``m_idx_tdata[31:24]`` are clocked outputs of ``core_clk`` with the
   port budget of the index stream (45%), where the other builds carry a
   constant. Each is driven by a spare inverter through its own wire,
-  so its pin capacitance in the models is 2.3 to 2.6 fF. A top that tied
+  so its pin capacitance in the models is 3.1 to 4.7 fF. A top that tied
   these bits off or took them as constant must time them.
 * ``m_idx_tready`` reaches the new counter through a spare delay cell as
-  well as its own buffer, so its pin capacitance rises by about 2.3 fF and
+  well as its own buffer, so its pin capacitance rises by about 4.2 fF
+  (5.27 fF against the spare build's 1.08 fF at SS) and
   its models gain the counter's setup and hold arcs.
 * Scan chain 0 holds eight more flops (1,330), as the interface document
   gives.
@@ -1259,26 +1310,27 @@ The build differs from the regrid build in these points:
 * Its clock insertion and port timing come from its own tree; the models
   and stand-alone constraints give them, and the trial of section 12
   compares them with the flat netlist.
-* Its scan enable stage drives the tree from a BUFx4 behind four delay
+* Its scan enable stage drives the tree from a BUFx4 behind two delay
   cells. The time by which a top must settle ``scan_en`` before the capture
-  edge and hold it after is given by the hand-off as for every build and
-  stays within the 1.9 ns and 31 ps of section 8.1.
+  edge and hold it after is given in section 8.1 and stays within the
+  2.2 ns and 45 ps of that section.
 * The scan chains keep their lengths and pin places (section 8), with the
   flops in the new tree's order.
 
-In the trial of section 12 (release 1.7, run 64), the functional and
-capture models agreed with the flat netlist at all 1,772 pins in 6
-comparisons (3,510 and 3,512 checks, within 1 ps), and the abstract was
-placed, supplied and routed with every bar passed. The scan shift models
-read the setup of ``m_idx_tready`` 14.8, 10.6 and 8.6 ps pessimistic at
-SS, TT and FF, over the trial's bar of 5 ps; a top that times shift with
-the models sees that input as that much tighter, never looser. The cause
-lies in the layout tool's model writer, not in the block: holding the
-scan enable of one flop off that input's paths at 1 moves the arc by the
-same amounts while no timed path moves (``make handoff-model-probe``,
-run 65). A top that times shift flat, or allows the 15 ps at this one
-input, is not affected; shift runs at 100 MHz with about 4.8 ns of slack
-on the input.
+In the trial of section 12 (release 1.9, run 79, section 13.5) the
+abstract was placed, supplied and routed with every bar passed. The scan
+shift models read the setup of ``m_idx_tready`` 12.1, 8.8 and 7.0 ps
+pessimistic at SS, TT and FF, over the trial's bar of 5 ps, and the
+functional models the hold of ``apb_psel`` 7.3 and 5.7 ps pessimistic at
+SS and TT; a top that times with the models sees those inputs as that
+much tighter, never looser. On the layout of release 1.7 the shift
+figures came from the layout tool's model writer, not from the block:
+holding the scan enable of one flop off that input's paths at 1 moved the
+arc by the same amounts while no timed path moved (``make
+handoff-model-probe``, run 65). On the layouts of release 1.9 that flop
+moves the arc by 0.00 ps, and the cause was not traced again. A top that
+times shift flat, or allows 17 ps at this one input, is not affected;
+shift runs at 100 MHz with about 4.8 ns of slack on the input.
 
 
 17. Compact build
@@ -1307,17 +1359,19 @@ from the regrid or low-power build:
   with its first VDD strap 1.884 um east of the block's west edge,
   measured to the strap's edge.
 * The timing models, the stand-alone constraints and the parasitics,
-  which come from its own tree: the mean register arrival of
-  ``core_clk`` is 226.2 ps at SS and 133.6 ps at FF, and of ``mesh_clk``
-  214.3 and 134.4 ps (run 69).
-* The ``scan_en`` figures: the tree has 401 buffers and inverters, four
-  of them delay cells, and a top must settle ``scan_en`` 1,651 ps before
-  the capture edge and hold it 26.3 ps after it, within the 1.9 ns and
-  31 ps of section 8.1.
+  which come from its own tree: the mean arrival A of section 3.2 of
+  ``core_clk`` is 234.46 ps at SS and 137.74 ps at FF, and of
+  ``mesh_clk`` 229.57 and 141.49 ps.
+* The ``scan_en`` figures: the tree has 275 buffers and inverters, two
+  of them delay cells, and its settle and hold times are given in section
+  8.1, within the 2.2 ns and 45 ps of that section.
 
-In the trial of section 12 (run 69) the compact build's models agreed
-with the flat netlist in all nine comparisons, scan shift included, and
-the abstract was placed, supplied and routed with every bar passed.
+In the trial of section 12 (release 1.9, run 79, section 13.5) the
+compact build's abstract was placed, supplied and routed with every bar
+passed, and its models agreed with the flat netlist in four of nine
+comparisons. Its shift models read ``m_idx_tready`` setup 12.2, 9.0 and
+7.3 ps pessimistic at SS, TT and FF, and its functional models
+``apb_psel`` hold 6.9 and 5.6 ps pessimistic at SS and TT.
 
 The port budgets, clock periods and uncertainties, the reset and scan
 rules, the chain lengths and the test modes are those of the other
