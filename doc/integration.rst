@@ -63,7 +63,7 @@ have the regrid build's LEF abstract, byte for byte (section 15).
 The views carry the parasitics that sign-off extracts from each build, and
 the timing models and constraint figures are computed on them. Unless a
 figure names another source, it was measured by ``make handoff`` in run 79,
-the hand-off of release 1.9. Timing that rests on the SRAM macros is an
+the hand-off of release 1.9, and for the tile-number build in run 81. Timing that rests on the SRAM macros is an
 estimate, because their timing views are typical only.
 
 
@@ -649,7 +649,8 @@ first cell is the pin's buffer.
 
 The window of ``scan_en`` at the pin is given in the following table for
 each build, counted from the tester's edge at the clock pins, from the
-hand-off of run 79 (release 1.9), with the edge at the same time on the
+hand-off of run 79 (release 1.9; the tile-number build's from run 81),
+with the edge at the same time on the
 three clock pins; a skew between them at the top adds to the hold figure.
 Settle is the time by which ``scan_en`` must be stable before the capture
 edge at SS, and hold the time for which it must stay after the capture
@@ -665,7 +666,7 @@ recovery     1,616               34.1             8.7
 regrid       2,074               4.6              38.2
 speed grade  2,108               43.9             19.6
 spare        2,147               44.7             18.9
-tile number  2,147               44.6             19.0
+tile number  2,148               44.6             19.0
 low power    1,740               5.8              37.6
 compact      1,349               18.9             29.4
 ===========  ==================  ===============  ===========================
@@ -1109,7 +1110,7 @@ sign-off's by up to 15.2 ps at SS and 8.0 ps at FF at the ports (section
 ----------------
 
 Every build was laid out again in release 1.9 and tried in the top of
-section 12 in run 79: 81 comparisons of 1,772 pins (3,510 to 3,528 checks
+section 12 in run 79 (the tile-number build in run 81): 81 comparisons of 1,772 pins (3,510 to 3,528 checks
 each, nine a build). Every trial top passed every layout bar, and no
 model was optimistic by more than 0.75 ps. 58 comparisons passed, and 23
 found one pin each more pessimistic than the bar of 5 ps, in two groups:
@@ -1139,7 +1140,7 @@ recovery     +0.61 ps, scan_in[5] hold, TT           -12.41 ps, m_idx_tready set
 regrid       +0.50 ps, apb_pwdata[2] setup, SS       -16.31 ps, m_idx_tready setup, shift, SS
 speed grade  +0.63 ps, scan_in[6] hold, TT           -0.60 ps, mesh_out_data[279] hold, SS
 spare        +0.60 ps, mesh_in_ctrl[18] hold, TT     -0.58 ps, mesh_out_data[209] hold, SS
-tile number  +0.60 ps, mesh_in_ctrl[18] hold, TT     -0.75 ps, m_idx_tready setup, TT
+tile number  +0.60 ps, mesh_in_ctrl[18] hold, TT     -0.58 ps, mesh_out_data[209] hold, SS
 low power    +0.55 ps, s_pil_tuser[4] hold, TT       -12.10 ps, m_idx_tready setup, shift, SS
 compact      +0.75 ps, m_bev_tready hold, TT         -12.19 ps, m_idx_tready setup, shift, SS
 ===========  ======================================  =============================================
@@ -1257,11 +1258,11 @@ views differ at three groups of pins:
 * ``m_idx_tdata[31:24]`` are clocked outputs of ``core_clk`` with the
   port budget of the index stream (45%), where the other builds carry a
   constant. Each is driven by a spare inverter through its own wire,
-  so its pin capacitance in the models is 3.1 to 4.7 fF. A top that tied
+  so its pin capacitance in the models is 3.1 to 4.6 fF. A top that tied
   these bits off or took them as constant must time them.
 * ``m_idx_tready`` reaches the new counter through a spare delay cell as
-  well as its own buffer, so its pin capacitance rises by about 4.2 fF
-  (5.27 fF against the spare build's 1.08 fF at SS) and
+  well as its own buffer, so its pin capacitance rises by about 4.0 fF
+  (5.10 fF against the spare build's 1.08 fF at SS) and
   its models gain the counter's setup and hold arcs.
 * Scan chain 0 holds eight more flops (1,330), as the interface document
   gives.

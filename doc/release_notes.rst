@@ -13,7 +13,60 @@ first, with its commit, the run that signed it off, what it changed and its
 open and weak points.
 
 
-1. Release 1.8
+1. Release 1.9
+==============
+
+Release 1.9 is commit c2b721f. Run 78 is a clean checkout of commit
+4a97064 with an empty build folder: ``make -k -j2 signoff`` laid out and
+checked all nine builds, and with ``SIGNOFF_FLAGS=--record`` gave SIGNOFF
+PASS for eight configurations (the crossing run record, section 4). The
+tile-number build missed setup by 47.6 ps; with its spare mapping fixed
+(commit c2b721f) it passed in run 81, in the same checkout, whose other
+builds commit c2b721f leaves as they were. The release bars were
+not applied, since the sign-off command takes them only in a run apart
+from the one that writes the record, and that second run of the nine was
+not made. Runs 79 and 81, in the same checkout, wrote the views of every
+build and tried them in the trial top. Later commits change documents, run
+records, the record file that run 78 wrote and ``signoff/pending``.
+
+Release 1.9 mends the core register crossing and lays every build out
+again from the mended RTL:
+
+* A core register read whose acknowledge had been raised when
+  ``core_rst_n`` fell completed without ``apb_pslverr`` and returned a
+  word loaded during the reset. The core now takes no request while it is
+  in reset, and the APB side holds the request's offset and clear bit
+  through an APB reset (specification, section 4.6). The locked bench
+  judges such reads and passes on the RTL and both patched copies, and a
+  crossing bench checks both holds at every edge in reset, with two bad
+  inputs.
+* Synthesis bars AOI221x1, which the kit update bans with no twin; the
+  frozen netlist had come to use one, and the kit-update ECO stopped on it.
+* The tile number is mapped onto the spares with ``m_idx_tready`` taken
+  250 ps late, so that it reaches the new flops through at most five
+  gates.
+* The recovery build routes its clock nets on M4 to M7 and repairs its
+  enable tree's slews on extracted wires, which took it from 2,241 hold
+  cells to 1,555. The frozen build and the speed grade drive their enable
+  trees through a BUFx4 behind the delay cells.
+* The interface document states the slowest core clock (4 ns), the
+  clocks' duty during reset and six other sentences exactly.
+
+A top that takes any build of this release takes its new views. The
+figures of each build are in the README and in the specification,
+section 20. Its open points:
+
+* ``scan_en`` must settle 2.2 ns before the capture edge and hold 45 ps
+  after it (1.9 ns and 31 ps in release 1.8), since the enable trees of
+  the new layouts are deeper (integration notes, section 8.1).
+* In the trial (run 79) 23 of 81 comparisons found a model more than
+  5 ps pessimistic at one pin: ``apb_psel`` hold in functional mode in six
+  builds (up to 7.26 ps) and ``m_idx_tready`` setup in shift mode in four
+  (up to 16.31 ps). Neither cause was traced; both stand in
+  ``signoff/pending``.
+* The record that run 78 wrote was not compared by a second run.
+
+2. Release 1.8
 ==============
 
 Release 1.8 is commit 26dd737. Run 72 is ``make -j2 signoff
@@ -54,7 +107,7 @@ Release 1.8 also lists the low-power build's shift-model miss in
 with the added gates read as enables (run 70), and lets ``make signoff``
 lay the builds out side by side under ``make -j``.
 
-2. Release 1.7
+3. Release 1.7
 ==============
 
 Release 1.7 is commit 32d50b0. Run 63 is ``make signoff
@@ -99,7 +152,7 @@ of the layout tool's model writer that a scan enable held high on one
 off-path flop sets off (run 65). The trial of release 1.7 (run 64) passed
 the other 69 of 72 comparisons and every layout bar of the eight tops.
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
 Release 1.6 is commit 9de7f4e. Run 50 is ``make signoff
@@ -177,7 +230,7 @@ Power on the workload, TT                   83.1 mW
 ==========================================  ==========================
 
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
 Release 1.5 is commit 14f9787. Run 46 is ``make signoff
@@ -220,7 +273,7 @@ that missed the counter, the repeated functional constraints of the speed
 grade, and the points carried over from release 1.4.
 
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
 Release 1.4 is commit f279d4b. Run 39 is ``make signoff
@@ -262,7 +315,7 @@ byte for byte, and its models and abstract passed the trial top like the
 other builds'.
 
 
-2.1 Open and weak points
+6.1 Open and weak points
 ------------------------
 
 The following points of release 1.4 are open or weak:
@@ -289,7 +342,7 @@ The following points of release 1.4 are open or weak:
   stay open, as section 3.3 gives them, and apply to the speed grade
   where they concern the regrid build.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
 Release 1.3 is commit 3ac053f. Run 34 is ``make signoff
@@ -319,7 +372,7 @@ Its drop fell from 12.49 to 7.33 mV on VDD and from 9.07 to 6.65 mV on VSS,
 below the frozen build's 9.68 and 8.93 mV. Nothing stands in
 ``signoff/pending``.
 
-3.1 Hold repair before and after
+7.1 Hold repair before and after
 --------------------------------
 
 The following table compares the recovery and regrid builds with the two
@@ -342,7 +395,7 @@ Clock slew at TT                 31.0 ps               32.0 ps               27.
 Static drop, VDD and VSS         1.38 %, 1.28 %        1.44 %, 1.32 %        1.78 %, 1.30 %        1.05 %, 0.95 %
 ===============================  ====================  ====================  ====================  ====================
 
-3.2 Trial of the views
+7.2 Trial of the views
 ----------------------
 
 ``make handoff`` writes the views of each build into ``handoff/`` of its
@@ -370,7 +423,7 @@ notes, sections 12 and 13). Run 34 gave the following results.
   GDS as strictly as its signal pins, and its 1,772 signal pins are equal
   to the recovery build's, rectangle for rectangle.
 
-3.3 Open and weak points
+7.3 Open and weak points
 ------------------------
 
 Open and weak points of release 1.3:
@@ -402,7 +455,7 @@ Open and weak points of release 1.3:
   bench run; the SRAM figures are estimates.
 
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 is commit 7515a27. Run 28 is ``make signoff
@@ -450,7 +503,7 @@ Open and weak points of release 1.2:
   build has 26 full VDD straps on M9 against 28 for VSS.
 
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is commit 7bb7280. Run 26 is ``make signoff
@@ -499,8 +552,8 @@ Open and weak points of release 1.1:
   move M9 pin shapes, so no build of this release has one.
 
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is commit 393f586. Closed: the specification, reference model,
 RTL (frozen at commit 622a949) and testbench; the constraints of the

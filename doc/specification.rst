@@ -275,6 +275,11 @@ starts a four-phase request and acknowledge handshake in ``psd_cdc``. The core
 takes a snapshot of the addressed register at a single edge, applies a
 write-one-to-clear in that cycle, and holds the snapshot stable while the
 acknowledge crosses back, so that the APB side can take it as a stable bus.
+The core takes no request while it is in reset, so a reset that falls after
+the snapshot edge leaves the snapshot as it was. The APB side holds the
+request's offset and clear bit from the start of the access until its next
+access, and through an APB reset, since the core can still take a request
+that an APB reset has withdrawn.
 Each counter event passes one register before it reaches the counter, so
 a counter includes an event two edges after it.
 A set and a clear of ``list_overflow`` in the same cycle leave it set.
@@ -714,10 +719,13 @@ The ECO keeps everything of the frozen build but its dont-use list and wire
 values, and repairs with the same margins (15 ps setup, 5 ps hold). A banned
 drive-1 SLVT instance takes its LVT twin, whose footprint and pins are the
 same. A banned AOI or OAI instance has no twin in any threshold voltage, so
-the ECO stops on one rather than rebuild logic. Only standard cells may
+the ECO stops on one rather than rebuild logic. Synthesis therefore bars
+AOI221x1 in every build, the only such cell that the platform's bar on
+fractional drives leaves. Only standard cells may
 change. The macros, pins, outline, rows and supply wiring must stay as in
 the start database, and each changed cell (added, removed, resized or
-moved) counts once against the start's 43,417 standard cells. The ECO
+moved) counts once against the start's standard cells (43,952 in the
+layout of release 1.9). The ECO
 needs no change of the RTL or the bench.
 
 
@@ -960,7 +968,13 @@ coupling and variation, which added about 1,460 cells at global route. That
 padding is left out, as in the kit-update ECO. The few ends that then miss
 the margin on extracted wires are repaired on the routed database by the
 ECO's repair stage (section 11), with its margins of 15 ps setup and 5 ps
-hold.
+hold. That stage repairs the slews of the scan enable tree in a second
+pass with ``scan_en`` released.
+
+The tree is sized for trunks on M5. The recovery build's router routes
+its clock nets on M4 to M7, because on M2 to M4 a core trunk came about
+18 ps later than the tree allowed for and hold repair at global route
+then needed some 640 cells.
 
 13.7 Results
 ------------
@@ -1465,14 +1479,14 @@ registers, ports and cells that the layout already holds
 Gates between them are new and are put, in order from the cone's inputs,
 each on the free spare of its master nearest the mean place of its
 drivers. The mapping reads the speed grade's constraints with
-``m_idx_tready`` 120 ps later than its budget, because the leaf of the new
+``m_idx_tready`` 250 ps later than its budget, because the leaf of the new
 flops runs 30 ps ahead of the mean arrival at SS and the spares, of fixed
 drive and a few microns apart, are slower than the gates that synthesis
 sizes (constraints/psd_top_tile_number.map.sdc, read by that synthesis
-only). Mapped against the budget alone, the carry chain took ten gates
-behind ``m_idx_tready`` and missed setup by 43 ps in the router's timing;
-mapped so, it takes seven. The result is 8 flops and 45 gates (15 AND2,
-11 inverters, 7 NOR2, 5 OAI21, 4 buffers, 2 OR2 and 1 XOR2). With the
+only). Mapped with 120 ps on the spare build of release 1.9, the carry
+chain took ten gates behind ``m_idx_tready`` and missed setup by 48 ps at
+SS; mapped so, it takes at most five. The result is 8 flops and 45 gates
+(17 AND2, 10 inverters, 6 NOR2, 5 OAI21, 4 buffers, 2 XOR2 and 1 AOI21). With the
 eight bit copies and the delay cell below, the ECO uses 62 spares, all of
 the index cluster.
 
@@ -1676,11 +1690,15 @@ flops' SE pins are tied and are not loads.
 A stage after the last stage of each build (``flow/scan_enable.tcl``) puts
 HB4xp67 delay cells between the pin and the tree. The first is the pin's
 buffer, and further cells are added until the placement estimate,
-corrected by the extracted start, gives hold of 15 ps at SS and FF. New
-cells go on sites freed of fill and decap cells within 6 um of the pin,
-the gaps are filled again, and only the changed nets are routed. The spare
-build wires its own spare HB4xp67 cells of the index cluster instead, in
-metal alone, so that its base layers stay those of release 1.5. The stage
+corrected by the extracted start, gives hold of 15 ps at SS and FF. In the
+frozen, speed grade, low-power and compact builds, whose trees begin at
+loads far from the pin, a BUFx4 behind the last delay cell drives the
+tree, since that cell's edge over the wire would pass the 320 ps slew
+limit. New cells go on sites freed of fill and decap cells within 6 um of
+the pin, the gaps are filled again, and only the changed nets are routed.
+The spare build wires its own spare HB4xp67 cells of the index cluster
+instead, in metal alone, so that the stage changes none of its base
+layers. The stage
 stops on any router violation and on a ``scan_en`` path that misses at
 its own extraction. The ECO build starts from the frozen build's final
 database, so its stage finds the pin buffered and changes nothing, and the
@@ -2412,3 +2430,47 @@ Power on the workload, TT           63.72 mW          63.30 mW
 Static drop, VDD and VSS            1.14 %, 0.88 %    1.19 %, 1.51 %
 Wire length                         670,220 um        647,875 um
 ==================================  ================  ================
+
+
+20. Release 1.9 layouts
+=======================
+
+Every build was laid out again in release 1.9 from the RTL with the
+crossing held across resets (section 4.6), with synthesis barring
+AOI221x1 (section 11), the recovery build's clock nets on M4 to M7 and
+its enable tree's slews repaired on extracted wires (section 13.6), and a
+BUFx4 driving the enable tree of the frozen build and the speed grade
+(section 17.4). Run 78 laid out and signed off all nine on a clean
+checkout. The tile-number build failed setup there by 47.6 ps on
+``m_idx_tready``, which its spare mapping had put at the head of the
+counter's carry chain; mapped with that input 250 ps late instead of
+120 ps (section 16.4), it passed in run 81. The tables of sections 10 to 19 give the runs that they name,
+on the layouts before this release. The builds as they are handed over
+have the figures of the following table, from the sign-off runs and the
+project's checks of run 78 (run 81 for the tile-number build) and the
+hand-off of run 79 (run 81). Hold is the worst
+of the three modes, hold cells the project's count with their share of
+standard cells, power the workload at TT in mW, and the ``scan_en``
+window the settle time before the capture edge and the hold time after
+it in ps, the larger of SS and FF (integration notes, section 8.1).
+
+===========  ========  ========  ===========  ==========  ===============  ======  =============  ==========  ==========================
+Build        Sign-off  Setup SS  Hold FF, SS  Capture SS  Hold cells       SLVT    Drop VDD, VSS  Power (mW)  scan_en settle, hold after
+===========  ========  ========  ===========  ==========  ===============  ======  =============  ==========  ==========================
+frozen       PASS      +160.1    +5.2, +16.9  +2,828      6,822 (15.52 %)  0.68 %  1.46, 1.11 %   83.1        1,939, 39.6
+ECO          PASS      +157.0    +5.1, +18.1  +2,806      6,824 (15.53 %)  0.68 %  1.52, 1.16 %   83.6        1,957, 34.1
+recovery     PASS      +114.6    +4.9, +20.6  +3,144      1,555 (4.01 %)   0.57 %  1.69, 1.45 %   82.3        1,616, 34.1
+regrid       PASS      +140.3    +4.6, +19.9  +2,690      1,383 (3.56 %)   0.58 %  0.89, 0.89 %   83.4        2,074, 4.6
+speed grade  PASS      +62.7     +4.5, +8.1   +2,654      1,489 (4.10 %)   2.36 %  0.91, 1.02 %   89.1        2,108, 43.9
+spare        PASS      +67.6     +4.5, +12.1  +2,615      1,472 (4.05 %)   2.39 %  0.95, 1.00 %   89.2        2,147, 44.7
+tile number  PASS      +57.7     +4.5, +12.1  +2,615      1,473 (4.06 %)   2.39 %  0.95, 1.00 %   89.2        2,148, 44.6
+low power    PASS      +138.0    +3.7, +20.6  +3,030      1,707 (4.48 %)   0.50 %  0.86, 0.89 %   62.2        1,740, 5.8
+compact      PASS      +112.2    +4.6, +18.3  +3,414      1,403 (3.80 %)   0.38 %  1.10, 1.10 %   62.2        1,349, 18.9
+===========  ========  ========  ===========  ==========  ===============  ======  =============  ==========  ==========================
+
+Every build met its targets. The recovery build's hold cells fell from
+2,241 in its first layout of this RTL to 1,555 once its clock nets were
+kept on M4 to M7. The ``scan_en`` trees of the builds without a bound
+came out deeper than in release 1.8, so a top must settle ``scan_en``
+2.2 ns before the capture edge and hold it 45 ps after it, against 1.9 ns
+and 31 ps before.

@@ -89,6 +89,15 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 71   a319e9b  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
 72   26dd737  release x9    (e)            0         (e)        0         0    (e)        18_compact.rst
 73   26dd737  trial         n/a            n/a       n/a        n/a       n/a  n/a        18_compact.rst
+74   (n)      benches       n/a            n/a       n/a        n/a       n/a  n/a        19_crossing.rst
+75   b989974  rebuild x9    n/a            n/a       n/a        n/a       n/a  n/a        19_crossing.rst
+76   3616f59  rebuild x9    (o)            0         (o)        0         0    (o)        19_crossing.rst
+77   (n)      stages        +97.4          0         +5.2       0         0    n/a        19_crossing.rst
+78   4a97064  record x9     (o)            0         (o)        0         0    (o)        19_crossing.rst
+79   4a97064  trial         n/a            n/a       n/a        n/a       n/a  n/a        19_crossing.rst
+80   4a97064  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        19_crossing.rst
+81   c2b721f  tile number   +57.7          0         +4.5       0         0    55.6       19_crossing.rst
+82   c2b721f  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        19_crossing.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -124,10 +133,19 @@ placed utilization is given; the first left 151 overflowing cells. Run 68
 is its first layout with the first form of the scan enable bound, which
 the review of the plan found at fault (the compact build's run record,
 section 3).
+(n) The working tree between commits 3c81436 and 4a97064. Run 74 is the
+benches before and after the crossing mend, run 77 the changed stages
+of the frozen build, the speed grade and the recovery build on run 76's
+databases; its figures are the recovery build's at its finishing stage,
+by the flow's own extraction. (o) Each build as its sign-off run or its
+checks give it (the crossing run record, sections 3 and 4). Run 75
+stopped in the recovery build's finishing stage, and run 76 was stopped
+during its second whole sign-off run, after the frozen build's had failed.
 
 Run 07 is make signoff on a clean checkout and gave SIGNOFF PASS. The file
 signoff.csv beside this table is written by the sign-off command's record
-option in that run, and sign-off holds later runs to it.
+option, first in that run and last in runs 78 and 81, whose figures it
+holds for all nine builds; sign-off holds later runs with the release bars to it.
 
 Runs 12 and 13 each rebuilt the frozen build and the ECO from a clean
 checkout and signed off both; their figures are given as frozen/ECO. Run
@@ -164,7 +182,15 @@ compact build in a working build folder (run 69 with ``--record``), run
 70 proved the low-power gates read as enables, and run 71 is the CI
 rehearsal. Run 72 rebuilt and signed off all nine builds with the release
 bars on a clean checkout, two builds laid out at a time; with run 73, the
-trial and the other checks in the same checkout, it is release 1.8. Run 35 is the regrid layout of run 34,
+trial and the other checks in the same checkout, it is release 1.8.
+Run 74 ran the benches before and after the mend of the core register
+crossing, runs 75 and 76 laid every build out again on clean checkouts
+and found the faults of the new layouts, run 77 tried the fixes, run 78
+rebuilt and signed off all nine builds on a clean checkout with
+``--record``, without the release bars, and with run 79, the hand-off and
+trial in the same checkout, and run 81, the tile-number build again in
+that checkout after a fix of its spare mapping, it is release 1.9; runs
+80 and 82 are the CI rehearsals. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 

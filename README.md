@@ -13,9 +13,9 @@ tile-number build is the first such change, a low-power build with
 clock-gated macros drops in for the 1.06 GHz build, and a compact build
 lays the low-power netlist out in an outline 11 % smaller.
 
-![Placement of the compact build](runs/compact_placed.png)
+![Placement of the compact build](runs/release19_compact_placed.png)
 
-Compact build (run 69): standard cells grey, SRAM macros light, the
+Compact build (run 78): standard cells grey, SRAM macros light, the
 list macros in the narrow center column, the mesh fences at the west and
 east edges.
 
@@ -30,76 +30,83 @@ in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Nine builds are signed off. The frozen build is the RTL frozen at commit
-622a949, and the ECO build is its layout after the kit-update ECO. The
-regrid build lays the same netlist out again under the updated kit with a
-regular M9 supply grid (the recovery build before it, with the ECO's
-grid, is in the release notes). The speed grade is the regrid recipe at a
-core clock of 800 ps, the spare build the speed grade with 369 spare
-cells, and the tile-number build a metal-only ECO on it. The low-power
-build is the regrid recipe on the RTL with 22 more clock gates, on the
-ten macro clocks and on registers that seldom load, and the compact build
-its netlist in a 224.208 x 140.130 um outline. Every build is signed
-off in the functional, scan shift and scan capture modes. Timing has
-extracted parasitics, 5% OCV and the specification's uncertainty.
+Nine builds are signed off, each laid out from the RTL of release 1.9.
+The frozen build is its first layout under the installed kit, and the
+ECO build that layout after the kit-update ECO. The regrid build lays
+the same netlist out again under the updated kit with a regular M9
+supply grid (the recovery build, with the ECO's grid, is in the release
+notes). The speed grade is the regrid recipe at a core clock of 800 ps,
+the spare build the speed grade with 369 spare cells, and the
+tile-number build a metal-only ECO on it. The low-power build is the
+regrid recipe on the RTL with 22 more clock gates, on the ten macro
+clocks and on registers that seldom load, and the compact build its
+netlist in a 224.208 x 140.130 um outline. Every build is signed off in
+the functional, scan shift and scan capture modes. Timing has extracted
+parasitics, 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Frozen | ECO | Regrid | Speed grade | Spare | Tile number | Low power | Compact |
 |---|---|---|---|---|---|---|---|---|---|
-| Worst setup, SS (ps) | 0 or better (low power, compact 25) | +140.8 | +137.4 | +119.8 | +62.0 | +97.0 | +57.8 | +93.3 | +155.7 |
-| Hold at FF, SS, all modes (ps) | 0, 8 ps uncertainty | +4.0, +17.3 | +5.4, +16.9 | +4.4, +19.0 | +5.8, +20.4 | +5.3, +19.1 | +6.2, +19.1 | +5.4, +13.2 | +5.5, +21.1 |
-| Capture setup at SS, FF (ps) | 0, 300 ps uncertainty | +3,017, +3,765 | +2,986, +3,750 | +3,039, +3,765 | +2,836, +3,694 | +2,844, +3,696 | +2,841, +3,697 | +2,972, +3,707 | +3,121, +3,741 |
-| Load, capture, unload | no mismatch | | | pass | pass | pass | pass | pass | pass |
-| Hold cells | at most 2,000, under 5 % (not frozen, ECO) | 7,081 | 7,083 | 1,662 | 1,335 | 1,425 | 1,426 | 1,881 (4.84 %) | 1,519 (4.02 %) |
-| Port register skew, core, mesh (ps) | 47, 50 | 9.9, 11.2 | 10.3, 11.3 | 12.3, 15.2 | 10.0, 29.2 | 12.5, 27.3 | 12.6, 27.3 | 11.2, 22.5 | 12.5, 9.5 |
-| Clock slew, TT | 60 ps | 31.0 | 32.0 | 31.8 | 33.2 | 33.3 | 33.4 | 29.0 | 30.7 |
-| SLVT share | 28 % | 0.55 % | 0.55 % | 0.72 % | 3.53 % | 2.22 % | 2.22 % | 0.52 % | 1.42 % |
-| Static drop, VDD, VSS | 3 % | 1.38, 1.28 % | 1.44, 1.32 % | 1.05, 0.95 % | 1.07, 0.92 % | 1.04, 0.92 % | 1.04, 0.92 % | 1.14, 0.88 % | 1.19, 1.51 % |
-| Outline, layers, DRC, LVS, throughput | 35,420 um² (compact 31,500), M1-M7, 0, pass, 0 | met | met | met | met | met | met | met | 31,418 um², met |
-| Equivalence, bench, coverage, mutants | proved, pass, 90 % | met | met | met | met | met | met (patched RTL) | met (patched RTL) | met (patched RTL) |
-| Power on the workload, TT | 80 mW (low power, compact) | 83.9 mW | 84.5 mW | 83.2 mW | 89.7 mW | 89.6 mW | 89.6 mW | 63.7 mW | 63.3 mW |
+| Worst setup, SS (ps) | 0 or better (low power, compact 25) | +160.1 | +157.0 | +140.3 | +62.7 | +67.6 | +57.7 | +138.0 | +112.2 |
+| Hold at FF, SS, all modes (ps) | 0, 8 ps uncertainty | +5.2, +16.9 | +5.1, +18.1 | +4.6, +19.9 | +4.5, +8.1 | +4.5, +12.1 | +4.5, +12.1 | +3.7, +20.6 | +4.6, +18.3 |
+| Capture setup at SS, FF (ps) | 0, 300 ps uncertainty | +2,828, +3,645 | +2,806, +3,633 | +2,690, +3,569 | +2,654, +3,597 | +2,615, +3,593 | +2,615, +3,593 | +3,030, +3,790 | +3,414, +3,949 |
+| Port register skew, core, mesh (ps) | 47, 50 | 13.6, 10.6 | 13.8, 10.7 | 7.2, 14.1 | 11.8, 27.7 | 12.7, 28.1 | 12.7, 28.1 | 10.1, 14.7 | 18.0, 21.8 |
+| Clock slew, TT | 60 ps | 28.3 | 28.8 | 32.2 | 30.6 | 32.6 | 32.6 | 31.0 | 30.2 |
+| Static drop, VDD, VSS | 3 % | 1.46, 1.11 % | 1.52, 1.16 % | 0.89, 0.89 % | 0.91, 1.02 % | 0.95, 1.00 % | 0.95, 1.00 % | 0.86, 0.89 % | 1.10, 1.10 % |
+| Power on the workload, TT | 80 mW (low power, compact) | 83.1 mW | 83.6 mW | 83.4 mW | 89.1 mW | 89.2 mW | 89.2 mW | 62.2 mW | 62.2 mW |
+| Hold cells | at most 2,000, under 5 % (not frozen, ECO) | 6,822 | 6,824 | 1,383 (3.56 %) | 1,489 (4.10 %) | 1,472 (4.05 %) | 1,473 (4.06 %) | 1,707 (4.48 %) | 1,403 (3.80 %) |
+| SLVT share | 28 % | 0.68 % | 0.68 % | 0.58 % | 2.36 % | 2.39 % | 2.39 % | 0.50 % | 0.38 % |
 
-The figures of the first six builds are release 1.6's (run 50), those
-of the low-power build runs 60 and 61's, equal in run 63, and those of
-the compact build run 69's. Figures that rest on the SRAM macros are
-estimates, because their timing views are typical only. The power counts
-the macros twice, by their views and by the specification's 3.5 and
-1.5 mW each, and the drop is computed with ideal feeds at the M9 pins.
+All figures are run 78's, on a clean checkout of commit 4a97064, and
+the tile-number build's run 81's, after its mapping fix: hold is
+the worst of the three modes, port skew the worst corner of the
+functional mode, hold cells and SLVT share the project's checks. Load,
+capture and unload passed with no mismatch on the six builds that a top
+takes; outline (35,420 um², compact 31,418), layers M1 to M7, DRC, LVS,
+throughput, equivalence, bench, coverage and mutants met in every build.
+Figures that rest on the SRAM macros are estimates, because their timing
+views are typical only. The power counts the macros by their views and by
+the specification's 3.5 and 1.5 mW each, and the drop is computed with
+ideal feeds at the M9 pins.
 
 ## Which build a top takes
 
-A top with a core clock of 943 ps takes the low-power build or the regrid
-build, and one down to 800 ps the speed grade, the spare build or the
-tile-number build (which puts the tile number in `m_idx_tdata[31:24]`).
+A top with a core clock of 943 ps to 4 ns takes the low-power build or the
+regrid build, and one down to 800 ps the speed grade, the spare build or
+the tile-number build (which puts the tile number in `m_idx_tdata[31:24]`).
 These five share one LEF abstract byte for byte, so a top keeps its
 floorplan, routing and supply and reads the other build's models, and
 takes its netlist, parasitics, constraints and GDS where it times flat or
 merges GDS. A top at 943 ps that wants the smaller area takes the compact
 build, with its own outline, pin places, straps and views but the same
-pin edges and order, budgets, clocks, resets and test modes. The
-integration notes give the rules for corners and derates, clock drivers,
-resets, scan capture and the supply.
+pin edges and order, budgets, clocks, resets and test modes. Every build
+of release 1.9 has new views, and a top must settle `scan_en` 2.2 ns
+before the capture edge and hold it 45 ps after it. The integration notes
+give the rules for corners and derates, clock drivers, resets, scan
+capture and the supply.
 
 ## Current state
 
-Release 1.8 is commit 26dd737 (runs 72 and 73, [runs/18_compact.rst](runs/18_compact.rst)):
-all nine builds signed off with the release bars on a clean checkout,
-and the trial top took every build's views, all but the low-power shift
-models' `m_idx_tready` within its bars. The eight earlier builds equal a
-rebuild of release 1.7 (run 66) in every netlist, database, DEF and SPEF,
-and in their views but for dates. Later commits change documents.
-One miss stands in `signoff/pending`, the low-power shift models (below).
-Open or weak points of the builds that a top takes:
+Release 1.9 is commit c2b721f (runs 78, 79 and 81,
+[runs/19_crossing.rst](runs/19_crossing.rst)). It mends the core register
+crossing, so that a read across a core reset ends with `apb_pslverr` or
+returns the snapshot taken before the reset, and every build was laid out
+again from it. All nine builds gave SIGNOFF PASS with `--record` on a
+clean checkout, the tile-number build after a fix of its spare mapping
+(run 81); the release bars, which the sign-off command applies only
+in a run of its own, were not run on these layouts. Later commits change
+documents, run records, the record and `signoff/pending`. The trial top
+took every build's views with every layout bar passed, and two misses
+stand in `signoff/pending`. Open or weak points of the builds that a top
+takes:
 
-- The low-power and compact builds meet the power goal through the gated macro clocks, whose saving is as the macros' views count it (1.345 pJ an edge); without them the low-power build draws 81.6 mW (run 58). No silicon figure confirms the saving.
-- The patch is proved equal to the frozen RTL only with each added gate read as an enable, on the assumption that a macro ignores an edge with its chip enable low, as its model does (run 70).
-- The low-power build's scan shift models read `m_idx_tready` setup 8.6 to 14.8 ps pessimistic against flat timing, over the trial's bar of 5 ps (run 64), from the layout tool's model writer (run 65). The compact build's models show no such fault (run 69).
-- The compact build keeps its `scan_en` settle time (1,651 ps) through a bounded repair of its tree and a second slew pass; its SRAM lead at FF is 25.5 ps, and 364 hold cells stem from skew between gated branches.
-- The mesh span's power moves by up to 1 mW between layouts of one recipe.
+- The trial found models more than 5 ps pessimistic at one pin each: `apb_psel` hold in functional mode in six builds (up to 7.3 ps) and `m_idx_tready` setup in shift mode in four (up to 16.3 ps), neither cause traced (run 79). Both read tighter than flat timing, never looser.
+- `scan_en` must settle 2.2 ns before capture and hold 45 ps after (1.9 ns and 31 ps in release 1.8), since the new layouts' enable trees are deeper; only the compact build bounds its tree.
+- The low-power and compact builds meet the power goal through the gated macro clocks, whose saving is as the macros' views count it; no silicon figure confirms it.
+- The low-power patch is proved equal to the frozen RTL only with each added gate read as an enable, assuming a macro ignores an edge with its chip enable low (run 70).
+- The locked bench bounds a core register access at 8 wait states, looser than the 6 that the interface document now gives at 4 ns; the crossing bench checks the holds, not the wait states.
 - In capture both resets are held (untested reset distribution), one domain a capture cycle is a test-controller rule, and registers that load SRAM read data capture unset words.
-- Spare flops are clocked by the nearest leaves; the bank 0 and 2 spare clusters sit 20 to 38 um from their registers.
-- The tile number takes the core reset at its tree's root, its mapping rests on a synthesis-only constraint file, and seven hand-written mutants stand in for the sign-off draw.
-- Input-port hold cells depend on the tree; the speed grade's SRAM lead is read, not barred, after routing, and its mesh port skew is 29.2 ps.
-- Model pessimism up to 4.70 ps on APB input hold, regrid stacks and ideal drop feeds, light trial routing, the shift-mode reset bypass, counter bits above bit 19 and the SRAM estimates.
+- Spare flops are clocked by the nearest leaves; the tile number's mapping rests on a synthesis-only constraint file, and seven hand-written mutants stand in for the sign-off draw.
+- Input-port hold cells depend on the tree, and the drop is solved with ideal feeds.
 
 The details, and the open items of the frozen, ECO and recovery builds,
 are in [doc/release_notes.rst](doc/release_notes.rst).
@@ -109,12 +116,13 @@ are in [doc/release_notes.rst](doc/release_notes.rst).
 The project needs `signoff`, OpenROAD, KLayout, Python 3 and the ASAP7
 platform under `$FLOW_HOME/platforms/asap7`, besides the tools named in
 [tools/README.rst](tools/README.rst). `build/` may be a link to scratch
-space, and every stage depends on the content of its inputs, not their
-dates. The test command is `make ci`.
+space, and every stage depends on the content of its inputs and the
+settings its recipe gives it, not their dates. The test command is
+`make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants of the frozen RTL and both patched copies, the early run of every build, the flow through placement with its checks, equivalence of the placed netlist, the unit bench, four-state, scan shift, capture, lockstep and counter-mutant runs, and every check on its bad inputs |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants of the frozen RTL and both patched copies, the early run of every build, the flow through placement with its checks, equivalence of the placed netlist, the unit and crossing benches, four-state, scan shift, capture, lockstep and counter-mutant runs, and every check on its bad inputs |
 | `make signoff` | the nine builds to GDS, each with its checks and the whole sign-off run |
 | `make synth place cts route finish gds` | the frozen build stage by stage into `build/psd_top/` |
 | `make kit eco recovery regrid fast spare` | the kit update and those builds into `build/psd_top_*/` |
@@ -122,8 +130,8 @@ dates. The test command is `make ci`.
 | `make lowpower-src lowpower lowpower-checks` | the low-power build and its checks |
 | `make lowpower-lockstep lowpower-lockstep-bad` | frozen and patched RTL in lockstep, and its bad case |
 | `make compact compact-checks compact-figures` | the compact build, its checks and its figures by region |
+| `make crossing-bench crossing-bench-bad` | the register crossing's holds across resets, and its two bad cases |
 | `make equivalence-lowpower-gates` | the low-power netlist, gates read as enables, against the frozen RTL |
-| `make lowpower-power-table` | the power table from the low-power sign-off run |
 | `make handoff handoff-trial` | the views of every build, tried in a trial top |
 | `make pictures trial-pictures` | pictures of the builds and the trial top |
 
