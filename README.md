@@ -64,7 +64,7 @@ capture and unload passed with no mismatch on the six builds that a top
 takes; outline (35,420 um², compact 31,418), layers M1 to M7, DRC, LVS,
 throughput, equivalence, bench, coverage and mutants met in every build.
 Figures that rest on the SRAM macros are estimates, because their timing
-views are typical only. The power counts the macros by their views and by
+views are typical only. The power counts the macros twice, by their views and by
 the specification's 3.5 and 1.5 mW each, and the drop is computed with
 ideal feeds at the M9 pins.
 
