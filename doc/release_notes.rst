@@ -22,10 +22,11 @@ checked all nine builds, and with ``SIGNOFF_FLAGS=--record`` gave SIGNOFF
 PASS for eight configurations (the crossing run record, section 4). The
 tile-number build missed setup by 47.6 ps; with its spare mapping fixed
 (commit c2b721f) it passed in run 81, in the same checkout, whose other
-builds commit c2b721f leaves as they were. The release bars were
-not applied, since the sign-off command takes them only in a run apart
-from the one that writes the record, and that second run of the nine was
-not made. Runs 79 and 81, in the same checkout, wrote the views of every
+builds commit c2b721f leaves as they were. The sign-off command applies
+the release bars only in a run apart from the one that writes the
+record. Run 83 applied them to the regrid and tile-number builds in the
+same checkout, and both gave SIGNOFF PASS with the record check passed;
+the other seven builds were not run with them. Runs 79 and 81, in the same checkout, wrote the views of every
 build and tried them in the trial top. Later commits change documents, run
 records, the record file that run 78 wrote and ``signoff/pending``.
 
@@ -64,7 +65,8 @@ section 20. Its open points:
   builds (up to 7.26 ps) and ``m_idx_tready`` setup in shift mode in four
   (up to 16.31 ps). Neither cause was traced; both stand in
   ``signoff/pending``.
-* The record that run 78 wrote was not compared by a second run.
+* The release bars, and the comparison with the record, were applied to
+  two of the nine builds only (run 83).
 
 2. Release 1.8
 ==============

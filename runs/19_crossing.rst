@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 ==========================================================
-Runs 74 to 82: core register crossing held across resets
+Runs 74 to 83: core register crossing held across resets
 ==========================================================
 
 A core register read whose acknowledge had been raised when ``core_rst_n``
@@ -14,7 +14,8 @@ Run 74 is the benches on the working tree, runs 75 to 77 the first
 layouts of the mended RTL and the fixes that they needed, run 78 the
 release build of all nine builds on a clean checkout, run 79 its
 hand-off and trial, run 81 the tile-number build again after a fix of its
-spare mapping, and runs 80 and 82 the CI rehearsals. Layout stages ran at 8
+spare mapping, runs 80 and 82 the CI rehearsals, and run 83 the release
+bars on two builds. Layout stages ran at 8
 threads and the hand-off at 4.
 
 1. Cause and fix
@@ -286,8 +287,20 @@ its trial top passed every layout bar and all nine timing comparisons
 and on ``m_idx_tready`` 5.10 fF at SS. The check of its masks against the
 spare build's found metal changes only.
 
-7. CI (runs 80 and 82)
-======================
+7. Release bars (run 83) and CI (runs 80 and 82)
+================================================
+
+Run 83 ran ``signoff run --release`` on the regrid and tile-number builds
+in run 78's checkout at commit a9444bf, whose record holds the figures of
+runs 78 and 81, one after the other (898 s for the second):
+
+.. code-block:: text
+
+   SIGNOFF PASS psd_top_regrid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS psd_top_tile_number: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their record checks passed (18 and 19 items). The other seven builds
+were not run with the release bars.
 
 ``.ci/run`` on a clean clone of commit 4a97064, with the locked files
 beside it and an empty HOME, ended with status 0 in 897 s while run 78
@@ -326,10 +339,10 @@ every build kept its targets.
 9. What was not done
 ====================
 
-* No run with the release bars was made on these layouts, so their
-  figures were not compared with the record that run 78 wrote, and the
-  repeatability of this release rests on the byte-equal netlists of runs
-  75, 76 and 78 only, not on a second layout of each build.
+* Only the regrid and tile-number builds were run with the release bars
+  (run 83), so the other seven builds' figures were not compared with the
+  record, and the repeatability of this release rests on the byte-equal
+  netlists of runs 75, 76 and 78, not on a second layout of each build.
 * The causes of the trial's two model misses (section 5) were not found.
 * The ``scan_en`` trees were not bounded as the compact build's is, so the
   window that a top must give grew (section 5).

@@ -98,6 +98,7 @@ Run  Commit   Stage         WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC  U
 80   4a97064  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        19_crossing.rst
 81   c2b721f  tile number   +57.7          0         +4.5       0         0    55.6       19_crossing.rst
 82   c2b721f  CI rehearsal  n/a            n/a       n/a        n/a       n/a  n/a        19_crossing.rst
+83   a9444bf  release x2    (o)            0         (o)        0         0    (o)        19_crossing.rst
 ===  =======  ============  =============  ========  =========  ========  ===  =========  =======================
 
 (b) An earlier synthesis of the same units, before the event counters were
@@ -190,7 +191,8 @@ rebuilt and signed off all nine builds on a clean checkout with
 ``--record``, without the release bars, and with run 79, the hand-off and
 trial in the same checkout, and run 81, the tile-number build again in
 that checkout after a fix of its spare mapping, it is release 1.9; runs
-80 and 82 are the CI rehearsals. Run 35 is the regrid layout of run 34,
+80 and 82 are the CI rehearsals, and run 83 applied the release bars to
+the regrid and tile-number builds. Run 35 is the regrid layout of run 34,
 so its utilization is that build's, and it was not judged for overflow or
 rule checks.
 

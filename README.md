@@ -92,11 +92,11 @@ crossing, so that a read across a core reset ends with `apb_pslverr` or
 returns the snapshot taken before the reset, and every build was laid out
 again from it. All nine builds gave SIGNOFF PASS with `--record` on a
 clean checkout, the tile-number build after a fix of its spare mapping
-(run 81); the release bars, which the sign-off command applies only
-in a run of its own, were not run on these layouts. Later commits change
+(run 81). The release bars, which the sign-off command applies only in
+a run of its own, passed on the regrid and tile-number builds with the
+record (run 83) and were not run on the other seven. Later commits change
 documents, run records, the record and `signoff/pending`. The trial top
-took every build's views with every layout bar passed, and two misses
-stand in `signoff/pending`. Open or weak points of the builds that a top
+took every build's views with every layout bar passed. Open or weak points of the builds that a top
 takes:
 
 - The trial found models more than 5 ps pessimistic at one pin each: `apb_psel` hold in functional mode in six builds (up to 7.3 ps) and `m_idx_tready` setup in shift mode in four (up to 16.3 ps), neither cause traced (run 79). Both read tighter than flat timing, never looser.
@@ -106,7 +106,7 @@ takes:
 - The locked bench bounds a core register access at 8 wait states, looser than the 6 that the interface document now gives at 4 ns; the crossing bench checks the holds, not the wait states.
 - In capture both resets are held (untested reset distribution), one domain a capture cycle is a test-controller rule, and registers that load SRAM read data capture unset words.
 - Spare flops are clocked by the nearest leaves; the tile number's mapping rests on a synthesis-only constraint file, and seven hand-written mutants stand in for the sign-off draw.
-- Input-port hold cells depend on the tree, and the drop is solved with ideal feeds.
+- Input-port hold cells depend on the tree; the drop assumes ideal feeds.
 
 The details, and the open items of the frozen, ECO and recovery builds,
 are in [doc/release_notes.rst](doc/release_notes.rst).
